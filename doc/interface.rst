@@ -1,0 +1,545 @@
+Vavau-RSQ interface specification
+=================================
+
+Vavau-RSQ takes 128-byte cells from sixteen fabric links and delivers them to
+four egress ports, each port in timestamp order. This note gives what is seen
+at every port and register of ``rsq_top``, and of the ``rsq_slice`` partition
+at its own pins, fully enough to verify the block from it. Where two requests
+can meet on one address or resource, the outcome is stated, or we say that the
+order is free.
+
+Conventions
+-----------
+
+- A beat is 512 bits. A cell is two beats, the first half (``sop`` high) and
+  the second half, on consecutive cycles of one bus.
+- The cell header sits in the first beat: timestamp at ``data[15:0]``,
+  destination port at ``data[17:16]``. The rest of both beats is payload and
+  is delivered unchanged, header included.
+- Timestamps are 16-bit fabric ticks. Two timestamps compare as the signed
+  16-bit difference ``a - b``, so ``a`` is behind ``b`` when that difference
+  is negative.
+- All ports of ``core_clk`` are sampled and driven at its rising edge. The
+  register port belongs to ``reg_clk``.
+- Counters are 32 bits wide and saturate at ``0xffffffff``.
+
+Ports of rsq_top
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 850 MHz core clock (10 ns in scan shift)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - 100 MHz register-port clock, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register-port reset, active low
+   * - ``fabG_valid``
+     - in
+     - 1
+     - core
+     - A beat is on link group G (G = 0 to 3)
+   * - ``fabG_link``
+     - in
+     - 2
+     - core
+     - Link of the group that sends the beat; link number is 4G + ``fabG_link``
+   * - ``fabG_sop``
+     - in
+     - 1
+     - core
+     - The beat is a cell's first half
+   * - ``fabG_idle``
+     - in
+     - 1
+     - core
+     - The beat is an idle word; ``data[15:0]`` is the link's current time
+   * - ``fabG_data``
+     - in
+     - 512
+     - core
+     - Beat data
+   * - ``fabG_credit``
+     - out
+     - 4
+     - core
+     - Bit i pulses for one cycle to return one cell credit to link 4G + i
+   * - ``egrP_valid``
+     - out
+     - 1
+     - core
+     - A beat is offered on egress port P (P = 0 to 3)
+   * - ``egrP_sop``
+     - out
+     - 1
+     - core
+     - The beat is a cell's first half
+   * - ``egrP_data``
+     - out
+     - 512
+     - core
+     - Beat data
+   * - ``egrP_ready``
+     - in
+     - 1
+     - core
+     - The egress processor takes the beat
+   * - ``reg_req``
+     - in
+     - 1
+     - reg
+     - Four-phase request
+   * - ``reg_write``
+     - in
+     - 1
+     - reg
+     - Write when high, read when low
+   * - ``reg_addr``
+     - in
+     - 8
+     - reg
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - Four-phase acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg
+     - Read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Test mode: reset synchronizers are bypassed
+   * - ``scan_in``
+     - in
+     - 23
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 23
+     -
+     - Scan chain outputs
+
+In functional operation ``scan_en`` and ``scan_mode`` are held low.
+
+Fabric input
+------------
+
+Each link group bus carries at most one beat a cycle and has no backpressure.
+A beat with ``fabG_valid`` low is ignored. The kinds of beat are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``valid``
+     - ``sop``
+     - ``idle``
+     - Beat
+   * - 1
+     - 0
+     - 1
+     - Idle word of link ``fabG_link``, carrying its time in ``data[15:0]``
+   * - 1
+     - 1
+     - 0
+     - First half of a cell of link ``fabG_link``
+   * - 1
+     - 0
+     - 0
+     - Second half; it must follow the first half in the next cycle, with the same ``fabG_link``
+
+The link partner keeps these rules:
+
+- Each link's times are non-decreasing: every cell's timestamp and every idle
+  word's time is at or past the link's previous cell or idle word. Equal
+  timestamps are allowed.
+- A link sends a cell only while it holds a credit. It holds at most 16.
+- A link sends an idle word whenever it has nothing else to send, so that the
+  block learns its time.
+
+A framing error (a second half with no first half in the cycle before, a first
+half not followed by its second half, or a beat with both ``sop`` and
+``idle``) discards the cell involved, which is counted in
+``TOP_DROP_FRAMING``. A cell with no credit (a credit breach: its link's 16
+cells are all still held) is discarded whole, counted in ``TOP_DROP_CREDIT``,
+and returns no credit.
+
+Credits
+-------
+
+Each link owns 16 cell places in its group's FIFO, used in circular order.
+A credit is returned, by a one-cycle pulse on its bit of ``fabG_credit``, when
+the oldest held place of the link is released, so credits return in the order
+in which the link sent its cells. A place is released when its cell has left
+the top, or when its cell was discarded.
+
+After a core reset ends, every link receives 16 credit pulses, at most one a
+cycle, the first within 16 cycles of ``core_rst_n`` rising. The link partner
+treats a core reset as a link reset that leaves it holding no credit.
+
+Link enable and disable
+-----------------------
+
+``TOP_LINK_EN`` bit i enables link i. Its reset value is zero.
+
+- Cells and idle words of an enabled link are accepted.
+- A cell whose first half arrives on a disabled link is discarded whole and
+  counted in ``TOP_DROP_DISABLED``. It takes a place in the link's circular
+  order and its credit is returned after those of the link's earlier cells.
+  Idle words of a disabled link are ignored.
+- A newly enabled link holds the safe time until its first cell or idle word.
+- A disabled link stays in the safe-time minimum until its last cell has left
+  the top.
+
+Safe time
+---------
+
+The safe time ``S`` is the time up to which every cell of every enabled link
+has arrived. A link's time is the timestamp of its oldest cell still in the
+top (from the pin register until the cell is sent to its slice), or else the
+latest time that it has reported by a cell or an idle word. ``S`` is the
+minimum of the enabled links' times, and it never passes a cell in the top.
+
+- After a core reset ``S`` is not valid. It becomes valid, at the minimum of
+  the enabled links' first times, once at least one link is enabled and every
+  enabled link has reported a time.
+- While ``S`` is valid it only moves forward.
+- ``TOP_SAFE_TIME`` shows ``S``, its valid flag and the lost-time state.
+
+Each link's time is held as a 10-bit offset from ``S``. When an enabled link's
+time passes ``S + 1023``, or no link is enabled while ``S`` is valid, the
+block enters the lost-time state, counted in ``TOP_LOST_EVENTS``:
+
+- ``S`` and every link's time become not valid.
+- Cells still queued in the top, and cells that arrive, are discarded and
+  counted in ``TOP_DROP_LOST``. Their credits are returned in order.
+- Every slice releases all of its held cells in timestamp order and then
+  empties.
+- When all slices are empty and the top holds no cell, the state ends and
+  ``S`` is loaded as after a reset, from the enabled links' next times.
+
+A link whose first time after enable is behind ``S`` enters the minimum with
+offset zero; its cells that are behind ``S`` are late.
+
+Steering
+--------
+
+Every cell slot (two cycles) the steering stage moves at most one cell from
+each FIFO and at most one cell into each slice. Cells are queued per
+destination port and per link, so a link's cells to one port leave the top in
+the order sent.
+
+A queued cell is held in the top until its timestamp is less than
+``NUM_BUCKETS`` ticks past a copy of ``S`` delayed by the safe-time pipeline to
+the slices. A cell that is held keeps its link's time, and so the safe time,
+at its timestamp. This keeps a slice that has no backlog from seeing a cell
+outside its window.
+
+Slices
+------
+
+Each egress port P is served by slice ``u_sliceP``. A slice classifies each
+arriving cell against its copy of ``S`` and its release time ``R``, the time
+of the oldest bucket that can still hold cells (``R`` is never past ``S``).
+The checks are made in this order, and the first that holds decides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+     - Counter
+   * - The slice is flushing (overrun, or lost time at the top)
+     - Dropped
+     - ``SLICE_DROP_FLUSH``
+   * - Timestamp behind ``S`` (late)
+     - Dropped
+     - ``SLICE_DROP_LATE``
+   * - Timestamp at or past ``R + NUM_BUCKETS``
+     - Dropped
+     - ``SLICE_DROP_WINDOW``
+   * - All 256 cell slots are in use
+     - Dropped
+     - ``SLICE_DROP_FULL``
+   * - Otherwise
+     - Stored
+     - ``SLICE_CELLS_IN``
+
+A slice never stalls the steering stage.
+
+A stored cell with timestamp ``T`` is released once ``T`` is at or behind the
+slice's copy of ``S``. Cells leave in timestamp order. Cells with equal
+timestamps leave in the order in which they reached the slice, so a link's
+cells with equal timestamps to one port keep their order. Among links the
+order of equal timestamps is free.
+
+Overrun. When ``S - R`` reaches 16384 (an egress port held back for about
+19 us), the slice enters overrun, counted in ``SLICE_OVERRUNS``. It drops
+arrivals, releases every stored cell in timestamp order from ``R``, and when
+it is empty loads ``R`` from its copy of ``S`` and leaves overrun. The same
+flush is done when the top's safe time becomes not valid.
+
+ECC. Each beat is stored as eight (72,64) SECDED words. A single-bit error in
+a word is corrected and counted in ``SLICE_ECC_SINGLE``. A double-bit error is
+counted in ``SLICE_ECC_DOUBLE`` and the word is delivered as read. Counts are
+per 64-bit word. ``SLICE_CTRL`` bits 0 and 1 inject a single or double error
+into word 0 of the first half of the next stored cell, and clear when used.
+
+Egress
+------
+
+A beat moves at a rising edge of ``core_clk`` at which ``egrP_valid`` and
+``egrP_ready`` are both high. While ``egrP_valid`` is high and ``egrP_ready``
+is low, the beat, ``egrP_sop`` and ``egrP_data`` are held. The second half of
+a cell is offered in the cycle after its first half moves. ``egrP_ready`` may
+change in any cycle, and holding it low loses no cell. With ``egrP_ready``
+high a port sustains one cell every two cycles (435 Gb/s at 850 MHz).
+
+A bucket's first cell reaches the east pins at most six cycles after the
+bucket is selected, when the port is not back-pressured.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on ``reg_clk``:
+
+1. The master sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. They stay stable until ``reg_ack`` is high.
+2. The block does the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The master lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The master raises ``reg_req`` again only
+   after it has seen ``reg_ack`` low.
+
+``reg_addr[7:5]`` selects the block (0 the top, 1 to 4 slices 0 to 3) and
+``reg_addr[4:0]`` the register. An address that names no register reads zero,
+and a write to it is acknowledged and ignored.
+
+Top registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``TOP_ID``
+     - RO
+     - 0x52535101
+     - Block identifier
+   * - 0x01
+     - ``TOP_LINK_EN``
+     - RW
+     - 0
+     - [15:0] link enables
+   * - 0x02
+     - ``TOP_SAFE_TIME``
+     - RO
+     - 0
+     - [15:0] ``S``, [16] ``S`` valid, [17] lost-time state
+   * - 0x03
+     - ``TOP_LINK_VALID``
+     - RO
+     - 0
+     - [15:0] link has a valid time
+   * - 0x04
+     - ``TOP_DROP_DISABLED``
+     - RC
+     - 0
+     - Cells discarded on disabled links
+   * - 0x05
+     - ``TOP_DROP_CREDIT``
+     - RC
+     - 0
+     - Cells discarded by a credit breach
+   * - 0x06
+     - ``TOP_DROP_FRAMING``
+     - RC
+     - 0
+     - Cells discarded by a framing error
+   * - 0x07
+     - ``TOP_DROP_LOST``
+     - RC
+     - 0
+     - Cells discarded in the lost-time state
+   * - 0x08
+     - ``TOP_LOST_EVENTS``
+     - RC
+     - 0
+     - Entries into the lost-time state
+
+Slice registers (block 1 + P for slice P):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``SLICE_CTRL``
+     - RW
+     - 0
+     - [0] inject a single-bit error, [1] inject a double-bit error; each clears when used
+   * - 0x01
+     - ``SLICE_STATUS``
+     - RO
+     - 0
+     - [0] overrun, [1] flushing, [2] no cell stored, [31:16] ``R``
+   * - 0x02
+     - ``SLICE_CELLS_IN``
+     - RC
+     - 0
+     - Cells stored
+   * - 0x03
+     - ``SLICE_CELLS_OUT``
+     - RC
+     - 0
+     - Cells whose second half has moved on the egress port
+   * - 0x04
+     - ``SLICE_DROP_LATE``
+     - RC
+     - 0
+     - Late cells dropped
+   * - 0x05
+     - ``SLICE_DROP_WINDOW``
+     - RC
+     - 0
+     - Cells dropped outside the window
+   * - 0x06
+     - ``SLICE_DROP_FULL``
+     - RC
+     - 0
+     - Cells dropped with no free slot
+   * - 0x07
+     - ``SLICE_DROP_FLUSH``
+     - RC
+     - 0
+     - Cells dropped while flushing
+   * - 0x08
+     - ``SLICE_ECC_SINGLE``
+     - RC
+     - 0
+     - Corrected single-bit errors
+   * - 0x09
+     - ``SLICE_ECC_DOUBLE``
+     - RC
+     - 0
+     - Detected double-bit errors
+   * - 0x0a
+     - ``SLICE_OVERRUNS``
+     - RC
+     - 0
+     - Entries into overrun
+
+RC counters clear on a write of any value. An event in the cycle of the
+clearing write is counted after the clear, so the counter then reads one.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles, with ``core_clk`` running
+     - Every ``core_clk`` register: FIFOs, tracker, steering, slices, all registers and counters of the map
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles, with ``reg_clk`` running
+     - The register port's ``reg_clk`` side only
+
+A core reset alone: while it is asserted ``fabG_credit`` and ``egrP_valid`` are
+low, fabric beats are ignored, and a register transfer waits with ``reg_ack``
+low. Every cell in the block is lost. After it ends, credits are returned as
+above, every register reads its reset value, and a waiting transfer completes.
+
+A register-port reset alone: ``reg_ack`` is low and ``reg_req`` is ignored
+while it is asserted. Traffic is not disturbed. A write whose request was in
+flight when the reset asserted may or may not have been done; a master must
+read the register back. After it ends, a transfer may start in the first
+cycle.
+
+Both resets together: as a core reset. The resets may be released in either
+order.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Counter event in the cycle of a clearing write
+     - Counted after the clear; the counter reads one
+   * - Cells with equal timestamps from different links to one port
+     - Order among links is free; each link's own order is kept
+   * - Append to a bucket in the slot in which its last cell is popped
+     - The new cell leaves right after the popped one, in the same bucket
+   * - A cell arrives with a timestamp equal to ``S``
+     - Not late; it is stored and released at once
+   * - Credit breach
+     - Cell discarded, ``TOP_DROP_CREDIT`` counted, no credit returned
+   * - Cell on a disabled link
+     - Cell discarded, ``TOP_DROP_DISABLED`` counted, credit returned in order
+   * - Link disabled with cells queued
+     - The queued cells are delivered; the link leaves the minimum after its last cell leaves the top
+   * - Register access during a core reset
+     - Waits; completes after the reset, against reset values
+   * - Register access during a register-port reset
+     - Not acknowledged; may or may not have been done
+   * - ``SLICE_CTRL`` write while an injection is pending
+     - The written value replaces the pending one
+
+Scan
+----
+
+``scan_en`` high shifts every chain by one bit a ``core_clk`` or ``reg_clk``
+edge. Chains are separate per clock and per level: ``scan_in[15:0]`` feed the
+slices (four chains each, slice P on bits 4P to 4P + 3), ``scan_in[21:16]``
+the top's ``core_clk`` chains and ``scan_in[22]`` its ``reg_clk`` chain.
+Reset synchronizer flops are not on a chain. Chain lengths are listed in the
+plan.
