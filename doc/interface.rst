@@ -320,6 +320,11 @@ counted in ``SLICE_ECC_DOUBLE`` and the word is delivered as read. Counts are
 per 64-bit word. ``SLICE_CTRL`` bits 0 and 1 inject a single or double error
 into word 0 of the first half of the next stored cell, and clear when used.
 
+Word w of a beat is ``data[64w+63:64w]``. A single-bit injection inverts stored
+data bit 0 of word 0, which is corrected on the way out. A double-bit injection
+inverts stored data bits 0 and 1, so that first half leaves with ``data[1:0]``
+inverted. With both bits set, a double-bit error is injected.
+
 Egress
 ------
 
@@ -424,7 +429,7 @@ Slice registers (block 1 + P for slice P):
    * - 0x01
      - ``SLICE_STATUS``
      - RO
-     - 0
+     - 0x00000004
      - [0] overrun, [1] flushing, [2] no cell stored, [31:16] ``R``
    * - 0x02
      - ``SLICE_CELLS_IN``
@@ -533,6 +538,10 @@ Requests that meet
      - Not acknowledged; may or may not have been done
    * - ``SLICE_CTRL`` write while an injection is pending
      - The written value replaces the pending one
+   * - ``SLICE_CTRL`` written with bits 0 and 1 both set
+     - A double-bit error is injected, and both bits clear when used
+   * - A first half reaches a slice while ``safe_valid`` is low there
+     - Dropped and counted in ``SLICE_DROP_FLUSH`` (the top sends no cell then)
 
 Scan
 ----
@@ -541,5 +550,184 @@ Scan
 edge. Chains are separate per clock and per level: ``scan_in[15:0]`` feed the
 slices (four chains each, slice P on bits 4P to 4P + 3), ``scan_in[21:16]``
 the top's ``core_clk`` chains and ``scan_in[22]`` its ``reg_clk`` chain.
-Reset synchronizer flops are not on a chain. Chain lengths are listed in the
-plan.
+Reset synchronizer flops are not on a chain, nor are the flops of the register
+port's clock-domain synchronizers. Chain lengths are listed in the plan.
+
+The rsq_slice partition
+-----------------------
+
+Each slice is one hardened partition, placed four times. Every pin but
+``core_clk`` is sampled or driven at the rising edge of ``core_clk``. The top
+connects ``egr_*`` to the ``egrP_*`` ports of its slice through buffers alone,
+so section Egress holds at the slice pins cycle for cycle, the six-cycle
+latency included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low, synchronous to ``core_clk``
+   * - ``cell_valid``
+     - in
+     - 1
+     - A beat from the steering stage is on ``cell_data``
+   * - ``cell_sop``
+     - in
+     - 1
+     - The beat is a cell's first half
+   * - ``cell_data``
+     - in
+     - 512
+     - Beat data, with the header as in section Conventions
+   * - ``safe_time``
+     - in
+     - 16
+     - ``S``, delayed by the safe-time pipeline of the top
+   * - ``safe_valid``
+     - in
+     - 1
+     - ``safe_time`` is valid
+   * - ``flushing``
+     - out
+     - 1
+     - The slice is flushing (``SLICE_STATUS[1]``)
+   * - ``rbus_req``
+     - in
+     - 1
+     - Register bus request, one cycle long
+   * - ``rbus_write``
+     - in
+     - 1
+     - Write when high, read when low
+   * - ``rbus_addr``
+     - in
+     - 5
+     - Register address (``reg_addr[4:0]``)
+   * - ``rbus_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``rbus_ack``
+     - out
+     - 1
+     - Register bus acknowledge, one cycle long
+   * - ``rbus_rdata``
+     - out
+     - 32
+     - Read data, valid in the cycle of ``rbus_ack``
+   * - ``egr_valid``
+     - out
+     - 1
+     - As ``egrP_valid``
+   * - ``egr_sop``
+     - out
+     - 1
+     - As ``egrP_sop``
+   * - ``egr_data``
+     - out
+     - 512
+     - As ``egrP_data``
+   * - ``egr_ready``
+     - in
+     - 1
+     - As ``egrP_ready``
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 4
+     - Scan chain inputs, from ``scan_in[4P+3:4P]`` of the top
+   * - ``scan_out``
+     - out
+     - 4
+     - Scan chain outputs, to ``scan_out[4P+3:4P]`` of the top
+
+Cell input
+~~~~~~~~~~
+
+- A cell is a beat with ``cell_valid`` and ``cell_sop`` high, followed in the
+  next cycle by a beat with ``cell_valid`` high and ``cell_sop`` low. A beat
+  with ``cell_valid`` low carries nothing.
+- First halves come at most once a slot (two cycles). After a core reset they
+  all fall in cycles of one parity. The slice takes the cycle in which the
+  first one after reset is on its pins as its slot phase 0, and keeps that
+  phase until the next reset. The top never sends a first half in the other
+  parity, and an assertion in the slice checks it.
+- The slice never stalls this input. Each cell is classified as in section
+  Slices.
+
+Safe-time input
+~~~~~~~~~~~~~~~
+
+- While ``safe_valid`` is high, ``safe_time`` never moves back and moves by at
+  most 1023 ticks a cycle.
+- A cell is classified against ``safe_time`` and ``safe_valid`` as they are on
+  the slice pins in the cycle of its first half. The top guarantees that this
+  value was computed while the cell still counted in its link's time, so it
+  counts none of the cell's successors.
+- After a core reset, ``R`` is loaded from ``safe_time`` in the first cycle in
+  which ``safe_valid`` is high. A flush that ends while ``safe_valid`` is low
+  leaves ``R`` to be loaded in the same way.
+
+Flushing
+~~~~~~~~
+
+A slice starts a flush when ``safe_valid`` falls, or when ``S - R`` reaches
+16384 (overrun). If ``safe_valid`` is high in cycle t - 1 and low in cycle t,
+``flushing`` is high in cycle t + 1. It stays high until the slice holds no
+cell, and for one cycle at least. A slice holds no cell when none is stored and
+none is on its way from the pins to its bucket lists, which is also what
+``SLICE_STATUS[2]`` shows. Cells already released leave through the egress
+port as usual. The top counts a slice as empty, for the end of the lost-time
+state, when ``flushing`` is low in cycle t + 2 or later.
+
+Register bus
+~~~~~~~~~~~~
+
+- ``rbus_req`` is high for one cycle (cycle t), with ``rbus_write``,
+  ``rbus_addr`` and ``rbus_wdata`` valid in that cycle.
+- The access is made in cycle t + 1. A write takes effect at its end, and a
+  counter event in that cycle is counted after a clearing write.
+- ``rbus_ack`` is high in cycle t + 2 alone, exactly two cycles after the
+  request, and ``rbus_rdata`` is valid in that cycle. After a write,
+  ``rbus_rdata`` carries no meaning.
+- One access is outstanding at a time. The top raises ``rbus_req`` again in
+  cycle t + 3 at the earliest.
+- The registers are those of the slice in section Register port. An address
+  that names no register reads zero, and a write to it is acknowledged and
+  ignored.
+
+Reset
+~~~~~
+
+- ``core_rst_n`` comes from the reset tree of the top and is synchronous. It is
+  low for 16 cycles or more, and the slice must be fully reset within that,
+  including any reset pipeline of its own.
+- While it is low, ``egr_valid``, ``rbus_ack`` and ``flushing`` are low, and
+  cell beats and ``rbus_req`` are ignored.
+- After it ends, every slice register reads its reset value, no cell is
+  stored, the slot phase waits for the first cell and ``R`` waits for
+  ``safe_valid``. A register access may come in the first cycle after the
+  reset and is answered as usual.
+- The top raises ``core_rst_n`` at a slice no later than it releases the logic
+  that drives the slice's inputs, and sends no cell to it before
+  ``safe_valid`` is high.
+
+Scan chains
+~~~~~~~~~~~
+
+``scan_en`` high shifts the four chains by one bit a ``core_clk`` edge. The
+slice has no reset synchronizer and no ``scan_mode`` pin, since its reset comes
+from the top.

@@ -1,0 +1,803 @@
+Vavau-RSQ design plan
+=====================
+
+Vavau-RSQ is the egress cell resequencer of the line-card fabric interface
+chip. Sixteen fabric links deliver 128-byte cells, each stamped with a 16-bit
+ingress time in fabric ticks, and each of four 400GbE egress ports must see its
+cells in timestamp order. We build it in ASAP7 at 850 MHz as two hardened
+levels. The slice partition ``rsq_slice`` is placed four times (``u_slice0``
+to ``u_slice3``, one per egress port), and the top ``rsq_top`` holds the link
+trackers, the input FIFOs and the steering stage. The first estimate is about
+111,000 cells and 68 SRAM macros.
+
+What is seen at the ports and registers is defined in the interface
+specification, which binds this plan. The notes below are what the RTL, the
+testbench and the flow follow inside that contract.
+
+Data flow
+---------
+
+A cell is two 512-bit beats on consecutive cycles, and timestamps compare as
+signed 16-bit differences. 256 buckets make a 300 ns window, so a tick is about
+1.17 ns. We take one tick as one core cycle (1.176 ns) in every derivation
+below.
+
+- Each link group bus is registered at the west pins of the top. An idle word
+  updates its link's time in the tracker. A cell is written into its group's
+  input FIFO and joins the queue of its destination port and link.
+- The tracker holds each link's time as an offset from the safe time ``S`` and
+  moves ``S`` to the minimum of the enabled links every cycle.
+- Every cell slot (two cycles) the steering stage matches FIFOs to slices. A
+  queue takes part only while its head cell is less than ``NUM_BUCKETS`` ticks
+  past the delayed ``S``. A matched cell is read from the banks and sent down
+  the spine to its slice.
+- The slice classifies the cell against its copy of ``S`` and its release time
+  ``R``, stores it with ECC in the payload macros and appends it to the list of
+  the bucket of its timestamp.
+- The release takes the oldest nonempty bucket at or behind ``S``, pops it to
+  empty and sends each cell through ECC correction and the egress FIFO to the
+  east pins.
+
+The slice never stalls the steering stage. A cell waiting in the top on a full
+slice would hold ``S``, and the slice would then wait on ``S`` for ever, so a
+slice drops what it cannot take and counts it.
+
+Top units
+---------
+
+rsq_fab_rx
+~~~~~~~~~~
+
+One per link group, at the west edge. It holds the pin register (valid, link,
+sop, idle and 512 data bits) and a one-beat realignment register. It sends idle
+words to the tracker and checks each first half for link enable, credit and
+framing. Good cells go to the FIFO. A cell on a disabled link is discarded
+whole but still takes its place in the link's circular order. A credit breach
+or a framing error discards the cell. Each discard is counted. The credit
+outputs are registered at the pins.
+
+The banks of a FIFO write and read in alternate cycles of the slot phase. A
+first half that would reach banks 0 and 1 in their read phase (after an idle
+word, say) waits one cycle in the realignment register, and the beats behind it
+pass through the register until the bus has a gap.
+
+rsq_in_fifo
+~~~~~~~~~~~
+
+One per link group. It holds 64 cells in four 64x256 banks (banks 0 and 1 for
+first halves, banks 2 and 3 for second halves) and, in registers beside the
+banks, each place's header: timestamp, destination and a valid bit. Each link
+owns 16 places, used in circular order, with a pointer to its oldest place in
+use. A credit is returned when that place is released, so credits return in
+the order sent.
+
+The cells form sixteen queues per FIFO, one per destination port and link. The
+head of queue (d, l) is the oldest cell of link l for port d. A head is
+eligible while its timestamp is less than ``NUM_BUCKETS`` ticks past ``S_d``,
+the copy of ``S`` that has passed the safe-time pipeline (the hold rule). A
+head kept back by this rule keeps the time of its link, and so ``S``, at its
+timestamp. In the lost-time state the FIFO discards its queued and arriving
+cells and returns their credits in order.
+
+rsq_tracker
+~~~~~~~~~~~
+
+It holds sixteen 10-bit offsets with valid flags, the 16-bit ``S`` with its
+valid flag, and the lost-time state. A link's time is the timestamp of its
+oldest cell in the top, counted from the pin register to commit, or else the
+latest time it has reported. The update takes one cycle. It turns each
+changed link time into an offset against ``S``, takes the minimum ``m`` of the
+sixteen offsets, and registers ``S + m`` and every offset less ``m``.
+
+The valid flags follow the interface specification, section Safe time. ``S``
+loads the minimum of the enabled links' first times, a newly enabled link
+holds ``S`` until its first word, and a disabled link stays in the minimum
+until its last cell has left the top. An enabled link more than 1023 ticks past
+``S``, or no link enabled while ``S`` is valid, starts the lost-time state. The
+tracker also drives the safe-time pipeline to the slices and keeps ``S_d`` for
+the hold rule.
+
+rsq_steer
+~~~~~~~~~
+
+Every slot it runs a request, grant and accept match with two iterations and
+round-robin pointers. A FIFO requests a slice when one of its queues for that
+port has an eligible head, and picks among its links round robin. Each FIFO
+sends at most one cell a slot and each slice takes at most one. A committed
+cell does not stall. The unit drives the bank read addresses, the bank-pair mux
+and the selectors. The four FIFO output buses run the full height of the
+spine, and each slice has its 4:1 selector and selector register at the
+height of that slice.
+
+rsq_regs and rsq_reg_cdc
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port's four-phase handshake is taken on ``reg_clk`` and crosses
+into ``core_clk`` once, through two-flop synchronizers on the request and the
+acknowledge. Address and data stay stable under the handshake and are not
+synchronized. The core side holds the top registers and passes slice accesses
+down the spine on the register bus, then waits for ``rbus_ack``.
+
+Slice units
+-----------
+
+rsq_slice_in
+~~~~~~~~~~~~
+
+It holds the pin registers for the cell, the safe time and the register bus.
+It takes its slot phase from the first cell after reset. It classifies each
+cell in the order the interface specification gives in section Slices (flush,
+late, window, full) and hands a stored cell to the encoder and the bucket
+list with its slot.
+
+rsq_free_map
+~~~~~~~~~~~~
+
+A 256-bit free map with one free slot prefetched, so classify knows in one
+cycle whether a slot is free and takes it. A slot is freed when its second half
+is read.
+
+rsq_ecc_enc and rsq_payload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each beat is encoded as eight (72,64) SECDED words into a 576-bit row. Group 0
+holds first halves and group 1 second halves. Each group is four 256x128 data
+macros and one 256x64 check macro, addressed by the slot. The encoder also
+applies the error injection of ``SLICE_CTRL``.
+
+rsq_bucket_list
+~~~~~~~~~~~~~~~
+
+The bucket index is the timestamp modulo ``NUM_BUCKETS``. Head and tail per
+bucket and next per slot are each in a 256x32 macro (an 8-bit pointer, the rest
+of the word unused). In registers it holds a ``NUM_BUCKETS``-bit occupancy map
+and a 256-bit successor map. A slot's successor bit is cleared when the slot is
+taken and set when a cell is linked behind it, so a pop knows from the slot
+alone whether the bucket ends, and a stale next word is never followed.
+
+Each pointer macro has two accesses a slot: head write (append to an empty
+bucket) and head read (select), tail read and tail write (append), next write
+(append) and next read (pop). When an append's old tail is the cell being
+popped, the new slot is forwarded to the release, and the bucket stays
+nonempty for the append until its last pop retires. The enqueue bucket select
+is a separate module, ``rsq_bucket_select`` (see ECO provisions).
+
+rsq_release
+~~~~~~~~~~~
+
+It holds ``R`` and a precomputed candidate, the oldest nonempty bucket from
+``R`` up to ``S_r``. ``S_r`` is the classify stage's ``S``, delayed so that it
+is never newer than the ``S`` of a cell whose occupancy bit is still on its
+way. ``R`` can then reach the bucket of an append in flight but not pass it.
+With no nonempty bucket in that range, ``R`` follows ``S_r``. The release pops
+the selected bucket to empty, keeping the next slot in a register. A bucket can
+gain cells while it is popped, and they leave with it. No older bucket can
+become nonempty meanwhile, so the next candidate is ready when the last pop of
+a bucket starts and a one-cell bucket costs one slot. The unit also runs
+overrun and the flush.
+
+rsq_ecc_dec and rsq_egress
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder corrects single-bit errors and counts single- and double-bit
+errors per word. The egress FIFO holds eight beats. A pop takes a credit (one
+cell) when its payload read starts and returns it when its second beat is
+accepted at the pins. The east register loads from the FIFO, or straight from
+the decoder when the FIFO is empty.
+
+rsq_slice_regs
+~~~~~~~~~~~~~~
+
+The slice registers of the interface specification on the register bus, with
+the counters in ``rsq_counter``.
+
+Slot phases
+-----------
+
+A slot is two cycles. Each single-port macro makes one write and one read a
+slot, so each has a write phase and a read phase.
+
+- The top has one free-running phase for all FIFOs and the steering stage.
+  First beats therefore reach every slice in cycles of one parity after reset.
+- A slice takes as phase 0 the cycle in which the first beat of its first
+  cell after reset is on its pins (C8 below), and keeps that phase until the
+  next reset.
+
+Pipeline
+--------
+
+The cycle numbers below are planned ones. They will be reconciled with the
+RTL, and the rules that come with them (phases, latencies, path lengths) stay
+binding.
+
+Cell path
+~~~~~~~~~
+
+Cycle C1 is the cycle in which a first half is captured at the west pins. The
+second half runs one cycle behind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Step
+   * - C1
+     - ``rsq_fab_rx``
+     - Pin register
+   * - C2
+     - ``rsq_fab_rx``
+     - Realignment, only for a first half that would meet banks 0 and 1 in
+       their read phase. It adds one cycle to every step below.
+   * - C2
+     - ``rsq_in_fifo``
+     - First half written to banks 0 and 1 (top phase 0). Header into its
+       place, and the cell joins its queue.
+   * - C3
+     - ``rsq_in_fifo``
+     - Second half written to banks 2 and 3 (top phase 1)
+   * - C3, C4
+     - ``rsq_steer``
+     - Request, grant and accept, one iteration a cycle. The accept register
+       loaded at the end of C4 is the commit.
+   * - C5
+     - ``rsq_in_fifo``
+     - Bank read of the first half (banks 0 and 1, top phase 1)
+   * - C6
+     - ``rsq_in_fifo``
+     - FIFO output register after the bank-pair mux. Bank read of the second
+       half (banks 2 and 3, top phase 0).
+   * - C7
+     - ``rsq_steer``
+     - Spine run, 4:1 selector and selector register at the slice's height
+   * - C8
+     - ``rsq_slice_in``
+     - Slice pin register (slice phase 0)
+   * - C9
+     - ``rsq_slice_in``
+     - Classify, slot taken, first half encoded into the write register
+   * - C10
+     - ``rsq_bucket_list``, ``rsq_payload``
+     - Enqueue bucket select and tail read (phase 0). Group 0 write.
+   * - C11
+     - ``rsq_bucket_list``, ``rsq_payload``
+     - Tail write, next write behind the old tail, or head write for an empty
+       bucket (phase 1). Occupancy and successor bits set. Group 1 write.
+
+Release path
+~~~~~~~~~~~~
+
+E1 is the cycle of the select. The first beat reaches the east pins at the end
+of E6, within the six cycles that the specification allows, and there is no
+spare cycle for a phase miss. Selection is therefore timed to the read phase
+of group 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Slice phase
+     - Step
+   * - E1
+     - 1
+     - Select the candidate bucket, ``R`` moves to it
+   * - E2
+     - 0
+     - Head read
+   * - E3
+     - 1
+     - Pop: group 0 payload read, successor bit checked, egress credit taken.
+       If the cell ends the bucket, the next select is made in this cycle.
+   * - E4
+     - 0
+     - Register after the macros (first half). Group 1 payload read. Next
+       read of the popped slot. Slot freed.
+   * - E5
+     - 1
+     - ECC correction (first half). Register after the macros (second half).
+       Pop of the next cell of the bucket.
+   * - E6
+     - 0
+     - East register, first beat on the pins. ECC correction (second half).
+   * - E7
+     - 1
+     - East register, second beat
+
+Pops of one bucket follow every slot (E3, E5, E7 and so on), and a new bucket
+costs no slot, since its select falls on the last pop of the previous one.
+
+Safe time
+~~~~~~~~~
+
+The tracker computes ``S`` in one cycle from link times registered at the end
+of the cycle before. A commit leaves its link's time at the end of C4, so the
+first ``S`` that can count the cell's successors is computed in C5.
+
+The safe-time pipeline has three registers after the tracker, the last one at
+each slice's height, so the value computed in cycle k is on the slice pins in
+cycle k + 4. A cell committed at the end of C4 is on the slice pins in C8
+together with the ``S`` computed in C4, which still counts it. The safe-time
+path is thus as long as the cell path from commit to classify. A register may
+be added to the safe-time path but none taken away, and the bench asserts that
+no cell sent in order by its link is dropped as late.
+
+``S_r`` for the release is the classify stage's ``S`` delayed by two cycles. A
+cell classified in C9 has its occupancy bit visible from C12, and the
+candidate logic of C11 then still uses the ``S`` of C9, so ``R`` can reach the
+cell's bucket but not pass it.
+
+Memories
+--------
+
+All macros are single port with one access a cycle. Read data is on the
+outputs after the edge that takes the address, and is registered at the next
+edge. Their pins are on one vertical edge on M4. The Liberty views are typical
+only (setup and hold 50 ps, clock to output 218 ps), so every timing figure
+that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+     - Write phase
+     - Read phase
+   * - ``rsq_sram_256x128``
+     - ``fakeram_256x128``
+     - 8 a slice
+     - 16.72 x 84.0
+     - Payload data, four a group
+     - Group 0: 0, group 1: 1
+     - Group 0: 1, group 1: 0
+   * - ``rsq_sram_256x64``
+     - ``fakeram_256x64``
+     - 2 a slice
+     - 16.72 x 42.0
+     - Payload check bits, one a group
+     - As its group
+     - As its group
+   * - ``rsq_sram_256x32``
+     - ``fakeram7_256x32``
+     - 3 a slice
+     - 8.36 x 42.0
+     - Head, tail and next pointers
+     - 1
+     - 0
+   * - ``rsq_sram_64x256``
+     - ``fakeram7_64x256``
+     - 16 at the top
+     - 33.25 x 46.8
+     - FIFO banks, four a FIFO
+     - Banks 0 and 1: 0, banks 2 and 3: 1
+     - Banks 0 and 1: 1, banks 2 and 3: 0
+
+Slice phases apply in the slice and top phases at the top. The platform ships
+no simulation model of ``fakeram7_64x256``, so the project keeps its own
+behavioural models of all four macros and checks their pins against the LEF
+and Liberty views. Clock gates (``rsq_clock_gate``) and synchronizers
+(``rsq_sync``, ``rsq_reset_sync``) are also behind wrappers.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Reaches
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - Everything but the register port's ``reg_clk`` side. The only clock of
+       the slices.
+   * - ``reg_clk``
+     - 10 ns (100 MHz), asynchronous to ``core_clk``
+     - 10 ns
+     - The register port handshake in ``rsq_regs`` and ``rsq_reg_cdc``
+
+- ``func`` holds ``scan_en`` and ``scan_mode`` at 0.
+- ``shift`` holds ``scan_en`` and ``scan_mode`` at 1 by case analysis and runs
+  both clocks at 100 MHz. The clock gates pass the clock while ``scan_en`` is
+  high, and the reset pins drive the reset trees past the synchronizers.
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks. The top's
+port budgets are 470 ps on ``fab*``, 590 ps on ``egr*`` (the ready input comes
+from the same far processor), 4.5 ns on ``reg_*`` and 40% of the period on
+``scan_*`` in shift. A west input thus has 1176 - 470 - 35 = 671 ps to its
+first register, and an east output has 1176 - 590 - 35 = 551 ps from the clock
+at its register, so every port is registered at its pin.
+
+``egr_ready`` is the one input that passes a gate before its register. It
+enables the east register (514 loads) and the egress FIFO's read, and is
+registered once for the credit count. That enable tree sits in the east strip
+of the slice and must close in 491 ps less setup from the slice pin (see Slice
+pins).
+
+The only crossing is in ``rsq_reg_cdc``. The constraint notes bound its paths
+and the reset pins to one core period.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each reaches only the
+``rsq_reset_sync`` of its domain, which asserts at once and releases two edges
+after the pin rises. From there a pipelined tree drives synchronous resets,
+because ASAP7 scan flops have no asynchronous reset. Datapath registers and
+macro contents are not reset. The free map resets to all free and the
+occupancy and successor maps to zero, so no stale word is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Tree
+     - Alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - At most four register stages after the synchronizer, to the farthest
+       slice flop. The slices' ``core_rst_n`` pins come from this tree.
+     - Clears all ``core_clk`` state, so every cell in the block is lost and
+       the credits are returned afterwards. A register transfer waits and
+       completes after the reset against reset values.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - One stage after the synchronizer
+     - Clears the ``reg_clk`` side only. Traffic is not disturbed.
+
+Every control register has a synchronous reset that needs one edge. The tree
+delays the start and the end of the reset by the same number of stages, and
+the synchronizer delays the end by two more, so every core flop sees a 16-cycle
+pulse for at least 16 cycles. The tree releases each slice no later than the
+top logic that drives it. After a register-port reset the ``reg_clk`` side
+waits for the core side's acknowledge of an interrupted transfer to fall
+before it passes the next request, so a master may start a transfer in the
+first cycle. Both resets together act as a core reset, released in either
+order. The interface specification, section Resets, gives what every port
+does meanwhile.
+
+Registers
+---------
+
+The register map and the access rules are in the interface specification,
+section Register port. The top registers are in ``rsq_regs``. Slice registers
+are reached over the core-domain register bus, whose timing at a slice is in
+the interface specification, section The rsq_slice partition.
+
+Sizes and margins
+-----------------
+
+Reorder window
+~~~~~~~~~~~~~~
+
+``NUM_BUCKETS`` ticks make the window: 256 x 1.176 ns = 301 ns, or 151 ns at
+128. A cell is stored only in [R, R + ``NUM_BUCKETS``), and the hold rule keeps
+cells past the window in the top while a slice has no backlog.
+
+Input FIFO and credit round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A place is released when the second half is read (C6), and its credit pulse is
+on the pins two cycles later. With no queueing, a cell's credit is back about
+eight cycles after its first beat. A link's 16 credits cover a round trip of
+16 x 2 = 32 cycles when it has the bus alone (one cell a slot) and 16 x 8 = 128
+cycles at its fair share of the bus. That leaves about 24 and 120 cycles for
+the link partner's turnaround and for queueing in the top. Beyond that the
+link slows down on credits, which is the intended backpressure.
+
+Egress FIFO and the registered ready loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pop takes a credit at E3. The second beat is in the east register at the end
+of E7 and is accepted at the end of E8 with ready high. The registered ready
+shows the acceptance in E9, when the credit can be taken again. A credit thus
+comes round in six cycles, in which three cells start at one cell a slot, so
+full rate needs three cells (six beats) of credit. Eight beats are four
+credits, one cell to spare. With ``egr_ready`` low at most four cells are in
+flight and all of them fit, so nothing is lost. One credit alone would give one
+cell every six cycles (145 Gb/s).
+
+Offsets, skew and lost time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 10-bit offset spans 1023 ticks (1.20 us). ``S`` lags the links only while a
+cell waits in the top, and the longest wait is when all four FIFOs hold 64
+cells each for one port. That port takes one cell a slot, so the last cell
+waits 256 x 2 = 512 cycles. Adding about ten cycles of pipeline, some 500
+ticks (about 590 ns) are left for skew between the links' arrival times before
+congestion alone could start the lost-time state. A link further ahead than
+1023 ticks means that the slowest enabled link has failed, and the block
+enters lost time rather than let the offsets wrap.
+
+Overrun distance
+~~~~~~~~~~~~~~~~
+
+``S - R`` is a signed 16-bit difference, which is right only below 32768 ticks
+(38.5 us). The slice enters overrun at 16384 (19.3 us of a held egress port),
+half the range. ``S`` moves at most 1023 ticks a cycle, so the check cannot
+step over the 16384-tick range in which it fires. During overrun the release
+works from ``R`` alone and ignores ``S``, so a pause that goes on past the wrap
+does no harm, and ``R`` is loaded from ``S`` when the slice is empty.
+
+Throughput
+~~~~~~~~~~
+
+One cell (1024 bits) every two cycles is 512 bits a cycle, or 435.2 Gb/s at
+850 MHz, 8.8% above 400 Gb/s. The four link group buses bring at most
+4 x 435.2 = 1741 Gb/s, idle words included, which is the rate of the four
+ports together. The steering stage has no spare rate, so the match must find a
+cell for each busy slice in almost every slot. One queue per
+FIFO saturates near 65.5% (285 Gb/s a port) with uniform destinations, hence
+the per-destination queues and two iterations. The workload run reports the
+lowest port rate over its steady window (``egress_gbps``), against 435.
+
+Cell budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Sign-off planned size
+     - Flops from the widths
+     - Synthesis count
+   * - ``rsq_slice``
+     - 23,000 cells, 2,800 um2
+     - 46,000 cells
+     - About 8,300
+     - Pending
+   * - ``rsq_top``
+     - 19,000 cells
+     - 38,000 cells
+     - About 14,000
+     - Pending
+
+The flop counts come from the register widths of the pipeline above. In the
+slice the egress FIFO alone is 4,096 flops. In the top the pin and realignment
+registers are 4,136, the place headers 4,864, and the FIFO output and selector
+registers 4,112. The top will therefore come out well above its first
+estimate, and the slice's flops alone, at 0.36 um2 a scan flop, come to about
+3,000 um2, above the first estimate of cell area. Spine repeaters and hold
+buffers come after synthesis and are not in these counts. The synthesized
+count may not exceed 1.5 times the planned size.
+
+SRAM inputs and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice has 1,378 macro inputs (8 x 138 + 2 x 74 + 3 x 42) and the top 4,224
+(16 x 264), 9,736 in the design. Each needs 50 ps of hold at every corner.
+Clocked like the flops, an input takes about five hold buffers, which would be
+some 6,900 cells in a slice and 21,000 at the top. The macro clock pins are
+therefore clocked early on the register tree (see Clock tree). The hold-buffer
+count after repair is pending.
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization is taken as standard cells plus macros over the core area, as
+OpenROAD reports it. The macros of a slice take 13,694 um2 (11,236 for the
+data, 1,405 for the check and 1,053 for the pointer macros). With 2,800 um2 of
+cells at 52% that is about 32,000 um2.
+
+The height is fixed by the two rows of 84 um data macros with 4 um margins,
+180 um, and the width follows, 178 um. Four slices with three 12 um channels
+stack to 4 x 180 + 3 x 12 = 756 um. At 52%, 180 x 178 um leaves 2,970 um2 for
+standard cells, which the flop count above already fills. The outline is
+therefore sized again from the first synthesis. It grows in width only, by
+about 10.7 um for every 1,000 um2 of cells, and the top widens with it.
+
+Top outline and spine
+~~~~~~~~~~~~~~~~~~~~~
+
+The 16 FIFO macros form one column of 16 x 46.8 = 749 um, and the slice stack
+is 756 um, so the die is about 775 um tall. The spine carries the four FIFO
+output buses, budgeted at 540 tracks each (2,160, of which the slice pins need
+514 a bus), the register bus (about 175 wires), the safe time and flushing
+(21), the slice scan chains (32) and the clock trunk, about 2,400 wires in all.
+The vertical layers M5 and M7 give 1/0.048 + 1/0.064 = 36.5 tracks a micron.
+With a tenth of them on power straps, 90 um gives about 2,950 tracks, a use of
+81%. At 80 um the use would be over 90%, so the spine is about 90 um wide.
+
+From west to east the top is then an 8 um input strip, about 48 um of FIFO
+column with its header and queue logic, the 90 um spine, the 178 um slices and
+an 8 um port strip, about 330 x 775 um (2.35 times as tall as wide). The width
+follows the slices when they are sized again. The top's standard-cell area is
+small beside this outline, so the top's size is set by the FIFO column and the
+spine's tracks, not by utilization.
+
+NUM_BUCKETS
+-----------
+
+``NUM_BUCKETS`` is a package parameter. It must be a power of two, or the wrap
+at 2^16 aliases buckets, and at most 256, since two head entries a word would
+need a read-modify-write for which the single-port macro has no slot. It
+therefore takes 128 or 256, and an elaboration assertion holds it there. We
+synthesize the slice at both values and keep the one that brings the slice
+nearer the first estimate of 23,000 cells. Both counts are pending. At 128 the
+window halves and the hold rule keeps more cells in the top, so the throughput
+runs are repeated at the chosen value.
+
+Floorplan
+---------
+
+Top
+~~~
+
+- ``core_clk``, ``core_rst_n``, the register port and scan are on the north
+  edge. Link group G enters on the west edge at the height of FIFO G (G = 0 at
+  the north). Egress port P leaves on the east edge at the height of
+  ``u_sliceP``.
+- The input registers of each group sit in the west strip at its FIFO's
+  height.
+- The 16 FIFO macros form one column, mirrored so their pins face the spine,
+  with FIFO G's banks 0 to 3 at link group G's height. The header and queue
+  registers sit between the column and the spine.
+- The spine runs north to south on M5 and M7 over the selectors and repeaters.
+  The tracker sits in it at mid-height, and ``rsq_regs`` and ``rsq_reg_cdc``
+  at its north end.
+- The slices are stacked north to south along the east side, ``u_slice0`` at
+  the north, with plain 12 um channels between them. The port buffers sit in a
+  narrow strip inside the east edge.
+
+Slice
+~~~~~
+
+- The eight data macros form two rows, group 0 north and group 1 south. In
+  each row they are mirrored in pairs so each pair faces one pin channel
+  between its two macros. Each check macro sits at the east end of its row,
+  pins east, beside the ECC decoder.
+- The three pointer macros (126 um) form a column in the west strip with their
+  pins west, facing the input and enqueue logic, because the enqueue bucket
+  select that addresses them is a tight path.
+- The read registers after the macros sit in the pin channels. The 576-bit
+  rows then cross the eastern macros on M6 to the ECC decoder, the egress FIFO
+  and the east registers in the east strip. Each row carries about 600 such
+  wires over its 84 um height, below half of the M6 tracks.
+
+Slice pins
+~~~~~~~~~~
+
+Slice pins are on M4 and M6. The top places its selector, safe-time and
+register-bus registers at each slice's west edge, and its east port buffers in
+line with the slice's east pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Order
+     - Budget
+   * - West
+     - ``cell_*``, ``safe_*``, ``rbus_*`` inputs, ``core_rst_n``
+     - Header bits (``cell_data[17:0]``), ``cell_valid``, ``cell_sop`` and
+       ``safe_*`` at mid-height by classify, the other data bits in bit order
+       along the edge, ``rbus_*`` at the north end
+     - 300 ps in, the top's register at the edge plus wire
+   * - West
+     - ``flushing``, ``rbus_ack``, ``rbus_rdata``
+     - With the register bus at the north end
+     - 300 ps out
+   * - West
+     - ``core_clk``, ``scan_*``
+     - Clock at mid-height, scan at the north end
+     - Scan in shift only
+   * - East
+     - ``egr_*``
+     - Data bits in bit order, ``egr_valid``, ``egr_sop`` and ``egr_ready``
+       at mid-height
+     - 650 ps, the top's 590 ps plus 60 ps for the port buffers
+
+The west budgets leave 1176 - 300 - 35 = 841 ps inside the slice, and the top
+keeps its part of each path within 300 ps. The east budget leaves the slice
+1176 - 650 - 35 = 491 ps from the clock to its pins.
+
+Clock tree
+----------
+
+``core_clk`` enters at the north edge and runs as a trunk down the spine, with
+taps to each slice's clock pin, the FIFO regions, the tracker and the
+register block. The top's leaves are balanced to the slices' insertion delay,
+taken from the slice's timing views, so that top and slice registers at the
+boundary see the same edge. The insertion delay is pending until the first
+routed slice.
+
+The macro clock pins are taken off the tree before it is built and are hung on
+the register tree one level above the leaves, so the macros see the clock
+about 50 ps before the flops. That meets most of their 50 ps hold without
+buffers. Paths into the macros lose the same 50 ps of setup and paths out of
+them gain it. Clock wiring is estimated on M5. ``reg_clk`` has a small separate
+tree at the north end.
+
+Flops and clock buffers are LVT. SLVT is used only where timing repair needs
+it, at most 28% of cells. Clock gates (ICG with the scan enable on its test
+input) sit on the wide enabled register banks: the egress FIFO entries, the
+realignment registers and the FIFO place headers.
+
+Power
+-----
+
+- Slices use M1 rails and M5 and M6 straps, with their supply pins on M6. The
+  M5 straps cross the macros' M4 supply stripes.
+- The top adds M7 straps and an M8 and M9 mesh fed from the bump array, and
+  joins each slice's M6 pins from M7.
+- Signals use M1 to M6 in a slice and M1 to M7 at the top.
+- The 2% static IR budget is split between the levels, whose drops add: 0.5%
+  within a slice (3.2 mV at 0.63 V) and 1.5% at the top (9.5 mV).
+- Macro power for IR is 1.6 mW a 256x128, 1.0 a 256x64, 0.6 a 256x32 and 1.2
+  a 64x256. That is 16.6 mW a slice and 19.2 mW for the FIFO macros, 85.6 mW in
+  all. Standard-cell power comes from the workload's activity and is pending.
+
+Scan
+----
+
+Scan is full on both clocks, with chains per clock and per level, stitched by
+placement and balanced within each group. The scan ports are declared in the
+RTL. The flops of every synchronizer (both reset synchronizers and the two in
+``rsq_reg_cdc``, eight in all) are left off the chains and listed in the scan
+report. The slices have no synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Chains
+     - ``scan_in`` bits
+     - Length
+   * - ``rsq_slice``, each copy
+     - ``core_clk``
+     - 4
+     - 4P to 4P + 3
+     - Pending, about 2,100 from the flop count
+   * - ``rsq_top``
+     - ``core_clk``
+     - 6
+     - 16 to 21
+     - Pending, about 2,300 from the flop count
+   * - ``rsq_top``
+     - ``reg_clk``
+     - 1
+     - 22
+     - Pending, under 100
+
+ECO provisions
+--------------
+
+The functional ECO, held back until the fabric supplier approves its skew
+policy, enqueues a late cell into the bucket of ``S`` instead of dropping it,
+and counts it in the same counter. It rewrites the enqueue bucket select that
+addresses the head and tail macros. The base prepares for it:
+
+- The select is a separate module, ``rsq_bucket_select``, kept through synthesis
+  so that its cells can be found by name in the routed slice.
+- The registered late flag from classify is placed beside it.
+- A cluster of spare gates with tied inputs (inverters, NAND2, NOR2, AO22 and
+  OA22) and free placement sites for at least 150 cells are kept next to it.
+- New flops join existing clock leaves and scan chains, since the macros,
+  slice pins, clock tree and top are frozen. The change may add 150 cells and
+  move 400.
+
+The late cell's bucket must lie in [R, R + ``NUM_BUCKETS``). When ``S`` is
+already ``NUM_BUCKETS`` or more past ``R`` (a backlogged port), the bucket of
+``S`` aliases an older one. The ECO must then drop the cell, and the ECO
+specification says which counter counts it. The release already searches only
+up to ``S_r``, so an ECO append to the bucket of ``S`` is safe in the same way
+as any other.
+
+Figures still to be measured
+----------------------------
+
+- Cell counts after synthesis at both levels, and the choice of
+  ``NUM_BUCKETS``
+- The slice and top outlines sized from those counts
+- Hold buffers after clock-tree repair, and the slices' insertion delay
+- Standard-cell power and the static IR drop at each level
+- Scan chain lengths
+- ``egress_gbps`` from the workload run
