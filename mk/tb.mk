@@ -1,0 +1,43 @@
+# TESTBENCH
+TB_DIR := $(BUILD)/tb
+TB_BIN := $(TB_DIR)/obj/Vrsq_tb
+TB_RTL := rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TB_MODELS := $(sort $(wildcard models/*.sv))
+TB_FILES := tb/rsq_model_pkg.sv tb/rsq_bench_pkg.sv tb/rsq_link_partner.sv tb/rsq_egress_sink.sv \
+            tb/rsq_reg_master.sv tb/rsq_tb.sv
+TB_PERIOD := 1.176
+
+.PHONY: tb-build test
+
+tb-build: $(TB_BIN)
+
+$(TB_BIN): $(TB_RTL) $(TB_MODELS) $(TB_FILES)
+	@mkdir -p $(TB_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module rsq_tb \
+	  -Mdir $(TB_DIR)/obj -o Vrsq_tb \
+	  $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
+	  || { tail -30 $(TB_DIR)/build.log; exit 1; }
+
+# The runs are those of the sign-off bench, read from the top's design file.
+test: $(TB_BIN)
+	@passed=0; failed=0; \
+	runs=$$(python3 -c 'import json; print("\n".join(json.load(open("designs/rsq_top.json"))["bench"]["plusargs"]))'); \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(TB_DIR)/$$name.log; \
+	  start=$$(date +%s%N); \
+	  timeout 300 $(TB_BIN) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(awk -v a=$$start -v b=$$(date +%s%N) 'BEGIN { printf "%.1f", (b - a) / 1e9 }'); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    passed=$$((passed + 1)); printf '%-28s PASS %6.1f s\n' "$$name" "$$seconds"; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-28s FAIL %6.1f s  %s\n' "$$name" "$$seconds" \
+	      "$$(grep -m1 'BENCH ERROR\|%Error\|first failing' $$log)"; \
+	  fi; \
+	  grep '^FIGURE' $$log || true; \
+	done <<< "$$runs"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

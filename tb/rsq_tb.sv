@@ -1,0 +1,1635 @@
+module rsq_tb;
+
+  import rsq_model_pkg::*;
+  import rsq_bench_pkg::*;
+
+  localparam real REG_PERIOD = 10.0;
+  localparam real SPEC_PERIOD = 1.176;
+  localparam real SPEC_GBPS = 435.0;
+
+  // CLOCKS
+  real core_period;
+  real reg_phase;
+  logic core_clk;
+  logic reg_clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = SPEC_PERIOD;
+    end
+    core_clk = 1'b0;
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  // reg_clk starts at a random phase, since the two clocks are unrelated.
+  initial begin
+    int seed_value;
+    if (!$value$plusargs("seed=%d", seed_value)) begin
+      seed_value = 1;
+    end
+    reg_phase = 0.5 + 0.037 * real'((seed_value * 37) % 200);
+    reg_clk = 1'b0;
+    #(reg_phase);
+    forever begin
+      #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (auto_time) begin
+      fabric_time <= fabric_time + 16'd1;
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic core_rst_n;
+  logic reg_rst_n;
+  logic fab_valid [4];
+  logic [1:0] fab_link [4];
+  logic fab_sop [4];
+  logic fab_idle [4];
+  logic [511:0] fab_data [4];
+  logic [3:0] fab_credit [4];
+  logic egr_valid [4];
+  logic egr_sop [4];
+  logic [511:0] egr_data [4];
+  logic egr_ready [4];
+  logic reg_req;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [22:0] scan_out;
+
+  initial begin
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
+
+  rsq_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .fab0_valid  (fab_valid[0]),
+    .fab0_link   (fab_link[0]),
+    .fab0_sop    (fab_sop[0]),
+    .fab0_idle   (fab_idle[0]),
+    .fab0_data   (fab_data[0]),
+    .fab0_credit (fab_credit[0]),
+    .fab1_valid  (fab_valid[1]),
+    .fab1_link   (fab_link[1]),
+    .fab1_sop    (fab_sop[1]),
+    .fab1_idle   (fab_idle[1]),
+    .fab1_data   (fab_data[1]),
+    .fab1_credit (fab_credit[1]),
+    .fab2_valid  (fab_valid[2]),
+    .fab2_link   (fab_link[2]),
+    .fab2_sop    (fab_sop[2]),
+    .fab2_idle   (fab_idle[2]),
+    .fab2_data   (fab_data[2]),
+    .fab2_credit (fab_credit[2]),
+    .fab3_valid  (fab_valid[3]),
+    .fab3_link   (fab_link[3]),
+    .fab3_sop    (fab_sop[3]),
+    .fab3_idle   (fab_idle[3]),
+    .fab3_data   (fab_data[3]),
+    .fab3_credit (fab_credit[3]),
+    .egr0_valid  (egr_valid[0]),
+    .egr0_sop    (egr_sop[0]),
+    .egr0_data   (egr_data[0]),
+    .egr0_ready  (egr_ready[0]),
+    .egr1_valid  (egr_valid[1]),
+    .egr1_sop    (egr_sop[1]),
+    .egr1_data   (egr_data[1]),
+    .egr1_ready  (egr_ready[1]),
+    .egr2_valid  (egr_valid[2]),
+    .egr2_sop    (egr_sop[2]),
+    .egr2_data   (egr_data[2]),
+    .egr2_ready  (egr_ready[2]),
+    .egr3_valid  (egr_valid[3]),
+    .egr3_sop    (egr_sop[3]),
+    .egr3_data   (egr_data[3]),
+    .egr3_ready  (egr_ready[3]),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     (23'd0),
+    .scan_out    (scan_out)
+  );
+
+  // LINK PARTNERS, SINKS AND REGISTER MASTER
+  for (genvar g = 0; g < 4; g++) begin : group
+    rsq_link_partner #(.GROUP(g)) u_partner (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .valid      (fab_valid[g]),
+      .link       (fab_link[g]),
+      .sop        (fab_sop[g]),
+      .idle       (fab_idle[g]),
+      .data       (fab_data[g]),
+      .credit     (fab_credit[g])
+    );
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : port
+    rsq_egress_sink #(.PORT(p)) u_sink (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .valid      (egr_valid[p]),
+      .sop        (egr_sop[p]),
+      .data       (egr_data[p]),
+      .ready      (egr_ready[p])
+    );
+  end
+
+  rsq_reg_master u_reg (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // REGISTER ACCESS
+  task automatic read_register(bit [7:0] address, output logic [31:0] value);
+    u_reg.access(1'b0, address, 32'd0, value);
+  endtask
+
+  task automatic write_register(bit [7:0] address, logic [31:0] value);
+    logic [31:0] unused;
+    u_reg.access(1'b1, address, value, unused);
+  endtask
+
+  task automatic expect_register(bit [7:0] address, logic [31:0] expected, logic [31:0] mask, string name);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      bench_error($sformatf("%s (0x%02h) reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                            name, address, value, expected, mask));
+    end
+  endtask
+
+  task automatic read_counters(output rsq_counters c);
+    logic [31:0] value;
+    c = new();
+    read_register(top_register(TOP_DROP_DISABLED), value);
+    c.top_disabled = value;
+    read_register(top_register(TOP_DROP_CREDIT), value);
+    c.top_credit = value;
+    read_register(top_register(TOP_DROP_FRAMING), value);
+    c.top_framing = value;
+    read_register(top_register(TOP_DROP_LOST), value);
+    c.top_lost = value;
+    read_register(top_register(TOP_LOST_EVENTS), value);
+    c.lost_events = value;
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(slice_register(p, SLICE_CELLS_IN), value);
+      c.cells_in[p] = value;
+      read_register(slice_register(p, SLICE_CELLS_OUT), value);
+      c.cells_out[p] = value;
+      read_register(slice_register(p, SLICE_DROP_LATE), value);
+      c.late[p] = value;
+      read_register(slice_register(p, SLICE_DROP_WINDOW), value);
+      c.window[p] = value;
+      read_register(slice_register(p, SLICE_DROP_FULL), value);
+      c.full[p] = value;
+      read_register(slice_register(p, SLICE_DROP_FLUSH), value);
+      c.flush[p] = value;
+      read_register(slice_register(p, SLICE_ECC_SINGLE), value);
+      c.ecc_single[p] = value;
+      read_register(slice_register(p, SLICE_ECC_DOUBLE), value);
+      c.ecc_double[p] = value;
+      read_register(slice_register(p, SLICE_OVERRUNS), value);
+      c.overruns[p] = value;
+    end
+  endtask
+
+  task automatic read_safe_time(output logic [15:0] safe, output bit valid_flag, output bit lost);
+    logic [31:0] value;
+    read_register(top_register(TOP_SAFE_TIME), value);
+    safe = value[15:0];
+    valid_flag = value[16];
+    lost = value[17];
+  endtask
+
+  // Every register reads its reset value after a core reset. SLICE_STATUS bit 2 (no cell stored) is
+  // left out, because an empty slice sets it while the register map gives the reset value as zero.
+  task automatic check_reset_values(bit full_map);
+    expect_register(top_register(TOP_ID), ID_VALUE, '1, "TOP_ID");
+    expect_register(top_register(TOP_LINK_EN), 0, 32'h0000_ffff, "TOP_LINK_EN");
+    expect_register(top_register(TOP_SAFE_TIME), 0, 32'h0003_ffff, "TOP_SAFE_TIME");
+    expect_register(top_register(TOP_LINK_VALID), 0, 32'h0000_ffff, "TOP_LINK_VALID");
+    for (int r = TOP_DROP_DISABLED; r <= TOP_LOST_EVENTS; r++) begin
+      if (full_map || r == TOP_DROP_DISABLED || r == TOP_LOST_EVENTS) begin
+        expect_register(top_register(5'(r)), 0, '1, $sformatf("top register 0x%02h", r));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (full_map || p == 0) begin
+        expect_register(slice_register(p, SLICE_CTRL), 0, 32'h3, $sformatf("SLICE_CTRL %0d", p));
+        expect_register(slice_register(p, SLICE_STATUS), 0, 32'hffff_fffb, $sformatf("SLICE_STATUS %0d", p));
+        for (int r = SLICE_CELLS_IN; r <= SLICE_OVERRUNS; r++) begin
+          if (full_map || r == SLICE_CELLS_IN || r == SLICE_CELLS_OUT) begin
+            expect_register(slice_register(p, 5'(r)), 0, '1, $sformatf("slice %0d register 0x%02h", p, r));
+          end
+        end
+      end
+    end
+  endtask
+
+  // RESETS
+  function automatic real random_fraction();
+    return real'(5 + $urandom_range(90)) / 100.0;
+  endfunction
+
+  task automatic assert_core_reset();
+    core_rst_n = 1'b0;
+    model.core_reset();
+    for (int l = 0; l < LINKS; l++) begin
+      generate_on[l] = 0;
+      link_items[l].delete();
+    end
+  endtask
+
+  task automatic release_core_reset();
+    core_rst_n = 1'b1;
+  endtask
+
+  // Asserts at a random point of a core_clk cycle and releases after exactly the given number of
+  // rising edges, at a random point of the next cycle.
+  task automatic core_reset_pulse(int edges_in_reset);
+    @(posedge core_clk);
+    #(core_period * random_fraction());
+    assert_core_reset();
+    repeat (edges_in_reset) @(posedge core_clk);
+    #(core_period * random_fraction());
+    release_core_reset();
+  endtask
+
+  task automatic reg_reset_pulse(int edges_in_reset);
+    @(posedge reg_clk);
+    #(REG_PERIOD * random_fraction());
+    reg_rst_n = 1'b0;
+    repeat (edges_in_reset) @(posedge reg_clk);
+    #(REG_PERIOD * random_fraction());
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_now(int edges_in_reset);
+    reg_rst_n = 1'b0;
+    repeat (edges_in_reset) @(posedge reg_clk);
+    #(REG_PERIOD * random_fraction());
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_now(int edges_in_reset);
+    assert_core_reset();
+    repeat (edges_in_reset) @(posedge core_clk);
+    #(core_period * random_fraction());
+    release_core_reset();
+  endtask
+
+  // LINK CONTROL
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  function automatic bit [15:0] latest_link_time();
+    bit [15:0] t;
+    t = link_time[0];
+    for (int l = 1; l < LINKS; l++) begin
+      t = later_time(t, link_time[l]);
+    end
+    return t;
+  endfunction
+
+  function automatic void set_link_time(int l, bit [15:0] t);
+    if (time_difference(t, link_time[l]) < 0) begin
+      bench_error($sformatf("bench fault: link %0d time set back from %0d to %0d", l, link_time[l], t));
+    end
+    link_time[l] = t;
+  endfunction
+
+  // Link times stop following fabric_time and are set by the test.
+  function automatic bit [15:0] manual_time(int ahead);
+    bit [15:0] t;
+    auto_time = 0;
+    t = 16'(latest_link_time() + 16'(ahead));
+    for (int l = 0; l < LINKS; l++) begin
+      link_time[l] = t;
+    end
+    return t;
+  endfunction
+
+  function automatic void set_times_except(int skip_a, int skip_b, bit [15:0] t);
+    for (int l = 0; l < LINKS; l++) begin
+      if (l != skip_a && l != skip_b) begin
+        set_link_time(l, t);
+      end
+    end
+  endfunction
+
+  function automatic void resume_auto_time();
+    for (int l = 0; l < LINKS; l++) begin
+      skew[l] = 0;
+    end
+    fabric_time = 16'(latest_link_time() + 16'd1);
+    auto_time = 1;
+  endfunction
+
+  function automatic void traffic(int load_percent, bit [3:0] ports, bit [15:0] link_mask);
+    // a free bus cycle starts a cell with probability q, so cells fill 2q/(1+q) of the bus
+    real load;
+    load = real'(load_percent) / 100.0;
+    generate_load = int'(1000.0 * load / (2.0 - load));
+    if (generate_load > 1000) begin
+      generate_load = 1000;
+    end
+    generate_ports = ports;
+    for (int l = 0; l < LINKS; l++) begin
+      generate_on[l] = link_mask[l];
+    end
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int l = 0; l < LINKS; l++) begin
+      generate_on[l] = 0;
+    end
+  endfunction
+
+  function automatic void send_cell(int l, bit [15:0] t, int port, bit at_link_time = 0,
+                                    bit discard = 0, bit breach = 0, bit ecc_double = 0);
+    link_item_t it;
+    it.kind = ITEM_CELL;
+    it.time_value = t;
+    it.port = port;
+    it.at_link_time = at_link_time;
+    it.breach = breach;
+    it.discard = discard;
+    it.ecc_double = ecc_double;
+    link_items[l].push_back(it);
+  endfunction
+
+  function automatic void send_item(int l, int kind, bit [15:0] t = 0, bit at_link_time = 1);
+    link_item_t it;
+    it.kind = kind;
+    it.time_value = t;
+    it.port = 0;
+    it.at_link_time = at_link_time;
+    it.breach = 0;
+    it.discard = 0;
+    it.ecc_double = 0;
+    link_items[l].push_back(it);
+  endfunction
+
+  function automatic bit items_pending();
+    for (int l = 0; l < LINKS; l++) begin
+      if (link_items[l].size() != 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_items_sent(int limit = 5000);
+    int waited;
+    waited = 0;
+    while (items_pending()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error("directed beats were not all sent (links without credit)");
+        for (int l = 0; l < LINKS; l++) begin
+          link_items[l].delete();
+        end
+        return;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_credits_full(int limit, string where);
+    int waited;
+    bit full;
+    waited = 0;
+    do begin
+      full = 1;
+      for (int l = 0; l < LINKS; l++) begin
+        if (credits[l] != 16) begin
+          full = 0;
+        end
+      end
+      if (!full) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end while (!full && waited < limit);
+    if (!full) begin
+      for (int l = 0; l < LINKS; l++) begin
+        if (credits[l] != 16) begin
+          bench_error($sformatf("%s: link %0d holds %0d credits, expected 16", where, l, credits[l]));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_safe_valid(string where);
+    logic [15:0] safe;
+    bit valid_flag;
+    bit lost;
+    for (int i = 0; i < 40; i++) begin
+      read_safe_time(safe, valid_flag, lost);
+      if (valid_flag && !lost) begin
+        return;
+      end
+    end
+    bench_error($sformatf("%s: the safe time did not become valid", where));
+  endtask
+
+  task automatic expect_safe_time(bit [15:0] expected, string where);
+    logic [15:0] safe;
+    bit valid_flag;
+    bit lost;
+    read_safe_time(safe, valid_flag, lost);
+    if (!valid_flag || lost || safe != expected) begin
+      bench_error($sformatf("%s: TOP_SAFE_TIME shows %0d (valid %0d, lost %0d), expected %0d valid",
+                            where, safe, valid_flag, lost, expected));
+    end
+  endtask
+
+  // Waits until every deliverable cell is out, or until no cell has left for a while.
+  task automatic wait_delivered(int limit, int settle = 1500);
+    int waited;
+    waited = 0;
+    while (model.outstanding_deliverable() != 0 && waited < limit
+           && (waited < settle || cycle - model.last_delivery_cycle < settle)) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+  endtask
+
+  // START AND FINISH
+  task automatic start_block(bit [15:0] start_time, bit [15:0] enable_mask);
+    fabric_time = start_time;
+    for (int l = 0; l < LINKS; l++) begin
+      link_time[l] = 16'(start_time - 16'(skew[l]));
+    end
+    repeat (48) @(posedge core_clk);
+    #(core_period * random_fraction());
+    reg_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(core_period * random_fraction());
+    release_core_reset();
+    wait_cycles(40);
+    wait_credits_full(200, "after power-on reset");
+    expect_register(top_register(TOP_ID), ID_VALUE, '1, "TOP_ID");
+    write_register(top_register(TOP_LINK_EN), 32'(enable_mask));
+    if (enable_mask != 0) begin
+      wait_safe_valid("start");
+    end
+  endtask
+
+  task automatic drain(int limit = 30000);
+    stop_traffic();
+    wait_items_sent();
+    for (int p = 0; p < PORTS; p++) begin
+      ready_mode[p] = READY_HIGH;
+    end
+    resume_auto_time();
+    wait_cycles(400);
+    wait_delivered(limit);
+    wait_credits_full(3000, "after the run");
+  endtask
+
+  // Every cell sent was delivered or is counted by exactly one drop counter.
+  task automatic check_accounting(bit expect_no_drops, output rsq_counters c);
+    logic [31:0] status;
+    read_counters(c);
+    $display("counters: %s", c.summary());
+    if (model.outstanding_count() != c.total_drops()) begin
+      bench_error($sformatf("%0d cells sent in this epoch are neither delivered nor lost, but the drop counters add up to %0d",
+                            model.outstanding_count(), c.total_drops()));
+    end
+    if (expect_no_drops && (c.total_drops() != 0 || model.outstanding_count() != 0)) begin
+      bench_error($sformatf("drops where none are expected: %s", c.summary()));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (c.cells_out[p] != model.delivered_on_port[p]) begin
+        bench_error($sformatf("SLICE_CELLS_OUT %0d reads %0d, but %0d cells were delivered",
+                              p, c.cells_out[p], model.delivered_on_port[p]));
+      end
+      if (c.cells_in[p] != c.cells_out[p]) begin
+        bench_error($sformatf("slice %0d stored %0d cells and sent %0d after draining",
+                              p, c.cells_in[p], c.cells_out[p]));
+      end
+      read_register(slice_register(p, SLICE_STATUS), status);
+      if (status[2:0] != 3'b100) begin
+        bench_error($sformatf("SLICE_STATUS %0d reads 0x%08h after draining, expected empty and no overrun",
+                              p, status));
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("first failing check: %s", first_error);
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  endtask
+
+  // THROUGHPUT
+  task automatic measure_rate(int window, output real lowest_gbps, input string name);
+    longint start_beats [PORTS];
+    real gbps;
+    for (int p = 0; p < PORTS; p++) begin
+      start_beats[p] = beats_moved[p];
+    end
+    wait_cycles(window);
+    lowest_gbps = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      gbps = real'(beats_moved[p] - start_beats[p]) * 512.0 / (real'(window) * core_period);
+      $display("%s port %0d: %0d beats in %0d cycles, %0.1f Gb/s", name, p,
+               beats_moved[p] - start_beats[p], window, gbps);
+      if (gbps < lowest_gbps) begin
+        lowest_gbps = gbps;
+      end
+    end
+  endtask
+
+  // TESTS
+  // COMMON TEST STEPS
+  // Moves the chosen links' times forward by one tick a cycle until they reach the target.
+  task automatic advance_times(bit [15:0] target, int skip_a = -1, int skip_b = -1);
+    bit moved;
+    do begin
+      moved = 0;
+      for (int l = 0; l < LINKS; l++) begin
+        if (l != skip_a && l != skip_b && time_difference(target, link_time[l]) > 0) begin
+          link_time[l] = link_time[l] + 16'd1;
+          moved = 1;
+        end
+      end
+      @(posedge core_clk);
+    end while (moved);
+  endtask
+
+  function automatic void random_skews(int largest);
+    for (int l = 0; l < LINKS; l++) begin
+      skew[l] = $urandom_range(largest);
+    end
+  endfunction
+
+  task automatic expect_counter(bit [7:0] address, longint expected, string name);
+    expect_register(address, 32'(expected), '1, name);
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    real lowest;
+    rsq_counters c;
+    random_skews(6);
+    start_block(16'($urandom), 16'hffff);
+    traffic(100, 4'hf, 16'hffff);
+    wait_cycles(2500);
+    measure_rate(10000, lowest, "workload");
+    $display("FIGURE egress_gbps %0.1f", lowest);
+    drain();
+    check_accounting(0, c);
+  endtask
+
+  // 92% LOAD, THEN ONE CELL PER BUCKET
+  task automatic test_load92();
+    real lowest;
+    rsq_counters c;
+    random_skews(4);
+    start_block(16'($urandom), 16'hffff);
+    traffic(92, 4'hf, 16'hffff);
+    wait_cycles(8000);
+    stop_traffic();
+    wait_cycles(400);
+    wait_delivered(6000);
+    if (model.outstanding_count() != 0) begin
+      bench_error($sformatf("92%% load: %0d cells were not delivered", model.outstanding_count()));
+    end
+
+    // Destinations rotate so that every timestamp holds at most one cell per port.
+    for (int l = 0; l < LINKS; l++) begin
+      skew[l] = 0;
+    end
+    dest_mode = DEST_ROTATE;
+    traffic(100, 4'hf, 16'hffff);
+    wait_cycles(2500);
+    measure_rate(6000, lowest, "one cell per bucket");
+    $display("FIGURE bucket_gbps %0.1f", lowest);
+    if (lowest * core_period < SPEC_GBPS * SPEC_PERIOD) begin
+      bench_error($sformatf("one cell per bucket: the slowest port moved %0.1f Gb/s, below one cell every two cycles",
+                            lowest));
+    end
+    drain();
+    dest_mode = DEST_RANDOM;
+    check_accounting(1, c);
+  endtask
+
+  // RANDOM EGRESS READY
+  task automatic test_ready();
+    rsq_counters c;
+    random_skews(8);
+    start_block(16'($urandom), 16'hffff);
+    traffic(60, 4'hf, 16'hffff);
+    for (int phase = 0; phase < 16; phase++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        ready_mode[p] = READY_RANDOM;
+        ready_percent[p] = 55 + $urandom_range(45);
+      end
+      if (phase % 4 == 3) begin
+        ready_mode[$urandom_range(3)] = READY_LOW;
+      end
+      wait_cycles(500);
+    end
+    drain();
+    check_accounting(0, c);
+  endtask
+
+  // EGRESS HELD BACK INTO OVERRUN
+  task automatic test_overrun();
+    rsq_counters c;
+    logic [31:0] status;
+    longint low_start;
+    longint raise_cycle;
+    int old_cells;
+    bit newer_seen;
+    logic [15:0] last_old;
+    logic [15:0] last_new;
+    random_skews(4);
+    start_block(16'($urandom), 16'hffff);
+    traffic(30, 4'hf, 16'hffff);
+    wait_cycles(1000);
+
+    ready_mode[0] = READY_LOW;
+    model.reorder_allowed[0] = 1;
+    low_start = cycle;
+    wait_cycles(20000);
+    read_register(slice_register(0, SLICE_STATUS), status);
+    if (status[2:0] != 3'b011) begin
+      bench_error($sformatf("SLICE_STATUS 0 reads 0x%08h with port 0 held for 20000 cycles, expected overrun, flushing and cells stored",
+                            status));
+    end
+    expect_counter(slice_register(0, SLICE_OVERRUNS), 1, "SLICE_OVERRUNS 0 while held");
+    while (cycle - low_start < 40000) begin
+      wait_cycles(64);
+    end
+
+    model.log_enabled[0] = 1;
+    raise_cycle = cycle;
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(3000);
+    drain();
+
+    // The cells held in the slice leave first and in order, with no newer cell among them. Old and
+    // new cells lie about 40000 ticks apart, past the reach of a signed 16-bit comparison, so each
+    // group is ordered on its own.
+    old_cells = 0;
+    newer_seen = 0;
+    foreach (model.delivery_log[0][i]) begin
+      rsq_cell d;
+      d = model.delivery_log[0][i];
+      if (d.sent_cycle >= raise_cycle) begin
+        if (newer_seen && time_difference(d.timestamp, last_new) < 0) begin
+          bench_error($sformatf("port 0 delivered timestamp %0d after %0d once the overrun ended", d.timestamp, last_new));
+        end
+        newer_seen = 1;
+        last_new = d.timestamp;
+      end else begin
+        if (newer_seen) begin
+          bench_error($sformatf("port 0 delivered link %0d cell %0d, sent before the port was released, after newer cells",
+                                d.link, d.serial));
+        end
+        if (old_cells != 0 && time_difference(d.timestamp, last_old) < 0) begin
+          bench_error($sformatf("port 0 released timestamp %0d after %0d from the overrun", d.timestamp, last_old));
+        end
+        old_cells++;
+        last_old = d.timestamp;
+      end
+    end
+    if (old_cells == 0) begin
+      bench_error("port 0 delivered none of the cells that it held during the overrun");
+    end
+    check_accounting(0, c);
+    if (c.overruns[0] != 1) begin
+      bench_error($sformatf("SLICE_OVERRUNS 0 reads %0d, expected 1", c.overruns[0]));
+    end
+    for (int p = 1; p < PORTS; p++) begin
+      if (c.overruns[p] != 0 || c.slice_drops(p) != 0) begin
+        bench_error($sformatf("port %0d dropped cells or overran while only port 0 was held", p));
+      end
+    end
+  endtask
+
+  // SILENT LINK INTO THE LOST-TIME STATE
+  task automatic test_lost();
+    rsq_counters c;
+    logic [31:0] value;
+    logic [31:0] events_at_resume;
+    logic [15:0] safe;
+    bit valid_flag;
+    bit lost;
+    bit settled;
+    longint silent_start;
+    longint resume_cycle;
+    random_skews(4);
+    start_block(16'($urandom), 16'hffff);
+    traffic(50, 4'hf, 16'hffff);
+    wait_cycles(1000);
+
+    // Link 12 keeps only idle words, so its time runs past the safe time held by silent link 9.
+    // Links with cells held in the top keep their time at the oldest of them and cannot do that.
+    generate_on[12] = 0;
+    wait_cycles(300);
+    for (int p = 0; p < PORTS; p++) begin
+      model.reorder_allowed[p] = 1;
+    end
+    silent[9] = 1;
+    generate_on[9] = 0;
+    silent_start = cycle;
+    wait_cycles(3000);
+    read_register(top_register(TOP_LOST_EVENTS), value);
+    if (value == 0) begin
+      bench_error("TOP_LOST_EVENTS is zero with link 9 silent and link 12 idle for 3000 cycles");
+    end
+    read_safe_time(safe, valid_flag, lost);
+    if (valid_flag) begin
+      bench_error("the safe time is valid while enabled link 9 has been silent since the lost-time state");
+    end
+    read_register(top_register(TOP_LINK_VALID), value);
+    if (value[9]) begin
+      bench_error("TOP_LINK_VALID shows silent link 9 with a valid time");
+    end
+    while (cycle - silent_start < 40000) begin
+      wait_cycles(64);
+    end
+
+    write_register(top_register(TOP_LINK_EN), 32'hfdff);
+    settled = 0;
+    events_at_resume = 0;
+    for (int attempt = 0; attempt < 20 && !settled; attempt++) begin
+      wait_cycles(500);
+      read_safe_time(safe, valid_flag, lost);
+      if (valid_flag && !lost) begin
+        read_register(top_register(TOP_LOST_EVENTS), events_at_resume);
+        wait_cycles(1500);
+        read_safe_time(safe, valid_flag, lost);
+        read_register(top_register(TOP_LOST_EVENTS), value);
+        settled = valid_flag && !lost && value == events_at_resume;
+      end
+    end
+    if (!settled) begin
+      bench_error("the safe time did not settle after silent link 9 was disabled");
+    end
+    read_safe_time(safe, valid_flag, lost);
+    $display("traffic resumes with the safe time at %0d (valid %0d, lost %0d), %0d lost-time events",
+             safe, valid_flag, lost, events_at_resume);
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(slice_register(p, SLICE_STATUS), value);
+      $display("slice %0d status 0x%08h", p, value);
+    end
+    resume_cycle = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      model.reorder_allowed[p] = 0;
+    end
+    generate_on[12] = 1;
+    wait_cycles(3000);
+    drain();
+    if (model.outstanding_sent_since(resume_cycle) != 0) begin
+      bench_error($sformatf("%0d cells sent after the lost-time state ended were not delivered",
+                            model.outstanding_sent_since(resume_cycle)));
+    end
+    expect_counter(top_register(TOP_LOST_EVENTS), events_at_resume, "TOP_LOST_EVENTS after traffic resumed");
+    check_accounting(0, c);
+  endtask
+
+  // LINK ENABLE, CREDIT BREACH AND FRAMING
+  task automatic test_links();
+    rsq_counters c;
+    logic [31:0] value;
+    bit [15:0] t;
+    longint pulses;
+    start_block(16'($urandom), 16'hffff);
+    traffic(30, 4'hf, 16'hffff);
+    wait_cycles(1000);
+
+    // register map
+    expect_register(top_register(TOP_LINK_EN), 32'hffff, 32'hffff, "TOP_LINK_EN");
+    write_register(top_register(TOP_ID), 32'h0);
+    expect_register(top_register(TOP_ID), ID_VALUE, '1, "TOP_ID after a write");
+    write_register(top_register(5'h1f), 32'h0);
+    write_register(slice_register(1, 5'h1f), 32'hffff_ffff);
+    expect_register(top_register(TOP_LINK_EN), 32'hffff, 32'hffff, "TOP_LINK_EN after a write to an unused address");
+    expect_register(top_register(5'h09), 0, '1, "unused top address 0x09");
+    expect_register(top_register(5'h1f), 0, '1, "unused top address 0x1f");
+    expect_register(slice_register(2, 5'h0b), 0, '1, "unused slice address 0x0b");
+    expect_register(slice_register(1, 5'h1f), 0, '1, "unused slice address 0x1f");
+    expect_register(8'ha0, 0, '1, "unused block 5");
+    expect_register(8'he3, 0, '1, "unused block 7");
+
+    // cells on a disabled link are discarded and counted, and their credits come back
+    generate_on[5] = 0;
+    wait_cycles(200);
+    write_register(top_register(TOP_LINK_EN), 32'hffdf);
+    for (int i = 0; i < 6; i++) begin
+      send_cell(5, 0, $urandom_range(3), 1, 1);
+    end
+    wait_items_sent();
+    wait_cycles(300);
+    if (credits[5] != 16) begin
+      bench_error($sformatf("link 5 holds %0d credits after its cells were discarded", credits[5]));
+    end
+    expect_counter(top_register(TOP_DROP_DISABLED), 6, "TOP_DROP_DISABLED after six cells on a disabled link");
+    model.forget_discards();
+    write_register(top_register(TOP_DROP_DISABLED), 32'h0);
+    expect_counter(top_register(TOP_DROP_DISABLED), 0, "TOP_DROP_DISABLED after a clearing write");
+
+    // the link carries cells again once enabled
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+    for (int i = 0; i < 6; i++) begin
+      send_cell(5, 0, $urandom_range(3), 1);
+    end
+    wait_items_sent();
+    wait_cycles(400);
+    if (model.outstanding_on_link(5) != 0) begin
+      bench_error("link 5 cells were not delivered after the link was enabled again");
+    end
+
+    // A disabled link's later credits wait for those of its cells held in the top.
+    stop_traffic();
+    wait_cycles(300);
+    t = manual_time(8);
+    wait_cycles(80);
+    expect_safe_time(t, "all links at one time");
+    expect_register(top_register(TOP_LINK_VALID), 32'hffff, 32'hffff, "TOP_LINK_VALID with every link reporting");
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(slice_register(p, SLICE_STATUS), value);
+      if (value[2:0] != 3'b100 || time_difference(t, value[31:16]) < 0 || time_difference(t, value[31:16]) > 255) begin
+        bench_error($sformatf("SLICE_STATUS %0d reads 0x%08h with the slice empty and the safe time at %0d",
+                              p, value, t));
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      send_cell(5, 16'(t + 300 + i), 2);
+    end
+    wait_items_sent();
+    wait_cycles(20);
+    pulses = credit_pulses[5];
+    write_register(top_register(TOP_LINK_EN), 32'hffdf);
+    send_cell(5, 0, 1, 1, 1);
+    send_cell(5, 0, 3, 1, 1);
+    wait_items_sent();
+    wait_cycles(200);
+    if (credit_pulses[5] != pulses) begin
+      bench_error("link 5 got a credit back for a discarded cell while its earlier cells were held in the top");
+    end
+    advance_times(16'(t + 400), 5);
+    wait_cycles(300);
+    if (credit_pulses[5] != pulses + 5) begin
+      bench_error($sformatf("link 5 got %0d credits back, expected 5", credit_pulses[5] - pulses));
+    end
+    if (model.outstanding_on_link(5) != 0) begin
+      bench_error("cells held in the top for disabled link 5 were not delivered");
+    end
+
+    // DR-12: the other links run ahead while a disabled link still has cells queued for a busy port
+    t = 16'(t + 400);
+    set_link_time(5, t);
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+    wait_cycles(60);
+    for (int l = 0; l < LINKS; l++) begin
+      if (l != 5) begin
+        for (int i = 0; i < 16; i++) begin
+          send_cell(l, 16'(t + 100), 2);
+        end
+      end
+    end
+    while (link_items[4].size() + link_items[6].size() + link_items[7].size() != 0) begin
+      @(posedge core_clk);
+    end
+    for (int i = 0; i < 13; i++) begin
+      send_cell(5, 16'(t + ((i < 10) ? 0 : i - 10)), 2);
+    end
+    while (link_items[5].size() != 0) begin
+      @(posedge core_clk);
+    end
+    write_register(top_register(TOP_LINK_EN), 32'hffdf);
+    wait_cycles(1200);
+    if (model.outstanding_on_link(5) != 0) begin
+      bench_error("cells of link 5 queued when it was disabled were not delivered");
+    end
+    advance_times(16'(t + 150), 5);
+    wait_cycles(400);
+    expect_counter(slice_register(2, SLICE_DROP_LATE), 0, "SLICE_DROP_LATE 2 after disabling a link with cells queued");
+
+    // credit breach: sixteen cells held in the top, then one more without a credit
+    t = 16'(t + 150);
+    set_link_time(5, t);
+    for (int i = 0; i < 16; i++) begin
+      send_cell(6, 16'(t + 600), 1);
+    end
+    wait_items_sent();
+    wait_cycles(20);
+    pulses = credit_pulses[6];
+    send_cell(6, 16'(t + 600), 1, 0, 0, 1);
+    wait_items_sent();
+    wait_cycles(200);
+    if (credit_pulses[6] != pulses) begin
+      bench_error("link 6 got a credit back while its sixteen cells were held in the top");
+    end
+    advance_times(16'(t + 700), 6);
+    wait_cycles(500);
+    if (credits[6] != 16) begin
+      bench_error($sformatf("link 6 holds %0d credits after its held cells left, expected 16", credits[6]));
+    end
+    if (model.outstanding_on_link(6) != 0) begin
+      bench_error("the cells of link 6 held in the top were not delivered");
+    end
+    expect_counter(top_register(TOP_DROP_CREDIT), 1, "TOP_DROP_CREDIT after one credit breach");
+
+    // framing errors on link 10, then a good cell
+    t = 16'(t + 700);
+    set_link_time(6, t);
+    wait_cycles(40);
+    send_item(10, ITEM_IDLE);
+    send_item(10, ITEM_LONE_SECOND);
+    send_item(10, ITEM_IDLE);
+    send_item(10, ITEM_HALF);
+    send_item(10, ITEM_IDLE);
+    send_item(10, ITEM_SOP_IDLE);
+    send_item(10, ITEM_IDLE);
+    send_cell(10, t, 3);
+    wait_items_sent();
+    wait_cycles(300);
+    expect_counter(top_register(TOP_DROP_FRAMING), 3, "TOP_DROP_FRAMING after three framing errors");
+    if (credits[10] != 16) begin
+      bench_error($sformatf("link 10 holds %0d credits after its framing errors, expected 16", credits[10]));
+    end
+    if (model.outstanding_on_link(10) != 0) begin
+      bench_error("the good cell of link 10 after its framing errors was not delivered");
+    end
+
+    // every link back to random traffic
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+    resume_auto_time();
+    traffic(40, 4'hf, 16'hffff);
+    wait_cycles(1500);
+    drain();
+    check_accounting(0, c);
+    if (c.top_disabled != 2 || c.top_credit != 1 || c.top_framing != 3 || c.top_lost != 0) begin
+      bench_error($sformatf("top drop counters differ from the two disabled, one breach and three framing drops sent since the clear: %s",
+                            c.summary()));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (c.slice_drops(p) != 0) begin
+        bench_error($sformatf("slice %0d dropped cells in the link test", p));
+      end
+    end
+  endtask
+
+  // WRAP, LATE, WINDOW, FULL AND ECC
+  task automatic test_drops();
+    rsq_counters c;
+    logic [31:0] value;
+    bit [15:0] t;
+    longint delivered_before;
+    longint full_drops;
+    random_skews(5);
+    start_block(16'(16'hffff - 16'd2400), 16'hffff);
+
+    // traffic across the wrap at 65535
+    traffic(80, 4'hf, 16'hffff);
+    wait_cycles(4000);
+    stop_traffic();
+    wait_cycles(400);
+    wait_delivered(4000);
+    if (model.outstanding_count() != 0) begin
+      bench_error($sformatf("%0d cells sent across the timestamp wrap were not delivered", model.outstanding_count()));
+    end
+
+    // late cells: link 3 comes back behind the safe time
+    t = manual_time(5);
+    wait_cycles(60);
+    expect_safe_time(t, "all links at one time");
+    write_register(top_register(TOP_LINK_EN), 32'hfff7);
+    set_times_except(3, -1, 16'(t + 50));
+    wait_cycles(60);
+    expect_safe_time(16'(t + 50), "link 3 disabled, the others ahead");
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+    wait_cycles(30);
+    send_cell(3, 16'(t + 10), 1);
+    send_cell(3, 16'(t + 20), 1);
+    send_cell(3, 16'(t + 30), 1);
+    send_cell(3, 16'(t + 50), 1);
+    wait_items_sent();
+    wait_cycles(200);
+    expect_counter(slice_register(1, SLICE_DROP_LATE), 3, "SLICE_DROP_LATE 1 after three cells behind the safe time");
+    if (model.is_outstanding(last_cell[3])) begin
+      bench_error("a cell stamped with the safe time itself was not delivered");
+    end
+
+    // window: port 2 held, the safe time moves 300 past the oldest stored bucket
+    t = 16'(t + 60);
+    set_times_except(-1, -1, t);
+    wait_cycles(60);
+    ready_mode[2] = READY_LOW;
+    wait_cycles(4);
+    for (int i = 0; i < 10; i++) begin
+      send_cell(0, t, 2);
+    end
+    wait_items_sent();
+    wait_cycles(100);
+    advance_times(16'(t + 300));
+    wait_cycles(60);
+    send_cell(0, 16'(t + 300), 2);
+    send_cell(0, 16'(t + 300), 2);
+    wait_items_sent();
+    wait_cycles(100);
+    expect_counter(slice_register(2, SLICE_DROP_WINDOW), 2, "SLICE_DROP_WINDOW 2 after two cells past the window");
+    ready_mode[2] = READY_HIGH;
+    wait_cycles(200);
+
+    // full: port 3 held while 304 cells of one timestamp arrive
+    t = 16'(t + 340);
+    advance_times(t);
+    wait_cycles(60);
+    ready_mode[3] = READY_LOW;
+    wait_cycles(4);
+    delivered_before = model.delivered_on_port[3];
+    for (int l = 0; l < LINKS; l++) begin
+      for (int i = 0; i < 19; i++) begin
+        send_cell(l, t, 3);
+      end
+    end
+    wait_items_sent(4000);
+    wait_cycles(200);
+    read_register(slice_register(3, SLICE_DROP_FULL), value);
+    full_drops = value;
+    if (full_drops == 0 || full_drops > 304 - 256) begin
+      bench_error($sformatf("SLICE_DROP_FULL 3 reads %0d after 304 cells into a held port, expected 1 to 48", full_drops));
+    end
+    ready_mode[3] = READY_HIGH;
+    wait_cycles(1200);
+    if (model.delivered_on_port[3] - delivered_before + full_drops != 304) begin
+      bench_error($sformatf("port 3 delivered %0d of 304 cells and dropped %0d as full",
+                            model.delivered_on_port[3] - delivered_before, full_drops));
+    end
+
+    // ECC: a single error on slice 1, then a double error replacing a pending single on slice 2
+    t = 16'(t + 40);
+    advance_times(t);
+    wait_cycles(40);
+    write_register(slice_register(1, SLICE_CTRL), 32'h1);
+    expect_register(slice_register(1, SLICE_CTRL), 32'h1, 32'h3, "SLICE_CTRL 1 with a single error pending");
+    send_cell(4, t, 1);
+    wait_items_sent();
+    wait_cycles(100);
+    expect_counter(slice_register(1, SLICE_ECC_SINGLE), 1, "SLICE_ECC_SINGLE 1 after one injected error");
+    expect_counter(slice_register(1, SLICE_ECC_DOUBLE), 0, "SLICE_ECC_DOUBLE 1 after a single injected error");
+    expect_register(slice_register(1, SLICE_CTRL), 0, 32'h3, "SLICE_CTRL 1 after its error was used");
+    write_register(slice_register(2, SLICE_CTRL), 32'h1);
+    write_register(slice_register(2, SLICE_CTRL), 32'h2);
+    expect_register(slice_register(2, SLICE_CTRL), 32'h2, 32'h3, "SLICE_CTRL 2 after the pending injection was replaced");
+    send_cell(8, t, 2, 0, 0, 0, 1);
+    wait_items_sent();
+    wait_cycles(100);
+    expect_counter(slice_register(2, SLICE_ECC_DOUBLE), 1, "SLICE_ECC_DOUBLE 2 after one injected double error");
+    expect_counter(slice_register(2, SLICE_ECC_SINGLE), 0, "SLICE_ECC_SINGLE 2 after a replaced single injection");
+    expect_register(slice_register(2, SLICE_CTRL), 0, 32'h3, "SLICE_CTRL 2 after its error was used");
+    write_register(slice_register(1, SLICE_ECC_SINGLE), 32'h1234);
+    expect_counter(slice_register(1, SLICE_ECC_SINGLE), 0, "SLICE_ECC_SINGLE 1 after a clearing write");
+
+    // random traffic again, then the totals
+    resume_auto_time();
+    traffic(50, 4'hf, 16'hffff);
+    wait_cycles(1000);
+    drain();
+    check_accounting(0, c);
+    for (int p = 0; p < PORTS; p++) begin
+      if (c.late[p] != ((p == 1) ? 3 : 0) || c.window[p] != ((p == 2) ? 2 : 0)
+          || c.full[p] != ((p == 3) ? full_drops : 0) || c.flush[p] != 0) begin
+        bench_error($sformatf("slice %0d drop counters differ from the drops sent", p));
+      end
+      if (c.ecc_double[p] != ((p == 2) ? 1 : 0) || c.ecc_single[p] != 0) begin
+        bench_error($sformatf("slice %0d ECC counters read single %0d, double %0d", p, c.ecc_single[p], c.ecc_double[p]));
+      end
+    end
+    if (c.top_disabled + c.top_credit + c.top_framing + c.top_lost != 0) begin
+      bench_error("the top dropped cells in the drop test");
+    end
+  endtask
+
+  // BURST, RELEASE RACES AND BUS REALIGNMENT
+  task automatic test_burst();
+    rsq_counters c;
+    bit [15:0] t;
+    int busy_link;
+    longint phase_start;
+    start_block(16'($urandom), 16'hffff);
+    traffic(40, 4'hf, 16'hffff);
+    wait_cycles(600);
+
+    // sixteen cells from every link to port 0, then link 7 runs 400 ahead to port 1
+    stop_traffic();
+    wait_cycles(200);
+    phase_start = cycle;
+    t = link_time[0];
+    for (int l = 0; l < LINKS; l++) begin
+      for (int i = 0; i < 16; i++) begin
+        send_cell(l, 0, 0, 1);
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      send_cell(7, 16'(t + 400), 1);
+    end
+    traffic(30, 4'b1110, 16'hff7f);
+    wait_cycles(2500);
+    stop_traffic();
+    wait_items_sent();
+    wait_cycles(400);
+    wait_delivered(3000);
+    if (model.outstanding_sent_since(phase_start) != 0) begin
+      bench_error($sformatf("%0d cells of the port 0 burst test were not delivered",
+                            model.outstanding_sent_since(phase_start)));
+    end
+
+    // DR-01: link 0 alone jumps its time just after a cell
+    phase_start = cycle;
+    write_register(top_register(TOP_LINK_EN), 32'h0001);
+    t = manual_time(4);
+    wait_cycles(40);
+    for (int k = 0; k < 16; k++) begin
+      send_item(0, ITEM_IDLE, t, 0);
+      if (k >= 8) begin
+        send_item(0, ITEM_IDLE, t, 0);
+      end
+      send_cell(0, 16'(t + 1), 0);
+      for (int g = 0; g < k % 8; g++) begin
+        send_item(0, ITEM_IDLE);
+      end
+      send_item(0, ITEM_IDLE, 16'(t + 11), 0);
+      send_cell(0, 16'(t + 11), 0);
+      send_cell(0, 16'(t + 12), 0);
+      wait_items_sent();
+      wait_cycles(40);
+      t = 16'(t + 20);
+    end
+    wait_cycles(100);
+    if (model.outstanding_sent_since(phase_start) != 0) begin
+      bench_error($sformatf("%0d cells of link 0 were not delivered after its time jumped",
+                            model.outstanding_sent_since(phase_start)));
+    end
+    set_times_except(-1, -1, latest_link_time());
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+    wait_cycles(40);
+
+    // DR-02: a cell appended to a bucket while its last cell is popped, in both slot phases
+    phase_start = cycle;
+    t = manual_time(4);
+    wait_cycles(60);
+    for (int k = 0; k < 64; k++) begin
+      int second;
+      second = (k % 4 < 2) ? 9 : 2;
+      if (k % 2 == 1) begin
+        send_item(2, ITEM_IDLE);
+      end
+      send_cell(2, t, 3);
+      for (int g = 0; g < k / 4; g++) begin
+        send_item(second, ITEM_IDLE);
+      end
+      send_cell(second, t, 3);
+      if (k % 3 == 0) begin
+        send_cell(14, t, 3);
+      end
+      wait_items_sent();
+      wait_cycles(30);
+      t = 16'(t + 1);
+      set_times_except(-1, -1, t);
+      wait_cycles(20);
+    end
+    wait_cycles(100);
+    if (model.outstanding_sent_since(phase_start) != 0) begin
+      bench_error($sformatf("%0d cells appended at the end of a bucket were not delivered",
+                            model.outstanding_sent_since(phase_start)));
+    end
+
+    phase_start = cycle;
+
+    // DR-11: a misaligned cell followed by its own link's idle word
+    for (int k = 0; k < 8; k++) begin
+      t = 16'(latest_link_time() + 4);
+      set_times_except(12, -1, 16'(t + 10));
+      send_item(12, ITEM_IDLE, t, 0);
+      for (int g = 0; g < k % 3; g++) begin
+        send_item(12, ITEM_IDLE, t, 0);
+      end
+      send_cell(12, 16'(t + 1), 2);
+      send_item(12, ITEM_IDLE, 16'(t + 5), 0);
+      if (k >= 4) begin
+        send_cell(12, 16'(t + 5), 2);
+      end
+      send_item(12, ITEM_IDLE, 16'(t + 10), 0);
+      wait_items_sent();
+      wait_cycles(60);
+    end
+    wait_cycles(100);
+    if (model.outstanding_sent_since(phase_start) != 0) begin
+      bench_error($sformatf("%0d misaligned cells were not delivered", model.outstanding_sent_since(phase_start)));
+    end
+
+    // DR-10: idle words between back-to-back cells on a FIFO that is being drained
+    resume_auto_time();
+    traffic(50, 4'hf, 16'h0fff);
+    for (int n = 0; n < 400; n++) begin
+      busy_link = $urandom_range(12, 15);
+      if ($urandom_range(3) == 0) begin
+        send_item(busy_link, ITEM_IDLE);
+      end else begin
+        send_cell(busy_link, 0, $urandom_range(3), 1);
+      end
+    end
+    wait_items_sent(8000);
+    wait_cycles(200);
+
+    drain();
+    check_accounting(1, c);
+  endtask
+
+  // CORE RESET ALONE
+  task automatic test_reset_core();
+    rsq_counters c;
+    logic [31:0] value;
+    real release_time;
+    longint sent_before [LINKS];
+    random_skews(5);
+    start_block(16'($urandom), 16'hffff);
+    traffic(70, 4'hf, 16'hffff);
+    wait_cycles(1500 + $urandom_range(500));
+
+    // mid-traffic, with cell beats on the buses and a read waiting through the reset
+    ghost_in_reset = 1;
+    release_time = 1.0e30;
+    fork
+      begin
+        core_reset_pulse(48 + $urandom_range(16));
+        release_time = $realtime;
+      end
+      begin
+        wait (core_rst_n === 1'b0);
+        wait_cycles(17);
+        read_register(top_register(TOP_LINK_EN), value);
+        if (u_reg.ack_time < release_time) begin
+          bench_error("reg_ack rose for a transfer while the core reset was asserted");
+        end
+        if (value[15:0] != 0) begin
+          bench_error($sformatf("a read waiting through a core reset returned TOP_LINK_EN 0x%04h, expected the reset value",
+                                value[15:0]));
+        end
+      end
+    join
+    ghost_in_reset = 0;
+    wait_cycles(48);
+    wait_credits_full(1, "after a core reset in traffic");
+    check_reset_values(1);
+
+    // a read started as the reset ends
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+    core_reset_pulse(16);
+    u_reg.access(1'b0, top_register(TOP_LINK_EN), 0, value, 1);
+    if (value[15:0] != 0) begin
+      bench_error($sformatf("a read started as the core reset ended returned TOP_LINK_EN 0x%04h", value[15:0]));
+    end
+    wait_cycles(48);
+    wait_credits_full(1, "after a minimum core reset");
+
+    // DR-07: every quarter full while link 15 holds the safe time, then a core reset
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+    silent[15] = 1;
+    traffic(100, 4'hf, 16'h7fff);
+    for (int i = 0; i < 300; i++) begin
+      bit empty;
+      empty = 1;
+      for (int l = 0; l < 15; l++) begin
+        if (credits[l] != 0) begin
+          empty = 0;
+        end
+      end
+      if (empty) begin
+        break;
+      end
+      wait_cycles(10);
+    end
+    for (int l = 0; l < 15; l++) begin
+      if (credits[l] != 0) begin
+        bench_error($sformatf("link %0d still holds %0d credits with the safe time held", l, credits[l]));
+      end
+    end
+    core_reset_pulse(16);
+    silent[15] = 0;
+    wait_cycles(48);
+    wait_credits_full(1, "after a core reset with every quarter full");
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+    wait_safe_valid("after the core reset with full quarters");
+    traffic(100, 4'hf, 16'hffff);
+    wait_cycles(500);
+    for (int l = 0; l < LINKS; l++) begin
+      sent_before[l] = cells_sent[l];
+    end
+    wait_cycles(2000);
+    for (int l = 0; l < LINKS; l++) begin
+      if (cells_sent[l] - sent_before[l] < 2000 / 16) begin
+        bench_error($sformatf("link %0d sent %0d cells in 2000 cycles at full load after the core reset",
+                              l, cells_sent[l] - sent_before[l]));
+      end
+    end
+    drain();
+    check_accounting(0, c);
+  endtask
+
+  // REGISTER-PORT RESET ALONE
+  task automatic test_reset_reg();
+    rsq_counters c;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] written;
+    bit keep;
+    bit write;
+    random_skews(5);
+    start_block(16'($urandom), 16'hffff);
+    traffic(70, 4'hf, 16'h7fff);
+    wait_cycles(1000);
+
+    // alone in traffic, then a read in the first cycle after it
+    reg_reset_pulse(4 + $urandom_range(6));
+    u_reg.access(1'b0, top_register(TOP_ID), 0, value, 1);
+    if (value !== ID_VALUE) begin
+      bench_error($sformatf("TOP_ID read in the first cycle after a register-port reset returned 0x%08h", value));
+    end
+
+    // swept over every cycle of a transfer, dropping or holding the request
+    previous = 32'hffff;
+    for (int k = 0; k < 12; k++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        keep = variant[0];
+        write = variant[1];
+        written = previous ^ 32'h8000;
+        u_reg.keep_request_in_reset = keep;
+        fork
+          begin
+            u_reg.access(write, write ? top_register(TOP_LINK_EN) : top_register(TOP_ID), written, value);
+            if (!u_reg.aborted && !write && value !== ID_VALUE) begin
+              bench_error($sformatf("TOP_ID read across a register-port reset returned 0x%08h", value));
+            end
+          end
+          begin
+            wait (reg_req === 1'b1);
+            repeat (k) @(posedge reg_clk);
+            #(REG_PERIOD * random_fraction());
+            reg_reset_now(4);
+          end
+        join
+        u_reg.keep_request_in_reset = 0;
+        if (!keep) begin
+          u_reg.access(1'b0, top_register(TOP_LINK_EN), 0, value, 1);
+        end else begin
+          read_register(top_register(TOP_LINK_EN), value);
+        end
+        if (write && value[15:0] != previous[15:0] && value[15:0] != written[15:0]) begin
+          bench_error($sformatf("TOP_LINK_EN reads 0x%04h after a write cut by a reset, expected 0x%04h or 0x%04h",
+                                value[15:0], previous[15:0], written[15:0]));
+        end
+        if (write && keep && value[15:0] != written[15:0]) begin
+          bench_error($sformatf("a write held through a register-port reset left TOP_LINK_EN at 0x%04h", value[15:0]));
+        end
+        previous = {16'd0, value[15:0]};
+      end
+    end
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+    wait_cycles(200);
+    drain();
+    check_accounting(1, c);
+  endtask
+
+  // MINIMUM RESETS, TOGETHER, ACROSS TRANSFERS, AND RESTARTS AT ANY TIME
+  task automatic restart_after_core_reset(string where);
+    wait_cycles(48);
+    wait_credits_full(1, where);
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+  endtask
+
+  task automatic test_reset_min();
+    rsq_counters c;
+    logic [31:0] value;
+    logic [15:0] safe;
+    logic [15:0] start_time;
+    bit valid_flag;
+    bit lost;
+    real assert_time;
+    real request_time;
+    random_skews(3);
+    start_block(16'($urandom), 16'hffff);
+
+    // both resets together at their minimum lengths, the core released first
+    traffic(70, 4'hf, 16'hffff);
+    wait_cycles(500 + $urandom_range(1000));
+    @(posedge reg_clk);
+    #(REG_PERIOD * random_fraction());
+    fork
+      core_reset_now(16);
+      reg_reset_now(4);
+    join
+    u_reg.access(1'b0, top_register(TOP_LINK_EN), 0, value, 1);
+    if (value[15:0] != 0) begin
+      bench_error($sformatf("TOP_LINK_EN reads 0x%04h after both resets", value[15:0]));
+    end
+    check_reset_values(0);
+    restart_after_core_reset("after both resets");
+
+    // both again, the register port released first, with a read started as it ends
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+    traffic(70, 4'hf, 16'hffff);
+    wait_cycles(300 + $urandom_range(600));
+    @(posedge reg_clk);
+    #(REG_PERIOD * random_fraction());
+    fork
+      begin
+        reg_reset_now(4);
+        request_time = $realtime;
+        u_reg.access(1'b0, top_register(TOP_LINK_EN), 0, value, 1);
+        if (value[15:0] != 0 && (value[15:0] != 16'hffff || request_time - assert_time >= 16.0 * core_period)) begin
+          bench_error($sformatf("a read started during a core reset returned TOP_LINK_EN 0x%04h", value[15:0]));
+        end
+      end
+      begin
+        #(REG_PERIOD * 3.5);
+        assert_time = $realtime;
+        core_reset_now(16);
+      end
+    join
+    restart_after_core_reset("after both resets, register port first");
+
+    // each alone at its minimum length from random traffic
+    traffic(70, 4'hf, 16'hffff);
+    wait_cycles(300 + $urandom_range(900));
+    core_reset_pulse(16);
+    u_reg.access(1'b0, top_register(TOP_SAFE_TIME), 0, value, 1);
+    if (value[17:0] != 0) begin
+      bench_error($sformatf("TOP_SAFE_TIME read as the core reset ended returned 0x%05h", value[17:0]));
+    end
+    restart_after_core_reset("after a minimum core reset");
+    traffic(70, 4'hf, 16'hffff);
+    wait_cycles(300 + $urandom_range(900));
+    reg_reset_pulse(4);
+    u_reg.access(1'b0, top_register(TOP_LINK_EN), 0, value, 1);
+    if (value[15:0] != 16'hffff) begin
+      bench_error($sformatf("TOP_LINK_EN reads 0x%04h after a register-port reset alone", value[15:0]));
+    end
+
+    // a core reset in each cycle of a transfer
+    traffic(30, 4'hf, 16'hffff);
+    for (int k = 0; k < 10; k++) begin
+      for (int write = 0; write < 2; write++) begin
+        fork
+          begin
+            u_reg.access(write[0], top_register(TOP_LINK_EN), 32'h00ff, value);
+          end
+          begin
+            wait (reg_req === 1'b1);
+            repeat (k) @(posedge reg_clk);
+            #(REG_PERIOD * random_fraction());
+            assert_time = $realtime;
+            core_reset_now(16);
+          end
+        join
+        if (!write && u_reg.ack_time < assert_time && value[15:0] != 16'hffff) begin
+          bench_error($sformatf("a read finished before a core reset returned 0x%04h", value[15:0]));
+        end
+        if (!write && value[15:0] != 16'hffff && value[15:0] != 0) begin
+          bench_error($sformatf("a read across a core reset returned 0x%04h", value[15:0]));
+        end
+        read_register(top_register(TOP_LINK_EN), value);
+        if (value[15:0] != 0 && !(write && value[15:0] == 16'h00ff)) begin
+          bench_error($sformatf("TOP_LINK_EN reads 0x%04h after a core reset during a transfer", value[15:0]));
+        end
+        restart_after_core_reset("after a core reset during a transfer");
+        traffic(30, 4'hf, 16'hffff);
+        wait_cycles(50);
+      end
+    end
+
+    // DR-06: restart at the old safe time plus half the range, and at random times
+    for (int trial = 0; trial < 14; trial++) begin
+      stop_traffic();
+      wait_cycles(300);
+      wait_delivered(3000);
+      if (model.outstanding_count() != 0) begin
+        bench_error($sformatf("%0d cells not delivered before restart %0d", model.outstanding_count(), trial));
+      end
+      read_safe_time(safe, valid_flag, lost);
+      core_reset_pulse(16);
+      if (trial < 11) begin
+        start_time = 16'(((trial % 2 == 0) ? 16'h0000 : safe) + 16'h8000 + 16'(trial - 5));
+      end else begin
+        start_time = 16'($urandom);
+      end
+      fabric_time = start_time;
+      for (int l = 0; l < LINKS; l++) begin
+        skew[l] = 0;
+        link_time[l] = start_time;
+      end
+      restart_after_core_reset("before a restart at a new time");
+      wait_safe_valid("restart at a new time");
+      traffic(50, 4'hf, 16'hffff);
+      wait_cycles(300);
+      stop_traffic();
+      wait_cycles(200);
+      wait_delivered(3000);
+      if (model.outstanding_count() != 0) begin
+        bench_error($sformatf("%0d cells dropped after a restart at time %0d (safe time before the reset %0d)",
+                              model.outstanding_count(), start_time, safe));
+      end
+    end
+    drain();
+    check_accounting(1, c);
+  endtask
+
+  // TEST SELECTION
+  function automatic int watchdog_cycles(string test);
+    if (test == "overrun" || test == "lost") begin
+      return 150000;
+    end
+    return 100000;
+  endfunction
+
+  task automatic run_test(string test);
+    case (test)
+      "workload": test_workload();
+      "load92": test_load92();
+      "ready": test_ready();
+      "overrun": test_overrun();
+      "lost": test_lost();
+      "links": test_links();
+      "drops": test_drops();
+      "burst": test_burst();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_min": test_reset_min();
+      default: bench_error($sformatf("unknown test %s", test));
+    endcase
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    int seed_value;
+
+    bench_init();
+    error_count = 0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed_value)) begin
+      seed_value = 1;
+    end
+    void'($urandom(seed_value));
+    #0;
+    $display("test %s, seed %0d, core_clk %0.3f ns, reg_clk %0.1f ns", test, seed_value, core_period, REG_PERIOD);
+    run_test(test);
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    string test;
+    real watchdog_ns;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    #0;
+    watchdog_ns = real'(watchdog_cycles(test)) * core_period;
+    #(watchdog_ns);
+    bench_error($sformatf("watchdog: test %s still running after %0.0f ns", test, watchdog_ns));
+    finish_run();
+  end
+
+endmodule
