@@ -1,0 +1,58 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The payload, check and pointer macros have a typical view only, so their delays take 10% either way.
+set typical_macros [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $typical_macros
+set_timing_derate -late 1.10 -cell_delay $typical_macros
+
+# TEST CONTROLS
+# Shift mode: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# The hand-off views are written with no driver on the clock port, because write_timing_model
+# adds the driver's delay to every arc of the view.
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [get_ports core_clk]
+}
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+
+# STEERING, SAFE TIME, REGISTER BUS AND RESET
+set spine_inputs [get_ports {cell_* safe_* rbus_req rbus_write rbus_addr* rbus_wdata* core_rst_n}]
+set_input_delay {*}$core_edge -max 300 $spine_inputs
+set_input_delay {*}$core_edge -min 0 $spine_inputs
+set spine_outputs [get_ports {flushing rbus_ack rbus_rdata*}]
+set_output_delay {*}$core_edge -max 300 $spine_outputs
+set_output_delay {*}$core_edge -min 0 $spine_outputs
+
+# EGRESS
+set egress_budget [expr {0.4 * 10000 + 60}]
+set_output_delay {*}$core_edge -max $egress_budget [get_ports {egr_valid egr_sop egr_data*}]
+set_output_delay {*}$core_edge -min 0 [get_ports {egr_valid egr_sop egr_data*}]
+set_input_delay {*}$core_edge -max $egress_budget [get_ports egr_ready]
+set_input_delay {*}$core_edge -min 0 [get_ports egr_ready]
+
+# SCAN
+set scan_budget [expr {0.4 * 10000 + 480}]
+set_input_delay {*}$core_edge -max $scan_budget [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

@@ -1,0 +1,72 @@
+include = "signoff/rsq_top.limits.toml"
+design = "designs/rsq_top.json"
+
+[vars]
+slice = "build/rsq_slice"
+
+[files]
+synth = "build/rsq_top/synth.v"
+odb = "build/rsq_top/final.odb"
+gds = "build/rsq_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rsq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsq_top_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "rsq_slice"
+lef = "$slice/views/rsq_slice.lef"
+gds = "$slice/final.gds"
+lib = { slow = "$slice/views/rsq_slice_ss.lib", typical = "$slice/views/rsq_slice_tt.lib", fast = "$slice/views/rsq_slice_ff.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "reg_rst_n"]
+reason = "scan_mode is high in shift, so each reset pin drives its reset tree through the synchronizer's bypass mux and the tester owns the reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "reg_rst_n"]
+reason = "asynchronous reset pins, each released through its own two-flop reset synchronizer in its clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cdc.request", "u_reg_cdc.acknowledge"]
+reason = "the four-phase request and acknowledge levels of the register port, each through a two-flop rsq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.hold_write", "u_reg_cdc.hold_addr", "u_reg_cdc.hold_wdata", "u_reg_cdc.read_hold"]
+reason = "held words of the register port, copied into core_clk under take_request from the synchronized request, and the read data into reg_clk under the synchronized acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after synthesis, and the RTL only declares the scan ports"
