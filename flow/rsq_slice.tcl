@@ -1,0 +1,81 @@
+# DESIGN
+set design rsq_slice
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+set hard_blocks {}
+set parsed_masters {fakeram7_64x256}
+set keep_modules {rsq_bucket_select}
+
+# SYNTHESIS
+set clock_period_ps 1176
+set vt_order {LVT RVT SLVT}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set slvt_limit 0.28
+
+# FLOORPLAN
+set utilization 0.52
+# The height is fixed by the top, where four slices and three 12 um channels
+# stand beside the 749 um column of input FIFO macros.
+set core_height 183.6
+set core_margin 1.08
+set cell_growth 1.12
+set signal_layers {M1 M6}
+set route_layers {M2 M6}
+set clock_layers {M4 M6}
+
+# MACRO PLACEMENT
+set macro_halo 2.16
+set data_master fakeram_256x128
+set check_master fakeram_256x64
+set pointer_master fakeram7_256x32
+set payload_group_regexp {group[^0-9]*([0-9])}
+set pointer_column_offset 20.0
+set pair_channel 12.0
+set back_to_back_gap 4.32
+set east_strip 30.0
+# R0 has the pins on the west edge, MY on the east edge.
+set planned_orientations {
+  pointer R0
+  group0_pin_east MY
+  group0_pin_west R0
+  group1_pin_east MY
+  group1_pin_west R0
+  check MY
+}
+
+# PINS
+set pin_layer M4
+set pins_west {
+  {scan_en scan_in* scan_out*}
+  {rbus_*}
+  {safe_time* safe_valid flushing}
+  {core_clk core_rst_n}
+  {cell_valid cell_sop cell_data*}
+}
+set pins_east {
+  {egr_valid egr_sop egr_ready egr_data*}
+}
+set pins_north {}
+set pins_south {}
+
+# POWER
+set supply_pin_layer M6
+set tap_distance 25
+
+# SCAN
+set scan_chains {
+  core_clk {0 1 2 3}
+}
+set scan_exclude_modules {rsq_reset_sync}
+set sync_modules {rsq_sync}
+set sync_first_stage stage1
+
+# SPARES
+set spare_module rsq_bucket_select
+set spare_cells {
+  NAND2x1 4 NOR2x1 4 INVx1 4 AOI22x1 3 OAI21x1 3 AO22x1 2 XOR2x1 2 MAJx2 2 BUFx2 2
+}
+set spare_free_sites {6.48 2.16}
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin_ps 0

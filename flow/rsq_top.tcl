@@ -1,0 +1,74 @@
+# DESIGN
+set design rsq_top
+set macro_masters {fakeram7_64x256}
+set hard_blocks {rsq_slice}
+# The slice's memory wrappers are parsed with the rest of the RTL, so their
+# macros must be known, though the slice is a black box here.
+set parsed_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+set keep_modules {}
+
+# SYNTHESIS
+set clock_period_ps 1176
+set vt_order {LVT RVT SLVT}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set slvt_limit 0.28
+
+# FLOORPLAN
+# The height follows the FIFO column or the slice stack, whichever is taller,
+# and the width the strips from west to east.
+set core_margin 2.16
+set input_strip 16.2
+set spine_width 80.0
+set east_strip 8.1
+set slice_channel 2.16
+set signal_layers {M1 M7}
+set route_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# MACRO PLACEMENT
+set macro_halo 2.16
+set fifo_master fakeram7_64x256
+set fifo_group_regexp {group[^0-9]*([0-9])}
+set slice_port_regexp {port[^0-9]*([0-9])}
+# The FIFO macros are mirrored so that their pins face the spine.
+set planned_orientations {
+  fifo MY
+  slice R0
+}
+
+# PINS
+set pin_layer M4
+set north_pin_layer M5
+set pins_north {
+  {reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
+  {core_clk core_rst_n}
+  {scan_en scan_mode scan_in* scan_out*}
+}
+set pins_west {
+  {fab0_*} {fab1_*} {fab2_*} {fab3_*}
+}
+set pins_east {
+  {egr0_*} {egr1_*} {egr2_*} {egr3_*}
+}
+set pins_south {}
+
+# POWER
+set supply_pin_layer M9
+set tap_distance 25
+
+# SCAN
+# Bits 15 to 0 of scan_in and scan_out belong to the slices' own chains.
+set scan_chains {
+  core_clk {16 17 18 19 20 21}
+  reg_clk {22}
+}
+set scan_exclude_modules {rsq_reset_sync}
+set sync_modules {rsq_sync}
+set sync_first_stage stage1
+
+# SPARES
+set spare_module {}
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin_ps 0

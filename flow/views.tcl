@@ -1,0 +1,16 @@
+source [file dirname [info script]]/common.tcl
+
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock to output.
+load_design $out/3_place.odb SS
+
+# The constraints leave the clock port without a driving cell here, because
+# write_timing_model adds the driver's delay to every arc.
+set ::writing_views 1
+read_constraints $::env(SDC_FILE)
+set_parasitics_model
+estimate_parasitics -placement
+
+file mkdir $out/views
+write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+write_timing_model -library_name ${design}_ss $out/views/${design}_ss.lib

@@ -1,0 +1,149 @@
+# IMPLEMENTATION FLOW
+PYTHON_EXE ?= python3
+FLOW_LIB_CACHE := $(BUILD)/flow/lib
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) LIB_CACHE=$(FLOW_LIB_CACHE) THREADS=$(THREADS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
+
+# RTL in the order of the design file, with each pattern expanded in name
+# order and each file read once.
+define rtl_files
+$(shell $(PYTHON_EXE) -c 'import glob, json, os, sys; \
+path = "designs/$(1).json" if os.path.exists("designs/$(1).json") else None; \
+patterns = json.load(open(path))["files"] if path else ["rtl/rsq_pkg.sv", "rtl/*.sv"]; \
+seen = []; \
+[seen.append(f) for p in patterns for f in sorted(glob.glob(p)) if f not in seen]; \
+print(" ".join(seen))')
+endef
+
+# The mode constraints are the project's. A missing file stops the flow.
+flow_sdc = constraints/$(1)_func.sdc
+
+# Each stage reruns when the content of its inputs changes, and only then:
+# the hash of its inputs is kept beside its outputs.
+# $(1) level, $(2) stage, $(3) inputs, $(4) outputs, $(5) command
+define flow_stage
+	@set -o pipefail; \
+	dir=$(BUILD)/$(1); mkdir -p $$dir/logs; \
+	for input in $(3); do \
+	  test -f $$input || { echo "$(1) $(2): missing input $$input"; exit 1; }; \
+	done; \
+	hash=$$( { cat $(3); echo "$(3)"; } | sha256sum | cut -d' ' -f1); \
+	if [[ -f $$dir/.$(2).hash && "$$(cat $$dir/.$(2).hash)" == "$$hash" ]] && ls $(4) > /dev/null 2>&1; then \
+	  echo "$(1) $(2): inputs unchanged"; \
+	else \
+	  rm -f $$dir/.$(2).hash; \
+	  echo "$(1) $(2): running, log in $$dir/logs/$(2).log"; \
+	  if ! /usr/bin/time -f "$(1) $(2): %e s, %M kB peak" -o $$dir/logs/$(2).time \
+	       env $(FLOW_ENV) LEVEL=$(1) LEVEL_DIR=$$dir $(5) > $$dir/logs/$(2).log 2>&1; then \
+	    tail -n 25 $$dir/logs/$(2).log; \
+	    echo "$(1) $(2): FAILED"; \
+	    exit 1; \
+	  fi; \
+	  cat $$dir/logs/$(2).time; \
+	  echo $$hash > $$dir/.$(2).hash; \
+	fi
+endef
+
+FLOW_COMMON := flow/platform.tcl flow/common.tcl
+FLOW_OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+$(FLOW_LIB_CACHE)/.done:
+	@mkdir -p $(@D)
+	@for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib.gz; do \
+	  gunzip -c $$lib > $(@D)/$$(basename $$lib .gz); \
+	done
+	@touch $@
+
+# SLICE
+SLICE_RTL = $(call rtl_files,rsq_slice)
+SLICE_SDC = $(call flow_sdc,rsq_slice)
+SLICE := $(BUILD)/rsq_slice
+
+.PHONY: synth-slice floorplan-slice gpl-slice place-slice views-slice
+synth-slice: $(FLOW_LIB_CACHE)/.done
+	$(call flow_stage,rsq_slice,synth,$(SLICE_RTL) flow/synth.tcl flow/abc.script flow/platform.tcl flow/rsq_slice.tcl,\
+	  $(SLICE)/1_synth.v,RTL_FILES="$(SLICE_RTL)" yosys -c flow/synth.tcl)
+	@cp $(SLICE)/1_synth.v $(SLICE)/synth.v
+	@cat $(SLICE)/reports/synth_summary.txt
+
+floorplan-slice: synth-slice
+	$(call flow_stage,rsq_slice,floorplan,$(SLICE)/1_synth.v $(SLICE)/1_synth.instances $(SLICE_SDC) $(FLOW_COMMON) \
+	  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/rsq_slice.tcl flow/rsq_slice_floorplan.tcl flow/rsq_slice_pdn.tcl,\
+	  $(SLICE)/2_floorplan.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/floorplan.tcl)
+
+gpl-slice: floorplan-slice
+	$(call flow_stage,rsq_slice,global_place,$(SLICE)/2_floorplan.odb $(SLICE)/1_synth.instances $(SLICE_SDC) $(FLOW_COMMON) \
+	  flow/global_place.tcl flow/scan.tcl flow/spares.tcl flow/macros.tcl flow/rsq_slice.tcl,\
+	  $(SLICE)/3_place_gp.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/global_place.tcl)
+
+place-slice: gpl-slice
+	$(call flow_stage,rsq_slice,detail_place,$(SLICE)/3_place_gp.odb $(SLICE_SDC) $(FLOW_COMMON) flow/detail_place.tcl flow/rsq_slice.tcl,\
+	  $(SLICE)/3_place.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/detail_place.tcl)
+	@cat $(SLICE)/reports/place_summary.txt
+
+views-slice: place-slice
+	$(call flow_stage,rsq_slice,views,$(SLICE)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) flow/views.tcl flow/rsq_slice.tcl,\
+	  $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+
+# TOP
+# The slices are hard blocks at the top, read from the views of the placed
+# slice.
+TOP_RTL = $(call rtl_files,rsq_top)
+TOP_SDC = $(call flow_sdc,rsq_top)
+TOP := $(BUILD)/rsq_top
+TOP_VIEWS := $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib
+
+.PHONY: synth-top floorplan-top gpl-top place-top
+synth-top: $(FLOW_LIB_CACHE)/.done
+	$(call flow_stage,rsq_top,synth,$(TOP_RTL) flow/synth.tcl flow/abc.script flow/platform.tcl flow/rsq_top.tcl,\
+	  $(TOP)/1_synth.v,RTL_FILES="$(TOP_RTL)" yosys -c flow/synth.tcl)
+	@cp $(TOP)/1_synth.v $(TOP)/synth.v
+	@cat $(TOP)/reports/synth_summary.txt
+
+floorplan-top: synth-top views-slice
+	$(call flow_stage,rsq_top,floorplan,$(TOP)/1_synth.v $(TOP)/1_synth.instances $(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON) \
+	  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/rsq_top.tcl flow/rsq_top_floorplan.tcl flow/rsq_top_pdn.tcl,\
+	  $(TOP)/2_floorplan.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/floorplan.tcl)
+
+gpl-top: floorplan-top
+	$(call flow_stage,rsq_top,global_place,$(TOP)/2_floorplan.odb $(TOP)/1_synth.instances $(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON) \
+	  flow/global_place.tcl flow/scan.tcl flow/spares.tcl flow/macros.tcl flow/rsq_top.tcl,\
+	  $(TOP)/3_place_gp.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/global_place.tcl)
+
+place-top: gpl-top
+	$(call flow_stage,rsq_top,detail_place,$(TOP)/3_place_gp.odb $(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON) flow/detail_place.tcl flow/rsq_top.tcl,\
+	  $(TOP)/3_place.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/detail_place.tcl)
+	@cat $(TOP)/reports/place_summary.txt
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_SLICE_ODB ?= $(SLICE)/3_place_gp.odb
+CHECK_TOP_ODB ?= $(TOP)/3_place_gp.odb
+CHECK_FLOORPLAN = $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-selftest ci-flow
+check-floorplan-slice:
+	@CHECK_LEVEL=rsq_slice CHECK_ODB=$(CHECK_SLICE_ODB) CHECK_SETTINGS=flow/rsq_slice.tcl \
+	  CHECK_CHAINS=$(SLICE)/scan_chains.txt $(CHECK_FLOORPLAN)
+
+check-floorplan-top:
+	@CHECK_LEVEL=rsq_top CHECK_ODB=$(CHECK_TOP_ODB) CHECK_SETTINGS=flow/rsq_top.tcl \
+	  CHECK_CHAINS=$(TOP)/scan_chains.txt $(CHECK_FLOORPLAN)
+
+# Each bad case must make the check fail, with its own finding.
+check-floorplan-selftest: gpl-slice
+	@failed=0; \
+	for case in tests/cases/floorplan_*.tcl; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  if CHECK_LEVEL=rsq_slice CHECK_ODB=$(CHECK_SLICE_ODB) CHECK_SETTINGS=$$case \
+	       CHECK_CHAINS=$(SLICE)/scan_chains.txt $(CHECK_FLOORPLAN) > $(BUILD)/flow/selftest.log 2>&1; then \
+	    echo "$$case: the check passed a bad case"; failed=1; \
+	  elif ! grep -q "$$expected" $(BUILD)/flow/selftest.log; then \
+	    echo "$$case: the check failed without the finding '$$expected'"; tail -n 5 $(BUILD)/flow/selftest.log; failed=1; \
+	  else \
+	    echo "$$case: rejected, $$(grep -m1 "$$expected" $(BUILD)/flow/selftest.log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+ci-flow: gpl-slice
+	@$(MAKE) --no-print-directory check-floorplan-slice
+	@$(MAKE) --no-print-directory check-floorplan-selftest
