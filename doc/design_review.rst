@@ -26,7 +26,7 @@ Findings on the plan
      - Serious
      - The release searches only up to ``S_r``, the classify stage's ``S``
        delayed until the cell's occupancy bit is visible.
-     - ``test=review_cases`` (this case). Assertion that every append's bucket
+     - ``test=burst`` (this case). Assertion that every append's bucket
        lies in [R, R + ``NUM_BUCKETS``). Bucket-list model (``make model``).
    * - DR-02
      - A reused slot still holds an old next pointer, so a pop follows it
@@ -37,7 +37,7 @@ Findings on the plan
      - A 256-bit successor map in registers, a forward of the new slot when
        the old tail is being popped, and the bucket kept nonempty for the
        append until its last pop retires.
-     - Bucket-list model (two buckets, three slots). ``test=review_cases``
+     - Bucket-list model (two buckets, three slots). ``test=burst``
        (slot reuse and append on the last pop, in both phases). Assertions
        that a slot alternates between taken and free, and that free plus
        stored slots equal 256.
@@ -58,14 +58,14 @@ Findings on the plan
      - The successor bit tells at the pop that the bucket ends, and the
        pipelined search has the next candidate ready, so the next select
        falls on the last pop.
-     - ``test=one_per_bucket``, ``egress_gbps`` against 435
+     - ``test=load92``, ``egress_gbps`` against 435
    * - DR-05
      - A skid of one cell against the registered ready loop allows one cell
        every six cycles, 145 Gb/s.
      - Serious
      - An eight-beat egress FIFO, a credit taken at the pop and returned when
        the second beat is accepted, bypassed when empty.
-     - ``test=workload`` (ready high) and ``test=random_ready`` (scoreboard).
+     - ``test=workload`` (ready high) and ``test=ready`` (scoreboard).
        Assertion that the egress FIFO never overflows.
    * - DR-06
      - After reset ``S`` is 0 while the fabric time is 40000. Every link
@@ -73,7 +73,7 @@ Findings on the plan
      - Serious
      - Valid flags on ``S`` and each link. ``S`` loads the minimum of the
        enabled links' first times and holds while no link is enabled.
-     - ``test=resets`` (fabric time at ``S`` + 0x8000 plus or minus 5, and
+     - ``test=reset_min`` (fabric time at ``S`` + 0x8000 plus or minus 5, and
        from a random ``S``), with no late drop of in-order cells
    * - DR-07
      - A core reset discards 16 queued cells of a link that holds no credit,
@@ -81,7 +81,7 @@ Findings on the plan
      - Serious
      - After a core reset every link gets its 16 credits back, and the link
        partner takes the reset as a link reset.
-     - ``test=resets`` (core reset alone with full quarters, a partner model
+     - ``test=reset_core`` (core reset alone with full quarters, a partner model
        that keeps its own count, then every link back at full rate)
    * - DR-08
      - 16 FIFO macros make a 749 um column and four slices 744 um, both over
@@ -103,7 +103,7 @@ Findings on the plan
        first half would be written to banks 0 and 1 in their read phase.
      - Serious
      - A one-beat realignment register in each FIFO
-     - ``test=review_cases`` (idle word before back-to-back cells on a FIFO
+     - ``test=burst`` (idle word before back-to-back cells on a FIFO
        being drained). Assertion that no bank sees a write and a read in one
        cycle.
    * - DR-11
@@ -111,7 +111,7 @@ Findings on the plan
        the tracker first and moves ``S`` past it, so it is dropped as late.
      - Moderate
      - A link's cells count from the pin register.
-     - ``test=review_cases`` (misaligned cell, then its link's idle word).
+     - ``test=burst`` (misaligned cell, then its link's idle word).
        Assertion that ``S`` never passes a cell between the pin register and
        commit.
    * - DR-12
@@ -127,7 +127,7 @@ Findings on the plan
      - Moderate
      - ``NUM_BUCKETS`` is 128 or 256 only, held by an elaboration assertion.
      - The elaboration assertion. Assertion of two accesses a slot on each
-       pointer macro. ``test=wrap_drops`` (wrap across 65535).
+       pointer macro. ``test=drops`` (wrap across 65535).
    * - DR-14
      - The top's registers and muxes come to about 18,600 cells before the
        tracker, and each of 4,224 FIFO macro inputs needs about five hold
@@ -161,7 +161,7 @@ link-disable discards were checked in the same way.
      - Queues per destination and link, and the hold rule in the top. A
        queue head waits while it is ``NUM_BUCKETS`` or more past the delayed
        ``S``, and keeps its link's time there.
-     - ``test=burst_hold``. Assertion that a slice with no backlog drops no
+     - ``test=burst``. Assertion that a slice with no backlog drops no
        cell outside its window.
    * - RV2-2
      - An egress pause longer than about 38 us lets ``S - R`` wrap, and old
@@ -169,19 +169,62 @@ link-disable discards were checked in the same way.
      - Serious
      - The slice enters overrun at ``S - R`` = 16384, releases its cells in
        order and reloads ``R``.
-     - ``test=long_pause`` (``SLICE_OVERRUNS`` counted, cells leave in order)
+     - ``test=overrun`` (``SLICE_OVERRUNS`` counted, cells leave in order)
    * - RV2-3
      - A link silent for over 38 us leaves ``S`` unable to recover.
      - Serious
      - The lost-time state. ``S`` becomes not valid, the top discards its
        cells, the slices flush, and ``S`` is loaded again as after reset.
-     - ``test=links`` (silent link, ``TOP_LOST_EVENTS`` and recovery)
+     - ``test=lost`` (silent link, ``TOP_LOST_EVENTS`` and recovery)
    * - RV2-4
      - Cells sent to a disabled link use up its credits for good.
      - Serious
      - Such cells are discarded whole and counted, and their credits are
        returned in order.
      - ``test=links`` (``TOP_DROP_DISABLED`` and credit order)
+
+Findings of the protocol models
+-------------------------------
+
+The ordering model (the protocol models, section Findings) showed four faults
+in the written rules. Each is now a rule of the interface specification, and
+each counterexample is kept as a bench case description in tests/cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PM-1
+     - The last enabled link is disabled while its cell is queued. "No link
+       enabled" starts lost time and the cell is discarded.
+     - Serious
+     - Lost time starts only when no link is left in the minimum.
+     - Ordering model; ``test=links`` (disable with cells queued)
+   * - PM-2
+     - A disabled link's cell is queued when ``S`` is first loaded from the
+       other links, which are ahead of it. The cell is then late.
+     - Moderate
+     - ``S`` loads over every link in the minimum, disabled links with cells
+       included.
+     - Ordering model
+   * - PM-3
+     - The hold releases a cell against ``S`` while ``R`` still trails it,
+       and the cell lands outside the window of an idle slice.
+     - Serious
+     - The hold copy of ``S`` is delayed by the slice's safe-time-to-``R``
+       delay as well.
+     - Ordering model; ``test=burst``
+   * - PM-4
+     - A flush releases a stored cell and moves ``R`` past an older cell
+       whose append is still in flight.
+     - Serious
+     - A flush releases nothing until the appends in flight have landed.
+     - Ordering model; ``test=lost``
 
 Not taken
 ---------

@@ -232,24 +232,28 @@ Safe time
 The safe time ``S`` is the time up to which every cell of every enabled link
 has arrived. A link's time is the timestamp of its oldest cell still in the
 top (from the pin register until the cell is sent to its slice), or else the
-latest time that it has reported by a cell or an idle word. ``S`` is the
-minimum of the enabled links' times, and it never passes a cell in the top.
+latest time that it has reported by a cell or an idle word. The links in the
+minimum are the enabled links and every disabled link that still has a cell in
+the top. ``S`` is the minimum of their times, and it never passes a cell in
+the top.
 
 - After a core reset ``S`` is not valid. It becomes valid, at the minimum of
-  the enabled links' first times, once at least one link is enabled and every
-  enabled link has reported a time.
+  the first times of the links in the minimum, once at least one link is
+  enabled and every enabled link has reported a time.
 - While ``S`` is valid it only moves forward.
 - ``TOP_SAFE_TIME`` shows ``S``, its valid flag and the lost-time state.
 
 Each link's time is held as a 10-bit offset from ``S``. When an enabled link's
-time passes ``S + 1023``, or no link is enabled while ``S`` is valid, the
-block enters the lost-time state, counted in ``TOP_LOST_EVENTS``:
+time passes ``S + 1023``, or no link is left in the minimum while ``S`` is
+valid, the block enters the lost-time state, counted in ``TOP_LOST_EVENTS``.
+A disabled link's queued cells are therefore delivered before the last link
+leaves the minimum. In the lost-time state:
 
 - ``S`` and every link's time become not valid.
 - Cells still queued in the top, and cells that arrive, are discarded and
   counted in ``TOP_DROP_LOST``. Their credits are returned in order.
-- Every slice releases all of its held cells in timestamp order and then
-  empties.
+- Every slice lets the appends already in flight land, then releases all of
+  its held cells in timestamp order and empties.
 - When all slices are empty and the top holds no cell, the state ends and
   ``S`` is loaded as after a reset, from the enabled links' next times.
 
@@ -266,9 +270,11 @@ the order sent.
 
 A queued cell is held in the top until its timestamp is less than
 ``NUM_BUCKETS`` ticks past a copy of ``S`` delayed by the safe-time pipeline to
-the slices. A cell that is held keeps its link's time, and so the safe time,
-at its timestamp. This keeps a slice that has no backlog from seeing a cell
-outside its window.
+the slices and by the slice's own delay from its safe time to ``R``. A cell
+that is held keeps its link's time, and so the safe time, at its timestamp.
+This keeps a slice that has no backlog from seeing a cell outside its window.
+A slice with a backlog (cells already due that have not left) can still drop
+a cell outside its window, and counts it.
 
 Slices
 ------

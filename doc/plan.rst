@@ -618,10 +618,36 @@ NUM_BUCKETS
 at 2^16 aliases buckets, and at most 256, since two head entries a word would
 need a read-modify-write for which the single-port macro has no slot. It
 therefore takes 128 or 256, and an elaboration assertion holds it there. We
-synthesize the slice at both values and keep the one that brings the slice
-nearer the first estimate of 23,000 cells. Both counts are pending. At 128 the
-window halves and the hold rule keeps more cells in the top, so the throughput
-runs are repeated at the chosen value.
+synthesized the slice at both values and ran the bench at both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_BUCKETS``
+     - Slice cells
+     - Flops
+     - ``egress_gbps`` (workload)
+     - 92% load
+   * - 256
+     - 31,343
+     - 8,255
+     - 400.5
+     - no cell lost
+   * - 128
+     - 27,880
+     - 7,884
+     - 367.9
+     - 315 cells lost
+
+The count alone would choose 128, which is nearer 23,000. We keep 256. At 128
+the hold rule keeps many more cells in the top at full load, because cells
+queued in a full FIFO span about 128 ticks, so the match has fewer eligible
+heads and the slowest port loses 8% of its rate, and the window drops cells at
+92% load. The requirements fix the throughput whatever the bucket count, and
+128 fails it. The 3,500 cells between the two values are the occupancy map and
+the wider search. Neither value reaches 23,000: the egress FIFO (4,096 data
+flops) and the flops' inverted outputs (about 3,500 inverters, since ASAP7
+flops have only QN) account for most of the gap.
 
 Floorplan
 ---------
