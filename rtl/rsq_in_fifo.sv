@@ -261,7 +261,6 @@ module rsq_in_fifo
     assign alloc_slot[link] = alloc_ptr[link][3:0];
 
     // Reported time
-    // While the safe time is not valid a link keeps its first time, from which the safe time loads.
     logic report_here;
 
     assign report_here = report_valid && report_link == 2'(link);
@@ -272,7 +271,7 @@ module rsq_in_fifo
         reported_valid[link] <= 1'b0;
       end else if (lost || !link_enable[link]) begin
         reported_valid[link] <= 1'b0;
-      end else if (report_here && (!reported_valid[link] || safe_valid)) begin
+      end else if (report_here) begin
         reported[link] <= report_time;
         reported_valid[link] <= 1'b1;
       end
@@ -326,9 +325,10 @@ module rsq_in_fifo
   end
 
   // LINK TIME
-  // The oldest held place gives a link's time. While freed places wait for their credits the last
-  // time is kept, which is never later than the oldest cell still held. Each link is refreshed
-  // every fourth slot, which only delays the safe time.
+  // The oldest held place gives a link's time, or else the latest report. A link whose oldest place
+  // was freed ahead of its credit keeps its last time and is read again in the next slot. Moving on
+  // instead would let a link that sends in step with the refresh show a freed place at every turn
+  // and hold the safe time back. Otherwise each link is refreshed every fourth slot.
   logic [TS_W-1:0] oldest_stamp;
   logic            oldest_busy;
   logic            oldest_any;
@@ -348,10 +348,10 @@ module rsq_in_fifo
       link_member <= '0;
       link_valid <= '0;
     end else if (phase) begin
-      refresh_link <= refresh_link + 2'd1;
-      if (!safe_valid) begin
-        link_time[refresh_link] <= reported[refresh_link];
-      end else if (oldest_busy) begin
+      if (oldest_busy || !oldest_any) begin
+        refresh_link <= refresh_link + 2'd1;
+      end
+      if (oldest_busy) begin
         link_time[refresh_link] <= oldest_stamp;
       end else if (!oldest_any) begin
         link_time[refresh_link] <= reported[refresh_link];

@@ -38,7 +38,7 @@ module rsq_regs
 
   // Cycles from access_start to access_done. A slice access crosses two request stages, the slice's
   // own two cycles and one response stage.
-  localparam int TOP_LATENCY = 3;
+  localparam int TOP_LATENCY = 2;
   localparam int SLICE_LATENCY = 5;
 
   localparam int REASONS = 4;
@@ -70,13 +70,13 @@ module rsq_regs
   end
 
   // COUNTERS
-  // Each link group counts its own drops, because up to four groups drop a cell in one cycle.
-  // A read returns the saturated sum of the four.
-  logic [REASONS-1:0]                        clear_reason;
-  logic                                      clear_lost_events;
-  logic [REASONS-1:0][NUM_GROUPS-1:0]        drop_event;
-  logic [REASONS-1:0][NUM_GROUPS-1:0][31:0]  drop_count;
-  logic [31:0]                               lost_events;
+  // Up to four link groups drop a cell in one cycle, so each drop counter adds the number of its
+  // events in the cycle.
+  logic [REASONS-1:0]                  clear_reason;
+  logic                                clear_lost_events;
+  logic [REASONS-1:0][NUM_GROUPS-1:0]  drop_event;
+  logic [REASONS-1:0][31:0]            drop_count;
+  logic [31:0]                         lost_events;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -97,14 +97,24 @@ module rsq_regs
   assign drop_event[REASON_LOST] = drop_lost;
 
   for (genvar reason = 0; reason < REASONS; reason++) begin : g_reason
-    for (genvar group = 0; group < NUM_GROUPS; group++) begin : g_group
-      rsq_counter u_count (
-        .clk      (core_clk),
-        .rst_n    (core_rst_n),
-        .clear    (clear_reason[reason]),
-        .event_in (drop_event[reason][group]),
-        .count    (drop_count[reason][group])
-      );
+    logic [2:0]  events;
+    logic [32:0] total;
+
+    assign events = 3'(drop_event[reason][0]) + 3'(drop_event[reason][1])
+                  + 3'(drop_event[reason][2]) + 3'(drop_event[reason][3]);
+    assign total = 33'(drop_count[reason]) + 33'(events);
+
+    // An event in the cycle of the clear is counted after it
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        drop_count[reason] <= '0;
+      end else if (clear_reason[reason]) begin
+        drop_count[reason] <= 32'(events);
+      end else if (total[32]) begin
+        drop_count[reason] <= 32'hffff_ffff;
+      end else begin
+        drop_count[reason] <= total[31:0];
+      end
     end
   end
 
@@ -116,47 +126,29 @@ module rsq_regs
     .count    (lost_events)
   );
 
-  // TOP READ PIPELINE
-  // Stage one registers the addressed words, stage two adds their low halves, stage three their high
-  // halves with the low carry, then saturates. A plain register is the first word with the other
-  // three zero.
-  logic [NUM_GROUPS-1:0][31:0] read_words;
-  logic [NUM_GROUPS-1:0][31:0] read_held;
-  logic [17:0]                 low_sum;
-  logic [NUM_GROUPS-1:0][15:0] high_held;
-  logic [17:0]                 high_sum;
-  logic [31:0]                 top_rdata;
+  // TOP READ
+  logic [31:0] read_word;
+  logic [31:0] top_rdata;
 
   always_comb begin
-    read_words = '0;
     case (register)
-      TOP_ID: read_words[0] = RSQ_ID_VALUE;
-      TOP_LINK_EN: read_words[0] = 32'(link_enable);
-      TOP_SAFE_TIME: read_words[0] = {14'd0, lost, safe_valid, safe_time};
-      TOP_LINK_VALID: read_words[0] = 32'(link_valid);
-      TOP_DROP_DISABLED: read_words = drop_count[REASON_DISABLED];
-      TOP_DROP_CREDIT: read_words = drop_count[REASON_CREDIT];
-      TOP_DROP_FRAMING: read_words = drop_count[REASON_FRAMING];
-      TOP_DROP_LOST: read_words = drop_count[REASON_LOST];
-      TOP_LOST_EVENTS: read_words[0] = lost_events;
-      default: read_words = '0;
+      TOP_ID: read_word = RSQ_ID_VALUE;
+      TOP_LINK_EN: read_word = 32'(link_enable);
+      TOP_SAFE_TIME: read_word = {14'd0, lost, safe_valid, safe_time};
+      TOP_LINK_VALID: read_word = 32'(link_valid);
+      TOP_DROP_DISABLED: read_word = drop_count[REASON_DISABLED];
+      TOP_DROP_CREDIT: read_word = drop_count[REASON_CREDIT];
+      TOP_DROP_FRAMING: read_word = drop_count[REASON_FRAMING];
+      TOP_DROP_LOST: read_word = drop_count[REASON_LOST];
+      TOP_LOST_EVENTS: read_word = lost_events;
+      default: read_word = '0;
     endcase
   end
 
   always_ff @(posedge core_clk) begin
     if (top_access) begin
-      read_held <= read_words;
+      top_rdata <= read_word;
     end
-  end
-
-  assign high_sum = 18'(high_held[0]) + 18'(high_held[1]) + 18'(high_held[2]) + 18'(high_held[3]) + 18'(low_sum[17:16]);
-
-  always_ff @(posedge core_clk) begin
-    low_sum <= 18'(read_held[0][15:0]) + 18'(read_held[1][15:0]) + 18'(read_held[2][15:0]) + 18'(read_held[3][15:0]);
-    for (int group = 0; group < NUM_GROUPS; group++) begin
-      high_held[group] <= read_held[group][31:16];
-    end
-    top_rdata <= (high_sum[17:16] != 2'd0) ? 32'hffff_ffff : {high_sum[15:0], low_sum[15:0]};
   end
 
   // REGISTER BUS REQUEST STAGES

@@ -93,6 +93,7 @@ module rsq_release
   logic                   limit_ahead;
   logic                   overrun_reached;
   logic                   settled;
+  logic                   flush_settling;
 
   // SEARCH
   rsq_bucket_search u_search (
@@ -143,7 +144,7 @@ module rsq_release
 
   assign engine_free = !popping || (popped && last);
   assign credit_ok = credits != '0;
-  assign select = decide && engine_free && candidate_valid && credit_ok;
+  assign select = decide && engine_free && candidate_valid && credit_ok && !flush_settling;
   assign issue_chase = decide && (has_next || pending) && credit_ok;
   assign idle = engine_free && !select;
 
@@ -198,6 +199,23 @@ module rsq_release
       popped_slot <= pop_slot;
     end
   end
+
+  // FLUSH START
+  // A flush selects nothing until the appends classified before it began are in the map and
+  // have passed the search. Without the wait such a cell could land in a bucket behind R.
+  localparam int FLUSH_SETTLE = 4;
+
+  logic [$clog2(FLUSH_SETTLE+1)-1:0] flush_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !flush_mode) begin
+      flush_wait <= ($bits(flush_wait))'(FLUSH_SETTLE);
+    end else if (flush_wait != '0) begin
+      flush_wait <= flush_wait - 1'b1;
+    end
+  end
+
+  assign flush_settling = flush_mode && flush_wait != '0;
 
   // RELEASE TIME AND FLUSH
   // With no slot in use and no append starting, every later cell is at or past the local

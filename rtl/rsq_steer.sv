@@ -1,4 +1,4 @@
-// Steering stage: a two-iteration request, grant and accept match of input FIFOs to slices every cell slot.
+// Steering stage: the largest match of input FIFOs to slices every cell slot, over all 24 pairings.
 module rsq_steer
   import rsq_pkg::*;
 (
@@ -32,27 +32,43 @@ module rsq_steer
     end
   end
 
-  function automatic logic [3:0] round_robin(input logic [3:0] requests, input logic [1:0] start);
-    round_robin = '0;
-    for (int offset = 3; offset >= 0; offset--) begin
-      if (requests[2'(start + 2'(offset))]) begin
-        round_robin = 4'b0001 << 2'(start + 2'(offset));
-      end
-    end
-  endfunction
-
   function automatic logic [1:0] encode(input logic [3:0] one_hot);
     encode = {one_hot[3] || one_hot[2], one_hot[3] || one_hot[1]};
   endfunction
 
-  // ITERATION ONE, PHASE 0
+  // PERMUTATIONS
+  // The match is the largest one that the requests allow. Every one of the 24 ways to pair the four
+  // FIFOs with the four slices is scored, which is small at this size and, unlike iterated
+  // round-robin matching, never leaves a slice idle that a perfect match would have served.
+  localparam int PERMUTATIONS = 24;
+
+  typedef logic [PERMUTATIONS-1:0][NUM_GROUPS-1:0][1:0] permutation_table_t;
+
+  function automatic permutation_table_t permutation_table();
+    int index;
+    index = 0;
+    permutation_table = '0;
+    for (int first = 0; first < 4; first++) begin
+      for (int second = 0; second < 4; second++) begin
+        for (int third = 0; third < 4; third++) begin
+          if (first != second && first != third && second != third) begin
+            permutation_table[index][0] = 2'(first);
+            permutation_table[index][1] = 2'(second);
+            permutation_table[index][2] = 2'(third);
+            permutation_table[index][3] = 2'(6 - first - second - third);
+            index++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  localparam permutation_table_t PERMUTATION = permutation_table();
+
+  // REQUESTS, PHASE 0
   // The match of the last slot has not yet been taken from the FIFO's counts, so a FIFO matched to a
   // port asks for it again only if a second eligible cell waits.
   logic [NUM_GROUPS-1:0][NUM_PORTS-1:0] request;
-  logic [NUM_PORTS-1:0][NUM_GROUPS-1:0] grant_one;
-  logic [NUM_GROUPS-1:0][NUM_PORTS-1:0] accept_one;
-  logic [NUM_PORTS-1:0][1:0]            grant_pointer;
-  logic [NUM_GROUPS-1:0][1:0]           accept_pointer;
 
   always_comb begin
     for (int fifo = 0; fifo < NUM_GROUPS; fifo++) begin
@@ -63,89 +79,93 @@ module rsq_steer
     end
   end
 
-  // A request for a link's oldest cell is granted and accepted ahead of the others, because that
-  // cell holds back the safe time.
-  always_comb begin
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      logic [NUM_GROUPS-1:0] column;
-      logic [NUM_GROUPS-1:0] column_oldest;
-      for (int fifo = 0; fifo < NUM_GROUPS; fifo++) begin
-        column[fifo] = request[fifo][port];
-        column_oldest[fifo] = request[fifo][port] && req_oldest[fifo][port];
-      end
-      grant_one[port] = round_robin((column_oldest != '0) ? column_oldest : column, grant_pointer[port]);
+  // SCORES, PHASE 0
+  // Among the largest matches, those that move an oldest cell of a link are kept, because such a
+  // cell holds back its link's credits and the safe time.
+  logic [NUM_GROUPS:1][PERMUTATIONS-1:0] size_sets;
+  logic [PERMUTATIONS-1:0]               moves_oldest;
+  logic [PERMUTATIONS-1:0]               largest;
+  logic [PERMUTATIONS-1:0]               preferred;
+
+  for (genvar perm = 0; perm < PERMUTATIONS; perm++) begin : g_score
+    logic [NUM_GROUPS-1:0] edges;
+    logic [NUM_GROUPS-1:0] oldest_edges;
+    logic [2:0]            size;
+
+    for (genvar fifo = 0; fifo < NUM_GROUPS; fifo++) begin : g_edge
+      assign edges[fifo] = request[fifo][PERMUTATION[perm][fifo]];
+      assign oldest_edges[fifo] = edges[fifo] && req_oldest[fifo][PERMUTATION[perm][fifo]];
     end
-    for (int fifo = 0; fifo < NUM_GROUPS; fifo++) begin
-      logic [NUM_PORTS-1:0] offers;
-      logic [NUM_PORTS-1:0] offers_oldest;
-      for (int port = 0; port < NUM_PORTS; port++) begin
-        offers[port] = grant_one[port][fifo];
-        offers_oldest[port] = grant_one[port][fifo] && req_oldest[fifo][port];
-      end
-      accept_one[fifo] = round_robin((offers_oldest != '0) ? offers_oldest : offers, accept_pointer[fifo]);
+
+    assign size = 3'(edges[0]) + 3'(edges[1]) + 3'(edges[2]) + 3'(edges[3]);
+    assign moves_oldest[perm] = oldest_edges != '0;
+
+    for (genvar level = 1; level <= NUM_GROUPS; level++) begin : g_level
+      assign size_sets[level][perm] = size >= 3'(level);
     end
   end
 
+  always_comb begin
+    largest = '0;
+    for (int level = 1; level <= NUM_GROUPS; level++) begin
+      if (size_sets[level] != '0) begin
+        largest = size_sets[level];
+      end
+    end
+    preferred = ((largest & moves_oldest) != '0) ? (largest & moves_oldest) : largest;
+  end
+
   logic [NUM_GROUPS-1:0][NUM_PORTS-1:0] request_held;
-  logic [NUM_GROUPS-1:0][NUM_PORTS-1:0] accepted;
+  logic [PERMUTATIONS-1:0]              candidates;
 
   always_ff @(posedge core_clk) begin
     if (!phase) begin
       request_held <= request;
-      accepted <= accept_one;
+      candidates <= preferred;
     end
   end
 
-  // Pointers move only on first-iteration accepts.
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      grant_pointer <= '0;
-      accept_pointer <= '0;
-    end else if (!phase) begin
-      for (int fifo = 0; fifo < NUM_GROUPS; fifo++) begin
-        for (int port = 0; port < NUM_PORTS; port++) begin
-          if (accept_one[fifo][port]) begin
-            grant_pointer[port] <= 2'(fifo + 1);
-            accept_pointer[fifo] <= 2'(port + 1);
-          end
-        end
-      end
-    end
-  end
-
-  // ITERATION TWO, PHASE 1
-  logic [NUM_GROUPS-1:0]                fifo_free;
-  logic [NUM_PORTS-1:0]                 port_free;
-  logic [NUM_PORTS-1:0][NUM_GROUPS-1:0] grant_two;
-  logic [NUM_GROUPS-1:0][NUM_PORTS-1:0] accept_two;
+  // CHOICE, PHASE 1
+  // A pointer that steps every slot picks among the best matches in turn.
+  logic [4:0]                           turn;
+  logic [PERMUTATIONS-1:0]              from_turn;
+  logic [PERMUTATIONS-1:0]              chosen;
   logic [NUM_GROUPS-1:0][NUM_PORTS-1:0] final_match;
 
-  always_comb begin
-    for (int fifo = 0; fifo < NUM_GROUPS; fifo++) begin
-      fifo_free[fifo] = accepted[fifo] == '0;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      turn <= '0;
+    end else if (phase) begin
+      turn <= (turn == 5'(PERMUTATIONS - 1)) ? '0 : turn + 5'd1;
     end
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      port_free[port] = 1'b1;
+  end
+
+  function automatic logic [PERMUTATIONS-1:0] lowest(input logic [PERMUTATIONS-1:0] bits);
+    logic [PERMUTATIONS-1:0] seen;
+    seen = bits;
+    for (int span = 1; span < PERMUTATIONS; span = span * 2) begin
+      seen = seen | (seen << span);
+    end
+    lowest = bits & ~(seen << 1);
+  endfunction
+
+  for (genvar perm = 0; perm < PERMUTATIONS; perm++) begin : g_from_turn
+    assign from_turn[perm] = 5'(perm) >= turn;
+  end
+
+  assign chosen = ((candidates & from_turn) != '0) ? lowest(candidates & from_turn) : lowest(candidates);
+
+  always_comb begin
+    final_match = '0;
+    for (int perm = 0; perm < PERMUTATIONS; perm++) begin
       for (int fifo = 0; fifo < NUM_GROUPS; fifo++) begin
-        if (accepted[fifo][port]) begin
-          port_free[port] = 1'b0;
+        if (chosen[perm]) begin
+          final_match[fifo] |= request_held[fifo] & (NUM_PORTS'(1) << PERMUTATION[perm][fifo]);
         end
       end
     end
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      logic [NUM_GROUPS-1:0] column;
-      for (int fifo = 0; fifo < NUM_GROUPS; fifo++) begin
-        column[fifo] = request_held[fifo][port] && fifo_free[fifo] && port_free[port] && !lost;
-      end
-      grant_two[port] = round_robin(column, grant_pointer[port]);
-    end
-    for (int fifo = 0; fifo < NUM_GROUPS; fifo++) begin
-      logic [NUM_PORTS-1:0] offers;
-      for (int port = 0; port < NUM_PORTS; port++) begin
-        offers[port] = grant_two[port][fifo];
-      end
-      accept_two[fifo] = round_robin(offers, accept_pointer[fifo]);
-      final_match[fifo] = accepted[fifo] | accept_two[fifo];
+    if (lost) begin
+      final_match = '0;
     end
   end
 

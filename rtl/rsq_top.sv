@@ -398,11 +398,36 @@ module rsq_top
   assign egr2_data = egr_data[2];
   assign egr3_data = egr_data[3];
 
-  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
-    logic              cell_valid;
-    logic              cell_sop;
-    logic [BEAT_W-1:0] cell_data;
+  logic [NUM_PORTS-1:0]             slice_cell_valid;
+  logic [NUM_PORTS-1:0]             slice_cell_sop;
+  logic [NUM_PORTS-1:0][BEAT_W-1:0] slice_cell_data;
+  logic [NUM_PORTS-1:0][TS_W-1:0]   slice_safe_time;
+  logic [NUM_PORTS-1:0]             slice_safe_valid;
 
+  // SAFE-TIME PIPELINE
+  // The stages before the last are shared by the four slices.
+  logic [SAFE_PIPE_DEPTH-2:0][TS_W-1:0] safe_stage;
+  logic [SAFE_PIPE_DEPTH-2:0]           safe_stage_valid;
+
+  always_ff @(posedge core_clk) begin
+    safe_stage[0] <= safe_time;
+    for (int stage = 1; stage < SAFE_PIPE_DEPTH - 1; stage++) begin
+      safe_stage[stage] <= safe_stage[stage-1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n[BRANCH_TRACKER]) begin
+      safe_stage_valid <= '0;
+    end else begin
+      safe_stage_valid[0] <= safe_valid;
+      for (int stage = 1; stage < SAFE_PIPE_DEPTH - 1; stage++) begin
+        safe_stage_valid[stage] <= safe_stage_valid[stage-1];
+      end
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
     rsq_steer_select u_select (
       .core_clk      (core_clk),
       .core_rst_n    (core_reset_n[BRANCH_STEER]),
@@ -413,59 +438,128 @@ module rsq_top
       .select_valid  (select_valid[port]),
       .select_sop    (select_sop[port]),
       .select_source (select_source[port]),
-      .cell_valid    (cell_valid),
-      .cell_sop      (cell_sop),
-      .cell_data     (cell_data)
+      .cell_valid    (slice_cell_valid[port]),
+      .cell_sop      (slice_cell_sop[port]),
+      .cell_data     (slice_cell_data[port])
     );
 
-    // Safe-time pipeline down the spine, one chain a slice so each last stage sits at its slice
-    logic [SAFE_PIPE_DEPTH-1:0][TS_W-1:0] safe_stage;
-    logic [SAFE_PIPE_DEPTH-1:0]           safe_stage_valid;
+    // Last safe-time stage, one a slice so that it sits at its slice
+    logic [TS_W-1:0] safe_last;
+    logic            safe_last_valid;
 
     (* keep *)
     always_ff @(posedge core_clk) begin
-      safe_stage[0] <= safe_time;
-      for (int stage = 1; stage < SAFE_PIPE_DEPTH; stage++) begin
-        safe_stage[stage] <= safe_stage[stage-1];
-      end
+      safe_last <= safe_stage[SAFE_PIPE_DEPTH-2];
     end
 
     (* keep *)
     always_ff @(posedge core_clk) begin
       if (!core_reset_n[BRANCH_TRACKER]) begin
-        safe_stage_valid <= '0;
+        safe_last_valid <= 1'b0;
       end else begin
-        safe_stage_valid[0] <= safe_valid;
-        for (int stage = 1; stage < SAFE_PIPE_DEPTH; stage++) begin
-          safe_stage_valid[stage] <= safe_stage_valid[stage-1];
-        end
+        safe_last_valid <= safe_stage_valid[SAFE_PIPE_DEPTH-2];
       end
     end
 
-    rsq_slice u_slice (
-      .core_clk   (core_clk),
-      .core_rst_n (core_reset_n[BRANCH_SLICE0 + port]),
-      .cell_valid (cell_valid),
-      .cell_sop   (cell_sop),
-      .cell_data  (cell_data),
-      .safe_time  (safe_stage[SAFE_PIPE_DEPTH-1]),
-      .safe_valid (safe_stage_valid[SAFE_PIPE_DEPTH-1]),
-      .flushing   (slice_flushing[port]),
-      .rbus_req   (rbus_req[port]),
-      .rbus_write (rbus_write[port]),
-      .rbus_addr  (rbus_addr[port]),
-      .rbus_wdata (rbus_wdata[port]),
-      .rbus_ack   (rbus_ack[port]),
-      .rbus_rdata (rbus_rdata[port]),
-      .egr_valid  (egr_valid[port]),
-      .egr_sop    (egr_sop[port]),
-      .egr_data   (egr_data[port]),
-      .egr_ready  (egr_ready[port]),
-      .scan_en    (scan_en),
-      .scan_in    (scan_in[port*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-      .scan_out   (scan_out[port*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
-    );
+    assign slice_safe_time[port] = safe_last;
+    assign slice_safe_valid[port] = safe_last_valid;
   end
+
+  rsq_slice u_slice0 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_reset_n[BRANCH_SLICE0 + 0]),
+    .cell_valid (slice_cell_valid[0]),
+    .cell_sop   (slice_cell_sop[0]),
+    .cell_data  (slice_cell_data[0]),
+    .safe_time  (slice_safe_time[0]),
+    .safe_valid (slice_safe_valid[0]),
+    .flushing   (slice_flushing[0]),
+    .rbus_req   (rbus_req[0]),
+    .rbus_write (rbus_write[0]),
+    .rbus_addr  (rbus_addr[0]),
+    .rbus_wdata (rbus_wdata[0]),
+    .rbus_ack   (rbus_ack[0]),
+    .rbus_rdata (rbus_rdata[0]),
+    .egr_valid  (egr_valid[0]),
+    .egr_sop    (egr_sop[0]),
+    .egr_data   (egr_data[0]),
+    .egr_ready  (egr_ready[0]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[0 +: SLICE_SCAN_CHAINS]),
+    .scan_out   (scan_out[0 +: SLICE_SCAN_CHAINS])
+  );
+
+  rsq_slice u_slice1 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_reset_n[BRANCH_SLICE0 + 1]),
+    .cell_valid (slice_cell_valid[1]),
+    .cell_sop   (slice_cell_sop[1]),
+    .cell_data  (slice_cell_data[1]),
+    .safe_time  (slice_safe_time[1]),
+    .safe_valid (slice_safe_valid[1]),
+    .flushing   (slice_flushing[1]),
+    .rbus_req   (rbus_req[1]),
+    .rbus_write (rbus_write[1]),
+    .rbus_addr  (rbus_addr[1]),
+    .rbus_wdata (rbus_wdata[1]),
+    .rbus_ack   (rbus_ack[1]),
+    .rbus_rdata (rbus_rdata[1]),
+    .egr_valid  (egr_valid[1]),
+    .egr_sop    (egr_sop[1]),
+    .egr_data   (egr_data[1]),
+    .egr_ready  (egr_ready[1]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out   (scan_out[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+  );
+
+  rsq_slice u_slice2 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_reset_n[BRANCH_SLICE0 + 2]),
+    .cell_valid (slice_cell_valid[2]),
+    .cell_sop   (slice_cell_sop[2]),
+    .cell_data  (slice_cell_data[2]),
+    .safe_time  (slice_safe_time[2]),
+    .safe_valid (slice_safe_valid[2]),
+    .flushing   (slice_flushing[2]),
+    .rbus_req   (rbus_req[2]),
+    .rbus_write (rbus_write[2]),
+    .rbus_addr  (rbus_addr[2]),
+    .rbus_wdata (rbus_wdata[2]),
+    .rbus_ack   (rbus_ack[2]),
+    .rbus_rdata (rbus_rdata[2]),
+    .egr_valid  (egr_valid[2]),
+    .egr_sop    (egr_sop[2]),
+    .egr_data   (egr_data[2]),
+    .egr_ready  (egr_ready[2]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out   (scan_out[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+  );
+
+  rsq_slice u_slice3 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_reset_n[BRANCH_SLICE0 + 3]),
+    .cell_valid (slice_cell_valid[3]),
+    .cell_sop   (slice_cell_sop[3]),
+    .cell_data  (slice_cell_data[3]),
+    .safe_time  (slice_safe_time[3]),
+    .safe_valid (slice_safe_valid[3]),
+    .flushing   (slice_flushing[3]),
+    .rbus_req   (rbus_req[3]),
+    .rbus_write (rbus_write[3]),
+    .rbus_addr  (rbus_addr[3]),
+    .rbus_wdata (rbus_wdata[3]),
+    .rbus_ack   (rbus_ack[3]),
+    .rbus_rdata (rbus_rdata[3]),
+    .egr_valid  (egr_valid[3]),
+    .egr_sop    (egr_sop[3]),
+    .egr_data   (egr_data[3]),
+    .egr_ready  (egr_ready[3]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out   (scan_out[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+  );
 
   // SCAN
   // The top's own chains are stitched by the flow, so their outputs are tied low here.

@@ -25,8 +25,12 @@ module rsq_tracker
   output logic                            lost_event
 );
 
-  // The hold rule compares against a copy of the safe time at least this many cycles old: the
-  // safe-time pipeline to a slice's classify stage plus the slice's classify-to-release latency.
+  // The hold rule compares against a copy of the safe time that is older than any R a slice can
+  // hold when the cell is classified, or a cell let go could land past R + NUM_BUCKETS. A slice's S
+  // is four cycles behind this register, and its R follows its S at most five cycles later (search
+  // mask, lane, candidate and select registers, and the select phase).
+  localparam int SAFE_TO_SLICE = 4;
+  localparam int SLICE_SAFE_TO_RELEASE = 5;
   localparam int HOLD_DELAY = 12;
   localparam int HOLD_STRIDE = 4;
   localparam int HOLD_STAGES = HOLD_DELAY / HOLD_STRIDE + 1;
@@ -101,8 +105,8 @@ module rsq_tracker
   // ONE-CYCLE UPDATE
   // The minimum of the sixteen offsets moves the safe time, and every new offset is rebased by it in
   // the same cycle. This loop is not pipelined. All 120 pairs are compared at once and the winner
-  // (the lowest index among equals) selects both the minimum and the new safe time, whose sums are
-  // formed beside the comparators. The rebasing subtractors use a parallel-prefix borrow.
+  // (the lowest index among equals) selects the minimum. The rebasing subtractors use a
+  // parallel-prefix borrow.
   function automatic logic [OFFSET_W:0] subtract_fast(input logic [OFFSET_W-1:0] a, input logic [OFFSET_W-1:0] b);
     logic [OFFSET_W:0]   generate_bits;
     logic [OFFSET_W:0]   propagate_bits;
@@ -130,9 +134,8 @@ module rsq_tracker
   logic [OFFSET_W-1:0][NUM_LINKS-1:0]  minimum_picked;
   logic [OFFSET_W-1:0]                 minimum;
   logic [NUM_LINKS-1:0][OFFSET_W-1:0]  offset_next;
-  logic [NUM_LINKS-1:0][TS_W-1:0]      sum;
-  logic [TS_W-1:0][NUM_LINKS-1:0]      sum_picked;
   logic [TS_W-1:0]                     safe_advanced;
+  logic                                advance;
 
   for (genvar first = 0; first < NUM_LINKS; first++) begin : g_first
     for (genvar second = 0; second < NUM_LINKS; second++) begin : g_second
@@ -162,12 +165,8 @@ module rsq_tracker
   end
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_pick
-    assign sum[link] = safe + TS_W'(offset[link]);
     for (genvar index = 0; index < OFFSET_W; index++) begin : g_minimum_bit
       assign minimum_picked[index][link] = offset[link][index] && winner[link];
-    end
-    for (genvar index = 0; index < TS_W; index++) begin : g_sum_bit
-      assign sum_picked[index][link] = sum[link][index] && winner[link];
     end
   end
 
@@ -175,11 +174,10 @@ module rsq_tracker
     assign minimum[index] = |minimum_picked[index];
   end
 
-  for (genvar index = 0; index < TS_W; index++) begin : g_safe
-    assign safe_advanced[index] = |sum_picked[index];
-  end
+  assign safe_advanced = safe + TS_W'(minimum);
 
-  assign step = (state == STATE_VALID && !hold) ? minimum : '0;
+  assign advance = state == STATE_VALID && !hold && member != '0;
+  assign step = advance ? minimum : '0;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_rebase
     logic [OFFSET_W:0] difference;
@@ -227,11 +225,13 @@ module rsq_tracker
   logic       lost_hit;
   logic [5:0] lost_count;
 
+  // With no link enabled, lost time waits until the last disabled link has no cell left in the top,
+  // because those cells are still delivered.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       lost_hit <= 1'b0;
     end else begin
-      lost_hit <= state == STATE_VALID && ((enable & valid & member & ahead) != '0 || enable == '0);
+      lost_hit <= state == STATE_VALID && ((enable & valid & member & ahead) != '0 || (enable == '0 && member == '0));
     end
   end
 
@@ -271,7 +271,7 @@ module rsq_tracker
           end
         end
         STATE_VALID: begin
-          if (!hold) begin
+          if (advance) begin
             safe <= safe_advanced;
           end
           if (lost_hit) begin
@@ -329,6 +329,7 @@ module rsq_tracker
 
   // CHECKS
   assert property (@(posedge core_clk) (HOLD_STAGES - 1) * HOLD_STRIDE + 1 >= HOLD_DELAY);
+  assert property (@(posedge core_clk) HOLD_DELAY > SAFE_TO_SLICE + SLICE_SAFE_TO_RELEASE);
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_check
     assert property (@(posedge core_clk) disable iff (!core_rst_n) step <= offset[link]);
