@@ -238,8 +238,9 @@ the top. ``S`` is the minimum of their times, and it never passes a cell in
 the top.
 
 - After a core reset ``S`` is not valid. It becomes valid, at the minimum of
-  the first times of the links in the minimum, once at least one link is
-  enabled and every enabled link has reported a time.
+  the times of the links in the minimum, once at least one link is enabled
+  and every enabled link has reported a time. A link's time is then its
+  oldest held cell or else its latest report.
 - While ``S`` is valid it only moves forward.
 - ``TOP_SAFE_TIME`` shows ``S``, its valid flag and the lost-time state.
 

@@ -90,19 +90,26 @@ changed link time into an offset against ``S``, takes the minimum ``m`` of the
 sixteen offsets, and registers ``S + m`` and every offset less ``m``.
 
 The valid flags follow the interface specification, section Safe time. ``S``
-loads the minimum of the enabled links' first times, a newly enabled link
-holds ``S`` until its first word, and a disabled link stays in the minimum
-until its last cell has left the top. An enabled link more than 1023 ticks past
-``S``, or no link enabled while ``S`` is valid, starts the lost-time state. The
+loads the minimum of the times of the links in the minimum, each taken from
+the link's oldest held cell or else its latest report, so a time stored half a
+wrap ago is never used. A newly enabled link holds ``S`` until its first word,
+and a disabled link stays in the minimum until its last cell has left the top.
+An enabled link more than 1023 ticks past ``S``, or no link left in the
+minimum while ``S`` is valid, starts the lost-time state. Each link's time is
+refreshed from its places every fourth slot, and again in the next slot when
+its oldest place was freed ahead of its credit, so that ``S`` never stalls on
+a stale time. The
 tracker also drives the safe-time pipeline to the slices and keeps ``S_d`` for
 the hold rule.
 
 rsq_steer
 ~~~~~~~~~
 
-Every slot it runs a request, grant and accept match with two iterations and
-round-robin pointers. A FIFO requests a slice when one of its queues for that
-port has an eligible head, and picks among its links round robin. Each FIFO
+Every slot it takes the largest of the 24 FIFO-to-slice pairings that the
+requests allow, preferring pairings that move a link's oldest cell, with a
+rotating pointer among equals. A two-iteration request, grant and accept match
+lost 4 to 8% of slots at full load, which the workload run showed. A FIFO
+requests a slice when one of its queues for that port has an eligible head. Each FIFO
 sends at most one cell a slot and each slice takes at most one. A committed
 cell does not stall. The unit drives the bank read addresses, the bank-pair mux
 and the selectors. The four FIFO output buses run the full height of the
@@ -238,8 +245,8 @@ second half runs one cycle behind.
      - Second half written to banks 2 and 3 (top phase 1)
    * - C3, C4
      - ``rsq_steer``
-     - Request, grant and accept, one iteration a cycle. The accept register
-       loaded at the end of C4 is the commit.
+     - Match over the 24 pairings. The match register loaded at the end of
+       C4 is the commit.
    * - C5
      - ``rsq_in_fifo``
      - Bank read of the first half (banks 0 and 1, top phase 1)
@@ -533,7 +540,7 @@ One cell (1024 bits) every two cycles is 512 bits a cycle, or 435.2 Gb/s at
 ports together. The steering stage has no spare rate, so the match must find a
 cell for each busy slice in almost every slot. One queue per
 FIFO saturates near 65.5% (285 Gb/s a port) with uniform destinations, hence
-the per-destination queues and two iterations. The workload run reports the
+the per-destination queues and a match over all 24 pairings. The workload run reports the
 lowest port rate over its steady window (``egress_gbps``), against 435.
 
 Cell budgets

@@ -1081,8 +1081,9 @@ module rsq_tb;
         send_cell(l, t, 3);
       end
     end
+    // The steering moves one cell a slot into a slice, and the top may still hold its 256 places
     wait_items_sent(4000);
-    wait_cycles(200);
+    wait_cycles(700);
     read_register(slice_register(3, SLICE_DROP_FULL), value);
     full_drops = value;
     if (full_drops == 0 || full_drops > 304 - 256) begin
