@@ -39,7 +39,7 @@ set core_edge [at_mean_arrival core_clk]
 set spine_inputs [get_ports {cell_* safe_* rbus_req rbus_write rbus_addr* rbus_wdata* core_rst_n}]
 set_input_delay {*}$core_edge -max 300 $spine_inputs
 set_input_delay {*}$core_edge -min 0 $spine_inputs
-set spine_outputs [get_ports {flushing rbus_ack rbus_rdata*}]
+set spine_outputs [get_ports {flushing release_time* rbus_ack rbus_rdata*}]
 set_output_delay {*}$core_edge -max 300 $spine_outputs
 set_output_delay {*}$core_edge -min 0 $spine_outputs
 

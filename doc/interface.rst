@@ -269,13 +269,25 @@ each FIFO and at most one cell into each slice. Cells are queued per
 destination port and per link, so a link's cells to one port leave the top in
 the order sent.
 
-A queued cell is held in the top until its timestamp is less than
-``NUM_BUCKETS`` ticks past a copy of ``S`` delayed by the safe-time pipeline to
-the slices and by the slice's own delay from its safe time to ``R``. A cell
-that is held keeps its link's time, and so the safe time, at its timestamp.
-This keeps a slice that has no backlog from seeing a cell outside its window.
-A slice with a backlog (cells already due that have not left) can still drop
-a cell outside its window, and counts it.
+A queued cell to port P is held in the top until both of these hold:
+
+- Its timestamp is less than ``NUM_BUCKETS`` ticks past a copy of ``S``
+  delayed by the safe-time pipeline to the slices and by the slice's own delay
+  from its safe time to ``R``.
+- Its timestamp is less than ``NUM_BUCKETS`` ticks past a delayed copy of the
+  ``R`` of slice P, or less than 32 ticks (the hold floor) past the delayed
+  copy of ``S``. This condition is not applied while slice P is flushing.
+
+A cell that is held keeps its link's time, and so the safe time, at its
+timestamp. A slice with a backlog (cells already due that have not left) thus
+has its later cells held in the top rather than dropped outside its window.
+Cells within the hold floor are let go whatever the slice's ``R``, so that the
+safe time keeps moving while an egress port is paused. Once such a slice's
+``R`` trails ``S`` by more than ``NUM_BUCKETS`` - 32 ticks, it drops and
+counts these cells as outside its window, and in the end it enters overrun.
+
+A link's cells are judged in the order sent, so a cell that is held also holds
+back that link's later cells to other ports.
 
 Slices
 ------
@@ -608,6 +620,10 @@ latency included.
      - out
      - 1
      - The slice is flushing (``SLICE_STATUS[1]``)
+   * - ``release_time``
+     - out
+     - 16
+     - ``R`` (``SLICE_STATUS[31:16]``), with a meaning only while ``flushing`` is low and ``safe_valid`` is high
    * - ``rbus_req``
      - in
      - 1
@@ -687,6 +703,8 @@ Safe-time input
 - After a core reset, ``R`` is loaded from ``safe_time`` in the first cycle in
   which ``safe_valid`` is high. A flush that ends while ``safe_valid`` is low
   leaves ``R`` to be loaded in the same way.
+- ``release_time`` is driven straight from the register that holds ``R``.
+  Between flushes ``R`` never moves back, so the top may use a late copy of it.
 
 Flushing
 ~~~~~~~~

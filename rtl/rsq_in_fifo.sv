@@ -34,6 +34,8 @@ module rsq_in_fifo
   input  logic                                      safe_valid,
   input  logic [TS_W-1:0]                           hold_time,      // safe time delayed for the hold rule
   input  logic                                      hold_valid,
+  input  logic [NUM_PORTS-1:0][TS_W-1:0]            hold_release,   // each slice's R, delayed
+  input  logic [NUM_PORTS-1:0]                      hold_release_valid,
   input  logic                                      lost,
   input  logic                                      lost_flush,
 
@@ -363,9 +365,14 @@ module rsq_in_fifo
 
   // ELIGIBILITY SCAN
   // A held cell may be sent once its timestamp is less than NUM_BUCKETS ticks past the delayed safe
-  // time. Timestamps rise along a link's places, so the eligible cells form a prefix that a scan
-  // pointer walks. One place of one link is scanned a slot, at the rate a FIFO sends, taking links
-  // with unscanned places in turn. The header is read in phase 1 and judged in phase 0.
+  // time, and also less than NUM_BUCKETS past the delayed R of its slice, so that a slice with a
+  // backlog is not sent cells beyond its window. A cell less than HOLD_FLOOR past the delayed safe
+  // time goes regardless of R, which keeps the safe time moving past a paused port. Both times only
+  // move forward, so a cell once eligible stays eligible. One place of one link is scanned a slot,
+  // at the rate a FIFO sends, taking links with unscanned places in turn. The header and the R of
+  // its slice are read in phase 1 and judged in phase 0.
+  localparam int HOLD_FLOOR = 32;
+
   logic [LINKS_PER_GROUP-1:0] unscanned;
   logic [1:0]                 scan_turn;
   logic [1:0]                 scan_next;
@@ -373,6 +380,12 @@ module rsq_in_fifo
   logic                       scan_armed;
   logic [4:0]                 scan_ptr;
   logic [TS_W-1:0]            scan_distance;
+  logic [TS_W-1:0]            scan_release;
+  logic                       scan_release_valid;
+  logic [TS_W-1:0]            release_distance;
+  logic                       within_safe;
+  logic                       within_release;
+  logic                       within_floor;
   logic                       scan_valid;
   logic                       scan_eligible;
   logic [SLOTS-1:0]           scan_onehot;
@@ -410,11 +423,17 @@ module rsq_in_fifo
     if (phase) begin
       scan_stamp <= selected_stamp;
       scan_ptr <= eligible_ptr[scan_link];
+      scan_release <= hold_release[scan_dest];
+      scan_release_valid <= hold_release_valid[scan_dest];
     end
   end
 
   assign scan_distance = scan_stamp - hold_time;
-  assign scan_eligible = $signed(scan_distance) < $signed(TS_W'(NUM_BUCKETS));
+  assign release_distance = scan_stamp - scan_release;
+  assign within_safe = $signed(scan_distance) < $signed(TS_W'(NUM_BUCKETS));
+  assign within_release = $signed(release_distance) < $signed(TS_W'(NUM_BUCKETS));
+  assign within_floor = $signed(scan_distance) < $signed(TS_W'(HOLD_FLOOR));
+  assign scan_eligible = within_safe && (within_release || within_floor || !scan_release_valid);
   assign scan_onehot = eligible_onehot[scan_link];
   assign scan_busy = (busy[scan_link*SLOTS +: SLOTS] & scan_onehot) != '0;
   assign scan_complete = (complete[scan_link*SLOTS +: SLOTS] & scan_onehot) != '0;

@@ -3,6 +3,7 @@ module rsq_reg_cdc (
   // REGISTER-PORT DOMAIN
   input  logic        reg_clk,
   input  logic        reg_rst_n,       // synchronous, from the reg_clk reset tree
+  input  logic        reg_live_n,      // reg_clk reset synchronizer output, low at once in reset
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -92,6 +93,7 @@ module rsq_reg_cdc (
 
   // CORE-SIDE HANDSHAKE
   logic request_core;
+  logic reg_live_core;
   logic busy;
   logic take_request;
 
@@ -101,7 +103,16 @@ module rsq_reg_cdc (
     .sync_out (request_core)
   );
 
-  assign take_request = request_core && !busy && !acknowledge;
+  // A short core reset can end before the reg_clk reset tree has cleared the request, so a
+  // request is taken only while the register side is out of reset. The synchronizer output falls
+  // at once when reg_rst_n asserts, well before the request register is cleared.
+  rsq_sync u_live_sync (
+    .clk      (core_clk),
+    .async_in (reg_live_n),
+    .sync_out (reg_live_core)
+  );
+
+  assign take_request = reg_live_core && request_core && !busy && !acknowledge;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

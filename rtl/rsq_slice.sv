@@ -14,6 +14,7 @@ module rsq_slice
   input  logic [15:0]  safe_time,
   input  logic         safe_valid,
   output logic         flushing,
+  output logic [15:0]  release_time,   // R, from the release register
 
   // REGISTER BUS
   input  logic         rbus_req,
@@ -84,7 +85,6 @@ module rsq_slice
   logic                   retire_en;
   logic [GROUPS-1:0]      retire_group;
   logic [GROUP_W-1:0]     retire_low;
-  logic [TS_W-1:0]        release_time;
   logic                   flush_mode;
   logic                   overrun;
   logic                   overrun_event;
@@ -270,6 +270,7 @@ module rsq_slice
   rsq_slice_regs u_regs (
     .clk           (core_clk),
     .rst_n         (reset_n),
+    .bus_rst_n     (core_rst_n),
     .rbus_req      (rbus_req),
     .rbus_write    (rbus_write),
     .rbus_addr     (rbus_addr),

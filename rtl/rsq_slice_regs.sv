@@ -4,6 +4,7 @@ module rsq_slice_regs
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   bus_rst_n,      // the slice pin reset, one cycle ahead of rst_n
 
   // REGISTER BUS PINS
   input  logic                   rbus_req,
@@ -74,8 +75,10 @@ module rsq_slice_regs
   endfunction
 
   // BUS PIN REGISTERS
+  // The request register leaves reset with the pin, so a request in the first cycle after the
+  // reset is taken; the access itself happens a cycle later, when rst_n has risen too.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bus_rst_n) begin
       access <= 1'b0;
     end else begin
       access <= rbus_req;

@@ -42,28 +42,29 @@ module rsq_steer
   // round-robin matching, never leaves a slice idle that a perfect match would have served.
   localparam int PERMUTATIONS = 24;
 
-  typedef logic [PERMUTATIONS-1:0][NUM_GROUPS-1:0][1:0] permutation_table_t;
-
-  function automatic permutation_table_t permutation_table();
+  // Port that FIFO fifo meets in pairing perm, the pairings taken in lexical order.
+  function automatic int permutation_port(input int perm, input int fifo);
     int index;
     index = 0;
-    permutation_table = '0;
+    permutation_port = 0;
     for (int first = 0; first < 4; first++) begin
       for (int second = 0; second < 4; second++) begin
         for (int third = 0; third < 4; third++) begin
           if (first != second && first != third && second != third) begin
-            permutation_table[index][0] = 2'(first);
-            permutation_table[index][1] = 2'(second);
-            permutation_table[index][2] = 2'(third);
-            permutation_table[index][3] = 2'(6 - first - second - third);
+            if (index == perm) begin
+              case (fifo)
+                0: permutation_port = first;
+                1: permutation_port = second;
+                2: permutation_port = third;
+                default: permutation_port = 6 - first - second - third;
+              endcase
+            end
             index++;
           end
         end
       end
     end
   endfunction
-
-  localparam permutation_table_t PERMUTATION = permutation_table();
 
   // REQUESTS, PHASE 0
   // The match of the last slot has not yet been taken from the FIFO's counts, so a FIFO matched to a
@@ -83,6 +84,9 @@ module rsq_steer
   // Among the largest matches, those that move an oldest cell of a link are kept, because such a
   // cell holds back its link's credits and the safe time.
   logic [NUM_GROUPS:1][PERMUTATIONS-1:0] size_sets;
+  logic [PERMUTATIONS-1:0][NUM_GROUPS-1:0][NUM_PORTS-1:0] match_terms;
+  logic [NUM_GROUPS-1:0][NUM_PORTS-1:0]  request_held;
+  logic [PERMUTATIONS-1:0]               chosen;
   logic [PERMUTATIONS-1:0]               moves_oldest;
   logic [PERMUTATIONS-1:0]               largest;
   logic [PERMUTATIONS-1:0]               preferred;
@@ -93,8 +97,11 @@ module rsq_steer
     logic [2:0]            size;
 
     for (genvar fifo = 0; fifo < NUM_GROUPS; fifo++) begin : g_edge
-      assign edges[fifo] = request[fifo][PERMUTATION[perm][fifo]];
-      assign oldest_edges[fifo] = edges[fifo] && req_oldest[fifo][PERMUTATION[perm][fifo]];
+      localparam int PORT = permutation_port(perm, fifo);
+
+      assign edges[fifo] = request[fifo][PORT];
+      assign oldest_edges[fifo] = edges[fifo] && req_oldest[fifo][PORT];
+      assign match_terms[perm][fifo] = chosen[perm] ? (request_held[fifo] & NUM_PORTS'(1 << PORT)) : '0;
     end
 
     assign size = 3'(edges[0]) + 3'(edges[1]) + 3'(edges[2]) + 3'(edges[3]);
@@ -115,7 +122,6 @@ module rsq_steer
     preferred = ((largest & moves_oldest) != '0) ? (largest & moves_oldest) : largest;
   end
 
-  logic [NUM_GROUPS-1:0][NUM_PORTS-1:0] request_held;
   logic [PERMUTATIONS-1:0]              candidates;
 
   always_ff @(posedge core_clk) begin
@@ -129,7 +135,6 @@ module rsq_steer
   // A pointer that steps every slot picks among the best matches in turn.
   logic [4:0]                           turn;
   logic [PERMUTATIONS-1:0]              from_turn;
-  logic [PERMUTATIONS-1:0]              chosen;
   logic [NUM_GROUPS-1:0][NUM_PORTS-1:0] final_match;
 
   always_ff @(posedge core_clk) begin
@@ -158,11 +163,7 @@ module rsq_steer
   always_comb begin
     final_match = '0;
     for (int perm = 0; perm < PERMUTATIONS; perm++) begin
-      for (int fifo = 0; fifo < NUM_GROUPS; fifo++) begin
-        if (chosen[perm]) begin
-          final_match[fifo] |= request_held[fifo] & (NUM_PORTS'(1) << PERMUTATION[perm][fifo]);
-        end
-      end
+      final_match = final_match | match_terms[perm];
     end
     if (lost) begin
       final_match = '0;

@@ -147,6 +147,8 @@ module rsq_top
   logic                            safe_valid;
   logic [TS_W-1:0]                 hold_time;
   logic                            hold_valid;
+  logic [NUM_PORTS-1:0][TS_W-1:0]  hold_release;
+  logic [NUM_PORTS-1:0]            hold_release_valid;
   logic                            lost;
   logic                            lost_flush;
   logic                            lost_event;
@@ -224,54 +226,57 @@ module rsq_top
     );
 
     rsq_in_fifo u_in_fifo (
-      .core_clk     (core_clk),
-      .core_rst_n   (core_reset_n[group]),
-      .scan_en      (scan_en),
-      .alloc_valid  (alloc_valid),
-      .alloc_link   (alloc_link),
-      .alloc_keep   (alloc_keep),
-      .alloc_ts     (alloc_ts),
-      .alloc_dest   (alloc_dest),
-      .fail_valid   (fail_valid),
-      .fail_place   (fail_place),
-      .report_valid (report_valid),
-      .report_link  (report_link),
-      .report_time  (report_time),
-      .write_valid  (write_valid),
-      .write_second (write_second),
-      .write_place  (write_place),
-      .write_data   (write_data),
-      .arrival_lost (arrival_lost),
-      .phase        (phase),
-      .link_full    (link_full),
-      .alloc_slot   (alloc_slot),
-      .link_enable  (link_enable[group*LINKS_PER_GROUP +: LINKS_PER_GROUP]),
-      .safe_time    (safe_time),
-      .safe_valid   (safe_valid),
-      .hold_time    (hold_time),
-      .hold_valid   (hold_valid),
-      .lost         (lost),
-      .lost_flush   (lost_flush),
-      .req_any      (req_any[group]),
-      .req_more     (req_more[group]),
-      .req_oldest   (req_oldest[group]),
-      .match_valid  (match_valid[group]),
-      .match_dest   (match_dest[group]),
-      .out_valid    (bus_valid[group]),
-      .out_sop      (bus_sop[group]),
-      .out_data     (bus_data[group]),
-      .link_time    (group_link_time[group]),
-      .link_member  (group_link_member[group]),
-      .link_valid   (group_link_valid[group]),
-      .credit       (fab_credit[group]),
-      .empty        (fifo_empty[group]),
-      .drop_lost    (drop_lost[group])
+      .core_clk           (core_clk),
+      .core_rst_n         (core_reset_n[group]),
+      .scan_en            (scan_en),
+      .alloc_valid        (alloc_valid),
+      .alloc_link         (alloc_link),
+      .alloc_keep         (alloc_keep),
+      .alloc_ts           (alloc_ts),
+      .alloc_dest         (alloc_dest),
+      .fail_valid         (fail_valid),
+      .fail_place         (fail_place),
+      .report_valid       (report_valid),
+      .report_link        (report_link),
+      .report_time        (report_time),
+      .write_valid        (write_valid),
+      .write_second       (write_second),
+      .write_place        (write_place),
+      .write_data         (write_data),
+      .arrival_lost       (arrival_lost),
+      .phase              (phase),
+      .link_full          (link_full),
+      .alloc_slot         (alloc_slot),
+      .link_enable        (link_enable[group*LINKS_PER_GROUP +: LINKS_PER_GROUP]),
+      .safe_time          (safe_time),
+      .safe_valid         (safe_valid),
+      .hold_time          (hold_time),
+      .hold_valid         (hold_valid),
+      .hold_release       (hold_release),
+      .hold_release_valid (hold_release_valid),
+      .lost               (lost),
+      .lost_flush         (lost_flush),
+      .req_any            (req_any[group]),
+      .req_more           (req_more[group]),
+      .req_oldest         (req_oldest[group]),
+      .match_valid        (match_valid[group]),
+      .match_dest         (match_dest[group]),
+      .out_valid          (bus_valid[group]),
+      .out_sop            (bus_sop[group]),
+      .out_data           (bus_data[group]),
+      .link_time          (group_link_time[group]),
+      .link_member        (group_link_member[group]),
+      .link_valid         (group_link_valid[group]),
+      .credit             (fab_credit[group]),
+      .empty              (fifo_empty[group]),
+      .drop_lost          (drop_lost[group])
     );
   end
 
   // SAFE-TIME TRACKER
-  logic [NUM_PORTS-1:0] slice_flushing;
-  logic [NUM_PORTS-1:0] flushing_seen;
+  logic [NUM_PORTS-1:0]            slice_flushing;
+  logic [NUM_PORTS-1:0]            flushing_seen;
+  logic [NUM_PORTS-1:0][TS_W-1:0]  slice_release_time;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n[BRANCH_TRACKER]) begin
@@ -280,6 +285,15 @@ module rsq_top
       flushing_seen <= slice_flushing;
     end
   end
+
+  // RELEASE TIMES FOR THE HOLD RULE
+  // A late copy of R is safe because R only moves forward between flushes. A flushing slice has
+  // no R to keep to, so its cells are held by the safe time alone.
+  always_ff @(posedge core_clk) begin
+    hold_release <= slice_release_time;
+  end
+
+  assign hold_release_valid = ~flushing_seen;
 
   rsq_tracker u_tracker (
     .core_clk       (core_clk),
@@ -335,6 +349,7 @@ module rsq_top
   rsq_reg_cdc u_reg_cdc (
     .reg_clk      (reg_clk),
     .reg_rst_n    (reg_reset_n),
+    .reg_live_n   (reg_rst_sync_n),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -466,99 +481,103 @@ module rsq_top
   end
 
   rsq_slice u_slice0 (
-    .core_clk   (core_clk),
-    .core_rst_n (core_reset_n[BRANCH_SLICE0 + 0]),
-    .cell_valid (slice_cell_valid[0]),
-    .cell_sop   (slice_cell_sop[0]),
-    .cell_data  (slice_cell_data[0]),
-    .safe_time  (slice_safe_time[0]),
-    .safe_valid (slice_safe_valid[0]),
-    .flushing   (slice_flushing[0]),
-    .rbus_req   (rbus_req[0]),
-    .rbus_write (rbus_write[0]),
-    .rbus_addr  (rbus_addr[0]),
-    .rbus_wdata (rbus_wdata[0]),
-    .rbus_ack   (rbus_ack[0]),
-    .rbus_rdata (rbus_rdata[0]),
-    .egr_valid  (egr_valid[0]),
-    .egr_sop    (egr_sop[0]),
-    .egr_data   (egr_data[0]),
-    .egr_ready  (egr_ready[0]),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in[0 +: SLICE_SCAN_CHAINS]),
-    .scan_out   (scan_out[0 +: SLICE_SCAN_CHAINS])
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n[BRANCH_SLICE0 + 0]),
+    .cell_valid   (slice_cell_valid[0]),
+    .cell_sop     (slice_cell_sop[0]),
+    .cell_data    (slice_cell_data[0]),
+    .safe_time    (slice_safe_time[0]),
+    .safe_valid   (slice_safe_valid[0]),
+    .flushing     (slice_flushing[0]),
+    .release_time (slice_release_time[0]),
+    .rbus_req     (rbus_req[0]),
+    .rbus_write   (rbus_write[0]),
+    .rbus_addr    (rbus_addr[0]),
+    .rbus_wdata   (rbus_wdata[0]),
+    .rbus_ack     (rbus_ack[0]),
+    .rbus_rdata   (rbus_rdata[0]),
+    .egr_valid    (egr_valid[0]),
+    .egr_sop      (egr_sop[0]),
+    .egr_data     (egr_data[0]),
+    .egr_ready    (egr_ready[0]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[0 +: SLICE_SCAN_CHAINS]),
+    .scan_out     (scan_out[0 +: SLICE_SCAN_CHAINS])
   );
 
   rsq_slice u_slice1 (
-    .core_clk   (core_clk),
-    .core_rst_n (core_reset_n[BRANCH_SLICE0 + 1]),
-    .cell_valid (slice_cell_valid[1]),
-    .cell_sop   (slice_cell_sop[1]),
-    .cell_data  (slice_cell_data[1]),
-    .safe_time  (slice_safe_time[1]),
-    .safe_valid (slice_safe_valid[1]),
-    .flushing   (slice_flushing[1]),
-    .rbus_req   (rbus_req[1]),
-    .rbus_write (rbus_write[1]),
-    .rbus_addr  (rbus_addr[1]),
-    .rbus_wdata (rbus_wdata[1]),
-    .rbus_ack   (rbus_ack[1]),
-    .rbus_rdata (rbus_rdata[1]),
-    .egr_valid  (egr_valid[1]),
-    .egr_sop    (egr_sop[1]),
-    .egr_data   (egr_data[1]),
-    .egr_ready  (egr_ready[1]),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out   (scan_out[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n[BRANCH_SLICE0 + 1]),
+    .cell_valid   (slice_cell_valid[1]),
+    .cell_sop     (slice_cell_sop[1]),
+    .cell_data    (slice_cell_data[1]),
+    .safe_time    (slice_safe_time[1]),
+    .safe_valid   (slice_safe_valid[1]),
+    .flushing     (slice_flushing[1]),
+    .release_time (slice_release_time[1]),
+    .rbus_req     (rbus_req[1]),
+    .rbus_write   (rbus_write[1]),
+    .rbus_addr    (rbus_addr[1]),
+    .rbus_wdata   (rbus_wdata[1]),
+    .rbus_ack     (rbus_ack[1]),
+    .rbus_rdata   (rbus_rdata[1]),
+    .egr_valid    (egr_valid[1]),
+    .egr_sop      (egr_sop[1]),
+    .egr_data     (egr_data[1]),
+    .egr_ready    (egr_ready[1]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out     (scan_out[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
   rsq_slice u_slice2 (
-    .core_clk   (core_clk),
-    .core_rst_n (core_reset_n[BRANCH_SLICE0 + 2]),
-    .cell_valid (slice_cell_valid[2]),
-    .cell_sop   (slice_cell_sop[2]),
-    .cell_data  (slice_cell_data[2]),
-    .safe_time  (slice_safe_time[2]),
-    .safe_valid (slice_safe_valid[2]),
-    .flushing   (slice_flushing[2]),
-    .rbus_req   (rbus_req[2]),
-    .rbus_write (rbus_write[2]),
-    .rbus_addr  (rbus_addr[2]),
-    .rbus_wdata (rbus_wdata[2]),
-    .rbus_ack   (rbus_ack[2]),
-    .rbus_rdata (rbus_rdata[2]),
-    .egr_valid  (egr_valid[2]),
-    .egr_sop    (egr_sop[2]),
-    .egr_data   (egr_data[2]),
-    .egr_ready  (egr_ready[2]),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out   (scan_out[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n[BRANCH_SLICE0 + 2]),
+    .cell_valid   (slice_cell_valid[2]),
+    .cell_sop     (slice_cell_sop[2]),
+    .cell_data    (slice_cell_data[2]),
+    .safe_time    (slice_safe_time[2]),
+    .safe_valid   (slice_safe_valid[2]),
+    .flushing     (slice_flushing[2]),
+    .release_time (slice_release_time[2]),
+    .rbus_req     (rbus_req[2]),
+    .rbus_write   (rbus_write[2]),
+    .rbus_addr    (rbus_addr[2]),
+    .rbus_wdata   (rbus_wdata[2]),
+    .rbus_ack     (rbus_ack[2]),
+    .rbus_rdata   (rbus_rdata[2]),
+    .egr_valid    (egr_valid[2]),
+    .egr_sop      (egr_sop[2]),
+    .egr_data     (egr_data[2]),
+    .egr_ready    (egr_ready[2]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out     (scan_out[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
   rsq_slice u_slice3 (
-    .core_clk   (core_clk),
-    .core_rst_n (core_reset_n[BRANCH_SLICE0 + 3]),
-    .cell_valid (slice_cell_valid[3]),
-    .cell_sop   (slice_cell_sop[3]),
-    .cell_data  (slice_cell_data[3]),
-    .safe_time  (slice_safe_time[3]),
-    .safe_valid (slice_safe_valid[3]),
-    .flushing   (slice_flushing[3]),
-    .rbus_req   (rbus_req[3]),
-    .rbus_write (rbus_write[3]),
-    .rbus_addr  (rbus_addr[3]),
-    .rbus_wdata (rbus_wdata[3]),
-    .rbus_ack   (rbus_ack[3]),
-    .rbus_rdata (rbus_rdata[3]),
-    .egr_valid  (egr_valid[3]),
-    .egr_sop    (egr_sop[3]),
-    .egr_data   (egr_data[3]),
-    .egr_ready  (egr_ready[3]),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out   (scan_out[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n[BRANCH_SLICE0 + 3]),
+    .cell_valid   (slice_cell_valid[3]),
+    .cell_sop     (slice_cell_sop[3]),
+    .cell_data    (slice_cell_data[3]),
+    .safe_time    (slice_safe_time[3]),
+    .safe_valid   (slice_safe_valid[3]),
+    .flushing     (slice_flushing[3]),
+    .release_time (slice_release_time[3]),
+    .rbus_req     (rbus_req[3]),
+    .rbus_write   (rbus_write[3]),
+    .rbus_addr    (rbus_addr[3]),
+    .rbus_wdata   (rbus_wdata[3]),
+    .rbus_ack     (rbus_ack[3]),
+    .rbus_rdata   (rbus_rdata[3]),
+    .egr_valid    (egr_valid[3]),
+    .egr_sop      (egr_sop[3]),
+    .egr_data     (egr_data[3]),
+    .egr_ready    (egr_ready[3]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out     (scan_out[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
   // SCAN

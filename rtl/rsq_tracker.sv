@@ -188,7 +188,7 @@ module rsq_tracker
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      offset <= '{default: OFFSET_W'(OFFSET_MAX)};
+      offset <= {NUM_LINKS{OFFSET_W'(OFFSET_MAX)}};
     end else begin
       offset <= offset_next;
     end

@@ -44,12 +44,26 @@ for file in "${sources[@]}" "${models[@]}" "$bench"; do
   [[ -f "$file" ]] || fail "missing source $file"
 done
 
+# ELABORATION
+# Icarus 13 cannot read the top's packed arrays selected by a variable, so the top is first
+# elaborated by Yosys (processes and memories kept, no mapping) and the bench runs on that.
+mkdir -p "$out"
+compile_sources=("${sources[@]}" "${models[@]}")
+if [[ $level == rsq_top ]]; then
+  command -v yosys > /dev/null || fail "yosys is not on PATH"
+  if ! yosys -q -p "read_slang --ignore-assertions ${sources[*]} ${models[*]}; hierarchy -top $level; proc; bwmuxmap; opt_clean; write_verilog -noattr $out/elaborated.v" \
+       > "$out/elaborate.log" 2>&1; then
+    tail -n 5 "$out/elaborate.log"
+    fail "Yosys elaboration failed, see $out/elaborate.log"
+  fi
+  compile_sources=(rtl/rsq_pkg.sv "$out/elaborated.v")
+fi
+
 # COMPILE
 # Icarus cannot run the RTL's concurrent assertions, so they are left out here. The Verilator
 # testbench runs them.
-mkdir -p "$out"
 if ! iverilog -g2012 -gsupported-assertions -s "$bench_top" -o "$out/$bench_top.vvp" \
-     "${sources[@]}" "${models[@]}" "$bench" > "$out/compile.log" 2>&1; then
+     "${compile_sources[@]}" "$bench" > "$out/compile.log" 2>&1; then
   errors=$(grep -c 'error' "$out/compile.log")
   grep -m 5 'error' "$out/compile.log"
   fail "compile error ($errors lines in $out/compile.log)"

@@ -39,6 +39,10 @@ name = "flushing"
 output_ns = [0.0, 0.300]
 
 [[timing.port]]
+name = "release_time*"
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
 name = "core_rst_n"
 input_ns = [0.0, 0.300]
 

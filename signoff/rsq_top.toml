@@ -60,6 +60,12 @@ from = ["u_reg_cdc.request", "u_reg_cdc.acknowledge"]
 reason = "the four-phase request and acknowledge levels of the register port, each through a two-flop rsq_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_reg_reset_sync.stage2"]
+reason = "the reg_clk reset synchronizer's output, through a two-flop rsq_sync into core_clk, lets the core side take a request only while the register side is out of reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_cdc.hold_write", "u_reg_cdc.hold_addr", "u_reg_cdc.hold_wdata", "u_reg_cdc.read_hold"]
 reason = "held words of the register port, copied into core_clk under take_request from the synchronized request, and the read data into reg_clk under the synchronized acknowledge"

@@ -31,6 +31,7 @@ module rsq_xcheck_slice;
   logic [3:0]   scan_in = '0;
 
   logic         flushing;
+  logic [15:0]  release_time;
   logic         rbus_ack;
   logic [31:0]  rbus_rdata;
   logic         egr_valid;
@@ -47,6 +48,7 @@ module rsq_xcheck_slice;
     .safe_time  (safe_time),
     .safe_valid (safe_valid),
     .flushing   (flushing),
+    .release_time (release_time),
     .rbus_req   (rbus_req),
     .rbus_write (rbus_write),
     .rbus_addr  (rbus_addr),
