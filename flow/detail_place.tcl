@@ -35,7 +35,7 @@ place_summary $out/reports/place_summary.txt
 # CONGESTION
 # A global route of the placed design estimates the overflow that routing
 # will face. Its guides are not kept.
-tee -variable route_log {global_route -allow_congestion -congestion_report_file $out/reports/3_place_congestion.rpt -verbose}
+tee -variable route_log [list global_route -allow_congestion -congestion_report_file $out/reports/3_place_congestion.rpt -verbose]
 report_overflow $route_log $out/reports/place_summary.txt
 
 save_layout_image $out/place.png

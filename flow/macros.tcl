@@ -29,17 +29,17 @@ proc place_on_grid {inst x y orientation} {
 
 # Sorts macros into groups by the index that the regular expression takes
 # from the instance path, and checks the count of each group.
-proc payload_groups {insts pattern per_group} {
+proc macro_groups {insts pattern per_group} {
   set groups [dict create]
   foreach inst $insts {
     if {![regexp $pattern [$inst getName] -> group]} {
-      error "macro [$inst getName] matches no payload group"
+      error "macro [$inst getName] matches no group of $pattern"
     }
     dict lappend groups $group $inst
   }
   foreach group [dict keys $groups] {
     if {[llength [dict get $groups $group]] != $per_group} {
-      error "payload group $group has [llength [dict get $groups $group]] macros of [[[lindex [dict get $groups $group] 0] getMaster] getName], $per_group planned"
+      error "group $group has [llength [dict get $groups $group]] macros of [[[lindex [dict get $groups $group] 0] getMaster] getName], $per_group planned"
     }
   }
   return $groups

@@ -24,6 +24,15 @@ proc ports_in_order {groups} {
   return $ordered
 }
 
+# The ports of the edge groups with the middle groups taken out first and put
+# back at the middle of the edge.
+proc edge_order {groups middle_groups} {
+  set middle [ports_in_order $middle_groups]
+  set others [ports_in_order $groups]
+  set half [expr {[llength $others] / 2}]
+  return [concat [lrange $others 0 [expr {$half - 1}]] $middle [lrange $others $half end]]
+}
+
 proc pin_size {layer} {
   set width [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
   if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {

@@ -43,16 +43,23 @@ set planned_orientations {
 }
 
 # PINS
+# North to south on the west edge: scan enable and register bus, data bits in
+# bit order, and at mid-height by classify the header bits, valid, sop, safe
+# time, clock and reset. Each chain's scan pins are moved beside its stripe of
+# flops, which keeps the scan outputs' functional paths short.
 set pin_layer M4
 set pins_west {
-  {scan_en scan_in* scan_out*}
-  {rbus_*}
-  {safe_time* safe_valid flushing}
-  {core_clk core_rst_n}
-  {cell_valid cell_sop cell_data*}
+  {scan_en scan_in* scan_out* rbus_* flushing release_time*}
+  {cell_data*}
+}
+set pins_west_middle {
+  {{cell_data\[?\]} {cell_data\[1[0-7]\]} cell_valid cell_sop safe_* core_clk core_rst_n}
 }
 set pins_east {
-  {egr_valid egr_sop egr_ready egr_data*}
+  {egr_data*}
+}
+set pins_east_middle {
+  {egr_valid egr_sop egr_ready}
 }
 set pins_north {}
 set pins_south {}

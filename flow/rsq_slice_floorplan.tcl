@@ -56,8 +56,8 @@ foreach inst $pointers {
 
 # Payload macros: group 0 in the north row, group 1 in the south row, each
 # row of two mirrored pairs with the check macro at its east end.
-set groups [payload_groups [insts_of_masters $data_master] $payload_group_regexp 4]
-set checks [payload_groups [insts_of_masters $check_master] $payload_group_regexp 1]
+set groups [macro_groups [insts_of_masters $data_master] $payload_group_regexp 4]
+set checks [macro_groups [insts_of_masters $check_master] $payload_group_regexp 1]
 set row_east [expr {$east - $east_strip}]
 foreach group {0 1} {
   set data [dict get $groups $group]
@@ -91,7 +91,9 @@ report_macros $out/reports/macros.txt
 
 # PINS
 set die [[ord::get_db_block] getDieArea]
-set west_pins [spread_scan_pins [ports_in_order $pins_west] [concat {*}[dict values $scan_chains]]]
-place_pins_along west $west_pins $pin_layer [expr {[microns [$die yMin]] + 2.0}] [expr {[microns [$die yMax]] - 2.0}]
-place_edge_pins east $pins_east $pin_layer
+set from [expr {[microns [$die yMin]] + 2.0}]
+set to [expr {[microns [$die yMax]] - 2.0}]
+set west_pins [spread_scan_pins [edge_order $pins_west $pins_west_middle] [concat {*}[dict values $scan_chains]]]
+place_pins_along west $west_pins $pin_layer $from $to
+place_pins_along east [edge_order $pins_east $pins_east_middle] $pin_layer $from $to
 check_all_pins_placed

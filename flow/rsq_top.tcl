@@ -17,9 +17,12 @@ set slvt_limit 0.28
 # The height follows the FIFO column or the slice stack, whichever is taller,
 # and the width the strips from west to east.
 set core_margin 2.16
-set input_strip 16.2
-set spine_width 80.0
+set input_strip 8.1
+set fifo_logic_strip 15.12
+set spine_width 90.0
 set east_strip 8.1
+# The FIFO column sets the height, and the slice stack fits beside it with
+# narrow channels, well inside the 12 um that the chip floorplan allows.
 set slice_channel 2.16
 set signal_layers {M1 M7}
 set route_layers {M2 M7}
@@ -29,7 +32,8 @@ set clock_layers {M4 M7}
 set macro_halo 2.16
 set fifo_master fakeram7_64x256
 set fifo_group_regexp {group[^0-9]*([0-9])}
-set slice_port_regexp {port[^0-9]*([0-9])}
+# The port number of a slice is the last number in its instance path.
+set slice_port_regexp {([0-9]+)[^0-9]*$}
 # The FIFO macros are mirrored so that their pins face the spine.
 set planned_orientations {
   fifo MY

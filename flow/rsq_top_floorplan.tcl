@@ -4,12 +4,16 @@ source $flow_dir/pins.tcl
 # BLOCKS
 set fifos [insts_of_masters $fifo_master]
 set slices [insts_of_masters $hard_blocks]
-set fifo_groups [payload_groups $fifos $fifo_group_regexp 4]
-proc compare_slice_port {first second} {
+set fifo_groups [macro_groups $fifos $fifo_group_regexp 4]
+proc slice_port {inst} {
   global slice_port_regexp
-  regexp $slice_port_regexp [plain_name [$first getName]] -> first_port
-  regexp $slice_port_regexp [plain_name [$second getName]] -> second_port
-  return [expr {$first_port - $second_port}]
+  if {![regexp $slice_port_regexp [plain_name [$inst getName]] -> port]} {
+    error "no port number in the slice instance [$inst getName]"
+  }
+  return $port
+}
+proc compare_slice_port {first second} {
+  return [expr {[slice_port $first] - [slice_port $second]}]
 }
 set slice_order [lsort -command compare_slice_port $slices]
 if {[llength $slice_order] != 4} {
@@ -19,7 +23,8 @@ if {[llength $slice_order] != 4} {
 # OUTLINE
 # The FIFO column sets the height unless the slice stack with its channels
 # is taller. The width is the sum of the strips from west to east: input
-# registers, FIFO column, spine, slices and port buffers.
+# registers, FIFO column, header and queue logic, spine, slices and port
+# buffers.
 set fifo_width [macro_width [lindex $fifos 0]]
 set fifo_height [snap_up [macro_height [lindex $fifos 0]] 0.27]
 set slice_width [macro_width [lindex $slices 0]]
@@ -27,7 +32,7 @@ set slice_height [macro_height [lindex $slices 0]]
 set column_height [expr {16 * $fifo_height}]
 set stack_height [expr {4 * $slice_height + 3 * $slice_channel}]
 set core_height [snap_up [expr {max($column_height, $stack_height)}] 0.27]
-set core_width [snap_up [expr {$input_strip + $fifo_width + $spine_width + $slice_width + $east_strip}] 0.216]
+set core_width [snap_up [expr {$input_strip + $fifo_width + $fifo_logic_strip + $spine_width + $slice_width + $east_strip}] 0.216]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \
@@ -38,7 +43,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 set report [open $out/reports/floorplan.txt w]
 puts $report [format "FIFO column                       %9.2f um (16 x %.2f)" $column_height $fifo_height]
 puts $report [format "slice stack                       %9.2f um (4 x %.2f and 3 channels of %.2f)" $stack_height $slice_height $slice_channel]
-puts $report [format "strips west to east               %.2f + %.2f + %.2f + %.2f + %.2f um" $input_strip $fifo_width $spine_width $slice_width $east_strip]
+puts $report [format "strips west to east               %.2f + %.2f + %.2f + %.2f + %.2f + %.2f um" \
+  $input_strip $fifo_width $fifo_logic_strip $spine_width $slice_width $east_strip]
 puts $report [format "core                              %9.2f x %.2f um" $core_width $core_height]
 puts $report [format "die                               %9.2f x %.2f um" $die_width $die_height]
 close $report
@@ -96,6 +102,8 @@ foreach span $slice_spans group $pins_east {
   lassign $span from to
   place_pins_along east [ports_in_order [list $group]] $pin_layer $from $to
 }
+# North pins stay west of the slices, where rows for their port buffers run
+# under them. The slices take the whole height east of the spine.
 set north_pins [spread_scan_pins [ports_in_order $pins_north] [concat {*}[dict values $scan_chains]]]
-place_pins_along north $north_pins $north_pin_layer [expr {[microns [$die xMin]] + 20.0}] [expr {[microns [$die xMax]] - 20.0}]
+place_pins_along north $north_pins $north_pin_layer [expr {$west + $input_strip}] [expr {$slice_x - 2 * $macro_halo}]
 check_all_pins_placed

@@ -268,13 +268,9 @@ proc scan_stitch {band_height} {
       set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
       set stripe [lrange $flops $start [expr {$start + $length - 1}]]
       set start [expr {$start + $length}]
-      set piece [snake $stripe [dbu $band_height]]
       set input scan_in\[$index\]
       set output scan_out\[$index\]
-      set input_location [port_center $input]
-      if {[distance [inst_center [lindex $piece end]] $input_location] < [distance [inst_center [lindex $piece 0]] $input_location]} {
-        set piece [lreverse $piece]
-      }
+      set piece [chain_order [snake $stripe [dbu $band_height]] [port_center $input] [port_center $output]]
       set previous [port_net $input]
       foreach inst $piece {
         [$inst findITerm SI] connect $previous
@@ -312,6 +308,39 @@ proc pin_order {indices edge} {
     lappend keyed [list $place $index]
   }
   return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+# The flops nearest the scan pins start and end the chain, because the
+# scan ports have functional budgets while a long hop inside the chain is
+# timed only in shift. The rest keep their snake order, turned to suit.
+proc chain_order {order input_location output_location} {
+  set index [nearest $order $input_location]
+  set first [lindex $order $index]
+  set order [lreplace $order $index $index]
+  set index [nearest $order $output_location]
+  set last [lindex $order $index]
+  set middle [lreplace $order $index $index]
+  if {[llength $middle] > 1} {
+    set straight [expr {[distance [inst_center $first] [inst_center [lindex $middle 0]]] + [distance [inst_center [lindex $middle end]] [inst_center $last]]}]
+    set turned [expr {[distance [inst_center $first] [inst_center [lindex $middle end]]] + [distance [inst_center [lindex $middle 0]] [inst_center $last]]}]
+    if {$turned < $straight} {
+      set middle [lreverse $middle]
+    }
+  }
+  return [concat [list $first] $middle [list $last]]
+}
+
+proc nearest {insts location} {
+  set best 0
+  set best_distance ""
+  foreach inst $insts position [lsearch -all $insts *] {
+    set gap [distance [inst_center $inst] $location]
+    if {$best_distance eq "" || $gap < $best_distance} {
+      set best $position
+      set best_distance $gap
+    }
+  }
+  return $best
 }
 
 # Orders a stripe of {depth place inst} entries through an even number of

@@ -63,31 +63,46 @@ proc place_spares {} {
     $spare setDoNotTouch 1
   }
 
-  # The free sites go on the first side of the cluster that is clear of the
-  # macros' keep-outs and inside the core.
+  # The free sites go at the nearest place that is clear of the spares, of
+  # the macros' keep-outs and of the core's edge.
   lassign $spare_free_sites width height
   set width [dbu $width]
   set height [dbu $height]
-  set gap [dbu 3.24]
   set core [$block getCoreArea]
+  set taken [list [list $x $y [expr {$x + 6 * [dbu 1.08]}] [expr {$y + ($count / 6 + 1) * [dbu 0.27]}]]]
+  foreach blockage [$block getBlockages] {
+    set other [$blockage getBBox]
+    lappend taken [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+  }
+  set step [dbu 1.08]
   set free ""
-  foreach {dx dy} [list [expr {-$width - $gap}] 0 $gap 0 0 $gap 0 [expr {-$height - $gap}]] {
-    set box [list [expr {$x + $dx}] [expr {$y + $dy}] [expr {$x + $dx + $width}] [expr {$y + $dy + $height}]]
-    lassign $box x0 y0 x1 y1
-    set clear [expr {$x0 >= [$core xMin] && $y0 >= [$core yMin] && $x1 <= [$core xMax] && $y1 <= [$core yMax]}]
-    foreach blockage [$block getBlockages] {
-      set other [$blockage getBBox]
-      if {$x0 < [$other xMax] && [$other xMin] < $x1 && $y0 < [$other yMax] && [$other yMin] < $y1} {
-        set clear 0
+  set nearest ""
+  for {set dx -20} {$dx <= 20} {incr dx} {
+    for {set dy -20} {$dy <= 20} {incr dy} {
+      set x0 [expr {$x + $dx * $step}]
+      set y0 [expr {$y + $dy * $step}]
+      set x1 [expr {$x0 + $width}]
+      set y1 [expr {$y0 + $height}]
+      if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+        continue
       }
-    }
-    if {$clear} {
-      set free $box
-      break
+      set clear 1
+      foreach box $taken {
+        lassign $box u0 v0 u1 v1
+        if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
+          set clear 0
+          break
+        }
+      }
+      set distance [expr {abs($dx) + abs($dy)}]
+      if {$clear && ($nearest eq "" || $distance < $nearest)} {
+        set nearest $distance
+        set free [list $x0 $y0 $x1 $y1]
+      }
     }
   }
   if {$free eq ""} {
-    error "no room for the free sites beside the spares"
+    error "no room for the free sites within 20 um of the spares"
   }
   odb::dbBlockage_create $block {*}$free
   lassign $free free_x free_y

@@ -2,7 +2,8 @@ source [file dirname [info script]]/common.tcl
 
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock to output.
-load_design $out/3_place.odb SS
+set corner $::env(VIEW_CORNER)
+load_design $out/3_place.odb $corner
 
 # The constraints leave the clock port without a driving cell here, because
 # write_timing_model adds the driver's delay to every arc.
@@ -12,5 +13,7 @@ set_parasitics_model
 estimate_parasitics -placement
 
 file mkdir $out/views
-write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
-write_timing_model -library_name ${design}_ss $out/views/${design}_ss.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+}
+write_timing_model -library_name ${design}_[string tolower $corner] $out/views/${design}_[string tolower $corner].lib

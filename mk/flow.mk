@@ -81,8 +81,10 @@ place-slice: gpl-slice
 	@cat $(SLICE)/reports/place_summary.txt
 
 views-slice: place-slice
-	$(call flow_stage,rsq_slice,views,$(SLICE)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) flow/views.tcl flow/rsq_slice.tcl,\
-	  $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+	$(call flow_stage,rsq_slice,views_ss,$(SLICE)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) flow/views.tcl flow/rsq_slice.tcl,\
+	  $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib,VIEW_CORNER=SS SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+	$(call flow_stage,rsq_slice,views_ff,$(SLICE)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) flow/views.tcl flow/rsq_slice.tcl,\
+	  $(SLICE)/views/rsq_slice_ff.lib,VIEW_CORNER=FF SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
 
 # TOP
 # The slices are hard blocks at the top, read from the views of the placed

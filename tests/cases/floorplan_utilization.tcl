@@ -1,0 +1,3 @@
+# expect: FAIL  utilization_setting
+source flow/rsq_slice.tcl
+set utilization 0.60
