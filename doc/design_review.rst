@@ -160,9 +160,11 @@ link-disable discards were checked in the same way.
      - Serious
      - Queues per destination and link, and the hold rule in the top. A
        queue head waits while it is ``NUM_BUCKETS`` or more past the delayed
-       ``S``, and keeps its link's time there.
-     - ``test=burst``. Assertion that a slice with no backlog drops no
-       cell outside its window.
+       ``S``, or past the delayed ``R`` of its slice (unless it is within 32
+       ticks of ``S``), and keeps its link's time there. The first version,
+       against ``S`` alone, still dropped 17 cells at slices whose backlog
+       grew when ``S`` jumped.
+     - ``test=burst`` (no drop on any port).
    * - RV2-2
      - An egress pause longer than about 38 us lets ``S - R`` wrap, and old
        and new cells are mixed.

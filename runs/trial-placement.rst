@@ -1,0 +1,59 @@
+Trial placement
+===============
+
+Both levels were taken through synthesis, floorplan, scan stitching, global
+and detailed placement and timing repair with the project's flow
+(``make place-slice``, ``make place-top``, four threads). The figures are from
+the flow's own reports (``place_summary.txt``) at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rsq_slice`` place-1
+     - ``rsq_slice`` place-2
+     - ``rsq_top`` place-1
+   * - Worst setup slack
+     - +7.3 ps
+     - +42.7 ps
+     - +2.1 ps
+   * - Total negative slack
+     - 0
+     - 0
+     - 0
+   * - Utilization
+     - 53.3%
+     - 53.4%
+     - 69.8%
+   * - Placed cells
+     - 33,047
+     - 33,177
+     - 75,361
+   * - SLVT share
+     - 7.3%
+     - 8.2%
+     - 10.7%
+   * - Global route overflow (estimate)
+     - 0
+     - 0
+     - not measured
+
+The slice outline is 201.74 x 185.76 um. The pointer macros form the west
+column with their pins facing the enqueue logic, the data macros sit in two
+rows mirrored in pairs about shared pin channels, and each check macro is at
+the east end of its row beside the ECC decoder (runs/rsq_slice_place.png).
+The worst slice paths end at ``scan_out``, whose functional budget leaves
+190 ps inside the slice; the next are from ``egr_ready`` into the egress FIFO
+control, at +92 ps in place-1.
+
+The top die is 343.66 x 756.00 um (2.2 times as tall as wide), with the FIFO
+column of 751.68 um on the west, an 80 um spine and the four slices stacked
+with channels of 2.16 um. Its worst paths start at the core reset synchronizer
+and end at the credit pins. Its global placement before repair read -261.5 ps.
+
+What was not run: clock tree synthesis, hold repair, global and detailed
+routing, and any sign-off timing. The top run used the RTL of the working tree
+before the hold rule against each slice's R was added, and the slice abstract
+of an earlier slice run, so both figures are to be repeated on the landed RTL.
+Nothing here rests on routed parasitics, and all SRAM timing is from
+typical-only views, so every slack above is an estimate.
