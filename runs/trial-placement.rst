@@ -41,7 +41,7 @@ the flow's own reports (``place_summary.txt``) at the slow corner.
 The slice outline is 201.74 x 185.76 um. The pointer macros form the west
 column with their pins facing the enqueue logic, the data macros sit in two
 rows mirrored in pairs about shared pin channels, and each check macro is at
-the east end of its row beside the ECC decoder (runs/rsq_slice_place.png).
+the east end of its row beside the ECC decoder (the slice picture in runs).
 The worst slice paths end at ``scan_out``, whose functional budget leaves
 190 ps inside the slice; the next are from ``egr_ready`` into the egress FIFO
 control, at +92 ps in place-1.

@@ -9,7 +9,7 @@ hardened slice partition (`rsq_slice`, 13 SRAM macros each) and a shared top
 
 <img src="runs/rsq_slice_place.png" alt="rsq_slice placed" width="300">
 
-The slice as placed in run place-2 (runs/trial-placement.rst): pointer macros
+The slice as placed in run place-2 (run record Trial placement): pointer macros
 in the west column, data macros in two mirrored rows, check macros at the east
 end beside the ECC decoder.
 
@@ -39,7 +39,7 @@ and both levels have been placed. Nothing has been routed yet, and no whole
 | Clock skew, insertion, hold, IR drop, DRC, LVS | specification | not run | | open |
 
 NUM_BUCKETS is 256. The cell rule would pick 128, but at 128 the workload lost
-8% of its rate and 92% load lost cells (runs/num-buckets.rst).
+8% of its rate and 92% load lost cells (run record NUM_BUCKETS).
 
 ## What is closed and what is open
 
