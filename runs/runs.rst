@@ -21,6 +21,17 @@ DRC and routed figures do not exist yet.
      - Cells
      - Record
    * - place-2
+     - ``rsq_top``
+     - commit 244592b (synthesis of the working tree at that commit)
+     - detailed placement, timing repair
+     - -0.3
+     - -0.3
+     - not run
+     - not measured
+     - not run
+     - 77,075 placed, 69.9% utilization
+     - trial placement
+   * - place-2
      - ``rsq_slice``
      - commit 244592b
      - detailed placement, timing repair

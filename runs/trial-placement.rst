@@ -13,29 +13,36 @@ the flow's own reports (``place_summary.txt``) at the slow corner.
      - ``rsq_slice`` place-1
      - ``rsq_slice`` place-2
      - ``rsq_top`` place-1
+     - ``rsq_top`` place-2
    * - Worst setup slack
      - +7.3 ps
      - +42.7 ps
      - +2.1 ps
+     - -0.3 ps
    * - Total negative slack
      - 0
      - 0
      - 0
+     - -0.3 ps
    * - Utilization
      - 53.3%
      - 53.4%
      - 69.8%
+     - 69.9%
    * - Placed cells
      - 33,047
      - 33,177
      - 75,361
+     - 77,075
    * - SLVT share
      - 7.3%
      - 8.2%
      - 10.7%
+     - 9.1%
    * - Global route overflow (estimate)
      - 0
      - 0
+     - not measured
      - not measured
 
 The slice outline is 201.74 x 185.76 um. The pointer macros form the west
@@ -51,9 +58,13 @@ column of 751.68 um on the west, an 80 um spine and the four slices stacked
 with channels of 2.16 um. Its worst paths start at the core reset synchronizer
 and end at the credit pins. Its global placement before repair read -261.5 ps.
 
+Top place-1 used the RTL from before the hold rule against each slice's R was
+added. Top place-2 used the RTL of commit 244592b, with the slice abstract of
+an earlier slice run; its only miss is 0.3 ps from the core reset
+synchronizer to ``fab3_credit[0]``, well inside the 5% (59 ps) aim for this
+stage. The next paths, at +13.6 ps, are in the FIFO eligibility counts.
+
 What was not run: clock tree synthesis, hold repair, global and detailed
-routing, and any sign-off timing. The top run used the RTL of the working tree
-before the hold rule against each slice's R was added, and the slice abstract
-of an earlier slice run, so both figures are to be repeated on the landed RTL.
+routing, and any sign-off timing.
 Nothing here rests on routed parasitics, and all SRAM timing is from
 typical-only views, so every slack above is an estimate.

@@ -27,13 +27,13 @@ and both levels have been placed. Nothing has been routed yet, and no whole
 | One cell per bucket, slowest port | 435 Gb/s | 435.4 Gb/s | bench `test=load92`, commit 38325c2 | closed |
 | 92% load with no drop | no drop | no drop | bench `test=load92`, commit 38325c2 | closed |
 | Slice placed setup slack at SS | -59 ps or better | +42.7 ps | place-2, commit 244592b | met at placement |
-| Top placed setup slack at SS | -59 ps or better | +2.1 ps | place-1, RTL before commit 244592b | to repeat |
+| Top placed setup slack at SS | -59 ps or better | -0.3 ps | place-2, commit 244592b | met at placement |
 | Slice cells (plan estimate) | about 23,000 | 29,754 logic, 31,693 with buffers | place-2 synthesis | over, see the plan, section NUM_BUCKETS |
 | Top cells (sign-off bar 57,000 logic) | about 19,000 planned | 62,125 logic | synthesis of commit 244592b | open |
 | Slice utilization | 52% | 53.4% | place-2 | met |
-| Channels between slices | at most 12 um | 2.16 um | place-1 (top) | met |
-| SLVT share | at most 28% | 8.2% slice, 10.7% top | place-2, place-1 | met |
-| Top outline | about 2.5:1 | 343.66 x 756.00 um (2.2:1) | place-1 (top) | open, derived at RTL freeze |
+| Channels between slices | at most 12 um | 2.16 um | place-2 (top) | met |
+| SLVT share | at most 28% | 8.2% slice, 9.1% top | place-2 | met |
+| Top outline | about 2.5:1 | 343.66 x 756.00 um (2.2:1) | place-2 (top) | open, derived at RTL freeze |
 | Scan shift, every chain | shifts clean | slice 4 chains of 2,064 pass; top not run | `make scan-shift` on place-1 (slice) | open for the top |
 | Four-state reset check | no unknown control output | pass at both levels | `make reset-xcheck`, commit 244592b | closed |
 | Clock skew, insertion, hold, IR drop, DRC, LVS | specification | not run | | open |
@@ -58,7 +58,7 @@ Open:
 - mutants, coverage and gate-level simulation: the bench passed whole for the
   first time at this landing, so mutants have not yet joined CI;
 - clock trees, routing, GDS and every sign-off check after placement;
-- the top's scan-shift run and a placement of the top on the landed RTL.
+- the top's scan-shift run.
 
 ## Use
 
