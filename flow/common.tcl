@@ -249,13 +249,15 @@ proc report_overflow {route_log file} {
 # The display settings exist only in the GUI, which is started offscreen for
 # the picture and closed again.
 proc save_layout_image {file} {
+  # At most 0.2 um a pixel, or the cells of a large die are not drawn.
   set height [microns [[[ord::get_db_block] getBBox] getDY]]
+  set resolution [expr {min($height / 1000.0, 0.2)}]
   set commands [list \
     {gui::set_display_controls "Nets/Power" visible false} \
     {gui::set_display_controls "Nets/Ground" visible false} \
     {gui::set_display_controls "Shape Types/Routing/*" visible false} \
     {gui::set_display_controls "Misc/Instances/*" visible false} \
     {gui::fit} \
-    [list save_image -resolution [expr {$height / 1000.0}] $file]]
+    [list save_image -resolution $resolution $file]]
   gui::show [join $commands "\n"] false
 }

@@ -18,6 +18,9 @@ optimize_mirroring
 # SETUP REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+# Buffers that timing repair sized or moved can leave a slew just over the
+# limit, so the design rules are repaired once more.
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -53,8 +53,8 @@ The worst slice paths end at ``scan_out``, whose functional budget leaves
 190 ps inside the slice; the next are from ``egr_ready`` into the egress FIFO
 control, at +92 ps in place-1.
 
-The top die is 343.66 x 756.00 um (2.2 times as tall as wide), with the FIFO
-column of 751.68 um on the west, an 80 um spine and the four slices stacked
+The top die is 360.72 x 756.00 um in place-2 (2.1 times as tall as wide), with
+the FIFO column of 751.68 um on the west, a 90 um spine and the four slices stacked
 with channels of 2.16 um. Its worst paths start at the core reset synchronizer
 and end at the credit pins. Its global placement before repair read -261.5 ps.
 
@@ -63,6 +63,13 @@ added. Top place-2 used the RTL of commit 244592b, with the slice abstract of
 an earlier slice run; its only miss is 0.3 ps from the core reset
 synchronizer to ``fab3_credit[0]``, well inside the 5% (59 ps) aim for this
 stage. The next paths, at +13.6 ps, are in the FIFO eligibility counts.
+
+Top place-2 still has 8 max-slew violations, up to 7.3 ps over the 320 ps
+limit, on inverters driving the ``cell_data`` pins of ``u_slice3``; a second
+``repair_design`` after timing repair does not clear them. The flow lifts the
+constraints' case analysis on ``scan_en`` and ``scan_mode`` and sets a setup
+false path from those ports instead, so that the scan-enable net (8,259 SE pins
+in the slice) is buffered; sign-off reads the SDC as written.
 
 What was not run: clock tree synthesis, hold repair, global and detailed
 routing, and any sign-off timing.

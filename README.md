@@ -33,7 +33,7 @@ and both levels have been placed. Nothing has been routed yet, and no whole
 | Slice utilization | 52% | 53.4% | place-2 | met |
 | Channels between slices | at most 12 um | 2.16 um | place-2 (top) | met |
 | SLVT share | at most 28% | 8.2% slice, 9.1% top | place-2 | met |
-| Top outline | about 2.5:1 | 343.66 x 756.00 um (2.2:1) | place-2 (top) | open, derived at RTL freeze |
+| Top outline | about 2.5:1 | 360.72 x 756.00 um (2.1:1) | place-2 (top) | open, derived at RTL freeze |
 | Scan shift, every chain | shifts clean | slice 4 chains of 2,064 pass; top not run | `make scan-shift` on place-1 (slice) | open for the top |
 | Four-state reset check | no unknown control output | pass at both levels | `make reset-xcheck`, commit 244592b | closed |
 | Clock skew, insertion, hold, IR drop, DRC, LVS | specification | not run | | open |
@@ -58,7 +58,7 @@ Open:
 - mutants, coverage and gate-level simulation: the bench passed whole for the
   first time at this landing, so mutants have not yet joined CI;
 - clock trees, routing, GDS and every sign-off check after placement;
-- the top's scan-shift run.
+- the top's scan-shift run, and 8 max-slew misses of up to 7.3 ps at the top after placement.
 
 ## Use
 
