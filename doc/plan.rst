@@ -589,34 +589,59 @@ Slice outline
 
 Utilization is taken as standard cells plus macros over the core area, as
 OpenROAD reports it. The macros of a slice take 13,694 um2 (11,236 for the
-data, 1,405 for the check and 1,053 for the pointer macros). With 2,800 um2 of
-cells at 52% that is about 32,000 um2.
+data, 1,405 for the check and 1,053 for the pointer macros). The first
+synthesis of the landed RTL gives 4,780 um2 of cells, and we allow 12% for
+scan, taps, the clock tree and repair. At 52% the core is then
 
-The height is fixed by the two rows of 84 um data macros with 4 um margins,
-180 um, and the width follows, 178 um. Four slices with three 12 um channels
-stack to 4 x 180 + 3 x 12 = 756 um. At 52%, 180 x 178 um leaves 2,970 um2 for
-standard cells, which the flop count above already fills. The outline is
-therefore sized again from the first synthesis. It grows in width only, by
-about 10.7 um for every 1,000 um2 of cells, and the top widens with it.
+  (13,694 + 1.12 x 4,780) / 0.52 = 36,630 um2.
+
+The core height H is chosen so that the top comes out 2.5 times as tall as it
+is wide (see below). The width follows as 36,630 / H. Two rows of 84 um data
+macros take 168 um of the height, and what is left forms the middle band that
+holds the ECC decoder and the bucket logic.
 
 Top outline and spine
 ~~~~~~~~~~~~~~~~~~~~~
 
-The 16 FIFO macros form one column of 16 x 46.8 = 749 um, and the slice stack
-is 756 um, so the die is about 775 um tall. The spine carries the four FIFO
-output buses, budgeted at 540 tracks each (2,160, of which the slice pins need
-514 a bus), the register bus (about 175 wires), the safe time and flushing
-(21), the slice scan chains (32) and the clock trunk, about 2,400 wires in all.
-The vertical layers M5 and M7 give 1/0.048 + 1/0.064 = 36.5 tracks a micron.
-With a tenth of them on power straps, 90 um gives about 2,950 tracks, a use of
-81%. At 80 um the use would be over 90%, so the spine is about 90 um wide.
+The 16 FIFO macros form one column of 16 x 46.98 = 751.7 um (each on the row
+grid). The spine carries the four FIFO output buses, budgeted at 540 tracks
+each (2,160, of which the slice pins need 514 a bus), the register bus (about
+175 wires), the safe time and flushing (21), the slice scan chains (32) and
+the clock trunk, about 2,400 wires in all. The vertical layers M5 and M7 give
+1/0.048 + 1/0.064 = 36.5 tracks a micron. With a tenth of them on power
+straps, 90 um gives about 2,950 tracks, a use of 81%. At 80 um the use would
+be over 90%, so the spine is 90 um wide.
 
-From west to east the top is then an 8 um input strip, about 48 um of FIFO
-column with its header and queue logic, the 90 um spine, the 178 um slices and
-an 8 um port strip, about 330 x 775 um (2.35 times as tall as wide). The width
-follows the slices when they are sized again. The top's standard-cell area is
-small beside this outline, so the top's size is set by the FIFO column and the
-spine's tracks, not by utilization.
+From west to east the top is an 8.1 um input strip, the 33.25 um FIFO column,
+15.12 um of header and queue logic, the 90 um spine, the slices and an 8.1 um
+port strip. With slice dies of H + 2.16 um by 36,630 / H + 2.16 um, 2.16 um
+channels between slices and 2.16 um core margins, the top die is
+
+- width 161.05 + 36,630 / H um,
+- height 4 H + 19.44 um,
+
+and a ratio of 2.5 gives H = 206.6 um. We take 206.55 um (765 rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Die (um)
+     - Height / width
+   * - ``rsq_slice``
+     - 177.55 x 206.55
+     - 179.71 x 208.71
+     - 1.16
+   * - ``rsq_top``
+     - 334.37 x 841.32
+     - 338.69 x 845.64
+     - 2.50
+
+The slice stack (841.3 um) sets the top's height, and the FIFO column stands
+beside it with 90 um to spare. The channels between slices are 2.16 um, well
+inside the chip floorplan's 12 um. These are the floorplan stages' own figures
+(their reports/floorplan.txt), and the layout is kept on them.
 
 NUM_BUCKETS
 -----------

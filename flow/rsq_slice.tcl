@@ -13,9 +13,9 @@ set slvt_limit 0.28
 
 # FLOORPLAN
 set utilization 0.52
-# The height is fixed by the top, where four slices and three 12 um channels
-# stand beside the 749 um column of input FIFO macros.
-set core_height 183.6
+# The height makes the top about 2.5 times as tall as it is wide, with four
+# slices stacked beside the FIFO column and the spine.
+set core_height 206.55
 set core_margin 1.08
 set cell_growth 1.12
 set signal_layers {M1 M6}
@@ -28,10 +28,10 @@ set data_master fakeram_256x128
 set check_master fakeram_256x64
 set pointer_master fakeram7_256x32
 set payload_group_regexp {group[^0-9]*([0-9])}
-set pointer_column_offset 20.0
+set pointer_column_offset 14.0
 set pair_channel 12.0
 set back_to_back_gap 4.32
-set east_strip 30.0
+set east_strip 20.0
 # R0 has the pins on the west edge, MY on the east edge.
 set planned_orientations {
   pointer R0

@@ -3,14 +3,19 @@ source [file dirname [info script]]/common.tcl
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock to output.
 set corner $::env(VIEW_CORNER)
-load_design $out/3_place.odb $corner
+load_design $::env(VIEW_ODB) $corner
 
 # The constraints leave the clock port without a driving cell here, because
 # write_timing_model adds the driver's delay to every arc.
 set ::writing_views 1
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
 read_constraints $::env(SDC_FILE)
 set_parasitics_model
-estimate_parasitics -placement
+if {[file tail $::env(VIEW_ODB)] eq "final.odb"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $out/views
 if {$corner eq "SS"} {

@@ -80,11 +80,43 @@ place-slice: gpl-slice
 	  $(SLICE)/3_place.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/detail_place.tcl)
 	@cat $(SLICE)/reports/place_summary.txt
 
-views-slice: place-slice
-	$(call flow_stage,rsq_slice,views_ss,$(SLICE)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) flow/views.tcl flow/rsq_slice.tcl,\
-	  $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib,VIEW_CORNER=SS SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
-	$(call flow_stage,rsq_slice,views_ff,$(SLICE)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) flow/views.tcl flow/rsq_slice.tcl,\
-	  $(SLICE)/views/rsq_slice_ff.lib,VIEW_CORNER=FF SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+ROUTE_COMMON = $(FLOW_COMMON) flow/route_common.tcl
+SLICE_ROUTE = $(ROUTE_COMMON) flow/rsq_slice.tcl flow/rsq_slice_route.tcl
+SLICE_MACRO_LEFS = $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+
+.PHONY: cts-slice grt-slice route-slice final-slice gds-slice
+cts-slice: place-slice
+	$(call flow_stage,rsq_slice,cts,$(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/cts.tcl,\
+	  $(SLICE)/4_cts.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/cts.tcl)
+	@cat $(SLICE)/reports/cts_summary.txt
+
+grt-slice: cts-slice
+	$(call flow_stage,rsq_slice,global_route,$(SLICE)/4_cts.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/global_route.tcl,\
+	  $(SLICE)/5_grt.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/global_route.tcl)
+	@cat $(SLICE)/reports/grt_summary.txt
+
+route-slice: grt-slice
+	$(call flow_stage,rsq_slice,detail_route,$(SLICE)/5_grt.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/detail_route.tcl,\
+	  $(SLICE)/5_route.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/detail_route.tcl)
+
+final-slice: route-slice
+	$(call flow_stage,rsq_slice,final,$(SLICE)/5_route.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/final.tcl,\
+	  $(SLICE)/final.odb $(SLICE)/final.def,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/final.tcl)
+	@cat $(SLICE)/reports/final_summary.txt
+
+gds-slice: final-slice
+	$(call flow_stage,rsq_slice,gds,$(SLICE)/final.def flow/gds.sh,\
+	  $(SLICE)/final.gds,MACRO_LEFS="$(SLICE_MACRO_LEFS)" flow/gds.sh)
+
+# The hand-off views come from the routed slice, one corner a session.
+SLICE_VIEW_INPUTS = $(SLICE)/final.odb $(SLICE_SDC) $(FLOW_COMMON) flow/views.tcl flow/rsq_slice.tcl
+views-slice: gds-slice
+	$(call flow_stage,rsq_slice,views_ss,$(SLICE_VIEW_INPUTS),\
+	  $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib,VIEW_CORNER=SS VIEW_ODB=$(SLICE)/final.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+	$(call flow_stage,rsq_slice,views_tt,$(SLICE_VIEW_INPUTS),\
+	  $(SLICE)/views/rsq_slice_tt.lib,VIEW_CORNER=TT VIEW_ODB=$(SLICE)/final.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+	$(call flow_stage,rsq_slice,views_ff,$(SLICE_VIEW_INPUTS),\
+	  $(SLICE)/views/rsq_slice_ff.lib,VIEW_CORNER=FF VIEW_ODB=$(SLICE)/final.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
 
 # TOP
 # The slices are hard blocks at the top, read from the views of the placed
@@ -92,7 +124,7 @@ views-slice: place-slice
 TOP_RTL = $(call rtl_files,rsq_top)
 TOP_SDC = $(call flow_sdc,rsq_top)
 TOP := $(BUILD)/rsq_top
-TOP_VIEWS := $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib
+TOP_VIEWS := $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib $(SLICE)/views/rsq_slice_ff.lib
 
 .PHONY: synth-top floorplan-top gpl-top place-top
 synth-top: $(FLOW_LIB_CACHE)/.done
@@ -115,6 +147,33 @@ place-top: gpl-top
 	$(call flow_stage,rsq_top,detail_place,$(TOP)/3_place_gp.odb $(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON) flow/detail_place.tcl flow/rsq_top.tcl,\
 	  $(TOP)/3_place.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/detail_place.tcl)
 	@cat $(TOP)/reports/place_summary.txt
+
+TOP_ROUTE = $(ROUTE_COMMON) flow/rsq_top.tcl flow/rsq_top_route.tcl
+TOP_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(SLICE)/views/rsq_slice.lef
+
+.PHONY: cts-top grt-top route-top final-top gds-top
+cts-top: place-top
+	$(call flow_stage,rsq_top,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/cts.tcl,\
+	  $(TOP)/4_cts.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/cts.tcl)
+	@cat $(TOP)/reports/cts_summary.txt
+
+grt-top: cts-top
+	$(call flow_stage,rsq_top,global_route,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/global_route.tcl,\
+	  $(TOP)/5_grt.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/global_route.tcl)
+	@cat $(TOP)/reports/grt_summary.txt
+
+route-top: grt-top
+	$(call flow_stage,rsq_top,detail_route,$(TOP)/5_grt.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/detail_route.tcl,\
+	  $(TOP)/5_route.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/detail_route.tcl)
+
+final-top: route-top
+	$(call flow_stage,rsq_top,final,$(TOP)/5_route.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/final.tcl,\
+	  $(TOP)/final.odb $(TOP)/final.def,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/final.tcl)
+	@cat $(TOP)/reports/final_summary.txt
+
+gds-top: final-top
+	$(call flow_stage,rsq_top,gds,$(TOP)/final.def $(SLICE)/final.gds $(SLICE)/views/rsq_slice.lef flow/gds.sh,\
+	  $(TOP)/final.gds,MACRO_LEFS="$(TOP_MACRO_LEFS)" BLOCK_GDS=$(SLICE)/final.gds flow/gds.sh)
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_SLICE_ODB ?= $(SLICE)/3_place_gp.odb
@@ -149,3 +208,10 @@ check-floorplan-selftest: gpl-slice
 ci-flow: gpl-slice
 	@$(MAKE) --no-print-directory check-floorplan-slice
 	@$(MAKE) --no-print-directory check-floorplan-selftest
+
+# BUMP SOURCES
+# The sign-off sources of the top's supply, generated from its power grid and
+# committed with the sign-off configuration.
+.PHONY: bumps
+bumps: floorplan-top
+	@BUMP_ODB=$(TOP)/2_floorplan.odb BUMP_TOML=signoff/rsq_top_bumps.toml $(FLOW_OPENROAD) scripts/bumps.tcl

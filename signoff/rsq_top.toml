@@ -1,4 +1,4 @@
-include = "signoff/rsq_top.limits.toml"
+include = ["signoff/rsq_top.limits.toml", "signoff/rsq_top_bumps.toml"]
 design = "designs/rsq_top.json"
 
 [vars]
@@ -76,3 +76,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by placement after synthesis, and the RTL only declares the scan ports"
+
+# MUTANTS
+[[mutants.keep]]
+module = "rsq_in_fifo"
+reason = "Yosys writes the variable-base part-select writes of this module (header_select, busy_clear) as a select with a negative start, which Verilator reads as zero, so the module as Yosys reads it loses the headers of links 1 to 3 and the unmutated workload run fails. It is simulated as written, so no mutant is drawn inside it."

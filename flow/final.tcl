@@ -1,0 +1,22 @@
+source [file dirname [info script]]/route_common.tcl
+
+load_design_corners $out/5_route.odb {SS FF}
+set ::clock_tree_built 1
+flow_setup $::env(SDC_FILE)
+
+# FILL
+# Every row is filled for the deck. Decaps are left out, since cells added
+# after routing can break spacing to the wires.
+filler_placement [lmap size {FILLER FILLERxp5} {lvt_cell $size}]
+global_connect
+check_supplies
+check_placement -verbose
+write_stage final
+write_def $out/final.def
+write_verilog $out/final.v
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_timing_summary final
+stage_summary final $out/reports/final_summary.txt
+save_layout_image $out/final.png
