@@ -31,10 +31,15 @@ proc load_timing_libraries {corner} {
   }
 }
 
-# A hardened block is read from the views written from its own placed
-# database, never from its RTL.
+# A hardened block is read from the views written from its own database,
+# never from its RTL. The top places against views of the placed block and
+# builds its tree against those of the routed block.
 proc block_view {block kind {corner SS}} {
-  set folder [file dirname $::env(LEVEL_DIR)]/$block/views
+  set views views
+  if {[info exists ::env(BLOCK_VIEWS)]} {
+    set views $::env(BLOCK_VIEWS)
+  }
+  set folder [file dirname $::env(LEVEL_DIR)]/$block/$views
   switch $kind {
     lef {set path $folder/$block.lef}
     lib {set path $folder/${block}_[string tolower $corner].lib}

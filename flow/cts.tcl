@@ -1,4 +1,5 @@
 source [file dirname [info script]]/route_common.tcl
+source $flow_dir/scan_order.tcl
 
 load_design_corners $out/3_place.odb {SS FF}
 flow_setup $::env(SDC_FILE)
@@ -132,26 +133,12 @@ foreach entry $detached {
   puts [format "%s on %s, %d levels above the leaf %s at %.1f um" [[$iterm getInst] getName] [$net getName] \
     $levels [$best getName] [microns $best_distance]]
 }
+detailed_placement
+
+# SCAN ORDER
+# The chain report is rewritten with the new order. The timing repair runs
+# in a session of its own, which reads the restitched netlist afresh.
+order_chains_by_leaf
+global_connect
 write_stage 4_cts_tree
 
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-free_test_controls
-estimate_parasitics -placement
-detailed_placement
-
-# TIMING REPAIR
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_hold
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_supplies
-write_stage 4_cts
-
-# REPORTS
-estimate_parasitics -placement
-report_timing_summary 4_cts
-stage_summary 4_cts $out/reports/cts_summary.txt

@@ -5,9 +5,10 @@ set ::clock_tree_built 1
 flow_setup $::env(SDC_FILE)
 
 # FILL
-# Every row is filled for the deck. Decaps are left out, since cells added
-# after routing can break spacing to the wires.
-filler_placement [lmap size {FILLER FILLERxp5} {lvt_cell $size}]
+# Every row is filled for the deck, with fillers of each Vt, since the placer
+# matches a gap's implant. Decaps are left out, since cells added after
+# routing can break spacing to the wires.
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_supplies
 check_placement -verbose
@@ -16,6 +17,7 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # REPORTS
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_timing_summary final
 stage_summary final $out/reports/final_summary.txt

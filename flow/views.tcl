@@ -12,13 +12,15 @@ set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
 read_constraints $::env(SDC_FILE)
 set_parasitics_model
 if {[file tail $::env(VIEW_ODB)] eq "final.odb"} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
 
-file mkdir $out/views
+set folder $out/$::env(VIEW_FOLDER)
+file mkdir $folder
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }
-write_timing_model -library_name ${design}_[string tolower $corner] $out/views/${design}_[string tolower $corner].lib
+write_timing_model -library_name ${design}_[string tolower $corner] $folder/${design}_[string tolower $corner].lib

@@ -86,8 +86,10 @@ SLICE_MACRO_LEFS = $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_256x
 
 .PHONY: cts-slice grt-slice route-slice final-slice gds-slice
 cts-slice: place-slice
-	$(call flow_stage,rsq_slice,cts,$(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/cts.tcl,\
-	  $(SLICE)/4_cts.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/cts.tcl)
+	$(call flow_stage,rsq_slice,cts,$(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/cts.tcl flow/scan_order.tcl,\
+	  $(SLICE)/4_cts_tree.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/cts.tcl)
+	$(call flow_stage,rsq_slice,cts_repair,$(SLICE)/4_cts_tree.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/cts_repair.tcl,\
+	  $(SLICE)/4_cts.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/cts_repair.tcl)
 	@cat $(SLICE)/reports/cts_summary.txt
 
 grt-slice: cts-slice
@@ -108,15 +110,25 @@ gds-slice: final-slice
 	$(call flow_stage,rsq_slice,gds,$(SLICE)/final.def flow/gds.sh,\
 	  $(SLICE)/final.gds,MACRO_LEFS="$(SLICE_MACRO_LEFS)" flow/gds.sh)
 
+# The top is placed against views of the placed slice, which its outline and
+# pins already fix, so that it need not wait for the slice's routing.
+SLICE_PLACE_VIEW_INPUTS = $(SLICE)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) flow/views.tcl flow/rsq_slice.tcl
+.PHONY: place-views-slice
+place-views-slice: place-slice
+	$(call flow_stage,rsq_slice,place_views_ss,$(SLICE_PLACE_VIEW_INPUTS),\
+	  $(SLICE)/views_place/rsq_slice.lef $(SLICE)/views_place/rsq_slice_ss.lib,VIEW_CORNER=SS VIEW_FOLDER=views_place VIEW_ODB=$(SLICE)/3_place.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+	$(call flow_stage,rsq_slice,place_views_ff,$(SLICE_PLACE_VIEW_INPUTS),\
+	  $(SLICE)/views_place/rsq_slice_ff.lib,VIEW_CORNER=FF VIEW_FOLDER=views_place VIEW_ODB=$(SLICE)/3_place.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+
 # The hand-off views come from the routed slice, one corner a session.
 SLICE_VIEW_INPUTS = $(SLICE)/final.odb $(SLICE_SDC) $(FLOW_COMMON) flow/views.tcl flow/rsq_slice.tcl
 views-slice: gds-slice
 	$(call flow_stage,rsq_slice,views_ss,$(SLICE_VIEW_INPUTS),\
-	  $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib,VIEW_CORNER=SS VIEW_ODB=$(SLICE)/final.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+	  $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib,VIEW_CORNER=SS VIEW_FOLDER=views VIEW_ODB=$(SLICE)/final.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_stage,rsq_slice,views_tt,$(SLICE_VIEW_INPUTS),\
-	  $(SLICE)/views/rsq_slice_tt.lib,VIEW_CORNER=TT VIEW_ODB=$(SLICE)/final.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+	  $(SLICE)/views/rsq_slice_tt.lib,VIEW_CORNER=TT VIEW_FOLDER=views VIEW_ODB=$(SLICE)/final.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_stage,rsq_slice,views_ff,$(SLICE_VIEW_INPUTS),\
-	  $(SLICE)/views/rsq_slice_ff.lib,VIEW_CORNER=FF VIEW_ODB=$(SLICE)/final.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+	  $(SLICE)/views/rsq_slice_ff.lib,VIEW_CORNER=FF VIEW_FOLDER=views VIEW_ODB=$(SLICE)/final.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
 
 # TOP
 # The slices are hard blocks at the top, read from the views of the placed
@@ -124,6 +136,7 @@ views-slice: gds-slice
 TOP_RTL = $(call rtl_files,rsq_top)
 TOP_SDC = $(call flow_sdc,rsq_top)
 TOP := $(BUILD)/rsq_top
+TOP_PLACE_VIEWS := $(SLICE)/views_place/rsq_slice.lef $(SLICE)/views_place/rsq_slice_ss.lib $(SLICE)/views_place/rsq_slice_ff.lib
 TOP_VIEWS := $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib $(SLICE)/views/rsq_slice_ff.lib
 
 .PHONY: synth-top floorplan-top gpl-top place-top
@@ -133,28 +146,30 @@ synth-top: $(FLOW_LIB_CACHE)/.done
 	@cp $(TOP)/1_synth.v $(TOP)/synth.v
 	@cat $(TOP)/reports/synth_summary.txt
 
-floorplan-top: synth-top views-slice
-	$(call flow_stage,rsq_top,floorplan,$(TOP)/1_synth.v $(TOP)/1_synth.instances $(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON) \
+floorplan-top: synth-top place-views-slice
+	$(call flow_stage,rsq_top,floorplan,$(TOP)/1_synth.v $(TOP)/1_synth.instances $(TOP_SDC) $(TOP_PLACE_VIEWS) $(FLOW_COMMON) \
 	  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/rsq_top.tcl flow/rsq_top_floorplan.tcl flow/rsq_top_pdn.tcl,\
-	  $(TOP)/2_floorplan.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/floorplan.tcl)
+	  $(TOP)/2_floorplan.odb,BLOCK_VIEWS=views_place SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/floorplan.tcl)
 
 gpl-top: floorplan-top
-	$(call flow_stage,rsq_top,global_place,$(TOP)/2_floorplan.odb $(TOP)/1_synth.instances $(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON) \
+	$(call flow_stage,rsq_top,global_place,$(TOP)/2_floorplan.odb $(TOP)/1_synth.instances $(TOP_SDC) $(TOP_PLACE_VIEWS) $(FLOW_COMMON) \
 	  flow/global_place.tcl flow/scan.tcl flow/spares.tcl flow/macros.tcl flow/rsq_top.tcl,\
-	  $(TOP)/3_place_gp.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/global_place.tcl)
+	  $(TOP)/3_place_gp.odb,BLOCK_VIEWS=views_place SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/global_place.tcl)
 
 place-top: gpl-top
-	$(call flow_stage,rsq_top,detail_place,$(TOP)/3_place_gp.odb $(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON) flow/detail_place.tcl flow/rsq_top.tcl,\
-	  $(TOP)/3_place.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/detail_place.tcl)
+	$(call flow_stage,rsq_top,detail_place,$(TOP)/3_place_gp.odb $(TOP_SDC) $(TOP_PLACE_VIEWS) $(FLOW_COMMON) flow/detail_place.tcl flow/rsq_top.tcl,\
+	  $(TOP)/3_place.odb,BLOCK_VIEWS=views_place SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/detail_place.tcl)
 	@cat $(TOP)/reports/place_summary.txt
 
 TOP_ROUTE = $(ROUTE_COMMON) flow/rsq_top.tcl flow/rsq_top_route.tcl
 TOP_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(SLICE)/views/rsq_slice.lef
 
 .PHONY: cts-top grt-top route-top final-top gds-top
-cts-top: place-top
-	$(call flow_stage,rsq_top,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/cts.tcl,\
-	  $(TOP)/4_cts.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/cts.tcl)
+cts-top: place-top views-slice
+	$(call flow_stage,rsq_top,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/cts.tcl flow/scan_order.tcl,\
+	  $(TOP)/4_cts_tree.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/cts.tcl)
+	$(call flow_stage,rsq_top,cts_repair,$(TOP)/4_cts_tree.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/cts_repair.tcl,\
+	  $(TOP)/4_cts.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/cts_repair.tcl)
 	@cat $(TOP)/reports/cts_summary.txt
 
 grt-top: cts-top
