@@ -579,10 +579,11 @@ SRAM inputs and hold buffers
 
 A slice has 1,378 macro inputs (8 x 138 + 2 x 74 + 3 x 42) and the top 4,224
 (16 x 264), 9,736 in the design. Each needs 50 ps of hold at every corner.
-Clocked like the flops, an input takes about five hold buffers, which would be
-some 6,900 cells in a slice and 21,000 at the top. The macro clock pins are
-therefore clocked early on the register tree (see Clock tree). The hold-buffer
-count after repair is pending.
+Clocked like the flops, an input takes about five plain buffers, which would
+be some 6,900 cells in a slice and 21,000 at the top. Hold repair therefore
+uses the kit's HB delay cells, one or two an input (see Clock tree). The slice
+took 2,566 hold buffers in all after its tree, SI pins included (run record
+Slice clock tree and hold repair).
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -615,12 +616,13 @@ be over 90%, so the spine is 90 um wide.
 From west to east the top is an 8.1 um input strip, the 33.25 um FIFO column,
 15.12 um of header and queue logic, the 90 um spine, the slices and an 8.1 um
 port strip. With slice dies of H + 2.16 um by 36,630 / H + 2.16 um, 2.16 um
-channels between slices and 2.16 um core margins, the top die is
+channels between and half a channel above and below the slices, and 2.16 um
+core margins, the top die is
 
 - width 161.05 + 36,630 / H um,
-- height 4 H + 19.44 um,
+- height 4 H + 21.6 um,
 
-and a ratio of 2.5 gives H = 206.6 um. We take 206.55 um (765 rows):
+and a ratio of 2.5 gives H = 206.3 um. We take 206.55 um (765 rows):
 
 .. list-table::
    :header-rows: 1
@@ -634,11 +636,11 @@ and a ratio of 2.5 gives H = 206.6 um. We take 206.55 um (765 rows):
      - 179.71 x 208.71
      - 1.16
    * - ``rsq_top``
-     - 334.37 x 841.32
-     - 338.69 x 845.64
+     - 334.37 x 843.48
+     - 338.69 x 847.80
      - 2.50
 
-The slice stack (841.3 um) sets the top's height, and the FIFO column stands
+The slice stack (841.3 um with its two half channels 843.5 um) sets the top's height, and the FIFO column stands
 beside it with 90 um to spare. The channels between slices are 2.16 um, well
 inside the chip floorplan's 12 um. These are the floorplan stages' own figures
 (their reports/floorplan.txt), and the layout is kept on them.
@@ -766,12 +768,20 @@ taken from the slice's timing views, so that top and slice registers at the
 boundary see the same edge. The insertion delay is pending until the first
 routed slice.
 
-The macro clock pins are taken off the tree before it is built and are hung on
-the register tree one level above the leaves, so the macros see the clock
-about 50 ps before the flops. That meets most of their 50 ps hold without
-buffers. Paths into the macros lose the same 50 ps of setup and paths out of
-them gain it. Clock wiring is estimated on M5. ``reg_clk`` has a small separate
+The macros stay on the tree builder's own macro tree, which is balanced to
+the flops, so every macro input needs its 50 ps of hold from delay cells.
+Hold repair may use the kit's HB delay cells, which give it in one or two
+cells an input where plain buffers need about five. Hanging the macro clock
+pins above the register leaves, as first planned, gave the macros far from
+any leaf up to 615 ps of latency (run record Slice clock tree and hold
+repair). Clock wiring is estimated on M5. ``reg_clk`` has a small separate
 tree at the north end.
+
+After the tree is built, each scan chain is reordered so that flops on one
+clock leaf follow each other, with its two end flops kept beside the scan
+pins. A hop between leaves carries the skew of two branches into the shift
+hold check, and the reordering took the slice's hold buffers from 5,822 to
+2,566.
 
 Flops and clock buffers are LVT. SLVT is used only where timing repair needs
 it, at most 28% of cells. Clock gates (ICG with the scan enable on its test

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/route_common.tcl
 
-load_design_corners $out/5_route.odb {SS FF}
+load_design_corners $out/5_eco.odb {SS FF}
 set ::clock_tree_built 1
 flow_setup $::env(SDC_FILE)
 

@@ -31,7 +31,9 @@ set slice_width [macro_width [lindex $slices 0]]
 set slice_height [macro_height [lindex $slices 0]]
 set column_height [expr {16 * $fifo_height}]
 set stack_height [expr {4 * $slice_height + 3 * $slice_channel}]
-set core_height [snap_up [expr {max($column_height, $stack_height)}] 0.27]
+# Half a channel above and below the stack keeps the slices' keep-outs in the
+# core.
+set core_height [snap_up [expr {max($column_height, $stack_height + $slice_channel)}] 0.27]
 set core_width [snap_up [expr {$input_strip + $fifo_width + $fifo_logic_strip + $spine_width + $slice_width + $east_strip}] 0.216]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -84,8 +86,10 @@ foreach inst $slice_order {
 foreach inst $fifos {
   add_macro_keepout $inst $macro_halo 0.0
 }
+# The keep-outs stop a little short of half a channel, because place_macro
+# puts each slice on the 0.048 um grid and a channel can come out 6 nm short.
 foreach inst $slices {
-  add_macro_keepout $inst $macro_halo [expr {$slice_channel / 2}]
+  add_macro_keepout $inst $macro_halo [expr {$slice_channel / 2 - 0.08}]
 }
 report_macros $out/reports/macros.txt
 

@@ -84,7 +84,7 @@ ROUTE_COMMON = $(FLOW_COMMON) flow/route_common.tcl
 SLICE_ROUTE = $(ROUTE_COMMON) flow/rsq_slice.tcl flow/rsq_slice_route.tcl
 SLICE_MACRO_LEFS = $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 
-.PHONY: cts-slice grt-slice route-slice final-slice gds-slice
+.PHONY: cts-slice grt-slice route-slice eco-slice final-slice gds-slice
 cts-slice: place-slice
 	$(call flow_stage,rsq_slice,cts,$(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/cts.tcl flow/scan_order.tcl,\
 	  $(SLICE)/4_cts_tree.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/cts.tcl)
@@ -101,8 +101,15 @@ route-slice: grt-slice
 	$(call flow_stage,rsq_slice,detail_route,$(SLICE)/5_grt.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/detail_route.tcl,\
 	  $(SLICE)/5_route.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/detail_route.tcl)
 
-final-slice: route-slice
-	$(call flow_stage,rsq_slice,final,$(SLICE)/5_route.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/final.tcl,\
+# The last violations are repaired on the routed database, where only new
+# and resized cells move and only their nets are routed again.
+eco-slice: route-slice
+	$(call flow_stage,rsq_slice,eco,$(SLICE)/5_route.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/eco.tcl,\
+	  $(SLICE)/5_eco.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
+	@cat $(SLICE)/reports/eco_summary.txt
+
+final-slice: eco-slice
+	$(call flow_stage,rsq_slice,final,$(SLICE)/5_eco.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/final.tcl,\
 	  $(SLICE)/final.odb $(SLICE)/final.def,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/final.tcl)
 	@cat $(SLICE)/reports/final_summary.txt
 
@@ -164,7 +171,7 @@ place-top: gpl-top
 TOP_ROUTE = $(ROUTE_COMMON) flow/rsq_top.tcl flow/rsq_top_route.tcl
 TOP_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(SLICE)/views/rsq_slice.lef
 
-.PHONY: cts-top grt-top route-top final-top gds-top
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top
 cts-top: place-top views-slice
 	$(call flow_stage,rsq_top,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/cts.tcl flow/scan_order.tcl,\
 	  $(TOP)/4_cts_tree.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/cts.tcl)
@@ -181,8 +188,13 @@ route-top: grt-top
 	$(call flow_stage,rsq_top,detail_route,$(TOP)/5_grt.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/detail_route.tcl,\
 	  $(TOP)/5_route.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/detail_route.tcl)
 
-final-top: route-top
-	$(call flow_stage,rsq_top,final,$(TOP)/5_route.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/final.tcl,\
+eco-top: route-top
+	$(call flow_stage,rsq_top,eco,$(TOP)/5_route.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/eco.tcl,\
+	  $(TOP)/5_eco.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
+	@cat $(TOP)/reports/eco_summary.txt
+
+final-top: eco-top
+	$(call flow_stage,rsq_top,final,$(TOP)/5_eco.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/final.tcl,\
 	  $(TOP)/final.odb $(TOP)/final.def,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/final.tcl)
 	@cat $(TOP)/reports/final_summary.txt
 
