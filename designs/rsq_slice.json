@@ -21,9 +21,21 @@
               "tb/rsq_reg_master.sv", "tb/rsq_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 4,
+    "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=load92 +seed=2",
+      "+test=ready +seed=3",
+      "+test=overrun +seed=4",
+      "+test=lost +seed=5",
+      "+test=links +seed=6",
+      "+test=drops +seed=7",
+      "+test=burst +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_reg +seed=10",
+      "+test=reset_min +seed=11"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/rsq_model_pkg.sv",

@@ -4,9 +4,11 @@ CI_OUT := $(BUILD)/ci
 CI_SLICE_PLACED ?= $(BUILD)/rsq_slice/3_place_gp.odb
 CI_TOP_SYNTH ?= $(BUILD)/rsq_top/synth.v
 
-# Mutants join the checks with CI_MUTANTS=1.
-CI_MUTANTS ?= 0
-CI_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+# The slice's mutants and both levels' coverage run in CI. The top's mutants
+# take about 16 minutes, so they run in make signoff; the slices are mutated
+# where they stand in the top's bench there too.
+CI_TOP_CHECKS := lock,design,bench,coverage
+CI_SLICE_CHECKS := lock,design,bench,coverage,mutants
 
 # Every step runs even after an earlier one failed, so that one landing shows every failure and
 # every step time. A signoff step passes only on a zero exit and a last line of PASS, OPEN or
@@ -32,9 +34,10 @@ define ci_make
 	$(call ci_record,$(1))
 endef
 
-# The slice flow is the longest step, so it runs beside the top's steps. The unpacked Liberty
-# cache is made first because both lanes read it.
-.PHONY: ci ci-top-lane ci-slice-lane
+# Three lanes run side by side: the top's bench and flow steps, the slice's
+# bench with its mutants, and the slice flow. The unpacked Liberty cache is
+# made first because the flow steps read it.
+.PHONY: ci ci-top-lane ci-slice-lane ci-function-lane
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
@@ -43,7 +46,7 @@ ci:
 	$(MAKE) --no-print-directory $(FLOW_LIB_CACHE)/.done > $(CI_OUT)/libraries.log 2>&1; \
 	status=$$?; \
 	$(call ci_record,libraries)
-	@$(MAKE) --no-print-directory -j 2 ci-top-lane ci-slice-lane
+	@$(MAKE) --no-print-directory -j 3 ci-top-lane ci-slice-lane ci-function-lane
 	@printf '%-17s %5d s\n' 'total (wall)' $$(( $$(date +%s) - $$(cat $(CI_OUT)/start) ))
 	@passed=$$(grep -c ' pass ' $(CI_OUT)/steps.txt); \
 	failed=$$(grep -c ' FAIL ' $(CI_OUT)/steps.txt); \
@@ -51,10 +54,12 @@ ci:
 	test $$failed -eq 0
 
 ci-top-lane:
-	$(call ci_signoff,bench_top,signoff/rsq_top.toml --only $(CI_CHECKS))
-	$(call ci_signoff,bench_slice,signoff/rsq_slice.toml --only $(CI_CHECKS))
+	$(call ci_signoff,bench_top,signoff/rsq_top.toml --only $(CI_TOP_CHECKS))
 	$(call ci_make,synth_top,synth-top)
 	$(call ci_signoff,early_top,signoff/rsq_top.toml --early $(CI_TOP_SYNTH))
+
+ci-function-lane:
+	$(call ci_signoff,bench_slice,signoff/rsq_slice.toml --only $(CI_SLICE_CHECKS))
 
 ci-slice-lane:
 	$(call ci_make,flow_slice,ci-flow)

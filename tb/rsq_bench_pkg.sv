@@ -96,6 +96,7 @@ package rsq_bench_pkg;
   bit [3:0] generate_ports;
   int dest_mode;
   bit ghost_in_reset;                 // put cell beats on the buses during a core reset
+  int gap_percent;                    // free bus cycles left without a beat, with noise on the bus
 
   // DIRECTED BEATS
   localparam int ITEM_CELL = 0;
@@ -131,9 +132,24 @@ package rsq_bench_pkg;
   int ready_mode [PORTS];
   int ready_percent [PORTS];
   longint beats_moved [PORTS];
+  bit beat_log_on [PORTS];
+  longint beat_log [PORTS][$];        // cycles in which a beat moved while the log was on
+
+  // EXPECTED SLICE EVENTS
+  longint ecc_single_expected [PORTS];
+  longint ecc_double_expected [PORTS];
+  longint overruns_expected [PORTS];
 
   function automatic bit [15:0] later_time(bit [15:0] a, bit [15:0] b);
     return (time_difference(a, b) >= 0) ? a : b;
+  endfunction
+
+  function automatic void clear_expected_events();
+    for (int p = 0; p < PORTS; p++) begin
+      ecc_single_expected[p] = 0;
+      ecc_double_expected[p] = 0;
+      overruns_expected[p] = 0;
+    end
   endfunction
 
   function automatic void bench_init();
@@ -145,6 +161,7 @@ package rsq_bench_pkg;
     generate_ports = 4'hf;
     dest_mode = DEST_RANDOM;
     ghost_in_reset = 0;
+    gap_percent = 0;
     for (int l = 0; l < LINKS; l++) begin
       link_time[l] = 0;
       skew[l] = 0;
@@ -162,7 +179,10 @@ package rsq_bench_pkg;
       ready_mode[p] = READY_HIGH;
       ready_percent[p] = 100;
       beats_moved[p] = 0;
+      beat_log_on[p] = 0;
+      beat_log[p].delete();
     end
+    clear_expected_events();
   endfunction
 
 endpackage

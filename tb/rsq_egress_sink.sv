@@ -60,6 +60,9 @@ module rsq_egress_sink
       // beat transfer
       if (valid === 1'b1 && ready) begin
         beats_moved[PORT]++;
+        if (beat_log_on[PORT]) begin
+          beat_log[PORT].push_back(cycle);
+        end
         if (sop) begin
           if (have_first) begin
             bench_error($sformatf("egress %0d started a cell before the second half of the last", PORT));

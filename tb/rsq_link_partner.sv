@@ -83,6 +83,20 @@ module rsq_link_partner
     idle <= 1'b0;
   endtask
 
+  // A free cycle without a beat. The other lines carry what would do harm if it were taken: a
+  // first half or an idle word with a time far ahead of the link's own.
+  task automatic drive_gap();
+    logic [63:0] noise;
+    int index;
+    index = $urandom_range(3);
+    noise = payload_word(FIRST_LINK + index, int'(cycle), 55);
+    valid <= 1'b0;
+    link <= 2'(index);
+    sop <= noise[62];
+    idle <= noise[63];
+    data <= {{7{noise}}, noise[63:18], 2'(noise[17:16]), 16'(link_time[FIRST_LINK + index] + 16'd2000)};
+  endtask
+
   function automatic bit [15:0] item_time(int l, link_item_t it);
     if (it.at_link_time) begin
       return link_time[l];
@@ -188,6 +202,11 @@ module rsq_link_partner
       idle <= 1'b0;
       data <= second_data;
       second_pending = 0;
+      return;
+    end
+
+    if (gap_percent > 0 && int'($urandom_range(99)) < gap_percent) begin
+      drive_gap();
       return;
     end
 

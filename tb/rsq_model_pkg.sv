@@ -50,7 +50,7 @@ package rsq_model_pkg;
     logic [511:0] second_half;
     longint sent_cycle;
     bit discard_expected;     // the bench sent it to be discarded at the top
-    bit ecc_double;           // word 0 of the first half is delivered as read
+    bit ecc_double;           // word 0 of the first half leaves with an injected double error
 
     function void build();
       first_half = '0;
@@ -62,7 +62,11 @@ package rsq_model_pkg;
       first_half[15:0] = timestamp;
       first_half[17:16] = 2'(port);
       first_half[127:64] = signature(link, epoch, serial);
-      second_half[63:0] = signature(link, epoch, serial);
+
+      // The second half repeats the header, which the block must not read as one.
+      second_half[15:0] = timestamp;
+      second_half[17:16] = 2'(port);
+      second_half[127:64] = signature(link, epoch, serial);
     endfunction
   endclass
 
@@ -146,9 +150,9 @@ package rsq_model_pkg;
       int difference;
 
       sig = first_half[127:64];
-      if (sig[63:56] != SIGNATURE_MARK || sig != second_half[63:0]) begin
+      if (sig[63:56] != SIGNATURE_MARK || sig != second_half[127:64]) begin
         bench_error($sformatf("port %0d delivered a cell without a valid signature (%h, %h)",
-                              port, sig, second_half[63:0]));
+                              port, sig, second_half[127:64]));
         return;
       end
       k = key(int'(sig[55:48]), int'(sig[31:0]));
@@ -169,8 +173,9 @@ package rsq_model_pkg;
         bench_error($sformatf("link %0d cell %0d for port %0d was delivered on port %0d",
                               c.link, c.serial, c.port, port));
       end
+      // An injected double error leaves word 0 as read, with data bits 1 and 0 inverted.
       if (second_half != c.second_half || first_half[511:64] != c.first_half[511:64]
-          || (!c.ecc_double && first_half[63:0] != c.first_half[63:0])) begin
+          || first_half[63:0] != (c.first_half[63:0] ^ (c.ecc_double ? 64'h3 : 64'h0))) begin
         bench_error($sformatf("port %0d: link %0d cell %0d data differs from what was sent",
                               port, c.link, c.serial));
       end

@@ -258,6 +258,7 @@ module rsq_tb;
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
     model.core_reset();
+    clear_expected_events();
     for (int l = 0; l < LINKS; l++) begin
       generate_on[l] = 0;
       link_items[l].delete();
@@ -535,6 +536,13 @@ module rsq_tb;
         bench_error($sformatf("slice %0d stored %0d cells and sent %0d after draining",
                               p, c.cells_in[p], c.cells_out[p]));
       end
+      if (c.ecc_single[p] != ecc_single_expected[p] || c.ecc_double[p] != ecc_double_expected[p]) begin
+        bench_error($sformatf("slice %0d ECC counters read single %0d, double %0d, expected %0d and %0d",
+                              p, c.ecc_single[p], c.ecc_double[p], ecc_single_expected[p], ecc_double_expected[p]));
+      end
+      if (c.overruns[p] != overruns_expected[p]) begin
+        bench_error($sformatf("SLICE_OVERRUNS %0d reads %0d, expected %0d", p, c.overruns[p], overruns_expected[p]));
+      end
       read_register(slice_register(p, SLICE_STATUS), status);
       if (status[2:0] != 3'b100) begin
         bench_error($sformatf("SLICE_STATUS %0d reads 0x%08h after draining, expected empty and no overrun",
@@ -658,7 +666,7 @@ module rsq_tb;
         ready_percent[p] = 55 + $urandom_range(45);
       end
       if (phase % 4 == 3) begin
-        ready_mode[$urandom_range(3)] = READY_LOW;
+        ready_mode[phase / 4] = READY_LOW;
       end
       wait_cycles(500);
     end
@@ -691,6 +699,7 @@ module rsq_tb;
                             status));
     end
     expect_counter(slice_register(0, SLICE_OVERRUNS), 1, "SLICE_OVERRUNS 0 while held");
+    overruns_expected[0] = 1;
     while (cycle - low_start < 40000) begin
       wait_cycles(64);
     end
@@ -830,6 +839,7 @@ module rsq_tb;
     bit [15:0] t;
     longint pulses;
     start_block(16'($urandom), 16'hffff);
+    gap_percent = 10;
     traffic(30, 4'hf, 16'hffff);
     wait_cycles(1000);
 
@@ -887,6 +897,27 @@ module rsq_tb;
       if (value[2:0] != 3'b100 || time_difference(t, value[31:16]) < 0 || time_difference(t, value[31:16]) > 255) begin
         bench_error($sformatf("SLICE_STATUS %0d reads 0x%08h with the slice empty and the safe time at %0d",
                               p, value, t));
+      end
+    end
+
+    // R is the safe time while a slice holds only cells ahead of it
+    for (int p = 0; p < PORTS; p++) begin
+      send_cell(p, 16'(t + 100), p);
+    end
+    wait_items_sent();
+    advance_times(16'(t + 50));
+    wait_cycles(80);
+    expect_safe_time(16'(t + 50), "links 0 to 3 ahead");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(slice_register(p, SLICE_STATUS), {16'(t + 50), 16'h0000}, 32'hffff_0007,
+                      $sformatf("SLICE_STATUS %0d with one cell stored ahead of the safe time", p));
+    end
+    t = 16'(t + 110);
+    advance_times(t);
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.outstanding_on_link(p) != 0) begin
+        bench_error($sformatf("the cell of link %0d stored ahead of the safe time was not delivered", p));
       end
     end
     for (int i = 0; i < 3; i++) begin
@@ -1096,29 +1127,40 @@ module rsq_tb;
                             model.delivered_on_port[3] - delivered_before, full_drops));
     end
 
-    // ECC: a single error on slice 1, then a double error replacing a pending single on slice 2
+    // ECC: on every slice a single error, cleared from its counter, then a double error that
+    // replaces a pending single one (slice 3 writes both bits at once instead)
     t = 16'(t + 40);
     advance_times(t);
     wait_cycles(40);
-    write_register(slice_register(1, SLICE_CTRL), 32'h1);
-    expect_register(slice_register(1, SLICE_CTRL), 32'h1, 32'h3, "SLICE_CTRL 1 with a single error pending");
-    send_cell(4, t, 1);
-    wait_items_sent();
-    wait_cycles(100);
-    expect_counter(slice_register(1, SLICE_ECC_SINGLE), 1, "SLICE_ECC_SINGLE 1 after one injected error");
-    expect_counter(slice_register(1, SLICE_ECC_DOUBLE), 0, "SLICE_ECC_DOUBLE 1 after a single injected error");
-    expect_register(slice_register(1, SLICE_CTRL), 0, 32'h3, "SLICE_CTRL 1 after its error was used");
-    write_register(slice_register(2, SLICE_CTRL), 32'h1);
-    write_register(slice_register(2, SLICE_CTRL), 32'h2);
-    expect_register(slice_register(2, SLICE_CTRL), 32'h2, 32'h3, "SLICE_CTRL 2 after the pending injection was replaced");
-    send_cell(8, t, 2, 0, 0, 0, 1);
-    wait_items_sent();
-    wait_cycles(100);
-    expect_counter(slice_register(2, SLICE_ECC_DOUBLE), 1, "SLICE_ECC_DOUBLE 2 after one injected double error");
-    expect_counter(slice_register(2, SLICE_ECC_SINGLE), 0, "SLICE_ECC_SINGLE 2 after a replaced single injection");
-    expect_register(slice_register(2, SLICE_CTRL), 0, 32'h3, "SLICE_CTRL 2 after its error was used");
-    write_register(slice_register(1, SLICE_ECC_SINGLE), 32'h1234);
-    expect_counter(slice_register(1, SLICE_ECC_SINGLE), 0, "SLICE_ECC_SINGLE 1 after a clearing write");
+    for (int p = 0; p < PORTS; p++) begin
+      write_register(slice_register(p, SLICE_CTRL), 32'h1);
+      expect_register(slice_register(p, SLICE_CTRL), 32'h1, 32'h3, $sformatf("SLICE_CTRL %0d with a single error pending", p));
+      send_cell(4 * p, t, p);
+      wait_items_sent();
+      wait_cycles(100);
+      expect_counter(slice_register(p, SLICE_ECC_SINGLE), 1, $sformatf("SLICE_ECC_SINGLE %0d after one injected error", p));
+      expect_counter(slice_register(p, SLICE_ECC_DOUBLE), 0, $sformatf("SLICE_ECC_DOUBLE %0d after a single injected error", p));
+      expect_register(slice_register(p, SLICE_CTRL), 0, 32'h3, $sformatf("SLICE_CTRL %0d after its error was used", p));
+      write_register(slice_register(p, SLICE_ECC_SINGLE), 32'h1234);
+      expect_counter(slice_register(p, SLICE_ECC_SINGLE), 0, $sformatf("SLICE_ECC_SINGLE %0d after a clearing write", p));
+
+      if (p == 3) begin
+        write_register(slice_register(p, SLICE_CTRL), 32'h3);
+        expect_register(slice_register(p, SLICE_CTRL), 32'h3, 32'h3, "SLICE_CTRL 3 with both bits written");
+      end else begin
+        write_register(slice_register(p, SLICE_CTRL), 32'h1);
+        write_register(slice_register(p, SLICE_CTRL), 32'h2);
+        expect_register(slice_register(p, SLICE_CTRL), 32'h2, 32'h3,
+                        $sformatf("SLICE_CTRL %0d after the pending injection was replaced", p));
+      end
+      send_cell(4 * p + 1, t, p, 0, 0, 0, 1);
+      wait_items_sent();
+      wait_cycles(100);
+      expect_counter(slice_register(p, SLICE_ECC_DOUBLE), 1, $sformatf("SLICE_ECC_DOUBLE %0d after one injected double error", p));
+      expect_counter(slice_register(p, SLICE_ECC_SINGLE), 0, $sformatf("SLICE_ECC_SINGLE %0d after a double injection", p));
+      expect_register(slice_register(p, SLICE_CTRL), 0, 32'h3, $sformatf("SLICE_CTRL %0d after its error was used", p));
+      ecc_double_expected[p] = 1;
+    end
 
     // random traffic again, then the totals
     resume_auto_time();
@@ -1130,9 +1172,6 @@ module rsq_tb;
       if (c.late[p] != ((p == 1) ? 3 : 0) || c.window[p] != ((p == 2) ? 2 : 0)
           || c.full[p] != ((p == 3) ? full_drops : 0) || c.flush[p] != 0) begin
         bench_error($sformatf("slice %0d drop counters differ from the drops sent", p));
-      end
-      if (c.ecc_double[p] != ((p == 2) ? 1 : 0) || c.ecc_single[p] != 0) begin
-        bench_error($sformatf("slice %0d ECC counters read single %0d, double %0d", p, c.ecc_single[p], c.ecc_double[p]));
       end
     end
     if (c.top_disabled + c.top_credit + c.top_framing + c.top_lost != 0) begin
@@ -1256,6 +1295,70 @@ module rsq_tb;
     wait_cycles(100);
     if (model.outstanding_sent_since(phase_start) != 0) begin
       bench_error($sformatf("%0d misaligned cells were not delivered", model.outstanding_sent_since(phase_start)));
+    end
+
+    // Three cells stored in every slice, released together by a jump of the safe time, must leave
+    // back to back. The search scans the window from R one group of 16 buckets at a time, and the
+    // trials move the first cell through every group before and after the wrap, with the other
+    // two in the next group along.
+    phase_start = cycle;
+    for (int first = 0; first <= 30; first++) begin
+      bit [3:0] release_group;
+      bit [3:0] release_low;
+      bit [3:0] first_group;
+      bit [3:0] next_group;
+      bit [3:0] low [3];
+      bit [7:0] bucket [3];
+      release_group = (first < 16) ? 4'(first) : 4'd15;
+      release_low = (first == 30) ? 4'd8 : 4'd0;
+      first_group = 4'(first);
+      next_group = 4'(first + 1);
+      if (first < 16) begin
+        low[0] = 4'(1 + $urandom_range(14));
+      end else begin
+        first_group = 4'(first - 16);
+        next_group = 4'(first - 15);
+        low[0] = 4'($urandom_range((first >= 29) ? 10 : 15));
+      end
+      if (first >= 29) begin
+        low[1] = 4'($urandom_range(1));
+        low[2] = 4'(low[1] + 1);
+      end else begin
+        low[1] = 4'($urandom_range(14));
+        low[2] = 4'(low[1] + 1 + $urandom_range(14 - low[1]));
+      end
+      bucket[0] = {first_group, low[0]};
+      bucket[1] = {next_group, low[1]};
+      bucket[2] = {next_group, low[2]};
+
+      t = latest_link_time();
+      t = 16'(t + 16'(8'({release_group, release_low} - t[7:0])));
+      set_times_except(-1, -1, t);
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 3; i++) begin
+          send_cell(4 * p + first % 4, 16'(t + 16'(8'(bucket[i] - t[7:0]))), p);
+        end
+      end
+      wait_items_sent();
+      wait_cycles(30);
+      for (int p = 0; p < PORTS; p++) begin
+        beat_log[p].delete();
+        beat_log_on[p] = 1;
+      end
+      set_times_except(-1, -1, 16'(t + 250));
+      wait_cycles(80);
+      for (int p = 0; p < PORTS; p++) begin
+        beat_log_on[p] = 0;
+        if (beat_log[p].size() != 6 || beat_log[p][5] - beat_log[p][0] != 5) begin
+          bench_error($sformatf("port %0d moved %0d beats in cycles %p after the safe time passed cells in buckets %p at once (R %0d)",
+                                p, beat_log[p].size(), beat_log[p], bucket, t));
+        end
+      end
+    end
+    if (model.outstanding_sent_since(phase_start) != 0) begin
+      bench_error($sformatf("%0d cells released by a jump of the safe time were not delivered",
+                            model.outstanding_sent_since(phase_start)));
     end
 
     // DR-10: idle words between back-to-back cells on a FIFO that is being drained
@@ -1538,6 +1641,35 @@ module rsq_tb;
       end
     end
 
+    // both resets together in each cycle of a write, the register port's a little later
+    for (int k = 0; k < 10; k++) begin
+      fork
+        begin
+          u_reg.access(1'b1, top_register(TOP_LINK_EN), 32'h00ff, value);
+        end
+        begin
+          wait (reg_req === 1'b1);
+          repeat (k) @(posedge reg_clk);
+          #(REG_PERIOD * random_fraction());
+          fork
+            core_reset_now(16);
+            begin
+              #(15.0 * core_period * random_fraction());
+              reg_reset_now(4);
+            end
+          join
+        end
+      join
+      wait_cycles(8);
+      read_register(top_register(TOP_LINK_EN), value);
+      if (value[15:0] != 0) begin
+        bench_error($sformatf("TOP_LINK_EN reads 0x%04h after both resets cut a write in its cycle %0d", value[15:0], k));
+      end
+      restart_after_core_reset("after both resets during a write");
+      traffic(30, 4'hf, 16'hffff);
+      wait_cycles(50);
+    end
+
     // DR-06: restart at the old safe time plus half the range, and at random times
     for (int trial = 0; trial < 14; trial++) begin
       stop_traffic();
@@ -1570,6 +1702,62 @@ module rsq_tb;
                               model.outstanding_count(), start_time, safe));
       end
     end
+
+    // restarts with the links' first times spread: falling with the link number, then at random
+    for (int trial = 0; trial < 2; trial++) begin
+      bit [15:0] earliest;
+      stop_traffic();
+      wait_cycles(300);
+      wait_delivered(3000);
+      core_reset_pulse(16);
+      start_time = 16'($urandom);
+      auto_time = 0;
+      for (int l = 0; l < LINKS; l++) begin
+        skew[l] = 0;
+        link_time[l] = 16'(start_time + ((trial == 0) ? 16'(40 * (LINKS - 1 - l)) : 16'($urandom_range(600))));
+        if (l == 0 || time_difference(link_time[l], earliest) < 0) begin
+          earliest = link_time[l];
+        end
+      end
+      restart_after_core_reset("before a restart with spread times");
+      wait_safe_valid("restart with spread times");
+      expect_safe_time(earliest, $sformatf("restart %0d with spread times", trial));
+      resume_auto_time();
+      traffic(50, 4'hf, 16'hffff);
+      wait_cycles(300);
+      stop_traffic();
+      wait_cycles(200);
+      wait_delivered(3000);
+      if (model.outstanding_count() != 0) begin
+        bench_error($sformatf("%0d cells dropped after restart %0d with spread times", model.outstanding_count(), trial));
+      end
+    end
+
+    // First times spread over the whole range have no minimum within reach, so the safe time must
+    // still become valid and the lost-time state follow.
+    wait_cycles(200);
+    core_reset_pulse(16);
+    start_time = 16'($urandom);
+    auto_time = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      link_time[l] = 16'(start_time + 16'(4096 * l) + 16'($urandom_range(100)));
+    end
+    restart_after_core_reset("before a restart with times over the whole range");
+    wait_cycles(400);
+    read_register(top_register(TOP_LOST_EVENTS), value);
+    if (value == 0) begin
+      bench_error("TOP_LOST_EVENTS is zero after a restart with the links' times spread over the whole range");
+    end
+    core_reset_pulse(16);
+    start_time = 16'($urandom);
+    for (int l = 0; l < LINKS; l++) begin
+      link_time[l] = start_time;
+    end
+    resume_auto_time();
+    restart_after_core_reset("after the restart with times over the whole range");
+    wait_safe_valid("after the restart with times over the whole range");
+    traffic(50, 4'hf, 16'hffff);
+    wait_cycles(500);
     drain();
     check_accounting(1, c);
   endtask
