@@ -3,6 +3,7 @@ source [file dirname [info script]]/route_common.tcl
 load_design_corners $out/5_route.odb {SS FF}
 set ::clock_tree_built 1
 flow_setup $::env(SDC_FILE)
+set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set report [open $out/reports/eco_summary.txt w]
@@ -56,7 +57,9 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $out/reports/5_eco_congestion.rpt
+# The routed wires fill the global router's grid, so a little overflow is
+# allowed here and left to the detailed router.
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_eco_congestion.rpt
 detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $out/reports/5_eco_drc.rpt
 if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"

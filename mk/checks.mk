@@ -35,7 +35,11 @@ reset-xcheck-selftest:
 # The top's chains through the slices run in the slice's own netlist.
 LEVEL ?= rsq_slice
 SCAN_OUT := $(CHECKS_OUT)/scan
-scan_netlist = SCAN_LEVEL=$(1) SCAN_ODB=$(BUILD)/$(1)/3_place.odb SCAN_NETLIST=$(SCAN_OUT)/$(1)/netlist.v \
+# The flow rewrites the chain report when it reorders the chains after the
+# clock tree, so each level is read from its newest stage database unless
+# SCAN_ODB_<level> names one.
+scan_odb = $(or $(SCAN_ODB_$(1)),$$(ls -t $(foreach stage,3_place 4_cts 5_route final,$(BUILD)/$(1)/$(stage).odb) 2> /dev/null | head -n 1))
+scan_netlist = SCAN_LEVEL=$(1) SCAN_ODB=$(call scan_odb,$(1)) SCAN_NETLIST=$(SCAN_OUT)/$(1)/netlist.v \
   openroad -no_init -exit -threads $(THREADS) scripts/scan_netlist.tcl > $(SCAN_OUT)/$(1)/netlist.log 2>&1 \
   || { grep 'SCAN SHIFT FAIL' $(SCAN_OUT)/$(1)/netlist.log || tail -n 5 $(SCAN_OUT)/$(1)/netlist.log; exit 1; }
 SCAN_BLOCKS_rsq_slice :=
@@ -66,6 +70,160 @@ scan-shift-selftest:
 	  elif $(call scan_env,rsq_slice) SCAN_OUT=$(SCAN_OUT)/selftest SCAN_CASE=$$case \
 	       tclsh scripts/scan_shift.tcl > $$log 2>&1; then \
 	    echo "$$case: the check passed a broken chain"; failed=1; \
+	  elif ! grep -q "$$expected" $$log; then \
+	    echo "$$case: the check failed without the finding '$$expected'"; tail -n 5 $$log; failed=1; \
+	  else \
+	    echo "$$case: rejected, $$(grep -m1 "$$expected" $$log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# CLOCK TREE REPORT
+# One corner and mode a session, because with several corners loaded the
+# clock latencies mix. The three corners of a mode run side by side on one
+# thread each.
+CLOCK_OUT := $(CHECKS_OUT)/clock
+CLOCK_CORNERS := SS TT FF
+CLOCK_MODES := func shift
+ODB ?= $(BUILD)/$(LEVEL)/final.odb
+CLOCK_SELFTEST_ODB ?= $(BUILD)/rsq_slice/4_cts.odb
+# $(1) level, $(2) database, $(3) corner, $(4) mode, $(5) report without its extension
+clock_report = FLOW_HOME=$(FLOW_HOME) LIB_CACHE=$(FLOW_LIB_CACHE) THREADS=1 LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) \
+  CLOCK_ODB=$(2) CLOCK_CORNER=$(3) CLOCK_MODE=$(4) CLOCK_REPORT=$(5).txt \
+  openroad -no_init -exit -threads 1 scripts/clock_report.tcl > $(5).log 2>&1
+
+.PHONY: clock-report clock-report-selftest
+clock-report: $(BUILD)/flow/lib/.done
+	@out=$(CLOCK_OUT)/$(LEVEL); mkdir -p $$out; rm -f $$out/*.txt $$out/*.log; \
+	failed=0; \
+	for mode in $(CLOCK_MODES); do \
+	  pids=""; \
+	  for corner in $(CLOCK_CORNERS); do \
+	    $(call clock_report,$(LEVEL),$(ODB),$$corner,$$mode,$$out/$${corner}_$$mode) & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || failed=1; done; \
+	done; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    part=$$out/$${corner}_$$mode; \
+	    if [[ -f $$part.txt ]]; then cat $$part.txt; else echo "FAIL  $$corner $$mode: no report, see $$part.log"; tail -n 5 $$part.log; failed=1; fi; \
+	    echo; \
+	  done; \
+	done > $$out/clock_report.txt; \
+	cat $$out/clock_report.txt; \
+	test $$failed -eq 0 && ! grep -q '^FAIL' $$out/clock_report.txt
+
+# Each bad case must make the check fail at SS with a finding that the
+# database as it stands does not give.
+clock-report-selftest: $(BUILD)/flow/lib/.done
+	@out=$(CLOCK_OUT)/selftest; mkdir -p $$out; rm -f $$out/*; \
+	export CLOCK_SKEW_PS= CLOCK_INSERTION_PS=; \
+	for case in base tests/cases/clock_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  { CLOCK_CASE=$${case#base} $(call clock_report,rsq_slice,$(CLOCK_SELFTEST_ODB),SS,func,$$out/$$name); \
+	    echo $$? > $$out/$$name.status; } & \
+	done; \
+	wait; \
+	failed=0; \
+	if ! grep -q '^rsq_slice SS func:' $$out/base.txt 2> /dev/null; then \
+	  echo "the check did not finish on $(CLOCK_SELFTEST_ODB), see $$out/base.log"; tail -n 5 $$out/base.log; failed=1; \
+	fi; \
+	for case in tests/cases/clock_*.tcl; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  name=$$(basename $$case .tcl); \
+	  if [[ -z "$$expected" ]] || grep -q "$$expected" $$out/base.log; then \
+	    echo "$$case: the finding '$$expected' is empty or also given without the case"; failed=1; \
+	  elif [[ "$$(cat $$out/$$name.status)" == 0 ]]; then \
+	    echo "$$case: the check passed a bad case"; failed=1; \
+	  elif ! grep -q "$$expected" $$out/$$name.log; then \
+	    echo "$$case: the check failed without the finding '$$expected'"; tail -n 5 $$out/$$name.log; failed=1; \
+	  else \
+	    echo "$$case: rejected, $$(grep -m1 "$$expected" $$out/$$name.log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# FLAT TIMING
+# The sign-off command's netlists and parasitics of both levels, with the top
+# linked flat. One mode and corner a session, the corners side by side.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+FLAT_OUT := $(CHECKS_OUT)/flat
+FLAT_CORNERS := SS TT FF
+FLAT_MODES := func shift
+
+.PHONY: flat-timing
+flat-timing: $(BUILD)/flow/lib/.done
+	@out=$(FLAT_OUT); mkdir -p $$out; rm -f $$out/*.txt $$out/*.log; \
+	failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  pids=""; \
+	  for corner in $(FLAT_CORNERS); do \
+	    FLOW_HOME=$(FLOW_HOME) LIB_CACHE=$(FLOW_LIB_CACHE) FLAT_SIGNOFF_OUT=$(SIGNOFF_OUT) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      FLAT_REPORT=$$out/$${corner}_$$mode.txt sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl \
+	      > $$out/$${corner}_$$mode.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || failed=1; done; \
+	done; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    part=$$out/$${corner}_$$mode; \
+	    if [[ -f $$part.txt ]]; then cat $$part.txt; else echo "FAIL  $$corner $$mode: no report, see $$part.log"; tail -n 5 $$part.log; failed=1; fi; \
+	    echo; \
+	  done; \
+	done > $$out/flat_timing.txt; \
+	cat $$out/flat_timing.txt; \
+	test $$failed -eq 0 && ! grep -q '^FAIL' $$out/flat_timing.txt
+
+# Each bad case must make the check fail at SS in func mode with its finding.
+# The inputs it starts from must all be there, so that the finding is the
+# case's own.
+.PHONY: flat-timing-selftest
+flat-timing-selftest: $(BUILD)/flow/lib/.done
+	@out=$(FLAT_OUT)/selftest; mkdir -p $$out; rm -f $$out/*; \
+	failed=0; \
+	for file in rsq_slice/layout/final.v rsq_top/layout/final.v rsq_slice/parasitics/SS.spef rsq_top/parasitics/SS.spef; do \
+	  test -f $(SIGNOFF_OUT)/$$file || { echo "the self-test needs $(SIGNOFF_OUT)/$$file"; failed=1; }; \
+	done; \
+	test $$failed -eq 0 || exit 1; \
+	for case in tests/cases/flat_*.tcl; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  name=$$(basename $$case .tcl); \
+	  if FLAT_CASE=$$case FLOW_HOME=$(FLOW_HOME) LIB_CACHE=$(FLOW_LIB_CACHE) FLAT_SIGNOFF_OUT=$(SIGNOFF_OUT) FLAT_MODE=func FLAT_CORNER=SS \
+	       FLAT_REPORT=$$out/$$name.txt sta -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $$out/$$name.log 2>&1; then \
+	    echo "$$case: the check passed a bad case"; failed=1; \
+	  elif [[ -z "$$expected" ]] || ! grep -q "$$expected" $$out/$$name.log; then \
+	    echo "$$case: the check failed without the finding '$$expected'"; tail -n 5 $$out/$$name.log; failed=1; \
+	  else \
+	    echo "$$case: rejected, $$(grep -m1 "$$expected" $$out/$$name.log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# SLVT SHARE
+VT_SLICE_ODB ?= $(BUILD)/rsq_slice/final.odb
+VT_TOP_ODB ?= $(BUILD)/rsq_top/final.odb
+vt_share = VT_SLICE_ODB=$(VT_SLICE_ODB) VT_TOP_ODB=$(VT_TOP_ODB) openroad -no_init -exit -threads 1 scripts/vt_share.tcl
+
+.PHONY: vt-share vt-share-selftest
+vt-share:
+	@$(vt_share)
+
+# Each bad case must make the check fail with a finding that the databases as
+# they stand do not give.
+vt-share-selftest:
+	@out=$(CHECKS_OUT)/vt; mkdir -p $$out; \
+	$(vt_share) > $$out/base.log 2>&1; \
+	grep -q '^VT SHARE' $$out/base.log || { echo "the check did not finish, see $$out/base.log"; exit 1; }; \
+	failed=0; \
+	for case in tests/cases/vt_*.tcl; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$$out/$$(basename $$case .tcl).log; \
+	  if [[ -z "$$expected" ]] || grep -q "$$expected" $$out/base.log; then \
+	    echo "$$case: the finding '$$expected' is empty or also given without the case"; failed=1; \
+	  elif VT_CASE=$$case $(vt_share) > $$log 2>&1; then \
+	    echo "$$case: the check passed a bad case"; failed=1; \
 	  elif ! grep -q "$$expected" $$log; then \
 	    echo "$$case: the check failed without the finding '$$expected'"; tail -n 5 $$log; failed=1; \
 	  else \
