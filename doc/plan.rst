@@ -859,13 +859,15 @@ specification says which counter counts it. The release already searches only
 up to ``S_r``, so an ECO append to the bucket of ``S`` is safe in the same way
 as any other.
 
-Figures still to be measured
-----------------------------
+Measured figures
+----------------
 
-- Cell counts after synthesis at both levels, and the choice of
-  ``NUM_BUCKETS``
-- The slice and top outlines sized from those counts
-- Hold buffers after clock-tree repair, and the slices' insertion delay
-- Standard-cell power and the static IR drop at each level
-- Scan chain lengths
-- ``egress_gbps`` from the workload run
+The first full pass (run record First full pass) measured what this plan
+left open. Cell counts and ``NUM_BUCKETS`` are in the section NUM_BUCKETS,
+and the outlines above. The routed slice has 2,728 hold buffers, an
+insertion delay of 361.6 ps at SS and 214.9 ps at FF, 62.2 mW at the
+workload and a static drop of 0.68% on VDD and 1.03% on VSS, over its 0.5%
+budget. The top has 12,160 hold buffers after its tree. The scan chains are
+four of 2,064 or 2,065 flops in each slice, six of 2,351 or 2,352 on the
+top's ``core_clk`` and one of 120 on ``reg_clk``. ``egress_gbps`` is 409.6
+against 435. Still to be measured: the top's routed figures and its IR drop.

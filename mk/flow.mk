@@ -101,15 +101,17 @@ route-slice: grt-slice
 	$(call flow_stage,rsq_slice,detail_route,$(SLICE)/5_grt.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/detail_route.tcl,\
 	  $(SLICE)/5_route.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/detail_route.tcl)
 
-# The last violations are repaired on the routed database, where only new
-# and resized cells move and only their nets are routed again.
+# The last violations are to be repaired on the routed database, where only
+# new and resized cells move and only their nets are routed again. The stage
+# is not yet in the chain: its detailed route took up every net of the slice
+# again (run record First full pass).
 eco-slice: route-slice
 	$(call flow_stage,rsq_slice,eco,$(SLICE)/5_route.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/eco.tcl,\
 	  $(SLICE)/5_eco.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
 	@cat $(SLICE)/reports/eco_summary.txt
 
-final-slice: eco-slice
-	$(call flow_stage,rsq_slice,final,$(SLICE)/5_eco.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/final.tcl,\
+final-slice: route-slice
+	$(call flow_stage,rsq_slice,final,$(SLICE)/5_route.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/final.tcl,\
 	  $(SLICE)/final.odb $(SLICE)/final.def,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/final.tcl)
 	@cat $(SLICE)/reports/final_summary.txt
 
@@ -193,8 +195,8 @@ eco-top: route-top
 	  $(TOP)/5_eco.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/eco_summary.txt
 
-final-top: eco-top
-	$(call flow_stage,rsq_top,final,$(TOP)/5_eco.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/final.tcl,\
+final-top: route-top
+	$(call flow_stage,rsq_top,final,$(TOP)/5_route.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/final.tcl,\
 	  $(TOP)/final.odb $(TOP)/final.def,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/final.tcl)
 	@cat $(TOP)/reports/final_summary.txt
 

@@ -1,10 +1,11 @@
 Run table
 =========
 
-Every run that decided something, newest first. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, ideal clocks,
-scan flops and clock gates in. No run has reached clock tree synthesis, so hold,
-DRC and routed figures do not exist yet.
+Every run that decided something, newest first. Setup is at the slow corner
+(SS, 0.63 V, 100 C) and hold at the fast one (FF), with 5% OCV, 35 ps setup
+and 8 ps hold uncertainty, scan flops and clock gates in. Placement runs use
+ideal clocks, later runs the built tree. Figures marked sign-off come from
+the ``signoff`` command's own extraction, the rest from the flow's reports.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +21,50 @@ DRC and routed figures do not exist yet.
      - DRC
      - Cells
      - Record
+   * - cts-1
+     - ``rsq_top``
+     - commit 8bc66ef RTL, flow of commit 9b1ed8e
+     - clock tree and repair, then global route (not converged at landing)
+     - -151.0 (credit outputs from the reset synchronizer)
+     - -1,742
+     - -4.9 ps, 12,160 hold buffers
+     - over 10 rounds of overflow removal
+     - not run
+     - 67.1% utilization
+     - first full pass
+   * - place-3
+     - ``rsq_top``
+     - commit 8bc66ef RTL
+     - detailed placement on the 2.5:1 outline
+     - +0.4
+     - 0
+     - not run
+     - 0 (global route estimate)
+     - not run
+     - 77,878 placed, 66.5% utilization
+     - first full pass
+   * - route-1
+     - ``rsq_slice``
+     - commit 8bc66ef RTL, flow of commit 9b1ed8e
+     - GDS, whole sign-off run
+     - sign-off: met at every corner (+28.1 ps)
+     - 0
+     - sign-off: -75 ps, 10 to 14 endpoints; 2,728 hold buffers
+     - 0
+     - 0 router markers; KLayout deck clean (29,148 stock markers not judged)
+     - 36,838 timed endpoints, 54.9% utilization
+     - first full pass
+   * - cts-1 to cts-4
+     - ``rsq_slice``
+     - commit 8bc66ef RTL
+     - clock tree and repair
+     - +0.8 to -56.0
+     - 0
+     - 2,566 to 5,822 hold buffers
+     - not run
+     - not run
+     - 54.8% to 55.7% utilization
+     - slice clock tree and hold repair
    * - place-2
      - ``rsq_top``
      - commit 244592b (synthesis of the working tree at that commit)

@@ -7,72 +7,99 @@ timestamp order. It is built in ASAP7 at 850 MHz as four copies of one
 hardened slice partition (`rsq_slice`, 13 SRAM macros each) and a shared top
 (`rsq_top`: link trackers, input FIFOs with 16 SRAM macros, steering).
 
-<img src="runs/rsq_slice_place.png" alt="rsq_slice placed" width="300">
+<img src="runs/rsq_slice_final.png" alt="rsq_slice routed" width="300">
 
-The slice as placed in run place-2 (run record Trial placement): pointer macros
-in the west column, data macros in two mirrored rows, check macros at the east
-end beside the ECC decoder.
+The slice routed and filled in run route-1 (run record First full pass):
+pointer macros in the west column, data macros in two mirrored rows facing
+their pin channels, check macros at the east end beside the ECC decoder.
 
-**Status: not signed off.** The design is in its trial-netlist stage. Every
-unit and macro is in the RTL at full size, all eleven testbench runs pass,
-and both levels have been placed. Nothing has been routed yet, and no whole
-`signoff` run has been made. The open items are listed in `signoff/pending`.
+**Status: not signed off.** The slice has been taken to GDS and through a
+whole `signoff` run, which fails on the items in `signoff/pending`. The top is
+placed on its 2.5:1 outline and has its clock tree, but is not routed yet.
+RTL freeze is not declared: the credit outputs and the reset-tree assertions
+still need RTL changes.
 
 ## Targets and results
 
+Figures of the slice come from run route-1 (flow of commit 9b1ed8e on the RTL
+of commit 8bc66ef, sign-off output in `build/signoff/rsq_slice`), unless the
+run column says otherwise.
+
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench, 11 runs | all pass | 11 pass | CI on commit 38325c2 | closed |
-| Egress rate, slowest port (`egress_gbps`) | 435 Gb/s | 409.6 Gb/s | bench `test=workload`, commit 38325c2 | open |
-| One cell per bucket, slowest port | 435 Gb/s | 435.4 Gb/s | bench `test=load92`, commit 38325c2 | closed |
-| 92% load with no drop | no drop | no drop | bench `test=load92`, commit 38325c2 | closed |
-| Slice placed setup slack at SS | -59 ps or better | +42.7 ps | place-2, commit 244592b | met at placement |
-| Top placed setup slack at SS | -59 ps or better | -0.3 ps | place-2, commit 244592b | met at placement |
-| Slice cells (plan estimate) | about 23,000 | 29,754 logic, 31,693 with buffers | place-2 synthesis | over, see the plan, section NUM_BUCKETS |
+| Testbench, 11 runs | all pass | 11 pass | sign-off bench, route-1 | closed |
+| Coverage, lines and branches | 90% | slice 100% and 100%, top 99.6% and 99.1% | run record Mutants and coverage | closed |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 28 and 20; top 24 and 17 | run record Mutants and coverage | slice closed, top open (tool) |
+| Egress rate, slowest port (`egress_gbps`) | 435 Gb/s | 409.6 Gb/s | bench `test=workload` | open |
+| Slice setup, every mode and corner | no negative slack | +28.1 ps | route-1 | met |
+| Slice hold | no negative slack | -75 ps, 10 to 14 of 17,851 endpoints (input ports) | route-1 | open |
+| Slice slew | 320 ps | 15 pins over, worst 365 ps | route-1 | open |
+| Slice port skew | within the limit | 1 of 1,127 port registers over (68 against 58.8 ps) | route-1 | open |
+| Slice static IR drop | 0.5% | 0.68% VDD, 1.03% VSS | route-1 | open |
+| Slice DRC, LVS, routing, equivalence, crossings | clean | clean | route-1 | closed |
+| Slice power at the workload | reported | 62.2 mW | route-1 | reported |
+| Gate-level simulation | every run passes | fails from random starts (assertion in the top RTL) | route-1 | open |
+| Top setup after the clock tree | no negative slack | -151.0 ps (credit outputs) | cts-1 (top) | open |
+| Top hold buffers | reported | 12,160 | cts-1 (top) | reported |
+| Slice hold buffers | reported | 2,728 | route-1 | reported |
+| Slice clock insertion, SS/TT/FF | reported | 361.6 / 268.1 / 214.9 ps | `make clock-report`, route-1 | reported |
+| Slice clock skew over the flops, SS/TT/FF | reported | 191.0 / 142.4 / 114.9 ps | `make clock-report`, route-1 | reported |
+| Clock-path slew | 320 ps | 41.9 ps worst (TT) | `make clock-report`, route-1 | met |
+| Slice cells (plan estimate) | about 23,000 | 29,754 logic, 31,693 with buffers | synthesis | over, see the plan, section NUM_BUCKETS |
 | Top cells (sign-off bar 57,000 logic) | about 19,000 planned | 62,125 logic | synthesis of commit 244592b | open |
-| Slice utilization | 52% | 53.4% | place-2 | met |
-| Channels between slices | at most 12 um | 2.16 um | place-2 (top) | met |
-| SLVT share | at most 28% | 8.2% slice, 9.1% top | place-2 | met |
-| Top outline | about 2.5:1 | 360.72 x 756.00 um (2.1:1) | place-2 (top) | open, derived at RTL freeze |
-| Scan shift, every chain | shifts clean | slice 4 chains of 2,064 pass; top not run | `make scan-shift` on place-1 (slice) | open for the top |
-| Four-state reset check | no unknown control output | pass at both levels | `make reset-xcheck`, commit 244592b | closed |
-| Clock skew, insertion, hold, IR drop, DRC, LVS | specification | not run | | open |
+| Slice utilization | 52% | 52.6% after scan and taps, 54.9% routed | route-1 | met |
+| Channels between slices | at most 12 um | 2.15 um | place-3 (top) | met |
+| SLVT share | at most 28% | slice 7.3%, top 7.7%, all 7.5% | `make vt-share`, route-1 and cts-1 | met |
+| Top outline | about 2.5:1 | 338.69 x 847.80 um (2.50:1) | place-3 (top) | met |
+| Scan shift, every chain | shifts clean | slice 4 chains (routed), top 23 chains (placed) | `make scan-shift` | routed top open |
+| Four-state reset check | no unknown control output | pass at both levels | `make reset-xcheck` | closed |
+| Flat timing across the hierarchy | no negative slack | not run: the top has no sign-off run | `make flat-timing` | open |
 
 NUM_BUCKETS is 256. The cell rule would pick 128, but at 128 the workload lost
 8% of its rate and 92% load lost cells (run record NUM_BUCKETS).
 
 ## What is closed and what is open
 
-Closed at this landing:
+Closed:
 - the interface specification, the plan and the review table (`doc/`);
-- two Murphi models of the ordering protocol and the bucket-list pipeline,
-  which found four faults in the written rules, now fixed (`make model`);
+- two Murphi models of the ordering protocol and the bucket-list pipeline
+  (`make model`);
 - the full RTL of both levels, with the design-review assertions;
-- a testbench of eleven runs with a reference model, all passing;
-- constraints for both levels and modes, and the trial placement of both
-  levels.
+- a testbench of eleven runs with a reference model, all passing, with
+  coverage over 99% and the slice's mutants in CI;
+- the flow from synthesis to GDS for both levels, with the slice routed clean
+  and its DRC and LVS passing in sign-off;
+- the project's own checks (floorplan and scan, scan shift, four-state reset,
+  clock tree, SLVT share, flat timing), each with a bad case it rejects.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 - the egress rate of the workload, 409.6 against 435 Gb/s;
 - the top's size, 62,125 logic cells against the bar of 57,000;
-- mutants, coverage and gate-level simulation: the bench passed whole for the
-  first time at this landing, so mutants have not yet joined CI;
-- clock trees, routing, GDS and every sign-off check after placement;
-- the top's scan-shift run, and 8 max-slew misses of up to 7.3 ps at the top after placement.
+- the top's clock tree (1 ns of insertion at SS), its credit outputs
+  (-151 ps), its routing and every sign-off check of the top;
+- the slice's last hold, slew, port-skew and IR misses, for which the routed
+  ECO stage does not work yet;
+- gate-level simulation from random starts, and the top's mutant bar (four
+  survivors whose proofs time out);
+- RTL freeze.
 
 ## Use
 
 The tools are those on the machine: `signoff` (the project's sign-off
-command), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog
-and KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-`make model` also needs rumur (Debian package `rumur`).
+command, which only a SIGNOFF PASS signs off), Yosys with read_slang,
+OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout, with the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs
+rumur (Debian package `rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench at both levels, the slice through global placement with the floorplan check and its self-test, and the early checks of both levels | 8 min 38 s on a clean clone (commit 38325c2) |
+| `make ci` | the test command: bench, coverage and the slice's mutants, the slice through global placement with the floorplan check, and the early checks of both levels | 12 min 10 s on a clean clone (commit 9b1ed8e, machine shared with a routing run) |
 | `make test` | the testbench alone | about 4 minutes |
-| `make place-slice`, `make place-top` | the flow through detailed placement | about 13 and 35 minutes on 4 threads |
-| `make reset-xcheck`, `make scan-shift LEVEL=rsq_slice` | the project's own four-state and scan checks | a few minutes each |
+| `make views-slice` | the slice to GDS and its hand-off views | about 1 h 30 min on 8 threads (route-1), 52 min of it detailed routing |
+| `make gds-top` | the top to GDS | not yet completed |
+| `make signoff` | every level to GDS, `signoff` at each level and the own checks | not yet completed; the slice's sign-off run alone took 61 minutes on 4 threads |
+| `make reset-xcheck`, `make scan-shift LEVEL=...` | the four-state and scan checks | about 1 to 6 minutes each |
+| `make clock-report LEVEL=... ODB=...`, `make vt-share`, `make flat-timing` | the clock tree, SLVT and flat timing checks | 1, 1 and 13 minutes |
 | `make model` | the protocol models (outside CI) | about 3 minutes |
 
 `build/` holds every output and is never committed.
@@ -86,7 +113,7 @@ and KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `tb/` | the testbench, its reference model and the benches of the own checks |
 | `constraints/` | one SDC per level and mode |
 | `flow/`, `mk/` | the Yosys and OpenROAD flow, one script per stage, and the make files |
-| `scripts/` | the floorplan, reset and scan checks |
+| `scripts/` | the own checks (floorplan and scan, reset, scan shift, clock tree, SLVT share, flat timing) and the bump-source generator |
 | `model/` | the Murphi models |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the plan, the interface specification, constraints, models, review |
