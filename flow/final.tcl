@@ -1,6 +1,6 @@
 source [file dirname [info script]]/route_common.tcl
 
-load_design_corners $out/5_eco.odb {SS FF}
+load_design_corners $out/5_route.odb {SS FF}
 set ::clock_tree_built 1
 flow_setup $::env(SDC_FILE)
 
@@ -12,6 +12,17 @@ filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERx
 global_connect
 check_supplies
 check_placement -verbose
+
+# NAMES
+# A net that shares its name with an instance (the spare tie cell's) stops
+# Verilog readers, so it takes a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "net [$net getName] renamed [$net getName]_net"
+    $net rename [$net getName]_net
+  }
+}
 write_stage final
 write_def $out/final.def
 write_verilog $out/final.v
