@@ -5,8 +5,8 @@ Slice
 -----
 
 ``rsq_slice`` was taken from synthesis to GDS on the 2.5:1 outline
-(``make views-slice``, eight threads) at commit 8f2903a with the final stage
-of commit 9b1ed8e, which renames the spare tie net that shared its
+(``make views-slice``, eight threads). Every stage's inputs equal those of
+commit b36d984, whose final stage renames the spare tie net that shared its
 instance's name. The run is route-1. The sign-off command then ran whole on
 it (``signoff run signoff/rsq_slice.toml -j 4 --out build/signoff/rsq_slice``).
 

@@ -23,7 +23,7 @@ the ``signoff`` command's own extraction, the rest from the flow's reports.
      - Record
    * - cts-1
      - ``rsq_top``
-     - commit 8bc66ef RTL, flow of commit 9b1ed8e
+     - flow and RTL of commit b36d984
      - clock tree and repair, then global route (not converged at landing)
      - -151.0 (credit outputs from the reset synchronizer)
      - -1,742
@@ -45,7 +45,7 @@ the ``signoff`` command's own extraction, the rest from the flow's reports.
      - first full pass
    * - route-1
      - ``rsq_slice``
-     - commit 8bc66ef RTL, flow of commit 9b1ed8e
+     - flow and RTL of commit b36d984
      - GDS, whole sign-off run
      - sign-off: met at every corner (+28.1 ps)
      - 0

@@ -21,7 +21,7 @@ still need RTL changes.
 
 ## Targets and results
 
-Figures of the slice come from run route-1 (flow of commit 9b1ed8e on the RTL
+Figures of the slice come from run route-1 (flow of commit b36d984 on the RTL
 of commit 8bc66ef, sign-off output in `build/signoff/rsq_slice`), unless the
 run column says otherwise.
 
