@@ -4,9 +4,8 @@ CI_OUT := $(BUILD)/ci
 CI_SLICE_PLACED ?= $(BUILD)/rsq_slice/3_place_gp.odb
 CI_TOP_SYNTH ?= $(BUILD)/rsq_top/synth.v
 
-# The slice's mutants and both levels' coverage run in CI. The top's mutants
-# take about 16 minutes, so they run in make signoff; the slices are mutated
-# where they stand in the top's bench there too.
+# Both levels' mutants and coverage run in CI. The top's mutants take about
+# 16 minutes, so they have a lane of their own.
 CI_TOP_CHECKS := lock,design,bench,coverage
 CI_SLICE_CHECKS := lock,design,bench,coverage,mutants
 
@@ -34,10 +33,10 @@ define ci_make
 	$(call ci_record,$(1))
 endef
 
-# Three lanes run side by side: the top's bench and flow steps, the slice's
-# bench with its mutants, and the slice flow. The unpacked Liberty cache is
+# Four lanes run side by side: the top's bench and flow steps, the top's
+# mutants, the slice's bench with its mutants, and the slice flow. The unpacked Liberty cache is
 # made first because the flow steps read it.
-.PHONY: ci ci-top-lane ci-slice-lane ci-function-lane
+.PHONY: ci ci-top-lane ci-slice-lane ci-function-lane ci-mutants-lane
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
@@ -46,7 +45,7 @@ ci:
 	$(MAKE) --no-print-directory $(FLOW_LIB_CACHE)/.done > $(CI_OUT)/libraries.log 2>&1; \
 	status=$$?; \
 	$(call ci_record,libraries)
-	@$(MAKE) --no-print-directory -j 3 ci-top-lane ci-slice-lane ci-function-lane
+	@$(MAKE) --no-print-directory -j 4 ci-top-lane ci-slice-lane ci-function-lane ci-mutants-lane
 	@printf '%-17s %5d s\n' 'total (wall)' $$(( $$(date +%s) - $$(cat $(CI_OUT)/start) ))
 	@passed=$$(grep -c ' pass ' $(CI_OUT)/steps.txt); \
 	failed=$$(grep -c ' FAIL ' $(CI_OUT)/steps.txt); \
@@ -57,6 +56,9 @@ ci-top-lane:
 	$(call ci_signoff,bench_top,signoff/rsq_top.toml --only $(CI_TOP_CHECKS))
 	$(call ci_make,synth_top,synth-top)
 	$(call ci_signoff,early_top,signoff/rsq_top.toml --early $(CI_TOP_SYNTH))
+
+ci-mutants-lane:
+	$(call ci_signoff,mutants_top,signoff/rsq_top.toml --only mutants)
 
 ci-function-lane:
 	$(call ci_signoff,bench_slice,signoff/rsq_slice.toml --only $(CI_SLICE_CHECKS))
