@@ -133,6 +133,9 @@ spine, rooted at mid-height, and credit outputs registered after the gating
 (an RTL change) are the fixes.
 
 The 12,160 hold buffers sit mostly on the 4,224 FIFO macro inputs, which the
-macro tree clocks with the flops, and on scan hops. Global routing then
-needed overflow removal rounds, each about four minutes, and had not
-converged when this record was written.
+macro tree clocks with the flops, and on scan hops. Global routing (eight
+threads) then needed overflow removal rounds of about four minutes each, and
+was stopped after 15 of them and 75 minutes without converging. The
+placement's own global-route estimate had shown no overflow, so the hold
+buffers and the tree are the likely cause, and the congestion map is the
+next thing to read.

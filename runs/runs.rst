@@ -24,11 +24,11 @@ the ``signoff`` command's own extraction, the rest from the flow's reports.
    * - cts-1
      - ``rsq_top``
      - flow and RTL of commit b36d984
-     - clock tree and repair, then global route (not converged at landing)
+     - clock tree and repair, then global route (stopped, not converged)
      - -151.0 (credit outputs from the reset synchronizer)
      - -1,742
      - -4.9 ps, 12,160 hold buffers
-     - over 10 rounds of overflow removal
+     - not converged after 15 rounds of overflow removal (75 min)
      - not run
      - 67.1% utilization
      - first full pass

@@ -15,7 +15,8 @@ their pin channels, check macros at the east end beside the ECC decoder.
 
 **Status: not signed off.** The slice has been taken to GDS and through a
 whole `signoff` run, which fails on the items in `signoff/pending`. The top is
-placed on its 2.5:1 outline and has its clock tree, but is not routed yet.
+placed on its 2.5:1 outline and has its clock tree, but its global route did
+not converge (run record First full pass).
 RTL freeze is not declared: the credit outputs and the reset-tree assertions
 still need RTL changes.
 
@@ -29,7 +30,7 @@ run column says otherwise.
 |---|---|---|---|---|
 | Testbench, 11 runs | all pass | 11 pass | sign-off bench, route-1 | closed |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.6% and 99.1% | run record Mutants and coverage | closed |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 28 and 20; top 24 and 17 | run record Mutants and coverage | slice closed, top open (tool) |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 28 and 20; top 24 and 17 | run record Mutants and coverage, and CI on commit 8b9d173 | slice closed, top open (tool) |
 | Egress rate, slowest port (`egress_gbps`) | 435 Gb/s | 409.6 Gb/s | bench `test=workload` | open |
 | Slice setup, every mode and corner | no negative slack | +28.1 ps | route-1 | met |
 | Slice hold | no negative slack | -75 ps, 10 to 14 of 17,851 endpoints (input ports) | route-1 | open |
@@ -66,7 +67,7 @@ Closed:
   (`make model`);
 - the full RTL of both levels, with the design-review assertions;
 - a testbench of eleven runs with a reference model, all passing, with
-  coverage over 99% and the slice's mutants in CI;
+  coverage over 99% and mutants of both levels in CI;
 - the flow from synthesis to GDS for both levels, with the slice routed clean
   and its DRC and LVS passing in sign-off;
 - the project's own checks (floorplan and scan, scan shift, four-state reset,
@@ -93,7 +94,7 @@ rumur (Debian package `rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and the slice's mutants, the slice through global placement with the floorplan check, and the early checks of both levels | 12 min 10 s on a clean clone (commit 9b1ed8e, machine shared with a routing run) |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the slice through global placement with the floorplan check, and the early checks of both levels | 18 min 40 s on a clean clone (commit 8b9d173, machine shared with an 8-thread global route) |
 | `make test` | the testbench alone | about 4 minutes |
 | `make views-slice` | the slice to GDS and its hand-off views | about 1 h 30 min on 8 threads (route-1), 52 min of it detailed routing |
 | `make gds-top` | the top to GDS | not yet completed |
