@@ -136,6 +136,13 @@ The 12,160 hold buffers sit mostly on the 4,224 FIFO macro inputs, which the
 macro tree clocks with the flops, and on scan hops. Global routing (eight
 threads) then needed overflow removal rounds of about four minutes each, and
 was stopped after 15 of them and 75 minutes without converging. The
-placement's own global-route estimate had shown no overflow, so the hold
-buffers and the tree are the likely cause, and the congestion map is the
-next thing to read.
+placement's own global-route estimate had shown no overflow. A second global
+route of the same database with congestion allowed (not finished either)
+kept taking the clock tree's non-default rule off clock nets to relieve
+congestion, all of them header clocks of group 1's input FIFO and the
+realignment clocks of groups 1 to 3. The hot spot is therefore the FIFO
+header and realignment logic between the FIFO column and the spine, where the
+hold buffers of the FIFO macro inputs also sit. Of the 12,160 hold buffers,
+11,671 are HB4 cells, 1,147 drive macro or slice pins directly and 565 drive
+SI pins. Clocking the FIFO macros early, as the plan first intended, and a
+wider FIFO logic strip are the next trials.
