@@ -9,6 +9,8 @@ module rsq_reset_sync (
   logic stage1;
   logic stage2;
 
+  // Kept, or synthesis merges the synchronizers of one reset pin into one.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage1 <= 1'b0;

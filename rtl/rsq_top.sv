@@ -134,12 +134,25 @@ module rsq_top
   assign fab_idle = {fab3_idle, fab2_idle, fab1_idle, fab0_idle};
   assign fab_data = {fab3_data, fab2_data, fab1_data, fab0_data};
 
-  // Credits are forced low by the synchronizer output, which asserts with the reset pin, because
-  // the tree would let credits of cells that the reset discards out for a few cycles more.
-  assign fab0_credit = fab_credit[0] & {4{core_rst_sync_n}};
-  assign fab1_credit = fab_credit[1] & {4{core_rst_sync_n}};
-  assign fab2_credit = fab_credit[2] & {4{core_rst_sync_n}};
-  assign fab3_credit = fab_credit[3] & {4{core_rst_sync_n}};
+  // Credits are forced low by a synchronizer output, which asserts with the reset pin, because
+  // the tree would let credits of cells that the reset discards out for a few cycles more. Each
+  // group has a synchronizer of its own beside its pins, since the shared one drives the reset
+  // tree from far away and left too little of the credit outputs' budget.
+  logic [NUM_GROUPS-1:0] credit_rst_n;
+
+  for (genvar group = 0; group < NUM_GROUPS; group++) begin : g_credit_reset
+    rsq_reset_sync u_reset_sync (
+      .clk       (core_clk),
+      .rst_n_in  (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst_n_out (credit_rst_n[group])
+    );
+  end
+
+  assign fab0_credit = fab_credit[0] & {4{credit_rst_n[0]}};
+  assign fab1_credit = fab_credit[1] & {4{credit_rst_n[1]}};
+  assign fab2_credit = fab_credit[2] & {4{credit_rst_n[2]}};
+  assign fab3_credit = fab_credit[3] & {4{credit_rst_n[3]}};
 
   // SHARED CONTROL
   logic [NUM_LINKS-1:0]            link_enable;
