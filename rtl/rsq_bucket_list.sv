@@ -219,20 +219,32 @@ module rsq_bucket_list
   );
 
   // ASSERTIONS
-  head_read_phase: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Checks wait until this unit has seen 16 reset cycles, its minimum reset, because the reset
+  // tree passes on its power-up state for a few cycles first. The property below fails in each
+  // reset cycle and counts it. Synthesis must not see the counter, since even an unread variable
+  // changes how it maps the netlist.
+  int   reset_cycles = 0;
+  logic reset_seen;
+
+  assert property (@(posedge clk) rst_n) else reset_cycles++;
+  assign reset_seen = reset_cycles >= 16;
+
+  head_read_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !head_read_en || !slot_phase);
 
-  tail_read_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  tail_read_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !append || !slot_phase);
 
-  tail_write_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  tail_write_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !tail_append || slot_phase);
 
-  next_write_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  next_write_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !link_en || !slot_phase);
 
-  next_read_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  next_read_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !pop_en || slot_phase);
+`endif
 
   // Each pointer macro serves at most one access a cycle, so at most two a cell slot.
   for (genvar macro_index = 0; macro_index < 3; macro_index++) begin : g_slot_accesses
@@ -244,13 +256,17 @@ module rsq_bucket_list
         default: accesses = 2'(link_en) + 2'(pop_en);
       endcase
     end
-    one_access_a_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    one_access_a_cycle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       accesses <= 2'd1);
-    two_accesses_a_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    two_accesses_a_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !slot_phase || 3'(accesses) + 3'($past(accesses)) <= 3'd2);
+`endif
   end
 
-  retire_occupied: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  retire_occupied: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !retire_en || (|(occupancy & retire_mask) && !(|(occupancy_set & retire_mask))));
+`endif
 
 endmodule

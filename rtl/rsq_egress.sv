@@ -125,10 +125,22 @@ module rsq_egress
   assign credit_return = ready_seen && second_offered;
 
   // ASSERTIONS
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Checks wait until this unit has seen 16 reset cycles, its minimum reset, because the reset
+  // tree passes on its power-up state for a few cycles first. The property below fails in each
+  // reset cycle and counts it. Synthesis must not see the counter, since even an unread variable
+  // changes how it maps the netlist.
+  int   reset_cycles = 0;
+  logic reset_seen;
+
+  assert property (@(posedge clk) rst_n) else reset_cycles++;
+  assign reset_seen = reset_cycles >= 16;
+
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !fifo_write || count < (POINTER_W+1)'(DEPTH) || fifo_read);
 
-  fifo_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     count <= (POINTER_W+1)'(DEPTH));
+`endif
 
 endmodule

@@ -197,11 +197,23 @@ module rsq_fab_rx
   end
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+`ifndef SYNTHESIS
+  // Checks wait until this unit has seen 16 reset cycles, its minimum reset, because the reset
+  // tree passes on its power-up state for a few cycles first. The property below fails in each
+  // reset cycle and counts it. Synthesis must not see the counter, since even an unread variable
+  // changes how it maps the netlist.
+  int   reset_cycles = 0;
+  logic reset_seen;
+
+  assert property (@(posedge core_clk) core_rst_n) else reset_cycles++;
+  assign reset_seen = reset_cycles >= 16;
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !write_valid || write_second != phase);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !(second_match && open_keep && !realign_valid && phase));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     framing_pending < 2'd2);
+`endif
 
 endmodule

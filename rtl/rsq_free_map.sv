@@ -130,20 +130,32 @@ module rsq_free_map
   assign empty = held == '0;
 
   // ASSERTIONS
-  reserve_and_allocate_apart: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Checks wait until this unit has seen 16 reset cycles, its minimum reset, because the reset
+  // tree passes on its power-up state for a few cycles first. The property below fails in each
+  // reset cycle and counts it. Synthesis must not see the counter, since even an unread variable
+  // changes how it maps the netlist.
+  int   reset_cycles = 0;
+  logic reset_seen;
+
+  assert property (@(posedge clk) rst_n) else reset_cycles++;
+  assign reset_seen = reset_cycles >= 16;
+
+  reserve_and_allocate_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(reserve && allocate));
 
-  allocate_from_queue: assert property (@(posedge clk) disable iff (!rst_n)
+  allocate_from_queue: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !allocate || slot_ready);
 
-  reserve_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  reserve_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !reserve || free_map[found_slot]);
 
-  free_slot_in_use: assert property (@(posedge clk) disable iff (!rst_n)
+  free_slot_in_use: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !free_en || (!free_map[free_slot] && !(queue_count != 0 && queue[0] == free_slot)
                  && !(queue_count == 2 && queue[1] == free_slot)));
 
-  slots_accounted: assert property (@(posedge clk) disable iff (!rst_n)
+  slots_accounted: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $countones(free_map) + queue_count + held == NUM_SLOTS);
+`endif
 
 endmodule

@@ -223,6 +223,19 @@ module rsq_in_fifo
     assign selected_stamp[index] = |stamp_picked[index];
   end
 
+  // CHECK ENABLE
+`ifndef SYNTHESIS
+  // Checks wait until this unit has seen 16 reset cycles, its minimum reset, because the reset
+  // tree passes on its power-up state for a few cycles first. The property below fails in each
+  // reset cycle and counts it. Synthesis must not see the counter, since even an unread variable
+  // changes how it maps the netlist.
+  int   reset_cycles = 0;
+  logic reset_seen;
+
+  assert property (@(posedge core_clk) core_rst_n) else reset_cycles++;
+  assign reset_seen = reset_cycles >= 16;
+`endif
+
   // PER LINK
   logic [LINKS_PER_GROUP-1:0][NUM_PORTS-1:0][COUNT_W-1:0] eligible_count;
   logic [LINKS_PER_GROUP-1:0][NUM_PORTS-1:0][COUNT_W-1:0] count_after;  // less this cycle's commit
@@ -313,17 +326,21 @@ module rsq_in_fifo
         end
       end
 
-      assert property (@(posedge core_clk) disable iff (!core_rst_n)
+`ifndef SYNTHESIS
+      assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
         !(decrement && eligible_count[link][port] == '0));
-      assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
         !(increment && eligible_count[link][port] == COUNT_W'(SLOTS)));
+`endif
     end
 
+`ifndef SYNTHESIS
     // Credits return in the order the cells were sent, and the scan pointer is never behind the oldest place.
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       5'(eligible_ptr[link] - credit_ptr[link]) <= 5'(alloc_ptr[link] - credit_ptr[link]));
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       5'(alloc_ptr[link] - credit_ptr[link]) <= 5'(SLOTS));
+`endif
   end
 
   // LINK TIME
@@ -713,18 +730,20 @@ module rsq_in_fifo
   end
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+`ifndef SYNTHESIS
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !(first_write && read_first) && !(second_write && read_second));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !second_write || (pending_valid && write_place == pending_place));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !(first_write && !phase) && !(second_write && phase));
 
   // A match always finds its cell, because the counts were taken before the grant.
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !(match_valid && !phase) || port_has[match_dest] || lost_flush);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !pick_fire || pick_mask != '0);
+`endif
 
   // The safe time never passes a cell held here. A cell that arrived behind it (a newly enabled
   // link) stays late.
@@ -741,12 +760,14 @@ module rsq_in_fifo
     assign distance = stamp[place] - safe_time;
     assign not_behind[place] = !distance[TS_W-1];
 
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+`ifndef SYNTHESIS
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       !(busy[place] && $past(busy[place]) && safe_valid && $past(safe_valid) && $past(not_behind[place]))
       || not_behind[place]);
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       !($past(busy_set[place]) && $past(alloc_not_behind) && $past(safe_valid) && safe_valid)
       || not_behind[place]);
+`endif
   end
 
 endmodule

@@ -159,22 +159,34 @@ module rsq_payload
   end
 
   // ASSERTIONS
-  first_half_write_and_read_apart: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Checks wait until this unit has seen 16 reset cycles, its minimum reset, because the reset
+  // tree passes on its power-up state for a few cycles first. The property below fails in each
+  // reset cycle and counts it. Synthesis must not see the counter, since even an unread variable
+  // changes how it maps the netlist.
+  int   reset_cycles = 0;
+  logic reset_seen;
+
+  assert property (@(posedge clk) rst_n) else reset_cycles++;
+  assign reset_seen = reset_cycles >= 16;
+
+  first_half_write_and_read_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(write_en && first_read_en));
 
-  second_half_write_and_read_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  second_half_write_and_read_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(second_write_en && second_read_en));
 
-  first_half_write_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  first_half_write_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !write_en || !slot_phase);
 
-  first_half_read_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  first_half_read_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !first_read_en || slot_phase);
 
-  second_half_write_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  second_half_write_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !second_write_en || slot_phase);
 
-  second_half_read_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  second_half_read_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !second_read_en || !slot_phase);
+`endif
 
 endmodule

@@ -267,16 +267,28 @@ module rsq_release
   end
 
   // ASSERTIONS
-  select_other_bucket: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Checks wait until this unit has seen 16 reset cycles, its minimum reset, because the reset
+  // tree passes on its power-up state for a few cycles first. The property below fails in each
+  // reset cycle and counts it. Synthesis must not see the counter, since even an unread variable
+  // changes how it maps the netlist.
+  int   reset_cycles = 0;
+  logic reset_seen;
+
+  assert property (@(posedge clk) rst_n) else reset_cycles++;
+  assign reset_seen = reset_cycles >= 16;
+
+  select_other_bucket: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(select && popping) || candidate_bucket != current_bucket);
 
-  credits_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  credits_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     credits <= CREDIT_W'(CREDITS));
 
-  release_time_forward: assert property (@(posedge clk) disable iff (!rst_n)
+  release_time_forward: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(flush_mode) || ts_diff(release_time, $past(release_time)) >= 0);
 
-  pop_in_phase_one: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_in_phase_one: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !pop_en || slot_phase);
+`endif
 
 endmodule

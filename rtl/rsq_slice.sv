@@ -299,11 +299,23 @@ module rsq_slice
   assign scan_out = '0;
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Checks wait until this unit has seen 16 reset cycles, its minimum reset, because the reset
+  // tree passes on its power-up state for a few cycles first. The property below fails in each
+  // reset cycle and counts it. Synthesis must not see the counter, since even an unread variable
+  // changes how it maps the netlist.
+  int   reset_cycles = 0;
+  logic reset_seen;
+
+  assert property (@(posedge core_clk) reset_n) else reset_cycles++;
+  assign reset_seen = reset_cycles >= 16;
+
   bucket_count_allowed: assert property (@(posedge core_clk)
     NUM_BUCKETS == 128 || NUM_BUCKETS == 256);
 
-  append_in_window: assert property (@(posedge core_clk) disable iff (!reset_n)
+  append_in_window: assert property (@(posedge core_clk) disable iff (!reset_n || !reset_seen)
     !append || (ts_diff($past(cell_time), release_time) >= 0
                 && ts_diff($past(cell_time), release_time) < NUM_BUCKETS));
+`endif
 
 endmodule

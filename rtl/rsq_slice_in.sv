@@ -141,18 +141,30 @@ module rsq_slice_in
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Checks wait until this unit has seen 16 reset cycles, its minimum reset, because the reset
+  // tree passes on its power-up state for a few cycles first. The property below fails in each
+  // reset cycle and counts it. Synthesis must not see the counter, since even an unread variable
+  // changes how it maps the netlist.
+  int   reset_cycles = 0;
+  logic reset_seen;
+
+  assert property (@(posedge clk) rst_n) else reset_cycles++;
+  assign reset_seen = reset_cycles >= 16;
+
   safe_path_not_shorter: assert property (@(posedge clk) SAFE_PATH_DEPTH >= CELL_PATH_DEPTH);
 
-  cell_path_depth: assert property (@(posedge clk) disable iff (!rst_n)
+  cell_path_depth: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !first_beat || $past(cell_valid && cell_sop, CELL_PATH_DEPTH));
 
-  safe_path_depth: assert property (@(posedge clk) disable iff (!rst_n)
+  safe_path_depth: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !$past(rst_n, SAFE_PATH_DEPTH) || local_safe_valid == $past(safe_valid, SAFE_PATH_DEPTH));
 
-  first_beat_in_phase_zero: assert property (@(posedge clk) disable iff (!rst_n)
+  first_beat_in_phase_zero: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(first_beat && aligned) || slot_phase);
 
-  second_beat_follows: assert property (@(posedge clk) disable iff (!rst_n)
+  second_beat_follows: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !$past(first_beat) || (beat_valid && !beat_sop));
+`endif
 
 endmodule

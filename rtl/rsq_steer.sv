@@ -228,11 +228,23 @@ module rsq_steer
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait until this unit has seen 16 reset cycles, its minimum reset, because the reset
+  // tree passes on its power-up state for a few cycles first. The property below fails in each
+  // reset cycle and counts it. Synthesis must not see the counter, since even an unread variable
+  // changes how it maps the netlist.
+  int   reset_cycles = 0;
+  logic reset_seen;
+
+  assert property (@(posedge core_clk) core_rst_n) else reset_cycles++;
+  assign reset_seen = reset_cycles >= 16;
+
   // No FIFO is matched twice in a slot, and no slice takes two cells.
   for (genvar fifo = 0; fifo < NUM_GROUPS; fifo++) begin : g_fifo_check
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       !phase || (final_match[fifo] & (final_match[fifo] - 1'b1)) == '0);
   end
+`endif
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port_check
     logic [NUM_GROUPS-1:0] takers;
@@ -241,8 +253,10 @@ module rsq_steer
       assign takers[fifo] = final_match[fifo][port];
     end
 
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+`ifndef SYNTHESIS
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       !phase || (takers & (takers - 1'b1)) == '0);
+`endif
   end
 
 endmodule

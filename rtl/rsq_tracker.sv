@@ -328,11 +328,23 @@ module rsq_tracker
   assign hold_valid = hold_stage_valid[HOLD_STAGES-1] && safe_valid;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait until this unit has seen 16 reset cycles, its minimum reset, because the reset
+  // tree passes on its power-up state for a few cycles first. The property below fails in each
+  // reset cycle and counts it. Synthesis must not see the counter, since even an unread variable
+  // changes how it maps the netlist.
+  int   reset_cycles = 0;
+  logic reset_seen;
+
+  assert property (@(posedge core_clk) core_rst_n) else reset_cycles++;
+  assign reset_seen = reset_cycles >= 16;
+
   assert property (@(posedge core_clk) (HOLD_STAGES - 1) * HOLD_STRIDE + 1 >= HOLD_DELAY);
   assert property (@(posedge core_clk) HOLD_DELAY > SAFE_TO_SLICE + SLICE_SAFE_TO_RELEASE);
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_check
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) step <= offset[link]);
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) step <= offset[link]);
   end
+`endif
 
 endmodule

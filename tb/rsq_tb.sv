@@ -65,7 +65,13 @@ module rsq_tb;
   logic [31:0] reg_rdata;
   logic [22:0] scan_out;
 
+  // Both resets fall shortly after time zero and before the first clock edge. A pin that starts low
+  // would give the asynchronous reset synchronizers no falling edge, and they would keep their
+  // power-up state.
   initial begin
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #0.1;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
   end
