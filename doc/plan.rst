@@ -614,15 +614,20 @@ straps, 90 um gives about 2,950 tracks, a use of 81%. At 80 um the use would
 be over 90%, so the spine is 90 um wide.
 
 From west to east the top is an 8.1 um input strip, the 33.25 um FIFO column,
-15.12 um of header and queue logic, the 90 um spine, the slices and an 8.1 um
+30.24 um of header and queue logic, the 90 um spine, the slices and an 8.1 um
 port strip. With slice dies of H + 2.16 um by 36,630 / H + 2.16 um, 2.16 um
 channels between and half a channel above and below the slices, and 2.16 um
 core margins, the top die is
 
-- width 161.05 + 36,630 / H um,
-- height 4 H + 21.6 um,
+- width 176.17 + 36,630 / H um,
+- height 4 H + 21.6 um.
 
-and a ratio of 2.5 gives H = 206.3 um. We take 206.55 um (765 rows):
+The slice height H was set at 206.55 um (765 rows) when the header strip was
+15.12 um wide, which gave a ratio of 2.50. The first global route of the top
+did not converge, with its congestion in the header and realignment logic
+between the FIFO column and the spine (run record First full pass), so the
+strip was doubled to 30.24 um. Keeping the slice as it was routed, the top
+then comes out 2.40 times as tall as it is wide:
 
 .. list-table::
    :header-rows: 1
@@ -636,9 +641,9 @@ and a ratio of 2.5 gives H = 206.3 um. We take 206.55 um (765 rows):
      - 179.71 x 208.71
      - 1.16
    * - ``rsq_top``
-     - 334.37 x 843.48
-     - 338.69 x 847.80
-     - 2.50
+     - 349.49 x 843.48
+     - 353.81 x 847.80
+     - 2.40
 
 The slice stack (841.3 um with its two half channels 843.5 um) sets the top's height, and the FIFO column stands
 beside it with 90 um to spare. The channels between slices are 2.16 um, well
@@ -761,21 +766,35 @@ keeps its part of each path within 300 ps. The east budget leaves the slice
 Clock tree
 ----------
 
-``core_clk`` enters at the north edge and runs as a trunk down the spine, with
-taps to each slice's clock pin, the FIFO regions, the tracker and the
-register block. The top's leaves are balanced to the slices' insertion delay,
-taken from the slice's timing views, so that top and slice registers at the
-boundary see the same edge. The insertion delay is pending until the first
-routed slice.
+``core_clk`` enters at the north edge. The tree builder's repair of the
+clock port's wire carries it down the spine to the root of the register tree
+near mid-height, and the builder's register tree fans out from there to every
+flop of the level and to the clock gates. At the top, two kinds of sink are
+taken off the clock net before the tree is built and hung on it afterwards,
+because the builder otherwise puts them on a macro tree of their own and
+balances that tree against the registers with chains of delay buffers:
 
-The macros stay on the tree builder's own macro tree, which is balanced to
-the flops, so every macro input needs its 50 ps of hold from delay cells.
-Hold repair may use the kit's HB delay cells, which give it in one or two
-cells an input where plain buffers need about five. Hanging the macro clock
-pins above the register leaves, as first planned, gave the macros far from
-any leaf up to 615 ps of latency (run record Slice clock tree and hold
-repair). Clock wiring is estimated on M5. ``reg_clk`` has a small separate
-tree at the north end.
+- The top's FIFO macros hang two levels above their nearest register leaf,
+  so that they are clocked a little early. Their write data comes from the
+  realignment registers, whose gated branch is clocked early too.
+- Each slice's clock pin hangs where the top's tree, plus the slice's own
+  clock tree delay from its timing view (``max_clock_tree_path``, 349 ps at
+  SS for route-1), reaches the mean arrival of the top's register leaves.
+  The tap is chosen by its arrival plus 0.6 ps a micron of trunk, and a
+  BUFx12 trunk buffer is placed every 80 um from the tap to the pin. Left on
+  the macro tree, the slices' delay went into about ten delay buffers ahead of
+  the whole register tree, and the top's flops saw about 1 ns of insertion.
+
+The slice's own macros stay on the builder's macro tree, which it balances to
+the slice's flops. Hanging them above the register leaves gave the far ones
+up to 615 ps of latency (run record Slice clock tree and hold repair).
+
+No clock net of the top has a non-default rule. Each of the 264 clock gates
+gets a branch with a root net of its own, and those double-spaced roots
+crowded the strip beside the FIFO column. Every fakeram input needs 50 ps of
+hold, which repair gives with the kit's HB delay cells, in one or two cells an
+input where plain buffers need about five. Clock wiring is estimated on M5.
+``reg_clk`` has a small separate tree at the north end.
 
 After the tree is built, each scan chain is reordered so that flops on one
 clock leaf follow each other, with its two end flops kept beside the scan

@@ -18,7 +18,7 @@ set slvt_limit 0.28
 # and the width the strips from west to east.
 set core_margin 2.16
 set input_strip 8.1
-set fifo_logic_strip 15.12
+set fifo_logic_strip 30.24
 set spine_width 90.0
 set east_strip 8.1
 # The FIFO column sets the height, and the slice stack fits beside it with
