@@ -878,6 +878,19 @@ specification says which counter counts it. The release already searches only
 up to ``S_r``, so an ECO append to the bucket of ``S`` is safe in the same way
 as any other.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 59d7026. The first full pass called for two last
+changes, both in that commit and its parent: each link group's credit outputs
+are gated by a reset synchronizer of their own (the shared one left -151 ps
+after the top's first clock tree), and the assertions wait until their unit
+has seen 16 reset cycles (gate-level runs from random starts judged the reset
+tree's power-up state). Neither changes the function, and the second leaves
+both synthesized netlists byte-identical. From here on, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+Coverage of both levels runs in CI.
+
 Measured figures
 ----------------
 

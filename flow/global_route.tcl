@@ -6,7 +6,9 @@ flow_setup $::env(SDC_FILE)
 set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 
 # GLOBAL ROUTE
-pin_access
+if {![info exists grt_pin_access] || $grt_pin_access} {
+  pin_access
+}
 tee -variable route_log [list global_route -congestion_iterations 100 \
   -congestion_report_file $out/reports/5_grt_congestion.rpt -verbose]
 estimate_parasitics -global_routing
@@ -14,7 +16,9 @@ estimate_parasitics -global_routing
 # REPAIR ON ROUTED PARASITICS
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_hold
+if {![info exists grt_repair_hold] || $grt_repair_hold} {
+  repair_hold
+}
 global_route -start_incremental
 detailed_placement
 optimize_mirroring

@@ -20,3 +20,16 @@ set clock_ndr none
 
 # ROUTING
 set route_adjustment 0.25
+
+# With the router's pin access loaded, every buffer that repair adds on
+# routed parasitics rewrites the access points of the whole block: hold
+# repair of 2,248 endpoints had not ended after 45 minutes. The top's
+# global route therefore uses the global router's own pin model.
+set grt_pin_access 0
+
+# Hold repair on routed parasitics reroutes the dirty nets of the whole grid
+# for every buffer it adds, and at the top had not ended after 70 minutes. On
+# placement parasitics instead, the router's incremental mode then crashed in
+# detailed placement (signal 11 in addDirtyNet). Hold is therefore repaired
+# at the tree stage only, and what routing leaves goes to the routed ECO.
+set grt_repair_hold 0

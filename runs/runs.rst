@@ -21,6 +21,17 @@ the ``signoff`` command's own extraction, the rest from the flow's reports.
      - DRC
      - Cells
      - Record
+   * - route-2
+     - ``rsq_top``
+     - RTL of commit 59d7026, flow of this landing
+     - global route and repair; detailed route running
+     - -105.7 (``scan_out`` of slice 3)
+     - -144
+     - -80.3 ps (TNS -42,014 ps), 10,617 hold buffers
+     - 0 after 6 rounds, 19.8% usage
+     - not run
+     - 64.0% utilization
+     - top clock tree and routing
    * - cts-1
      - ``rsq_top``
      - flow and RTL of commit b36d984

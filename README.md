@@ -14,11 +14,11 @@ pointer macros in the west column, data macros in two mirrored rows facing
 their pin channels, check macros at the east end beside the ECC decoder.
 
 **Status: not signed off.** The slice has been taken to GDS and through a
-whole `signoff` run, which fails on the items in `signoff/pending`. The top is
-placed on its 2.5:1 outline and has its clock tree, but its global route did
-not converge (run record First full pass).
-RTL freeze is not declared: the credit outputs and the reset-tree assertions
-still need RTL changes.
+whole `signoff` run, which fails on the items in `signoff/pending`. The top
+has a new clock tree and a global route without overflow on a 2.40:1 outline
+(run route-2, run record Top clock tree and routing); its detailed routing,
+GDS and sign-off run are not done yet. The RTL is frozen at commit 59d7026
+(the plan, section RTL freeze).
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ run column says otherwise.
 |---|---|---|---|---|
 | Testbench, 11 runs | all pass | 11 pass | sign-off bench, route-1 | closed |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.6% and 99.1% | run record Mutants and coverage | closed |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 28 and 20; top 24 and 17 | run record Mutants and coverage, and CI on commit 8b9d173 | slice closed, top open (tool) |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 28 and 20; top 24 and 17 | run record Mutants and coverage; CI on commit cc84557 (signoff 1.6d) gave the top 24 of 30 again | slice closed, top open (tool) |
 | Egress rate, slowest port (`egress_gbps`) | 435 Gb/s | 409.6 Gb/s | bench `test=workload` | open |
 | Slice setup, every mode and corner | no negative slack | +28.1 ps | route-1 | met |
 | Slice hold | no negative slack | -75 ps, 10 to 14 of 17,851 endpoints (input ports) | route-1 | open |
@@ -39,20 +39,21 @@ run column says otherwise.
 | Slice static IR drop | 0.5% | 0.68% VDD, 1.03% VSS | route-1 | open |
 | Slice DRC, LVS, routing, equivalence, crossings | clean | clean | route-1 | closed |
 | Slice power at the workload | reported | 62.2 mW | route-1 | reported |
-| Gate-level simulation | every run passes | fails from random starts (assertion in the top RTL) | route-1 | open |
-| Top setup after the clock tree | no negative slack | -151.0 ps (credit outputs) | cts-1 (top) | open |
-| Top hold buffers | reported | 12,160 | cts-1 (top) | reported |
+| Gate-level simulation | every run passes | slice: all 88 runs pass (synthesized and route-1 netlists, three random starts and all ones); top: not run | `signoff run --only gatesim` on route-1 with the bench of commit 59d7026 | slice closed, top open |
+| Top setup after the clock tree | no negative slack | -161.9 ps on four `scan_out` ports from slice 3 (-151.0 ps in cts-1, credit outputs) | route-2 (top) | open |
+| Top hold buffers | reported | 10,625 (12,160 in cts-1) | route-2 (top) | reported |
+| Top global route | no overflow | no overflow after 6 rounds, 19.8% usage (cts-1: not converged) | route-2 (top) | met |
 | Slice hold buffers | reported | 2,728 | route-1 | reported |
 | Slice clock insertion, SS/TT/FF | reported | 361.6 / 268.1 / 214.9 ps | `make clock-report`, route-1 | reported |
 | Slice clock skew over the flops, SS/TT/FF | reported | 191.0 / 142.4 / 114.9 ps | `make clock-report`, route-1 | reported |
 | Clock-path slew | 320 ps | 41.9 ps worst (TT) | `make clock-report`, route-1 | met |
 | Slice cells (plan estimate) | about 23,000 | 29,754 logic, 31,693 with buffers | synthesis | over, see the plan, section NUM_BUCKETS |
-| Top cells (sign-off bar 57,000 logic) | about 19,000 planned | 62,125 logic | synthesis of commit 244592b | open |
+| Top cells (sign-off bar 57,000 logic) | about 19,000 planned | 61,783 logic | synthesis of commit 59d7026 | open |
 | Slice utilization | 52% | 52.6% after scan and taps, 54.9% routed | route-1 | met |
 | Channels between slices | at most 12 um | 2.15 um | place-3 (top) | met |
 | SLVT share | at most 28% | slice 7.3%, top 7.7%, all 7.5% | `make vt-share`, route-1 and cts-1 | met |
-| Top outline | about 2.5:1 | 338.69 x 847.80 um (2.50:1) | place-3 (top) | met |
-| Scan shift, every chain | shifts clean | slice 4 chains (routed), top 23 chains (placed) | `make scan-shift` | routed top open |
+| Top outline | about 2.5:1 | 353.81 x 847.80 um (2.40:1), the header strip widened after cts-1 | route-2 (top) | met |
+| Scan shift, every chain | shifts clean | slice 4 chains (route-1), top 23 chains (route-2 after its tree) | `make scan-shift` | routed top open |
 | Four-state reset check | no unknown control output | pass at both levels | `make reset-xcheck` | closed |
 | Flat timing across the hierarchy | no negative slack | not run: the top has no sign-off run | `make flat-timing` | open |
 
@@ -68,21 +69,22 @@ Closed:
 - the full RTL of both levels, with the design-review assertions;
 - a testbench of eleven runs with a reference model, all passing, with
   coverage over 99% and mutants of both levels in CI;
-- the flow from synthesis to GDS for both levels, with the slice routed clean
-  and its DRC and LVS passing in sign-off;
+- the flow from synthesis to GDS, run whole for the slice, which routes
+  clean and passes DRC and LVS in sign-off;
 - the project's own checks (floorplan and scan, scan shift, four-state reset,
-  clock tree, SLVT share, flat timing), each with a bad case it rejects.
+  clock tree, SLVT share, flat timing), each with a bad case it rejects;
+- gate-level simulation of the slice from random and all-ones starts;
+- RTL freeze, at commit 59d7026.
 
 Open (each in `signoff/pending` with its figure):
 - the egress rate of the workload, 409.6 against 435 Gb/s;
-- the top's size, 62,125 logic cells against the bar of 57,000;
-- the top's clock tree (1 ns of insertion at SS), its credit outputs
-  (-151 ps), its routing and every sign-off check of the top;
+- the top's size, 61,783 logic cells against the bar of 57,000;
+- the top's detailed routing, GDS and every sign-off check of the top, with
+  the flat timing across the hierarchy that reads them, and its setup after
+  the tree (-161.9 ps on the `scan_out` ports of slice 3);
 - the slice's last hold, slew, port-skew and IR misses, for which the routed
   ECO stage does not work yet;
-- gate-level simulation from random starts, and the top's mutant bar (four
-  survivors whose proofs time out);
-- RTL freeze.
+- the top's mutant bar (six survivors, three of whose proofs time out).
 
 ## Use
 
@@ -94,7 +96,7 @@ rumur (Debian package `rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, the slice through global placement with the floorplan check, and the early checks of both levels | 18 min 40 s on a clean clone (commit 8b9d173, machine shared with an 8-thread global route) |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the slice through global placement with the floorplan check, and the early checks of both levels | 17 min 12 s on a clean clone (commit cc84557, machine shared with an 8-thread global route) |
 | `make test` | the testbench alone | about 4 minutes |
 | `make views-slice` | the slice to GDS and its hand-off views | about 1 h 30 min on 8 threads (route-1), 52 min of it detailed routing |
 | `make gds-top` | the top to GDS | not yet completed |
