@@ -24,7 +24,7 @@ the ``signoff`` command's own extraction, the rest from the flow's reports.
    * - route-2
      - ``rsq_top``
      - RTL of commit 59d7026, flow of this landing
-     - global route and repair; detailed route running
+     - global route and repair; detailed route stopped at 80% of its first pass
      - -105.7 (``scan_out`` of slice 3)
      - -144
      - -80.3 ps (TNS -42,014 ps), 10,617 hold buffers

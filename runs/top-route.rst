@@ -121,7 +121,11 @@ Not done yet
 ------------
 
 Detailed routing, the final stage, GDS and the sign-off run of the top, and
-the flat timing that reads their outputs. The slice's global-route stage was
+the flat timing that reads their outputs. Detailed routing was started on
+eight threads and had reached 80% of its first pass after 25 minutes, with
+28,963 violations and 19.4 GB in use, when it was stopped for this landing.
+The slice's first pass had 12,516 violations after its first iteration and
+took 52 minutes in all, so the top's is expected to take about two hours. The slice's global-route stage was
 run again with the changed script on its unchanged clock-tree database. It
 gave the same figures as route-1 (+6.4 ps, -56.9 ps, 2,728 hold buffers, no
 overflow) but not a byte-identical database, so a rebuild from a clean

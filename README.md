@@ -23,8 +23,10 @@ GDS and sign-off run are not done yet. The RTL is frozen at commit 59d7026
 ## Targets and results
 
 Figures of the slice come from run route-1 (flow of commit b36d984 on the RTL
-of commit 8bc66ef, sign-off output in `build/signoff/rsq_slice`), unless the
-run column says otherwise.
+of commit 8bc66ef, whose synthesized slice netlist is byte-identical to that
+of the frozen RTL; sign-off output in `build/signoff/rsq_slice`), unless the
+run column says otherwise. Figures of the top come from run route-2 (RTL of
+commit 59d7026, flow of commit 6e7ac03).
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
