@@ -1,4 +1,5 @@
 source [file dirname [info script]]/route_common.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 load_design_corners $out/5_grt.odb {SS FF}
 set ::clock_tree_built 1
@@ -14,7 +15,6 @@ if {![design_is_routed]} {
 write_stage 5_route
 
 # REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_routed_parasitics $out/5_route.spef {ss ff}
 report_timing_summary 5_route
 stage_summary 5_route $out/reports/route_summary.txt

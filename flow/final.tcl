@@ -1,4 +1,5 @@
 source [file dirname [info script]]/route_common.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 load_design_corners $out/5_route.odb {SS FF}
 set ::clock_tree_built 1
@@ -28,8 +29,7 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_routed_parasitics $out/final.spef {ss ff}
 report_timing_summary final
 stage_summary final $out/reports/final_summary.txt
 save_layout_image $out/final.png

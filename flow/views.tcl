@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock to output.
@@ -11,15 +12,13 @@ set ::writing_views 1
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
 read_constraints $::env(SDC_FILE)
 set_parasitics_model
+set folder $out/$::env(VIEW_FOLDER)
+file mkdir $folder
 if {[file tail $::env(VIEW_ODB)] eq "final.odb"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_routed_parasitics $folder/${design}_[string tolower $corner].spef {}
 } else {
   estimate_parasitics -placement
 }
-
-set folder $out/$::env(VIEW_FOLDER)
-file mkdir $folder
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }

@@ -18,7 +18,9 @@ endef
 flow_sdc = constraints/$(1)_func.sdc
 
 # Each stage reruns when the content of its inputs changes, and only then:
-# the hash of its inputs is kept beside its outputs.
+# the hash of its inputs is kept beside its outputs. The list of inputs joins
+# the hash with the build folder written as build/, so that a copy of the
+# build folder elsewhere keeps its stages.
 # $(1) level, $(2) stage, $(3) inputs, $(4) outputs, $(5) command
 define flow_stage
 	@set -o pipefail; \
@@ -26,7 +28,7 @@ define flow_stage
 	for input in $(3); do \
 	  test -f $$input || { echo "$(1) $(2): missing input $$input"; exit 1; }; \
 	done; \
-	hash=$$( { cat $(3); echo "$(3)"; } | sha256sum | cut -d' ' -f1); \
+	hash=$$( { cat $(3); echo "$(subst $(BUILD)/,build/,$(3))"; } | sha256sum | cut -d' ' -f1); \
 	if [[ -f $$dir/.$(2).hash && "$$(cat $$dir/.$(2).hash)" == "$$hash" ]] && ls $(4) > /dev/null 2>&1; then \
 	  echo "$(1) $(2): inputs unchanged"; \
 	else \
@@ -81,6 +83,7 @@ place-slice: gpl-slice
 	@cat $(SLICE)/reports/place_summary.txt
 
 ROUTE_COMMON = $(FLOW_COMMON) flow/route_common.tcl
+ROUTED_PARASITICS = flow/parasitics.tcl
 SLICE_ROUTE = $(ROUTE_COMMON) flow/rsq_slice.tcl flow/rsq_slice_route.tcl
 SLICE_MACRO_LEFS = $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 
@@ -98,7 +101,7 @@ grt-slice: cts-slice
 	@cat $(SLICE)/reports/grt_summary.txt
 
 route-slice: grt-slice
-	$(call flow_stage,rsq_slice,detail_route,$(SLICE)/5_grt.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/detail_route.tcl,\
+	$(call flow_stage,rsq_slice,detail_route,$(SLICE)/5_grt.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/detail_route.tcl $(ROUTED_PARASITICS),\
 	  $(SLICE)/5_route.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/detail_route.tcl)
 
 # The last violations are to be repaired on the routed database, where only
@@ -106,12 +109,12 @@ route-slice: grt-slice
 # is not yet in the chain: its detailed route took up every net of the slice
 # again (run record First full pass).
 eco-slice: route-slice
-	$(call flow_stage,rsq_slice,eco,$(SLICE)/5_route.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/eco.tcl,\
+	$(call flow_stage,rsq_slice,eco,$(SLICE)/5_route.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/eco.tcl $(ROUTED_PARASITICS),\
 	  $(SLICE)/5_eco.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
 	@cat $(SLICE)/reports/eco_summary.txt
 
 final-slice: route-slice
-	$(call flow_stage,rsq_slice,final,$(SLICE)/5_route.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/final.tcl,\
+	$(call flow_stage,rsq_slice,final,$(SLICE)/5_route.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/final.tcl $(ROUTED_PARASITICS),\
 	  $(SLICE)/final.odb $(SLICE)/final.def,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/final.tcl)
 	@cat $(SLICE)/reports/final_summary.txt
 
@@ -121,7 +124,7 @@ gds-slice: final-slice
 
 # The top is placed against views of the placed slice, which its outline and
 # pins already fix, so that it need not wait for the slice's routing.
-SLICE_PLACE_VIEW_INPUTS = $(SLICE)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) flow/views.tcl flow/rsq_slice.tcl
+SLICE_PLACE_VIEW_INPUTS = $(SLICE)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) $(ROUTED_PARASITICS) flow/views.tcl flow/rsq_slice.tcl
 .PHONY: place-views-slice
 place-views-slice: place-slice
 	$(call flow_stage,rsq_slice,place_views_ss,$(SLICE_PLACE_VIEW_INPUTS),\
@@ -130,7 +133,7 @@ place-views-slice: place-slice
 	  $(SLICE)/views_place/rsq_slice_ff.lib,VIEW_CORNER=FF VIEW_FOLDER=views_place VIEW_ODB=$(SLICE)/3_place.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
 
 # The hand-off views come from the routed slice, one corner a session.
-SLICE_VIEW_INPUTS = $(SLICE)/final.odb $(SLICE_SDC) $(FLOW_COMMON) flow/views.tcl flow/rsq_slice.tcl
+SLICE_VIEW_INPUTS = $(SLICE)/final.odb $(SLICE_SDC) $(FLOW_COMMON) $(ROUTED_PARASITICS) flow/views.tcl flow/rsq_slice.tcl
 views-slice: gds-slice
 	$(call flow_stage,rsq_slice,views_ss,$(SLICE_VIEW_INPUTS),\
 	  $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib,VIEW_CORNER=SS VIEW_FOLDER=views VIEW_ODB=$(SLICE)/final.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
@@ -187,16 +190,16 @@ grt-top: cts-top
 	@cat $(TOP)/reports/grt_summary.txt
 
 route-top: grt-top
-	$(call flow_stage,rsq_top,detail_route,$(TOP)/5_grt.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/detail_route.tcl,\
+	$(call flow_stage,rsq_top,detail_route,$(TOP)/5_grt.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/detail_route.tcl $(ROUTED_PARASITICS),\
 	  $(TOP)/5_route.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/detail_route.tcl)
 
 eco-top: route-top
-	$(call flow_stage,rsq_top,eco,$(TOP)/5_route.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/eco.tcl,\
+	$(call flow_stage,rsq_top,eco,$(TOP)/5_route.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/eco.tcl $(ROUTED_PARASITICS),\
 	  $(TOP)/5_eco.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/eco_summary.txt
 
 final-top: route-top
-	$(call flow_stage,rsq_top,final,$(TOP)/5_route.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/final.tcl,\
+	$(call flow_stage,rsq_top,final,$(TOP)/5_route.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/final.tcl $(ROUTED_PARASITICS),\
 	  $(TOP)/final.odb $(TOP)/final.def,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/final.tcl)
 	@cat $(TOP)/reports/final_summary.txt
 
