@@ -6,6 +6,8 @@ Every run that decided something, newest first. Setup is at the slow corner
 and 8 ps hold uncertainty, scan flops and clock gates in. Placement runs use
 ideal clocks, later runs the built tree. Figures marked sign-off come from
 the ``signoff`` command's own extraction, the rest from the flow's reports.
+``runs/signoff.csv`` is generated: ``signoff run --record`` writes it, and
+the command's record check holds later whole runs to it.
 
 .. list-table::
    :header-rows: 1
@@ -21,10 +23,26 @@ the ``signoff`` command's own extraction, the rest from the flow's reports.
      - DRC
      - Cells
      - Record
+   * - route-3
+     - ``rsq_top``
+     - RTL of commit 59d7026, flow of commit 32cadad, the slice of route-1
+       with views written again on that flow
+     - GDS, whole sign-off run (see below); detailed route 0 violations
+       after 9 iterations, 111 minutes on 11 threads
+     - -270.0 (routed, flow's SPEF; -184.5 after global route, -279.3 after
+       the tree, all on ``scan_out`` ports from slice 3)
+     - -2,210
+     - -103.5 ps (TNS -27,122 ps), 10,902 hold buffers
+     - 0 after 10 rounds, 19.8% usage
+     - 0 router markers
+     - 64.0% utilization
+     - routed parasitics
    * - route-2
      - ``rsq_top``
-     - RTL of commit 59d7026, flow of this landing
-     - global route and repair; detailed route stopped at 80% of its first pass
+     - RTL of commit 59d7026, flow of commit 6e7ac03
+     - global route and repair; detailed route stopped in its second
+       iteration (46,872 violations after the first), its slice views
+       found without wires
      - -105.7 (``scan_out`` of slice 3)
      - -144
      - -80.3 ps (TNS -42,014 ps), 10,617 hold buffers
@@ -57,7 +75,9 @@ the ``signoff`` command's own extraction, the rest from the flow's reports.
    * - route-1
      - ``rsq_slice``
      - flow and RTL of commit b36d984
-     - GDS, whole sign-off run
+     - GDS, whole sign-off run; run whole again with ``--record`` on the
+       configuration of commit 93a81f8 (same figures, 39 minutes on four
+       cores), which wrote ``runs/signoff.csv``
      - sign-off: met at every corner (+28.1 ps)
      - 0
      - sign-off: -75 ps, 10 to 14 endpoints; 2,728 hold buffers

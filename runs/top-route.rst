@@ -117,17 +117,17 @@ What failed
   stops on CTS-0065), and made the gated flops 100 to 150 ps late, so it was
   not kept.
 
-Not done yet
-------------
+What followed
+-------------
 
-Detailed routing, the final stage, GDS and the sign-off run of the top, and
-the flat timing that reads their outputs. Detailed routing was started on
-eight threads and had reached 80% of its first pass after 25 minutes, with
-28,963 violations and 19.4 GB in use, when it was stopped for this landing.
-The slice's first pass had 12,516 violations after its first iteration and
-took 52 minutes in all, so the top's is expected to take about two hours. The slice's global-route stage was
-run again with the changed script on its unchanged clock-tree database. It
-gave the same figures as route-1 (+6.4 ps, -56.9 ps, 2,728 hold buffers, no
-overflow) but not a byte-identical database, so a rebuild from a clean
-checkout routes the slice again and its views can differ slightly from
-route-1's.
+Detailed routing of route-2 was started again from its global route, on
+eight threads: its first iteration ended with 46,872 violations after
+33 minutes. It was stopped in the second iteration, once the slice's views
+were found to carry no wire delays (run record Routed parasitics), and the
+top was taken again from its clock tree as route-3.
+
+The slice's global-route stage was run again with the changed script on its
+unchanged clock-tree database. It gave the same figures as route-1 (+6.4 ps,
+-56.9 ps, 2,728 hold buffers, no overflow) but not a byte-identical
+database, so a rebuild from a clean checkout routes the slice again and its
+views can differ slightly from route-1's.

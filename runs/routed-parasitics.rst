@@ -1,0 +1,132 @@
+Routed parasitics
+=================
+
+Runs of this record: a timing comparison on the routed slice of route-1, the
+regenerated slice views, the ECO stage tried on the routed slice, and the
+top's route-3, which restarts from its clock tree on those views.
+
+Finding
+-------
+
+The flow's stages after detailed routing (the routed report, the final
+report, the ECO stage) and the slice's hand-off views ran
+``extract_parasitics`` and then timed the design. ``extract_parasitics``
+alone does not annotate the timer: every net was timed with its pin loads
+only. On the routed slice of route-1 (the same database that sign-off
+judged), with the flow's own SDC and corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flow, as it was
+     - flow, extracted SPEF read back
+     - sign-off, route-1
+   * - Worst setup slack (SS)
+     - -8.5 ps
+     - +27.2 ps
+     - +28.1 ps
+   * - Worst hold slack
+     - -103.1 ps
+     - -76.1 ps
+     - -75.2 ps
+   * - Hold endpoints below zero
+     - 623
+     - 10 at SS, 17 at FF
+     - 10 at SS, 14 at FF
+   * - Load of the net of ``_31759_/Y`` (an inverter into
+       ``u_bucket_select.bucket[2]``)
+     - 2.2 fF
+     - 12.2 fF
+     - 9.5 fF of wire and coupling
+
+The slice's views carried the same fault, in the other direction: its
+clock tree delay as the SS view gives it (``max_clock_tree_path``) was
+349.4 ps rising and 411.7 ps falling, and is 428.0 and 487.6 ps with the
+wires. The top's tree of route-2 was balanced to the short figure, so every
+slice was clocked about 80 ps later than the tree intended, on top of the
+trunk error that run record Top clock tree and routing gives.
+
+Fix
+---
+
+``flow/parasitics.tcl`` extracts, writes the SPEF beside the stage's
+outputs and reads it back for each corner of the session. The routed,
+final and ECO stages and the slice's views use it. It also sets the cut
+resistances of V0 to V9 to the values that the sign-off extraction sets,
+since the technology gives the cuts none. The flow's post-route figures now
+agree with sign-off's within 1 ps of setup and hold on route-1's slice.
+
+The views of the placed slice, which the top's floorplan and placement
+read, come from placement estimates and were right; they came out byte
+for byte the same when written again.
+
+Top, route-3
+------------
+
+The top of route-2 was in its second detailed-routing iteration (46,872
+violations after the first, 33 minutes) when the finding came; it was
+stopped. Route-3 keeps route-2's placement (its stages found their inputs
+unchanged) and builds the tree again against the corrected views. The taps
+of the slices' clock pins moved to a target of 279.6 ps (mean register leaf
+707.6 ps less the view's 428.0 ps). Route-3 ran in a copy of the build
+folder while route-2's detailed route was still going, which is why the
+stage hashes now name the folder as ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's figures)
+     - route-2
+     - route-3
+   * - After the tree: setup, hold buffers
+     - -161.9 ps, 10,625
+     - -279.3 ps (TNS -1,152 ps), 10,907
+   * - Global route
+     - no overflow after 6 rounds
+     - no overflow after 10 rounds, 19.8% usage
+   * - After global route and repair: setup, hold
+     - -105.7 ps, -80.3 ps
+     - -184.5 ps (TNS -662 ps), -91.1 ps (TNS -27,997 ps)
+   * - Detailed route
+     - stopped in the second iteration
+     - 46,316, 10,859 and 9,382 violations after the first three
+       iterations, 0 after the ninth; 111 minutes on 11 threads, 22.9 GB
+   * - Routed, with the SPEF read back: setup, hold
+     - not reached
+     - -270.0 ps (TNS -2,210 ps), -103.5 ps (TNS -27,122 ps)
+   * - Final stage, GDS
+     - not reached
+     - 10 and 2 minutes; GDS of 485 MB with the slices' GDS merged
+
+Every worst setup path runs from slice 3's last scan flop through its
+``scan_out`` pins to the top's ``scan_out`` ports on the north edge, about
+800 um away, against the 40% budget that the specification gives scan
+ports in the functional mode too. With the view's longer clock-to-output the
+miss grew from -162 to -279 ps. Moving each slice's scan pins to its own
+height on the east edge, as its egress pins are, is the fix for the next
+pass; it changes the top's floorplan.
+
+Slice ECO stage
+---------------
+
+The ECO stage (``make eco-slice``, not yet in the chain) was rewritten for
+the routed database: hold repair, then a delay cell in front of each
+endpoint that repair leaves (RSZ-0064), where its setup slack allows; then
+new guides for the touched nets, every signal wire taken up, and one
+detailed route of the whole block along its guides. Its first trials on
+route-1's slice failed twice and taught two rules, now in the script:
+``remove_buffers`` with one instance's name took out the hold buffers that
+the same session had just inserted, so no cell is taken out again; and a
+path object read after ``insert_buffer`` crashed the timer (signal 11), so
+the paths are read out before any cell goes in.
+
+The third trial ran the stage whole (``make eco-slice``, four threads,
+commit 32cadad) in the copy of the build folder. Its repair left the worst hold
+slack at -3.7 ps (3 endpoints below zero, all scan inputs whose setup slack
+has no room for a delay cell: ``reset_n``, ``beat_data[163]`` and
+``beat_data[278]`` SI) and 10 slew violations of 15, with 123 cells added
+and 250 nets given new guides; no net was left without guides. Its detailed
+route reached 90% of the first iteration (7,202 violations, 18.7 GB) and
+was stopped because it and the top's detailed route together left 7 GB of
+memory free. The routed result of the ECO is therefore not measured yet.

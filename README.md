@@ -7,26 +7,31 @@ timestamp order. It is built in ASAP7 at 850 MHz as four copies of one
 hardened slice partition (`rsq_slice`, 13 SRAM macros each) and a shared top
 (`rsq_top`: link trackers, input FIFOs with 16 SRAM macros, steering).
 
-<img src="runs/rsq_slice_final.png" alt="rsq_slice routed" width="300">
+<img src="runs/rsq_top_final.png" alt="rsq_top routed" width="200">
 
-The slice routed and filled in run route-1 (run record First full pass):
-pointer macros in the west column, data macros in two mirrored rows facing
-their pin channels, check macros at the east end beside the ECC decoder.
+The top routed and filled in run route-3 (run record Routed parasitics): the
+16 FIFO macros in the west column, the spine logic beside them, and the four
+slices stacked along the east edge, drawn here as their blocks. The slice's
+own layout is `runs/rsq_slice_final.png`.
 
-**Status: not signed off.** The slice has been taken to GDS and through a
-whole `signoff` run, which fails on the items in `signoff/pending`. The top
-has a new clock tree and a global route without overflow on a 2.40:1 outline
-(run route-2, run record Top clock tree and routing); its detailed routing,
-GDS and sign-off run are not done yet. The RTL is frozen at commit 59d7026
-(the plan, section RTL freeze).
+**Status: not signed off.** Both levels are routed to GDS with all four
+slices placed. The slice has had two whole `signoff` runs (route-1), which
+end on the items in `signoff/pending`. The top's whole `signoff` run on
+route-3 had passed lock, design, structure, bench, equivalence, coverage,
+gate-level simulation, RTL match, placement, grid and crossings, and failed
+only its size and mutant bars (both listed), when this was written; its
+other checks' results are not recorded here yet. Flat timing across the
+hierarchy ran on real inputs for the first time and misses setup and hold. The RTL is frozen at
+commit 59d7026 (the plan, section RTL freeze).
 
 ## Targets and results
 
 Figures of the slice come from run route-1 (flow of commit b36d984 on the RTL
 of commit 8bc66ef, whose synthesized slice netlist is byte-identical to that
 of the frozen RTL; sign-off output in `build/signoff/rsq_slice`), unless the
-run column says otherwise. Figures of the top come from run route-2 (RTL of
-commit 59d7026, flow of commit 6e7ac03).
+run column says otherwise. Figures of the top come from run route-3 (RTL of
+commit 59d7026, flow of commit 32cadad, with the slice's views of route-1
+written again on that flow; sign-off output in `build/signoff/rsq_top`).
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
@@ -41,10 +46,16 @@ commit 59d7026, flow of commit 6e7ac03).
 | Slice static IR drop | 0.5% | 0.68% VDD, 1.03% VSS | route-1 | open |
 | Slice DRC, LVS, routing, equivalence, crossings | clean | clean | route-1 | closed |
 | Slice power at the workload | reported | 62.2 mW | route-1 | reported |
-| Gate-level simulation | every run passes | slice: all 88 runs pass (synthesized and route-1 netlists, three random starts and all ones); top: not run | `signoff run --only gatesim` on route-1 with the bench of commit 59d7026 | slice closed, top open |
-| Top setup after the clock tree | no negative slack | -161.9 ps on four `scan_out` ports from slice 3 (-151.0 ps in cts-1, credit outputs) | route-2 (top) | open |
-| Top hold buffers | reported | 10,625 (12,160 in cts-1) | route-2 (top) | reported |
-| Top global route | no overflow | no overflow after 6 rounds, 19.8% usage (cts-1: not converged) | route-2 (top) | met |
+| Gate-level simulation | every run passes | slice: all 88 runs pass (synthesized and route-1 netlists, three random starts and all ones); top: 22 of 22 items pass | slice: `signoff run --only gatesim` on route-1 with the bench of commit 59d7026; top: whole run on route-3 | closed |
+| Top setup in the flow (routed, extracted) | no negative slack | -270.0 ps (TNS -2,210 ps), on `scan_out` ports from slice 3; -279.3 ps after the tree | route-3 (top) | open |
+| Top hold in the flow (routed, extracted) | no negative slack | -103.5 ps (TNS -27,122 ps) | route-3 (top) | open |
+| Top hold buffers | reported | 10,902 (10,625 in route-2, 12,160 in cts-1) | route-3 (top) | reported |
+| Top global route | no overflow | no overflow after 10 rounds, 19.8% usage | route-3 (top) | met |
+| Top detailed route | no violation | 0 after 9 iterations (111 min on 11 threads) | route-3 (top) | met |
+| Top clock insertion at the latest register, SS/TT/FF | reported | 516.8 / 385.1 / 311.2 ps | `make clock-report`, route-3 | reported |
+| Top clock skew over the flops, SS/TT/FF | reported | 172.4 / 127.2 / 101.4 ps | `make clock-report`, route-3 | reported |
+| Top clock-path slew | 320 ps | 62.3 ps worst (SS), 0 tree pins over | `make clock-report`, route-3 | met |
+| Top floorplan check (macros, orientation, channels, pin sides and heights, layers, chains) | every item | 24 of 25; `bus_heights` fails: the first pin of each fabric bus, `fabN_credit[0]`, starts on its FIFO group's top edge and reaches 0.024 um above it | `make check-floorplan-top` on route-3's final database | open |
 | Slice hold buffers | reported | 2,728 | route-1 | reported |
 | Slice clock insertion, SS/TT/FF | reported | 361.6 / 268.1 / 214.9 ps | `make clock-report`, route-1 | reported |
 | Slice clock skew over the flops, SS/TT/FF | reported | 191.0 / 142.4 / 114.9 ps | `make clock-report`, route-1 | reported |
@@ -52,12 +63,14 @@ commit 59d7026, flow of commit 6e7ac03).
 | Slice cells (plan estimate) | about 23,000 | 29,754 logic, 31,693 with buffers | synthesis | over, see the plan, section NUM_BUCKETS |
 | Top cells (sign-off bar 57,000 logic) | about 19,000 planned | 61,783 logic | synthesis of commit 59d7026 | open |
 | Slice utilization | 52% | 52.6% after scan and taps, 54.9% routed | route-1 | met |
-| Channels between slices | at most 12 um | 2.15 um | place-3 (top) | met |
-| SLVT share | at most 28% | slice 7.3%, top 7.7%, all 7.5% | `make vt-share`, route-1 and cts-1 | met |
-| Top outline | about 2.5:1 | 353.81 x 847.80 um (2.40:1), the header strip widened after cts-1 | route-2 (top) | met |
-| Scan shift, every chain | shifts clean | slice 4 chains (route-1), top 23 chains (route-2 after its tree) | `make scan-shift` | routed top open |
+| Channels between slices | at most 12 um | 2.15 um | `make check-floorplan-top`, route-3 | met |
+| SLVT share | at most 28% | slice 7.3%, top 8.4%, all 7.7% | `make vt-share`, route-1 and route-3 | met |
+| Top outline | about 2.5:1 | 353.81 x 847.80 um (2.40:1), the header strip widened after cts-1 | route-2 and route-3 (top) | met |
+| Scan shift, every chain | shifts clean | slice 4 chains (route-1), top 23 chains on its routed database (route-3, 512 s) | `make scan-shift` | closed |
 | Four-state reset check | no unknown control output | pass at both levels | `make reset-xcheck` | closed |
-| Flat timing across the hierarchy | no negative slack | not run: the top has no sign-off run | `make flat-timing` | open |
+| Flat timing across the hierarchy, setup (func SS/TT/FF) | no negative slack | -173.3 / -59.3 / +9.8 ps; worst path slice 3's last scan flop to `scan_out[12]`, then the top's `cell_data` registers into slice 0's `beat_data` (-157.8 ps at SS) | `make flat-timing` on the sign-off outputs of route-1 (slice) and route-3 (top) | open |
+| Flat timing across the hierarchy, hold (func SS/TT/FF) | no negative slack | -22.3 / -55.7 / -75.6 ps (TNS at FF -14,281 ps); across the slice boundary the worst is -10.0 ps (`egr3_ready` into slice 3) at SS | as above | open |
+| Flat timing, shift mode | no negative slack | setup -3,415 / -3,286 / -3,211 ps on `core_rst_n` to the `fab3_credit` outputs, through the reset synchronizer's scan bypass; hold as in func | as above | open |
 
 NUM_BUCKETS is 256. The cell rule would pick 128, but at 128 the workload lost
 8% of its rate and 92% load lost cells (run record NUM_BUCKETS).
@@ -71,21 +84,28 @@ Closed:
 - the full RTL of both levels, with the design-review assertions;
 - a testbench of eleven runs with a reference model, all passing, with
   coverage over 99% and mutants of both levels in CI;
-- the flow from synthesis to GDS, run whole for the slice, which routes
-  clean and passes DRC and LVS in sign-off;
+- the flow from synthesis to GDS, run whole at both levels: the slice
+  routes clean and passes DRC and LVS in sign-off, the top (route-3)
+  routes with no router violation and has its GDS with the slices merged;
 - the project's own checks (floorplan and scan, scan shift, four-state reset,
   clock tree, SLVT share, flat timing), each with a bad case it rejects;
-- gate-level simulation of the slice from random and all-ones starts;
+- gate-level simulation at both levels from random and all-ones starts;
+- scan shift through all 23 chains of the routed top;
 - RTL freeze, at commit 59d7026.
 
 Open (each in `signoff/pending` with its figure):
 - the egress rate of the workload, 409.6 against 435 Gb/s;
 - the top's size, 61,783 logic cells against the bar of 57,000;
-- the top's detailed routing, GDS and every sign-off check of the top, with
-  the flat timing across the hierarchy that reads them, and its setup after
-  the tree (-161.9 ps on the `scan_out` ports of slice 3);
-- the slice's last hold, slew, port-skew and IR misses, for which the routed
-  ECO stage does not work yet;
+- the results of the top's whole sign-off run beyond those above, and its
+  timing: the flow reads -270.0 ps of setup (the `scan_out` ports of slice 3,
+  800 um from their pins) and -103.5 ps of hold on the routed top, and flat
+  timing misses setup by 173.3 ps and hold by 75.6 ps;
+- the top's floorplan check, which finds each fabric bus's first pin
+  0.024 um above its FIFO group (fixed in the floorplan script for the next
+  pass, not yet run);
+- the slice's last hold, slew, port-skew and IR misses: the routed ECO
+  stage now repairs all but three scan inputs in trials, and its detailed
+  route has not been run to the end;
 - the top's mutant bar (six survivors, three of whose proofs time out).
 
 ## Use
@@ -98,13 +118,13 @@ rumur (Debian package `rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, the slice through global placement with the floorplan check, and the early checks of both levels | 17 min 12 s on a clean clone (commit cc84557, machine shared with an 8-thread global route) |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the slice through global placement with the floorplan check, and the early checks of both levels | 21 min 26 s on a clean clone (commit 32cadad, machine shared with an 11-thread detailed route) |
 | `make test` | the testbench alone | about 4 minutes |
 | `make views-slice` | the slice to GDS and its hand-off views | about 1 h 30 min on 8 threads (route-1), 52 min of it detailed routing |
-| `make gds-top` | the top to GDS | not yet completed |
-| `make signoff` | every level to GDS, `signoff` at each level and the own checks | not yet completed; the slice's sign-off run alone took 61 minutes on 4 threads |
+| `make gds-top` | the top to GDS | 3 h 16 min as its stages' times add up (route-2's placement on 8 threads, route-3's tree to GDS on 8, with detailed routing on 11 threads taking 1 h 51 min) |
+| `make signoff` | every level to GDS, `signoff` at each level and the own checks | not yet run whole; its flow steps add up to 4 h 45 min (the slice's route-1 stages, whose global route a rebuild repeats but not byte for byte, and the top's route-3), the slice's whole sign-off run took 39 minutes on four cores and the top's more than 70 minutes on twelve |
 | `make reset-xcheck`, `make scan-shift LEVEL=...` | the four-state and scan checks | about 1 to 6 minutes each |
-| `make clock-report LEVEL=... ODB=...`, `make vt-share`, `make flat-timing` | the clock tree, SLVT and flat timing checks | 1, 1 and 13 minutes |
+| `make clock-report LEVEL=... ODB=...`, `make vt-share`, `make flat-timing` | the clock tree, SLVT and flat timing checks | 1, 1 and 11 minutes |
 | `make model` | the protocol models (outside CI) | about 3 minutes |
 
 `build/` holds every output and is never committed.
