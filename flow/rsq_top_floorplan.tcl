@@ -63,13 +63,18 @@ set north [microns [$core yMax]]
 set fifo_x [expr {$west + $input_strip}]
 set y [expr {($north + $south + $column_height) / 2}]
 set fifo_spans {}
+# Each group's span runs from its lowest macro's foot to its highest macro's
+# head as placed: the row grid leaves small gaps between the macros.
 foreach group [lsort -integer [dict keys $fifo_groups]] {
-  set top $y
+  set top {}
   foreach inst [dict get $fifo_groups $group] {
     set y [expr {$y - $fifo_height}]
     set y [lindex [place_on_grid $inst $fifo_x $y [dict get $planned_orientations fifo]] 1]
+    if {$top eq ""} {
+      set top [expr {$y + $fifo_height}]
+    }
   }
-  lappend fifo_spans $group [list $y [expr {$y + 4 * $fifo_height}]]
+  lappend fifo_spans $group [list $y $top]
 }
 
 # Slices stacked along the east edge, slice 0 to the north.
@@ -98,13 +103,18 @@ report_macros $out/reports/macros.txt
 # at its slice's height, and the register port, scan, clocks and resets are
 # on the north edge.
 set die [[ord::get_db_block] getDieArea]
+# The pin placer moves each pin to its track, up to about 0.2 um, so the
+# pins keep 1 um from each end of their span.
+set span_margin 1.0
 foreach {group span} $fifo_spans {
   lassign $span from to
-  place_pins_along west [ports_in_order [list [lindex $pins_west $group]]] $pin_layer $from $to
+  place_pins_along west [ports_in_order [list [lindex $pins_west $group]]] $pin_layer \
+    [expr {$from + $span_margin}] [expr {$to - $span_margin}]
 }
 foreach span $slice_spans group $pins_east {
   lassign $span from to
-  place_pins_along east [ports_in_order [list $group]] $pin_layer $from $to
+  place_pins_along east [ports_in_order [list $group]] $pin_layer \
+    [expr {$from + $span_margin}] [expr {$to - $span_margin}]
 }
 # North pins stay west of the slices, where rows for their port buffers run
 # under them. The slices take the whole height east of the spine.

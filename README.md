@@ -101,8 +101,10 @@ Open (each in `signoff/pending` with its figure):
   800 um from their pins) and -103.5 ps of hold on the routed top, and flat
   timing misses setup by 173.3 ps and hold by 75.6 ps;
 - the top's floorplan check, which finds each fabric bus's first pin
-  0.024 um above its FIFO group (fixed in the floorplan script for the next
-  pass, not yet run);
+  0.024 um above its FIFO group: the pin placer moves pins to their tracks
+  by up to 0.2 um. The floorplan script now keeps pins 1 um inside their
+  spans, and a trial floorplan of the top passes the check; the routed top
+  has not been rebuilt on it;
 - the slice's last hold, slew, port-skew and IR misses: the routed ECO
   stage now repairs all but three scan inputs in trials, and its detailed
   route has not been run to the end;
