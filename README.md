@@ -18,9 +18,10 @@ own layout is `runs/rsq_slice_final.png`.
 slices placed. The slice has had two whole `signoff` runs (route-1), which
 end on the items in `signoff/pending`. The top's whole `signoff` run on
 route-3 had passed lock, design, structure, bench, equivalence, coverage,
-gate-level simulation, RTL match, placement, grid and crossings, and failed
-only its size and mutant bars (both listed), when this was written; its
-other checks' results are not recorded here yet. Flat timing across the
+gate-level simulation, RTL match, placement, grid, crossings, parasitics
+and corners, and failed its size and mutant bars, its slack and its slew
+(all listed), when this was written; its DRC, LVS, routing, power, drop,
+clocks and project checks had not reported yet. Flat timing across the
 hierarchy ran on real inputs for the first time and misses setup and hold. The RTL is frozen at
 commit 59d7026 (the plan, section RTL freeze).
 
@@ -47,6 +48,10 @@ written again on that flow; sign-off output in `build/signoff/rsq_top`).
 | Slice DRC, LVS, routing, equivalence, crossings | clean | clean | route-1 | closed |
 | Slice power at the workload | reported | 62.2 mW | route-1 | reported |
 | Gate-level simulation | every run passes | slice: all 88 runs pass (synthesized and route-1 netlists, three random starts and all ones); top: 22 of 22 items pass | slice: `signoff run --only gatesim` on route-1 with the bench of commit 59d7026; top: whole run on route-3 | closed |
+| Top setup, sign-off, func SS | no negative slack | -104.0 ps, 74 of 35,141 endpoints (FIFO `first_out` into the port selectors' `cell_data`); output setup -237.9 ps on `scan_out[12]` | route-3, whole sign-off run | open |
+| Top hold, sign-off, SS / FF | no negative slack | -74.8 ps (13 endpoints, `fabN_idle` inputs) / -75.6 ps (1,107 endpoints, 17.6 ns in all) | route-3, whole sign-off run | open |
+| Top, shift mode | no negative slack | output setup -3.42 ns from `core_rst_n` through the reset synchronizer's scan bypass to the `fab3_credit` outputs (16 endpoints) | route-3, whole sign-off run | open |
+| Top slew | 320 ps | 498 pins over at SS, 260 at FF, worst 428.5 ps | route-3, whole sign-off run | open |
 | Top setup in the flow (routed, extracted) | no negative slack | -270.0 ps (TNS -2,210 ps), on `scan_out` ports from slice 3; -279.3 ps after the tree | route-3 (top) | open |
 | Top hold in the flow (routed, extracted) | no negative slack | -103.5 ps (TNS -27,122 ps) | route-3 (top) | open |
 | Top hold buffers | reported | 10,902 (10,625 in route-2, 12,160 in cts-1) | route-3 (top) | reported |
