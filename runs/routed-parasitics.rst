@@ -130,3 +130,27 @@ and 250 nets given new guides; no net was left without guides. Its detailed
 route reached 90% of the first iteration (7,202 violations, 18.7 GB) and
 was stopped because it and the top's detailed route together left 7 GB of
 memory free. The routed result of the ECO is therefore not measured yet.
+
+Sign-off run of route-3
+-----------------------
+
+``signoff run signoff/rsq_top.toml -j 12`` on route-3 (configuration of
+commit 061a1ae) ran for three hours and was stopped in its timing audits,
+which run one mode and corner at a time (about 15 minutes each). By then:
+
+- passed: lock, design, structure, bench, equivalence, coverage, gate-level
+  simulation (22 of 22), RTL match, placement, grid, crossings, parasitics,
+  corners, and DRC (612 windows of the merged GDS, 75 minutes);
+- failed, each in the pending list: size (61,783 cells), mutants (24 of
+  30), slack and slew (figures in the README);
+- no result: LVS, routing, macros, power, drop, clocks, SDC, constraints,
+  exceptions, levels, goals and record.
+
+Flat timing (``make flat-timing``, 11 minutes) read the same run's netlist
+and SPEF of the top with route-1's of the slice: setup -173.3 ps at SS
+(slice 3's ``scan_out``), hold -75.6 ps at FF (14.3 ns in all), and in
+shift mode the same reset-bypass path to the credit outputs as sign-off.
+On the one boundary path compared, slice 3's ``scan_out[12]``, sign-off
+through the slice's views reads -237.9 ps and flat timing -173.3 ps at SS.
+The other boundary paths were not compared; flat timing lists its worst
+twenty in ``build/checks/flat``.
