@@ -135,16 +135,18 @@ Sign-off run of route-3
 -----------------------
 
 ``signoff run signoff/rsq_top.toml -j 12`` on route-3 (configuration of
-commit 061a1ae) ran for three hours and was stopped in its timing audits,
-which run one mode and corner at a time (about 15 minutes each). By then:
+commit 061a1ae) ran for 3 h 36 min and was stopped in its power check. Its
+timing audits run one mode and corner at a time, about 15 minutes each. By
+then:
 
 - passed: lock, design, structure, bench, equivalence, coverage, gate-level
   simulation (22 of 22), RTL match, placement, grid, crossings, parasitics,
-  corners, and DRC (612 windows of the merged GDS, 75 minutes);
+  corners, DRC (612 windows of the merged GDS, 75 minutes), LVS, SDC,
+  constraints and exceptions;
 - failed, each in the pending list: size (61,783 cells), mutants (24 of
-  30), slack and slew (figures in the README);
-- no result: LVS, routing, macros, power, drop, clocks, SDC, constraints,
-  exceptions, levels, goals and record.
+  30), slack and slew (figures in the README), and macros, on the slice's
+  LEF obstructions as the trial on route-2 had shown;
+- no result: routing, power, drop, clocks, levels, goals and record.
 
 Flat timing (``make flat-timing``, 11 minutes) read the same run's netlist
 and SPEF of the top with route-1's of the slice: setup -173.3 ps at SS

@@ -19,10 +19,10 @@ slices placed. The slice has had two whole `signoff` runs (route-1), which
 end on the items in `signoff/pending`. The top's whole `signoff` run on
 route-3 passed lock, design, structure, bench, equivalence, coverage,
 gate-level simulation, RTL match, placement, grid, crossings, parasitics,
-corners and DRC, and failed its size and mutant bars, its slack and its
-slew (all listed). It was stopped after three hours, in its timing audits,
-so its LVS, routing, macros, power, drop, clocks, SDC, constraint,
-exception and project checks have no result yet. Flat timing across the
+corners, DRC, LVS, SDC, constraints and exceptions, and failed its size and
+mutant bars, its slack, its slew and the slice's LEF in its macros check
+(all listed). It was stopped after 3 h 36 min, in its power check, so its
+routing, power, drop, clock and project checks have no result yet. Flat timing across the
 hierarchy ran on real inputs for the first time and misses setup and hold. The RTL is frozen at
 commit 59d7026 (the plan, section RTL freeze).
 
@@ -53,7 +53,9 @@ written again on that flow; sign-off output in `build/signoff/rsq_top`).
 | Top hold, sign-off, SS / FF | no negative slack | -74.8 ps (13 endpoints, `fabN_idle` inputs) / -75.6 ps (1,107 endpoints, 17.6 ns in all) | route-3, whole sign-off run | open |
 | Top, shift mode | no negative slack | output setup -3.42 ns from `core_rst_n` through the reset synchronizer's scan bypass to the `fab3_credit` outputs (16 endpoints) | route-3, whole sign-off run | open |
 | Top DRC, sign-off deck | clean | pass, 612 windows of the merged GDS | route-3, whole sign-off run | closed |
-| Top LVS, routing, power, drop, clocks, SDC and exceptions, levels | each passes | not reported: the run was stopped after three hours, in its timing audits | route-3, whole sign-off run | open |
+| Top LVS, SDC, constraints, exceptions | each passes | pass | route-3, whole sign-off run | closed |
+| Top macros | views agree | the slice's LEF differs from the one the top was made with in its obstructions (0.9 um at the south edge); fixed in the views for the next pass | route-3, whole sign-off run | open |
+| Top routing, power, drop, clocks, levels | each passes | not reported: the run was stopped after 3 h 36 min, in its power check | route-3, whole sign-off run | open |
 | Top slew | 320 ps | 498 pins over at SS, 260 at FF, worst 428.5 ps | route-3, whole sign-off run | open |
 | Top setup in the flow (routed, extracted) | no negative slack | -270.0 ps (TNS -2,210 ps), on `scan_out` ports from slice 3; -279.3 ps after the tree | route-3 (top) | open |
 | Top hold in the flow (routed, extracted) | no negative slack | -103.5 ps (TNS -27,122 ps) | route-3 (top) | open |
@@ -104,8 +106,8 @@ Closed:
 Open (each in `signoff/pending` with its figure):
 - the egress rate of the workload, 409.6 against 435 Gb/s;
 - the top's size, 61,783 logic cells against the bar of 57,000;
-- the top's LVS, routing, macro, power, drop, clock, SDC and exception
-  checks, which its stopped run did not reach, and its timing: the flow reads -270.0 ps of setup (the `scan_out` ports of slice 3,
+- the top's routing, power, drop and clock checks, which its stopped run did
+  not reach, the slice LEF that its macros check rejects, and its timing: the flow reads -270.0 ps of setup (the `scan_out` ports of slice 3,
   800 um from their pins) and -103.5 ps of hold on the routed top, and flat
   timing misses setup by 173.3 ps and hold by 75.6 ps;
 - the top's floorplan check, which finds each fabric bus's first pin
@@ -128,11 +130,11 @@ rumur (Debian package `rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, the slice through global placement with the floorplan check, and the early checks of both levels | 19 min 40 s on a clean clone (commit fb0ddcb, machine shared with the top's sign-off DRC) |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the slice through global placement with the floorplan check, and the early checks of both levels | 15 min 17 s on a clean clone (commit e8e58eb, machine shared with the top's sign-off run) |
 | `make test` | the testbench alone | about 4 minutes |
 | `make views-slice` | the slice to GDS and its hand-off views | about 1 h 30 min on 8 threads (route-1), 52 min of it detailed routing |
 | `make gds-top` | the top to GDS | 3 h 16 min as its stages' times add up (route-2's placement on 8 threads, route-3's tree to GDS on 8, with detailed routing on 11 threads taking 1 h 51 min) |
-| `make signoff` | every level to GDS, `signoff` at each level and the own checks | not yet run whole; its flow steps add up to 4 h 45 min (the slice's route-1 stages, whose global route a rebuild repeats but not byte for byte, and the top's route-3), the slice's whole sign-off run took 39 minutes on four cores, and the top's had not ended after three hours on twelve (its DRC alone 75 minutes) |
+| `make signoff` | every level to GDS, `signoff` at each level and the own checks | not yet run whole; its flow steps add up to 4 h 45 min (the slice's route-1 stages, whose global route a rebuild repeats but not byte for byte, and the top's route-3), the slice's whole sign-off run took 39 minutes on four cores, and the top's had not ended after 3 h 36 min on twelve (its DRC alone 75 minutes) |
 | `make reset-xcheck`, `make scan-shift LEVEL=...` | the four-state and scan checks | about 1 to 6 minutes each |
 | `make clock-report LEVEL=... ODB=...`, `make vt-share`, `make flat-timing` | the clock tree, SLVT and flat timing checks | 1, 1 and 11 minutes |
 | `make model` | the protocol models (outside CI) | about 3 minutes |
