@@ -103,7 +103,7 @@ Closed:
 - scan shift through all 23 chains of the routed top;
 - RTL freeze, at commit 59d7026.
 
-Open (each in `signoff/pending` with its figure):
+Open (each failing check in `signoff/pending` with its figure):
 - the egress rate of the workload, 409.6 against 435 Gb/s;
 - the top's size, 61,783 logic cells against the bar of 57,000;
 - the top's routing, power, drop and clock checks, which its stopped run did
