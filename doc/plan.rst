@@ -769,21 +769,34 @@ Clock tree
 ``core_clk`` enters at the north edge. The tree builder's repair of the
 clock port's wire carries it down the spine to the root of the register tree
 near mid-height, and the builder's register tree fans out from there to every
-flop of the level and to the clock gates. At the top, two kinds of sink are
-taken off the clock net before the tree is built and hung on it afterwards,
-because the builder otherwise puts them on a macro tree of their own and
-balances that tree against the registers with chains of delay buffers:
+flop of the level and to the clock gates. At the top, the macros' and the
+slices' clock pins are taken off the clock net before the tree is built and
+hung on it afterwards, because the builder otherwise puts them on a macro
+tree of their own and balances that tree against the registers with chains
+of delay buffers. All of them, and the register leaves, are brought to one
+target, the 75% point of the register leaves' arrivals after the tree:
 
-- The top's FIFO macros hang two levels above their nearest register leaf,
-  so that they are clocked a little early. Their write data comes from the
-  realignment registers, whose gated branch is clocked early too.
 - Each slice's clock pin hangs where the top's tree, plus the slice's own
-  clock tree delay from its timing view (``max_clock_tree_path``, 349 ps at
-  SS for route-1), reaches the mean arrival of the top's register leaves.
-  The tap is chosen by its arrival plus 0.6 ps a micron of trunk, and a
-  BUFx12 trunk buffer is placed every 80 um from the tap to the pin. Left on
-  the macro tree, the slices' delay went into about ten delay buffers ahead of
-  the whole register tree, and the top's flops saw about 1 ns of insertion.
+  clock tree delay from its timing view (``max_clock_tree_path``, 428 ps at
+  SS), reaches the target. Each FIFO macro's pin hangs 60 ps ahead of it, so
+  that the macros' 50 ps of input hold needs few buffers.
+- The tap is chosen among the outputs of the tree's buffers and of the clock
+  port's input buffers by its arrival plus 0.8 ps a micron of trunk, and
+  BUFx12 trunk buffers are placed at the tap and every 80 um on to the pin. The pins
+  are then timed, a late pin gets its tap chosen again with the delay per
+  micron that its trunk showed, and an early one gets BUFx2 delay buffers
+  last.
+- The builder's H-tree reaches the register leaves over branches of unequal
+  depth and load, and they spread over about 170 ps at SS after the tree.
+  The leaves are balanced first, in three rounds with the timer updated
+  between them: an early leaf gets BUFx2 delay buffers ahead of it, and late leaves
+  that share a net higher up and lie in one 40 um square, or a clock gate
+  whose registers are late as a whole, move onto a new BUFx12 driven from
+  that net, at most 150 um away. The last round only adds delay.
+
+The southern two slices sit at the far end of long trunks from the north
+clock pin, and on the flow's estimate they still reach their pins 150 to
+290 ps after their target (run record Top clock balancing).
 
 The slice's own macros stay on the builder's macro tree, which it balances to
 the slice's flops. Hanging them above the register leaves gave the far ones

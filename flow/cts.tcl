@@ -15,38 +15,6 @@ proc output_iterm {inst} {
   return ""
 }
 
-# The net that drives the tree buffer of the given net, the given number of
-# levels up, stopping at the root.
-proc upstream_net {net levels} {
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match clk* [$driver getName]]} {
-      break
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return $net
-}
-
-proc hang_levels {master} {
-  global hung_clock_levels
-  dict for {pattern levels} $hung_clock_levels {
-    if {[string match $pattern $master]} {
-      return $levels
-    }
-  }
-  return ""
-}
-
 # The first net upstream of the tree's buffers and inverters: the clock port's
 # net or a clock gate's output.
 proc clock_root {net} {
@@ -68,15 +36,19 @@ proc clock_root {net} {
   }
 }
 
-# MACRO CLOCK PINS
+# MACRO AND BLOCK CLOCK PINS
 # The tree builder gives macros and blocks a tree of their own, balanced to
 # the flops. Where the level's settings say so, their clock pins are taken off
-# the net here instead and hung on the register tree after, a set number of
-# levels above the leaf nearest to each pin.
+# the net here instead and hung on the register tree after it is balanced:
+# a hard block so that its own tree delay, from its view, brings its flops to
+# the registers' target, and a macro named in early_clock_masters that many
+# ps ahead of the target.
 if {![info exists view_balanced_blocks]} {
   set view_balanced_blocks {}
 }
-set detached {}
+if {![info exists early_clock_masters]} {
+  set early_clock_masters {}
+}
 set balanced {}
 foreach inst [block_insts] {
   set master [$inst getMaster]
@@ -87,17 +59,16 @@ foreach inst [block_insts] {
     if {[[$iterm getMTerm] getName] ni {clk core_clk}} {
       continue
     }
-    set levels [hang_levels [$master getName]]
-    if {$levels ne ""} {
-      lappend detached [list $iterm [$iterm getNet] $levels]
+    if {[dict exists $early_clock_masters [$master getName]]} {
+      lappend balanced [list $iterm [$iterm getNet] [dict get $early_clock_masters [$master getName]]]
       $iterm disconnect
     } elseif {[$master getName] in $view_balanced_blocks} {
-      lappend balanced [list $iterm [$iterm getNet]]
+      lappend balanced [list $iterm [$iterm getNet] ""]
       $iterm disconnect
     }
   }
 }
-puts "macro and block clock pins detached: [llength $detached] hung by level, [llength $balanced] balanced by view"
+puts "macro and block clock pins detached: [llength $balanced]"
 
 # CLOCK TREE
 repair_clock_inverters
@@ -108,53 +79,29 @@ if {[info exists clock_ndr]} {
 clock_tree_synthesis -root_buf [lvt_cell BUFx12] -buf_list [lmap size {BUFx4 BUFx8 BUFx12} {lvt_cell $size}] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$ndr_args
 
-set leaves {}
-foreach buffer [block_insts] {
-  if {![string match clkbuf* [$buffer getName]]} {
-    continue
-  }
-  set driver [output_iterm $buffer]
-  set flops 0
-  foreach load [[$driver getNet] getITerms] {
-    set master [[$load getInst] getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      incr flops
-    }
-  }
-  if {$flops > 0} {
-    lassign [$driver getAvgXY] found x y
-    lappend leaves [list [$driver getNet] [clock_root [$driver getNet]] $x $y]
-  }
-}
-foreach entry $detached {
-  lassign $entry iterm root levels
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf net leaf_root dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$leaf_root eq [$root getName] && $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no register leaf of [$root getName] for [[$iterm getInst] getName]"
-  }
-  set net [upstream_net $best $levels]
-  $iterm connect $net
-  puts [format "%s on %s, %d levels above the leaf %s at %.1f um" [[$iterm getInst] getName] [$net getName] \
-    $levels [$best getName] [microns $best_distance]]
+# LEAF BALANCING
+# Macros, blocks and register leaves are all brought to one arrival, the
+# point of the register leaves' arrivals that the leaf balancing names. The
+# leaves come first: balanced after the trunks, they left the FIFO macros
+# within 20 ps of the realignment registers that write them, and hold repair
+# then took 2,571 of the macros' write data pins.
+source $flow_dir/clock_balance.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {[info exists leaf_balance]} {
+  set register_target [register_target [lindex $leaf_balance 0] [lindex $leaf_balance 3]]
+  puts [format "register target %.1f ps" $register_target]
+  balance_register_leaves {*}$leaf_balance $register_target
+} elseif {[llength $balanced] > 0} {
+  error "blocks balanced by their views need the leaf balancing's target"
 }
 
-# BLOCKS BALANCED BY THEIR VIEWS
+# MACROS AND BLOCKS
 # A hard block's flops sit behind its own tree, whose delay its timing view
-# gives as the clock pin's max_clock_tree_path. The pin is hung on the tree
-# net nearest to it that the clock reaches at the mean arrival of this level's
-# flops less that delay, so that both levels' flops see one clock. Left to the
-# tree builder, the blocks' delay went into a chain of delay buffers ahead of
-# every register leaf.
+# gives as the clock pin's max_clock_tree_path. Its pin is hung where the
+# tree's delay plus the block's own meets the registers' target arrival. Left
+# to the tree builder, the blocks' delay went into a chain of delay buffers
+# ahead of every register leaf.
 proc view_clock_delay {block pin} {
   set file [open [block_view $block lib SS]]
   set text [read $file]
@@ -167,26 +114,21 @@ proc view_clock_delay {block pin} {
   return $delay
 }
 
-proc output_arrival {inst} {
-  set pin [get_pins -quiet [$inst getName]/[[[output_iterm $inst] getMTerm] getName]]
-  if {[llength $pin] != 1} {
-    return ""
-  }
-  return [get_property $pin arrival_max_rise]
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-# A tap far from its block reaches it through a buffer every trunk_step um,
-# placed along the path from the tap's driver to the pin and legalized after.
-set trunk_step 80.0
-set trunk_delay_per_um 0.6
+# A trunk starts with a trunk_buffer at its tap, so that the tree sees one
+# buffer input there, and has another every trunk_step um along the path from
+# the tap to the pin, legalized after. Unbuffered at the tap, the trunks of
+# the macros and slices slowed the tree above them by about 50 ps.
 proc trunk {net from_x from_y to_x to_y name} {
-  global trunk_step
+  global trunk_step trunk_buffer
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [lvt_cell BUFx12]]
+  set master [[ord::get_db] findMaster [lvt_cell $trunk_buffer]]
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set stages [expr {int([microns $length] / $trunk_step)}]
-  regsub -all {[^A-Za-z0-9_]} $name _ name
-  for {set stage 1} {$stage <= $stages} {incr stage} {
+  for {set stage 0} {$stage <= $stages} {incr stage} {
     set along [expr {$length * $stage / ($stages + 1.0)}]
     set rise [expr {abs($to_y - $from_y)}]
     if {$along <= $rise} {
@@ -208,62 +150,118 @@ proc trunk {net from_x from_y to_x to_y name} {
   return $net
 }
 
-if {[llength $balanced] > 0} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+proc remove_trunk {name} {
+  set block [ord::get_db_block]
+  foreach inst [block_insts] {
+    if {[string match clkbuf_trunk_${name}_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match clknet_trunk_${name}_* [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
 }
-set leaf_loads {}
-foreach leaf $leaves {
-  dict set leaf_loads [lindex $leaf 0] [expr {[llength [[lindex $leaf 0] getITerms]] - 1}]
-}
-foreach entry $balanced {
-  lassign $entry iterm root
-  set sum 0.0
-  set flops 0
+
+# Taps: the outputs of the tree's buffers and of the port's input buffers.
+proc clock_taps {root} {
   set taps {}
   foreach buffer [block_insts] {
-    if {![string match clkbuf* [$buffer getName]]} {
+    if {![regexp {^(clkbuf|wire)} [$buffer getName]] || [string match clkbuf_trunk_* [$buffer getName]]} {
       continue
     }
-    set net [[output_iterm $buffer] getNet]
-    if {[clock_root $net] ne [$root getName]} {
+    set output [output_iterm $buffer]
+    if {$output eq "" || [$output getNet] eq "NULL" || [clock_root [$output getNet]] ne $root} {
       continue
     }
-    set arrival [output_arrival $buffer]
-    if {$arrival eq ""} {
-      continue
-    }
-    lassign [[output_iterm $buffer] getAvgXY] found x y
-    lappend taps [list $net $arrival $x $y]
-    if {[dict exists $leaf_loads $net]} {
-      set sum [expr {$sum + [dict get $leaf_loads $net] * $arrival}]
-      incr flops [dict get $leaf_loads $net]
-    }
+    lassign [$output getAvgXY] found x y
+    lappend taps [list [$output getNet] [pin_arrival $output] $x $y]
   }
-  if {$flops == 0} {
-    error "no register leaf of [$root getName] for [[$iterm getInst] getName]"
-  }
-  set block [[[$iterm getInst] getMaster] getName]
-  set delay [view_clock_delay $block [[$iterm getMTerm] getName]]
-  set target [expr {$sum / $flops - $delay}]
-  lassign [$iterm getAvgXY] found x y
+  return $taps
+}
+
+proc best_tap {taps x y target slope} {
+  global trunk_first
   set best ""
   set best_error 1e18
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
     set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-    set error [expr {abs($arrival + $distance * $trunk_delay_per_um - $target)}]
+    set error [expr {abs($arrival + $trunk_first + $distance * $slope - $target)}]
     if {$error < $best_error} {
       set best $tap
       set best_error $error
     }
   }
-  lassign $best net arrival tap_x tap_y
-  set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-  set net [trunk $net $tap_x $tap_y $x $y [[$iterm getInst] getName]]
-  $iterm connect $net
-  puts [format "%s on %s: tap at %.1f ps and %.1f um, target %.1f ps (mean leaf %.1f less the view's %.1f)" \
-    [[$iterm getInst] getName] [$net getName] $arrival $distance $target [expr {$sum / $flops}] $delay]
+  return $best
+}
+
+# Every pin gets its tap and trunk in one pass, with the trunk's delay taken
+# as trunk_first for its first buffer and trunk_slope a micron. The timer is
+# then updated once, and a late pin gets its tap again with the delay per
+# micron that its trunk showed. Early pins get BUFx2 delay buffers last.
+set trunk_slope 0.8
+set trunk_first 30.0
+set trunk_tolerance 15.0
+set plans {}
+set taps [dict create]
+foreach entry $balanced {
+  lassign $entry iterm root early
+  set name [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]
+  if {$early eq ""} {
+    set delay [view_clock_delay [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+  } else {
+    set delay $early
+  }
+  if {![dict exists $taps [$root getName]]} {
+    dict set taps [$root getName] [clock_taps [$root getName]]
+  }
+  dict set plans $name [list $iterm [dict get $taps [$root getName]] [expr {$register_target - $delay}] $trunk_slope]
+}
+set pending [dict keys $plans]
+for {set attempt 1} {$attempt <= 2 && [llength $pending] > 0} {incr attempt} {
+  set built {}
+  foreach name $pending {
+    lassign [dict get $plans $name] iterm candidates target slope
+    lassign [$iterm getAvgXY] found x y
+    lassign [best_tap $candidates $x $y $target $slope] net arrival tap_x tap_y
+    set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    $iterm connect [trunk $net $tap_x $tap_y $x $y $name]
+    lappend built [list $name [$net getName] $arrival $distance]
+  }
+  estimate_parasitics -placement
+  set pending {}
+  foreach entry $built {
+    lassign $entry name tap arrival distance
+    lassign [dict get $plans $name] iterm candidates target slope
+    set reached [pin_arrival $iterm]
+    puts [format "%s, try %d: tap %s at %.1f ps and %.1f um, pin at %.1f ps, target %.1f ps" \
+      [[$iterm getInst] getName] $attempt $tap $arrival $distance $reached $target]
+    if {$reached > $target + $trunk_tolerance && $distance >= 1.0 && $attempt < 2} {
+      dict set plans $name [list $iterm $candidates $target [expr {max(0.3, ($reached - $arrival - $trunk_first) / $distance)}]]
+      $iterm disconnect
+      remove_trunk $name
+      lappend pending $name
+    }
+  }
+}
+set step [balance_step 23.0]
+set delayed {}
+dict for {name plan} $plans {
+  lassign $plan iterm candidates target slope
+  set stages [expr {int(($target - [pin_arrival $iterm]) / $step + 0.3)}]
+  if {$stages > 0} {
+    lassign [$iterm getAvgXY] found x y
+    delay_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $stages [lvt_cell BUFx2] $x $y
+    lappend delayed $name
+  }
+}
+estimate_parasitics -placement
+dict for {name plan} $plans {
+  lassign $plan iterm candidates target slope
+  puts [format "%s: pin at %.1f ps, target %.1f ps%s" [[$iterm getInst] getName] [pin_arrival $iterm] $target \
+    [expr {$name in $delayed ? ", with delay buffers" : ""}]]
 }
 detailed_placement
 

@@ -9,4 +9,4 @@ set route_adjustment 0.25
 # The macros stay on the tree builder's own macro tree, balanced to the flops.
 # Hung above the leaves instead, the far ones got long unbuffered clock wires
 # and up to 615 ps of latency.
-set hung_clock_levels {}
+set early_clock_masters {}

@@ -1,16 +1,26 @@
 # CLOCK TREE AND REPAIR
 set hold_margin_ps 5
 
-# The FIFO macros hang two levels above their nearest register leaf, so that
-# they are clocked a little early and their 50 ps of hold needs few buffers.
-# Their write data comes from the realignment registers, whose gated branch
-# the tree builder clocks about 80 ps ahead of the register leaves at FF.
-# The slices' pins hang where the tree's delay plus the slice's own matches
-# the top's flops. On the tree builder's macro tree, the slices' delay went
-# into delay buffers ahead of the register tree, and the top's flops saw
-# about 1 ns of insertion and 600 ps of skew.
-set hung_clock_levels {fakeram7_64x256 2}
+# The FIFO macros are clocked 60 ps ahead of the top's registers, so that
+# their 50 ps of hold needs few buffers, on a tap and trunk of their own: hung
+# two levels above their nearest register leaf instead, some got a long
+# unbuffered clock wire (400 ps of slew) and hold repair then put up to four
+# HB4 cells on their write data. The slices' pins hang where the tree's delay
+# plus the slice's own meets the top's registers. On the tree builder's macro
+# tree, the slices' delay went into delay buffers ahead of the register tree,
+# and the top's flops saw about 1 ns of insertion and 600 ps of skew.
+set early_clock_masters {fakeram7_64x256 60.0}
 set view_balanced_blocks {rsq_slice}
+
+# The register leaves are balanced to the 75% point of their arrivals, within
+# 8 ps, over three rounds: BUFx2 delay buffers (about 23 ps each at SS), and
+# BUFx12 buffers at most 150 um from the net above for late leaves, a level
+# of the tree taken as 40 ps.
+set leaf_balance {core_clk 3 8.0 0.75 BUFx2_ASAP7_75t_L 23.0 BUFx12_ASAP7_75t_L 40.0 150.0}
+
+# The slices' trunks take BUFx12 every 80 um.
+set trunk_buffer BUFx12
+set trunk_step 80.0
 
 # Each clock gate's branch gets a root net of its own, and the 264 gated
 # branches of the FIFO headers and realignment registers then crowded the

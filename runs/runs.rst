@@ -23,6 +23,19 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - route-4
+     - ``rsq_top``
+     - RTL of commit 59d7026, the floorplan of commit b286c0f, the tree stage
+       with leaf balancing; the slice's views of route-1 written again
+     - global route and repair (not routed)
+     - -201.7 (global route; -278.3 after the tree, both on ``scan_out``
+       ports from slice 3)
+     - -689
+     - -80.9 ps (TNS -26,673 ps), 7,079 hold buffers
+     - 0, 20.2% usage
+     - not run
+     - 64.0% utilization
+     - top clock balancing
    * - route-3
      - ``rsq_top``
      - RTL of commit 59d7026, flow of commit 32cadad, the slice of route-1
