@@ -156,3 +156,60 @@ On the one boundary path compared, slice 3's ``scan_out[12]``, sign-off
 through the slice's views reads -237.9 ps and flat timing -173.3 ps at SS.
 The other boundary paths were not compared; flat timing lists its worst
 twenty in ``build/checks/flat``.
+
+Whole sign-off run of route-3
+-----------------------------
+
+The same database was run again whole, ``signoff run signoff/rsq_top.toml
+-j 11 --record`` (configuration of commit a98c40e), and ended after
+4 h 23 min with SIGNOFF FAIL: every check has a result. Its timing audits
+took about 40 minutes each on a shared machine, and the routing check
+rechecked the spine's strips at a second tile size before passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - lock, design, structure, bench, equiv, coverage, gatesim, rtl,
+       crossings, placement, grid, parasitics, corners, sdc, constrained,
+       exceptions
+     - pass
+     - coverage 99.6% of lines, 99.1% of branches
+   * - routing
+     - pass
+     - 0 opens, shorts or rule violations on 98,489 nets
+   * - drc, lvs
+     - pass
+     - DRC on 612 of 3,060 windows
+   * - power
+     - pass
+     - 354.4 mW at SS on the workload, each slice counted at 62.2 mW
+   * - ir
+     - fail
+     - 13.6% on VDD and 13.3% on VSS against 1.5%, worst at slice 0
+   * - clocks
+     - fail
+     - port skew 129.3 ps at SS against 58.8 (658 of 2,096 port registers);
+       clock slew 120.1 ps at TT against 60 on 13 ``reg_clk`` pins
+   * - slack
+     - open
+     - setup -237.9 ps (``scan_out[12]``) and -104.0 ps (FIFO to port
+       selector) in func at SS; hold -75.6 ps at FF; shift -3.42 ns
+   * - electrical
+     - open
+     - 498 slew pins over 320 ps at SS, worst 428.5 ps
+   * - size, mutants, macros, levels, goals
+     - open
+     - 61,783 cells; 24 of 30 mutants; the slice's LEF obstructions; the
+       slice's run says FAIL; 409.6 Gb/s
+   * - record
+     - not compared
+     - 15 figures of the top written to ``runs/signoff.csv``
+
+The top's drop is new information. Each bump is fed at one 1.6 um point on
+an M9 strap, and the top's own cells drop 10.4% in the north-east corner,
+so the grid above M6 or its feed, and not only the slices' straps, must
+change. Where the drop builds up has not been analysed. The two failures
+are now pending rows with their figures.

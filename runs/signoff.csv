@@ -13,3 +13,18 @@ rsq_slice,setup_slack_ns,0.028098
 rsq_slice,synth_cells,31693
 rsq_slice,timed_endpoints,36838
 rsq_slice,wire_length_um,508154
+rsq_top,bench_bucket_gbps,435.4
+rsq_top,bench_egress_gbps,409.6
+rsq_top,cell_area_um2,13105.5
+rsq_top,core_area_um2,294786
+rsq_top,die_area_um2,299958
+rsq_top,excepted_endpoints,392
+rsq_top,exceptions,16
+rsq_top,hold_slack_ns,-0.075614
+rsq_top,max_delays_ns,1.176
+rsq_top,period_ns,1.176
+rsq_top,power_mw,354.447
+rsq_top,setup_slack_ns,-3.41535
+rsq_top,synth_cells,67398
+rsq_top,timed_endpoints,74560
+rsq_top,wire_length_um,2.24145e+06

@@ -15,16 +15,15 @@ slices stacked along the east edge, drawn here as their blocks. The slice's
 own layout is `runs/rsq_slice_final.png`.
 
 **Status: not signed off.** Both levels are routed to GDS with all four
-slices placed. The slice has had two whole `signoff` runs (route-1), which
-end on the items in `signoff/pending`. The top's whole `signoff` run on
-route-3 passed lock, design, structure, bench, equivalence, coverage,
-gate-level simulation, RTL match, placement, grid, crossings, parasitics,
-corners, DRC, LVS, SDC, constraints and exceptions, and failed its size and
-mutant bars, its slack, its slew and the slice's LEF in its macros check
-(all listed). It was stopped after 3 h 36 min, in its power check, so its
-routing, power, drop, clock and project checks have no result yet. Flat timing across the
-hierarchy ran on real inputs for the first time and misses setup and hold. The RTL is frozen at
-commit 59d7026 (the plan, section RTL freeze).
+slices placed, and `signoff` has been run whole at both levels. The slice's
+run (route-1) ends on the items in `signoff/pending`. The top's whole run on
+route-3 took 4 h 23 min and says SIGNOFF FAIL: it passes its function,
+logic, routing, DRC, LVS, power and constraint checks, has its size,
+mutants, slack, slew, macros, levels and goals open on listed rows, and
+failed on its static drop (13.6% against 1.5%) and its clocks (port skew
+129.3 ps against 58.8 ps), both now listed. The next top (route-4) balances
+its clock leaves after the tree and is built to global route. The RTL is
+frozen at commit 59d7026 (the plan, section RTL freeze).
 
 ## Targets and results
 
@@ -33,13 +32,14 @@ of commit 8bc66ef, whose synthesized slice netlist is byte-identical to that
 of the frozen RTL; sign-off output in `build/signoff/rsq_slice`), unless the
 run column says otherwise. Figures of the top come from run route-3 (RTL of
 commit 59d7026, flow of commit 32cadad, with the slice's views of route-1
-written again on that flow; sign-off output in `build/signoff/rsq_top`).
+written again on that flow; its whole sign-off run with the configuration of
+commit a98c40e, output in `build/signoff/rsq_top`, figures in `runs/signoff.csv`).
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
 | Testbench, 11 runs | all pass | 11 pass | sign-off bench, route-1 | closed |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.6% and 99.1% | run record Mutants and coverage | closed |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 28 and 20; top 24 and 17 | run record Mutants and coverage; CI on commit cc84557 (signoff 1.6d) gave the top 24 of 30 again | slice closed, top open (tool) |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 28 and 20; top 24 and 17 | run record Mutants and coverage; CI on commit cc84557 (signoff 1.6d) and route-3's whole run gave the top 24 of 30 again | slice closed, top open (tool) |
 | Egress rate, slowest port (`egress_gbps`) | 435 Gb/s | 409.6 Gb/s | bench `test=workload` | open |
 | Slice setup, every mode and corner | no negative slack | +28.1 ps | route-1 | met |
 | Slice hold | no negative slack | -75 ps, 10 to 14 of 17,851 endpoints (input ports) | route-1 | open |
@@ -55,7 +55,11 @@ written again on that flow; sign-off output in `build/signoff/rsq_top`).
 | Top DRC, sign-off deck | clean | pass, 612 windows of the merged GDS | route-3, whole sign-off run | closed |
 | Top LVS, SDC, constraints, exceptions | each passes | pass | route-3, whole sign-off run | closed |
 | Top macros | views agree | the slice's LEF differs from the one the top was made with in its obstructions (0.9 um at the south edge); fixed in the views for the next pass | route-3, whole sign-off run | open |
-| Top routing, power, drop, clocks, levels | each passes | not reported: the run was stopped after 3 h 36 min, in its power check | route-3, whole sign-off run | open |
+| Top routing | no open, short or rule violation | pass, 98,489 nets | route-3, whole sign-off run | closed |
+| Top power at the workload | reported | 354.4 mW at SS, each slice at 62.2 mW | route-3, whole sign-off run | reported |
+| Top static IR drop | 1.5% | 13.6% VDD, 13.3% VSS, worst at slice 0; 10.4% at the top's own cells | route-3, whole sign-off run | open |
+| Top clocks (port skew, clock slew) | 58.8 ps, 60 ps | 129.3 ps at SS (658 of 2,096 port registers over); 120.1 ps at TT on 13 `reg_clk` pins | route-3, whole sign-off run | open |
+| Top levels | the slice's own run passes | the slice's run says FAIL | route-3, whole sign-off run | open |
 | Top slew | 320 ps | 498 pins over at SS, 260 at FF, worst 428.5 ps | route-3, whole sign-off run | open |
 | Top setup in the flow (routed, extracted) | no negative slack | -270.0 ps (TNS -2,210 ps), on `scan_out` ports from slice 3; -279.3 ps after the tree | route-3 (top) | open |
 | Top hold in the flow (routed, extracted) | no negative slack | -103.5 ps (TNS -27,122 ps) | route-3 (top) | open |
@@ -64,6 +68,7 @@ written again on that flow; sign-off output in `build/signoff/rsq_top`).
 | Top detailed route | no violation | 0 after 9 iterations (111 min on 11 threads) | route-3 (top) | met |
 | Top clock insertion at the latest register, SS/TT/FF | reported | 516.8 / 385.1 / 311.2 ps | `make clock-report`, route-3 | reported |
 | Top clock skew over the flops, SS/TT/FF | reported | 172.4 / 127.2 / 101.4 ps | `make clock-report`, route-3 | reported |
+| Top register clock arrivals after the tree, 1% to 99% point at SS | reported | 113.0 ps with the leaves balanced (172.6 ps in route-3's tree), 7,079 hold buffers; setup after global route -201.7 ps on slice 3's outputs, whose clock pin is about 285 ps late | route-4 to global route, flow of commit 6529ac3 (run record Top clock balancing) | reported |
 | Top clock-path slew | 320 ps | 62.3 ps worst (SS), 0 tree pins over | `make clock-report`, route-3 | met |
 | Top floorplan check (macros, orientation, channels, pin sides and heights, layers, chains) | every item | 24 of 25; `bus_heights` fails: the first pin of each fabric bus, `fabN_credit[0]`, starts on its FIFO group's top edge and reaches 0.024 um above it | `make check-floorplan-top` on route-3's final database | open |
 | Slice hold buffers | reported | 2,728 | route-1 | reported |
@@ -97,6 +102,8 @@ Closed:
 - the flow from synthesis to GDS, run whole at both levels: the slice
   routes clean and passes DRC and LVS in sign-off, the top (route-3)
   routes with no router violation and has its GDS with the slices merged;
+- whole `signoff` runs at both levels, every miss listed with its figure,
+  the top's passing routing, DRC, LVS, power and constraint checks;
 - the project's own checks (floorplan and scan, scan shift, four-state reset,
   clock tree, SLVT share, flat timing), each with a bad case it rejects;
 - gate-level simulation at both levels from random and all-ones starts;
@@ -106,10 +113,18 @@ Closed:
 Open (each failing check in `signoff/pending` with its figure):
 - the egress rate of the workload, 409.6 against 435 Gb/s;
 - the top's size, 61,783 logic cells against the bar of 57,000;
-- the top's routing, power, drop and clock checks, which its stopped run did
-  not reach, the slice LEF that its macros check rejects, and its timing: the flow reads -270.0 ps of setup (the `scan_out` ports of slice 3,
-  800 um from their pins) and -103.5 ps of hold on the routed top, and flat
-  timing misses setup by 173.3 ps and hold by 75.6 ps;
+- the top's static drop (13.6%) and clocks (port skew, `reg_clk` slew), the
+  slice LEF that its macros check rejects, and its timing: the flow reads
+  -270.0 ps of setup (the `scan_out` ports of slice 3, 800 um from their
+  pins) and -103.5 ps of hold on the routed top, and flat timing misses setup
+  by 173.3 ps and hold by 75.6 ps. In route-4 the leaves are balanced, but
+  slices 2 and 3 still reach their clock pins 150 to 290 ps late on the
+  flow's estimate;
+- the top's shift-mode miss (-3.42 ns), which the reset bypass makes a
+  logic path from `core_rst_n` to the credit outputs: the specification's
+  bound of 1176 ps on a maximum delay less the outputs' 4 ns shift budget
+  can't be met, and the specification gives `core_rst_n` no port budget for
+  an input delay;
 - the top's floorplan check, which finds each fabric bus's first pin
   0.024 um above its FIFO group: the pin placer moves pins to their tracks
   by up to 0.2 um. The floorplan script now keeps pins 1 um inside their
@@ -134,7 +149,7 @@ rumur (Debian package `rumur`).
 | `make test` | the testbench alone | about 4 minutes |
 | `make views-slice` | the slice to GDS and its hand-off views | about 1 h 30 min on 8 threads (route-1), 52 min of it detailed routing |
 | `make gds-top` | the top to GDS | 3 h 16 min as its stages' times add up (route-2's placement on 8 threads, route-3's tree to GDS on 8, with detailed routing on 11 threads taking 1 h 51 min) |
-| `make signoff` | every level to GDS, `signoff` at each level and the own checks | not yet run whole; its flow steps add up to 4 h 45 min (the slice's route-1 stages, whose global route a rebuild repeats but not byte for byte, and the top's route-3), the slice's whole sign-off run took 39 minutes on four cores, and the top's had not ended after 3 h 36 min on twelve (its DRC alone 75 minutes) |
+| `make signoff` | every level to GDS, `signoff` at each level and the own checks | not yet run whole in one go; its flow steps add up to 4 h 45 min (the slice's route-1 stages, whose global route a rebuild repeats but not byte for byte, and the top's route-3), the slice's whole sign-off run took 39 minutes on four cores, and the top's 4 h 23 min on eleven (route-3, this machine shared with route-4's flow) |
 | `make reset-xcheck`, `make scan-shift LEVEL=...` | the four-state and scan checks | about 1 to 6 minutes each |
 | `make clock-report LEVEL=... ODB=...`, `make vt-share`, `make flat-timing` | the clock tree, SLVT and flat timing checks | 1, 1 and 11 minutes |
 | `make model` | the protocol models (outside CI) | about 3 minutes |
