@@ -208,8 +208,14 @@ rechecked the spine's strips at a second tile size before passing.
      - not compared
      - 15 figures of the top written to ``runs/signoff.csv``
 
-The top's drop is new information. Each bump is fed at one 1.6 um point on
-an M9 strap, and the top's own cells drop 10.4% in the north-east corner,
-so the grid above M6 or its feed, and not only the slices' straps, must
-change. Where the drop builds up has not been analysed. The two failures
-are now pending rows with their figures.
+The top's drop is new information. Its voltage file lists each slice's
+supply as one node at the slice's centre, slice 0's 85.7 mV below the
+supply. Away from the slices, west of x = 160 um, the top's own 3.26
+million supply pins sit 5.3% below on average and 7.9% at worst, so the
+grid itself falls short too: each bump is one 1.6 um source point on a
+1.6 um M9 strap, and sign-off takes M7 to M9 at 0.4 ohm a square. No
+layer-by-layer map of the drop has been made. The check also found the
+``reg_clk`` flop pins' clock slew at 120.1 ps at TT, where the project's
+clock report reads at most 18.7 ps from the flow's SPEF; the difference is
+not explained yet. The two failures are now pending rows with their
+figures.
