@@ -216,6 +216,8 @@ grid itself falls short too: each bump is one 1.6 um source point on a
 1.6 um M9 strap, and sign-off takes M7 to M9 at 0.4 ohm a square. No
 layer-by-layer map of the drop has been made. The check also found the
 ``reg_clk`` flop pins' clock slew at 120.1 ps at TT, where the project's
-clock report reads at most 18.7 ps from the flow's SPEF; the difference is
-not explained yet. The two failures are now pending rows with their
+clock report reads at most 18.7 ps from the flow's SPEF. Both give that
+leaf net 5.26 kohm and 22.5 fF, so they differ in how a far load's slew is
+taken; the net itself, a ``reg_clk`` leaf with no leaf buffers, is what
+needs the change. The two failures are now pending rows with their
 figures.

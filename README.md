@@ -69,7 +69,7 @@ commit a98c40e, output in `build/signoff/rsq_top`, figures in `runs/signoff.csv`
 | Top clock insertion at the latest register, SS/TT/FF | reported | 516.8 / 385.1 / 311.2 ps | `make clock-report`, route-3 | reported |
 | Top clock skew over the flops, SS/TT/FF | reported | 172.4 / 127.2 / 101.4 ps | `make clock-report`, route-3 | reported |
 | Top register clock arrivals after the tree, 1% to 99% point at SS | reported | 113.0 ps with the leaves balanced (172.6 ps in route-3's tree), 7,079 hold buffers; setup after global route -201.7 ps on slice 3's outputs, whose clock pin is about 285 ps late | route-4 to global route, flow of commit 6529ac3 (run record Top clock balancing) | reported |
-| Top clock-path slew | 320 ps (SDC), 60 ps (sign-off's clock bar) | 62.3 ps worst (SS), 0 tree pins over the SDC's limit, on the flow's SPEF; sign-off's own extraction reads 120.1 ps at TT on 13 `reg_clk` flop pins, where this check reads at most 18.7 ps, and the difference is not explained | `make clock-report`, route-3; whole sign-off run | open |
+| Top clock-path slew | 320 ps (SDC), 60 ps (sign-off's clock bar) | 62.3 ps worst (SS), 0 tree pins over the SDC's limit, on the flow's SPEF; sign-off's own extraction reads 120.1 ps at TT on 13 `reg_clk` flop pins, where this check reads at most 18.7 ps from the same parasitics of that net (5.26 kohm, 22.5 fF), so they differ in how a far load's slew is taken | `make clock-report`, route-3; whole sign-off run | open |
 | Top floorplan check (macros, orientation, channels, pin sides and heights, layers, chains) | every item | 24 of 25; `bus_heights` fails: the first pin of each fabric bus, `fabN_credit[0]`, starts on its FIFO group's top edge and reaches 0.024 um above it | `make check-floorplan-top` on route-3's final database | open |
 | Slice hold buffers | reported | 2,728 | route-1 | reported |
 | Slice clock insertion, SS/TT/FF | reported | 361.6 / 268.1 / 214.9 ps | `make clock-report`, route-1 | reported |
