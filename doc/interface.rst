@@ -143,7 +143,8 @@ Ports of rsq_top
      - in
      - 1
      -
-     - Test mode: reset synchronizers are bypassed
+     - Test mode: reset synchronizers are bypassed, and the credit outputs
+       are not forced low by a core reset
    * - ``scan_in``
      - in
      - 23

@@ -904,6 +904,16 @@ both synthesized netlists byte-identical. From here on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 Coverage of both levels runs in CI.
 
+Changes after the freeze:
+
+- The credit outputs' reset mask is held open while ``scan_mode`` is high.
+  Reason: the top's whole sign-off run on route-3 reported -3.42 ns of
+  shift-mode output setup from ``core_rst_n`` through the reset
+  synchronizer's scan bypass to ``fabG_credit``, a logic path that the
+  specification's bound on a maximum delay (1176 ps) can't carry beside the
+  outputs' 4 ns shift budget. Functional behaviour (``scan_mode`` low) is
+  unchanged.
+
 Measured figures
 ----------------
 

@@ -149,10 +149,16 @@ module rsq_top
     );
   end
 
-  assign fab0_credit = fab_credit[0] & {4{credit_rst_n[0]}};
-  assign fab1_credit = fab_credit[1] & {4{credit_rst_n[1]}};
-  assign fab2_credit = fab_credit[2] & {4{credit_rst_n[2]}};
-  assign fab3_credit = fab_credit[3] & {4{credit_rst_n[3]}};
+  // In test mode the mask is held open: the synchronizer's bypass would otherwise make a logic
+  // path from the reset pin to the credit outputs, which no shift-mode budget can carry.
+  logic [NUM_GROUPS-1:0] credit_open;
+
+  assign credit_open = credit_rst_n | {NUM_GROUPS{scan_mode}};
+
+  assign fab0_credit = fab_credit[0] & {4{credit_open[0]}};
+  assign fab1_credit = fab_credit[1] & {4{credit_open[1]}};
+  assign fab2_credit = fab_credit[2] & {4{credit_open[2]}};
+  assign fab3_credit = fab_credit[3] & {4{credit_open[3]}};
 
   // SHARED CONTROL
   logic [NUM_LINKS-1:0]            link_enable;
