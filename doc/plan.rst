@@ -826,7 +826,13 @@ Power
 - Slices use M1 rails and M5 and M6 straps, with their supply pins on M6. The
   M5 straps cross the macros' M4 supply stripes.
 - The top adds M7 straps and an M8 and M9 mesh fed from the bump array, and
-  joins each slice's M6 pins from M7.
+  joins each slice's M6 pins from M7. M7 to M9 straps stand every 5.4 um,
+  M8 and M9 2.0 um wide (the kit's widest), and the M6 to M7 cuts at the
+  technology's via pitch of 0.078 um. Slices carry M5 straps every 2.16 um.
+- The bump array is 43.2 um square with 16 um pads, the nets in a
+  checkerboard, generated from the top's database by ``make bumps``; each pad
+  feeds sign-off along every strap of its net under it. ``make check-bumps``
+  fails when the committed sources are not what the database gives.
 - Signals use M1 to M6 in a slice and M1 to M7 at the top.
 - The 2% static IR budget is split between the levels, whose drops add: 0.5%
   within a slice (3.2 mV at 0.63 V) and 1.5% at the top (9.5 mV).

@@ -244,6 +244,32 @@ ci-flow: gpl-slice
 # BUMP SOURCES
 # The sign-off sources of the top's supply, generated from its power grid and
 # committed with the sign-off configuration.
-.PHONY: bumps
+.PHONY: bumps check-bumps check-bumps-selftest
 bumps: floorplan-top
 	@BUMP_ODB=$(TOP)/2_floorplan.odb BUMP_TOML=signoff/rsq_top_bumps.toml $(FLOW_OPENROAD) scripts/bumps.tcl
+
+# The committed sources must be those that the top's database gives: route-3
+# was signed off with sources of an earlier, 92 um shorter outline, which left
+# the north slice with no bump above it.
+BUMP_CHECK_ODB ?= $(TOP)/final.odb
+BUMP_REFERENCE ?= signoff/rsq_top_bumps.toml
+check-bumps:
+	@mkdir -p $(BUILD)/checks
+	@BUMP_ODB=$(BUMP_CHECK_ODB) BUMP_TOML=$(BUILD)/checks/bumps.toml $(FLOW_OPENROAD) scripts/bumps.tcl \
+	  > $(BUILD)/checks/bumps.log 2>&1 || { tail -n 5 $(BUILD)/checks/bumps.log; echo "BUMPS FAIL: the generator stopped"; exit 1; }
+	@if cmp -s $(BUILD)/checks/bumps.toml $(BUMP_REFERENCE); then \
+	  echo "BUMPS PASS: $(BUMP_REFERENCE) is what $(BUMP_CHECK_ODB) gives ($$(tail -n 1 $(BUILD)/checks/bumps.log))"; \
+	else \
+	  diff $(BUILD)/checks/bumps.toml $(BUMP_REFERENCE) | head -n 6; \
+	  echo "BUMPS FAIL: $(BUMP_REFERENCE) differs from what $(BUMP_CHECK_ODB) gives"; exit 1; \
+	fi
+
+# Sources of route-3's sign-off run, made for a shorter outline, must fail.
+check-bumps-selftest:
+	@if $(MAKE) --no-print-directory check-bumps BUMP_REFERENCE=tests/cases/bumps_stale.toml > $(BUILD)/checks/bumps_selftest.log 2>&1; then \
+	  echo "tests/cases/bumps_stale.toml: the check passed a bad case"; exit 1; \
+	elif ! grep -q "BUMPS FAIL: .* differs" $(BUILD)/checks/bumps_selftest.log; then \
+	  tail -n 5 $(BUILD)/checks/bumps_selftest.log; echo "tests/cases/bumps_stale.toml: the check failed without finding the difference"; exit 1; \
+	else \
+	  echo "tests/cases/bumps_stale.toml: rejected, $$(grep -m1 "BUMPS FAIL" $(BUILD)/checks/bumps_selftest.log)"; \
+	fi

@@ -21,6 +21,7 @@ signoff:
 	@date +%s > $(SIGNOFF_OUT)/start
 	$(call signoff_step,flow_slice,$(MAKE) --no-print-directory views-slice)
 	$(call signoff_step,flow_top,$(MAKE) --no-print-directory gds-top)
+	$(call signoff_step,bumps,$(MAKE) --no-print-directory check-bumps)
 	$(call signoff_step,signoff_slice,signoff run signoff/rsq_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rsq_slice,verdict)
 	$(call signoff_step,signoff_top,signoff run signoff/rsq_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rsq_top,verdict)
 	$(call signoff_step,reset_xcheck,$(MAKE) --no-print-directory reset-xcheck)
