@@ -794,9 +794,19 @@ target, the 75% point of the register leaves' arrivals after the tree:
   whose registers are late as a whole, move onto a new BUFx12 driven from
   that net, at most 150 um away. The last round only adds delay.
 
-The southern two slices sit at the far end of long trunks from the north
-clock pin, and on the flow's estimate they still reach their pins 150 to
-290 ps after their target (run record Top clock balancing).
+The southern slices sit at the far end of long trunks from the north clock
+pin: slice 3's pin is 785 um from the root's first buffer, and reached its
+pin 285 ps after its target from the nearest taps (route-4). So, after the
+leaves are balanced, a chain of BUFx12 buffers goes in between the root's
+first buffer and the rest of the tree, long enough to move the registers'
+target by what the farthest slice's trunk from the root needs, at 0.6 ps a
+micron, plus 10 ps. The slices then hang from ahead of the chain or from
+taps inside it; the FIFO macros only from taps behind it. On route-4's
+placement this put the registers' target at 980 ps at SS (12 buffers, 282.5
+ps) and every slice pin within 17 ps of its target (run record Top clock
+balancing). The port budgets count from the registers' mean arrival, so
+the longer insertion costs the ports nothing; the chain is common to every
+register path.
 
 The slice's own macros stay on the builder's macro tree, which it balances to
 the slice's flops. Hanging them above the register leaves gave the far ones

@@ -266,3 +266,14 @@ proc save_layout_image {file} {
     [list save_image -resolution $resolution $file]]
   gui::show [join $commands "\n"] false
 }
+
+# The repairs keep a margin under the slew limit, since routing raises the
+# slews that placement parasitics give.
+proc repair_design_margin {} {
+  global slew_margin_pct
+  if {[info exists slew_margin_pct]} {
+    repair_design -slew_margin $slew_margin_pct
+  } else {
+    repair_design
+  }
+}

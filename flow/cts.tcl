@@ -197,13 +197,125 @@ proc best_tap {taps x y target slope} {
   return $best
 }
 
+# Trunks take trunk_first ps for their first buffer and trunk_slope a
+# micron, until a built trunk shows its own.
+set trunk_slope 0.8
+set trunk_first 30.0
+set trunk_tolerance 15.0
+
+# ROOT LEAD
+# A block whose pin lies far from the root can miss its target from every
+# tap: in route-4, slice 3's pin was reached 285 ps late from the earliest
+# tap, on a trunk of about 0.6 ps a micron. Where a block's target lies
+# before what its trunk from the root's first buffer can give, a chain of
+# buffers is put between that buffer and the rest of the tree, so that the
+# registers, and with them every target, come that much later, while the
+# blocks' trunks still leave from ahead of the chain. The chain's first
+# buffer gives the delay of one, the rest is added by that measure and
+# topped up until the registers' target has moved by the lead.
+set lead_net_name ""
+proc root_lead {root targets slope margin} {
+  global trunk_first
+  set taps [clock_taps $root]
+  set first ""
+  foreach tap $taps {
+    if {$first eq "" || [lindex $tap 1] < [lindex $first 1]} {
+      set first $tap
+    }
+  }
+  lassign $first net arrival tap_x tap_y
+  set lead 0.0
+  foreach entry $targets {
+    lassign $entry iterm target
+    lassign [$iterm getAvgXY] found x y
+    set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set need [expr {$arrival + $trunk_first + $distance * $slope - $target}]
+    puts [format "root lead: %s needs %.1f ps (%.1f um from %s)" [[$iterm getInst] getName] $need $distance [$net getName]]
+    set lead [expr {max($lead, $need)}]
+  }
+  if {$lead <= 0} {
+    return [list $net 0.0]
+  }
+  set lead [expr {$lead + $margin}]
+  return [list $net $lead]
+}
+
+proc insert_root_chain {net lead clock percentile cell} {
+  set before [register_target $clock $percentile]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [[net_driver $net] getAvgXY] found x y
+  set location [list [microns $x] [microns $y]]
+  # insert_buffer may number the names that it is given, so each new buffer
+  # is found as the driver of a pin that it now drives.
+  set probe [lindex $loads 0]
+  set stages 0
+  set moved 0.0
+  set pins $loads
+  # The first buffer shows the delay of one, and the rest of the chain is
+  # added by that measure, then topped up.
+  while {$moved < $lead && $stages < 24} {
+    set count 1
+    if {$stages > 0} {
+      set count [expr {max(1, int(($lead - $moved) / max(5.0, $moved / $stages)))}]
+    }
+    for {set added 0} {$added < $count} {incr added} {
+      incr stages
+      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name clkbuf_lead_$stages -net_name clknet_lead_$stages
+      set iterm [sta::sta_to_db_pin $probe]
+      set buffer [[net_driver [$iterm getNet]] getInst]
+      [$iterm getNet] setSigType CLOCK
+      set input ""
+      foreach pin_iterm [$buffer getITerms] {
+        if {[$pin_iterm isInputSignal]} {
+          set input $pin_iterm
+        }
+      }
+      set probe [get_pins "[$buffer getName]/[[$input getMTerm] getName]"]
+      set pins $probe
+    }
+    estimate_parasitics -placement
+    set moved [expr {[register_target $clock $percentile] - $before}]
+  }
+  puts [format "root lead: %d buffers move the registers by %.1f ps against %.1f ps" $stages $moved $lead]
+  return $moved
+}
+
+if {[info exists root_lead] && [llength $balanced] > 0} {
+  lassign $root_lead lead_slope lead_margin lead_cell
+  set targets {}
+  set lead_root ""
+  foreach entry $balanced {
+    lassign $entry iterm root early
+    if {$early eq ""} {
+      set delay [view_clock_delay [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+      lappend targets [list $iterm [expr {$register_target - $delay}]]
+      set lead_root [$root getName]
+    }
+  }
+  set lead 0.0
+  if {$lead_root ne ""} {
+    lassign [root_lead $lead_root $targets $lead_slope $lead_margin] lead_net lead
+  }
+  if {$lead > 0} {
+    set lead_net_name [$lead_net getName]
+  }
+  if {$lead > 0} {
+    set moved [insert_root_chain $lead_net $lead [lindex $leaf_balance 0] [lindex $leaf_balance 3] [lvt_cell $lead_cell]]
+    set register_target [register_target [lindex $leaf_balance 0] [lindex $leaf_balance 3]]
+    puts [format "register target %.1f ps after the root lead" $register_target]
+  }
+}
+
 # Every pin gets its tap and trunk in one pass, with the trunk's delay taken
 # as trunk_first for its first buffer and trunk_slope a micron. The timer is
 # then updated once, and a late pin gets its tap again with the delay per
 # micron that its trunk showed. Early pins get BUFx2 delay buffers last.
-set trunk_slope 0.8
-set trunk_first 30.0
-set trunk_tolerance 15.0
 set plans {}
 set taps [dict create]
 foreach entry $balanced {
@@ -217,7 +329,20 @@ foreach entry $balanced {
   if {![dict exists $taps [$root getName]]} {
     dict set taps [$root getName] [clock_taps [$root getName]]
   }
-  dict set plans $name [list $iterm [dict get $taps [$root getName]] [expr {$register_target - $delay}] $trunk_slope]
+  set candidates [dict get $taps [$root getName]]
+  # The root and its lead chain serve the blocks. A macro hung there took a
+  # trunk of 812 um in a trial, and delay buffers after it.
+  if {$early ne ""} {
+    set kept {}
+    foreach tap [dict get $taps [$root getName]] {
+      set tap_name [[lindex $tap 0] getName]
+      if {![string match clknet_lead_* $tap_name] && $tap_name ne $lead_net_name} {
+        lappend kept $tap
+      }
+    }
+    set candidates $kept
+  }
+  dict set plans $name [list $iterm $candidates [expr {$register_target - $delay}] $trunk_slope]
 }
 set pending [dict keys $plans]
 for {set attempt 1} {$attempt <= 2 && [llength $pending] > 0} {incr attempt} {

@@ -6,9 +6,12 @@ flow_setup $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_design
+repair_design_margin
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_hold
+set report [open $out/reports/cts_hold_cells.txt w]
+puts $report "delay cells: [hold_delay_cells $report cts]"
+close $report
 detailed_placement
 optimize_mirroring
 check_placement -verbose

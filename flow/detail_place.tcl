@@ -11,7 +11,7 @@ estimate_parasitics -placement
 
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_[vt_suffix [lindex $vt_order 0]]
-repair_design
+repair_design_margin
 detailed_placement
 optimize_mirroring
 
@@ -20,7 +20,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 # Buffers that timing repair sized or moved can leave a slew just over the
 # limit, so the design rules are repaired once more.
-repair_design
+repair_design_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -14,10 +14,16 @@ tee -variable route_log [list global_route -congestion_iterations 100 \
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED PARASITICS
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+# Setup repair keeps the tree stage's hold buffers: allowed to remove them,
+# it took the one on the slice's scan_in[0] path in route-5's first global
+# route, and hold repair then left that path at -57.8 ps.
+repair_design_margin
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
 if {![info exists grt_repair_hold] || $grt_repair_hold} {
   repair_hold
+  set report [open $out/reports/grt_hold_cells.txt w]
+  puts $report "delay cells: [hold_delay_cells $report grt]"
+  close $report
 }
 global_route -start_incremental
 detailed_placement

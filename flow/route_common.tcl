@@ -70,3 +70,62 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
   set_dont_use $hold_cells
 }
+
+proc hold_endpoint_paths {margin} {
+  return [find_timing_paths -path_delay min -slack_max $margin \
+    -group_path_count 100000 -endpoint_path_count 1]
+}
+
+# Hold repair gives up on some endpoints (RSZ-0064): in route-1 of the slice,
+# ten input-port paths into flops on late leaves, down to -64.6 ps after the
+# tree. Each of those gets a delay cell in front of its pin, a round at a
+# time: the larger one where the shortfall is large. An endpoint whose setup
+# slack would fall below the margin with the cell's delay at SS gets none,
+# and is reported. The delays are upper bounds of what one cell added at SS
+# in trials on the routed slice. Returns the number of cells inserted.
+proc hold_delay_cells {report prefix} {
+  global hold_margin_ps setup_margin_ps
+  set eco_hold_cells {HB1xp67_ASAP7_75t_R 40 HB4xp67_ASAP7_75t_R 90}
+  set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+  unset_dont_use $hold_cells
+  set inserted 0
+  set given_up [dict create]
+  for {set round 1} {$round <= 4} {incr round} {
+    # The paths are read out first, since an inserted cell invalidates them.
+    set shortfalls {}
+    foreach path [hold_endpoint_paths $hold_margin_ps] {
+      lappend shortfalls [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set added 0
+    foreach {name hold} $shortfalls {
+      if {[dict exists $given_up $name]} {
+        continue
+      }
+      set shortfall [expr {$hold_margin_ps - $hold}]
+      set setup [get_property [get_pins $name] slack_max]
+      lassign $eco_hold_cells small small_ps large large_ps
+      if {$shortfall > 30 && $setup - $large_ps >= $setup_margin_ps} {
+        set cell $large
+      } elseif {$setup - $small_ps >= $setup_margin_ps} {
+        set cell $small
+      } else {
+        dict set given_up $name [format "hold slack %.1f ps, setup slack %.1f ps" $hold $setup]
+        continue
+      }
+      incr inserted
+      incr added
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -buffer_name ${prefix}_hold_$inserted -net_name ${prefix}_hold_net_$inserted
+    }
+    puts $report [format "round %d: %d delay cells" $round $added]
+    flush $report
+    if {$added == 0} {
+      break
+    }
+  }
+  set_dont_use $hold_cells
+  dict for {name reason} $given_up {
+    puts $report "no delay cell at $name: $reason"
+  }
+  return $inserted
+}

@@ -76,3 +76,6 @@ set spare_module {}
 # PLACEMENT
 set place_density 0.60
 set setup_margin_ps 0
+# Repairs keep slews 15% under the limit: routing raised them past it on
+# 15 pins of the slice (worst 365 ps, route-1) and 498 of the top (route-3).
+set slew_margin_pct 15

@@ -19,6 +19,11 @@ set view_balanced_blocks {rsq_slice}
 set leaf_balance {core_clk 3 8.0 0.75 BUFx2_ASAP7_75t_L 23.0 BUFx12_ASAP7_75t_L 40.0 150.0}
 
 # The slices' trunks take BUFx12 every 80 um.
+# Slice 3's pin lies about 650 um from the root, too far for any tap to reach
+# it by its target. The registers are moved later by a chain of BUFx12 after
+# the root's first buffer, by what the farthest slice's trunk needs at
+# 0.6 ps a micron, plus 10 ps.
+set root_lead {0.6 10.0 BUFx12}
 set trunk_buffer BUFx12
 set trunk_step 80.0
 
