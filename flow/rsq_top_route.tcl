@@ -1,5 +1,15 @@
 # CLOCK TREE AND REPAIR
-set hold_margin_ps 5
+# Route-4 went from -28.1 ps of hold after the tree (TNS -44 ps) to -80.9 ps
+# after global route (TNS -26,673 ps) with the same hold buffers, mostly the
+# fabric input registers, whose clocks the routed estimate makes later. The
+# tree stage therefore repairs to 25 ps.
+set hold_margin_ps 25
+
+# From the tree on, repairs keep slews 25% under the limit: route-3's routed
+# top had 498 pins over 320 ps at SS, the worst 428.5 ps (34% over), on the
+# port selectors' cell_data wires of up to 290 um to the slices, which global
+# route had read under the limit.
+set slew_margin_pct 25
 
 # The FIFO macros are clocked 60 ps ahead of the top's registers, so that
 # their 50 ps of hold needs few buffers, on a tap and trunk of their own: hung
