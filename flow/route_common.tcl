@@ -79,13 +79,17 @@ proc hold_endpoint_paths {margin} {
 # Hold repair gives up on some endpoints (RSZ-0064): in route-1 of the slice,
 # ten input-port paths into flops on late leaves, down to -64.6 ps after the
 # tree. Each of those gets a delay cell in front of its pin, a round at a
-# time: the larger one where the shortfall is large. An endpoint whose setup
-# slack would fall below the margin with the cell's delay at SS gets none,
-# and is reported. The delays are upper bounds of what one cell added at SS
-# in trials on the routed slice. Returns the number of cells inserted.
+# time. An endpoint whose setup slack would fall below the margin with the
+# smallest cell's delay at SS gets none, and is reported. Returns the number
+# of cells inserted.
 proc hold_delay_cells {report prefix} {
   global hold_margin_ps setup_margin_ps
-  set eco_hold_cells {HB1xp67_ASAP7_75t_R 40 HB4xp67_ASAP7_75t_R 90}
+  # Cells by their delay at SS: for the hold cells an upper bound of what one
+  # added in trials on the routed slice, for BUFx2 the most that the leaf
+  # balancing measured (24 ps). The plain buffer serves pins with little
+  # setup slack: at the slice's tree stage in route-5, three scan inputs
+  # short of 3 to 6 ps of hold had under 40 ps of setup slack.
+  set eco_hold_cells {BUFx2_ASAP7_75t_L 24 HB1xp67_ASAP7_75t_R 40 HB4xp67_ASAP7_75t_R 90}
   set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
   unset_dont_use $hold_cells
   set inserted 0
@@ -103,12 +107,19 @@ proc hold_delay_cells {report prefix} {
       }
       set shortfall [expr {$hold_margin_ps - $hold}]
       set setup [get_property [get_pins $name] slack_max]
-      lassign $eco_hold_cells small small_ps large large_ps
-      if {$shortfall > 30 && $setup - $large_ps >= $setup_margin_ps} {
-        set cell $large
-      } elseif {$setup - $small_ps >= $setup_margin_ps} {
-        set cell $small
-      } else {
+      # The smallest cell that covers the shortfall within the setup slack,
+      # else the largest that fits; a later round adds more.
+      set cell ""
+      foreach {candidate delay} $eco_hold_cells {
+        if {$setup - $delay < $setup_margin_ps} {
+          break
+        }
+        set cell $candidate
+        if {$delay >= $shortfall} {
+          break
+        }
+      }
+      if {$cell eq ""} {
         dict set given_up $name [format "hold slack %.1f ps, setup slack %.1f ps" $hold $setup]
         continue
       }
