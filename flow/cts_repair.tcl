@@ -4,6 +4,7 @@ load_design_corners $out/4_cts_tree.odb {SS FF}
 set ::clock_tree_built 1
 flow_setup $::env(SDC_FILE)
 estimate_parasitics -placement
+remeasure_port_budgets
 
 # TIMING REPAIR
 repair_design_margin
@@ -21,5 +22,6 @@ write_stage 4_cts
 
 # REPORTS
 estimate_parasitics -placement
+remeasure_port_budgets
 report_timing_summary 4_cts
 stage_summary 4_cts $out/reports/cts_summary.txt

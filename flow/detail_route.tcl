@@ -16,5 +16,6 @@ write_stage 5_route
 
 # REPORTS
 read_routed_parasitics $out/5_route.spef {ss ff}
+remeasure_port_budgets
 report_timing_summary 5_route
 stage_summary 5_route $out/reports/route_summary.txt

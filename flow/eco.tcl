@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 flow_setup $::env(SDC_FILE)
 set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 read_routed_parasitics $out/5_route.spef {ss ff}
+remeasure_port_budgets
 
 proc slew_violations {} {
   tee -quiet -variable text {report_check_types -max_slew -violators}
@@ -110,6 +111,7 @@ write_stage 5_eco
 
 # REPORTS
 read_routed_parasitics $out/5_eco.spef {ss ff}
+remeasure_port_budgets
 puts $report [eco_figures after]
 close $report
 report_timing_summary 5_eco

@@ -30,6 +30,7 @@ write_verilog $out/final.v
 
 # REPORTS
 read_routed_parasitics $out/final.spef {ss ff}
+remeasure_port_budgets
 report_timing_summary final
 stage_summary final $out/reports/final_summary.txt
 save_layout_image $out/final.png

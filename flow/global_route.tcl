@@ -12,6 +12,7 @@ if {![info exists grt_pin_access] || $grt_pin_access} {
 tee -variable route_log [list global_route -congestion_iterations 100 \
   -congestion_report_file $out/reports/5_grt_congestion.rpt -verbose]
 estimate_parasitics -global_routing
+remeasure_port_budgets
 
 # REPAIR ON ROUTED PARASITICS
 # Setup repair keeps the tree stage's hold buffers: allowed to remove them,
@@ -36,6 +37,7 @@ write_stage 5_grt
 
 # REPORTS
 estimate_parasitics -global_routing
+remeasure_port_budgets
 report_timing_summary 5_grt
 stage_summary 5_grt $out/reports/grt_summary.txt
 report_overflow $route_log $out/reports/grt_summary.txt

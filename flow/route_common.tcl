@@ -22,11 +22,23 @@ proc load_design_corners {odb corners} {
 
 proc flow_setup {sdc} {
   global route_layers clock_layers
+  set ::flow_sdc $sdc
   read_constraints $sdc
   free_test_controls
   set_parasitics_model
   set_flow_dont_use
   set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+}
+
+# The SDC sets its port budgets from the registers' mean clock arrival as it
+# is read (at_mean_arrival), so it is read again once the stage's parasitics
+# are in place. Read only before them, as up to route-5's top, it took the
+# mean with no wire in the tree, and the routed top's 933 worst hold
+# endpoints at global route were fabric inputs timed against that early
+# mean; sign-off reads its SDC with the layout's own parasitics.
+proc remeasure_port_budgets {} {
+  read_constraints $::flow_sdc
+  free_test_controls
 }
 
 proc lvt_cell {name} {
