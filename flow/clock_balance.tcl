@@ -138,6 +138,19 @@ proc move_up {net pins cell max_hang} {
   if {[microns [expr {abs($dx - $x) + abs($dy - $y)}]] > $max_hang} {
     return 0
   }
+  # A net takes at most max_up_loads inputs: in route-5's first global route,
+  # 60 moved leaves had hung their buffers on one BUFx12's net, and those
+  # buffers' inputs saw 379 ps of slew.
+  global max_up_loads
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {[info exists max_up_loads] && $loads >= $max_up_loads} {
+    return 0
+  }
   set block [ord::get_db_block]
   incr balance_count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbalance_up_$balance_count]
