@@ -938,7 +938,8 @@ left open. Cell counts and ``NUM_BUCKETS`` are in the section NUM_BUCKETS,
 and the outlines above. The routed slice has 2,728 hold buffers, an
 insertion delay of 361.6 ps at SS and 214.9 ps at FF, 62.2 mW at the
 workload and a static drop of 0.68% on VDD and 1.03% on VSS, over its 0.5%
-budget. The top has 12,160 hold buffers after its tree. The scan chains are
+budget; route-5, with M5 straps every 2.16 um, drops 0.35% on VDD and 0.30%
+on VSS in sign-off. The top has 12,160 hold buffers after its tree. The scan chains are
 four of 2,064 or 2,065 flops in each slice, six of 2,351 or 2,352 on the
 top's ``core_clk`` and one of 120 on ``reg_clk``. ``egress_gbps`` is 409.6
 against 435. Still to be measured: the top's routed figures and its IR drop.

@@ -23,6 +23,35 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - route-5
+     - ``rsq_top``
+     - RTL of commit 2f03147, flow of commit bbe7836 (grid of the run record
+       Supply grids, root lead, 25 ps hold margin at the tree, budgets read
+       again after parasitics), the route-5 slice's views
+     - global route and repair; detailed route stopped before it ended
+     - -80.6 (global route; -100.4 after the tree), input ports into the
+       slices
+     - -581
+     - -28.7 ps (TNS -2,589 ps), 17,033 hold buffers and 3,699 delay cells
+     - 0, 20.6% usage
+     - not run
+     - 64.5% utilization
+     - route-5
+   * - route-5
+     - ``rsq_slice``
+     - frozen RTL, flow of commit 0e5aeed (M5 straps every 2.16 um, delay
+       cells after hold repair, setup repair keeping hold buffers)
+     - GDS and views, whole sign-off run (SIGNOFF FAIL on a stale pending
+       row alone: the drop passes at 0.35%; open slack, clocks, slew and
+       the rate goal); detailed route 0 violations, 65 minutes on 8 threads
+     - +26.3 (routed, flow's SPEF); +31.7 sign-off
+     - 0
+     - -14.1 ps in the flow, -9.3 ps sign-off (4 to 10 input-port
+       endpoints), 2,849 hold buffers
+     - 0, 27.9% usage
+     - 0 router markers; sign-off DRC passes
+     - 55.0% utilization
+     - route-5
    * - route-4
      - ``rsq_top``
      - RTL of commit 59d7026, the floorplan of commit b286c0f, the tree stage

@@ -1,18 +1,18 @@
 name,figure,value
 rsq_slice,bench_bucket_gbps,435.4
 rsq_slice,bench_egress_gbps,409.6
-rsq_slice,cell_area_um2,6229.9
+rsq_slice,cell_area_um2,6256.37
 rsq_slice,core_area_um2,36673.4
 rsq_slice,die_area_um2,37507.7
 rsq_slice,excepted_endpoints,0
 rsq_slice,exceptions,2
-rsq_slice,hold_slack_ns,-0.075182
+rsq_slice,hold_slack_ns,-0.009252
 rsq_slice,period_ns,1.176
-rsq_slice,power_mw,62.1923
-rsq_slice,setup_slack_ns,0.028098
+rsq_slice,power_mw,62.4349
+rsq_slice,setup_slack_ns,0.031689
 rsq_slice,synth_cells,31693
 rsq_slice,timed_endpoints,36838
-rsq_slice,wire_length_um,508154
+rsq_slice,wire_length_um,522285
 rsq_top,bench_bucket_gbps,435.4
 rsq_top,bench_egress_gbps,409.6
 rsq_top,cell_area_um2,13105.5

@@ -128,9 +128,23 @@ with the leaves balanced first. Unbuffered at their taps, the trunks loaded
 the upper tree and made the registers 50 ps later than the target they had
 just been balanced to.
 
+Root lead (commit ec54f05), on route-4's placement with the tree stage run
+alone: after the leaves are balanced, the flow estimates each slice's
+arrival from the root's first buffer (31.4 ps) at 0.6 ps a micron of trunk
+plus 30 ps for its first buffer. Slice 3, 785 um away, needed 270.9 ps more
+than its target allowed, slice 2 144.4 ps, slice 1 17.9 ps. A chain of 12
+BUFx12 after the root's first buffer moved the registers' target by 282.5 ps,
+to 980.0 ps, and the slices' pins then came to 566.5, 561.6, 549.4 and 559.8
+ps against their target of 551.9 ps (slice 3 on a trunk from the root, the
+others from taps in the chain or the tree, three with delay buffers). The
+register arrivals' 1% to 99% spread was 109.8 ps (951.7 to 1,113.7 ps in
+all), the FIFO macros' pins 906 to 948 ps against their 920 ps. In a first
+trial one FIFO macro took a tap in the chain, 812 um away; the macros now
+take taps behind the chain only.
+
 Left open:
 
-- Slices 2 and 3 still reach their pins 146 and 285 ps after their target
+- Before the root lead, slices 2 and 3 still reached their pins 146 and 285 ps after their target
   (267 ps, the registers' 695 ps less the slice's own 428 ps). The nearest
   taps to them are already at 375 ps or later, and a BUFx12 trunk costs
   about 0.6 ps a micron on the flow's M5 estimate. Bigger trunk buffers
@@ -144,4 +158,5 @@ Left open:
   moves are now grouped by 40 um square.
 - About 2,000 ``in_data`` hold endpoints remain: the input delay counts from
   the mean port register, and these registers are clocked after it at FF.
-- Nothing of this has been routed, extracted or judged by ``signoff``.
+- Route-5 took the root lead to global route (run record Route-5); nothing of
+  this has been routed, extracted or judged by ``signoff``.

@@ -12,43 +12,48 @@ hardened slice partition (`rsq_slice`, 13 SRAM macros each) and a shared top
 The top routed and filled in run route-3 (run record Routed parasitics): the
 16 FIFO macros in the west column, the spine logic beside them, and the four
 slices stacked along the east edge, drawn here as their blocks. The slice's
-own layout is `runs/rsq_slice_final.png`.
+own layout (route-5) is `runs/rsq_slice_final.png`.
 
-**Status: not signed off.** Both levels are routed to GDS with all four
-slices placed, and `signoff` has been run whole at both levels. The slice's
-run (route-1) ends on the items in `signoff/pending`. The top's whole run on
-route-3 took 4 h 23 min and says SIGNOFF FAIL: it passes its function,
-logic, routing, DRC, LVS, power and constraint checks, has its size,
-mutants, slack, slew, macros, levels and goals open on listed rows, and
-failed on its static drop (13.6% against 1.5%) and its clocks (port skew
-129.3 ps against 58.8 ps), both now listed. The next top (route-4) balances
-its clock leaves after the tree and is built to global route. The RTL is
-frozen at commit 59d7026 (the plan, section RTL freeze).
+**Status: not signed off.** Both levels have been routed to GDS with all
+four slices placed, and `signoff` has been run whole at both levels. Run
+route-5 rebuilt both levels on new supply grids, a clock tree that leads the
+top's registers so that the far slices meet their target, and hold and slew
+repair that holds through routing. The slice (route-5) passes every sign-off
+check but four, each listed in `signoff/pending` with its figure: hold
+(-9.3 ps on at most 10 of 17,851 endpoints, all from input ports), one pin's
+slew (326.5 ps against 320), one clock pin's slew (80.4 ps at TT against 60)
+and the egress rate goal; its static drop now passes (0.35% against 0.5%).
+The top of route-5 reached global route (setup -80.6 ps, hold -28.7 ps on
+the flow's estimate, no overflow); its detailed routing was stopped before it
+ended, so the top's last sign-off run is still route-3's (SIGNOFF
+FAIL, 4 h 23 min: drop, clocks, and listed misses). The RTL is frozen at
+commit 59d7026, with one change since, for a shift-mode report (the plan,
+section RTL freeze).
 
 ## Targets and results
 
-Figures of the slice come from run route-1 (flow of commit b36d984 on the RTL
-of commit 8bc66ef, whose synthesized slice netlist is byte-identical to that
-of the frozen RTL; sign-off output in `build/signoff/rsq_slice`), unless the
-run column says otherwise. Figures of the top come from run route-3 (RTL of
+Figures of the slice come from run route-5 (flow of commit 0e5aeed on the
+frozen RTL; its whole sign-off run with `--record`, output in
+`build/signoff/rsq_slice`, figures in `runs/signoff.csv`; run record
+Route-5), unless the run column says otherwise. Figures of the top come from run route-3 (RTL of
 commit 59d7026, flow of commit 32cadad, with the slice's views of route-1
 written again on that flow; its whole sign-off run with the configuration of
 commit a98c40e, output in `build/signoff/rsq_top`, figures in `runs/signoff.csv`).
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench, 11 runs | all pass | 11 pass | sign-off bench, route-1 | closed |
+| Testbench, 11 runs | all pass | 11 pass | sign-off bench, route-5's whole run (14 of 14 items) | closed |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.6% and 99.1% | run record Mutants and coverage | closed |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 28 and 20; top 24 and 17 | run record Mutants and coverage; CI on commit cc84557 (signoff 1.6d) and route-3's whole run gave the top 24 of 30 again | slice closed, top open (tool) |
 | Egress rate, slowest port (`egress_gbps`) | 435 Gb/s | 409.6 Gb/s | bench `test=workload` | open |
-| Slice setup, every mode and corner | no negative slack | +28.1 ps | route-1 | met |
-| Slice hold | no negative slack | -75 ps, 10 to 14 of 17,851 endpoints (input ports) | route-1 | open |
-| Slice slew | 320 ps | 15 pins over, worst 365 ps | route-1 | open |
-| Slice port skew | within the limit | 1 of 1,127 port registers over (68 against 58.8 ps) | route-1 | open |
-| Slice static IR drop | 0.5% | 0.68% VDD, 1.03% VSS | route-1 | open |
-| Slice DRC, LVS, routing, equivalence, crossings | clean | clean | route-1 | closed |
-| Slice power at the workload | reported | 62.2 mW | route-1 | reported |
-| Gate-level simulation | every run passes | slice: all 88 runs pass (synthesized and route-1 netlists, three random starts and all ones); top: 22 of 22 items pass | slice: `signoff run --only gatesim` on route-1 with the bench of commit 59d7026; top: whole run on route-3 | closed |
+| Slice setup, every mode and corner | no negative slack | +31.7 ps | route-5 | met |
+| Slice hold | no negative slack | -9.3 ps at FF, 4 to 10 of 17,851 endpoints, all from input ports (scan chain heads and three `cell_data` bits); -75 ps in route-1 | route-5 | open |
+| Slice slew | 320 ps | 1 pin over, 326.5 ps (15 pins, worst 365 ps, in route-1) | route-5 | open |
+| Slice clocks (port skew, clock slew) | 58.8 ps, 60 ps | port skew passes (1 register over in route-1); clock slew 80.4 ps at TT on 1 of 8,259 clock pins | route-5 | open |
+| Slice static IR drop | 0.5% | 0.35% VDD, 0.30% VSS (0.68% and 1.03% in route-1) | route-5 | met |
+| Slice DRC, LVS, routing, equivalence, crossings, macros, grid | clean | clean | route-5 | closed |
+| Slice power at the workload | reported | 62.4 mW | route-5 | reported |
+| Gate-level simulation | every run passes | slice: all 88 runs pass (synthesized and route-1 netlists, three random starts and all ones), and 22 of 22 items in route-5's whole run; top: 22 of 22 items pass | slice: `signoff run --only gatesim` on route-1 with the bench of commit 59d7026; top: whole run on route-3 | closed |
 | Top setup, sign-off, func SS | no negative slack | -104.0 ps, 74 of 35,141 endpoints (FIFO `first_out` into the port selectors' `cell_data`); output setup -237.9 ps on `scan_out[12]` | route-3, whole sign-off run | open |
 | Top hold, sign-off, SS / FF | no negative slack | -74.8 ps (13 endpoints, `fabN_idle` inputs) / -75.6 ps (1,107 endpoints, 17.6 ns in all) | route-3, whole sign-off run | open |
 | Top, shift mode | no negative slack | output setup -3.42 ns from `core_rst_n` through the reset synchronizer's scan bypass to the `fab3_credit` outputs (16 endpoints) | route-3, whole sign-off run | open |
@@ -57,7 +62,7 @@ commit a98c40e, output in `build/signoff/rsq_top`, figures in `runs/signoff.csv`
 | Top macros | views agree | the slice's LEF differs from the one the top was made with in its obstructions (0.9 um at the south edge); fixed in the views for the next pass | route-3, whole sign-off run | open |
 | Top routing | no open, short or rule violation | pass, 98,489 nets | route-3, whole sign-off run | closed |
 | Top power at the workload | reported | 354.4 mW at SS, each slice at 62.2 mW | route-3, whole sign-off run | reported |
-| Top static IR drop | 1.5% | 13.6% VDD, 13.3% VSS, worst at slice 0; 10.4% at the top's own cells | route-3, whole sign-off run | open |
+| Top static IR drop | 1.5% | 13.6% VDD, 13.3% VSS, worst at slice 0; 10.4% at the top's own cells. Sign-off's bump sources then were for an outline 92 um shorter; with sources for the whole outline and route-5's grid rebuilt on route-3's database, the same solver reads 1.20% (not a sign-off figure) | route-3, whole sign-off run; run record Supply grids | open |
 | Top clocks (port skew, clock slew) | 58.8 ps, 60 ps | 129.3 ps at SS (658 of 2,096 port registers over); 120.1 ps at TT on 13 `reg_clk` pins | route-3, whole sign-off run | open |
 | Top levels | the slice's own run passes | the slice's run says FAIL | route-3, whole sign-off run | open |
 | Top slew | 320 ps | 498 pins over at SS, 260 at FF, worst 428.5 ps | route-3, whole sign-off run | open |
@@ -69,19 +74,21 @@ commit a98c40e, output in `build/signoff/rsq_top`, figures in `runs/signoff.csv`
 | Top clock insertion at the latest register, SS/TT/FF | reported | 516.8 / 385.1 / 311.2 ps | `make clock-report`, route-3 | reported |
 | Top clock skew over the flops, SS/TT/FF | reported | 172.4 / 127.2 / 101.4 ps | `make clock-report`, route-3 | reported |
 | Top register clock arrivals after the tree, 1% to 99% point at SS | reported | 113.0 ps with the leaves balanced (172.6 ps in route-3's tree), 7,079 hold buffers; setup after global route -201.7 ps on slice 3's outputs, whose clock pin is about 285 ps late | route-4 to global route, flow of commit 6529ac3 (run record Top clock balancing) | reported |
+| Top slice clock pins against their target, after the tree | reported | 570.1 / 562.0 / 554.7 / 559.9 ps against 562.8 ps, behind 13 buffers of root lead (registers' target 1,003.4 ps at SS) | route-5 (run record Route-5) | reported |
+| Top timing after global route (flow's estimate) | no negative slack | setup -80.6 ps (TNS -581 ps, input ports into slices), hold -28.7 ps (TNS -2,589 ps); 17,033 hold buffers and 3,699 delay cells; no slew violation; no overflow | route-5, not routed | open |
 | Top clock-path slew | 320 ps (SDC), 60 ps (sign-off's clock bar) | 62.3 ps worst (SS), 0 tree pins over the SDC's limit, on the flow's SPEF; sign-off's own extraction reads 120.1 ps at TT on 13 `reg_clk` flop pins, where this check reads at most 18.7 ps from the same parasitics of that net (5.26 kohm, 22.5 fF), so they differ in how a far load's slew is taken | `make clock-report`, route-3; whole sign-off run | open |
 | Top floorplan check (macros, orientation, channels, pin sides and heights, layers, chains) | every item | 24 of 25; `bus_heights` fails: the first pin of each fabric bus, `fabN_credit[0]`, starts on its FIFO group's top edge and reaches 0.024 um above it | `make check-floorplan-top` on route-3's final database | open |
-| Slice hold buffers | reported | 2,728 | route-1 | reported |
-| Slice clock insertion, SS/TT/FF | reported | 361.6 / 268.1 / 214.9 ps | `make clock-report`, route-1 | reported |
-| Slice clock skew over the flops, SS/TT/FF | reported | 191.0 / 142.4 / 114.9 ps | `make clock-report`, route-1 | reported |
-| Clock-path slew | 320 ps | 41.9 ps worst (TT) | `make clock-report`, route-1 | met |
+| Slice hold buffers | reported | 2,849 (2,728 in route-1) | route-5 | reported |
+| Slice clock insertion, SS/TT/FF | reported | 361.6 / 268.1 / 214.9 ps (the same figures as route-1) | `make clock-report`, route-5 | reported |
+| Slice clock skew over the flops, SS/TT/FF | reported | 191.0 / 142.4 / 114.9 ps | `make clock-report`, route-5 | reported |
+| Clock-path slew | 320 ps | 41.9 ps worst (TT) | `make clock-report`, route-5 | met |
 | Slice cells (plan estimate) | about 23,000 | 29,754 logic, 31,693 with buffers | synthesis | over, see the plan, section NUM_BUCKETS |
 | Top cells (sign-off bar 57,000 logic) | about 19,000 planned | 61,783 logic | synthesis of commit 59d7026 | open |
-| Slice utilization | 52% | 52.6% after scan and taps, 54.9% routed | route-1 | met |
+| Slice utilization | 52% | 52.6% after scan and taps, 55.0% routed | route-5 | met |
 | Channels between slices | at most 12 um | 2.15 um | `make check-floorplan-top`, route-3 | met |
 | SLVT share | at most 28% | slice 7.3%, top 8.4%, all 7.7% | `make vt-share`, route-1 and route-3 | met |
 | Top outline | about 2.5:1 | 353.81 x 847.80 um (2.40:1), the header strip widened after cts-1 | route-2 and route-3 (top) | met |
-| Scan shift, every chain | shifts clean | slice 4 chains (route-1), top 23 chains on its routed database (route-3, 512 s) | `make scan-shift` | closed |
+| Scan shift, every chain | shifts clean | slice 4 chains (route-5, 59 s), top 23 chains on its routed database (route-3, 512 s) | `make scan-shift` | closed |
 | Four-state reset check | no unknown control output | pass at both levels | `make reset-xcheck` | closed |
 | Flat timing across the hierarchy, setup (func SS/TT/FF) | no negative slack | -173.3 / -59.3 / +9.8 ps; worst path slice 3's last scan flop to `scan_out[12]`, then the top's `cell_data` registers into slice 0's `beat_data` (-157.8 ps at SS) | `make flat-timing` on the sign-off outputs of route-1 (slice) and route-3 (top) | open |
 | Flat timing across the hierarchy, hold (func SS/TT/FF) | no negative slack | -22.3 / -55.7 / -75.6 ps (TNS at FF -14,281 ps); across the slice boundary the worst is -10.0 ps (`egr3_ready` into slice 3) at SS | as above | open |
@@ -100,8 +107,9 @@ Closed:
 - a testbench of eleven runs with a reference model, all passing, with
   coverage over 99% and mutants of both levels in CI;
 - the flow from synthesis to GDS, run whole at both levels: the slice
-  routes clean and passes DRC and LVS in sign-off, the top (route-3)
-  routes with no router violation and has its GDS with the slices merged;
+  routes clean and passes DRC, LVS and its static drop in sign-off
+  (route-5), the top (route-3) routes with no router violation and has its
+  GDS with the slices merged;
 - whole `signoff` runs at both levels, every miss listed with its figure,
   the top's passing routing, DRC, LVS, power and constraint checks;
 - the project's own checks (floorplan and scan, scan shift, four-state reset,
@@ -113,27 +121,24 @@ Closed:
 Open (each failing check in `signoff/pending` with its figure):
 - the egress rate of the workload, 409.6 against 435 Gb/s;
 - the top's size, 61,783 logic cells against the bar of 57,000;
-- the top's static drop (13.6%) and clocks (port skew, `reg_clk` slew), the
-  slice LEF that its macros check rejects, and its timing: the flow reads
-  -270.0 ps of setup (the `scan_out` ports of slice 3, 800 um from their
-  pins) and -103.5 ps of hold on the routed top, and flat timing misses setup
-  by 173.3 ps and hold by 75.6 ps. In route-4 the leaves are balanced, but
-  slices 2 and 3 still reach their clock pins 150 to 290 ps late on the
-  flow's estimate;
-- the top's shift-mode miss (-3.42 ns), which the reset bypass makes a
-  logic path from `core_rst_n` to the credit outputs: the specification's
-  bound of 1176 ps on a maximum delay less the outputs' 4 ns shift budget
-  can't be met, and the specification gives `core_rst_n` no port budget for
-  an input delay;
-- the top's floorplan check, which finds each fabric bus's first pin
-  0.024 um above its FIFO group: the pin placer moves pins to their tracks
-  by up to 0.2 um. The floorplan script now keeps pins 1 um inside their
-  spans, and a trial floorplan of the top passes the check; the routed top
-  has not been rebuilt on it;
-- the slice's last hold, slew, port-skew and IR misses: the routed ECO
-  stage now repairs all but three scan inputs in trials, and its detailed
-  route has not been run to the end;
-- the top's mutant bar (six survivors, three of whose proofs time out).
+- the routed top of route-5: its detailed routing, the routed ECO for the
+  hold that global route leaves (-28.7 ps), and a whole sign-off run on it.
+  Until then the top's listed misses are route-3's: drop, clocks, slack,
+  slew, the slice LEF in its macros check, flat timing (setup -173.3 ps,
+  hold -75.6 ps) and the shift-mode miss, whose RTL cause (the reset bypass
+  into the credit outputs) commit 2f03147 removes;
+- the budgets between the levels on the slices' inputs: at route-5's global
+  route the top's wire from the north scan pins to slice 3 and the
+  `egrP_ready` inputs miss setup by up to 80.6 ps against what the slice's
+  constraints leave them, and the slice's own scan inputs keep too little of
+  the period in func mode (its listed hold misses);
+- the slice's last hold (-9.3 ps), slew (one pin) and clock slew (one pin)
+  misses; commit 5bb026a, which reads the constraints again after each
+  stage's parasitics, has not been run on the slice;
+- the top's floorplan check (`bus_heights`), fixed in the floorplan script
+  and to be judged on the next routed top;
+- the top's mutant bar (six survivors, three of whose proofs time out);
+- `make signoff` whole in one go.
 
 ## Use
 
@@ -147,11 +152,12 @@ rumur (Debian package `rumur`).
 |---|---|---|
 | `make ci` | the test command: bench, coverage and mutants at both levels, the slice through global placement with the floorplan check, and the early checks of both levels | 15 min 17 s on a clean clone (commit e8e58eb, machine shared with the top's sign-off run) |
 | `make test` | the testbench alone | about 4 minutes |
-| `make views-slice` | the slice to GDS and its hand-off views | about 1 h 30 min on 8 threads (route-1), 52 min of it detailed routing |
+| `make views-slice` | the slice to GDS and its hand-off views | 1 h 41 min on 8 threads (route-5, the machine shared with the top's placement), 65 min of it detailed routing |
 | `make gds-top` | the top to GDS | 3 h 16 min as its stages' times add up (route-2's placement on 8 threads, route-3's tree to GDS on 8, with detailed routing on 11 threads taking 1 h 51 min) |
-| `make signoff` | every level to GDS, `signoff` at each level and the own checks | not yet run whole in one go; its flow steps add up to 4 h 45 min (the slice's route-1 stages, whose global route a rebuild repeats but not byte for byte, and the top's route-3), the slice's whole sign-off run took 39 minutes on four cores, and the top's 4 h 23 min on eleven (route-3, this machine shared with route-4's flow) |
+| `make signoff` | every level to GDS, `signoff` at each level and the own checks (with `make check-bumps`) | not yet run whole in one go; the slice's flow took 1 h 41 min and its whole sign-off run 43 minutes on four cores (route-5), the top's flow steps add up to about 3 h 30 min (route-3's routing, route-5's placement and tree) and its whole sign-off run took 4 h 23 min on eleven cores (route-3) |
 | `make reset-xcheck`, `make scan-shift LEVEL=...` | the four-state and scan checks | about 1 to 6 minutes each |
 | `make clock-report LEVEL=... ODB=...`, `make vt-share`, `make flat-timing` | the clock tree, SLVT and flat timing checks | 1, 1 and 11 minutes |
+| `make bumps`, `make check-bumps` | write the top's bump sources for sign-off from its floorplan; check that the committed ones are what its final database gives (`make check-bumps-selftest` rejects the stale sources of route-3) | about 1 minute each |
 | `make model` | the protocol models (outside CI) | about 3 minutes |
 
 `build/` holds every output and is never committed.
