@@ -144,8 +144,10 @@ moved leaves on one BUFx12's net. With at most 12 inputs a net, the global
 route above has none. That first global route also read -103.3 ps of setup
 and -38.8 ps of hold.
 
-Detailed routing started on 14 threads and was stopped before it ended
-(route-3's took 111 minutes on 11 threads); the top of route-5 is not
+Detailed routing started on 14 threads (route-3's took 111 minutes on 11
+threads); its first iteration left 47,053 violations in 22 minutes,
+against route-3's 46,316, so the denser M7 straps did not crowd the router
+there. It was stopped before it ended; the top of route-5 is not
 routed, and nothing of it has been judged by ``signoff``. The top's last
 sign-off run is route-3's.
 
