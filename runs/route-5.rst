@@ -144,12 +144,17 @@ moved leaves on one BUFx12's net. With at most 12 inputs a net, the global
 route above has none. That first global route also read -103.3 ps of setup
 and -38.8 ps of hold.
 
-Detailed routing started on 14 threads (route-3's took 111 minutes on 11
-threads); its first iteration left 47,053 violations in 22 minutes,
-against route-3's 46,316, so the denser M7 straps did not crowd the router
-there. It was stopped before it ended; the top of route-5 is not
-routed, and nothing of it has been judged by ``signoff``. The top's last
-sign-off run is route-3's.
+Detailed routing on 14 threads ended with 0 violations after 5,086 s
+(route-3's took 111 minutes on 11 threads); its first iteration left 47,053
+violations, against route-3's 46,316, so the denser M7 straps did not crowd
+the router. On the flow's routed SPEF at SS the top reads setup -222.1 ps
+(TNS -29,723 ps) and hold -78.7 ps (TNS -17,837 ps), far worse than global
+route had estimated, and slews up to 497 ps (limit 320 ps) on long nets
+such as the port selectors' outputs, which global route had read under the
+limit with the 25% margin: the routed long wires are much slower than the
+estimate. The final stage (fill, GDS) was not run, and nothing of the
+routed top has been judged by ``signoff``; the top's last sign-off run is
+route-3's.
 
 Left open:
 
@@ -158,7 +163,10 @@ Left open:
   the 480 ps that the slice's constraints leave it, and ``egrP_ready``
   reaches the slices late for their budget. The budgets between the levels
   need to be set again from these routes.
-- Hold at global route, -28.7 ps (TNS -2,589 ps), goes to the routed ECO.
+- Hold at global route, -28.7 ps (TNS -2,589 ps), and -78.7 ps routed, go
+  to the routed ECO.
+- The routed slews (up to 497 ps) and setup (-222.1 ps): which layers the
+  long nets took, against the global router's estimate, is not yet read.
 - The slice's own constraints give the scan inputs 950 ps of the period in
   func mode, which leaves its chain heads a window of a few picoseconds
   between hold and setup (the slice's listed hold misses).

@@ -28,13 +28,15 @@ the command's record check holds later whole runs to it.
      - RTL of commit 2f03147, flow of commit bbe7836 (grid of the run record
        Supply grids, root lead, 25 ps hold margin at the tree, budgets read
        again after parasitics), the route-5 slice's views
-     - global route and repair; detailed route stopped before it ended
-     - -80.6 (global route; -100.4 after the tree), input ports into the
-       slices
-     - -581
-     - -28.7 ps (TNS -2,589 ps), 17,033 hold buffers and 3,699 delay cells
+     - detailed route, 0 violations after 85 minutes on 14 threads; final
+       stage not run
+     - -222.1 (routed, flow's SPEF; -80.6 after global route, -100.4 after
+       the tree, input ports into the slices)
+     - -29,723
+     - -78.7 ps (TNS -17,837 ps; -28.7 ps after global route), 17,033 hold
+       buffers and 3,699 delay cells
      - 0, 20.6% usage
-     - not run
+     - 0 router markers
      - 64.5% utilization
      - route-5
    * - route-5

@@ -23,9 +23,10 @@ check but four, each listed in `signoff/pending` with its figure: hold
 (-9.3 ps on at most 10 of 17,851 endpoints, all from input ports), one pin's
 slew (326.5 ps against 320), one clock pin's slew (80.4 ps at TT against 60)
 and the egress rate goal; its static drop now passes (0.35% against 0.5%).
-The top of route-5 reached global route (setup -80.6 ps, hold -28.7 ps on
-the flow's estimate, no overflow); its detailed routing was stopped before it
-ended, so the top's last sign-off run is still route-3's (SIGNOFF
+The top of route-5 routes with 0 violations (setup -80.6 ps and hold
+-28.7 ps at global route, but -222.1 ps and -78.7 ps on the routed SPEF,
+with slews up to 497 ps on long nets); its final stage and sign-off have
+not been run, so the top's last sign-off run is still route-3's (SIGNOFF
 FAIL, 4 h 23 min: drop, clocks, and listed misses). The RTL is frozen at
 commit 59d7026, with one change since, for a shift-mode report (the plan,
 section RTL freeze).
@@ -75,7 +76,7 @@ commit a98c40e, output in `build/signoff/rsq_top`, figures in `runs/signoff.csv`
 | Top clock skew over the flops, SS/TT/FF | reported | 172.4 / 127.2 / 101.4 ps | `make clock-report`, route-3 | reported |
 | Top register clock arrivals after the tree, 1% to 99% point at SS | reported | 113.0 ps with the leaves balanced (172.6 ps in route-3's tree), 7,079 hold buffers; setup after global route -201.7 ps on slice 3's outputs, whose clock pin is about 285 ps late | route-4 to global route, flow of commit 6529ac3 (run record Top clock balancing) | reported |
 | Top slice clock pins against their target, after the tree | reported | 570.1 / 562.0 / 554.7 / 559.9 ps against 562.8 ps, behind 13 buffers of root lead (registers' target 1,003.4 ps at SS) | route-5 (run record Route-5) | reported |
-| Top timing after global route (flow's estimate) | no negative slack | setup -80.6 ps (TNS -581 ps, input ports into slices), hold -28.7 ps (TNS -2,589 ps); 17,033 hold buffers and 3,699 delay cells; no slew violation; no overflow | route-5, not routed | open |
+| Top timing after global route (flow's estimate) and routed (flow's SPEF) | no negative slack | global route: setup -80.6 ps (TNS -581 ps, input ports into slices), hold -28.7 ps (TNS -2,589 ps), no slew violation, no overflow; routed (0 router violations): setup -222.1 ps (TNS -29,723 ps), hold -78.7 ps (TNS -17,837 ps), slews up to 497 ps; 17,033 hold buffers and 3,699 delay cells | route-5, not finished or signed off | open |
 | Top clock-path slew | 320 ps (SDC), 60 ps (sign-off's clock bar) | 62.3 ps worst (SS), 0 tree pins over the SDC's limit, on the flow's SPEF; sign-off's own extraction reads 120.1 ps at TT on 13 `reg_clk` flop pins, where this check reads at most 18.7 ps from the same parasitics of that net (5.26 kohm, 22.5 fF), so they differ in how a far load's slew is taken | `make clock-report`, route-3; whole sign-off run | open |
 | Top floorplan check (macros, orientation, channels, pin sides and heights, layers, chains) | every item | 24 of 25; `bus_heights` fails: the first pin of each fabric bus, `fabN_credit[0]`, starts on its FIFO group's top edge and reaches 0.024 um above it | `make check-floorplan-top` on route-3's final database | open |
 | Slice hold buffers | reported | 2,849 (2,728 in route-1) | route-5 | reported |
@@ -121,8 +122,9 @@ Closed:
 Open (each failing check in `signoff/pending` with its figure):
 - the egress rate of the workload, 409.6 against 435 Gb/s;
 - the top's size, 61,783 logic cells against the bar of 57,000;
-- the routed top of route-5: its detailed routing, the routed ECO for the
-  hold that global route leaves (-28.7 ps), and a whole sign-off run on it.
+- the routed top of route-5: its final stage, the routed ECO for its hold
+  (-78.7 ps) and slews (up to 497 ps, read under the limit at global route),
+  and a whole sign-off run on it.
   Until then the top's listed misses are route-3's: drop, clocks, slack,
   slew, the slice LEF in its macros check, flat timing (setup -173.3 ps,
   hold -75.6 ps) and the shift-mode miss, whose RTL cause (the reset bypass
