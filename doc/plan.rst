@@ -929,6 +929,15 @@ Changes after the freeze:
   specification's bound on a maximum delay (1176 ps) can't carry beside the
   outputs' 4 ns shift budget. Functional behaviour (``scan_mode`` low) is
   unchanged.
+- Each input FIFO holds its two read strobes (``first_out``, ``second_out``)
+  in eight copies as well, one for each 64-bit lane of its output bus, in
+  ``rsq_fanout_reg`` instances that synthesis keeps apart. Reason: on
+  route-5's routed top (the flow's extracted SPEF), 818 of the 880 setup
+  endpoints below zero, down to -114.5 ps at SS, ran from ``first_out``
+  through its 512-load buffer tree to the port selectors' ``cell_data``
+  registers, about 380 ps from the strobe's clock pin to the bank-pair
+  multiplexer; route-3's sign-off run had the same paths at -104.0 ps. The
+  bus carries the same values in the same cycles.
 
 Measured figures
 ----------------

@@ -5,7 +5,7 @@ set hard_blocks {rsq_slice}
 # The slice's memory wrappers are parsed with the rest of the RTL, so their
 # macros must be known, though the slice is a black box here.
 set parsed_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
-set keep_modules {}
+set keep_modules {rsq_fanout_reg}
 
 # SYNTHESIS
 set clock_period_ps 1176

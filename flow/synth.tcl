@@ -70,9 +70,10 @@ abc -script $flow_dir/abc.script {*}$abc_libs {*}$dont_use_args \
 
 # NETLIST CLEANUP
 # Gates of a kept module get public names first, so that flattening prefixes
-# them with the instance path and the module can still be found by query.
+# them with the instance path and the module can still be found by query. Its
+# flip-flops keep the names of their register bits.
 foreach module [split [string trim [tee -q -s result.string select -list-mod A:keep_hierarchy]] "\n"] {
-  yosys rename -enumerate -pattern gate_% $module/c:*
+  yosys rename -enumerate -pattern gate_% $module/c:* $module/t:DFF* %d
 }
 setattr -mod -unset keep_hierarchy *
 flatten

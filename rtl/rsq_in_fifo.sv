@@ -716,10 +716,40 @@ module rsq_in_fifo
   end
 
   // OUTPUT BUS
+  // Each read strobe selects a bank pair on all 512 bits of the bus, which then runs down the spine
+  // to every port selector. One copy of each strobe drives each 64-bit lane of the bus.
+  localparam int OUT_LANES = 8;
+  localparam int LANE_W = BEAT_W / OUT_LANES;
+
+  logic [BEAT_W-1:0]    first_data;
+  logic [BEAT_W-1:0]    second_data;
+  logic [OUT_LANES-1:0] first_lane;
+  logic [OUT_LANES-1:0] second_lane;
+
+  assign first_data = {bank_rdata[1], bank_rdata[0]};
+  assign second_data = {bank_rdata[3], bank_rdata[2]};
+
+  for (genvar lane = 0; lane < OUT_LANES; lane++) begin : g_out_lane
+    rsq_fanout_reg u_first_copy (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .d          (read_first),
+      .q          (first_lane[lane])
+    );
+
+    rsq_fanout_reg u_second_copy (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .d          (read_second),
+      .q          (second_lane[lane])
+    );
+
+    assign out_data[lane*LANE_W +: LANE_W] = ({LANE_W{first_lane[lane]}} & first_data[lane*LANE_W +: LANE_W])
+                                           | ({LANE_W{second_lane[lane]}} & second_data[lane*LANE_W +: LANE_W]);
+  end
+
   assign out_valid = first_out || second_out;
   assign out_sop = first_out;
-  assign out_data = ({BEAT_W{first_out}} & {bank_rdata[1], bank_rdata[0]})
-                  | ({BEAT_W{second_out}} & {bank_rdata[3], bank_rdata[2]});
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
