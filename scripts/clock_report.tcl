@@ -110,8 +110,13 @@ foreach net [$block getNets] {
     break
   }
 }
+# Extraction alone leaves the timer without the wires: the SPEF is written
+# beside the report and read back. Up to route-5, the report timed the
+# routed tree with its pin loads only, and read 41.9 ps at most on the route-5
+# slice at TT where sign-off reads 80.4 ps (beat_data[32] CLK).
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  source flow/parasitics.tcl
+  read_routed_parasitics [file rootname $report_file].spef {}
   set parasitics "extracted from the routing"
 } else {
   estimate_parasitics -placement
