@@ -9,6 +9,11 @@ load_design_corners $out/5_route.odb {SS FF}
 set ::clock_tree_built 1
 flow_setup $::env(SDC_FILE)
 set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
+# Placement estimates first, then the extracted SPEF over them: repair then
+# times every untouched net on its extraction and each net that it changes on
+# a placement estimate. With the SPEF alone, route-5's top ECO timed its new
+# nets on their pin loads only (EST-0027).
+estimate_parasitics -placement
 read_routed_parasitics $out/5_route.spef {ss ff}
 remeasure_port_budgets
 

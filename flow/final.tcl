@@ -1,7 +1,9 @@
 source [file dirname [info script]]/route_common.tcl
 source [file dirname [info script]]/parasitics.tcl
 
-load_design_corners $out/5_route.odb {SS FF}
+# The routed database, or the routed ECO's where the level has one.
+set routed_odb [expr {[info exists ::env(ROUTED_ODB)] ? $::env(ROUTED_ODB) : "$out/5_route.odb"}]
+load_design_corners $routed_odb {SS FF}
 set ::clock_tree_built 1
 flow_setup $::env(SDC_FILE)
 

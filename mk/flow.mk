@@ -198,9 +198,11 @@ eco-top: route-top
 	  $(TOP)/5_eco.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/eco_summary.txt
 
-final-top: route-top
-	$(call flow_stage,rsq_top,final,$(TOP)/5_route.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/final.tcl $(ROUTED_PARASITICS),\
-	  $(TOP)/final.odb $(TOP)/final.def,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/final.tcl)
+# The top's last violations are repaired on its routed database (run record
+# Route-6), and the final stage fills the repaired database.
+final-top: eco-top
+	$(call flow_stage,rsq_top,final,$(TOP)/5_eco.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/final.tcl $(ROUTED_PARASITICS),\
+	  $(TOP)/final.odb $(TOP)/final.def,ROUTED_ODB=$(TOP)/5_eco.odb SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/final.tcl)
 	@cat $(TOP)/reports/final_summary.txt
 
 gds-top: final-top
