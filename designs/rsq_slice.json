@@ -14,7 +14,7 @@
     "top": "rsq_tb",
     "instance": "dut.u_slice0",
     "files": ["rtl/rsq_sync.sv", "rtl/rsq_reset_sync.sv", "rtl/rsq_reset_tree.sv", "rtl/rsq_sram_64x256.sv",
-              "rtl/rsq_fab_rx.sv", "rtl/rsq_fanout_reg.sv", "rtl/rsq_in_fifo.sv", "rtl/rsq_tracker.sv", "rtl/rsq_steer_select.sv",
+              "rtl/rsq_fab_rx.sv", "rtl/rsq_fanout_reg.sv", "rtl/rsq_in_fifo.sv", "rtl/rsq_scan_stage.sv", "rtl/rsq_tracker.sv", "rtl/rsq_steer_select.sv",
               "rtl/rsq_steer.sv", "rtl/rsq_reg_cdc.sv", "rtl/rsq_regs.sv", "rtl/rsq_top.sv",
               "models/fakeram7_64x256.sv",
               "tb/rsq_model_pkg.sv", "tb/rsq_bench_pkg.sv", "tb/rsq_link_partner.sv", "tb/rsq_egress_sink.sv",

@@ -570,6 +570,9 @@ Scan
 edge. Chains are separate per clock and per level: ``scan_in[15:0]`` feed the
 slices (four chains each, slice P on bits 4P to 4P + 3), ``scan_in[21:16]``
 the top's ``core_clk`` chains and ``scan_in[22]`` its ``reg_clk`` chain.
+Each slice chain passes one ``core_clk`` register at the top between
+``scan_in[N]`` and the slice and one between the slice and ``scan_out[N]``,
+so it is two bits longer at the top's pins than in the slice.
 Reset synchronizer flops are not on a chain, nor are the flops of the register
 port's clock-domain synchronizers. Chain lengths are listed in the plan.
 
@@ -672,11 +675,13 @@ latency included.
    * - ``scan_in``
      - in
      - 4
-     - Scan chain inputs, from ``scan_in[4P+3:4P]`` of the top
+     - Scan chain inputs, from ``scan_in[4P+3:4P]`` of the top through one
+       register each
    * - ``scan_out``
      - out
      - 4
-     - Scan chain outputs, to ``scan_out[4P+3:4P]`` of the top
+     - Scan chain outputs, to ``scan_out[4P+3:4P]`` of the top through one
+       register each
 
 Cell input
 ~~~~~~~~~~

@@ -859,6 +859,15 @@ RTL. The flops of every synchronizer (both reset synchronizers and the two in
 ``rsq_reg_cdc``, eight in all) are left off the chains and listed in the scan
 report. The slices have no synchronizer.
 
+Each slice chain passes one register of ``rsq_scan_stage`` at the top at
+each end: ``u_scan_head`` between ``scan_in[N]`` and the slice, and
+``u_scan_tail`` between the slice and ``scan_out[N]``, for N from 0 to 15.
+The scan pins are on the north edge and slice 3 is about 816 um south of
+them, so without the registers the scan ports' functional budget (40% of the
+period) and the wire down the die fell in one cycle. Each stage flop takes
+its scan input from its own data input, shifts what it captures, joins no
+stitched chain, and adds one bit at each end of its slice chain.
+
 .. list-table::
    :header-rows: 1
 
@@ -938,6 +947,13 @@ Changes after the freeze:
   registers, about 380 ps from the strobe's clock pin to the bank-pair
   multiplexer; route-3's sign-off run had the same paths at -104.0 ps. The
   bus carries the same values in the same cycles.
+- Each slice chain passes a register at the top at each end
+  (``rsq_scan_stage``, section Scan). Reason: route-3's sign-off run read
+  -237.9 ps of output setup at SS on ``scan_out[12]``, fed from slice 3's
+  scan output about 800 um away, and route-5's routed top -222.1 ps from
+  ``scan_in[15]`` to slice 3's ``scan_in[3]``; the scan pins stay on the
+  north edge, as the requirements place them. Functional behaviour is
+  unchanged, and each slice chain is two bits longer at the top's pins.
 
 Measured figures
 ----------------

@@ -5,7 +5,7 @@ set hard_blocks {rsq_slice}
 # The slice's memory wrappers are parsed with the rest of the RTL, so their
 # macros must be known, though the slice is a black box here.
 set parsed_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
-set keep_modules {rsq_fanout_reg}
+set keep_modules {rsq_fanout_reg rsq_scan_stage}
 
 # SYNTHESIS
 set clock_period_ps 1176
@@ -66,6 +66,9 @@ set scan_chains {
   core_clk {16 17 18 19 20 21}
   reg_clk {22}
 }
+# The slices' chains pass a register at each end, at the scan pins, which
+# shifts what it captures and joins no stitched chain.
+set scan_stage_instances {head u_scan_head tail u_scan_tail}
 set scan_exclude_modules {rsq_reset_sync}
 set sync_modules {rsq_sync}
 set sync_first_stage stage1

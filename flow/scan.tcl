@@ -49,6 +49,80 @@ proc port_net {name} {
   return $net
 }
 
+# SCAN STAGES
+# A level may hold registers on the scan paths of its hard blocks, set as
+# scan_stage_instances {head PATH tail PATH}: bit N of the head register sits
+# between scan_in[N] and the block's chain, bit N of the tail register between
+# the block's chain and scan_out[N]. They join no stitched chain: each takes
+# its scan input from its own data input, so it shifts what it captures.
+proc stage_flops {} {
+  global scan_stage_instances
+  set stages [dict create]
+  if {![info exists scan_stage_instances]} {
+    return $stages
+  }
+  set block [ord::get_db_block]
+  dict for {role path} $scan_stage_instances {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[regexp "^[string map {. \\.} $path]\\.q\\\[(\\d+)\\\]" [plain_name [$inst getName]] -> bit]} {
+        dict set stages $bit $role $inst
+        incr found
+      }
+    }
+    if {$found == 0} {
+      error "the scan stage $path has no flip-flop"
+    }
+  }
+  dict for {bit roles} $stages {
+    if {![dict exists $roles head] || ![dict exists $roles tail]} {
+      error "scan stage bit $bit lacks its head or its tail"
+    }
+  }
+  return $stages
+}
+
+proc is_stage_flop {stages inst} {
+  dict for {bit roles} $stages {
+    if {$inst in [dict values $roles]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each stage flop shifts the value on its data input.
+proc connect_stages {stages} {
+  dict for {bit roles} $stages {
+    dict for {role inst} $roles {
+      if {![string match SDFH* [[$inst getMaster] getName]]} {
+        error "the scan stage flop [$inst getName] is not a scan flop"
+      }
+      set data [[$inst findITerm D] getNet]
+      if {$data eq "NULL"} {
+        error "the scan stage flop [$inst getName] has no data input"
+      }
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne $data} {
+        if {[$si getNet] ne "NULL"} {
+          $si disconnect
+        }
+        $si connect $data
+      }
+    }
+  }
+}
+
+proc report_stage_chains {report stages} {
+  foreach bit [lsort -integer [dict keys $stages]] {
+    set roles [dict get $stages $bit]
+    puts $report "chain $bit clock [clock_source [[dict get $roles head] findITerm CLK]] in scan_in\[$bit\] out scan_out\[$bit\] length 2"
+    puts $report "  [[dict get $roles head] getName]"
+    puts $report "  [[dict get $roles tail] getName]"
+    puts $report "end"
+  }
+}
+
 # OpenROAD's scan_replace crashes on asap7, so each flip-flop is rebuilt as
 # its scan twin in place: DFFHQNxN becomes SDFHxN with the same QN.
 proc scan_replace {} {
@@ -122,7 +196,7 @@ proc scan_replace {} {
 # inverters.
 proc clock_source {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 128 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
@@ -231,10 +305,12 @@ proc edge_coordinates {inst edge} {
 proc scan_stitch {band_height} {
   global out scan_chains
   set block [ord::get_db_block]
+  set stages [stage_flops]
+  connect_stages $stages
   set domains [dict create]
   set unclocked {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_stage_flop $stages $inst]} {
       continue
     }
     set clock [clock_source [$inst findITerm CLK]]
@@ -250,7 +326,10 @@ proc scan_stitch {band_height} {
 
   set report [open $out/scan_chains.txt w]
   puts $report "# Every scan flop is an SDFH: it samples SI when scan_en is high and drives QN,"
-  puts $report "# so each stage inverts. Flops are listed from scan_in to scan_out."
+  puts $report "# so each stage inverts. Flops are listed from scan_in to scan_out. A chain"
+  puts $report "# through a hard block lists the level's own flops, and the block's report"
+  puts $report "# the rest."
+  report_stage_chains $report $stages
   dict for {clock indices} $scan_chains {
     if {![dict exists $domains $clock]} {
       error "no scan flops on the clock $clock"

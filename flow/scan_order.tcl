@@ -1,3 +1,5 @@
+source [file dirname [info script]]/scan.tcl
+
 # CHAIN ORDER BY CLOCK LEAF
 # Once the tree is built, each chain keeps its flops and both its ends, and
 # its middle is reordered so that flops on one clock leaf follow each other.
@@ -94,7 +96,11 @@ proc order_chains_by_leaf {} {
   set report [open $out/scan_chains.txt w]
   puts $report "# Every scan flop is an SDFH: it samples SI when scan_en is high and drives QN,"
   puts $report "# so each stage inverts. Flops are listed from scan_in to scan_out, ordered by"
-  puts $report "# clock leaf after the clock tree."
+  puts $report "# clock leaf after the clock tree. A chain through a hard block lists the"
+  puts $report "# level's own flops, and the block's report the rest."
+  set stages [stage_flops]
+  connect_stages $stages
+  report_stage_chains $report $stages
   set hops_before 0
   set hops_after 0
   dict for {clock indices} $scan_chains {

@@ -499,6 +499,29 @@ module rsq_top
     assign slice_safe_valid[port] = safe_last_valid;
   end
 
+  // SLICE SCAN PATHS
+  // Each slice chain passes one register at its scan input pin and one at its scan output pin.
+  localparam int SLICE_CHAINS_ALL = NUM_PORTS * SLICE_SCAN_CHAINS;
+
+  logic [SLICE_CHAINS_ALL-1:0] slice_scan_in;
+  logic [SLICE_CHAINS_ALL-1:0] slice_scan_out;
+
+  rsq_scan_stage #(
+    .WIDTH (SLICE_CHAINS_ALL)
+  ) u_scan_head (
+    .core_clk (core_clk),
+    .d        (scan_in[SLICE_CHAINS_ALL-1:0]),
+    .q        (slice_scan_in)
+  );
+
+  rsq_scan_stage #(
+    .WIDTH (SLICE_CHAINS_ALL)
+  ) u_scan_tail (
+    .core_clk (core_clk),
+    .d        (slice_scan_out),
+    .q        (scan_out[SLICE_CHAINS_ALL-1:0])
+  );
+
   rsq_slice u_slice0 (
     .core_clk     (core_clk),
     .core_rst_n   (core_reset_n[BRANCH_SLICE0 + 0]),
@@ -520,8 +543,8 @@ module rsq_top
     .egr_data     (egr_data[0]),
     .egr_ready    (egr_ready[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[0 +: SLICE_SCAN_CHAINS]),
-    .scan_out     (scan_out[0 +: SLICE_SCAN_CHAINS])
+    .scan_in      (slice_scan_in[0 +: SLICE_SCAN_CHAINS]),
+    .scan_out     (slice_scan_out[0 +: SLICE_SCAN_CHAINS])
   );
 
   rsq_slice u_slice1 (
@@ -545,8 +568,8 @@ module rsq_top
     .egr_data     (egr_data[1]),
     .egr_ready    (egr_ready[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out     (scan_out[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+    .scan_in      (slice_scan_in[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out     (slice_scan_out[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
   rsq_slice u_slice2 (
@@ -570,8 +593,8 @@ module rsq_top
     .egr_data     (egr_data[2]),
     .egr_ready    (egr_ready[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out     (scan_out[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+    .scan_in      (slice_scan_in[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out     (slice_scan_out[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
   rsq_slice u_slice3 (
@@ -595,13 +618,13 @@ module rsq_top
     .egr_data     (egr_data[3]),
     .egr_ready    (egr_ready[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out     (scan_out[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+    .scan_in      (slice_scan_in[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out     (slice_scan_out[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
   // SCAN
   // The top's own chains are stitched by the flow, so their outputs are tied low here.
-  assign scan_out[SCAN_CHAINS-1:NUM_PORTS*SLICE_SCAN_CHAINS] = '0;
+  assign scan_out[SCAN_CHAINS-1:SLICE_CHAINS_ALL] = '0;
 
   // CHECKS
   assert property (@(posedge core_clk) SAFE_PIPE_DEPTH >= CELL_PIPE_DEPTH);

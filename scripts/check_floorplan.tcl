@@ -411,10 +411,17 @@ proc clock_port {inst} {
   return ""
 }
 
+# A scan stage flop on a hard block's chain takes its scan input from its own
+# data input; it is counted apart, since its chain runs through the block.
 set scan_flops 0
+set stage_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
+    set si [[$inst findITerm SI] getNet]
+    if {$si ne "NULL" && $si eq [[$inst findITerm D] getNet]} {
+      incr stage_flops
+    }
   }
 }
 set chained 0
@@ -464,7 +471,21 @@ dict for {clock planned} [dict get $target chains] {
     verdict chains_balanced_$clock [expr {$spread <= 1}] "lengths differ by $spread flops"
   }
 }
-verdict chains_complete [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops on a chain"
+# Each scan input that no planned chain takes belongs to a hard block's chain,
+# with one stage flop at each end.
+set scan_inputs 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    incr scan_inputs
+  }
+}
+set planned_chains 0
+dict for {clock indices} $scan_chains {
+  incr planned_chains [llength $indices]
+}
+set block_chains [expr {$scan_inputs - $planned_chains}]
+verdict chains_complete [expr {$chained + $stage_flops == $scan_flops && $scan_flops > 0 && $stage_flops == 2 * $block_chains}] \
+  "$chained of $scan_flops scan flops on a chain, $stage_flops scan stage flops on $block_chains chains through hard blocks"
 verdict chain_report [file exists $chain_report] "chain order written to $chain_report"
 
 puts "$passed passed, $failed failed"

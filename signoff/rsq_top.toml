@@ -75,7 +75,7 @@ reason = "held words of the register port, copied into core_clk under take_reque
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by placement after synthesis, and the RTL only declares the scan ports"
+reason = "the chains are stitched by placement after synthesis; the RTL declares the scan ports and the registers at each end of the slices' chains, which capture their data input in either mode"
 
 # COVERAGE
 [[coverage.exclude]]
