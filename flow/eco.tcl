@@ -34,16 +34,9 @@ puts $report [eco_figures before]
 flush $report
 
 # REPAIR
-# Cells that were placed are locked around the legalization, and only those
-# are unlocked again.
 set before [dict create]
-set locked {}
 foreach inst [block_insts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
 }
 global_route -start_incremental
 repair_design_margin
@@ -52,10 +45,25 @@ repair_hold
 
 hold_delay_cells $report eco
 puts $report [eco_figures "after repair"]
+
+# Cells that kept their master are locked around the legalization, so that
+# only new and resized cells move. Route-5's top ECO locked every placed cell
+# before repair, and its 568 resized cells kept their places: 117 overlaps,
+# found only by the final stage's check.
+set locked {}
+foreach inst [block_insts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
 # GUIDES
 # Every net on a new or resized cell loses its wires and gets new guides.
