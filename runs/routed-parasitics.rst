@@ -220,4 +220,6 @@ clock report reads at most 18.7 ps from the flow's SPEF. Both give that
 leaf net 5.26 kohm and 22.5 fF, so they differ in how a far load's slew is
 taken; the net itself, a ``reg_clk`` leaf with no leaf buffers, is what
 needs the change. The two failures are now pending rows with their
-figures.
+figures. (Later finding, run record Route-6: the project's report had
+extracted the routing without reading it back, so it timed the tree on its
+pin loads; that, not the slew model, is the difference.)

@@ -77,12 +77,12 @@ commit a98c40e, output in `build/signoff/rsq_top`, figures in `runs/signoff.csv`
 | Top register clock arrivals after the tree, 1% to 99% point at SS | reported | 113.0 ps with the leaves balanced (172.6 ps in route-3's tree), 7,079 hold buffers; setup after global route -201.7 ps on slice 3's outputs, whose clock pin is about 285 ps late | route-4 to global route, flow of commit 6529ac3 (run record Top clock balancing) | reported |
 | Top slice clock pins against their target, after the tree | reported | 570.1 / 562.0 / 554.7 / 559.9 ps against 562.8 ps, behind 13 buffers of root lead (registers' target 1,003.4 ps at SS) | route-5 (run record Route-5) | reported |
 | Top timing after global route (flow's estimate) and routed (flow's SPEF) | no negative slack | global route: setup -80.6 ps (TNS -581 ps, input ports into slices), hold -28.7 ps (TNS -2,589 ps), no slew violation, no overflow; routed (0 router violations): setup -222.1 ps (TNS -29,723 ps), hold -78.7 ps (TNS -17,837 ps), slews up to 497 ps; 17,033 hold buffers and 3,699 delay cells | route-5, not finished or signed off | open |
-| Top clock-path slew | 320 ps (SDC), 60 ps (sign-off's clock bar) | 62.3 ps worst (SS), 0 tree pins over the SDC's limit, on the flow's SPEF; sign-off's own extraction reads 120.1 ps at TT on 13 `reg_clk` flop pins, where this check reads at most 18.7 ps from the same parasitics of that net (5.26 kohm, 22.5 fF), so they differ in how a far load's slew is taken | `make clock-report`, route-3; whole sign-off run | open |
+| Top clock-path slew | 320 ps (SDC), 60 ps (sign-off's clock bar) | 62.3 ps worst (SS), 0 tree pins over the SDC's limit, on the flow's SPEF; sign-off's own extraction reads 120.1 ps at TT on 13 `reg_clk` flop pins, where this check read at most 18.7 ps: until commit e94dfdc it timed the routed tree on its pin loads alone, without reading its extraction back | `make clock-report`, route-3; whole sign-off run | open |
 | Top floorplan check (macros, orientation, channels, pin sides and heights, layers, chains) | every item | 24 of 25; `bus_heights` fails: the first pin of each fabric bus, `fabN_credit[0]`, starts on its FIFO group's top edge and reaches 0.024 um above it | `make check-floorplan-top` on route-3's final database | open |
 | Slice hold buffers | reported | 2,849 (2,728 in route-1) | route-5 | reported |
-| Slice clock insertion, SS/TT/FF | reported | 361.6 / 268.1 / 214.9 ps (the same figures as route-1) | `make clock-report`, route-5 | reported |
-| Slice clock skew over the flops, SS/TT/FF | reported | 191.0 / 142.4 / 114.9 ps | `make clock-report`, route-5 | reported |
-| Clock-path slew | 320 ps | 41.9 ps worst (TT) | `make clock-report`, route-5 | met |
+| Slice clock insertion, SS/TT/FF | reported | 500.7 / 371.1 / 303.8 ps with the routed wires read back (361.6 / 268.1 / 214.9 ps as the report stood before commit e94dfdc, which timed the tree on its pin loads) | `make clock-report`, route-5, report of commit e94dfdc | reported |
+| Slice clock skew over the flops, SS/TT/FF | reported | 146.6 / 103.5 / 85.2 ps (191.0 / 142.4 / 114.9 ps before commit e94dfdc) | `make clock-report`, route-5, report of commit e94dfdc | reported |
+| Slice clock-path slew | 320 ps (SDC), 60 ps (sign-off's clock bar at register pins) | 146.5 / 141.1 / 140.8 ps worst at SS/TT/FF, at a leaf buffer's input (`clkbuf_leaf_40_u_in.data_clk/A`), 0 pins over 320 ps; memory clock pins up to 97.8 ps; sign-off reads one register pin over its bar (80.4 ps at TT). Before commit e94dfdc the report read 41.9 ps at most, with no wires | `make clock-report`, route-5, report of commit e94dfdc | SDC limit met; sign-off bar open |
 | Slice cells (plan estimate) | about 23,000 | 29,754 logic, 31,693 with buffers | synthesis | over, see the plan, section NUM_BUCKETS |
 | Top cells (sign-off bar 57,000 logic) | about 19,000 planned | 61,783 logic | synthesis of commit 59d7026 | open |
 | Slice utilization | 52% | 52.6% after scan and taps, 55.0% routed | route-5 | met |
