@@ -89,22 +89,26 @@ proc free_test_controls {} {
   }
 }
 
+# The platform's estimate values, with each level's own fitted to a routed
+# database and its extracted SPEF by scripts/layer_rc_fit.py: layer_rc
+# replaces a layer's resistance and capacitance per micron, and clock_wire_rc
+# gives the clock nets' resistance and capacitance per micron, their vias
+# included. Without clock_wire_rc, clock wires are estimated on M5.
 proc set_parasitics_model {} {
-  global platform_dir
+  global platform_dir layer_rc clock_wire_rc
   source $platform_dir/setRC.tcl
-  # Capacitance per micron fitted to the extracted SPEF of route-5's routed
-  # top by scripts/layer_rc_fit.py (26,475 nets, least squares on each net's
-  # routed length by layer):
-  # M2, M3 and M6 agree with the platform within 2%, M4 and M5 read 7% and 8%
-  # more, and M7, beside the top's dense M7 supply straps, 46% more. Long
-  # port-selector wires on M7 that the global-route estimate read under the
-  # slew limit came out at up to 497 ps.
-  set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.028E-01
-  set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.853E-01
-  set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.152E-01
-  # The platform estimates clock wires at M2-M4 resistance, and the clock tree
-  # is routed on M5 or above.
-  set_wire_rc -clock -layer M5
+  if {[info exists layer_rc]} {
+    dict for {layer values} $layer_rc {
+      lassign $values resistance capacitance
+      set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+  }
+  if {[info exists clock_wire_rc]} {
+    lassign $clock_wire_rc resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+  } else {
+    set_wire_rc -clock -layer M5
+  }
   # M8 and M9 have no resistance in the platform, which stops drop analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1

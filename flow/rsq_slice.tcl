@@ -68,6 +68,15 @@ set pins_south {}
 set supply_pin_layer M6
 set tap_distance 25
 
+# PARASITIC ESTIMATES
+# Fitted to route-5's routed slice (scripts/layer_rc_fit.py, 30,000 sampled
+# nets; kohm and fF per micron): every layer's capacitance within 7% of the
+# platform's, so the layers keep its values. The 1,357 clock nets average
+# 47.4 ohm/um with their vias, against the 19.3 of M5 that the tree was
+# estimated on (the platform's own clock estimate is 51.4), and the routed
+# tree's slews reach 146.5 ps at SS at a leaf buffer's input.
+set clock_wire_rc {4.74e-02 1.69e-01}
+
 # SCAN
 set scan_chains {
   core_clk {0 1 2 3}

@@ -60,6 +60,22 @@ set pins_south {}
 set supply_pin_layer M9
 set tap_distance 25
 
+# PARASITIC ESTIMATES
+# Fitted to route-5's routed top (scripts/layer_rc_fit.py, 30,000 sampled
+# nets; kohm and fF per micron). M7, beside the M7 supply straps every
+# 5.4 um, has 49% more capacitance than the platform gives it, and M4 and M5
+# 9% and 10% more; the other layers agree within 4%. The 3,145 clock nets
+# average 43.7 ohm/um with their vias, against the 19.3 of M5 that the tree
+# was estimated on (the platform's own clock estimate is 51.4).
+# Route-6 ran with the capacitances of a first fit (0.203, 0.185 and 0.215)
+# and its clock wires on M5.
+set layer_rc {
+  M4 {2.03083e-02 2.059e-01}
+  M5 {1.93005e-02 1.892e-01}
+  M7 {1.25311e-02 2.190e-01}
+}
+set clock_wire_rc {4.37e-02 1.80e-01}
+
 # SCAN
 # Bits 15 to 0 of scan_in and scan_out belong to the slices' own chains.
 set scan_chains {

@@ -4,7 +4,9 @@ routed database and its extracted SPEF.
 Each sampled signal net gives one equation: its SPEF total capacitance (or
 the sum of its SPEF resistances) against its routed length on each layer.
 The least-squares solution is printed beside the platform's estimate values,
-which flow/common.tcl then adjusts.
+and the clock nets' capacitance and resistance per micron of routed length,
+their vias included. The levels' settings (layer_rc, clock_wire_rc) take
+them up.
 
 Run with OpenROAD's Python:
   openroad -python -exit scripts/layer_rc_fit.py ROUTED.odb ROUTED.spef [NETS]
@@ -21,6 +23,11 @@ PLATFORM_CAP = {'M1': 0.0, 'M2': 0.184542, 'M3': 0.153955, 'M4': 0.189434,
                 'M5': 0.171593, 'M6': 0.176146, 'M7': 0.147030}
 PLATFORM_RES = {'M1': 70.4, 'M2': 46.2, 'M3': 36.3, 'M4': 20.3,
                 'M5': 19.3, 'M6': 11.9, 'M7': 12.5}
+
+
+def plain(name):
+    """A net name without the escapes that SPEF and the database differ in."""
+    return name.replace('\\', '')
 
 
 def read_spef(path):
@@ -44,7 +51,7 @@ def read_spef(path):
                     continue
             if line.startswith('*D_NET'):
                 fields = line.split()
-                net = names.get(fields[1], fields[1])
+                net = plain(names.get(fields[1], fields[1]))
                 caps[net] = float(fields[2]) * 1000.0
                 ress[net] = 0.0
                 section = None
@@ -96,23 +103,41 @@ def main():
     random.seed(1)
     random.shuffle(nets)
     rows, cap, res = [], [], []
+    missing = 0
     for net in nets[:count]:
-        if net.getName() not in caps:
+        name = plain(net.getName())
+        if name not in caps:
+            missing += 1
             continue
         rows.append(layer_lengths(net))
-        cap.append(caps[net.getName()])
-        res.append(ress[net.getName()])
+        cap.append(caps[name])
+        res.append(ress[name])
+    if missing > len(rows) / 100:
+        sys.exit(f'{missing} of {missing + len(rows)} sampled nets are not in the SPEF')
     lengths = np.array(rows)
     used = [index for index, layer in enumerate(LAYERS) if lengths[:, index].sum() > 100.0]
     cap_fit, *_ = np.linalg.lstsq(lengths[:, used], np.array(cap), rcond=None)
     res_fit, *_ = np.linalg.lstsq(lengths[:, used], np.array(res), rcond=None)
     print(f'{len(rows)} nets, routed length by layer (um): '
           + ', '.join(f'{LAYERS[i]} {lengths[:, i].sum():.0f}' for i in used))
+    clock_length = clock_cap = clock_res = 0.0
+    clock_nets = 0
+    for net in block.getNets():
+        name = plain(net.getName())
+        if net.getSigType() != 'CLOCK' or not net.getWire() or name not in caps:
+            continue
+        clock_nets += 1
+        clock_length += sum(layer_lengths(net))
+        clock_cap += caps[name]
+        clock_res += ress[name]
     print('layer  cap fF/um (platform)   res ohm/um (platform)')
     for column, index in enumerate(used):
         layer = LAYERS[index]
         print(f'{layer:5}  {cap_fit[column]:.4f} ({PLATFORM_CAP[layer]:.4f})'
               f'      {res_fit[column]:6.2f} ({PLATFORM_RES[layer]:.1f})')
+    if clock_length > 0:
+        print(f'clock nets: {clock_nets}, {clock_length:.0f} um, {clock_cap / clock_length:.4f} fF/um,'
+              f' {clock_res / clock_length:.2f} ohm/um with their vias')
 
 
 main()
