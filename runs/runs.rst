@@ -23,6 +23,36 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - route-6
+     - ``rsq_top``
+     - RTL of commit 2cfb3a8 (FIFO read strobes in eight copies, a register
+       at each end of every slice scan chain), flow of commit 2cfb3a8 with
+       M4, M5 and M7 estimated at a first fit of route-5's extraction; the
+       route-5 slice's views; 4 threads
+     - global route (0 overflow, 21.8% usage, 34.5 minutes), its repair
+       unfinished at this report
+     - +30.6 placed; -33.3 after the tree and its repair
+     - -138.3 after the tree
+     - +14.5 ps after the tree, 17,623 hold buffers
+     - 0
+     - not run
+     - 63.5% placed, 64.4% after the tree
+     - route-6
+   * - route-5 ECO
+     - ``rsq_top``
+     - route-5's routed top, ECO stage of commit bbe7836 (repair on the
+       extracted SPEF, every signal wire taken up and routed again), 14
+       threads
+     - routed ECO, 0 router violations in 97 minutes; the final stage
+       stopped on 117 overlaps of resized cells
+     - -228.4 (flow's SPEF; -222.1 before)
+     - -28,609
+     - +3.3 ps (-78.7 before), 4,051 more hold buffers and 66 delay cells;
+       167 slew violations, worst 681 ps
+     - not rerun
+     - 0 router markers
+     - 64.6% utilization
+     - route-6
    * - route-5
      - ``rsq_top``
      - RTL of commit 2f03147, flow of commit bbe7836 (grid of the run record

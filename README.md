@@ -15,21 +15,28 @@ slices stacked along the east edge, drawn here as their blocks. The slice's
 own layout (route-5) is `runs/rsq_slice_final.png`.
 
 **Status: not signed off.** Both levels have been routed to GDS with all
-four slices placed, and `signoff` has been run whole at both levels. Run
-route-5 rebuilt both levels on new supply grids, a clock tree that leads the
-top's registers so that the far slices meet their target, and hold and slew
-repair that holds through routing. The slice (route-5) passes every sign-off
-check but four, each listed in `signoff/pending` with its figure: hold
-(-9.3 ps on at most 10 of 17,851 endpoints, all from input ports), one pin's
-slew (326.5 ps against 320), one clock pin's slew (80.4 ps at TT against 60)
-and the egress rate goal; its static drop now passes (0.35% against 0.5%).
-The top of route-5 routes with 0 violations (setup -80.6 ps and hold
--28.7 ps at global route, but -222.1 ps and -78.7 ps on the routed SPEF,
-with slews up to 497 ps on long nets); its final stage and sign-off have
-not been run, so the top's last sign-off run is still route-3's (SIGNOFF
-FAIL, 4 h 23 min: drop, clocks, and listed misses). The RTL is frozen at
-commit 59d7026, with one change since, for a shift-mode report (the plan,
-section RTL freeze).
+four slices placed, and `signoff` has been run whole at both levels. The
+slice (route-5) passes every sign-off check but four, each listed in
+`signoff/pending` with its figure: hold (-9.3 ps on at most 10 of 17,851
+endpoints, all from input ports), one pin's slew (326.5 ps against 320), one
+clock pin's slew (80.4 ps at TT against 60) and the egress rate goal; its
+static drop passes (0.35% against 0.5%). The top of route-5 routes with 0
+violations, but on its extracted SPEF it had -222.1 ps of setup, -78.7 ps of
+hold and slews up to 497 ps. Read from its paths and nets (run record
+Route-6), those came from a FIFO read strobe with 512 loads, the scan pins'
+wire down the die to slice 3, and wire estimates short of the extraction
+(M7 capacitance by 49%, clock-wire resistance by more than half). Three
+changes followed: the strobes in eight copies and a register at each end of
+every slice scan chain (RTL, with their reports, in the plan's Changes after
+the freeze), and wire estimates fitted to the extraction. Run route-6 placed
+the top on them at +30.6 ps and reached -33.3 ps after the tree (route-5:
++14.8 and -100.4 ps); its global route was still repairing at this report.
+The routed ECO stage, tried on route-5's top, took hold from -78.7 to
++3.3 ps, but timed its new nets without wires and let resized cells overlap;
+both are fixed in the script, which is now in the top's chain. The top's
+last whole sign-off run is still route-3's (SIGNOFF FAIL, 4 h 23 min: drop,
+clocks, and listed misses). The RTL is frozen at commit 59d7026, with three
+changes since, each for a report (the plan, section RTL freeze).
 
 ## Targets and results
 
@@ -45,7 +52,7 @@ commit a98c40e, output in `build/signoff/rsq_top`, figures in `runs/signoff.csv`
 |---|---|---|---|---|
 | Testbench, 11 runs | all pass | 11 pass | sign-off bench, route-5's whole run (14 of 14 items) | closed |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.6% and 99.1% | run record Mutants and coverage | closed |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 28 and 20; top 24 and 17 | run record Mutants and coverage; CI on commit cc84557 (signoff 1.6d) and route-3's whole run gave the top 24 of 30 again | slice closed, top open (tool) |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 28 and 20; top 24 and 17 | run record Mutants and coverage; CI on commits cc84557 and d4e0a1a (signoff 1.6d) and route-3's whole run gave the top 24 of 30 again | slice closed, top open (tool) |
 | Egress rate, slowest port (`egress_gbps`) | 435 Gb/s | 409.6 Gb/s | bench `test=workload` | open |
 | Slice setup, every mode and corner | no negative slack | +31.7 ps | route-5 | met |
 | Slice hold | no negative slack | -9.3 ps at FF, 4 to 10 of 17,851 endpoints, all from input ports (scan chain heads and three `cell_data` bits); -75 ps in route-1 | route-5 | open |
@@ -77,19 +84,21 @@ commit a98c40e, output in `build/signoff/rsq_top`, figures in `runs/signoff.csv`
 | Top register clock arrivals after the tree, 1% to 99% point at SS | reported | 113.0 ps with the leaves balanced (172.6 ps in route-3's tree), 7,079 hold buffers; setup after global route -201.7 ps on slice 3's outputs, whose clock pin is about 285 ps late | route-4 to global route, flow of commit 6529ac3 (run record Top clock balancing) | reported |
 | Top slice clock pins against their target, after the tree | reported | 570.1 / 562.0 / 554.7 / 559.9 ps against 562.8 ps, behind 13 buffers of root lead (registers' target 1,003.4 ps at SS) | route-5 (run record Route-5) | reported |
 | Top timing after global route (flow's estimate) and routed (flow's SPEF) | no negative slack | global route: setup -80.6 ps (TNS -581 ps, input ports into slices), hold -28.7 ps (TNS -2,589 ps), no slew violation, no overflow; routed (0 router violations): setup -222.1 ps (TNS -29,723 ps), hold -78.7 ps (TNS -17,837 ps), slews up to 497 ps; 17,033 hold buffers and 3,699 delay cells | route-5, not finished or signed off | open |
+| Top routed ECO (repair on the extracted SPEF, whole top routed again along its guides) | no negative slack after it | on route-5: hold -78.7 to +3.3 ps (4,051 hold buffers, 66 delay cells), setup -222.1 to -228.4 ps, slew violations 159 to 167 (worst 681 ps), 0 router violations in 97 minutes; its new nets were timed without wires and 117 resized cells overlapped, both fixed in the script since (run record Route-6) | route-5, flow of commit bbe7836 | open |
+| Top of route-6, placement and tree (flow's estimates, fitted wires) | no negative slack | placed +30.6 ps at 63.5% utilization; after the tree and its repair -33.3 ps (TNS -138.3 ps), hold +14.5 ps, 17,623 hold buffers; global route 0 overflow at 21.8% usage (34.5 minutes), its repair unfinished at this report | route-6 (RTL of commit 2cfb3a8) | open |
 | Top clock-path slew | 320 ps (SDC), 60 ps (sign-off's clock bar) | 62.3 ps worst (SS), 0 tree pins over the SDC's limit, on the flow's SPEF; sign-off's own extraction reads 120.1 ps at TT on 13 `reg_clk` flop pins, where this check read at most 18.7 ps: until commit e94dfdc it timed the routed tree on its pin loads alone, without reading its extraction back | `make clock-report`, route-3; whole sign-off run | open |
-| Top floorplan check (macros, orientation, channels, pin sides and heights, layers, chains) | every item | 24 of 25; `bus_heights` fails: the first pin of each fabric bus, `fabN_credit[0]`, starts on its FIFO group's top edge and reaches 0.024 um above it | `make check-floorplan-top` on route-3's final database | open |
+| Top floorplan check (macros, orientation, channels, pin sides and heights, layers, chains) | every item | 25 of 25 on route-6's placed top, with the 32 scan stage flops counted apart; route-3's final database failed `bus_heights` (the first pin of each fabric bus reached 0.024 um above its FIFO group), which the floorplan script fixed | `make check-floorplan-top` on route-6's placed database | met on the placed top; a final database to judge |
 | Slice hold buffers | reported | 2,849 (2,728 in route-1) | route-5 | reported |
 | Slice clock insertion, SS/TT/FF | reported | 500.7 / 371.1 / 303.8 ps with the routed wires read back (361.6 / 268.1 / 214.9 ps as the report stood before commit e94dfdc, which timed the tree on its pin loads) | `make clock-report`, route-5, report of commit e94dfdc | reported |
 | Slice clock skew over the flops, SS/TT/FF | reported | 146.6 / 103.5 / 85.2 ps (191.0 / 142.4 / 114.9 ps before commit e94dfdc) | `make clock-report`, route-5, report of commit e94dfdc | reported |
 | Slice clock-path slew | 320 ps (SDC), 60 ps (sign-off's clock bar at register pins) | 146.5 / 141.1 / 140.8 ps worst at SS/TT/FF, at a leaf buffer's input (`clkbuf_leaf_40_u_in.data_clk/A`), 0 pins over 320 ps; memory clock pins up to 97.8 ps; sign-off reads one register pin over its bar (80.4 ps at TT). Before commit e94dfdc the report read 41.9 ps at most, with no wires | `make clock-report`, route-5, report of commit e94dfdc | SDC limit met; sign-off bar open |
 | Slice cells (plan estimate) | about 23,000 | 29,754 logic, 31,693 with buffers | synthesis | over, see the plan, section NUM_BUCKETS |
-| Top cells (sign-off bar 57,000 logic) | about 19,000 planned | 61,783 logic | synthesis of commit 59d7026 | open |
+| Top cells (sign-off bar 57,000 logic) | about 19,000 planned | 61,975 logic (61,783 at route-3's sign-off) | synthesis of route-6 (RTL of commit 2cfb3a8) | open |
 | Slice utilization | 52% | 52.6% after scan and taps, 55.0% routed | route-5 | met |
 | Channels between slices | at most 12 um | 2.15 um | `make check-floorplan-top`, route-3 | met |
 | SLVT share | at most 28% | slice 7.3%, top 8.4%, all 7.7% | `make vt-share`, route-1 and route-3 | met |
 | Top outline | about 2.5:1 | 353.81 x 847.80 um (2.40:1), the header strip widened after cts-1 | route-2 and route-3 (top) | met |
-| Scan shift, every chain | shifts clean | slice 4 chains (route-5, 59 s), top 23 chains on its routed database (route-3, 512 s) | `make scan-shift` | closed |
+| Scan shift, every chain | shifts clean | slice 4 chains (route-5, 59 s); top 23 chains on route-6's placed database, the slice chains two flops longer through the scan stage registers (2,066 or 2,067), 327 s | `make scan-shift` | closed |
 | Four-state reset check | no unknown control output | pass at both levels | `make reset-xcheck` | closed |
 | Flat timing across the hierarchy, setup (func SS/TT/FF) | no negative slack | -173.3 / -59.3 / +9.8 ps; worst path slice 3's last scan flop to `scan_out[12]`, then the top's `cell_data` registers into slice 0's `beat_data` (-157.8 ps at SS) | `make flat-timing` on the sign-off outputs of route-1 (slice) and route-3 (top) | open |
 | Flat timing across the hierarchy, hold (func SS/TT/FF) | no negative slack | -22.3 / -55.7 / -75.6 ps (TNS at FF -14,281 ps); across the slice boundary the worst is -10.0 ps (`egr3_ready` into slice 3) at SS | as above | open |
@@ -122,23 +131,25 @@ Closed:
 Open (each failing check in `signoff/pending` with its figure):
 - the egress rate of the workload, 409.6 against 435 Gb/s;
 - the top's size, 61,783 logic cells against the bar of 57,000;
-- the routed top of route-5: its final stage, the routed ECO for its hold
-  (-78.7 ps) and slews (up to 497 ps, read under the limit at global route),
-  and a whole sign-off run on it.
-  Until then the top's listed misses are route-3's: drop, clocks, slack,
-  slew, the slice LEF in its macros check, flat timing (setup -173.3 ps,
-  hold -75.6 ps) and the shift-mode miss, whose RTL cause (the reset bypass
-  into the credit outputs) commit 2f03147 removes;
-- the budgets between the levels on the slices' inputs: at route-5's global
-  route the top's wire from the north scan pins to slice 3 and the
-  `egrP_ready` inputs miss setup by up to 80.6 ps against what the slice's
-  constraints leave them, and the slice's own scan inputs keep too little of
-  the period in func mode (its listed hold misses);
+- the top of route-6 (RTL of commit 2cfb3a8: the FIFO strobe copies and
+  the scan stage registers; wire estimates fitted to route-5's extraction):
+  its global-route repair, detailed route, routed ECO, GDS and a whole
+  sign-off run. Until then the top's listed misses are route-3's: drop,
+  clocks, slack, slew, the slice LEF in its macros check, flat timing (setup
+  -173.3 ps, hold -75.6 ps) and the shift-mode miss, whose RTL cause (the
+  reset bypass into the credit outputs) commit 2f03147 removes;
+- the routed ECO stage as now scripted (estimates under the SPEF, only
+  unchanged cells locked): not yet run; it still routes the whole top again,
+  97 minutes on route-5;
+- the budgets between the levels on the slices' inputs: the `egrP_ready`
+  inputs into the slices missed setup by up to 68.9 ps on route-5's routed
+  top, and the slice's own scan inputs keep too little of the period in func
+  mode (its listed hold misses);
 - the slice's last hold (-9.3 ps), slew (one pin) and clock slew (one pin)
-  misses; commit 5bb026a, which reads the constraints again after each
-  stage's parasitics, has not been run on the slice;
-- the top's floorplan check (`bus_heights`), fixed in the floorplan script
-  and to be judged on the next routed top;
+  misses; commit 5bb026a (constraints read again after each stage's
+  parasitics) and the slice's fitted clock-wire estimate (commit d4e0a1a)
+  have not been run on the slice, whose routed tree has leaf-buffer inputs
+  at up to 146.5 ps of slew at SS;
 - the top's mutant bar (six survivors, three of whose proofs time out);
 - `make signoff` whole in one go.
 
@@ -152,7 +163,7 @@ rumur (Debian package `rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, the slice through global placement with the floorplan check, and the early checks of both levels | 15 min 17 s on a clean clone (commit e8e58eb, machine shared with the top's sign-off run) |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the slice through global placement with the floorplan check, and the early checks of both levels | 17 min 21 s on a clean clone (commit d4e0a1a, machine shared with a sign-off run and the top's global route) |
 | `make test` | the testbench alone | about 4 minutes |
 | `make views-slice` | the slice to GDS and its hand-off views | 1 h 41 min on 8 threads (route-5, the machine shared with the top's placement), 65 min of it detailed routing |
 | `make gds-top` | the top to GDS | 3 h 16 min as its stages' times add up (route-2's placement on 8 threads, route-3's tree to GDS on 8, with detailed routing on 11 threads taking 1 h 51 min) |
