@@ -282,12 +282,16 @@ proc save_layout_image {file} {
 }
 
 # The repairs keep a margin under the slew limit, since routing raises the
-# slews that placement parasitics give.
+# slews that placement parasitics give, and a level may bound the length of
+# any wire between repeaters (max_wire_length_um).
 proc repair_design_margin {} {
-  global slew_margin_pct
+  global slew_margin_pct max_wire_length_um
+  set options {}
   if {[info exists slew_margin_pct]} {
-    repair_design -slew_margin $slew_margin_pct
-  } else {
-    repair_design
+    lappend options -slew_margin $slew_margin_pct
   }
+  if {[info exists max_wire_length_um]} {
+    lappend options -max_wire_length $max_wire_length_um
+  }
+  repair_design {*}$options
 }

@@ -76,6 +76,16 @@ set layer_rc {
 }
 set clock_wire_rc {4.37e-02 1.80e-01}
 
+# No wire runs more than 200 um between repeaters. Route-5's worst routed
+# slews (up to 497 ps) were on port-selector wires of about 300 um of M7,
+# and with the fitted M7 capacitance route-6's repair at global route took
+# about 50 minutes for 1,585 buffers, since every repeater it adds routes its
+# nets again (the router's incremental rerun, read from the stack of the
+# running process). The bound buffers such wires from placement on, where a
+# repeater costs no rerouting: on route-6's tree-stage database it found
+# 1,037 long wires and added 2,245 buffers in 38 s (+0.3% area).
+set max_wire_length_um 200
+
 # SCAN
 # Bits 15 to 0 of scan_in and scan_out belong to the slices' own chains.
 set scan_chains {
