@@ -166,7 +166,7 @@ rumur (Debian package `rumur`).
 | `make ci` | the test command: bench, coverage and mutants at both levels, the slice through global placement with the floorplan check, and the early checks of both levels | 17 min 21 s on a clean clone (commit d4e0a1a, machine shared with a sign-off run and the top's global route) |
 | `make test` | the testbench alone | about 4 minutes |
 | `make views-slice` | the slice to GDS and its hand-off views | 1 h 41 min on 8 threads (route-5, the machine shared with the top's placement), 65 min of it detailed routing |
-| `make gds-top` | the top to GDS | 3 h 16 min as its stages' times add up (route-2's placement on 8 threads, route-3's tree to GDS on 8, with detailed routing on 11 threads taking 1 h 51 min) |
+| `make gds-top` | the top to GDS, through its routed ECO | 3 h 16 min as its stages' times added up before the ECO joined the chain (route-2's placement on 8 threads, route-3's tree to GDS on 8, with detailed routing on 11 threads taking 1 h 51 min); the ECO took 97 minutes on route-5 (14 threads) |
 | `make signoff` | every level to GDS, `signoff` at each level and the own checks (with `make check-bumps`) | not yet run whole in one go; the slice's flow took 1 h 41 min and its whole sign-off run 43 minutes on four cores (route-5), the top's flow steps add up to about 3 h 30 min (route-3's routing, route-5's placement and tree) and its whole sign-off run took 4 h 23 min on eleven cores (route-3) |
 | `make reset-xcheck`, `make scan-shift LEVEL=...` | the four-state and scan checks | about 1 to 6 minutes each |
 | `make clock-report LEVEL=... ODB=...`, `make vt-share`, `make flat-timing` | the clock tree, SLVT and flat timing checks | 1, 1 and 11 minutes |
