@@ -115,9 +115,25 @@ differs from that commit), the route-5 slice's views, 4 threads.
        off its target at worst
    * - global route
      - 0 overflow after extra rounds, 21.8% usage, 2,626,699 um, 34.5
-       minutes; the repair on its estimate, with the fitted capacitances
-       finding more long M7 nets over the slew margin, had run for over an
-       hour when this record was written
+       minutes; its repair found 1,627 slew violations with the fitted
+       capacitances (route-5: 558) and took about 50 minutes for 1,585
+       buffers, each rerouting its nets; after it setup -63.9 ps (TNS
+       -336.4 ps, worst at ``u_slice3/egr_ready``), hold -52.6 ps (TNS
+       -8,821 ps) and 24 pins over the slew limit, up to 499 ps
+   * - detailed route (12 threads, 96 minutes, 24.7 GB at its peak)
+     - 0 violations after ten iterations (54,251 after the first; route-5:
+       47,053)
+   * - routed, the flow's extracted SPEF
+     - setup -106.8 ps at SS, TNS -1,348 ps (route-5: -222.1 and -29,723),
+       worst from ``egr3_ready`` into slice 3, then from a strobe copy
+       (``g_out_lane[3].u_second_copy``) to a port selector's
+       ``cell_data`` (-92.2 ps); hold -64.8 ps, TNS -14,332 ps (route-5:
+       -78.7 and -17,837); slews over the limit on 69 pins, worst 557.9 ps
+       (route-5: up to 497 ps)
+
+The routed ECO, the final stage and sign-off have not been run on route-6.
+The slews and hold misses are what the ECO stage, as now scripted, is for;
+the ``egrP_ready`` paths into the slices are a budget between the levels.
    * - checks on the placed top
      - scan shift passes: 23 chains, the slice chains at 2,066 or 2,067
        flops (the slice's 2,064 or 2,065 and the two stage flops), 327 s;
@@ -173,3 +189,13 @@ slew at SS at the input of ``clkbuf_leaf_40_u_in.data_clk``, under the SDC's
 the report's on that pin; the flop hangs on a branch net whose 78 um of
 wire, 48 um of it on M3, run from its BUFx12 37 um away. That is also why the report read 18.7 ps on route-3's
 ``reg_clk`` pins where sign-off read 120.1 ps.
+
+Sign-off of route-5's top, drop and clocks
+------------------------------------------
+
+Route-5's routed top, filled without the ECO (final stage on its routed
+database, flow of commit bbe7836), was given to ``signoff run --only
+ir,clocks``. A first run that also took ``drc`` was stopped: with three
+jobs and the machine shared, its DRC windows came at about one a minute,
+of 612. The second had not finished its drop analysis when this record was
+written, so no sign-off figure of route-5's top is given here.

@@ -29,13 +29,15 @@ the command's record check holds later whole runs to it.
        at each end of every slice scan chain), flow of commit 2cfb3a8 with
        M4, M5 and M7 estimated at a first fit of route-5's extraction; the
        route-5 slice's views; 4 threads
-     - global route (0 overflow, 21.8% usage, 34.5 minutes), its repair
-       unfinished at this report
-     - +30.6 placed; -33.3 after the tree and its repair
-     - -138.3 after the tree
-     - +14.5 ps after the tree, 17,623 hold buffers
-     - 0
-     - not run
+     - detailed route, 0 violations after ten iterations, 96 minutes on 12
+       threads; ECO, final stage and sign-off not run
+     - -106.8 (routed, flow's SPEF); +30.6 placed, -33.3 after the tree,
+       -63.9 after global route
+     - -1,348 (routed); -336.4 after global route
+     - -64.8 ps routed (TNS -14,332 ps), 17,623 hold buffers; 69 pins over
+       the slew limit, worst 557.9 ps
+     - 0, 21.8% usage
+     - 0 router markers
      - 63.5% placed, 64.4% after the tree
      - route-6
    * - route-5 ECO

@@ -30,7 +30,10 @@ changes followed: the strobes in eight copies and a register at each end of
 every slice scan chain (RTL, with their reports, in the plan's Changes after
 the freeze), and wire estimates fitted to the extraction. Run route-6 placed
 the top on them at +30.6 ps and reached -33.3 ps after the tree (route-5:
-+14.8 and -100.4 ps); its global route was still repairing at this report.
++14.8 and -100.4 ps), and routed with 0 violations to -106.8 ps of setup
+(TNS -1,348 ps, against route-5's -222.1 and -29,723) and -64.8 ps of hold
+on the flow's SPEF, with 69 pins over the slew limit; its routed ECO, GDS
+and sign-off have not been run.
 The routed ECO stage, tried on route-5's top, took hold from -78.7 to
 +3.3 ps, but timed its new nets without wires and let resized cells overlap;
 both are fixed in the script, which is now in the top's chain. The top's
@@ -85,7 +88,7 @@ commit a98c40e, output in `build/signoff/rsq_top`, figures in `runs/signoff.csv`
 | Top slice clock pins against their target, after the tree | reported | 570.1 / 562.0 / 554.7 / 559.9 ps against 562.8 ps, behind 13 buffers of root lead (registers' target 1,003.4 ps at SS) | route-5 (run record Route-5) | reported |
 | Top timing after global route (flow's estimate) and routed (flow's SPEF) | no negative slack | global route: setup -80.6 ps (TNS -581 ps, input ports into slices), hold -28.7 ps (TNS -2,589 ps), no slew violation, no overflow; routed (0 router violations): setup -222.1 ps (TNS -29,723 ps), hold -78.7 ps (TNS -17,837 ps), slews up to 497 ps; 17,033 hold buffers and 3,699 delay cells | route-5, not finished or signed off | open |
 | Top routed ECO (repair on the extracted SPEF, whole top routed again along its guides) | no negative slack after it | on route-5: hold -78.7 to +3.3 ps (4,051 hold buffers, 66 delay cells), setup -222.1 to -228.4 ps, slew violations 159 to 167 (worst 681 ps), 0 router violations in 97 minutes; its new nets were timed without wires and 117 resized cells overlapped, both fixed in the script since (run record Route-6) | route-5, flow of commit bbe7836 | open |
-| Top of route-6, placement and tree (flow's estimates, fitted wires) | no negative slack | placed +30.6 ps at 63.5% utilization; after the tree and its repair -33.3 ps (TNS -138.3 ps), hold +14.5 ps, 17,623 hold buffers; global route 0 overflow at 21.8% usage (34.5 minutes), its repair unfinished at this report | route-6 (RTL of commit 2cfb3a8) | open |
+| Top of route-6, placement to detailed route (flow's estimates, fitted wires) | no negative slack | placed +30.6 ps at 63.5% utilization; after the tree and its repair -33.3 ps (TNS -138.3 ps), hold +14.5 ps, 17,623 hold buffers; after global route (0 overflow, 21.8% usage) and its repair -63.9 ps (TNS -336.4 ps), hold -52.6 ps (TNS -8,821 ps); routed with 0 violations (96 minutes on 12 threads): setup -106.8 ps (TNS -1,348 ps; worst `egr3_ready` into slice 3), hold -64.8 ps (TNS -14,332 ps), 69 pins over the slew limit, worst 557.9 ps | route-6 (RTL of commit 2cfb3a8), flow's SPEF | open |
 | Top clock-path slew | 320 ps (SDC), 60 ps (sign-off's clock bar) | 62.3 ps worst (SS), 0 tree pins over the SDC's limit, on the flow's SPEF; sign-off's own extraction reads 120.1 ps at TT on 13 `reg_clk` flop pins, where this check read at most 18.7 ps: until commit e94dfdc it timed the routed tree on its pin loads alone, without reading its extraction back | `make clock-report`, route-3; whole sign-off run | open |
 | Top floorplan check (macros, orientation, channels, pin sides and heights, layers, chains) | every item | 25 of 25 on route-6's placed top, with the 32 scan stage flops counted apart; route-3's final database failed `bus_heights` (the first pin of each fabric bus reached 0.024 um above its FIFO group), which the floorplan script fixed | `make check-floorplan-top` on route-6's placed database | met on the placed top; a final database to judge |
 | Slice hold buffers | reported | 2,849 (2,728 in route-1) | route-5 | reported |
@@ -133,8 +136,9 @@ Open (each failing check in `signoff/pending` with its figure):
 - the top's size, 61,783 logic cells against the bar of 57,000;
 - the top of route-6 (RTL of commit 2cfb3a8: the FIFO strobe copies and
   the scan stage registers; wire estimates fitted to route-5's extraction):
-  its global-route repair, detailed route, routed ECO, GDS and a whole
-  sign-off run. Until then the top's listed misses are route-3's: drop,
+  its routed ECO (setup -106.8 ps, hold -64.8 ps and 69 slew pins on the
+  routed SPEF), GDS and a whole sign-off run; it ran before the fitted clock-wire estimate and the 200 um
+  wire bound were committed. Until then the top's listed misses are route-3's: drop,
   clocks, slack, slew, the slice LEF in its macros check, flat timing (setup
   -173.3 ps, hold -75.6 ps) and the shift-mode miss, whose RTL cause (the
   reset bypass into the credit outputs) commit 2f03147 removes;
