@@ -34,3 +34,7 @@ fakeram7_256x32 = 0.6
 [[goal]]
 figure = "bench_egress_gbps"
 min = 435.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 37510.0

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 38000
+cells = 44000
 
 [limits]
 ir_drop_pct = 1.5
@@ -80,3 +80,7 @@ fakeram7_64x256 = 1.2
 [[goal]]
 figure = "bench_egress_gbps"
 min = 435.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 300000.0
