@@ -25,6 +25,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=random_destinations +seed=1",
       "+test=load92 +seed=2",
       "+test=ready +seed=3",
       "+test=overrun +seed=4",

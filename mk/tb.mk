@@ -13,7 +13,7 @@ tb-build: $(TB_BIN)
 
 $(TB_BIN): $(TB_RTL) $(TB_MODELS) $(TB_FILES)
 	@mkdir -p $(TB_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -j 4 \
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) \
 	  -Wno-fatal -Wno-lint -Wno-style --top-module rsq_tb \
 	  -Mdir $(TB_DIR)/obj -o Vrsq_tb \
 	  $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
@@ -32,9 +32,9 @@ test: $(TB_BIN)
 	  seconds=$$(awk -v a=$$start -v b=$$(date +%s%N) 'BEGIN { printf "%.1f", (b - a) / 1e9 }'); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
-	    passed=$$((passed + 1)); printf '%-28s PASS %6.1f s\n' "$$name" "$$seconds"; \
+	    passed=$$((passed + 1)); printf '%-34s PASS %6.1f s\n' "$$name" "$$seconds"; \
 	  else \
-	    failed=$$((failed + 1)); printf '%-28s FAIL %6.1f s  %s\n' "$$name" "$$seconds" \
+	    failed=$$((failed + 1)); printf '%-34s FAIL %6.1f s  %s\n' "$$name" "$$seconds" \
 	      "$$(grep -m1 'BENCH ERROR\|%Error\|first failing' $$log)"; \
 	  fi; \
 	  grep '^FIGURE' $$log || true; \

@@ -84,6 +84,7 @@ package rsq_bench_pkg;
   // FABRIC TIME
   bit [15:0] fabric_time;
   bit auto_time;                      // link times follow fabric_time minus skew
+  int time_step;                      // fabric_time moves by this many ticks every this many cycles
   bit [15:0] link_time [LINKS];
   int skew [LINKS];
   bit silent [LINKS];                 // sends neither cells nor idle words
@@ -91,6 +92,7 @@ package rsq_bench_pkg;
   // RANDOM TRAFFIC
   localparam int DEST_RANDOM = 0;
   localparam int DEST_ROTATE = 1;     // one cell per timestamp and port
+  localparam int DEST_BALANCED = 2;   // each four cells on a bus go to the four ports in random order
   bit generate_on [LINKS];
   int generate_load;                  // per mille of free bus cycles that start a cell
   bit [3:0] generate_ports;
@@ -157,6 +159,7 @@ package rsq_bench_pkg;
     cycle = 0;
     fabric_time = 0;
     auto_time = 1;
+    time_step = 1;
     generate_load = 0;
     generate_ports = 4'hf;
     dest_mode = DEST_RANDOM;

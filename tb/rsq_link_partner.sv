@@ -26,6 +26,7 @@ module rsq_link_partner
   bit ghost_second;
   int cell_turn;
   int idle_turn;
+  int port_order [$];         // ports still due in this group of four generated cells
   link_item_t item;
   rsq_cell sent;
 
@@ -115,6 +116,20 @@ module rsq_link_partner
     int choices [$];
     if (dest_mode == DEST_ROTATE) begin
       return (GROUP + int'(link_time[l] >> 1)) % 4;
+    end
+    if (dest_mode == DEST_BALANCED) begin
+      if (port_order.size() == 0) begin
+        port_order = '{0, 1, 2, 3};
+        for (int i = 3; i > 0; i--) begin
+          int j;
+          int swap;
+          j = $urandom_range(i);
+          swap = port_order[i];
+          port_order[i] = port_order[j];
+          port_order[j] = swap;
+        end
+      end
+      return port_order.pop_front();
     end
     for (int p = 0; p < 4; p++) begin
       if (generate_ports[p]) begin
@@ -279,6 +294,7 @@ module rsq_link_partner
     if (!core_rst_n) begin
       reset_edges++;
       second_pending = 0;
+      port_order.delete();
       for (int i = 0; i < 4; i++) begin
         credits[FIRST_LINK + i] = 0;
         first_credit_seen[i] = 0;

@@ -39,8 +39,8 @@ module rsq_tb;
 
   always @(posedge core_clk) begin
     cycle++;
-    if (auto_time) begin
-      fabric_time <= fabric_time + 16'd1;
+    if (auto_time && cycle % time_step == 0) begin
+      fabric_time <= fabric_time + 16'(time_step);
     end
   end
 
@@ -614,15 +614,48 @@ module rsq_tb;
   endtask
 
   // SUSTAINED WORKLOAD
+  // Each four cells on a bus go to the four ports in random order, and the fabric time moves eight
+  // ticks every eight cycles, so a bucket holds about four cells of a port. Skew is drawn per link
+  // group, because a port gets its line rate in timestamp order, the order of release, only when
+  // each bus brings it one cell in every time step.
+  localparam int WORKLOAD_STEP = 8;
+  localparam int WORKLOAD_SKEW = 192;
+
   task automatic test_workload();
+    real lowest;
+    rsq_counters c;
+    time_step = WORKLOAD_STEP;
+    for (int g = 0; g < 4; g++) begin
+      int group_skew;
+      group_skew = WORKLOAD_STEP * $urandom_range(WORKLOAD_SKEW / WORKLOAD_STEP);
+      for (int i = 0; i < 4; i++) begin
+        skew[4 * g + i] = group_skew;
+      end
+    end
+    start_block(16'($urandom) & ~16'(WORKLOAD_STEP - 1), 16'hffff);
+    dest_mode = DEST_BALANCED;
+    traffic(100, 4'hf, 16'hffff);
+    wait_cycles(10000);
+    measure_rate(10000, lowest, "workload");
+    $display("FIGURE egress_gbps %0.1f", lowest);
+    drain();
+    dest_mode = DEST_RANDOM;
+    time_step = 1;
+    check_accounting(1, c);
+  endtask
+
+  // RANDOM DESTINATIONS AT FULL LOAD
+  // Each port is offered its line rate only on average here, so the slowest port over the window
+  // falls short of it (the plan, section Throughput).
+  task automatic test_random_destinations();
     real lowest;
     rsq_counters c;
     random_skews(6);
     start_block(16'($urandom), 16'hffff);
     traffic(100, 4'hf, 16'hffff);
     wait_cycles(2500);
-    measure_rate(10000, lowest, "workload");
-    $display("FIGURE egress_gbps %0.1f", lowest);
+    measure_rate(10000, lowest, "random destinations");
+    $display("FIGURE egress_gbps_random %0.1f", lowest);
     drain();
     check_accounting(0, c);
   endtask
@@ -1779,6 +1812,7 @@ module rsq_tb;
   task automatic run_test(string test);
     case (test)
       "workload": test_workload();
+      "random_destinations": test_random_destinations();
       "load92": test_load92();
       "ready": test_ready();
       "overrun": test_overrun();
