@@ -1,25 +1,28 @@
 # TESTBENCH
 TB_DIR := $(BUILD)/tb
-TB_BIN := $(TB_DIR)/obj/Vrsq_tb
+TB_BIN := $(TB_DIR)/obj/Vrsq_latency_tb
 TB_RTL := rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_MODELS := $(sort $(wildcard models/*.sv))
 TB_FILES := tb/rsq_model_pkg.sv tb/rsq_bench_pkg.sv tb/rsq_link_partner.sv tb/rsq_egress_sink.sv \
             tb/rsq_reg_master.sv tb/rsq_tb.sv
+LATENCY_FILES := tb/rsq_latency_pkg.sv tb/rsq_safe_time_probe.sv tb/rsq_release_probe.sv tb/rsq_latency_tb.sv
 TB_PERIOD := 1.176
 
-.PHONY: tb-build test
+.PHONY: tb-build test tb-selftest
 
 tb-build: $(TB_BIN)
 
-$(TB_BIN): $(TB_RTL) $(TB_MODELS) $(TB_FILES)
+$(TB_BIN): $(TB_RTL) $(TB_MODELS) $(TB_FILES) $(LATENCY_FILES)
 	@mkdir -p $(TB_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) \
-	  -Wno-fatal -Wno-lint -Wno-style --top-module rsq_tb \
-	  -Mdir $(TB_DIR)/obj -o Vrsq_tb \
-	  $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module rsq_latency_tb \
+	  -Mdir $(TB_DIR)/obj -o Vrsq_latency_tb \
+	  $(TB_RTL) $(TB_MODELS) $(TB_FILES) $(LATENCY_FILES) > $(TB_DIR)/build.log 2>&1 \
 	  || { tail -30 $(TB_DIR)/build.log; exit 1; }
 
-# The runs are those of the sign-off bench, read from the top's design file.
+# The runs are those of the sign-off bench, read from the top's design file. They run on a build that
+# adds the latency probes beside the bench, whose bad cases in tests/cases must then fail with the
+# probe's own message.
 test: $(TB_BIN)
 	@passed=0; failed=0; \
 	runs=$$(python3 -c 'import json; print("\n".join(json.load(open("designs/rsq_top.json"))["bench"]["plusargs"]))'); \
@@ -40,4 +43,24 @@ test: $(TB_BIN)
 	  grep '^FIGURE' $$log || true; \
 	done <<< "$$runs"; \
 	echo "$$passed passed, $$failed failed"; \
+	$(MAKE) --no-print-directory tb-selftest || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+# Each bad case holds the plusargs of a run that sees a latency late, then the message expected.
+tb-selftest: $(TB_BIN)
+	@passed=0; failed=0; \
+	cases=$$(ls tests/cases/latency_*.txt 2> /dev/null); \
+	[ -n "$$cases" ] || { echo "latency self-test: no bad cases in tests/cases"; failed=$$((failed + 1)); }; \
+	for case in $$cases; do \
+	  args=$$(sed -n 1p $$case); \
+	  expected=$$(sed -n 2p $$case); \
+	  log=$(TB_DIR)/selftest_$$(basename $$case .txt).log; \
+	  timeout 300 $(TB_BIN) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  if [ -n "$$expected" ] && grep -q '^BENCH FAIL' $$log && grep -qF -- "$$expected" $$log; then \
+	    passed=$$((passed + 1)); printf '%-34s PASS, rejected: %s\n' "$$(basename $$case)" "$$expected"; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-34s FAIL, not rejected with: %s\n' "$$(basename $$case)" "$$expected"; \
+	  fi; \
+	done; \
+	echo "$$passed of the latency bad cases rejected, $$failed not"; \
 	[ $$failed -eq 0 ]

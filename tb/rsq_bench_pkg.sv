@@ -142,6 +142,14 @@ package rsq_bench_pkg;
   longint ecc_double_expected [PORTS];
   longint overruns_expected [PORTS];
 
+  // RUN REPORTS
+  // Checks kept outside this bench print their figures here at the end of a run.
+  virtual class rsq_report;
+    pure virtual function void finish();
+  endclass
+
+  rsq_report reports [$];
+
   function automatic bit [15:0] later_time(bit [15:0] a, bit [15:0] b);
     return (time_difference(a, b) >= 0) ? a : b;
   endfunction

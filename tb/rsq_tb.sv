@@ -558,6 +558,9 @@ module rsq_tb;
   endtask
 
   task automatic finish_run();
+    foreach (reports[i]) begin
+      reports[i].finish();
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
