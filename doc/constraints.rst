@@ -312,6 +312,9 @@ has been made.
      - the flow's unpacked Liberty cache
    * - ``bench_top``, ``bench_slice``
      - ``signoff run --only lock,design,bench`` at each level
+   * - ``latency``
+     - ``make test``: the bench runs with the latency probes, and their bad
+       cases
    * - ``flow_slice``
      - ``make ci-flow``: the slice through global placement, with the
        floorplan check and its self-test

@@ -48,9 +48,10 @@ Findings on the plan
      - Serious
      - Queues per destination in each FIFO and a two-iteration request,
        grant and accept match per slot.
-     - ``test=workload`` (full input rate, ``egress_gbps``) and
-       ``test=load92`` (92% load, no drops). Assertion that no FIFO is
-       granted twice in a slot.
+     - ``test=random_destinations`` (uniform destinations at the full input
+       rate, ``egress_gbps_random``), ``test=workload`` (every port offered
+       its line rate, ``egress_gbps``) and ``test=load92`` (92% load, no
+       drops). Assertion that no FIFO is granted twice in a slot.
    * - DR-04
      - Most buckets hold one cell, and each cost two slots: four cycles a
        cell, 218 Gb/s.

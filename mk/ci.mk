@@ -34,7 +34,8 @@ define ci_make
 endef
 
 # Four lanes run side by side: the top's bench and flow steps, the top's
-# mutants, the slice's bench with its mutants, and the slice flow. The unpacked Liberty cache is
+# mutants, the slice's bench with its mutants and then make test with the
+# latency probes, and the slice flow. The unpacked Liberty cache is
 # made first because the flow steps read it.
 .PHONY: ci ci-top-lane ci-slice-lane ci-function-lane ci-mutants-lane
 ci:
@@ -62,6 +63,7 @@ ci-mutants-lane:
 
 ci-function-lane:
 	$(call ci_signoff,bench_slice,signoff/rsq_slice.toml --only $(CI_SLICE_CHECKS))
+	$(call ci_make,latency,test)
 
 ci-slice-lane:
 	$(call ci_make,flow_slice,ci-flow)

@@ -24,6 +24,7 @@ signoff:
 	$(call signoff_step,bumps,$(MAKE) --no-print-directory check-bumps)
 	$(call signoff_step,signoff_slice,signoff run signoff/rsq_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rsq_slice,verdict)
 	$(call signoff_step,signoff_top,signoff run signoff/rsq_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rsq_top,verdict)
+	$(call signoff_step,latency,$(MAKE) --no-print-directory test)
 	$(call signoff_step,reset_xcheck,$(MAKE) --no-print-directory reset-xcheck)
 	$(call signoff_step,scan_slice,$(MAKE) --no-print-directory scan-shift LEVEL=rsq_slice)
 	$(call signoff_step,scan_top,$(MAKE) --no-print-directory scan-shift LEVEL=rsq_top)
