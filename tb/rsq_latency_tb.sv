@@ -1,4 +1,3 @@
-// Testbench top that runs the bench with the checks of the two fixed latencies beside it.
 module rsq_latency_tb;
 
   import rsq_bench_pkg::*;

@@ -1,4 +1,3 @@
-// Times the first beat of each bucket at the east pins from the select that moved R to the bucket.
 module rsq_release_probe
   import rsq_model_pkg::*;
   import rsq_latency_pkg::*;

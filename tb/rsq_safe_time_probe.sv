@@ -1,4 +1,3 @@
-// Checks that the tracker's safe time takes the value that its offsets gave in the cycle before.
 module rsq_safe_time_probe
   import rsq_model_pkg::*;
   import rsq_latency_pkg::*;
