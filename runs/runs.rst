@@ -23,6 +23,18 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - workload
+     - bench
+     - RTL of commit b7e61e8, bench of this record
+     - bench, ``make test`` with the latency probes
+     -
+     -
+     -
+     -
+     -
+     - ``egress_gbps`` 435.4 (409.6 before), latency figures 1 and 4
+       cycles
+     - Workload and fixed latencies
    * - route-6
      - ``rsq_top``
      - RTL of commit 2cfb3a8 (FIFO read strobes in eight copies, a register

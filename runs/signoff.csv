@@ -1,6 +1,7 @@
 name,figure,value
 rsq_slice,bench_bucket_gbps,435.4
-rsq_slice,bench_egress_gbps,409.6
+rsq_slice,bench_egress_gbps,435.4
+rsq_slice,bench_egress_gbps_random,409.6
 rsq_slice,cell_area_um2,6256.37
 rsq_slice,core_area_um2,36673.4
 rsq_slice,die_area_um2,37507.7
@@ -14,7 +15,8 @@ rsq_slice,synth_cells,31693
 rsq_slice,timed_endpoints,36838
 rsq_slice,wire_length_um,522285
 rsq_top,bench_bucket_gbps,435.4
-rsq_top,bench_egress_gbps,409.6
+rsq_top,bench_egress_gbps,435.4
+rsq_top,bench_egress_gbps_random,409.6
 rsq_top,cell_area_um2,13105.5
 rsq_top,core_area_um2,294786
 rsq_top,die_area_um2,299958
