@@ -313,10 +313,10 @@ of group 0.
 Pops of one bucket follow every slot (E3, E5, E7 and so on), and a new bucket
 costs no slot, since its select falls on the last pop of the previous one.
 
-The RTL is two cycles shorter than this table. It reads the head of every
-candidate before the select, so the first beat is on the east pins four
-cycles after the select cycle, which the bench measures at every release
-(section Testbench).
+The RTL is two cycles shorter than this table. The first beat is on the east
+pins four cycles after the select cycle, which the bench measures at every
+release (section Testbench). One of the two cycles is the head read, which
+the RTL makes for every candidate in the cycle of the select.
 
 Safe time
 ~~~~~~~~~

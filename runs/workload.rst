@@ -105,8 +105,9 @@ first time.
      - 12, 25.1 s (the workload 2.1 s, 1.4 s before)
 
 The RTL takes four cycles from the select to the first beat on the pins, two
-fewer than the plan's release table, because it reads the head of every
-candidate before the select. The bad cases reject both probes::
+fewer than the plan's release table. One of them is the head read, which the
+RTL makes for every candidate in the cycle of the select. The bad cases
+reject both probes::
 
    latency_first_beat_late.txt        PASS, rejected: cycles after its select, over the 6 allowed
    latency_safe_time_late.txt         PASS, rejected: cycles after the offsets gave it, over the 1 allowed
@@ -126,3 +127,11 @@ What was not run or is weak
 - The probes read the tracker's ``offset``, ``safe_time``, ``safe_valid``
   and link flags by name, so a change of those names breaks the build of
   ``make test``, though not the sign-off bench.
+- The release limit is the specification's six cycles and the RTL takes
+  four, so a slip of up to two cycles in the release path would still pass.
+- The safe-time probe skips the cycles around a link joining the minimum
+  and while an enabled link has no time, where ``S`` holds by rule. It
+  compares ``S`` with the tracker's own offsets, so it does not check how the
+  link times become offsets.
+- The longer workload (about 25,000 cycles against 15,000) makes each
+  gate-level run of it longer by the same proportion.
