@@ -15,6 +15,9 @@ is ``build/tb``, and the sign-off runs are under ``build/so_record_top`` and
    make test THREADS=3
    signoff run signoff/rsq_top.toml --only lock,design,bench --record -j 3 --out build/so_record_top
    signoff run signoff/rsq_slice.toml --only lock,design,bench --record -j 3 --out build/so_record_slice
+   signoff run signoff/rsq_slice.toml --only coverage,mutants -j 3 --out build/so_fn_slice
+   signoff run signoff/rsq_top.toml --only coverage -j 3 --out build/so_cov_top
+   signoff run signoff/rsq_top.toml --only mutants -j 3 --out build/so_mut_top
 
 Offering the line rate
 ----------------------
@@ -22,7 +25,8 @@ Offering the line rate
 The first version sent each four cells of a bus to the four ports in random
 order and skewed every link on its own by up to 192 ticks. The buses were
 full (9,996 of 10,000 cycles carried a cell beat, the rest idle words), yet
-the slowest port read 432.3 Gb/s, and 433.8 in a second window. Cells leave
+the slowest port read 432.3 Gb/s after 2,500 cycles of warm-up, and 433.8 in
+a second window. Cells leave
 in timestamp order, and the even split per four cells on a bus holds per
 timestamp only when the links of the bus share one skew. With the skew drawn
 per link group the run read 435.4 on all four ports from the first window.
@@ -103,6 +107,12 @@ first time.
    * - Runs, sum of run times in ``make test``
      - 11, 22.3 s
      - 12, 25.1 s (the workload 2.1 s, 1.4 s before)
+   * - Coverage, lines and branches, slice and top
+     - 100% and 100%, 99.6% and 99.1%
+     - the same
+   * - Mutants caught, all and control, slice and top
+     - 28 and 20, 24 and 17
+     - the same, with the same survivors at the top
 
 The RTL takes four cycles from the select to the first beat on the pins, two
 fewer than the plan's release table. One of them is the head read, which the
@@ -115,10 +125,13 @@ reject both probes::
 What was not run or is weak
 ---------------------------
 
-- Gate-level simulation, coverage, mutants and power were not run with the
-  new runs. The power check takes its activity from the run named
-  ``workload``, which now carries balanced traffic for 20,000 cycles, so the
-  power figures of the last whole runs and their record will move.
+- Gate-level simulation and power were not run with the new runs. The
+  power check takes its activity from the run named ``workload``, which now
+  carries balanced traffic for 20,000 cycles before it drains, so the power
+  figures of the last whole runs and their record will move. Coverage and
+  mutants were run at both levels (``build/so_fn_slice``,
+  ``build/so_cov_top``, ``build/so_mut_top``); the top's mutants stay at 24
+  of 30, a listed miss.
 - The four seeds under 435 stay as they are. The cause above comes from one
   traced seed.
 - The release probe times a release only when ``R`` moved to the bucket and
