@@ -8,7 +8,7 @@ THREADS ?= 4
 all: test
 
 help:
-	@echo "make test      testbench on the RTL"
+	@echo "make test      testbench on the RTL, with the latency probes"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make ci        what CI runs"
 	@echo "make signoff   every level to GDS and sign-off"
