@@ -36,23 +36,39 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
 # STEERING, SAFE TIME, REGISTER BUS AND RESET
+# Every spine input comes from a top register and changes at least 25 ps after the slice's own
+# reference edge at FF. Without that minimum the slice put hold buffers at these pins, and behind
+# the top's long wires one of them took 600 ps at SS in flat timing of route-6.
 set spine_inputs [get_ports {cell_* safe_* rbus_req rbus_write rbus_addr* rbus_wdata* core_rst_n}]
-set_input_delay {*}$core_edge -max 300 $spine_inputs
-set_input_delay {*}$core_edge -min 0 $spine_inputs
-set spine_outputs [get_ports {flushing release_time* rbus_ack rbus_rdata*}]
-set_output_delay {*}$core_edge -max 300 $spine_outputs
+set_input_delay {*}$core_edge -max 500 $spine_inputs
+set_input_delay {*}$core_edge -min 25 $spine_inputs
+set spine_outputs [get_ports {flushing release_time*}]
+set_output_delay {*}$core_edge -max 400 $spine_outputs
 set_output_delay {*}$core_edge -min 0 $spine_outputs
+# The register bus returns to the top's register block at the north end.
+set register_outputs [get_ports {rbus_ack rbus_rdata*}]
+set_output_delay {*}$core_edge -max 800 $register_outputs
+set_output_delay {*}$core_edge -min 0 $register_outputs
 
 # EGRESS
-set egress_budget 650
+# The specification's 590 ps at the top's east pins, the top's port path (up to 44 ps in and 82 ps
+# out on route-6) and up to 46 ps of clock offset between the levels. egr_ready cannot be given
+# more, since it reaches the enables of the egress clock gates, whose clocks run ahead of the mean.
+set egress_budget 680
 set_output_delay {*}$core_edge -max $egress_budget [get_ports {egr_valid egr_sop egr_data*}]
 set_output_delay {*}$core_edge -min 0 [get_ports {egr_valid egr_sop egr_data*}]
 set_input_delay {*}$core_edge -max $egress_budget [get_ports egr_ready]
 set_input_delay {*}$core_edge -min 0 [get_ports egr_ready]
 
 # SCAN
-set scan_budget [expr {0.4 * 1176 + 480}]
-set_input_delay {*}$core_edge -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in*}]
+# scan_en comes from the top's pin down the die. Each scan_in and scan_out pin faces a stage
+# register of the top instead, so their budget is that register's path (up to 410 ps on route-6, in
+# slice 3) and the clock offset.
+set scan_enable_budget [expr {0.4 * 1176 + 480}]
+set_input_delay {*}$core_edge -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set scan_budget 600
+set_input_delay {*}$core_edge -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 25 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

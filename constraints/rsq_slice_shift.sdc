@@ -36,23 +36,36 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
 # STEERING, SAFE TIME, REGISTER BUS AND RESET
+# Every spine input comes from a top register and changes at least 25 ps after the slice's own
+# reference edge at FF. Without that minimum the slice put hold buffers at these pins, and behind
+# the top's long wires one of them took 600 ps at SS in flat timing of route-6.
 set spine_inputs [get_ports {cell_* safe_* rbus_req rbus_write rbus_addr* rbus_wdata* core_rst_n}]
-set_input_delay {*}$core_edge -max 300 $spine_inputs
-set_input_delay {*}$core_edge -min 0 $spine_inputs
-set spine_outputs [get_ports {flushing release_time* rbus_ack rbus_rdata*}]
-set_output_delay {*}$core_edge -max 300 $spine_outputs
+set_input_delay {*}$core_edge -max 500 $spine_inputs
+set_input_delay {*}$core_edge -min 25 $spine_inputs
+set spine_outputs [get_ports {flushing release_time*}]
+set_output_delay {*}$core_edge -max 400 $spine_outputs
 set_output_delay {*}$core_edge -min 0 $spine_outputs
+# The register bus returns to the top's register block at the north end.
+set register_outputs [get_ports {rbus_ack rbus_rdata*}]
+set_output_delay {*}$core_edge -max 800 $register_outputs
+set_output_delay {*}$core_edge -min 0 $register_outputs
 
 # EGRESS
-set egress_budget [expr {0.4 * 10000 + 60}]
+# The specification's 40% at the top's east pins, with the port path and clock offset of func.
+set egress_budget [expr {0.4 * 10000 + 90}]
 set_output_delay {*}$core_edge -max $egress_budget [get_ports {egr_valid egr_sop egr_data*}]
 set_output_delay {*}$core_edge -min 0 [get_ports {egr_valid egr_sop egr_data*}]
 set_input_delay {*}$core_edge -max $egress_budget [get_ports egr_ready]
 set_input_delay {*}$core_edge -min 0 [get_ports egr_ready]
 
 # SCAN
-set scan_budget [expr {0.4 * 10000 + 480}]
-set_input_delay {*}$core_edge -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in*}]
+# scan_en comes from the top's pin, and the other scan pins face the top's stage registers, as in
+# func.
+set scan_enable_budget [expr {0.4 * 10000 + 480}]
+set_input_delay {*}$core_edge -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set scan_budget 600
+set_input_delay {*}$core_edge -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 25 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
