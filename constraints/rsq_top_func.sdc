@@ -34,6 +34,12 @@ if {![info exists ::writing_views] || !$::writing_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [get_ports {core_clk reg_clk}]
 }
 
+# SLICE PINS
+# The slice's timing views carry no slew limit on their pins and are timed at one input slew, so
+# the top's repair left slews of up to 2.4 ns at them on route-6. The kit's own 320 ps limit is
+# set on the whole design, which brings the slice pins under it as well.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set reg_edge [at_mean_arrival reg_clk]
