@@ -201,6 +201,73 @@ flat-timing-selftest: $(BUILD)/flow/lib/.done
 	done; \
 	test $$failed -eq 0
 
+# SLICE BUDGETS
+# The slice's register latency behind its clock pin, then each slice port
+# group's worst paths through the top, at SS and FF in both modes. One corner
+# and mode a session, the two corners of a mode side by side.
+BUDGET_OUT := $(CHECKS_OUT)/budgets
+BUDGET_TOP_ODB ?= $(BUILD)/rsq_top/5_route.odb
+BUDGET_TOP_SPEF ?= $(BUILD)/rsq_top/5_route.spef
+BUDGET_SLICE_ODB ?= $(BUILD)/rsq_slice/final.odb
+BUDGET_SLICE_SPEF ?= $(BUILD)/rsq_slice/final.spef
+BUDGET_VIEWS ?= $(BUILD)/rsq_slice/views
+BUDGET_MODES := func shift
+# $(1) level, $(2) corner, $(3) mode, $(4) report without its extension
+budget_run = FLOW_HOME=$(FLOW_HOME) LIB_CACHE=$(FLOW_LIB_CACHE) BUDGET_LEVEL=$(1) BUDGET_CORNER=$(2) BUDGET_MODE=$(3) \
+  BUDGET_ODB=$(if $(filter rsq_top,$(1)),$(BUDGET_TOP_ODB),$(BUDGET_SLICE_ODB)) \
+  BUDGET_SPEF=$(if $(filter rsq_top,$(1)),$(BUDGET_TOP_SPEF),$(BUDGET_SLICE_SPEF)) BUDGET_VIEWS=$(BUDGET_VIEWS) \
+  BUDGET_REPORT=$(4).txt openroad -no_init -exit -threads 1 scripts/slice_budgets.tcl > $(4).log 2>&1
+budget_latency = sed -n 's/^slice register latency from the clock pin, late \([0-9.]*\), early \([0-9.]*\)$$/\1 \2/p' $(1).txt
+
+.PHONY: slice-budgets slice-budgets-selftest
+slice-budgets: $(BUILD)/flow/lib/.done
+	@out=$(BUDGET_OUT); mkdir -p $$out; rm -f $$out/*.txt $$out/*.log; \
+	failed=0; \
+	for mode in $(BUDGET_MODES); do \
+	  pids=""; \
+	  for corner in SS FF; do \
+	    { $(call budget_run,rsq_slice,$$corner,$$mode,$$out/rsq_slice_$${corner}_$$mode) && \
+	      BUDGET_SLICE_LATENCY="$$($(call budget_latency,$$out/rsq_slice_$${corner}_$$mode))" \
+	      $(call budget_run,rsq_top,$$corner,$$mode,$$out/rsq_top_$${corner}_$$mode); } & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || failed=1; done; \
+	done; \
+	for mode in $(BUDGET_MODES); do \
+	  for corner in SS FF; do \
+	    for level in rsq_slice rsq_top; do \
+	      part=$$out/$${level}_$${corner}_$$mode; \
+	      if [[ -f $$part.txt ]]; then cat $$part.txt; else echo "BUDGETS FAIL: no report $$part.txt"; failed=1; fi; \
+	      echo; \
+	    done; \
+	  done; \
+	done > $$out/slice_budgets.txt; \
+	cat $$out/slice_budgets.txt; \
+	test $$failed -eq 0 && ! grep -q '^BUDGETS FAIL' $$out/slice_budgets.txt
+
+# Each bad case must make the top's run fail at SS in func mode with its
+# finding, before any database is read. The inputs must all be there, so
+# that the finding is the case's own.
+slice-budgets-selftest: $(BUILD)/flow/lib/.done
+	@out=$(BUDGET_OUT)/selftest; mkdir -p $$out; rm -f $$out/*; \
+	failed=0; \
+	for file in $(BUDGET_TOP_ODB) $(BUDGET_TOP_SPEF) $(BUDGET_VIEWS)/rsq_slice_ss.lib; do \
+	  test -f $$file || { echo "the self-test needs $$file"; failed=1; }; \
+	done; \
+	test $$failed -eq 0 || exit 1; \
+	for case in tests/cases/budgets_*.tcl; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  name=$$(basename $$case .tcl); \
+	  if BUDGET_CASE=$$case BUDGET_SLICE_LATENCY="466.0 408.6" $(call budget_run,rsq_top,SS,func,$$out/$$name); then \
+	    echo "$$case: the run passed a bad case"; failed=1; \
+	  elif [[ -z "$$expected" ]] || ! grep -q "$$expected" $$out/$$name.log; then \
+	    echo "$$case: the run failed without the finding '$$expected'"; tail -n 5 $$out/$$name.log; failed=1; \
+	  else \
+	    echo "$$case: rejected, $$(grep -m1 "$$expected" $$out/$$name.log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
 # SLVT SHARE
 VT_SLICE_ODB ?= $(BUILD)/rsq_slice/final.odb
 VT_TOP_ODB ?= $(BUILD)/rsq_top/final.odb
