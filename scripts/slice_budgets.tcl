@@ -7,8 +7,10 @@ set report_file $::env(BUDGET_REPORT)
 set block rsq_slice
 set copies {u_slice0 u_slice1 u_slice2 u_slice3}
 
-source flow/platform.tcl
-source flow/$level.tcl
+set ::env(LEVEL) $level
+set ::env(LEVEL_DIR) [file dirname $report_file]
+set ::env(THREADS) 1
+source flow/common.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 # PORT GROUPS
@@ -69,7 +71,13 @@ set libraries [concat [cell_libs $corner $vt_order] [macro_libs $macro_masters]]
 if {$level ne $block} {
   set libraries [concat $libraries [list $::env(BUDGET_VIEWS)/${block}_[string tolower $corner].lib]]
 }
-foreach file [concat [list $odb $spef constraints/${level}_$mode.sdc] $libraries] {
+# A placed database takes the flow's own wire estimates in place of a SPEF.
+set estimated [expr {$spef eq "estimate"}]
+set inputs [concat [list $odb constraints/${level}_$mode.sdc] $libraries]
+if {!$estimated} {
+  lappend inputs $spef
+}
+foreach file $inputs {
   if {![file exists $file]} {
     stop "$file is missing"
   }
@@ -82,7 +90,12 @@ foreach library $libraries {
 # PARASITICS AND CONSTRAINTS
 # The parasitics go first, since each port delay counts from a register
 # that the constraints choose by its clock arrival as they are read.
-read_spef $spef
+if {$estimated} {
+  set_parasitics_model
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc
 set side [expr {$corner eq "FF" ? "min" : "max"}]
