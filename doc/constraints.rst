@@ -112,63 +112,345 @@ delay of 0, so it keeps its hold check against its clock.
 Slice port budgets
 ------------------
 
-Every slice pin faces the top, so the slice budgets follow from what the top
-places between its own registers or pins and the slice. We estimated the top's
-share with OpenSTA on the slow LVT Liberty (SS, 0.63 V, 100 C), M5 at the
-platform's resistance and capacitance per micron, and the 5% late derate:
+Every slice pin faces the top, which launches or captures the same signal on
+its own register or pin. A slice budget counts from the slice's own register
+mean, with the clock ideal at the slice pin, so the top's share of a path is
+its register's or pin's delay to the slice pin plus the offset between the
+top's clock at that register and the slice's. We derive the budgets from the
+placed and routed paths of route-6's top (the flow's SPEF, the route-5
+slice's views) with ``make slice-budgets``, which runs
+``scripts/slice_budgets.tcl`` on both levels:
 
-- A spine register at the slice's height, a ``BUFx4`` driving 100 um to a
-  ``BUFx2`` at the slice pin: 165 ps.
-- A slice east pin to a top east pin through a ``BUFx4`` port buffer, 20 um of
-  wire and the 10 fF load: 47 ps.
-- A north scan pin to the west pins of the lowest slice, about 600 um
-  repeated by ``BUFx8`` every 120 um: 430 ps.
+- On the slice it measures the register mean behind the clock pin, with the
+  pin undriven as in the views. Route-5's slice gives 466.0 ps late and
+  408.6 ps early at SS, 276.2 and 242.8 ps at FF.
+- On the top it takes, for each port group of each slice copy, the worst
+  setup path at SS and the worst hold path at FF, and reads the clock at the
+  slice pin and at the top register, the top's cell and wire delay to or from
+  the slice pin, the slew there, and the delay that this presents to the
+  slice.
+
+With ``BUDGET_TOP_ODB`` naming a placed database and ``BUDGET_TOP_SPEF=estimate``
+it times the top on the flow's wire estimates instead.
+
+The slice's constraints launch an input late from their reference and
+capture early, so a setup check into the slice is no looser than the top's
+own when the reference is the slice pin's early arrival plus the slice's
+late register mean. A hold check pairs the late pin arrival with the early
+mean, and an output check the other way round. The presented delay is the
+arrival at the slice pin less that reference for an input, and the period
+less setup uncertainty, the pin's arrival and the path's slack for an output.
+At FF the same figures are the largest minimum delays that the slice may
+assume.
+
+Budgets and route-6
+~~~~~~~~~~~~~~~~~~~
+
+Figures are in ps, for the worst of the four copies (named), setup at SS and
+hold at FF. The slice keeps the period less 35 ps of uncertainty less its
+budget. The margin is what the budget leaves beyond route-6's presented
+delay, and the slice's own slack is route-5's slice under the new budgets.
 
 .. list-table::
    :header-rows: 1
 
    * - Slice ports
-     - At the top
-     - ``func`` (ps)
-     - ``shift`` (ps)
-   * - ``cell_valid``, ``cell_sop``, ``cell_data``, ``safe_time``,
-       ``safe_valid``, ``rbus_req``, ``rbus_write``, ``rbus_addr``,
-       ``rbus_wdata``, ``core_rst_n`` in, ``flushing``, ``rbus_ack``,
-       ``rbus_rdata`` out
-     - spine register at the slice's height
-     - 300
-     - 300
-   * - ``egr_valid``, ``egr_sop``, ``egr_data`` out, ``egr_ready`` in
-     - top east pin, 590 (40% in shift) plus 60
-     - 650
-     - 4060
-   * - ``scan_en``, ``scan_in`` in, ``scan_out`` out
-     - top north pin, 40% plus 480
-     - 950.4
-     - 4480
+     - Top path
+     - Clock at slice reference, top register (SS)
+     - Top cell and wire delay, SS / FF
+     - Budget, max / min
+     - Slice keeps
+     - Route-6 presents, max / min
+     - Margin, max / min
+     - Slice slack, SS / FF
+   * - ``cell_*``
+     - port selector ``cell_data`` register at the slice's height
+     - 937.9, 1002.3 (slice 0)
+     - 724.9 (slew 1661) / 38.8
+     - 500 / 25
+     - 641
+     - 789.4 (slice 0) / 33.5 (slice 1)
+     - -289.4 / +8.5
+     - +181.7 / +17.5
+   * - ``safe_*``
+     - ``safe_last`` register of the slice's selector
+     - 883.1, 1060.1 (slice 3)
+     - 338.1 (slew 689) / 39.1
+     - 500 / 25
+     - 641
+     - 515.1 (slice 3) / 33.5 (slice 1)
+     - -15.1 / +8.5
+     - +340.5 / +25.8
+   * - ``rbus_*`` in
+     - register bus stage in ``rsq_regs``, north end
+     - 883.1, 975.2 (slice 3)
+     - 535.8 (slew 2395) / 69.2
+     - 500 / 25
+     - 641
+     - 627.9 (slice 3) / 60.9 (slice 1)
+     - -127.9 / +35.9
+     - +343.9 / +36.8
+   * - ``core_rst_n``
+     - branch register of the core reset tree
+     - 883.1, 1058.8 (slice 3)
+     - 352.7 (slew 709) / 47.3
+     - 500 / 25
+     - 641
+     - 528.4 (slice 3) / 43.9 (slice 1)
+     - -28.4 / +18.9
+     - +362.4 / +53.9
+   * - ``flushing``, ``release_time``
+     - ``flushing_seen`` and the FIFOs' ``hold_release`` registers
+     - 939.7, 882.8 (slice 0)
+     - 257.1 / 68.0
+     - 400 / 0
+     - 741
+     - 312.1 (slice 0) / -56.8 (slice 2)
+     - +87.9 / -56.8
+     - +307.8 / +80.1
+   * - ``rbus_ack``, ``rbus_rdata``
+     - ``merged_rdata`` in ``rsq_regs``, north end
+     - 939.7, 880.9 (slice 0)
+     - 707.1 / 72.8
+     - 800 / 0
+     - 341
+     - 758.3 (slice 0) / -12.1 (slice 2)
+     - +41.7 / -12.1
+     - +168.9 / +59.5
+   * - ``egr_valid``, ``egr_sop``, ``egr_data``
+     - port buffer to the top's east pin, then the specification's 590
+     - 939.7, 892.5 (slice 0, the top's early mean)
+     - 81.8 / 21.5
+     - 680 / 0
+     - 461
+     - 593.7 (slice 0) / 5.5 (slice 2)
+     - +86.3 / +5.5
+     - +172.3 / +43.8
+   * - ``egr_ready``
+     - the top's east pin after the specification's 590, input buffer
+     - 883.1, 1011.6 (slice 3, the top's mean)
+     - 44.2 after the 590 / 27.4
+     - 680 / 0
+     - 461
+     - 762.7 (slice 3) / 30.3 (slice 0)
+     - -82.7 / +30.3
+     - +1.7 / +7.7
+   * - ``scan_in``
+     - ``u_scan_head``, at the north scan pins
+     - 883.1, 1049.1 (slice 3)
+     - 409.7 (slew 685) / 52.8
+     - 600 / 25
+     - 541
+     - 575.6 (slice 3) / 44.0 (slice 1)
+     - +24.4 / +19.0
+     - +382.1 / +15.7
+   * - ``scan_out``
+     - ``u_scan_tail``, at the north scan pins
+     - 931.6, 867.9 (slice 1)
+     - 339.9 / 123.9
+     - 600 / 0
+     - 541
+     - 399.2 (slice 1) / -23.9 (slice 2)
+     - +200.8 / -23.9
+     - +382.4 / +27.5
 
-- Spine ports. The 165 ps path, up to 30 ps between a port register and the
-  mean clock arrival, and about 100 ps for detours and repair give 300 ps.
-  The slice keeps 841 ps from pin to register, far more than its pin
-  registers need, so the margin goes to the spine, which is the harder side.
-  ``core_rst_n`` is synchronous at the slice, since it comes from a branch
-  register of the top's reset tree, and takes the same budget.
-- Egress ports. The egress bus runs from the slice's east registers straight
-  to the top's east pins, so the slice output must meet the specification's
-  590 ps plus the top's port buffer and wire (47 ps, 60 ps allowed). The slice
-  keeps 491 ps from clock to pin. ``egr_ready`` is the same path reversed.
-- Scan ports. The slice chains run straight to the top's north pins. In
-  ``func`` the top's 470.4 ps and 480 ps of repeated wire leave the slice
-  190.6 ps, enough for a chain-end register next to its pin and for the short
-  path from a scan input pin to its first register, provided that the flow
-  ends each chain on a register beside its pin. In ``shift`` the same wire is
-  added to 4000 ps.
-- Every minimum delay is 0. The top's wire only adds delay, so this is the
-  conservative hold assumption at every slice pin.
+``scan_en`` is held by case analysis in both modes at both levels, so no
+path through it is timed. It keeps the specification's 40% of the period
+plus 480 ps of wire down the die. In ``shift`` every budget is the same
+register path at a 10 ns period, so the scan and spine figures stay as in
+``func``, and the egress pins take the specification's 4000 ps plus the
+same 90 ps.
 
-These budgets stand in the slice's sign-off configuration and bind its SDCs.
-The top is timed against the slice's views, not against these budgets, so a
-slice that uses less than its share leaves the rest to the top.
+How the budgets follow:
+
+- Spine inputs. The top's delay from a selector, bus or reset register is
+  87 to 357 ps wherever the wire into the slice is buffered (slew under
+  520 ps), and we allow 350 ps plus 50 ps of clock offset and 100 ps of
+  margin. The slice's worst spine input, ``cell_valid`` into the enable of
+  its data clock gate, still has 181.7 ps at 500.
+- Spine and register-bus outputs. ``release_time`` is captured at the top's
+  FIFOs beside the spine (at most 257 ps), and the register bus returns to
+  ``rsq_regs`` at the north end (707 ps from slice 0), so they get 400 and
+  800 ps.
+- Egress. The specification's 590 ps, the top's port path (44 ps in, 82 ps
+  out) and 46 ps of clock offset give 680 ps. ``egr_ready`` cannot take more,
+  since it gates the enables of the egress clock gates, whose clocks run
+  about 170 ps ahead of the slice's mean, and at 680 the slice keeps 1.7 ps.
+- Scan. The scan pins now face the stage registers, so the budget is the
+  register's path to the lowest slice (410 ps) plus the clock offset, 600 ps
+  in place of the 950 ps that the top's pin budget and its wire needed.
+- Hold. Every spine and scan input leaves a top register, and the least
+  presented minimum is 33.5 ps (slice 1, clock to output and a short wire),
+  so the slice assumes 25 ps. Route-5's slice then meets hold at every input
+  (it missed by 9.3 ps at ``scan_in[2]`` with 0 ps). ``egr_ready`` comes
+  from a top pin and keeps 0. The outputs keep 0, since the top captures
+  them in its own registers and pads its own hold paths. The negative
+  minima above are hold misses of route-6's top, which has had no hold
+  repair on its SPEF yet.
+
+The budgets stand in the slice's sign-off configuration, whose port entries
+hold both SDCs to them. The top is timed against the slice's views, not
+against these budgets, so a slice that uses less than its share leaves the
+rest to the top.
+
+Clock offset between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The offset has two parts. One is how far the tree hangs each slice from the
+top's registers, taken midway between early and late arrivals. The other is
+on-chip variation on the clock paths that a top register and a slice pin do
+not share, about 60 ps at SS, which the slice's constraints cannot see, since
+they take the clock as ideal at the pin. No balancing removes the second
+part, so the budgets carry it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Clock pin, early / late (SS)
+     - Slice reference for inputs (SS)
+     - Offset from the top's late mean, 1011.6 (SS)
+     - Of which the tree, midway (SS)
+     - Offset (FF)
+   * - 0
+     - 471.9 / 531.1
+     - 937.9
+     - 73.7
+     - 13.3 early
+     - 2.8
+   * - 1
+     - 464.9 / 523.0
+     - 930.9
+     - 80.7
+     - 20.8 early
+     - 7.2
+   * - 2
+     - 448.4 / 505.2
+     - 914.4
+     - 97.2
+     - 38.0 early
+     - 11.0
+   * - 3
+     - 417.1 / 469.9
+     - 883.1
+     - 128.5
+     - 71.3 early
+     - 6.8
+
+The tree stage hung every slice pin within 7 ps of its 571 ps target, the
+registers' 1011.6 ps less the view's clock tree delay of 440.6 ps. On the
+routed top the registers' late mean is still 1011.6 ps, but the slice pins
+arrive 40, 48, 66 and 101 ps before the target, since their long trunks of
+``BUFx12`` buffers, estimated on M5, routed faster. The routed figures also
+bound where each slice may hang. Moving a slice later lowers what its inputs
+present and raises what its outputs need, one for one at SS. ``egr_ready``
+needs slices 0 to 3 moved 26, 33, 50 and 81 ps later, and the outputs allow
+42 (slice 0's register-bus return), 99, 114 and 115 ps. In midway terms
+each slice's registers should sit 13 to 28 ps after the top's, where route-6
+has them 13 to 71 ps before.
+
+Misses on route-6
+~~~~~~~~~~~~~~~~~
+
+- ``egr3_ready`` into slice 3, -106.8 ps in the flow's report (-109.6 ps in
+  the budget session). The specification's 590 ps, the top's 44 ps port
+  path and slice 3's 128.5 ps clock offset present 762.7 ps, and the slice
+  takes at most 681.7 ps. No budget closes it, since the specification's part
+  is fixed and the slice has 1.7 ps left, and the 60 ps of on-chip
+  variation alone would exceed it with a balanced tree. Moving slice 3's
+  clock pin 81 ps later closes it, and slices 0 to 2 need 26, 33 and 50 ps,
+  which delay buffers on each slice trunk give (section Clock offset between
+  the levels). A register at the top's east pin would also close it, at one
+  more beat in the ready loop, which the slice's credit count does not allow
+  for. On route-6's database after the tree, with today's fitted wire
+  estimates, the four ``egr_ready`` pins present 676 to 762 ps.
+- The slice's scan inputs. The 950 ps budget is replaced by 600 ps from the
+  stage registers, and the -9.3 ps hold miss at ``scan_in[2]`` closes with
+  the 25 ps minimum (+15.7 ps on route-5's slice).
+- ``cell_data`` into slice 0's ``beat_data``, -157.8 ps in flat timing of
+  route-3 and -510.7 ps in flat timing of route-6 at SS (-230.4 at TT,
+  -20.6 at FF). The top drives ``cell_data[55]`` from a ``BUFx3`` over a net
+  of 72.5 fF that reaches the slice pin with 1.61 ns of slew and 532 ps of
+  wire delay. The first cell inside is one of two ``HB4xp67`` hold buffers,
+  which the slice's hold repair added at the pin with its 0 ps minimum, and
+  at that slew it takes 599 ps. The slice's scalar view hides this, so the
+  top's own timing read +22.8 ps there. The 320 ps slew limit at the slice
+  pins, the 25 ps minimum (no hold buffers at these pins after the slice's
+  next build) and slice 0's 64 ps clock offset close it, since the
+  ``cell_data`` paths with under 520 ps of slew present at most 423 ps
+  against 500. The slew is there from placement. On route-6's database after
+  the tree, slice 0's cell inputs already present 580.0 ps at 875 ps of
+  slew.
+
+The top's constraints gain one line, the kit's 320 ps slew limit set on the
+whole design, which the slice views' pins otherwise lack. On route-6 it
+lists 1,157 slice pins over the limit at SS, worst 2,395 ps at slice 3's
+``rbus_wdata[17]``.
+
+Flat timing of route-6
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` ran on route-6's routed top (the flow's SPEF and a
+netlist written from its database) with the route-5 slice's routed netlist
+and SPEF, one SPEF for every corner. Figures in ps, with the constraints of
+commit b7e61e8, before these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - ``func``
+     - SS
+     - -510.7
+     - -16,346
+     - -88.6
+     - -2,821
+   * - ``func``
+     - TT
+     - -230.4
+     - -1,739
+     - -89.0
+     - -19,626
+   * - ``func``
+     - FF
+     - -20.6
+     - -29
+     - -102.5
+     - -64,857
+   * - ``shift``
+     - SS
+     - +651.8
+     - 0
+     - -58.9
+     - -724
+   * - ``shift``
+     - TT
+     - +774.6
+     - 0
+     - -66.4
+     - -5,819
+   * - ``shift``
+     - FF
+     - +852.3
+     - 0
+     - -83.2
+     - -31,140
+
+Across the slice boundaries, the worst setup paths in ``func`` are all
+selector ``cell_data`` registers into ``beat_data`` of slice 0 (-510.7 to
+-202.0 ps at SS) and one of slice 3 (-242.7 ps), each through hold buffers
+at the slice pin. The worst hold paths are slice 2's last scan flops into
+``u_scan_tail`` (-58.3 ps at FF) and its ``release_time`` into the FIFOs'
+``hold_release`` (-31.5 ps). ``egr3_ready`` reads -59.8 ps flat, against
+-106.8 ps at the top, because flat timing averages the port reference over
+the slices' registers as well, and their early clocks pull it 59 ps earlier.
+In ``shift`` the worst setup path is the register-port crossing under its
+1176 ps bound (+651.8 ps).
 
 Exceptions
 ----------

@@ -422,7 +422,7 @@ at its register, so every port is registered at its pin.
 ``egr_ready`` is the one input that passes a gate before its register. It
 enables the east register (514 loads) and the egress FIFO's read, and is
 registered once for the credit count. That enable tree sits in the east strip
-of the slice and must close in 491 ps less setup from the slice pin (see Slice
+of the slice and must close in 461 ps less setup from the slice pin (see Slice
 pins).
 
 The only crossing is in ``rsq_reg_cdc``. The constraint notes bound its paths
@@ -744,24 +744,27 @@ line with the slice's east pins.
      - Header bits (``cell_data[17:0]``), ``cell_valid``, ``cell_sop`` and
        ``safe_*`` at mid-height by classify, the other data bits in bit order
        along the edge, ``rbus_*`` at the north end
-     - 300 ps in, the top's register at the edge plus wire
+     - 500 ps in with at least 25 ps of hold, the top's register at the edge
+       plus wire
    * - West
      - ``flushing``, ``rbus_ack``, ``rbus_rdata``
      - With the register bus at the north end
-     - 300 ps out
+     - 400 ps out, 800 ps for the register bus
    * - West
      - ``core_clk``, ``scan_*``
      - Clock at mid-height, scan at the north end
-     - Scan in shift only
+     - 600 ps on ``scan_in`` and ``scan_out``, from the top's scan stage
+       registers
    * - East
      - ``egr_*``
      - Data bits in bit order, ``egr_valid``, ``egr_sop`` and ``egr_ready``
        at mid-height
-     - 650 ps, the top's 590 ps plus 60 ps for the port buffers
+     - 680 ps, the top's 590 ps plus its port path and clock offset
 
-The west budgets leave 1176 - 300 - 35 = 841 ps inside the slice, and the top
-keeps its part of each path within 300 ps. The east budget leaves the slice
-1176 - 650 - 35 = 491 ps from the clock to its pins.
+The west budgets leave 1176 - 500 - 35 = 641 ps inside the slice, and the east
+budget leaves it 1176 - 680 - 35 = 461 ps from the clock to its pins. They
+were set from route-6's routed top, and their derivation is in Timing
+constraints and sign-off configuration, section Slice port budgets.
 
 Clock tree
 ----------

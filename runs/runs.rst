@@ -23,6 +23,19 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - budgets-6
+     - both, flat
+     - route-6's routed top (RTL of commit 2cfb3a8) with the route-5 slice's
+       routed netlist, SPEF and views
+     - flat timing and the slice budget derivation, no new layout
+     - -510.7 flat at SS (``cell_data`` into slice 0 through a hold buffer at
+       1.61 ns of input slew); -109.6 at the top (``egr3_ready``)
+     - -16,346 flat at SS
+     - -102.5 ps flat at FF (TNS -64,857 ps)
+     -
+     -
+     - 254,157 instances flat
+     - Slice budgets
    * - route-6
      - ``rsq_top``
      - RTL of commit 2cfb3a8 (FIFO read strobes in eight copies, a register
