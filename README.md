@@ -145,10 +145,12 @@ Open (each failing check in `signoff/pending` with its figure):
 - the routed ECO stage as now scripted (estimates under the SPEF, only
   unchanged cells locked): not yet run; it still routes the whole top again,
   97 minutes on route-5;
-- the budgets between the levels on the slices' inputs: the `egrP_ready`
-  inputs into the slices missed setup by up to 68.9 ps on route-5's routed
-  top, and the slice's own scan inputs keep too little of the period in func
-  mode (its listed hold misses);
+- the slice port budgets, derived from route-6's routed top (run record
+  Slice budgets) and in both levels' constraints, but with no level rebuilt
+  on them yet: `egr3_ready` into slice 3 (-106.8 ps) needs each slice's
+  registers hung 13 to 28 ps after the top's, where route-6's tree has them
+  13 to 71 ps before, and flat timing of route-6 reads -510.7 ps at SS, from
+  1.61 ns of top slew into a slice hold buffer at `cell_data[55]`;
 - the slice's last hold (-9.3 ps), slew (one pin) and clock slew (one pin)
   misses; commit 5bb026a (constraints read again after each stage's
   parasitics) and the slice's fitted clock-wire estimate (commit d4e0a1a)
