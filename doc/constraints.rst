@@ -259,7 +259,12 @@ path through it is timed. It keeps the specification's 40% of the period
 plus 480 ps of wire down the die. In ``shift`` every budget is the same
 register path at a 10 ns period, so the scan and spine figures stay as in
 ``func``, and the egress pins take the specification's 4000 ps plus the
-same 90 ps.
+same 90 ps. In ``shift`` the timer gives no clock to the registers behind
+the clock gates, whose enables are held, so ``make slice-budgets`` puts the
+slice's shift reference 12 ps (FF) to 29 ps (SS) later than in ``func``.
+Sign-off times those registers, and found route-5's input hold misses in
+both modes, so we take its ``shift`` reference to be the ``func`` one and
+read the ``func`` figures for both modes.
 
 How the budgets follow:
 

@@ -143,6 +143,9 @@ Not checked
   and one SPEF for every corner. Its port budgets count from the mean over
   all registers, the slices' included, which puts ``egr3_ready`` at
   -59.8 ps flat against -106.8 ps at the top.
+- In ``shift`` the timer leaves the registers behind the held-open clock
+  gates unclocked, so the derivation's shift figures count from a later
+  reference than sign-off's. The shift budgets follow ``func``.
 - The slice latency is a plain mean over its flip-flops, which the
   constraints' reference register only approximates, within a few ps.
 - With slice 0's clock on target, the register-bus return from slice 0
