@@ -91,6 +91,28 @@ Route-5's slice timed with the new constraints (same database):
      - +31.7 ps at 950
      - +382.1 ps at 600
 
+Sign-off's own timing of route-5's slice with the new constraints
+(``signoff run signoff/rsq_slice.toml --only slack``, its own extraction,
+output in ``build/signoff/rsq_slice_slack``) has no miss left at an input
+port. Its one hold miss is inside the slice, in both modes::
+
+    OPEN  slack        34 of 36 items passed, 305 s
+            fail hold/func/FF: -0.005125 ns (at least 0), beat_data[146]$_DFF_P_/QN to u_payload.g_group[0].g_data[1].u_data.wdata[18]$_DFF_P_/D; 1 of 17851 endpoints miss, by 0.005125 ns in all
+    figures: period_ns=1.176 setup_slack_ns=0.001701 hold_slack_ns=-0.005125
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure, route-5's slice
+     - old constraints (whole run)
+     - new constraints
+   * - hold, worst at FF
+     - -9.3 ps, 4 to 10 endpoints, all at input ports
+     - -5.1 ps, 1 endpoint, ``beat_data[146]`` to a payload write register
+   * - setup, worst at SS
+     - +31.7 ps
+     - +1.7 ps, ``egr_ready`` into an egress clock gate's enable
+
 Flat timing of route-6 with the constraints before these (``make
 flat-timing``, 11 minutes on three threads):
 
