@@ -380,12 +380,18 @@ Misses on route-6
   which the slice's hold repair added at the pin with its 0 ps minimum, and
   at that slew it takes 599 ps. The slice's scalar view hides this, so the
   top's own timing read +22.8 ps there. The 320 ps slew limit at the slice
-  pins, the 25 ps minimum (no hold buffers at these pins after the slice's
-  next build) and slice 0's 64 ps clock offset close it, since the
-  ``cell_data`` paths with under 520 ps of slew present at most 423 ps
-  against 500. The slew is there from placement. On route-6's database after
-  the tree, slice 0's cell inputs already present 580.0 ps at 875 ps of
-  slew.
+  pins and slice 0's 64 ps clock offset close it, since the ``cell_data``
+  paths with under 520 ps of slew present at most 423 ps against 500. The
+  slew is there from placement. On route-6's database after the tree, slice
+  0's cell inputs already present 580.0 ps at 875 ps of slew.
+- The 25 ps minimum does not keep every hold buffer off the slice's input
+  pins. ``cell_data[501]`` has none and reads +17.5 ps at FF, above the
+  slice flow's 10 ps hold margin, but ``cell_data[55]`` reads -0.2 ps
+  without its two buffers, so a rebuilt slice can still place one there.
+  Behind 320 ps of slew its delay is smaller than the 599 ps above, but we
+  have not measured it. Keeping hold cells off nets that an input port
+  drives, or a tighter slew limit at the slice pins, would remove the
+  hazard.
 
 The top's constraints gain one line, the kit's 320 ps slew limit set on the
 whole design, which the slice views' pins otherwise lack. On route-6 it
