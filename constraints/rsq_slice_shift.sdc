@@ -37,8 +37,8 @@ set core_edge [at_mean_arrival core_clk]
 
 # STEERING, SAFE TIME, REGISTER BUS AND RESET
 # Every spine input comes from a top register and changes at least 25 ps after the slice's own
-# reference edge at FF. Without that minimum the slice put hold buffers at these pins, and behind
-# the top's long wires one of them took 600 ps at SS in flat timing of route-6.
+# reference edge at FF. The minimum spares most of the hold buffers that the slice put at these pins
+# without it, one of which took 600 ps at SS behind the top's long wires in flat timing of route-6.
 set spine_inputs [get_ports {cell_* safe_* rbus_req rbus_write rbus_addr* rbus_wdata* core_rst_n}]
 set_input_delay {*}$core_edge -max 500 $spine_inputs
 set_input_delay {*}$core_edge -min 25 $spine_inputs
