@@ -176,6 +176,7 @@ rumur (Debian package `rumur`).
 | `make signoff` | every level to GDS, `signoff` at each level and the own checks (with `make check-bumps`) | not yet run whole in one go; the slice's flow took 1 h 41 min and its whole sign-off run 43 minutes on four cores (route-5), the top's flow steps add up to about 3 h 30 min (route-3's routing, route-5's placement and tree) and its whole sign-off run took 4 h 23 min on eleven cores (route-3) |
 | `make reset-xcheck`, `make scan-shift LEVEL=...` | the four-state and scan checks | about 1 to 6 minutes each |
 | `make clock-report LEVEL=... ODB=...`, `make vt-share`, `make flat-timing` | the clock tree, SLVT and flat timing checks | 1, 1 and 11 minutes |
+| `make slice-budgets` | the slice port budgets from the top's routed paths, both modes at SS and FF (`BUDGET_TOP_ODB`, `BUDGET_TOP_SPEF=estimate` for a placed top); `make slice-budgets-selftest` rejects a missing SPEF and a missing slice latency | about 17 minutes on two threads |
 | `make bumps`, `make check-bumps` | write the top's bump sources for sign-off from its floorplan; check that the committed ones are what its final database gives (`make check-bumps-selftest` rejects the stale sources of route-3) | about 1 minute each |
 | `make model` | the protocol models (outside CI) | about 3 minutes |
 
