@@ -121,8 +121,8 @@ placed and routed paths of route-6's top (the flow's SPEF, the route-5
 slice's views) with ``make slice-budgets``, which runs
 ``scripts/slice_budgets.tcl`` on both levels:
 
-- On the slice it measures the register mean behind the clock pin, with the
-  pin undriven as in the views. Route-5's slice gives 466.0 ps late and
+- On the slice it measures the register mean behind the clock pin, less
+  the clock's arrival at the pin. Route-5's slice gives 466.0 ps late and
   408.6 ps early at SS, 276.2 and 242.8 ps at FF.
 - On the top it takes, for each port group of each slice copy, the worst
   setup path at SS and the worst hold path at FF, and reads the clock at the

@@ -193,6 +193,9 @@ if {$level eq $block} {
 # path's slack for an output. At FF the same figures are the most that the
 # slice may assume as its minimum delays.
 set period [get_property [get_clocks core_clk] period]
+# The uncertainties that both levels' constraints set.
+set setup_uncertainty 35
+set hold_uncertainty 8
 set top_late [register_mean max]
 set top_early [register_mean min]
 note [format "slice latency late %.1f early %.1f, top register mean late %.1f early %.1f, period %.1f" \
@@ -243,9 +246,9 @@ foreach copy $copies {
       set top_clock [register_clock $end $other]
       set top_delay [expr {$end_arrival - $pin_arrival}]
       if {$side eq "max"} {
-        set delay [expr {$period - 35 - $slack - ($pin_arrival - $reference)}]
+        set delay [expr {$period - $setup_uncertainty - $slack - ($pin_arrival - $reference)}]
       } else {
-        set delay [expr {$slack - ($pin_arrival - $reference) + 8}]
+        set delay [expr {$slack - ($pin_arrival - $reference) + $hold_uncertainty}]
       }
     }
     note [format "%-10s %-8s %-3s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s -> %s (slack %.1f)" $group $copy $direction \
