@@ -149,10 +149,12 @@ Open (each failing check in `signoff/pending` with its figure):
 - the routed ECO stage as now scripted (estimates under the SPEF, only
   unchanged cells locked): not yet run; it still routes the whole top again,
   97 minutes on route-5;
-- the budgets between the levels on the slices' inputs: the `egrP_ready`
-  inputs into the slices missed setup by up to 68.9 ps on route-5's routed
-  top, and the slice's own scan inputs keep too little of the period in func
-  mode (its listed hold misses);
+- the slice port budgets, derived from route-6's routed top (run record
+  Slice budgets) and in both levels' constraints, but with no level rebuilt
+  on them yet: `egr3_ready` into slice 3 (-106.8 ps) needs each slice's
+  registers hung 13 to 28 ps after the top's, where route-6's tree has them
+  13 to 71 ps before, and flat timing of route-6 reads -510.7 ps at SS, from
+  1.61 ns of top slew into a slice hold buffer at `cell_data[55]`;
 - the slice's last hold (-9.3 ps), slew (one pin) and clock slew (one pin)
   misses; commit 5bb026a (constraints read again after each stage's
   parasitics) and the slice's fitted clock-wire estimate (commit d4e0a1a)
@@ -183,6 +185,7 @@ rumur (Debian package `rumur`).
 | `make signoff` | every level to GDS, `signoff` at each level and the own checks (with `make check-bumps`) | not yet run whole in one go; the slice's flow took 1 h 41 min and its whole sign-off run 43 minutes on four cores (route-5), the top's flow steps add up to about 3 h 30 min (route-3's routing, route-5's placement and tree) and its whole sign-off run took 4 h 23 min on eleven cores (route-3) |
 | `make reset-xcheck`, `make scan-shift LEVEL=...` | the four-state and scan checks | about 1 to 6 minutes each |
 | `make clock-report LEVEL=... ODB=...`, `make vt-share`, `make flat-timing` | the clock tree, SLVT and flat timing checks | 1, 1 and 11 minutes |
+| `make slice-budgets` | the slice port budgets from the top's routed paths, both modes at SS and FF (`BUDGET_TOP_ODB`, `BUDGET_TOP_SPEF=estimate` for a placed top); `make slice-budgets-selftest` rejects a missing SPEF and a missing slice latency | about 17 minutes on two threads |
 | `make bumps`, `make check-bumps` | write the top's bump sources for sign-off from its floorplan; check that the committed ones are what its final database gives (`make check-bumps-selftest` rejects the stale sources of route-3) | about 1 minute each |
 | `make model` | the protocol models (outside CI) | about 3 minutes |
 
