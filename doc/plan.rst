@@ -581,7 +581,7 @@ A slice has 1,378 macro inputs (8 x 138 + 2 x 74 + 3 x 42) and the top 4,224
 (16 x 264), 9,736 in the design. Each needs 50 ps of hold at every corner.
 Clocked like the flops, an input takes about five plain buffers, which would
 be some 6,900 cells in a slice and 21,000 at the top. Hold repair therefore
-uses the kit's HB delay cells, one or two an input (see Clock tree). The slice
+uses the kit's HB delay cells, one or two an input (see Clock distribution). The slice
 took 2,566 hold buffers in all after its tree, SI pins included (run record
 Slice clock tree and hold repair).
 
@@ -763,61 +763,128 @@ The west budgets leave 1176 - 300 - 35 = 841 ps inside the slice, and the top
 keeps its part of each path within 300 ps. The east budget leaves the slice
 1176 - 650 - 35 = 491 ps from the clock to its pins.
 
-Clock tree
-----------
+Clock distribution
+------------------
 
-``core_clk`` enters at the north edge. The tree builder's repair of the
-clock port's wire carries it down the spine to the root of the register tree
-near mid-height, and the builder's register tree fans out from there to every
-flop of the level and to the clock gates. At the top, the macros' and the
-slices' clock pins are taken off the clock net before the tree is built and
-hung on it afterwards, because the builder otherwise puts them on a macro
-tree of their own and balances that tree against the registers with chains
-of delay buffers. All of them, and the register leaves, are brought to one
-target, the 75% point of the register leaves' arrivals after the tree:
+Each level takes ``core_clk`` from its pin to a designed root, and the tree
+builder takes over below it. We size each level's insertion from its
+outline, bring the gated branches, the memories and the slices to one
+register target, and clock the memories early by what their input hold
+needs. The figures below are at SS on the flow's wire estimate, and the
+measured ones are in the run record Clock distribution.
 
-- Each slice's clock pin hangs where the top's tree, plus the slice's own
-  clock tree delay from its timing view (``max_clock_tree_path``, 428 ps at
-  SS), reaches the target. Each FIFO macro's pin hangs 60 ps ahead of it, so
-  that the macros' 50 ps of input hold needs few buffers.
-- The tap is chosen among the outputs of the tree's buffers and of the clock
-  port's input buffers by its arrival plus 0.8 ps a micron of trunk, and
-  BUFx12 trunk buffers are placed at the tap and every 80 um on to the pin. The pins
-  are then timed, a late pin gets its tap chosen again with the delay per
-  micron that its trunk showed, and an early one gets BUFx2 delay buffers
-  last.
-- The builder's H-tree reaches the register leaves over branches of unequal
-  depth and load, and they spread over about 170 ps at SS after the tree.
-  The leaves are balanced first, in three rounds with the timer updated
-  between them: an early leaf gets BUFx2 delay buffers ahead of it, and late leaves
-  that share a net higher up and lie in one 40 um square, or a clock gate
-  whose registers are late as a whole, move onto a new BUFx12 driven from
-  that net, at most 150 um away. The last round only adds delay.
+Stage delay
+~~~~~~~~~~~
 
-The southern slices sit at the far end of long trunks from the north clock
-pin: slice 3's pin is 785 um from the root's first buffer, and reached its
-pin 285 ps after its target from the nearest taps (route-4). So, after the
-leaves are balanced, a chain of BUFx12 buffers goes in between the root's
-first buffer and the rest of the tree, long enough to move the registers'
-target by what the farthest slice's trunk from the root needs, at 0.6 ps a
-micron, plus 10 ps. The slices then hang from ahead of the chain or from
-taps inside it; the FIFO macros only from taps behind it. On route-4's
-placement this put the registers' target at 980 ps at SS (12 buffers, 282.5
-ps) and every slice pin within 17 ps of its target (run record Top clock
-balancing). The port budgets count from the registers' mean arrival, so
-the longer insertion costs the ports nothing; the chain is common to every
-register path.
+A BUFx12 stage of the register tree with its branch wire takes 40 to 46 ps
+at SS on route-5's slice, where the clock nets ran on M2 to M4 at 47 ohm/um
+with their vias. Every clock net is now routed on M5 and above
+(``clock_layers``: M5 and M6 in the slice, M5 to M7 at the top). M5 has
+19.3 ohm/um, and a stack of four vias at each end of a 30 um leaf net adds
+about 4.6 ohm/um, so the clock wires are estimated at 25 ohm/um and
+0.185 fF/um, and a stage at about 33 ps. An unloaded BUFx12 in a chain takes
+24 ps.
 
-The slice's own macros stay on the builder's macro tree, which it balances to
-the slice's flops. Hanging them above the register leaves gave the far ones
-up to 615 ps of latency (run record Slice clock tree and hold repair).
+Slice insertion
+~~~~~~~~~~~~~~~
 
-No clock net of the top has a non-default rule. Each of the 264 clock gates
-gets a branch with a root net of its own, and those double-spaced roots
-crowded the strip beside the FIFO column. Every fakeram input needs 50 ps of
-hold, which repair gives with the kit's HB delay cells, in one or two cells an
-input where plain buffers need about five. Clock wiring is estimated on M5.
-``reg_clk`` has a small separate tree at the north end.
+The slice's clock pin is at mid-height on its west edge, 90 um from the
+core's centre. Of its 8,259 register clock pins, 1,979 are free and 6,280
+sit behind 12 clock gates of 512 to 576 registers each, and there are 13
+memory clock pins.
+
+- Leaves of about 15 registers within 25 um make about 550 leaves, which
+  the builder's tree reaches in four levels of fanout three to four. With
+  the root buffer and the leaf that is six stages, about 200 ps.
+- A gated branch is the gate (about 20 ps) and a tree of four stages over
+  the 100 um that its registers span, about 150 ps, so the gate must be
+  reached about 170 ps before the registers' target, two stages below the
+  root.
+- The pin's own wire and the chip's driver add about 60 ps ahead of the
+  root, which the hand-off view leaves out.
+
+The slice therefore needs about 260 ps in the flow's measure and 200 ps in
+its view. Route-5 had 566 ps on this estimate (500.7 ps routed). Nine
+delay buffers, 220 ps, stood ahead of its whole register tree, because the
+tree builder balanced the gated branches against the free registers when
+it found them itself, and its wires ran on M2 and M3. The builder is now
+given its nets (the roots and each gate's output), which leaves two such
+buffers.
+
+Top distribution
+~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the north edge. A run of BUFx12 every 105 um
+carries it across to the spine's centre line and down to a root at the
+spine's mid-height. From the root a trunk of equal branches runs north and
+south to two nodes, each midway between two slices' clock pins, and on to
+one tap at each slice's clock-pin height. Every tap is thus 315 um of trunk
+and four buffers from the root, and the four taps differ only by their
+loads. The trunk nets take a rule of double width and double spacing on
+M5 to M7 (``create_ndr``, ``assign_ndr``).
+
+- The registers and clock gates of each quarter of the die hang on their
+  quarter's tap, and the builder builds each quarter's tree from it. A
+  quarter is about 170 by 210 um with about 3,600 register clock pins, much
+  like a slice, so it needs about six stages and its gates two more.
+- Each slice's pin hangs on the spine or its quarter tree where the tree's
+  delay plus the slice's own, from its view, meets the registers' target,
+  and each FIFO macro's pin hangs ahead of the target as below. Their trunks
+  take a BUFx12 at the tap, every 80 um or less after it, and one beside
+  the pin, because a memory's clock pin loads 25 fF.
+- The pin to the root is about 480 um, five stages, and the root to a tap
+  four, about 300 ps in all. The registers' target then lies about 300 ps
+  further, near 600 ps, against route-6's 1,011.6 ps, which was the
+  slices' 571 ps clock-pin target plus their 440 ps view. The slices then
+  need about 45 um of trunk from their taps.
+
+The port registers of each edge sit in all four quarters. Their arrivals
+differ by the taps' mismatch and by what the leaf balancing leaves (within
+8 ps of its target, worst leaves about 70 ps), inside the specification's
+58.8 ps for nearly all of them. Every register clock pin lies within 45 um
+of the buffer that drives it (``clock_leaf_reach``), which keeps its slew
+under 60 ps at SS. ``reg_clk`` gets its own tree from its pin, with the
+same rule: route-6's builder left one of its branches driving 13 flops
+over a long wire, at 120 ps of slew.
+
+Memory clock pins
+~~~~~~~~~~~~~~~~~
+
+A memory input needs 50 ps of hold at every corner, plus 8 ps of hold
+uncertainty and the repair's margin m (10 ps in the slice, 25 at the top).
+The registers that write a memory are scan flops, whose clock to output at
+FF is 29 to 36 ps (SDFHx1 and SDFHx2 at light load), and about 3 ps of wire
+follow. The write register's leaf may sit 6 ps late of the target at FF,
+and 5% OCV on the 60 ps of clock path below the common buffer costs about
+6 ps more. With the memory's pin E ahead of the registers at FF,
+
+  E(FF) >= 50 + 8 + m + 6 + 6 - 33 - 3 = 34 + m.
+
+The tree's delays at FF are 0.70 of those at SS (926.9 against 1,318.2 ps
+on route-6's top), and the pins hang within about 10 ps of their target,
+so at SS
+
+  E(SS) >= (34 + m) / 0.70 + 10,
+
+which is 73 ps in the slice and 94 ps at the top. We take 75 and 95 ps. At
+SS the same pins then meet hold with room, since the flop's clock to output
+is 53 to 60 ps there. The cost is E of setup on the paths into the
+memories. Their worst setup slack at SS in route-5's slice was 105.2 ps
+(the check macros' address), so 30 ps remain. The memory outputs gain E.
+
+Hold buffers
+~~~~~~~~~~~~
+
+With the memories early, a hold buffer is needed where a register's data
+arrives within the uncertainty, margin and skew of the capturing edge:
+scan hops between leaves and short paths between branches that the leaf
+balancing left apart. In the slice that is about 1,300 hops after the chain
+order below, one or two cells each, and the few input ports whose first
+flops sit on late leaves. Route-5's slice took 2,567 hold buffers, of
+which 762 pins were memory inputs below zero before repair at FF. At the
+top, route-6 took 17,623 with its macros 60 ps early, its register leaves up
+to 142.5 ps off their target and the slices' flops balanced to a 1 ns
+target from the far end of 800 um trunks.
 
 After the tree is built, each scan chain is reordered so that flops on one
 clock leaf follow each other, with its two end flops kept beside the scan
