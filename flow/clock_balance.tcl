@@ -186,12 +186,17 @@ proc gate_above {iterm} {
   }
 }
 
-# The given point, by register count, of the register leaves' mean arrivals.
+# The given point, by register count, of the mean arrivals of the leaves
+# that no clock gate feeds. The builder does not balance the gated branches
+# against the rest, so they are moved to this target, never it to them.
 proc register_target {clock percentile} {
   set offsets {}
   set count 0
   foreach leaf [register_leaves $clock] {
     lassign $leaf inst sinks
+    if {[gate_above [input_iterm $inst]] ne ""} {
+      continue
+    }
     lappend offsets [list [mean_arrival $sinks] [llength $sinks]]
     incr count [llength $sinks]
   }
@@ -291,4 +296,53 @@ proc balance_register_leaves {clock rounds tolerance percentile delay_cell delay
       $round [llength $offsets] $target $worst $delayed $step $hung]
   }
   estimate_parasitics -placement
+}
+
+# REGISTER PINS OUT OF REACH
+# Every register clock pin hangs on a buffer within reach of it. At the top
+# of route-6 the builder left a reg_clk branch driving 13 flops over long
+# wire with no leaf buffer, and sign-off read 120 ps of slew at them.
+proc buffer_distant_sinks {reach cell} {
+  global balance_count
+  if {![info exists balance_count]} {
+    set balance_count 0
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [net_driver $net] ne ""} {
+      lappend nets $net
+    }
+  }
+  set added 0
+  set bin [dbu 40.0]
+  foreach net $nets {
+    lassign [[net_driver $net] getAvgXY] found driver_x driver_y
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $reach} {
+        dict lappend groups [list [expr {$x / $bin}] [expr {$y / $bin}]] $iterm
+      }
+    }
+    dict for {key iterms} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [microns [expr {$sum_x / [llength $iterms]}]]
+      set y [microns [expr {$sum_y / [llength $iterms]}]]
+      incr balance_count
+      insert_buffer -buffer_cell $cell -location [list $x $y] \
+        -load_pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/CLK"}] \
+        -buffer_name clkbuf_reach_$balance_count -net_name clknet_reach_$balance_count
+      incr added
+    }
+  }
+  puts "register clock pins out of reach: $added leaf buffers added"
 }

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/route_common.tcl
 source $flow_dir/scan_order.tcl
+source $flow_dir/clock_balance.tcl
 
 load_design_corners $out/3_place.odb {SS FF}
 flow_setup $::env(SDC_FILE)
@@ -70,14 +71,49 @@ foreach inst [block_insts] {
 }
 puts "macro and block clock pins detached: [llength $balanced]"
 
+# CLOCK ROOTS
+# A level with a clock spine builds its root and trunk first, and the tree
+# builder then starts from the spine's taps.
+set clock_roots {}
+if {[info exists clock_spine]} {
+  source $flow_dir/clock_spine.tcl
+  lappend clock_roots {*}$spine_taps
+}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
+    if {![info exists clock_spine] || [$net getName] ne "core_clk"} {
+      lappend clock_roots [$net getName]
+    }
+  }
+}
+
 # CLOCK TREE
+# The builder is given its nets: the roots and every clock gate's output.
+# Left to find them itself, it balanced the gated branches against the free
+# registers with a chain of nine delay buffers ahead of the whole register
+# tree (220 ps of the slice's 566 ps at SS). Given them, it hangs the gates
+# high and delays the free registers by two (63 ps). Hung after the tree by
+# timing instead, the gates could not be reached early enough from the pin,
+# 115 um away, and their registers came 100 ps late.
+set gated_nets {}
+foreach inst [block_insts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+puts "tree nets: [llength $clock_roots] roots ([join $clock_roots {, }]), [llength $gated_nets] clock gate outputs"
 repair_clock_inverters
 set ndr_args {}
 if {[info exists clock_ndr]} {
   set ndr_args [list -apply_ndr $clock_ndr]
 }
 clock_tree_synthesis -root_buf [lvt_cell BUFx12] -buf_list [lmap size {BUFx4 BUFx8 BUFx12} {lvt_cell $size}] \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$ndr_args
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$ndr_args \
+  -clk_nets [join [concat $clock_roots $gated_nets] " "]
 
 # LEAF BALANCING
 # Macros, blocks and register leaves are all brought to one arrival, the
@@ -85,9 +121,9 @@ clock_tree_synthesis -root_buf [lvt_cell BUFx12] -buf_list [lmap size {BUFx4 BUF
 # leaves come first: balanced after the trunks, they left the FIFO macros
 # within 20 ps of the realignment registers that write them, and hold repair
 # then took 2,571 of the macros' write data pins.
-source $flow_dir/clock_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+buffer_distant_sinks $clock_leaf_reach [lvt_cell BUFx4]
 if {[info exists leaf_balance]} {
   set register_target [register_target [lindex $leaf_balance 0] [lindex $leaf_balance 3]]
   puts [format "register target %.1f ps" $register_target]
@@ -114,22 +150,35 @@ proc view_clock_delay {block pin} {
   return $delay
 }
 
+# A pin's location, or its cell's centre where the pin has no shape to give.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
 proc pin_arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
 # A trunk starts with a trunk_buffer at its tap, so that the tree sees one
-# buffer input there, and has another every trunk_step um along the path from
-# the tap to the pin, legalized after. Unbuffered at the tap, the trunks of
-# the macros and slices slowed the tree above them by about 50 ps.
+# buffer input there, has another every trunk_step um or less along the path
+# from the tap, and ends with one beside the pin, legalized after. Unbuffered
+# at the tap, the trunks of the macros and slices slowed the tree above them
+# by about 50 ps. A memory's clock pin loads 25 fF, and its last 64 um of
+# trunk wire gave it 152 ps of slew at SS.
 proc trunk {net from_x from_y to_x to_y name} {
   global trunk_step trunk_buffer
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [lvt_cell $trunk_buffer]]
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set stages [expr {int([microns $length] / $trunk_step)}]
+  set stages [expr {max(1, int(ceil([microns $length] / $trunk_step)))}]
   for {set stage 0} {$stage <= $stages} {incr stage} {
-    set along [expr {$length * $stage / ($stages + 1.0)}]
+    set along [expr {$length * $stage / double($stages)}]
     set rise [expr {abs($to_y - $from_y)}]
     if {$along <= $rise} {
       set x $from_x
@@ -187,6 +236,9 @@ proc best_tap {taps x y target slope} {
   set best_error 1e18
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
+    if {$arrival eq ""} {
+      error "the tap [$net getName] has no arrival"
+    }
     set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
     set error [expr {abs($arrival + $trunk_first + $distance * $slope - $target)}]
     if {$error < $best_error} {
@@ -227,7 +279,7 @@ proc root_lead {root targets slope margin} {
   set lead 0.0
   foreach entry $targets {
     lassign $entry iterm target
-    lassign [$iterm getAvgXY] found x y
+    lassign [pin_location $iterm] x y
     set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
     set need [expr {$arrival + $trunk_first + $distance * $slope - $target}]
     puts [format "root lead: %s needs %.1f ps (%.1f um from %s)" [[$iterm getInst] getName] $need $distance [$net getName]]
@@ -342,6 +394,9 @@ foreach entry $balanced {
     }
     set candidates $kept
   }
+  if {[llength $candidates] == 0} {
+    error "no tap on [$root getName] for [[$iterm getInst] getName]"
+  }
   dict set plans $name [list $iterm $candidates [expr {$register_target - $delay}] $trunk_slope]
 }
 set pending [dict keys $plans]
@@ -349,7 +404,7 @@ for {set attempt 1} {$attempt <= 2 && [llength $pending] > 0} {incr attempt} {
   set built {}
   foreach name $pending {
     lassign [dict get $plans $name] iterm candidates target slope
-    lassign [$iterm getAvgXY] found x y
+    lassign [pin_location $iterm] x y
     lassign [best_tap $candidates $x $y $target $slope] net arrival tap_x tap_y
     set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
     $iterm connect [trunk $net $tap_x $tap_y $x $y $name]
@@ -377,8 +432,16 @@ dict for {name plan} $plans {
   lassign $plan iterm candidates target slope
   set stages [expr {int(($target - [pin_arrival $iterm]) / $step + 0.3)}]
   if {$stages > 0} {
-    lassign [$iterm getAvgXY] found x y
-    delay_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $stages [lvt_cell BUFx2] $x $y
+    # The delay goes ahead of the trunk's last buffer. A BUFx2 driving a
+    # memory's 25 fF clock pin itself took about 60 ps, and two memories of
+    # the slice came 40 ps late.
+    set delayed_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set last [[net_driver [$iterm getNet]] getInst]
+    if {[string match clkbuf_trunk_* [$last getName]]} {
+      set delayed_pin [$last getName]/A
+    }
+    lassign [pin_location $iterm] x y
+    delay_pin $delayed_pin $stages [lvt_cell BUFx2] $x $y
     lappend delayed $name
   }
 }
@@ -387,6 +450,16 @@ dict for {name plan} $plans {
   lassign $plan iterm candidates target slope
   puts [format "%s: pin at %.1f ps, target %.1f ps%s" [[$iterm getInst] getName] [pin_arrival $iterm] $target \
     [expr {$name in $delayed ? ", with delay buffers" : ""}]]
+}
+# Nets that insert_buffer added to the tree come without a type, and the
+# global router holds only clock nets to clock_layers.
+foreach inst [block_insts] {
+  if {[regexp {^(clkbuf|clkbalance|delaybuf|clkload)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    set output [output_iterm $inst]
+    if {$output ne "" && [$output getNet] ne "NULL"} {
+      [$output getNet] setSigType CLOCK
+    }
+  }
 }
 detailed_placement
 

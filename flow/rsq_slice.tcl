@@ -20,7 +20,7 @@ set core_margin 1.08
 set cell_growth 1.12
 set signal_layers {M1 M6}
 set route_layers {M2 M6}
-set clock_layers {M4 M6}
+set clock_layers {M5 M6}
 
 # MACRO PLACEMENT
 set macro_halo 2.16
@@ -74,8 +74,11 @@ set tap_distance 25
 # platform's, so the layers keep its values. The 1,357 clock nets average
 # 47.4 ohm/um with their vias, against the 19.3 of M5 that the tree was
 # estimated on (the platform's own clock estimate is 51.4), and the routed
-# tree's slews reach 146.5 ps at SS at a leaf buffer's input.
-set clock_wire_rc {4.74e-02 1.69e-01}
+# tree's slews reach 146.5 ps at SS at a leaf buffer's input. Held to M5 and
+# M6, the clock nets are estimated at M5's 19.3 ohm/um plus a via stack of
+# 69 ohm at each end of a 30 um leaf net, 25 ohm/um in all, until a routed
+# slice is fitted again.
+set clock_wire_rc {2.50e-02 1.85e-01}
 
 # SCAN
 set scan_chains {

@@ -6,7 +6,19 @@ set hold_margin_ps 10
 # ROUTING
 set route_adjustment 0.25
 
-# The macros stay on the tree builder's own macro tree, balanced to the flops.
-# Hung above the leaves instead, the far ones got long unbuffered clock wires
-# and up to 615 ps of latency.
-set early_clock_masters {}
+# The memories' clock pins come off the net before the tree and hang on the
+# register tree after it, 75 ps at SS ahead of the registers' target, so that
+# their 50 ps of input hold needs few buffers at the 10 ps margin. Left on
+# the builder's macro tree, 762 of their inputs were below zero at FF before
+# repair (route-5). Their trunks take BUFx12 every 80 um.
+set early_clock_masters {fakeram_256x128 75.0 fakeram_256x64 75.0 fakeram7_256x32 75.0}
+set trunk_buffer BUFx12
+set trunk_step 80.0
+
+# The register leaves are balanced to the 75% point of the free leaves'
+# arrivals, within 8 ps, over three rounds, as at the top.
+set leaf_balance {core_clk 3 8.0 0.75 BUFx2_ASAP7_75t_L 23.0 BUFx12_ASAP7_75t_L 40.0 150.0}
+set max_up_loads 12
+
+# No register clock pin lies more than 45 um from the buffer that drives it.
+set clock_leaf_reach 45.0

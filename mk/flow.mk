@@ -89,7 +89,7 @@ SLICE_MACRO_LEFS = $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_256x
 
 .PHONY: cts-slice grt-slice route-slice eco-slice final-slice gds-slice
 cts-slice: place-slice
-	$(call flow_stage,rsq_slice,cts,$(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/cts.tcl flow/scan_order.tcl,\
+	$(call flow_stage,rsq_slice,cts,$(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl,\
 	  $(SLICE)/4_cts_tree.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/cts.tcl)
 	$(call flow_stage,rsq_slice,cts_repair,$(SLICE)/4_cts_tree.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/cts_repair.tcl,\
 	  $(SLICE)/4_cts.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/cts_repair.tcl)
