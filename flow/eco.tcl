@@ -1,20 +1,18 @@
 source [file dirname [info script]]/route_common.tcl
 source [file dirname [info script]]/parasitics.tcl
 
-# Repairs the last violations on the routed database. Only new and resized
-# cells move. Every signal wire is then taken up and the whole block is
-# routed again along its global-route guides, which the untouched nets keep:
-# a partial reroute left pins without access points on untouched nets.
 load_design_corners $out/5_route.odb {SS FF}
 set ::clock_tree_built 1
 flow_setup $::env(SDC_FILE)
 set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
-# Placement estimates first, then the extracted SPEF over them: repair then
-# times every untouched net on its extraction and each net that it changes on
-# a placement estimate. With the SPEF alone, route-5's top ECO timed its new
-# nets on their pin loads only (EST-0027).
+
+# Placement estimates first, then the routed stage's SPEF over them: repair
+# then times every untouched net on its extraction and each net that it
+# changes on a placement estimate. With the SPEF alone, route-5's top ECO
+# timed its new nets on their pin loads only (EST-0027). The SPEF is read as
+# the routed stage wrote it, not extracted again.
 estimate_parasitics -placement
-read_routed_parasitics $out/5_route.spef {ss ff}
+read_parasitics $out/5_route.spef {ss ff}
 remeasure_port_budgets
 
 proc slew_violations {} {
@@ -23,10 +21,24 @@ proc slew_violations {} {
 }
 
 proc eco_figures {when} {
-  global hold_margin_ps
   return [format "%s: setup %.1f ps, hold %.1f ps, %d endpoints below zero hold slack, %d slew violations" \
     $when [sta::worst_slack -max] [sta::worst_slack -min] \
     [llength [hold_endpoint_paths 0]] [slew_violations]]
+}
+
+# Master, place, orientation and the net on each pin, by instance.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [block_insts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set states [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $states
 }
 
 set report [open $out/reports/eco_summary.txt w]
@@ -34,10 +46,7 @@ puts $report [eco_figures before]
 flush $report
 
 # REPAIR
-set before [dict create]
-foreach inst [block_insts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_states]
 global_route -start_incremental
 repair_design_margin
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
@@ -46,15 +55,16 @@ repair_hold
 hold_delay_cells $report eco
 puts $report [eco_figures "after repair"]
 
-# Cells that kept their master are locked around the legalization, so that
-# only new and resized cells move. Route-5's top ECO locked every placed cell
-# before repair, and its 568 resized cells kept their places: 117 overlaps,
-# found only by the final stage's check.
+# LEGALIZATION
+# Cells that kept their master are locked, so that only new and resized
+# cells move. Route-5's top ECO locked every placed cell before repair, and
+# its 568 resized cells kept their places: 117 overlaps, found only by the
+# final stage's check.
 set locked {}
 foreach inst [block_insts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -65,38 +75,66 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# GUIDES
-# Every net on a new or resized cell loses its wires and gets new guides.
+# NETS TO ROUTE
+# A net loses its wires when one of its pins is new, gone, moved or on
+# another master, or when a pin joined or left it (a buffer's input, a
+# swapped pin). Every other net keeps its routing.
+set after [cell_states]
+set block [ord::get_db_block]
+set changed [dict create added 0 removed 0 resized 0 moved 0 rewired 0]
 set touched [dict create]
-set added 0
-set resized 0
-foreach inst [block_insts] {
-  set name [$inst getName]
+dict for {name state} $after {
+  lassign $state master location orient nets
+  set old_nets {}
   if {![dict exists $before $name]} {
-    incr added
-  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-    incr resized
+    dict incr changed added
   } else {
-    continue
+    lassign [dict get $before $name] old_master old_location old_orient old_nets
+    if {$old_master ne $master} {
+      dict incr changed resized
+    } elseif {$old_location ne $location || $old_orient ne $orient} {
+      dict incr changed moved
+    } elseif {$old_nets ne $nets} {
+      dict incr changed rewired
+    } else {
+      continue
+    }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  foreach net [concat $old_nets $nets] {
+    dict set touched $net 1
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    dict incr changed removed
+    foreach net [lindex $state 3] {
+      dict set touched $net 1
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+set unrouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$name eq "" || $net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
   }
 }
+set signal_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    incr signal_nets
+  }
+}
+
 # The routed wires fill the global router's grid, so a little overflow is
 # allowed here and left to the detailed router.
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_eco_congestion.rpt
 set unguided {}
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
       && [llength [$net getGuides]] == 0} {
     lappend unguided [$net getName]
@@ -105,16 +143,49 @@ foreach net [[ord::get_db_block] getNets] {
 if {[llength $unguided] > 0} {
   error "[llength $unguided] nets have no guides after the incremental global route, first [lindex $unguided 0]"
 }
-puts $report [format "cells added %d, resized %d, nets with new guides %d" $added $resized [dict size $touched]]
+puts $report [format "cells added %d, removed %d, resized %d, moved %d, rewired %d; nets routed again %d, nets that keep their wires %d" \
+  [dict get $changed added] [dict get $changed removed] [dict get $changed resized] \
+  [dict get $changed moved] [dict get $changed rewired] $unrouted [expr {$signal_nets - $unrouted}]]
 flush $report
 
 # DETAILED ROUTE
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# The router stops with DRT-1231 where a pin of a net that kept its wires
+# has lost its access points to a new neighbour. Each net named there loses
+# its wires too, and the route starts again, three times at most.
+set route_command [list detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 \
+  -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 8]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_text $route_command} message]} {
+    break
   }
+  set access_nets [dict create]
+  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_text] {
+    foreach token [split $line " \t,;:()'\""] {
+      set token [string trimright [string map {\\ ""} $token] .]
+      set slash [string last / $token]
+      set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+      if {$slash > 0 && $inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set access_nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      } elseif {[set net [$block findNet $token]] ne "NULL"} {
+        dict set access_nets $token $net
+      }
+    }
+  }
+  if {$attempt == 3 || [dict size $access_nets] == 0} {
+    error "detailed route stopped ($message) after $attempt attempts, and no net to unroute was found in its messages"
+  }
+  dict for {name net} $access_nets {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts $report "detailed route attempt $attempt stopped ($message): [dict size $access_nets] more nets lose their wires, first [lindex [dict keys $access_nets] 0]"
+  flush $report
 }
-detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 8
+unset route_text
 if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }

@@ -104,12 +104,11 @@ route-slice: grt-slice
 	$(call flow_stage,rsq_slice,detail_route,$(SLICE)/5_grt.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/detail_route.tcl $(ROUTED_PARASITICS),\
 	  $(SLICE)/5_route.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/detail_route.tcl)
 
-# The last violations are to be repaired on the routed database, where only
-# new and resized cells move and only their nets are routed again. The stage
-# is not yet in the chain: its detailed route took up every net of the slice
-# again (run record First full pass).
+# The last violations are repaired on the routed database, where only new
+# and resized cells move and only the nets that the repair changed are routed
+# again. The slice's chain does not take the stage yet.
 eco-slice: route-slice
-	$(call flow_stage,rsq_slice,eco,$(SLICE)/5_route.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/eco.tcl $(ROUTED_PARASITICS),\
+	$(call flow_stage,rsq_slice,eco,$(SLICE)/5_route.odb $(SLICE)/5_route.spef $(SLICE_SDC) $(SLICE_ROUTE) flow/eco.tcl $(ROUTED_PARASITICS),\
 	  $(SLICE)/5_eco.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
 	@cat $(SLICE)/reports/eco_summary.txt
 
@@ -194,7 +193,7 @@ route-top: grt-top
 	  $(TOP)/5_route.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/detail_route.tcl)
 
 eco-top: route-top
-	$(call flow_stage,rsq_top,eco,$(TOP)/5_route.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/eco.tcl $(ROUTED_PARASITICS),\
+	$(call flow_stage,rsq_top,eco,$(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/eco.tcl $(ROUTED_PARASITICS),\
 	  $(TOP)/5_eco.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/eco_summary.txt
 
