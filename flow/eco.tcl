@@ -1,5 +1,4 @@
-source [file dirname [info script]]/route_common.tcl
-source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 load_design_corners $out/5_route.odb {SS FF}
 set ::clock_tree_built 1
@@ -12,19 +11,10 @@ set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 # timed its new nets on their pin loads only (EST-0027). The SPEF is read as
 # the routed stage wrote it, not extracted again.
 estimate_parasitics -placement
-read_parasitics $out/5_route.spef {ss ff}
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/5_route.spef
+}
 remeasure_port_budgets
-
-proc slew_violations {} {
-  tee -quiet -variable text {report_check_types -max_slew -violators}
-  return [regexp -all {VIOLATED} $text]
-}
-
-proc eco_figures {when} {
-  return [format "%s: setup %.1f ps, hold %.1f ps, %d endpoints below zero hold slack, %d slew violations" \
-    $when [sta::worst_slack -max] [sta::worst_slack -min] \
-    [llength [hold_endpoint_paths 0]] [slew_violations]]
-}
 
 # Master, place, orientation and the net on each pin, by instance.
 proc cell_states {} {
@@ -130,9 +120,10 @@ foreach net [$block getNets] {
   }
 }
 
-# The routed wires fill the global router's grid, so a little overflow is
-# allowed here and left to the detailed router.
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_eco_congestion.rpt
+# The routed wires fill the global router's grid, so overflow is allowed
+# here and left to the detailed router after 10 rounds. Route-6's top ECO
+# spent 38 minutes in the default 50 rounds and still ended congested.
+global_route -end_incremental -allow_congestion -congestion_iterations 10
 set unguided {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
@@ -146,57 +137,5 @@ if {[llength $unguided] > 0} {
 puts $report [format "cells added %d, removed %d, resized %d, moved %d, rewired %d; nets routed again %d, nets that keep their wires %d" \
   [dict get $changed added] [dict get $changed removed] [dict get $changed resized] \
   [dict get $changed moved] [dict get $changed rewired] $unrouted [expr {$signal_nets - $unrouted}]]
-flush $report
-
-# DETAILED ROUTE
-# The router stops with DRT-1231 where a pin of a net that kept its wires
-# has lost its access points to a new neighbour. Each net named there loses
-# its wires too, and the route starts again, three times at most.
-set route_command [list detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 \
-  -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 8]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_text $route_command} message]} {
-    break
-  }
-  set access_nets [dict create]
-  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_text] {
-    foreach token [split $line " \t,;:()'\""] {
-      set token [string trimright [string map {\\ ""} $token] .]
-      set slash [string last / $token]
-      set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-      if {$slash > 0 && $inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          dict set access_nets [[$iterm getNet] getName] [$iterm getNet]
-        }
-      } elseif {[set net [$block findNet $token]] ne "NULL"} {
-        dict set access_nets $token $net
-      }
-    }
-  }
-  if {$attempt == 3 || [dict size $access_nets] == 0} {
-    error "detailed route stopped ($message) after $attempt attempts, and no net to unroute was found in its messages"
-  }
-  dict for {name net} $access_nets {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts $report "detailed route attempt $attempt stopped ($message): [dict size $access_nets] more nets lose their wires, first [lindex [dict keys $access_nets] 0]"
-  flush $report
-}
-unset route_text
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the ECO"
-}
-global_connect
-check_supplies
-write_stage 5_eco
-
-# REPORTS
-read_routed_parasitics $out/5_eco.spef {ss ff}
-remeasure_port_budgets
-puts $report [eco_figures after]
 close $report
-report_timing_summary 5_eco
-stage_summary 5_eco $out/reports/eco_stage_summary.txt
+write_stage 5_eco_guides

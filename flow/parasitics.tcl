@@ -20,13 +20,6 @@ proc read_routed_parasitics {spef corners} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  read_parasitics $spef $corners
-}
-
-proc read_parasitics {spef corners} {
-  if {![file exists $spef]} {
-    error "the parasitics $spef are missing"
-  }
   if {[llength $corners] == 0} {
     read_spef $spef
   }

@@ -106,10 +106,18 @@ route-slice: grt-slice
 
 # The last violations are repaired on the routed database, where only new
 # and resized cells move and only the nets that the repair changed are routed
-# again. The slice's chain does not take the stage yet.
-eco-slice: route-slice
-	$(call flow_stage,rsq_slice,eco,$(SLICE)/5_route.odb $(SLICE)/5_route.spef $(SLICE_SDC) $(SLICE_ROUTE) flow/eco.tcl $(ROUTED_PARASITICS),\
-	  $(SLICE)/5_eco.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
+# again. The repair with its new guides and the detailed route are stages of
+# their own, since the route alone needs 25 GB at the top. The slice's chain
+# does not take the ECO yet.
+SLICE_ECO = $(SLICE_ROUTE) flow/eco_common.tcl $(ROUTED_PARASITICS)
+.PHONY: eco-repair-slice
+eco-repair-slice: route-slice
+	$(call flow_stage,rsq_slice,eco,$(SLICE)/5_route.odb $(SLICE)/5_route.spef $(SLICE_SDC) $(SLICE_ECO) flow/eco.tcl,\
+	  $(SLICE)/5_eco_guides.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
+
+eco-slice: eco-repair-slice
+	$(call flow_stage,rsq_slice,eco_route,$(SLICE)/5_eco_guides.odb $(SLICE_SDC) $(SLICE_ECO) flow/eco_route.tcl,\
+	  $(SLICE)/5_eco.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/eco_route.tcl)
 	@cat $(SLICE)/reports/eco_summary.txt
 
 final-slice: route-slice
@@ -192,9 +200,15 @@ route-top: grt-top
 	$(call flow_stage,rsq_top,detail_route,$(TOP)/5_grt.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/detail_route.tcl $(ROUTED_PARASITICS),\
 	  $(TOP)/5_route.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/detail_route.tcl)
 
-eco-top: route-top
-	$(call flow_stage,rsq_top,eco,$(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/eco.tcl $(ROUTED_PARASITICS),\
-	  $(TOP)/5_eco.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
+TOP_ECO = $(TOP_ROUTE) flow/eco_common.tcl $(ROUTED_PARASITICS)
+.PHONY: eco-repair-top
+eco-repair-top: route-top
+	$(call flow_stage,rsq_top,eco,$(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_SDC) $(TOP_VIEWS) $(TOP_ECO) flow/eco.tcl,\
+	  $(TOP)/5_eco_guides.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
+
+eco-top: eco-repair-top
+	$(call flow_stage,rsq_top,eco_route,$(TOP)/5_eco_guides.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ECO) flow/eco_route.tcl,\
+	  $(TOP)/5_eco.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/eco_route.tcl)
 	@cat $(TOP)/reports/eco_summary.txt
 
 # The top's last violations are repaired on its routed database (run record
