@@ -23,6 +23,13 @@ done
   done
 } > "$folder/files.txt.new"
 
+# The run that made the files stays on record while they are unchanged.
+if [[ -f $folder/run.txt ]] && cmp -s "$folder/files.txt.new" "$folder/files.txt"; then
+  rm "$folder/files.txt.new"
+  echo "handoff: files unchanged since the run of $(sed -n 's/^date *//p' "$folder/run.txt")"
+  exit 0
+fi
+
 # RUN
 commit=$(git rev-parse HEAD)
 if [[ -n $(git status --porcelain --untracked-files=no) ]]; then

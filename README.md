@@ -176,6 +176,7 @@ rumur (Debian package `rumur`).
 | `make clock-report LEVEL=... ODB=...`, `make vt-share`, `make flat-timing` | the clock tree, SLVT and flat timing checks | 1, 1 and 11 minutes |
 | `make bumps`, `make check-bumps` | write the top's bump sources for sign-off from its floorplan; check that the committed ones are what its final database gives (`make check-bumps-selftest` rejects the stale sources of route-3) | about 1 minute each |
 | `make model` | the protocol models (outside CI) | about 3 minutes |
+| `make handoff`, `make handoff REVISION=eco HANDOFF_SLICE=... HANDOFF_TOP=...` | the hand-off views of both levels (GDS, netlists, LEF, Liberty, SPEF, SDC, pin order, scan chains) from the routed databases into `build/handoff/REVISION`, described in `doc/integration.rst`; `make handoff-selftest` feeds it two bad cases | 24 min 54 s from nothing on 2 threads (route-5's databases), 16 s with nothing changed |
 
 `build/` holds every output and is never committed.
 
@@ -191,5 +192,5 @@ rumur (Debian package `rumur`).
 | `scripts/` | the own checks (floorplan and scan, reset, scan shift, clock tree, SLVT share, flat timing) and the bump-source generator |
 | `model/` | the Murphi models |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | the plan, the interface specification, constraints, models, review |
+| `doc/` | the plan, the interface specification, constraints, models, review, integration notes |
 | `runs/` | the run table and the run records |
