@@ -5,6 +5,13 @@ HANDOFF_WORK := handoff/$(REVISION)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
+# Steps written by foreach need a line break between them, or make runs them
+# as one command line.
+define newline
+
+
+endef
+
 # Source databases. The base revision takes the flow's own. Another revision
 # must name the folders of its routed levels, laid out as the flow lays out a
 # level (final.odb, final.gds, final.spef, views/, scan_chains.txt), or each
@@ -58,11 +65,7 @@ HANDOFF_TOP_VIEWS = $(BUILD)/$(HANDOFF_WORK)/rsq_top/views
 HANDOFF_TOP_BLOCK_VIEWS = $(HANDOFF_SLICE_OUT)/rsq_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_OUT)/rsq_slice_$(corner).lib)
 HANDOFF_TOP_VIEW_INPUTS = $(HANDOFF_TOP_ODB) constraints/rsq_top_func.sdc $(HANDOFF_TOP_BLOCK_VIEWS) $(FLOW_COMMON) $(ROUTED_PARASITICS) flow/views.tcl flow/rsq_top.tcl
 
-define newline
-
-
-endef
-
+# The flow's scripts look for a hard block's views beside the level's folder.
 handoff-top: handoff-slice
 	@mkdir -p $(BUILD)/$(HANDOFF_WORK)/rsq_slice
 	@ln -sfn ../../rsq_slice $(BUILD)/$(HANDOFF_WORK)/rsq_slice/views
