@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Compares the two combinational networks that flow/eco_equiv.tcl writes.
-
-Both networks must have exactly the same input and output names. They are
-written again with their ports in name order, so that ABC's &cec can pair them
-by position, and compared. An output that differs is listed, taken out of both
-and the comparison repeated, so the report names every output that differs.
-Anything but a proof or a counterexample fails the check.
-"""
-
 import re
 import subprocess
 import sys
@@ -53,6 +44,9 @@ def main():
     compared = list(outputs["gold"])
     print(f"eco equiv: {len(inputs['gold'])} inputs, {len(compared)} outputs compared")
 
+    # &cec pairs the ports by position, so both networks are written with their
+    # ports in name order. An output that differs is taken out of both and the
+    # comparison repeated, so that every differing output is named.
     differences = []
     while True:
         for side in ("gold", "gate"):

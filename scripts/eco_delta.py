@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Compares one kept module of two synthesized slice netlists.
-
-The ECO is confined to a module that synthesis keeps apart, so its gates can
-be found by name in both netlists. The report gives the module's cells by type
-in each, the difference as the estimate of cells added, its registers, and the
-source of every net that enters it: a register, a port, a macro or a gate,
-through buffers and inverters. The rest of the slice is mapped anew by every
-synthesis run, so whether it changed in function is left to the equivalence
-check.
-"""
-
 import collections
-import hashlib
 import re
 import sys
 
@@ -23,7 +11,7 @@ MACRO_OUTPUTS = {"rd_out"}
 
 
 def fail(message):
-    print(f"eco cones: FAIL: {message}")
+    print(f"eco delta: FAIL: {message}")
     sys.exit(1)
 
 
@@ -130,7 +118,7 @@ def expand(value, widths):
     return value
 
 
-class Keys:
+class Netlist:
     def __init__(self, path):
         self.ports, self.cells, self.aliases = read_netlist(path)
         self.driver = {}
@@ -141,7 +129,6 @@ class Keys:
                         if bit in self.driver:
                             fail(f"net {bit} has two drivers")
                         self.driver[bit] = (name, pin, len(bits) - 1 - index)
-        self.memo = {}
 
     def resolve(self, net):
         seen = 0
@@ -151,35 +138,6 @@ class Keys:
             if seen > 1000:
                 fail(f"alias loop at {net}")
         return net
-
-    def key(self, net):
-        stack = [net]
-        while stack:
-            current = self.resolve(stack[-1])
-            if current in self.memo:
-                self.memo[stack.pop()] = self.memo[current]
-                continue
-            leaf = self.leaf(current)
-            if leaf is not None:
-                self.memo[current] = leaf
-                self.memo[stack.pop()] = leaf
-                continue
-            name, pin, _ = self.driver[current]
-            cell_type, pins = self.cells[name]
-            inputs = [(p, bits[0]) for p, bits in sorted(pins.items()) if p not in OUTPUT_PINS]
-            missing = [self.resolve(b) for _, b in inputs if self.resolve(b) not in self.memo]
-            if missing:
-                stack.extend(missing)
-                continue
-            if BUFFER.match(cell_type):
-                value = self.memo[self.resolve(inputs[0][1])]
-            else:
-                base = re.sub(r"_ASAP7_75t_\w+$", "", cell_type)
-                text = base + "." + pin + "(" + ",".join(p + "=" + self.memo[self.resolve(b)] for p, b in inputs) + ")"
-                value = hashlib.sha1(text.encode()).hexdigest()[:16]
-            self.memo[current] = value
-            self.memo[stack.pop()] = value
-        return self.memo[self.resolve(net)]
 
     def leaf(self, net):
         if net.startswith("const:"):
@@ -198,33 +156,6 @@ class Keys:
             return "const:" + cell_type[3:5]
         return None
 
-    def cone(self, net):
-        """Logic cells in the input cone of a net, up to the leaves."""
-        found = set()
-        stack = [net]
-        while stack:
-            current = self.resolve(stack.pop())
-            if self.leaf(current) is not None:
-                continue
-            name, _, _ = self.driver[current]
-            if name in found:
-                continue
-            found.add(name)
-            for pin, bits in self.cells[name][1].items():
-                if pin not in OUTPUT_PINS:
-                    stack.extend(bits)
-        return found
-
-    def leaves(self, cells):
-        found = set()
-        for name in cells:
-            for pin, bits in self.cells[name][1].items():
-                if pin not in OUTPUT_PINS:
-                    for bit in bits:
-                        leaf = self.leaf(self.resolve(bit))
-                        if leaf is not None:
-                            found.add(leaf)
-        return found
 
 
 def strip(cell_type):
@@ -266,13 +197,16 @@ def module_report(netlist, prefix):
     return cells, types, registers, entering
 
 
+# The ECO stays inside a module that synthesis keeps apart, so its gates carry
+# the module's name in both netlists. The rest of the slice is mapped anew by
+# every run, so whether it changed is left to the equivalence check.
 def main():
     if len(sys.argv) != 4:
         fail("usage: eco_delta.py BASE_NETLIST ECO_NETLIST MODULE_PREFIX")
     prefix = sys.argv[3]
     reports = {}
     for label, path in (("base", sys.argv[1]), ("eco", sys.argv[2])):
-        netlist = Keys(path)
+        netlist = Netlist(path)
         reports[label] = (netlist, module_report(netlist, prefix))
         if not reports[label][1][0]:
             fail(f"no cell of {prefix} in {path}")
