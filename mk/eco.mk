@@ -7,7 +7,7 @@ ECO_PATCH := eco/late_cell.patch
 ECO_BRANCH ?= eco-late-cell
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv models/*.sv tb/*.sv designs/*.json)) doc/interface.rst doc/plan.rst
 
-.PHONY: eco-patch eco-src test-eco test-eco-on-base synth-eco-slice eco-delta eco-equiv eco-equiv-selftest
+.PHONY: eco-patch eco-src test-eco test-eco-on-base synth-eco-slice eco-delta eco-timing eco-equiv eco-equiv-selftest
 
 # The patch is the difference between the base and the scratch branch that
 # carries the ECO, in the files that it may touch.
@@ -112,6 +112,17 @@ ECO_BASE_NETLIST ?= $(BUILD)/rsq_slice/1_synth.v
 eco-delta: synth-eco-slice
 	@test -f $(ECO_BASE_NETLIST) || { echo "eco delta: no base netlist $(ECO_BASE_NETLIST) (make synth-slice)"; exit 1; }
 	@python3 scripts/eco_delta.py $(ECO_BASE_NETLIST) $(ECO)/rsq_slice/1_synth.v u_bucket_select. | tee $(ECO)/delta.txt
+
+# Setup and hold of the select module's register inputs in a synthesized
+# netlist, before any layout (ECO_TIMING_NETLIST, by default the patched one).
+ECO_TIMING_NETLIST ?= $(ECO)/rsq_slice/1_synth.v
+
+eco-timing: synth-eco-slice
+	@env $(FLOW_ENV) ECO_TIMING_NETLIST=$(ECO_TIMING_NETLIST) \
+	  sta -no_init -no_splash -exit -threads 1 scripts/eco_timing.tcl > $(ECO)/timing.txt 2>&1 \
+	  || { tail -n 5 $(ECO)/timing.txt; exit 1; }
+	@! grep -q 'eco timing: FAIL' $(ECO)/timing.txt || { grep 'eco timing: FAIL' $(ECO)/timing.txt; exit 1; }
+	@grep -A12 'Endpoint  *Delay' $(ECO)/timing.txt; grep '^worst slack' $(ECO)/timing.txt
 
 # EQUIVALENCE
 # Proves a netlist of the slice against the patched RTL, register by register:
