@@ -955,6 +955,28 @@ Changes after the freeze:
   north edge, as the requirements place them. Functional behaviour is
   unchanged, and each slice chain is two bits longer at the top's pins.
 
+The late-cell ECO is not a change of the base. Its RTL, its specification,
+the reference model and the bench runs are the patch ``eco/late_cell.patch``,
+which ``make eco-src`` applies to a copy in ``build/eco/src``, so the base
+sources and ``make`` still give the frozen slice. We settled its rule in the
+patched interface specification, section Slices:
+
+- A late cell is stored in the bucket of ``S`` when ``S - R`` is below
+  ``NUM_BUCKETS`` and a cell slot is free, and is dropped otherwise. Either way
+  it is counted in ``SLICE_DROP_LATE`` and in no other counter.
+- A cell whose timestamp equals ``S`` is not late, as in the base.
+- In overrun and while the safe time is not valid the flush row comes first,
+  and in the lost-time state the top discards the cell itself.
+
+The change is confined to ``rsq_bucket_select``: the append and the eight
+bucket registers change their input cones, and no register is added. Its
+window test compares the upper bits of ``S`` and ``R`` and takes the borrow of
+the lower bits, since a subtractor mapped to a prefix adder of about twice
+the cells. The record is in the run record Late-cell ECO, with the targets
+``make test-eco``, ``make test-eco-on-base``, ``make eco-delta``,
+``make eco-timing``, ``make eco-equiv`` and ``make eco-equiv-selftest``. ``make eco-patch`` writes
+the patch again from the branch ``eco-late-cell``.
+
 Measured figures
 ----------------
 

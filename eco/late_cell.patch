@@ -104,27 +104,30 @@ index 3666205..3d6e611 100644
       - Cell discarded, ``TOP_DROP_CREDIT`` counted, no credit returned
     * - Cell on a disabled link
 diff --git a/doc/plan.rst b/doc/plan.rst
-index fb2b17b..56ecd48 100644
+index fb2b17b..5d2159f 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -916,6 +916,25 @@ specification says which counter counts it. The release already searches only
+@@ -916,6 +916,28 @@ specification says which counter counts it. The release already searches only
  up to ``S_r``, so an ECO append to the bucket of ``S`` is safe in the same way
  as any other.
  
 +In this revision the change is made in ``rsq_bucket_select`` alone:
 +
 +- It takes the classify stage's ``S``, the release register ``R`` and the
-+  free map's ``slot_ready`` as well. A late cell is appended when the upper
-+  bits of ``S - R`` (15 to ``BUCKET_W``) are zero and a slot is free, so the
-+  append register loads ``store`` or that condition.
++  free map's ``slot_ready`` as well. A late cell is appended when ``S - R`` is
++  below ``NUM_BUCKETS`` and a slot is free, so the append register loads
++  ``store`` or that condition. Since ``S - R`` stays below 2^15, the test is
++  that the upper bits of ``S`` equal those of ``R``, or those of ``R`` plus
++  one when the lower bits of ``S`` are below those of ``R``.
 +- The bucket register loads the low bits of ``S`` for a late cell and those of
 +  its timestamp otherwise.
 +- The late flag and every counter are as in the base, so a late cell is
 +  counted in ``SLICE_DROP_LATE`` whether it is stored or dropped, and
 +  ``SLICE_CELLS_IN`` counts only cells stored at their own timestamp.
 +- No register is added. The append register and the eight bucket registers
-+  change their input cones, which add a 16-bit subtraction, an 8-input zero
-+  test and eight 2:1 multiplexers.
++  change their input cones, which add two 8-bit comparisons of the upper
++  bits, an 8-bit borrow chain and eight 2:1 multiplexers, 84 cells in the
++  flow's synthesis. A subtractor there maps to a prefix adder of 145.
 +
 +A late cell is appended at the ``S`` of its own classify cycle, which is no
 +older than any ``S_r`` of the search, as for a cell whose timestamp equals

@@ -23,6 +23,19 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - eco-1
+     - ``rsq_slice``
+     - the base RTL with the late-cell patch, flow synthesis of its commit;
+       3 threads
+     - synthesis, bench (12 of 12 runs pass) and equivalence with the
+       patched RTL; no layout
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 29,635 logic, 84 added in ``rsq_bucket_select``, no register added
+     - Late-cell ECO
    * - route-6
      - ``rsq_top``
      - RTL of commit 2cfb3a8 (FIFO read strobes in eight copies, a register

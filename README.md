@@ -131,6 +131,11 @@ Closed:
 - scan shift through all 23 chains of the routed top;
 - RTL freeze, at commit 59d7026.
 
+The late-cell ECO is specified, patched and tested at RTL level (run
+record Late-cell ECO): its bench passes on the patched RTL and its run `late`
+fails on the base, and its synthesized netlist is proved equal to the patched
+RTL. Its layout, timing and sign-off are not done.
+
 Open (each failing check in `signoff/pending` with its figure):
 - the egress rate of the workload, 409.6 against 435 Gb/s;
 - the top's size, 61,783 logic cells against the bar of 57,000;
@@ -169,6 +174,8 @@ rumur (Debian package `rumur`).
 |---|---|---|
 | `make ci` | the test command: bench, coverage and mutants at both levels, the slice through global placement with the floorplan check, and the early checks of both levels | 17 min 21 s on a clean clone (commit d4e0a1a, machine shared with a sign-off run and the top's global route) |
 | `make test` | the testbench alone | about 4 minutes |
+| `make test-eco`, `make test-eco-on-base` | the late-cell ECO's bench on its patched RTL, and on the base RTL, where its run `late` must fail | about 4 minutes each |
+| `make eco-delta`, `make eco-timing`, `make eco-equiv`, `make eco-equiv-selftest` | the ECO's cells in its select module against the base synthesis, and their slack before layout; a netlist (`ECO_NETLIST`, by default the patched synthesis) proved against the patched RTL; two bad netlists rejected | under 1, 1, about 2 and about 5 minutes |
 | `make views-slice` | the slice to GDS and its hand-off views | 1 h 41 min on 8 threads (route-5, the machine shared with the top's placement), 65 min of it detailed routing |
 | `make gds-top` | the top to GDS, through its routed ECO | 3 h 16 min as its stages' times added up before the ECO joined the chain (route-2's placement on 8 threads, route-3's tree to GDS on 8, with detailed routing on 11 threads taking 1 h 51 min); the ECO took 97 minutes on route-5 (14 threads) |
 | `make signoff` | every level to GDS, `signoff` at each level and the own checks (with `make check-bumps`) | not yet run whole in one go; the slice's flow took 1 h 41 min and its whole sign-off run 43 minutes on four cores (route-5), the top's flow steps add up to about 3 h 30 min (route-3's routing, route-5's placement and tree) and its whole sign-off run took 4 h 23 min on eleven cores (route-3) |
