@@ -1,3 +1,15 @@
+diff --git a/designs/rsq_slice.json b/designs/rsq_slice.json
+index 4d61afd..7fbf73f 100644
+--- a/designs/rsq_slice.json
++++ b/designs/rsq_slice.json
+@@ -31,6 +31,7 @@
+       "+test=lost +seed=5",
+       "+test=links +seed=6",
+       "+test=drops +seed=7",
++      "+test=late +seed=12",
+       "+test=burst +seed=8",
+       "+test=reset_core +seed=9",
+       "+test=reset_reg +seed=10",
 diff --git a/designs/rsq_top.json b/designs/rsq_top.json
 index 8704401..58376ed 100644
 --- a/designs/rsq_top.json
