@@ -971,8 +971,8 @@ patched interface specification, section Slices:
 The change is confined to ``rsq_bucket_select``: the append and the eight
 bucket registers change their input cones, and no register is added. Its
 window test compares the upper bits of ``S`` and ``R`` and takes the borrow of
-the lower bits, since a subtractor mapped to a prefix adder of about twice
-the cells. The results are in the run record Late-cell ECO, with the
+the lower bits, which added 84 cells to the module where a subtractor, mapped
+to a prefix adder, added 145. The results are in the run record Late-cell ECO, with the
 targets ``make test-eco``, ``make test-eco-on-base``, ``make eco-delta``,
 ``make eco-timing``, ``make eco-equiv`` and ``make eco-equiv-selftest``.
 ``make eco-patch`` writes the patch again from the branch ``eco-late-cell``,

@@ -116,10 +116,10 @@ index 3666205..3d6e611 100644
       - Cell discarded, ``TOP_DROP_CREDIT`` counted, no credit returned
     * - Cell on a disabled link
 diff --git a/doc/plan.rst b/doc/plan.rst
-index fb2b17b..5d2159f 100644
+index fb2b17b..32c6023 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -916,6 +916,28 @@ specification says which counter counts it. The release already searches only
+@@ -916,6 +916,29 @@ specification says which counter counts it. The release already searches only
  up to ``S_r``, so an ECO append to the bucket of ``S`` is safe in the same way
  as any other.
  
@@ -139,7 +139,8 @@ index fb2b17b..5d2159f 100644
 +- No register is added. The append register and the eight bucket registers
 +  change their input cones, which add two 8-bit comparisons of the upper
 +  bits, an 8-bit borrow chain and eight 2:1 multiplexers, 84 cells in the
-+  flow's synthesis. A subtractor there maps to a prefix adder of 145.
++  flow's synthesis. With a subtractor, which the flow maps to a prefix
++  adder, the module grew by 145.
 +
 +A late cell is appended at the ``S`` of its own classify cycle, which is no
 +older than any ``S_r`` of the search, as for a cell whose timestamp equals
@@ -149,10 +150,10 @@ index fb2b17b..5d2159f 100644
  ----------
  
 diff --git a/rtl/rsq_bucket_select.sv b/rtl/rsq_bucket_select.sv
-index f268540..f08fb2a 100644
+index f268540..f5fcf20 100644
 --- a/rtl/rsq_bucket_select.sv
 +++ b/rtl/rsq_bucket_select.sv
-@@ -6,25 +6,63 @@ module rsq_bucket_select
+@@ -6,25 +6,64 @@ module rsq_bucket_select
    input  logic                rst_n,
    input  logic                store,
    input  logic                late,
@@ -179,7 +180,8 @@ index f268540..f08fb2a 100644
 +  // BUCKET OF S IN THE WINDOW
 +  // R never passes S and S - R stays below 2^15, so S - R is below NUM_BUCKETS exactly when the
 +  // upper bits of S equal those of R, or are one ahead while a borrow comes from the lower bits.
-+  // Written out bit by bit, this maps to a third of the cells of a subtractor.
++  // Written out bit by bit, this maps to fewer cells than a subtractor, which synthesis builds
++  // as a prefix adder.
 +  assign upper_differ = safe_time[TS_W-1:BUCKET_W] ^ release_time[TS_W-1:BUCKET_W];
 +
 +  always_comb begin
