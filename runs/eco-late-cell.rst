@@ -22,9 +22,9 @@ taking the borrow of the lower bits added 84.
 Runs
 ----
 
-All in ``build/eco`` of the branch, RTL of the patch as committed, flow
-synthesis of this commit, Verilator for the benches, Yosys and ABC for the
-equivalence, two or three threads each.
+All in ``build/eco``, with the RTL of the patch as committed, the flow's
+synthesis of this commit, Verilator for the benches and Yosys and ABC for the
+equivalence, on two or three threads each.
 
 .. code-block:: sh
 
@@ -61,10 +61,12 @@ equivalence, two or three threads each.
      -
      - 9: ``u_bucket_select.append`` and ``u_bucket_select.bucket[7:0]``
 
-The slice totals move by about a hundred cells either way between runs,
-because ABC maps the flattened slice anew, so the module's count is the
-estimate for the layout ECO: 84 cells added, none removed but inverters
-remapped, no register added. The run ``late`` on the ECO revision:
+The rest of the slice came out about 200 cells smaller in the ECO's
+synthesis, although its RTL is the same, because ABC maps the flattened slice
+anew on every run. The module's count is therefore the estimate for the
+layout ECO: 84 cells more than the base module, whose 12 gates are mapped
+anew with the rest, and no register added. The run ``late`` on the ECO
+revision:
 
 .. code-block:: text
 
