@@ -1154,6 +1154,32 @@ the two bad cases in ``tests/cases``, which see ``S`` one cycle late and the
 egress pins three cycles late, and each must fail with its own check's
 message. CI runs ``make test``.
 
+Late-cell ECO
+-------------
+
+The late-cell ECO is not a change of the base. Its RTL, its specification,
+the reference model and the bench runs are the patch ``eco/late_cell.patch``,
+which ``make eco-src`` applies to a copy in ``build/eco/src``, so the base
+sources and ``make`` still give the frozen slice. We settled its rule in the
+patched interface specification, section Slices:
+
+- A late cell is stored in the bucket of ``S`` when ``S - R`` is below
+  ``NUM_BUCKETS`` and a cell slot is free, and is dropped otherwise. Either way
+  it is counted in ``SLICE_DROP_LATE`` and in no other counter.
+- A cell whose timestamp equals ``S`` is not late, as in the base.
+- In overrun and while the safe time is not valid the flush row comes first,
+  and in the lost-time state the top discards the cell itself.
+
+The change is confined to ``rsq_bucket_select``: the append and the eight
+bucket registers change their input cones, and no register is added. Its
+window test compares the upper bits of ``S`` and ``R`` and takes the borrow of
+the lower bits, which added 84 cells to the module where a subtractor, mapped
+to a prefix adder, added 145. The results are in the run record Late-cell ECO, with the
+targets ``make test-eco``, ``make test-eco-on-base``, ``make eco-delta``,
+``make eco-timing``, ``make eco-equiv`` and ``make eco-equiv-selftest``.
+``make eco-patch`` writes the patch again from the branch ``eco-late-cell``,
+which is the base with the patch committed on it.
+
 Measured figures
 ----------------
 
