@@ -134,10 +134,10 @@ index fb2b17b..56ecd48 100644
  ----------
  
 diff --git a/rtl/rsq_bucket_select.sv b/rtl/rsq_bucket_select.sv
-index f268540..c10ed3d 100644
+index f268540..f08fb2a 100644
 --- a/rtl/rsq_bucket_select.sv
 +++ b/rtl/rsq_bucket_select.sv
-@@ -6,25 +6,38 @@ module rsq_bucket_select
+@@ -6,25 +6,63 @@ module rsq_bucket_select
    input  logic                rst_n,
    input  logic                store,
    input  logic                late,
@@ -151,15 +151,40 @@ index f268540..c10ed3d 100644
    output logic                late_flag
  );
  
-+  logic [TS_W-1:0] safe_distance;
-+  logic            safe_in_window;
-+  logic            late_store;
++  localparam int UPPER_W = TS_W - BUCKET_W;
 +
-+  // LATE CELL INTO THE BUCKET OF S
-+  // R never passes S, so the unsigned distance is exact. Past the window the bucket of S would
-+  // alias an older bucket, and the late cell is dropped as in the base revision.
-+  assign safe_distance = safe_time - release_time;
-+  assign safe_in_window = safe_distance[TS_W-1:BUCKET_W] == '0;
++  logic [UPPER_W-1:0] upper_differ;
++  logic [UPPER_W-1:0] upper_carry;    // carry into each upper bit of R + 1
++  logic               lower_borrow;   // lower bits of S below those of R
++  logic               upper_equal;
++  logic               upper_next;
++  logic               safe_in_window;
++  logic               late_store;
++
++  // BUCKET OF S IN THE WINDOW
++  // R never passes S and S - R stays below 2^15, so S - R is below NUM_BUCKETS exactly when the
++  // upper bits of S equal those of R, or are one ahead while a borrow comes from the lower bits.
++  // Written out bit by bit, this maps to a third of the cells of a subtractor.
++  assign upper_differ = safe_time[TS_W-1:BUCKET_W] ^ release_time[TS_W-1:BUCKET_W];
++
++  always_comb begin
++    upper_carry[0] = 1'b1;
++    for (int position = 1; position < UPPER_W; position++) begin
++      upper_carry[position] = upper_carry[position-1] && release_time[BUCKET_W+position-1];
++    end
++    lower_borrow = 1'b0;
++    for (int position = 0; position < BUCKET_W; position++) begin
++      lower_borrow = (!safe_time[position] && release_time[position])
++                     || (safe_time[position] == release_time[position] && lower_borrow);
++    end
++  end
++
++  assign upper_equal = upper_differ == '0;
++  assign upper_next = upper_differ == upper_carry;
++  assign safe_in_window = lower_borrow ? upper_next : upper_equal;
++
++  // A late cell past the window is dropped as in the base revision, since the bucket of S would
++  // alias an older bucket.
 +  assign late_store = late && safe_in_window && slot_ready;
 +
    always_ff @(posedge clk) begin

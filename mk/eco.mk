@@ -7,7 +7,7 @@ ECO_PATCH := eco/late_cell.patch
 ECO_BRANCH ?= eco-late-cell
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv models/*.sv tb/*.sv designs/*.json)) doc/interface.rst doc/plan.rst
 
-.PHONY: eco-patch eco-src test-eco test-eco-on-base synth-eco-slice eco-cones eco-equiv eco-equiv-selftest
+.PHONY: eco-patch eco-src test-eco test-eco-on-base synth-eco-slice eco-delta eco-equiv eco-equiv-selftest
 
 # The patch is the difference between the base and the scratch branch that
 # carries the ECO, in the files that it may touch.
@@ -78,9 +78,9 @@ test-eco: eco-src
 	$(call eco_bench_run,$(ECO)/tb)
 	@grep -q '^failed:$$' $(ECO)/tb/result.txt
 
-# The ECO bench on the base RTL is its bad case: the runs that the ECO changes
-# must fail there.
-ECO_CHANGED_RUNS := test=late,seed=12 test=drops,seed=7
+# The ECO bench on the base RTL is its bad case: the run of late cells must
+# fail there. The other runs check only what both revisions share.
+ECO_CHANGED_RUNS := test=late,seed=12
 
 test-eco-on-base: eco-src
 	$(call eco_bench_build,$(ECO)/tb-base-rtl,$(TB_RTL),$(ECO_TB_FILES))
@@ -104,3 +104,43 @@ synth-eco-slice: eco-src $(BUILD)/flow/lib/.done
 	$(call flow_stage,rsq_slice,synth,$(ECO_SLICE_RTL) flow/synth.tcl flow/abc.script flow/platform.tcl flow/rsq_slice.tcl,\
 	  $(ECO)/rsq_slice/1_synth.v,RTL_FILES="$(ECO_SLICE_RTL)" yosys -c flow/synth.tcl)
 	@cat $(ECO)/rsq_slice/reports/synth_summary.txt
+
+# The report for the layout ECO: the kept select module in the base and the
+# patched netlists, and where each of its inputs comes from.
+ECO_BASE_NETLIST ?= $(BUILD)/rsq_slice/1_synth.v
+
+eco-delta: synth-eco-slice
+	@test -f $(ECO_BASE_NETLIST) || { echo "eco delta: no base netlist $(ECO_BASE_NETLIST) (make synth-slice)"; exit 1; }
+	@python3 scripts/eco_delta.py $(ECO_BASE_NETLIST) $(ECO)/rsq_slice/1_synth.v u_bucket_select. | tee $(ECO)/delta.txt
+
+# EQUIVALENCE
+# Proves a netlist of the slice against the patched RTL, register by register.
+# ECO_NETLIST names the netlist; the default is the patched RTL's synthesis.
+ECO_NETLIST ?= $(ECO)/rsq_slice/1_synth.v
+ECO_EQUIV_RTL ?= $(ECO_SLICE_RTL)
+
+# $(1) folder, $(2) RTL files
+define eco_equiv_run
+	@mkdir -p $(1)
+	@start=$$(date +%s); \
+	if env $(FLOW_ENV) LEVEL=rsq_slice EQUIV_DIR=$(1) NETLIST=$(ECO_NETLIST) RTL_FILES="$(2)" \
+	     yosys -c flow/eco_equiv.tcl > $(1)/equiv.log 2>&1; then \
+	  echo "PASS" > $(1)/result.txt; \
+	else \
+	  echo "FAIL" > $(1)/result.txt; \
+	fi; \
+	echo "eco equiv: $$(cat $(1)/result.txt) in $$(( $$(date +%s) - start )) s, $(ECO_NETLIST) against $(word 2,$(subst /, ,$(firstword $(2))))"; \
+	grep -A2 'Found .* \$$equiv cells in equiv' $(1)/equiv_status.txt 2> /dev/null || tail -n 5 $(1)/equiv.log
+endef
+
+eco-equiv: synth-eco-slice
+	$(call eco_equiv_run,$(ECO)/equiv,$(ECO_EQUIV_RTL))
+	@grep -qx PASS $(ECO)/equiv/result.txt
+
+# The patched netlist against the base RTL must fail, on the registers of the
+# select module that the ECO changes and on nothing else.
+eco-equiv-selftest: synth-eco-slice
+	$(call eco_equiv_run,$(ECO)/equiv-base-rtl,$(SLICE_RTL))
+	@grep -qx FAIL $(ECO)/equiv-base-rtl/result.txt || { echo "eco equiv: the patched netlist passed against the base RTL"; exit 1; }
+	@grep 'Unproven \$$equiv' $(ECO)/equiv-base-rtl/equiv_status.txt | tee $(ECO)/equiv-base-rtl/unproven.txt
+	@test -s $(ECO)/equiv-base-rtl/unproven.txt || { echo "eco equiv: the check failed without an unproven point"; exit 1; }
