@@ -114,33 +114,51 @@ eco-delta: synth-eco-slice
 	@python3 scripts/eco_delta.py $(ECO_BASE_NETLIST) $(ECO)/rsq_slice/1_synth.v u_bucket_select. | tee $(ECO)/delta.txt
 
 # EQUIVALENCE
-# Proves a netlist of the slice against the patched RTL, register by register.
-# ECO_NETLIST names the netlist; the default is the patched RTL's synthesis.
+# Proves a netlist of the slice against the patched RTL, register by register:
+# Yosys cuts both at every flop, clock gate and macro, and ABC compares the
+# logic between. ECO_NETLIST names the netlist; the default is the patched
+# RTL's synthesis.
 ECO_NETLIST ?= $(ECO)/rsq_slice/1_synth.v
-ECO_EQUIV_RTL ?= $(ECO_SLICE_RTL)
 
-# $(1) folder, $(2) RTL files
+# $(1) folder, $(2) RTL files, $(3) netlist
 define eco_equiv_run
 	@mkdir -p $(1)
 	@start=$$(date +%s); \
-	if env $(FLOW_ENV) LEVEL=rsq_slice EQUIV_DIR=$(1) NETLIST=$(ECO_NETLIST) RTL_FILES="$(2)" \
-	     yosys -c flow/eco_equiv.tcl > $(1)/equiv.log 2>&1; then \
-	  echo "PASS" > $(1)/result.txt; \
+	if ! env $(FLOW_ENV) LEVEL=rsq_slice EQUIV_DIR=$(1) NETLIST=$(3) RTL_FILES="$(2)" \
+	     yosys -c flow/eco_equiv.tcl > $(1)/yosys.log 2>&1; then \
+	  tail -n 5 $(1)/yosys.log; echo "eco equiv: FAIL: Yosys stopped" | tee $(1)/result.txt; \
 	else \
-	  echo "FAIL" > $(1)/result.txt; \
+	  python3 scripts/eco_cec.py $(1)/gold.blif $(1)/gate.blif $(1) > $(1)/result.txt 2>&1; \
+	  cat $(1)/result.txt; \
 	fi; \
-	echo "eco equiv: $$(cat $(1)/result.txt) in $$(( $$(date +%s) - start )) s, $(ECO_NETLIST) against $(word 2,$(subst /, ,$(firstword $(2))))"; \
-	grep -A2 'Found .* \$$equiv cells in equiv' $(1)/equiv_status.txt 2> /dev/null || tail -n 5 $(1)/equiv.log
+	echo "eco equiv: $(3) against $(firstword $(2)) and the rest, $$(( $$(date +%s) - start )) s"
 endef
 
 eco-equiv: synth-eco-slice
-	$(call eco_equiv_run,$(ECO)/equiv,$(ECO_EQUIV_RTL))
-	@grep -qx PASS $(ECO)/equiv/result.txt
+	$(call eco_equiv_run,$(ECO)/equiv,$(ECO_SLICE_RTL),$(ECO_NETLIST))
+	@grep -q '^eco equiv: PASS' $(ECO)/equiv/result.txt
 
-# The patched netlist against the base RTL must fail, on the registers of the
-# select module that the ECO changes and on nothing else.
+# Two bad cases must fail, each on the select module's registers alone: the
+# patched netlist against the base RTL, and the patched netlist with one gate
+# of the select module swapped (tests/cases) against the patched RTL.
+ECO_MUTANT := tests/cases/eco_swapped_gate.sed
+
 eco-equiv-selftest: synth-eco-slice
-	$(call eco_equiv_run,$(ECO)/equiv-base-rtl,$(SLICE_RTL))
-	@grep -qx FAIL $(ECO)/equiv-base-rtl/result.txt || { echo "eco equiv: the patched netlist passed against the base RTL"; exit 1; }
-	@grep 'Unproven \$$equiv' $(ECO)/equiv-base-rtl/equiv_status.txt | tee $(ECO)/equiv-base-rtl/unproven.txt
-	@test -s $(ECO)/equiv-base-rtl/unproven.txt || { echo "eco equiv: the check failed without an unproven point"; exit 1; }
+	$(call eco_equiv_run,$(ECO)/equiv-base-rtl,$(SLICE_RTL),$(ECO)/rsq_slice/1_synth.v)
+	@mkdir -p $(ECO)/equiv-mutant
+	@sed -f $(ECO_MUTANT) $(ECO)/rsq_slice/1_synth.v > $(ECO)/equiv-mutant/netlist.v
+	@! cmp -s $(ECO)/rsq_slice/1_synth.v $(ECO)/equiv-mutant/netlist.v \
+	  || { echo "eco equiv: $(ECO_MUTANT) changed nothing in the netlist"; exit 1; }
+	$(call eco_equiv_run,$(ECO)/equiv-mutant,$(ECO_SLICE_RTL),$(ECO)/equiv-mutant/netlist.v)
+	@failed=0; \
+	for case in equiv-base-rtl equiv-mutant; do \
+	  result=$(ECO)/$$case/result.txt; \
+	  if ! grep -q '^eco equiv: FAIL: [0-9]* outputs differ' $$result; then \
+	    echo "$$case: the check did not find a differing output"; failed=1; \
+	  elif grep '^  ' $$result | grep -vq '^  u_bucket_select\.'; then \
+	    echo "$$case: outputs outside the select module differ"; failed=1; \
+	  else \
+	    echo "$$case: rejected on $$(grep -c '^  ' $$result) outputs of the select module"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
