@@ -11,7 +11,7 @@ index 8704401..58376ed 100644
        "+test=reset_core +seed=9",
        "+test=reset_reg +seed=10",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 3666205..dbb3f63 100644
+index 3666205..3d6e611 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -2,7 +2,9 @@ Vavau-RSQ interface specification
@@ -19,9 +19,9 @@ index 3666205..dbb3f63 100644
  
  Vavau-RSQ takes 128-byte cells from sixteen fabric links and delivers them to
 -four egress ports, each port in timestamp order. This note gives what is seen
-+four egress ports, each port in timestamp order. This is the ECO revision, in
-+which a slice stores a late cell in the bucket of the safe time instead of
-+dropping it (section Slices). This note gives what is seen
++four egress ports, each port in timestamp order but for late cells. In this
++ECO revision a slice stores a late cell in the bucket of the safe time instead
++of dropping it (section Slices). This note gives what is seen
  at every port and register of ``rsq_top``, and of the ``rsq_slice`` partition
  at its own pins, fully enough to verify the block from it. Where two requests
  can meet on one address or resource, the outcome is stated, or we say that the
@@ -41,11 +41,11 @@ index 3666205..dbb3f63 100644
  cells with equal timestamps to one port keep their order. Among links the
  order of equal timestamps is free.
  
-+Late cells. A cell is late when its timestamp is behind ``S``, as a signed
-+difference, so a cell whose timestamp equals ``S`` is not late. It is stored
-+in its own bucket, which is the bucket of ``S``, and counted in
-+``SLICE_CELLS_IN``. A late cell is stored in the bucket of ``S`` instead,
-+where ``S`` is the slice's copy against which it is classified. For the two
++Late cells. A cell is late when its timestamp is behind ``S`` as a signed
++difference. A cell whose timestamp equals ``S`` is therefore not late: it goes
++to its own bucket, which is the bucket of ``S``, and is counted in
++``SLICE_CELLS_IN``. A late cell is stored in the bucket of ``S`` as well,
++where ``S`` is the slice's copy that it is classified against, and for the two
 +rules above it counts as a cell with timestamp ``S``:
 +
 +- It leaves with the bucket of ``S``, after the cells that reached that bucket
@@ -59,10 +59,10 @@ index 3666205..dbb3f63 100644
 +``NUM_BUCKETS`` (``R`` is never past ``S``). When the port has been held back
 +so far that ``S - R`` is ``NUM_BUCKETS`` or more, the bucket of ``S`` would
 +alias an older bucket, and the late cell is dropped. A late cell with no free
-+cell slot is dropped too. Every late cell that the flush row does not take is
-+counted in ``SLICE_DROP_LATE``, stored or dropped, and in no other counter. Once a
-+slice holds no cell, ``SLICE_CELLS_OUT`` less ``SLICE_CELLS_IN`` is the number
-+of late cells that it stored.
++cell slot is dropped too. Every late cell that the flush row does not take
++is counted in ``SLICE_DROP_LATE``, stored or dropped, and in no other counter.
++Once a slice holds no cell, ``SLICE_CELLS_OUT`` less ``SLICE_CELLS_IN`` is the
++number of late cells that it stored.
 +
 +In overrun, and while the top's safe time is not valid, the flush row decides
 +first, so a late cell is dropped and counted in ``SLICE_DROP_FLUSH``. In the
@@ -355,7 +355,7 @@ index 3441142..890e4f5 100644
        return longint'(outstanding.num());
      endfunction
 diff --git a/tb/rsq_tb.sv b/tb/rsq_tb.sv
-index bdf92c6..c9d7396 100644
+index bdf92c6..71d723c 100644
 --- a/tb/rsq_tb.sv
 +++ b/tb/rsq_tb.sv
 @@ -526,9 +526,9 @@ module rsq_tb;
@@ -399,7 +399,7 @@ index bdf92c6..c9d7396 100644
      expect_counter(slice_register(1, SLICE_DROP_LATE), 3, "SLICE_DROP_LATE 1 after three cells behind the safe time");
      if (model.is_outstanding(last_cell[3])) begin
        bench_error("a cell stamped with the safe time itself was not delivered");
-@@ -1185,6 +1187,299 @@ module rsq_tb;
+@@ -1185,6 +1187,341 @@ module rsq_tb;
      end
    endtask
  
@@ -461,6 +461,7 @@ index bdf92c6..c9d7396 100644
 +    rsq_cell stored_late [$];
 +    longint late_dropped [PORTS];
 +    longint late_before;
++    longint full_drops;
 +    int late_count;
 +
 +    for (int p = 0; p < PORTS; p++) begin
@@ -539,9 +540,10 @@ index bdf92c6..c9d7396 100644
 +    $display("late cells in traffic: %0d delivered with bucket %0d", late_count, safe);
 +
 +    // Port 2 held with R at t: late cells go to the bucket of S, behind the cells already there
-+    // and ahead of a cell at S that arrives after them.
++    // and ahead of a cell at S that arrives after them, which is not late.
 +    t = manual_time(4);
 +    wait_cycles(100);
++    late_before = model.late_delivered[2];
 +    ready_mode[2] = READY_LOW;
 +    wait_cycles(4);
 +    for (int i = 0; i < 8; i++) begin
@@ -563,6 +565,8 @@ index bdf92c6..c9d7396 100644
 +    send_cell(0, 16'(safe + 5), 2);
 +    wait_items_sent();
 +    wait_cycles(40);
++    expect_counter(slice_register(2, SLICE_DROP_LATE), late_before + 3,
++                   "SLICE_DROP_LATE 2 after three late cells and one at S");
 +    catch_up(16'h0200, safe);
 +    advance_times(16'(safe + 10));
 +    wait_cycles(40);
@@ -585,6 +589,39 @@ index bdf92c6..c9d7396 100644
 +        end
 +      end
 +    end
++
++    // Port 0 held and full: a late cell is dropped and counted as late, not as full
++    t = latest_link_time();
++    ready_mode[0] = READY_LOW;
++    wait_cycles(4);
++    for (int l = 0; l < LINKS; l++) begin
++      if (l != 14) begin
++        for (int i = 0; i < 19; i++) begin
++          send_cell(l, t, 0);
++        end
++      end
++    end
++    wait_items_sent(4000);
++    wait_cycles(700);
++    read_register(slice_register(0, SLICE_DROP_FULL), value);
++    full_drops = value;
++    // The egress FIFO takes a few cells off the held slice, so it fills a little later.
++    if (full_drops == 0 || full_drops > 15 * 19 - 256) begin
++      bench_error($sformatf("SLICE_DROP_FULL 0 reads %0d after %0d cells into a held port, expected 1 to %0d",
++                            full_drops, 15 * 19, 15 * 19 - 256));
++    end
++    rejoin_behind(16'h4000, 20, 1, safe);
++    send_cell(14, t, 0);
++    wait_items_sent();
++    dropped.push_back(last_cell[14]);
++    late_dropped[0]++;
++    wait_cycles(100);
++    expect_counter(slice_register(0, SLICE_DROP_FULL), full_drops, "SLICE_DROP_FULL 0 after a late cell into a full slice");
++    expect_counter(slice_register(0, SLICE_DROP_LATE), model.late_delivered[0] + 1,
++                   "SLICE_DROP_LATE 0 after a late cell into a full slice");
++    catch_up(16'h4000, safe);
++    ready_mode[0] = READY_HIGH;
++    wait_cycles(1000);
 +
 +    // Port 3 held with R at t: a late cell is stored while the bucket of S is within 255 of R, and
 +    // dropped once it is 256 ahead, where it would alias an older bucket.
@@ -680,13 +717,18 @@ index bdf92c6..c9d7396 100644
 +                              stored_late[i].link, stored_late[i].serial, stored_late[i].timestamp));
 +      end
 +    end
-+    if (!model.is_outstanding(dropped[0]) || !model.is_outstanding(flushed) || !model.is_outstanding(lost_cell)) begin
-+      bench_error("a late cell that had to be dropped was delivered");
++    foreach (dropped[i]) begin
++      if (!model.is_outstanding(dropped[i])) begin
++        bench_error($sformatf("late link %0d cell %0d, which had to be dropped, was delivered", dropped[i].link, dropped[i].serial));
++      end
++    end
++    if (!model.is_outstanding(flushed) || !model.is_outstanding(lost_cell)) begin
++      bench_error("a late cell that had to be dropped in overrun or lost time was delivered");
 +    end
 +    check_accounting(0, c);
 +    for (int p = 0; p < PORTS; p++) begin
-+      if (c.late[p] != model.late_delivered[p] + late_dropped[p] || c.window[p] != 0 || c.full[p] != 0
-+          || c.flush[p] != ((p == 3) ? 1 : 0)) begin
++      if (c.late[p] != model.late_delivered[p] + late_dropped[p] || c.window[p] != 0
++          || c.full[p] != ((p == 0) ? full_drops : 0) || c.flush[p] != ((p == 3) ? 1 : 0)) begin
 +        bench_error($sformatf("slice %0d counters differ from %0d late cells delivered, %0d dropped and the flush drops sent",
 +                              p, model.late_delivered[p], late_dropped[p]));
 +      end
@@ -699,7 +741,7 @@ index bdf92c6..c9d7396 100644
    // BURST, RELEASE RACES AND BUS REALIGNMENT
    task automatic test_burst();
      rsq_counters c;
-@@ -1785,6 +2080,7 @@ module rsq_tb;
+@@ -1785,6 +2122,7 @@ module rsq_tb;
        "lost": test_lost();
        "links": test_links();
        "drops": test_drops();
