@@ -868,44 +868,81 @@ buffers.
 Top distribution
 ~~~~~~~~~~~~~~~~
 
-``core_clk`` enters at the north edge. A run of BUFx12 every 105 um
-carries it across to the spine's centre line and down to a root at the
-spine's mid-height. From the root a trunk of equal branches runs north and
-south to two nodes, each midway between two slices' clock pins, and on to
-one tap at each slice's clock-pin height. Every tap is thus 315 um of trunk
-and four buffers from the root, and the four taps differ only by their
-loads. The trunk nets take a rule of double width and double spacing on
-M5 to M7 (``create_ndr``, ``assign_ndr``).
+``core_clk`` enters at the north edge, 113.1 um from the west corner. A
+BUFx12 at the pin and a run down the spine's centre line (x = 118.8 um,
+midway between the header strip and the slices) bring it to a root at the
+spine's mid-height (y = 419.4 um). From the root a trunk of equal branches
+runs north and south to two nodes, each midway between two slices' clock
+pins, and on to one tap at each slice's clock-pin height (735.7, 524.8,
+313.9 and 103.1 um). A BUFx12 stands every 105 um or less, so every tap is
+750 um and 12 buffers from the pin, and the four taps differ only by their
+loads. The trunk nets take a rule of double width and double spacing on M5
+to M7 (``create_ndr``, ``assign_ndr``).
 
-- The registers and clock gates of each quarter of the die hang on their
-  quarter's tap, and the builder builds each quarter's tree from it. A
-  quarter is about 170 by 210 um with about 3,600 register clock pins, much
-  like a slice, so it needs about six stages and its gates two more.
-- Each slice's pin hangs on the spine or its quarter tree where the tree's
-  delay plus the slice's own, from its view, meets the registers' target,
-  and each FIFO macro's pin hangs ahead of the target as below. Their trunks
-  take a BUFx12 at the tap, every 80 um or less after it, and one beside
-  the pin, because a memory's clock pin loads 25 fF.
-- The pin to the root is about 480 um, five stages, and the root to a tap
-  four, about 300 ps in all. The registers' target then lies about 300 ps
-  further, near 600 ps, against route-6's 1,011.6 ps, which was the
-  slices' 571 ps clock-pin target plus their 440 ps view. The slices then
-  need about 45 um of trunk from their taps.
+The registers and clock gates of each quarter of the die hang on their
+quarter's tap, and the builder builds each quarter's tree from it. A
+quarter is about 170 by 210 um with about 3,600 register clock pins, much
+like a slice, so its free registers sit about six stages, some 230 ps,
+below the tap. Each slice's pin is 45 um east of its tap, and the FIFO
+macros' pins hang ahead of the target as below.
 
-The port registers of each edge sit in all four quarters. Their arrivals
-differ by the taps' mismatch and by what the leaf balancing leaves (within
-8 ps of its target, worst leaves about 70 ps), inside the specification's
-58.8 ps for nearly all of them. Every register clock pin lies within 45 um
-of the buffer that drives it (``clock_leaf_reach``), which keeps its slew
-under 60 ps at SS. ``reg_clk`` gets its own tree from its pin, with the
-same rule: route-6's builder left one of its branches driving 13 flops
-over a long wire, at 120 ps of slew.
+The figures at SS on the flow's estimate are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Derivation
+     - Delay (ps)
+   * - pin to tap
+     - two unloaded buffers at 24 ps, five 86 um stages at 44 ps, three
+       70 um stages at 38 ps and two 53 um stages at 32 ps
+     - about 450
+   * - tap to a slice's pin
+     - a BUFx12 at the tap and one beside the pin, 45 um apart
+     - about 66
+   * - slice pin to its flops
+     - the slice view's ``max_clock_tree_path`` (tree stage of the slice)
+     - 366.2
+   * - registers' target
+     - the slices' flops plus 10 ps, so that a slice lands early and takes
+       delay buffers
+     - about 890
+   * - tap to a quarter's free registers
+     - the quarter's own tree
+     - about 230
+   * - lead between each tap and its tree
+     - (890 - 450 - 230) / 24 ps a BUFx12
+     - about 9 buffers
+
+The slices set the target. Their flops cannot come earlier than the pin's
+wire to the farthest slice plus the slice's own tree, so each quarter's
+registers wait for them behind a lead of their own, below the tap at which
+the slice leaves. Route-6's registers sat at 1,011.6 ps, behind a root lead
+and the slices' 571 ps clock-pin target. The 450 ps above the taps is
+common to every path and drops out with the common path pessimism, so the
+on-chip variation sees about 440 ps of tree below a tap, against about 1 ns
+in route-6. The estimate takes 25 ohm/um for every clock net, while the
+spine's double-width M7 has about a quarter of that, so the routed taps
+will come earlier, by the same amount for all that hangs below them.
+
+The port registers of each edge sit in all four quarters. Each quarter's
+lead is cut to the nearest whole buffer, so the quarters' means agree
+within 12 ps, and the leaf balancing leaves a leaf within 8 ps of its
+target and the worst about 60 ps off. Nearly every port register then lies
+within 25 ps of the mean, inside the specification's 58.8 ps. Every
+register clock pin lies within 45 um of the buffer that drives it
+(``clock_leaf_reach``), which keeps its slew under 60 ps at SS, and the
+spine's stages drive at most 86 um of wide wire. ``reg_clk`` gets its own
+tree from its pin, with the same rule: route-6's builder left one of its
+branches driving 13 flops over a long wire, at 120 ps of slew.
 
 Memory clock pins
 ~~~~~~~~~~~~~~~~~
 
 A memory input needs 50 ps of hold at every corner, plus 8 ps of hold
-uncertainty and the repair's margin m (10 ps in the slice, 25 at the top).
+uncertainty and the repair's margin m (10 ps at both levels, see Hold
+buffers).
 The registers that write a memory are scan flops, whose clock to output at
 FF is 29 to 36 ps (SDFHx1 and SDFHx2 at light load), and about 3 ps of wire
 follow. The write register's leaf may sit 6 ps late of the target at FF,
@@ -920,7 +957,7 @@ so at SS
 
   E(SS) >= (34 + m) / 0.70 + 10,
 
-which is 73 ps in the slice and 94 ps at the top. We take 75 and 95 ps. At
+which is 73 ps. We take 75 ps at both levels. At
 SS the same pins then meet hold with room, since the flop's clock to output
 is 53 to 60 ps there. The cost is E of setup on the paths into the
 memories. Their worst setup slack at SS in route-5's slice was 105.2 ps
@@ -939,6 +976,59 @@ which 762 pins were memory inputs below zero before repair at FF. At the
 top, route-6 took 17,623 with its macros 60 ps early, its register leaves up
 to 142.5 ps off their target and the slices' flops balanced to a 1 ns
 target from the far end of 800 um trunks.
+
+The top's figure comes from its placed database (the whole run of commit
+1eb4a2e), timed at FF with ideal clocks and the memories 52.5 ps early
+(75 ps at SS), so that each endpoint's hold slack is what its data path
+gives before any skew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints, hold slack below
+     - 0 ps
+     - 10 ps
+     - 16 ps
+     - 25 ps
+   * - fabric inputs into their pin registers
+     - 211
+     - 967
+     - 2,041
+     - 2,079
+   * - scan hops (SI pins)
+     - 0
+     - 0
+     - 2,692
+     - 11,160
+   * - other register inputs
+     - 0
+     - 0
+     - 0
+     - 14
+   * - memory inputs
+     - 0
+     - 0
+     - 0
+     - 0
+
+A scan hop's data is a flop's clock to output and a short wire, 14 to
+20 ps over the SI pin's hold, so the repair's margin alone decides whether
+it takes a buffer. With the 25 ps that the top used from route-4 on,
+11,160 hops take one, which is most of route-6's 17,623. That margin was
+set because route-4's fabric input registers came about 50 ps later on
+the routed clock wires (M2 to M4, 44 ohm/um) than on the estimate
+(19.3 ohm/um). The clock nets are now held to M5 and above and estimated
+at 25 ohm/um, and two flops on one leaf share every clock wire but their
+own, so the top repairs to the slice's 10 ps. Hold after the top's global
+route, which repairs no hold, shows whether that is enough.
+
+With 10 ps, a buffer is then needed at each fabric input below 10 ps
+(967) and at those of the next 1,074 whose registers sit late of the mean,
+about half, and at each hop between leaves whose capturing leaf is more
+than about 6 ps late of the launching one. The top has about 2,000 leaves
+(7 registers a leaf, as in the slice), one hop each after the chain order
+below, and about a third of them are that far apart. We therefore expect
+about 2,500 hold buffers at the top, and none on memory inputs.
 
 After the tree is built, each scan chain is reordered so that flops on one
 clock leaf follow each other, with its two end flops kept beside the scan
