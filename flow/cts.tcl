@@ -124,13 +124,12 @@ clock_tree_synthesis -root_buf [lvt_cell BUFx12] -buf_list [lmap size {BUFx4 BUF
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 buffer_distant_sinks $clock_leaf_reach [lvt_cell BUFx4]
-if {[info exists leaf_balance]} {
-  set register_target [register_target [lindex $leaf_balance 0] [lindex $leaf_balance 3]]
-  puts [format "register target %.1f ps" $register_target]
-  balance_register_leaves {*}$leaf_balance $register_target
-} elseif {[llength $balanced] > 0} {
-  error "blocks balanced by their views need the leaf balancing's target"
-}
+
+# Trunks take trunk_first ps for their first buffer and trunk_slope a
+# micron, until a built trunk shows its own.
+set trunk_slope 0.8
+set trunk_first 30.0
+set trunk_tolerance 15.0
 
 # MACROS AND BLOCKS
 # A hard block's flops sit behind its own tree, whose delay its timing view
@@ -163,6 +162,101 @@ proc pin_location {iterm} {
 
 proc pin_arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# TAP BALANCING
+# The builder balances each tap's tree on its own, and the quarters' free
+# registers came out up to 200 ps apart. Each tap takes a chain of BUFx12
+# between its net and its tree, so that its free registers meet one arrival.
+# A slice hangs on its tap ahead of that chain, so the arrival is also no
+# earlier than the slice's pin can be reached from the tap plus the slice's
+# own tree delay from its view. Without this, the slices' flops came about
+# 150 ps after the top's registers.
+if {[info exists clock_spine]} {
+  set tap_sums [dict create]
+  foreach leaf [register_leaves core_clk] {
+    lassign $leaf inst sinks
+    if {[gate_above [input_iterm $inst]] ne ""} {
+      continue
+    }
+    set net [[input_iterm $inst] getNet]
+    while {[$net getName] ni $spine_taps} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set net [[input_iterm [$driver getInst]] getNet]
+    }
+    if {[$net getName] in $spine_taps} {
+      dict lappend tap_sums [$net getName] [expr {[mean_arrival $sinks] * [llength $sinks]}] [llength $sinks]
+    }
+  }
+  set tap_means [dict create]
+  dict for {tap values} $tap_sums {
+    set sum 0.0
+    set count 0
+    foreach {weighted sinks} $values {
+      set sum [expr {$sum + $weighted}]
+      incr count $sinks
+    }
+    dict set tap_means $tap [expr {$sum / $count}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+
+  # Slices, each from the tap nearest its pin
+  foreach entry $balanced {
+    lassign $entry iterm root early
+    if {$early ne ""} {
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    set nearest ""
+    foreach tap $spine_taps {
+      lassign [[net_driver [$block findNet $tap]] getAvgXY] found tap_x tap_y
+      set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $tap $distance]
+      }
+    }
+    lassign $nearest tap distance
+    set tap_arrival [pin_arrival [net_driver [$block findNet $tap]]]
+    set delay [view_clock_delay [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+    set need [expr {$tap_arrival + $trunk_first + $distance * $trunk_slope + $delay + $slice_lead_margin}]
+    puts [format "tap %s: %s needs the registers at %.1f ps (tap at %.1f ps, %.1f um, view %.1f ps)" \
+      $tap [[$iterm getInst] getName] $need $tap_arrival $distance $delay]
+    set latest [expr {max($latest, $need)}]
+  }
+
+  set tap_step 24.0
+  dict for {tap mean} $tap_means {
+    set stages [expr {int(($latest - $mean) / $tap_step + 0.5)}]
+    puts [format "tap %s: free registers at %.1f ps, %d delay buffers toward %.1f ps" $tap $mean $stages $latest]
+    set net [$block findNet $tap]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    lassign [[net_driver $net] getAvgXY] found x y
+    set probe [lindex $pins 0]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      insert_buffer -buffer_cell [lvt_cell BUFx12] -load_pins $pins -location [list [microns $x] [microns $y]] \
+        -buffer_name clkbuf_tapdelay_${stage}_$tap -net_name clknet_tapdelay_${stage}_$tap
+      set buffer [[net_driver [[sta::sta_to_db_pin $probe] getNet]] getInst]
+      [[output_iterm $buffer] getNet] setSigType CLOCK
+      set probe [get_pins "[$buffer getName]/A"]
+      set pins $probe
+    }
+  }
+  estimate_parasitics -placement
+}
+if {[info exists leaf_balance]} {
+  set register_target [register_target [lindex $leaf_balance 0] [lindex $leaf_balance 3]]
+  puts [format "register target %.1f ps" $register_target]
+  balance_register_leaves {*}$leaf_balance $register_target
+} elseif {[llength $balanced] > 0} {
+  error "blocks balanced by their views need the leaf balancing's target"
 }
 
 # A trunk starts with a trunk_buffer at its tap, so that the tree sees one
@@ -249,11 +343,6 @@ proc best_tap {taps x y target slope} {
   return $best
 }
 
-# Trunks take trunk_first ps for their first buffer and trunk_slope a
-# micron, until a built trunk shows its own.
-set trunk_slope 0.8
-set trunk_first 30.0
-set trunk_tolerance 15.0
 
 # ROOT LEAD
 # A block whose pin lies far from the root can miss its target from every
@@ -338,6 +427,42 @@ proc insert_root_chain {net lead clock percentile cell} {
   return $moved
 }
 
+# LATE CLOCK GATES
+# A gate whose registers are still late as a whole after the leaf balancing
+# found no net near enough to move to: at the top, the realignment gates of
+# two FIFO groups stayed 215 ps late. Such a gate comes off its net and
+# hangs like a memory, its own delay and its tree's ahead of the target.
+# The slice has no tap early enough for its gates, whose registers then came
+# 100 ps late, so a level asks for this with hang_late_gates.
+if {[info exists leaf_balance] && [info exists hang_late_gates]} {
+  set gate_sums [dict create]
+  foreach leaf [register_leaves [lindex $leaf_balance 0]] {
+    lassign $leaf inst sinks
+    set gate [gate_above [input_iterm $inst]]
+    if {$gate ne ""} {
+      dict lappend gate_sums [$gate getName] [expr {[mean_arrival $sinks] * [llength $sinks]}] [llength $sinks]
+    }
+  }
+  set late_gates 0
+  dict for {name values} $gate_sums {
+    set sum 0.0
+    set count 0
+    foreach {weighted sinks} $values {
+      set sum [expr {$sum + $weighted}]
+      incr count $sinks
+    }
+    set mean [expr {$sum / $count}]
+    if {$mean - $register_target > $trunk_tolerance} {
+      set clock_pin [[[ord::get_db_block] findInst $name] findITerm CLK]
+      set root [[ord::get_db_block] findNet [clock_root [$clock_pin getNet]]]
+      lappend balanced [list $clock_pin $root [expr {$mean - [pin_arrival $clock_pin]}]]
+      $clock_pin disconnect
+      incr late_gates
+    }
+  }
+  puts "late clock gates hung by timing: $late_gates"
+}
+
 if {[info exists root_lead] && [llength $balanced] > 0} {
   lassign $root_lead lead_slope lead_margin lead_cell
   set targets {}
@@ -364,6 +489,7 @@ if {[info exists root_lead] && [llength $balanced] > 0} {
   }
 }
 
+# HUNG PINS
 # Every pin gets its tap and trunk in one pass, with the trunk's delay taken
 # as trunk_first for its first buffer and trunk_slope a micron. The timer is
 # then updated once, and a late pin gets its tap again with the delay per

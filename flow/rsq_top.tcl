@@ -26,7 +26,7 @@ set east_strip 8.1
 set slice_channel 2.16
 set signal_layers {M1 M7}
 set route_layers {M2 M7}
-set clock_layers {M4 M7}
+set clock_layers {M5 M7}
 
 # MACRO PLACEMENT
 set macro_halo 2.16
@@ -74,7 +74,10 @@ set layer_rc {
   M5 {1.93005e-02 1.892e-01}
   M7 {1.25311e-02 2.190e-01}
 }
-set clock_wire_rc {4.37e-02 1.80e-01}
+# Held to M5 and above, the clock nets are estimated at M5's 19.3 ohm/um plus
+# a via stack of 69 ohm at each end of a 30 um leaf net, 25 ohm/um in all.
+# This is an estimate until a routed top is fitted again.
+set clock_wire_rc {2.50e-02 1.85e-01}
 
 # No wire runs more than 200 um between repeaters. Route-5's worst routed
 # slews (up to 497 ps) were on port-selector wires of about 300 um of M7,

@@ -1,9 +1,11 @@
 # CLOCK TREE AND REPAIR
-# Route-4 went from -28.1 ps of hold after the tree (TNS -44 ps) to -80.9 ps
-# after global route (TNS -26,673 ps) with the same hold buffers, mostly the
-# fabric input registers, whose clocks the routed estimate makes later. The
-# tree stage therefore repairs to 25 ps.
-set hold_margin_ps 25
+# Route-4 lost 53 ps of hold from the tree to global route, on fabric input
+# registers whose clock wires ran on M2 to M4 at 44 ohm/um against an
+# estimate of 19.3, and the top then repaired to 25 ps. With that margin,
+# 11,160 scan hops took a buffer, though launch and capture share their leaf.
+# The clock nets are now held to M5 and above and estimated at 25 ohm/um,
+# so the top repairs to the slice's 10 ps.
+set hold_margin_ps 10
 
 # From the tree on, repairs keep slews 25% under the limit: route-3's routed
 # top had 498 pins over 320 ps at SS, the worst 428.5 ps (34% over), on the
@@ -11,33 +13,45 @@ set hold_margin_ps 25
 # route had read under the limit.
 set slew_margin_pct 25
 
-# The FIFO macros are clocked 60 ps ahead of the top's registers, so that
-# their 50 ps of hold needs few buffers, on a tap and trunk of their own: hung
-# two levels above their nearest register leaf instead, some got a long
-# unbuffered clock wire (400 ps of slew) and hold repair then put up to four
-# HB4 cells on their write data. The slices' pins hang where the tree's delay
+# The clock enters at the north edge and runs down the spine to a root at
+# mid-height, then on a trunk of equal branches to one tap at each slice's
+# clock-pin height, with BUFx12 every 105 um. The trunk nets take double
+# width and spacing.
+set clock_spine {
+  buffer BUFx12
+  step 105.0
+  width {M5 0.048 M6 0.064 M7 0.064}
+  spacing {M5 0.048 M6 0.064 M7 0.064}
+}
+
+# The FIFO macros are clocked 75 ps at SS ahead of the top's registers, so
+# that their 50 ps of hold needs few buffers with the 10 ps repair margin, on
+# a tap and trunk of their own. The slices' pins hang where the tree's delay
 # plus the slice's own meets the top's registers. On the tree builder's macro
 # tree, the slices' delay went into delay buffers ahead of the register tree,
 # and the top's flops saw about 1 ns of insertion and 600 ps of skew.
-set early_clock_masters {fakeram7_64x256 60.0}
+set early_clock_masters {fakeram7_64x256 75.0}
 set view_balanced_blocks {rsq_slice}
+# The registers' arrival is set 10 ps after what a slice needs, so that the
+# slice lands early and takes delay buffers rather than missing late.
+set slice_lead_margin 10.0
 
-# The register leaves are balanced to the 75% point of their arrivals, within
-# 8 ps, over three rounds: BUFx2 delay buffers (about 23 ps each at SS), and
-# BUFx12 buffers at most 150 um from the net above for late leaves, a level
-# of the tree taken as 40 ps.
+# The register leaves are balanced to the 75% point of the free leaves'
+# arrivals, within 8 ps, over three rounds: BUFx2 delay buffers (about 23 ps
+# each at SS), and BUFx12 buffers at most 150 um from the net above for late
+# leaves and late clock gates, a level of the tree taken as 40 ps.
 set leaf_balance {core_clk 3 8.0 0.75 BUFx2_ASAP7_75t_L 23.0 BUFx12_ASAP7_75t_L 40.0 150.0}
 # A late leaf is not moved onto a net that already has 12 inputs.
 set max_up_loads 12
+# A clock gate still late after the leaf balancing hangs on a tap by timing.
+set hang_late_gates 1
 
-# The slices' trunks take BUFx12 every 80 um.
-# Slice 3's pin lies about 650 um from the root, too far for any tap to reach
-# it by its target. The registers are moved later by a chain of BUFx12 after
-# the root's first buffer, by what the farthest slice's trunk needs at
-# 0.6 ps a micron, plus 10 ps.
-set root_lead {0.6 10.0 BUFx12}
+# The slices' and macros' trunks take BUFx12 every 80 um from their tap.
 set trunk_buffer BUFx12
 set trunk_step 80.0
+
+# No register clock pin lies more than 45 um from the buffer that drives it.
+set clock_leaf_reach 45.0
 
 # Each clock gate's branch gets a root net of its own, and the 264 gated
 # branches of the FIFO headers and realignment registers then crowded the

@@ -185,7 +185,7 @@ TOP_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(SLICE)/v
 
 .PHONY: cts-top grt-top route-top eco-top final-top gds-top
 cts-top: place-top views-slice
-	$(call flow_stage,rsq_top,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl,\
+	$(call flow_stage,rsq_top,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/cts.tcl flow/clock_spine.tcl flow/clock_balance.tcl flow/scan_order.tcl,\
 	  $(TOP)/4_cts_tree.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/cts.tcl)
 	$(call flow_stage,rsq_top,cts_repair,$(TOP)/4_cts_tree.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/cts_repair.tcl,\
 	  $(TOP)/4_cts.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/cts_repair.tcl)
