@@ -1,9 +1,38 @@
 # CLOCK SPINE
 # The root sits in the spine at mid-height and is fed down the spine from the
 # north clock pin. From there a trunk of equal branches reaches one tap at the
-# clock-pin height of each slice, so every tap sees the same delay. The
-# registers of each quarter of the die hang on their tap, and the tree
-# builder builds their tree from it.
+# clock-pin height of each slice, so every tap sees the same delay. The tree
+# builder builds the trees below the taps' branch points.
+
+# A spine buffer goes on the row site nearest its point and is held there.
+# Left movable, the legalizer put the tap buffers up to 72 um west of the
+# spine, into the header strip, and each slice's trunk grew by as much.
+proc place_on_row {inst x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $row $distance]
+    }
+  }
+  set row [lindex $best 0]
+  set site_width [[$row getSite] getWidth]
+  lassign [$row getOrigin] origin_x origin_y
+  set width [[$inst getMaster] getWidth]
+  set column [expr {int(round(($x - $width / 2 - $origin_x) / double($site_width)))}]
+  set span [expr {int(ceil($width / double($site_width))) + 1}]
+  while {[dict exists $::spine_sites [$row getName] $column]} {
+    incr column $span
+  }
+  dict set ::spine_sites [$row getName] $column 1
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$origin_x + $column * $site_width}] $origin_y
+  $inst setPlacementStatus FIRM
+}
 
 # Buffers evenly along a straight run, the last one at its end point.
 proc spine_run {net from to name step cell} {
@@ -17,8 +46,7 @@ proc spine_run {net from to name step cell} {
     set x [expr {int($from_x + ($to_x - $from_x) * $stage / double($stages))}]
     set y [expr {int($from_y + ($to_y - $from_y) * $stage / double($stages))}]
     set buffer [odb::dbInst_create $block $master clkbuf_spine_${name}_$stage]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_on_row $buffer $x $y
     set output [odb::dbNet_create $block clknet_spine_${name}_$stage]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -30,6 +58,8 @@ proc spine_run {net from to name step cell} {
 }
 
 set spine_nets {}
+set spine_sites [dict create]
+set branch_nets [dict create]
 set spine_cell [lvt_cell [dict get $clock_spine buffer]]
 set spine_step [dict get $clock_spine step]
 set block [ord::get_db_block]
@@ -79,17 +109,43 @@ set net [spine_run $port_net [list $port_x $port_y] [list $port_x $port_y] pin $
 set net [spine_run $net [list $port_x $port_y] [list $spine_x $port_y] across $spine_step $spine_cell]
 set root [spine_run $net [list $spine_x $port_y] [list $spine_x $root_y] down $spine_step $spine_cell]
 
-# Equal branches to the taps
+# Equal branches to the taps. Each tap feeds the slice at its height and
+# three branch points: one in the spine, one in the FIFO region west of it,
+# in the header strip beside the FIFO column, and one in the input strip at
+# the west edge for the fabric port registers. At each point one buffer
+# feeds the free registers and another the clock gates. Left on one tree
+# from the spine, the fabric input registers hung on leaves up to 116 um
+# from it and came 70 ps late, and on the FIFO region's tree 369 of them
+# still lay over 40 ps from the port registers' mean.
+set core [$block getCoreArea]
+set input_x [expr {[$core xMin] + [dbu $input_strip] / 2}]
+set input_boundary [expr {[$core xMin] + [dbu $input_strip]}]
+set fifo_x [expr {$fifo_east + [dbu $fifo_logic_strip] / 2}]
+set fifo_boundary [expr {$fifo_east + [dbu $fifo_logic_strip]}]
 set tap_nets {}
+set spine_taps {}
+set spine_gate_taps {}
 foreach {branch branch_y taps} [list north $north_y [list $y0 $y1] south $south_y [list $y2 $y3]] {
   set node [spine_run $root [list $spine_x $root_y] [list $spine_x $branch_y] $branch $spine_step $spine_cell]
   foreach tap_y $taps {
     set tap [llength $tap_nets]
-    lappend tap_nets [spine_run $node [list $spine_x $branch_y] [list $spine_x $tap_y] tap$tap $spine_step $spine_cell]
+    set tap_net [spine_run $node [list $spine_x $branch_y] [list $spine_x $tap_y] tap$tap $spine_step $spine_cell]
+    lappend tap_nets $tap_net
+    set west [spine_run $tap_net [list $spine_x $tap_y] [list $fifo_x $tap_y] west$tap $spine_step $spine_cell]
+    set edge [spine_run $west [list $fifo_x $tap_y] [list $input_x $tap_y] edge$tap $spine_step $spine_cell]
+    foreach {point net x} [list spine $tap_net $spine_x fifo $west $fifo_x ports $edge $input_x] {
+      set free [spine_run $net [list $x $tap_y] [list $x $tap_y] ${point}_free$tap $spine_step $spine_cell]
+      set gates [spine_run $net [list $x $tap_y] [list $x $tap_y] ${point}_gates$tap $spine_step $spine_cell]
+      dict set branch_nets $tap $point free $free
+      dict set branch_nets $tap $point gates $gates
+      lappend spine_taps [$free getName]
+      lappend spine_gate_taps [$gates getName]
+    }
   }
 }
 
-# The registers and clock gates go to the tap nearest in height.
+# The registers and clock gates go to the tap nearest in height, and to the
+# branch point of the strip that they lie in.
 set tap_list [list $y0 $y1 $y2 $y3]
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
@@ -99,7 +155,9 @@ foreach iterm $sinks {
       set best $tap
     }
   }
-  $iterm connect [lindex $tap_nets $best]
+  set point [expr {$x < $input_boundary ? "ports" : ($x < $fifo_boundary ? "fifo" : "spine")}]
+  set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "free"}]
+  $iterm connect [dict get $branch_nets $best $point $kind]
 }
 puts "clock spine: [llength $spine_nets] nets, [llength $sinks] clock pins on four taps"
 
@@ -110,4 +168,4 @@ create_ndr -name clock_spine -width [dict get $clock_spine width] -spacing [dict
 foreach net $spine_nets {
   assign_ndr -ndr clock_spine -net [$net getName]
 }
-set spine_taps [lmap net $tap_nets {$net getName}]
+set spine_tap_nets [lmap net $tap_nets {$net getName}]

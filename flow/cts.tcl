@@ -77,7 +77,7 @@ puts "macro and block clock pins detached: [llength $balanced]"
 set clock_roots {}
 if {[info exists clock_spine]} {
   source $flow_dir/clock_spine.tcl
-  lappend clock_roots {*}$spine_taps
+  lappend clock_roots {*}$spine_taps {*}$spine_gate_taps
 }
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -165,43 +165,50 @@ proc pin_arrival {iterm} {
 }
 
 # TAP BALANCING
-# The builder balances each tap's tree on its own, and the quarters' free
-# registers came out up to 200 ps apart. Each tap takes a chain of BUFx12
-# between its net and its tree, so that its free registers meet one arrival.
-# A slice hangs on its tap ahead of that chain, so the arrival is also no
-# earlier than the slice's pin can be reached from the tap plus the slice's
-# own tree delay from its view. Without this, the slices' flops came about
-# 150 ps after the top's registers.
+# The builder balances each tree on its own, and neither the quarters' free
+# registers nor a quarter's gated registers against its free ones came out
+# alike: the gated branches were 150 to 250 ps late, and the leaf balancing
+# ended 268.6 ps off. Each free and each gated branch takes a chain of BUFx12
+# between its spine buffer and its tree, so that the means of its registers
+# meet one arrival. A slice hangs on its tap ahead of those chains, so the
+# arrival is also no earlier than the slice's pin can be reached from the tap
+# plus the slice's own tree delay from its view.
+proc branch_of {net branches} {
+  while {[$net getName] ni $branches} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set net [[input_iterm [$driver getInst]] getNet]
+  }
+  return [$net getName]
+}
+
 if {[info exists clock_spine]} {
-  set tap_sums [dict create]
+  set branch_sums [dict create]
   foreach leaf [register_leaves core_clk] {
     lassign $leaf inst sinks
-    if {[gate_above [input_iterm $inst]] ne ""} {
-      continue
+    set gate [gate_above [input_iterm $inst]]
+    if {$gate eq ""} {
+      set branch [branch_of [[input_iterm $inst] getNet] $spine_taps]
+    } else {
+      set branch [branch_of [[$gate findITerm CLK] getNet] $spine_gate_taps]
     }
-    set net [[input_iterm $inst] getNet]
-    while {[$net getName] ni $spine_taps} {
-      set driver [net_driver $net]
-      if {$driver eq ""} {
-        break
-      }
-      set net [[input_iterm [$driver getInst]] getNet]
-    }
-    if {[$net getName] in $spine_taps} {
-      dict lappend tap_sums [$net getName] [expr {[mean_arrival $sinks] * [llength $sinks]}] [llength $sinks]
+    if {$branch ne ""} {
+      dict lappend branch_sums $branch [expr {[mean_arrival $sinks] * [llength $sinks]}] [llength $sinks]
     }
   }
-  set tap_means [dict create]
-  dict for {tap values} $tap_sums {
+  set branch_means [dict create]
+  dict for {branch values} $branch_sums {
     set sum 0.0
     set count 0
     foreach {weighted sinks} $values {
       set sum [expr {$sum + $weighted}]
       incr count $sinks
     }
-    dict set tap_means $tap [expr {$sum / $count}]
+    dict set branch_means $branch [expr {$sum / $count}]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+  set latest [tcl::mathfunc::max {*}[dict values $branch_means]]
 
   # Slices, each from the tap nearest its pin
   foreach entry $balanced {
@@ -211,7 +218,7 @@ if {[info exists clock_spine]} {
     }
     lassign [pin_location $iterm] x y
     set nearest ""
-    foreach tap $spine_taps {
+    foreach tap $spine_tap_nets {
       lassign [[net_driver [$block findNet $tap]] getAvgXY] found tap_x tap_y
       set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
       if {$nearest eq "" || $distance < [lindex $nearest 1]} {
@@ -228,10 +235,10 @@ if {[info exists clock_spine]} {
   }
 
   set tap_step 24.0
-  dict for {tap mean} $tap_means {
+  dict for {branch mean} $branch_means {
     set stages [expr {int(($latest - $mean) / $tap_step + 0.5)}]
-    puts [format "tap %s: free registers at %.1f ps, %d delay buffers toward %.1f ps" $tap $mean $stages $latest]
-    set net [$block findNet $tap]
+    puts [format "branch %s: registers at %.1f ps, %d delay buffers toward %.1f ps" $branch $mean $stages $latest]
+    set net [$block findNet $branch]
     set pins {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -242,7 +249,7 @@ if {[info exists clock_spine]} {
     set probe [lindex $pins 0]
     for {set stage 1} {$stage <= $stages} {incr stage} {
       insert_buffer -buffer_cell [lvt_cell BUFx12] -load_pins $pins -location [list [microns $x] [microns $y]] \
-        -buffer_name clkbuf_tapdelay_${stage}_$tap -net_name clknet_tapdelay_${stage}_$tap
+        -buffer_name clkbuf_tapdelay_${stage}_$branch -net_name clknet_tapdelay_${stage}_$branch
       set buffer [[net_driver [[sta::sta_to_db_pin $probe] getNet]] getInst]
       [[output_iterm $buffer] getNet] setSigType CLOCK
       set probe [get_pins "[$buffer getName]/A"]
@@ -520,6 +527,23 @@ foreach entry $balanced {
     }
     set candidates $kept
   }
+  # At the top, only taps within max_hang of the pin serve it. In trials,
+  # macros took taps up to 625 um away in other quarters, and two slices the
+  # root, 361 um away, where the error of the trunk's estimate was smallest.
+  if {[info exists clock_spine]} {
+    set max_hang [lindex $leaf_balance 8]
+    lassign [pin_location $iterm] x y
+    set near {}
+    foreach tap $candidates {
+      lassign $tap net arrival tap_x tap_y
+      if {[microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]] <= $max_hang} {
+        lappend near $tap
+      }
+    }
+    if {[llength $near] > 0} {
+      set candidates $near
+    }
+  }
   if {[llength $candidates] == 0} {
     error "no tap on [$root getName] for [[$iterm getInst] getName]"
   }
@@ -572,6 +596,13 @@ dict for {name plan} $plans {
   }
 }
 estimate_parasitics -placement
+
+# A last round that only adds delay, for the leaves that the hung gates
+# brought early: at the top, the registers of a realignment gate hung by
+# timing came 81 ps early.
+if {[info exists clock_spine]} {
+  balance_register_leaves [lindex $leaf_balance 0] 1 {*}[lrange $leaf_balance 2 end] $register_target
+}
 dict for {name plan} $plans {
   lassign $plan iterm candidates target slope
   puts [format "%s: pin at %.1f ps, target %.1f ps%s" [[$iterm getInst] getName] [pin_arrival $iterm] $target \
