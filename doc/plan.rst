@@ -879,12 +879,21 @@ pins, and on to one tap at each slice's clock-pin height (735.7, 524.8,
 loads. The trunk nets take a rule of double width and double spacing on M5
 to M7 (``create_ndr``, ``assign_ndr``).
 
-The registers and clock gates of each quarter of the die hang on their
-quarter's tap, and the builder builds each quarter's tree from it. A
-quarter is about 170 by 210 um with about 3,600 register clock pins, much
-like a slice, so its free registers sit about six stages, some 230 ps,
-below the tap. Each slice's pin is 45 um east of its tap, and the FIFO
-macros' pins hang ahead of the target as below.
+Each tap feeds the slice at its height and three branch points of its
+quarter of the die: one in the spine, one in the header strip beside the
+FIFO column (x = 58.6 um) and one in the input strip at the west edge
+(x = 6.2 um), which holds the fabric port registers. A register or clock
+gate hangs on the point of its quarter and strip, and at each point one
+buffer feeds the free registers and another the clock gates, so that the
+builder builds six trees in each quarter. Every branch then takes a
+chain of BUFx12 between its buffer and its tree, which brings the mean of
+its registers to the target below. The gated registers sit behind the
+gate and its own tree, so on one branch with the free ones they came
+about 100 ps later in the first trial. A quarter is about 170 by 210 um with about
+3,600 register clock pins, much like a slice, so its free registers sit
+about six stages, some 230 ps, below the tap. Each slice's pin is 45 um
+east of its tap, and the FIFO macros' pins hang ahead of the target as
+below.
 
 The figures at SS on the flow's estimate are:
 

@@ -4,9 +4,10 @@
 # clock-pin height of each slice, so every tap sees the same delay. The tree
 # builder builds the trees below the taps' branch points.
 
-# A spine buffer goes on the row site nearest its point and is held there.
-# Left movable, the legalizer put the tap buffers up to 72 um west of the
-# spine, into the header strip, and each slice's trunk grew by as much.
+# A spine buffer goes on the free row site nearest its point and is held
+# there. Left movable, the legalizer put the tap buffers up to 72 um west of
+# the spine, into the header strip, and each slice's trunk grew by as much.
+# Tap cells, end caps and other held cells keep their sites.
 proc place_on_row {inst x y} {
   set best ""
   foreach row [[ord::get_db_block] getRows] {
@@ -20,17 +21,46 @@ proc place_on_row {inst x y} {
     }
   }
   set row [lindex $best 0]
+  set box [$row getBBox]
   set site_width [[$row getSite] getWidth]
   lassign [$row getOrigin] origin_x origin_y
   set width [[$inst getMaster] getWidth]
-  set column [expr {int(round(($x - $width / 2 - $origin_x) / double($site_width)))}]
-  set span [expr {int(ceil($width / double($site_width))) + 1}]
-  while {[dict exists $::spine_sites [$row getName] $column]} {
-    incr column $span
+  set held {}
+  if {[dict exists $::held_cells $origin_y]} {
+    set held [dict get $::held_cells $origin_y]
   }
-  dict set ::spine_sites [$row getName] $column 1
+  set ideal [expr {int(round(($x - $width / 2 - $origin_x) / double($site_width)))}]
+  for {set step 0} {$step < 400} {incr step} {
+    set column [expr {$ideal + ($step % 2 ? -1 : 1) * (($step + 1) / 2)}]
+    set left [expr {$origin_x + $column * $site_width}]
+    set right [expr {$left + $width}]
+    if {$left < [$box xMin] || $right > [$box xMax]} {
+      continue
+    }
+    set free 1
+    foreach span $held {
+      if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    foreach macro $::macro_boxes {
+      lassign $macro macro_left macro_bottom macro_right macro_top
+      if {$left < $macro_right && $right > $macro_left && $origin_y < $macro_top && $origin_y + [[$inst getMaster] getHeight] > $macro_bottom} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      break
+    }
+  }
+  if {!$free} {
+    error "no free site for [$inst getName] near [microns $x] [microns $y] um"
+  }
+  dict lappend ::held_cells $origin_y [list $left $right]
   $inst setOrient [$row getOrient]
-  $inst setLocation [expr {$origin_x + $column * $site_width}] $origin_y
+  $inst setLocation $left $origin_y
   $inst setPlacementStatus FIRM
 }
 
@@ -58,7 +88,16 @@ proc spine_run {net from to name step cell} {
 }
 
 set spine_nets {}
-set spine_sites [dict create]
+set held_cells [dict create]
+set macro_boxes {}
+foreach inst [block_insts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } elseif {[$inst getPlacementStatus] in {FIXED FIRM LOCKED}} {
+    dict lappend held_cells [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
 set branch_nets [dict create]
 set spine_cell [lvt_cell [dict get $clock_spine buffer]]
 set spine_step [dict get $clock_spine step]
