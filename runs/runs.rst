@@ -23,6 +23,17 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - ir-5
+     - ``rsq_top``
+     - route-5's routed top, with the grid and bump sources committed now
+     - ``signoff run --only ir``, no new layout
+     -
+     -
+     -
+     -
+     -
+     - static drop 1.20% VDD, 1.35% VSS against 1.5% (sign-off)
+     - Static drop by sign-off
    * - workload
      - bench
      - RTL of commit b7e61e8, bench of this record
