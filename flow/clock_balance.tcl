@@ -258,8 +258,25 @@ proc balance_register_leaves {clock rounds tolerance percentile delay_cell delay
       set bin [dbu 40.0]
       dict lappend groups [list [$net getName] [expr {$x / $bin}] [expr {$y / $bin}]] $input
     }
+    # A group takes one buffer for every max_up_fanout leaves, split into
+    # bands of rows. Run signoff-1 hung 55 leaves of the slice's west edge on
+    # one BUFx12, and its safe-time port registers came 90 ps late once
+    # routed.
+    global max_up_fanout
     dict for {key inputs} $groups {
-      incr hung [move_up [[ord::get_db_block] findNet [lindex $key 0]] $inputs $clone_cell $max_hang]
+      set net [[ord::get_db_block] findNet [lindex $key 0]]
+      set placed {}
+      foreach input $inputs {
+        lassign [$input getAvgXY] found x y
+        lappend placed [list $input $y $x]
+      }
+      set placed [lsort -integer -index 1 [lsort -integer -index 2 $placed]]
+      set chunks [expr {([llength $placed] + $max_up_fanout - 1) / $max_up_fanout}]
+      set size [expr {([llength $placed] + $chunks - 1) / $chunks}]
+      for {set first 0} {$first < [llength $placed]} {incr first $size} {
+        set chunk [lmap entry [lrange $placed $first [expr {$first + $size - 1}]] {lindex $entry 0}]
+        incr hung [move_up $net $chunk $clone_cell $max_hang]
+      }
     }
 
     # A clock gate whose registers are late as a whole moves up with them.

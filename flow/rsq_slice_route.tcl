@@ -19,6 +19,7 @@ set trunk_step 80.0
 # arrivals, within 8 ps, over three rounds, as at the top.
 set leaf_balance {core_clk 3 8.0 0.75 BUFx2_ASAP7_75t_L 23.0 BUFx12_ASAP7_75t_L 40.0 150.0}
 set max_up_loads 12
+set max_up_fanout 12
 
 # No register clock pin lies more than 45 um from the buffer that drives it.
 set clock_leaf_reach 45.0

@@ -29,6 +29,7 @@ set view_balanced_blocks {rsq_slice}
 set leaf_balance {core_clk 3 8.0 0.75 BUFx2_ASAP7_75t_L 23.0 BUFx12_ASAP7_75t_L 40.0 150.0}
 # A late leaf is not moved onto a net that already has 12 inputs.
 set max_up_loads 12
+set max_up_fanout 12
 
 # The slices' trunks take BUFx12 every 80 um.
 # Slice 3's pin lies about 650 um from the root, too far for any tap to reach

@@ -107,8 +107,8 @@ route-slice: grt-slice
 # The last violations are repaired on the routed database, where only new
 # and resized cells move and only the nets that the repair changed are routed
 # again. The repair with its new guides and the detailed route are stages of
-# their own, since the route alone needs 25 GB at the top. The slice's chain
-# does not take the ECO yet.
+# their own, since the route alone needs 25 GB at the top. Both levels'
+# chains take it.
 SLICE_ECO = $(SLICE_ROUTE) flow/eco_common.tcl $(ROUTED_PARASITICS)
 .PHONY: eco-repair-slice
 eco-repair-slice: route-slice
@@ -120,9 +120,9 @@ eco-slice: eco-repair-slice
 	  $(SLICE)/5_eco.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/eco_route.tcl)
 	@cat $(SLICE)/reports/eco_summary.txt
 
-final-slice: route-slice
-	$(call flow_stage,rsq_slice,final,$(SLICE)/5_route.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/final.tcl $(ROUTED_PARASITICS),\
-	  $(SLICE)/final.odb $(SLICE)/final.def,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/final.tcl)
+final-slice: eco-slice
+	$(call flow_stage,rsq_slice,final,$(SLICE)/5_eco.odb $(SLICE_SDC) $(SLICE_ROUTE) flow/final.tcl $(ROUTED_PARASITICS),\
+	  $(SLICE)/final.odb $(SLICE)/final.def,ROUTED_ODB=$(SLICE)/5_eco.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/final.tcl)
 	@cat $(SLICE)/reports/final_summary.txt
 
 gds-slice: final-slice
