@@ -31,6 +31,9 @@ set leaf_balance {core_clk 3 8.0 0.75 BUFx2_ASAP7_75t_L 23.0 BUFx12_ASAP7_75t_L 
 set max_up_loads 12
 set max_up_fanout 12
 
+# No register clock pin lies more than 45 um from the buffer that drives it.
+set clock_leaf_reach 45.0
+
 # The slices' trunks take BUFx12 every 80 um.
 # Slice 3's pin lies about 650 um from the root, too far for any tap to reach
 # it by its target. The registers are moved later by a chain of BUFx12 after
