@@ -43,6 +43,7 @@ set slice_lead_margin 10.0
 set leaf_balance {core_clk 3 8.0 0.75 BUFx2_ASAP7_75t_L 23.0 BUFx12_ASAP7_75t_L 40.0 150.0}
 # A late leaf is not moved onto a net that already has 12 inputs.
 set max_up_loads 12
+set max_up_fanout 12
 # A clock gate still late after the leaf balancing hangs on a tap by timing.
 set hang_late_gates 1
 
