@@ -924,6 +924,10 @@ The figures at SS on the flow's estimate are:
      - (890 - 450 - 230) / 24 ps a BUFx12
      - about 9 buffers
 
+The first runs measured 56 ps a stage on the estimate, 40 ps of it in the
+buffer, so the taps come at 610 ps, the target at about 1,064 ps and the
+leads at 4 to 12 buffers (run record Clock distribution).
+
 The slices set the target. Their flops cannot come earlier than the pin's
 wire to the farthest slice plus the slice's own tree, so each quarter's
 registers wait for them behind a lead of their own, below the tap at which
@@ -1038,6 +1042,14 @@ than about 6 ps late of the launching one. The top has about 2,000 leaves
 (7 registers a leaf, as in the slice), one hop each after the chain order
 below, and about a third of them are that far apart. We therefore expect
 about 2,500 hold buffers at the top, and none on memory inputs.
+
+The count above leaves out on-chip variation on the fabric inputs. Their
+hold is timed from the register nearest the mean arrival, which the input
+delay names as its reference, to the capturing register, with 5% derates
+on both clock paths and no credit for the part that they share. At about
+650 ps of insertion at FF that is about 65 ps more, two or three hold
+cells on each of the 2,068 fabric inputs, so the top's first run took
+7,865 hold buffers. The figure falls only with the top's insertion.
 
 After the tree is built, each scan chain is reordered so that flops on one
 clock leaf follow each other, with its two end flops kept beside the scan

@@ -1,8 +1,4 @@
 # CLOCK SPINE
-# The root sits in the spine at mid-height and is fed down the spine from the
-# north clock pin. From there a trunk of equal branches reaches one tap at the
-# clock-pin height of each slice, so every tap sees the same delay. The tree
-# builder builds the trees below the taps' branch points.
 
 # A spine buffer goes on the free row site nearest its point and is held
 # there. Left movable, the legalizer put the tap buffers up to 72 um west of
@@ -30,6 +26,7 @@ proc place_on_row {inst x y} {
     set held [dict get $::held_cells $origin_y]
   }
   set ideal [expr {int(round(($x - $width / 2 - $origin_x) / double($site_width)))}]
+  set free 0
   for {set step 0} {$step < 400} {incr step} {
     set column [expr {$ideal + ($step % 2 ? -1 : 1) * (($step + 1) / 2)}]
     set left [expr {$origin_x + $column * $site_width}]
@@ -132,7 +129,6 @@ puts [format "clock spine at x %.1f um, root at %.1f um, taps at %.1f %.1f %.1f 
   [microns $root_y] [microns $y0] [microns $y1] [microns $y2] [microns $y3]]
 
 # From the pin to the root
-set block [ord::get_db_block]
 set port_net [[$block findBTerm core_clk] getNet]
 set sinks {}
 foreach iterm [$port_net getITerms] {
