@@ -23,6 +23,32 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - clock-2
+     - ``rsq_top``
+     - the placed top of the whole run of commit 1eb4a2e, tree stage with the
+       clock spine, that run's routed slice views; 4 threads, global route
+       on 3
+     - global route; its repair not finished
+     - -71.0 after the tree's repair (``egr_ready`` into the slices)
+     - -436.0 after the tree's repair
+     - -34.9 ps after the repair's legalization, 7,865 hold buffers
+       (route-6: 17,623)
+     - 0 at global route (22.10% usage)
+     - not run
+     - 64.1% utilization after the tree
+     - Clock distribution
+   * - clock-1
+     - ``rsq_slice``
+     - route-5's placed slice, tree stage with the builder given its nets,
+       memories 75 ps early, clocks on M5 and M6; 4 threads
+     - tree and its repair
+     - -9.6 after the repair (route-5: -12.1)
+     - -13.5
+     - -1.2 ps, 1,544 hold buffers (route-5: 2,567)
+     - not run
+     - not run
+     - 54.6% utilization
+     - Clock distribution
    * - ir-5
      - ``rsq_top``
      - route-5's routed top, with the grid and bump sources committed now
