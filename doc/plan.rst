@@ -889,9 +889,9 @@ builder builds six trees in each quarter. Every branch then takes a
 chain of BUFx12 between its buffer and its tree, which brings the mean of
 its registers to the target below. The gated registers sit behind the
 gate and its own tree, so on one branch with the free ones they came
-about 100 ps later in the first trial. A quarter is about 170 by 210 um with about
-3,600 register clock pins, much like a slice, so its free registers sit
-about six stages, some 230 ps, below the tap. Each slice's pin is 45 um
+about 100 ps later in the first trial. A quarter is about 170 by 210 um
+with about 3,600 register clock pins, much like a slice, so its free
+registers sit about six stages, some 230 ps, below the tap. Each slice's pin is 45 um
 east of its tap, and the FIFO macros' pins hang ahead of the target as
 below.
 
@@ -932,10 +932,11 @@ The slices set the target. Their flops cannot come earlier than the pin's
 wire to the farthest slice plus the slice's own tree, so each quarter's
 registers wait for them behind a lead of their own, below the tap at which
 the slice leaves. Route-6's registers sat at 1,011.6 ps, behind a root lead
-and the slices' 571 ps clock-pin target. The 450 ps above the taps is
-common to every path and drops out with the common path pessimism, so the
-on-chip variation sees about 440 ps of tree below a tap, against about 1 ns
-in route-6. The estimate takes 25 ohm/um for every clock net, while the
+and the slices' 571 ps clock-pin target. The spine above the taps is
+common to every register-to-register path and drops out with the common
+path pessimism, so on those paths the on-chip variation sees about 450 ps
+of tree below a tap, against about 1 ns in route-6. A port's path gets no
+such credit (see Hold buffers). The estimate takes 25 ohm/um for every clock net, while the
 spine's double-width M7 has about a quarter of that, so the routed taps
 will come earlier, by the same amount for all that hangs below them.
 
