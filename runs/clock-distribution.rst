@@ -318,9 +318,37 @@ overflow after extra rounds (route-6: 34.5 minutes):
    [INFO GRT-0018] Total wirelength: 2685077 um
    [INFO GRT-0303] Global routing runtime = 00:52:47
 
-The stage's repair on global-route parasitics (slew, capacitance and
-setup, each added buffer rerouting its nets) had not ended when this
-record was written, so its timing, hold and slew figures are not given.
+Its repair then added 2,482 buffers on 1,654 nets for slew and long
+wires and left setup where the tree stage had it. The stage took 106
+minutes and 6.3 GB at its peak. Its summary, on global-route parasitics:
+
+.. code-block:: text
+
+   worst setup slack (SS)        -73.3 ps
+   total negative slack (SS)    -361.3 ps
+   worst hold slack             -160.1 ps
+   total negative hold slack  -31923.8 ps
+   utilization                    64.3 %
+   clkbalance_up_1406/A                  320.00  521.17 -201.17 (VIOLATED)
+   clkbuf_1_1_0_g_group[1].u_fab_rx.realign_clk/A  320.00  509.32 -189.32 (VIOLATED)
+
+Hold fell from -34.9 ps to -160.1 ps, and 612 endpoints lie below zero at
+FF, 304 of them ``realign_data`` of FIFO group 1. The cause is one clock
+net: the top net of that group's realignment gate, whose BUFx12 drives 12
+buffers spread over 42 by 158 um of the FIFO region. The tree stage
+estimated it at about 37 fF. Its global route runs partly on M4 and out
+to x = 107.7 um in the spine, 100.4 fF, and the next buffer takes 209.3 ps
+at FF with 509 ps of input slew, so the whole group's registers come late
+and their short paths from the fabric input registers fail hold. The other
+clock pins over the slew limit are inputs of buffers that the leaf
+balancing moved up. Setup misses only at the slices' ``egr_ready`` pins
+and in ``u_steer`` (-70.1 ps), as after the tree.
+
+The global route thus confirms the clock layers and the spine's rule
+(no overflow), but not the 10 ps hold margin as it stands: the loss comes
+from a few long clock nets that the tree stage estimates short, not from
+the leaves. A tree net's span, like a register pin's reach, needs a bound
+before the margin can be judged.
 
 
 What is left open
@@ -339,7 +367,11 @@ What is left open
   (941 cells) and the 105 gates hung by timing after the leaf balancing
   are the next causes to take on.
 - After the repair's legalization 33 hold endpoints are below zero (worst
-  -34.9 ps), which the top's global route does not repair.
+  -34.9 ps), and after global route 612 (worst -160.1 ps, TNS
+  -31,923.8 ps), which the top's global route does not repair. Their cause
+  is the long clock nets above, and the routed ECO was not run on them.
+- 58 pins exceed the 320 ps slew limit after global route, among them
+  clock buffer inputs at up to 521.2 ps.
 - Setup misses by 71.0 ps at the slices' ``egr_ready`` pins, a budget
   between the levels, as in route-6.
 - The worst slew on the top's tree is 261.0 ps at SS, at the input of a

@@ -28,14 +28,15 @@ the command's record check holds later whole runs to it.
      - the placed top of the whole run of commit 1eb4a2e, tree stage with the
        clock spine, that run's routed slice views; 4 threads, global route
        on 3
-     - global route; its repair not finished
-     - -71.0 after the tree's repair (``egr_ready`` into the slices)
-     - -436.0 after the tree's repair
-     - -34.9 ps after the repair's legalization, 7,865 hold buffers
-       (route-6: 17,623)
-     - 0 at global route (22.10% usage)
+     - global route
+     - -73.3 at global route (``egr_ready`` into the slices; -71.0 after
+       the tree)
+     - -361.3
+     - -160.1 ps at global route, TNS -31,924 ps (-34.9 after the tree);
+       7,865 hold buffers (route-6: 17,623)
+     - 0 (22.10% usage)
      - not run
-     - 64.1% utilization after the tree
+     - 64.3% utilization
      - Clock distribution
    * - clock-1
      - ``rsq_slice``
