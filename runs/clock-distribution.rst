@@ -333,13 +333,14 @@ minutes and 6.3 GB at its peak. Its summary, on global-route parasitics:
    clkbuf_1_1_0_g_group[1].u_fab_rx.realign_clk/A  320.00  509.32 -189.32 (VIOLATED)
 
 Hold fell from -34.9 ps to -160.1 ps, and 612 endpoints lie below zero at
-FF, 304 of them ``realign_data`` of FIFO group 1. The cause is one clock
-net: the top net of that group's realignment gate, whose BUFx12 drives 12
-buffers spread over 42 by 158 um of the FIFO region. The tree stage
-estimated it at about 37 fF. Its global route runs partly on M4 and out
-to x = 107.7 um in the spine, 100.4 fF, and the next buffer takes 209.3 ps
-at FF with 509 ps of input slew, so the whole group's registers come late
-and their short paths from the fabric input registers fail hold. The other
+FF, 304 of them ``realign_data`` of FIFO group 1. Those come from one
+clock net: the top net of that group's realignment gate, whose BUFx12
+drives 12 buffers spread over 42 by 158 um of the FIFO region. The tree
+stage estimated it at 61.8 fF (45.1 fF of wire). Its global route runs
+partly on M4 and out to x = 107.7 um in the spine, 100.4 fF, and the next
+buffer takes 209.3 ps at FF, with 509.3 ps of input slew at SS, so the
+group's registers come late and their short paths from the fabric input
+registers fail hold. The other
 clock pins over the slew limit are inputs of buffers that the leaf
 balancing moved up. Setup misses only at the slices' ``egr_ready`` pins
 and in ``u_steer`` (-70.1 ps), as after the tree.
