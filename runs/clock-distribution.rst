@@ -290,11 +290,12 @@ the hold buffers do not:
   behind other hold cells. The scan hops take 1,308: 941 on the 1,073 hops
   between two gates' branches, most of them the 256 FIFO header gates'
   small ones, and none on the 12,016 hops within one leaf, which the old
-  margin of 25 ps would have taken. The plan counted at ideal clocks. A fabric input's hold is timed from the
-  register nearest the mean (``at_mean_arrival``) to its own register,
-  with 5% derates on both clock paths and no credit for the part that they
-  share, so about 65 ps of the 650 ps insertion at FF goes to on-chip
-  variation. Every fabric input then needs two or three cells.
+  margin of 25 ps would have taken. The plan counted at ideal clocks. A
+  fabric input's hold is timed from the register nearest the mean
+  (``at_mean_arrival``) to its own register, with 5% derates on both
+  clock paths and no credit for the part that they share, so about 65 ps
+  of the 650 ps insertion at FF goes to on-chip variation. Every fabric
+  input then needs two or three cells.
 
 After the repair 33 endpoints stayed below zero once the cells were
 legalized, down to -34.9 ps on scan inputs of ``hold_release``, and the
@@ -338,19 +339,18 @@ clock net: the top net of that group's realignment gate, whose BUFx12
 drives 12 buffers spread over 42 by 158 um of the FIFO region. The tree
 stage estimated it at 61.8 fF (45.1 fF of wire). Its global route runs
 partly on M4 and out to x = 107.7 um in the spine, 100.4 fF, and the next
-buffer takes 209.3 ps at FF, with 509.3 ps of input slew at SS, so the
-group's registers come late and their short paths from the fabric input
-registers fail hold. The other
-clock pins over the slew limit are inputs of buffers that the leaf
-balancing moved up. Setup misses only at the slices' ``egr_ready`` pins
-and in ``u_steer`` (-70.1 ps), as after the tree.
+buffer takes 209.3 ps at FF, with 509.3 ps of input slew, so the group's
+registers come late and their short paths from the fabric input
+registers fail hold. The other clock pins over the slew limit are inputs
+of buffers that the leaf balancing moved up. Setup misses only at the
+slices' ``egr_ready`` pins and in ``u_steer`` (-70.1 ps after the tree),
+as after the tree.
 
 The global route thus confirms the clock layers and the spine's rule
 (no overflow), but not the 10 ps hold margin as it stands: the loss comes
 from a few long clock nets that the tree stage estimates short, not from
 the leaves. A tree net's span, like a register pin's reach, needs a bound
 before the margin can be judged.
-
 
 What is left open
 -----------------
@@ -369,8 +369,9 @@ What is left open
   are the next causes to take on.
 - After the repair's legalization 33 hold endpoints are below zero (worst
   -34.9 ps), and after global route 612 (worst -160.1 ps, TNS
-  -31,923.8 ps), which the top's global route does not repair. Their cause
-  is the long clock nets above, and the routed ECO was not run on them.
+  -31,923.8 ps), which the top's global route does not repair. Half of
+  them come from the long clock net above, and the routed ECO was not run
+  on them.
 - 58 pins exceed the 320 ps slew limit after global route, among them
   clock buffer inputs at up to 521.2 ps.
 - Setup misses by 71.0 ps at the slices' ``egr_ready`` pins, a budget
