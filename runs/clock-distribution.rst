@@ -342,9 +342,8 @@ partly on M4 and out to x = 107.7 um in the spine, 100.4 fF, and the next
 buffer takes 209.3 ps at FF, with 509.3 ps of input slew, so the group's
 registers come late and their short paths from the fabric input
 registers fail hold. The other clock pins over the slew limit are inputs
-of buffers that the leaf balancing moved up. Setup misses only at the
-slices' ``egr_ready`` pins and in ``u_steer`` (-70.1 ps after the tree),
-as after the tree.
+of buffers that the leaf balancing moved up. Setup misses where it did
+after the tree, at the slices' ``egr_ready`` pins and in ``u_steer``.
 
 The global route thus confirms the clock layers and the spine's rule
 (no overflow), but not the 10 ps hold margin as it stands: the loss comes
