@@ -102,3 +102,105 @@ dict for {side positions} $counts {
   puts [format "pins %-5s %5d, from %.3f to %.3f um" $side [llength $positions] \
     [tcl::mathfunc::min {*}$positions] [tcl::mathfunc::max {*}$positions]]
 }
+
+# SCAN CHAINS
+# Each chain is traced from its scan_in port through buffers and SI pins to
+# the scan_out port of the same bit. At the top, a chain that enters a hard
+# block's scan_in pin goes on from the block's scan_out pin of the same bit,
+# and the block's own table lists the flops between. A chain that forks, ends
+# early or reaches another port stops the step.
+source [file dirname [info script]]/scan.tcl
+
+proc scan_stage_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+      lappend found [list block $iterm]
+    } elseif {[string match BUF* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_stage_loads [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chains [open $folder/${design}_scan_chains.txt w]
+puts $chains "# $design scan chains, traced in the routed database from scan_in to scan_out."
+puts $chains "# Every flop is an SDFH that samples SI when scan_en is high and drives QN, so"
+puts $chains "# each stage inverts. A hard block's chain is listed in the block's own table."
+set indices [lsort -integer [lmap bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set index
+}]]
+if {[llength $indices] == 0} {
+  error "$design has no scan_in port"
+}
+set limit [llength [$block getInsts]]
+foreach index $indices {
+  set input scan_in\[$index\]
+  set output scan_out\[$index\]
+  set net [[$block findBTerm $input] getNet]
+  set flops {}
+  set entries {}
+  set blocks {}
+  set clock ""
+  while 1 {
+    if {$net eq "NULL"} {
+      error "the chain from $input ends on an unconnected pin after [llength $flops] flops"
+    }
+    set loads [scan_stage_loads $net]
+    if {[llength $loads] == 0} {
+      error "the chain from $input ends after [llength $flops] flops, at the net [$net getName]"
+    }
+    if {[llength $loads] > 1} {
+      error "the chain from $input forks after [llength $flops] flops, at the net [$net getName]"
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      if {$object ne $output} {
+        error "the chain from $input reaches $object"
+      }
+      break
+    }
+    if {$kind eq "flop"} {
+      lappend flops $object
+      lappend entries "  [$object getName]"
+      if {$clock eq ""} {
+        set clock [clock_source [$object findITerm CLK]]
+      }
+      set net [[$object findITerm QN] getNet]
+    } else {
+      set inst [$object getInst]
+      set pin [[$object getMTerm] getName]
+      regsub {^scan_in} $pin scan_out block_output
+      lappend blocks "[$inst getName] $pin"
+      lappend entries "  [$inst getName] [[$inst getMaster] getName] $pin to $block_output"
+      set net [[$inst findITerm $block_output] getNet]
+    }
+    if {[llength $entries] > $limit} {
+      error "the chain from $input loops"
+    }
+  }
+  set through [expr {[llength $blocks] > 0 ? " through [join $blocks {, }]" : ""}]
+  puts $chains "chain $index clock $clock in $input out $output length [llength $flops]$through"
+  puts $chains [join $entries "\n"]
+  puts $chains "end"
+  puts [format "scan chain %2d: %5d flops on %s%s" $index [llength $flops] $clock $through]
+}
+close $chains
