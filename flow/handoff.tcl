@@ -104,12 +104,36 @@ dict for {side positions} $counts {
 }
 
 # SCAN CHAINS
-# Each chain is traced from its scan_in port through buffers and SI pins to
-# the scan_out port of the same bit. At the top, a chain that enters a hard
-# block's scan_in pin goes on from the block's scan_out pin of the same bit,
-# and the block's own table lists the flops between. A chain that forks, ends
-# early or reaches another port stops the step.
+# Each chain is traced from its scan_in port through SI pins to the scan_out
+# port of the same bit. At the top, a chain that enters a hard block's scan_in
+# pin goes on from the block's scan_out pin of the same bit, and the block's
+# own table lists the flops between. A chain that forks, ends early or
+# reaches another port stops the step.
 source [file dirname [info script]]/scan.tcl
+
+# Buffers, delay cells and inverters pass a chain on: hold repair puts delay
+# cells on scan paths, and a top's stage flop drives its Q through an
+# inverter.
+proc single_input {master} {
+  global single_input_masters
+  set name [$master getName]
+  if {[info exists single_input_masters($name)]} {
+    return $single_input_masters($name)
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {incr outputs}
+    }
+  }
+  set single_input_masters($name) [expr {$inputs == 1 && $outputs == 1 && ![$master isBlock]}]
+  return $single_input_masters($name)
+}
 
 proc scan_stage_loads {net} {
   set found {}
@@ -129,7 +153,7 @@ proc scan_stage_loads {net} {
       lappend found [list flop $inst]
     } elseif {[$master isBlock] && [string match scan_in* $pin]} {
       lappend found [list block $iterm]
-    } elseif {[string match BUF* [$master getName]]} {
+    } elseif {[single_input $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_stage_loads [$output getNet]]
