@@ -1,4 +1,59 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan.tcl
+
+# SCAN PATHS
+# Buffers, delay cells and inverters pass a chain on: hold repair puts delay
+# cells on scan paths, and a top's stage flop drives its Q through an
+# inverter.
+proc single_input {master} {
+  global single_input_masters
+  set name [$master getName]
+  if {[info exists single_input_masters($name)]} {
+    return $single_input_masters($name)
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {incr outputs}
+    }
+  }
+  set single_input_masters($name) [expr {$inputs == 1 && $outputs == 1 && ![$master isBlock]}]
+  return $single_input_masters($name)
+}
+
+proc scan_stage_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+      lappend found [list block $iterm]
+    } elseif {[single_input $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_stage_loads [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
 
 read_db $::env(HANDOFF_ODB)
 # A bad case of the self-test changes the database here.
@@ -109,61 +164,6 @@ dict for {side positions} $counts {
 # pin goes on from the block's scan_out pin of the same bit, and the block's
 # own table lists the flops between. A chain that forks, ends early or
 # reaches another port stops the step.
-source [file dirname [info script]]/scan.tcl
-
-# Buffers, delay cells and inverters pass a chain on: hold repair puts delay
-# cells on scan paths, and a top's stage flop drives its Q through an
-# inverter.
-proc single_input {master} {
-  global single_input_masters
-  set name [$master getName]
-  if {[info exists single_input_masters($name)]} {
-    return $single_input_masters($name)
-  }
-  set inputs 0
-  set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    switch [$mterm getIoType] {
-      INPUT {incr inputs}
-      OUTPUT {incr outputs}
-    }
-  }
-  set single_input_masters($name) [expr {$inputs == 1 && $outputs == 1 && ![$master isBlock]}]
-  return $single_input_masters($name)
-}
-
-proc scan_stage_loads {net} {
-  set found {}
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-      lappend found [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
-      lappend found [list flop $inst]
-    } elseif {[$master isBlock] && [string match scan_in* $pin]} {
-      lappend found [list block $iterm]
-    } elseif {[single_input $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[scan_stage_loads [$output getNet]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
 set chains [open $folder/${design}_scan_chains.txt w]
 puts $chains "# $design scan chains, traced in the routed database from scan_in to scan_out."
 puts $chains "# Every flop is an SDFH that samples SI when scan_en is high and drives QN, so"

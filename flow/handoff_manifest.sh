@@ -1,11 +1,11 @@
 #!/bin/bash
 set -euo pipefail
 
-folder=$HANDOFF
+folder=$HANDOFF_FOLDER
 cd "$(dirname "$0")/.."
 
 # FILES
-# Every file that the revision hands over must be there and not empty.
+# Every file that the level hands over must be there and not empty.
 missing=0
 for name in $HANDOFF_FILES; do
   if [[ ! -s $folder/$name ]]; then
@@ -16,9 +16,9 @@ done
 (( missing == 0 )) || exit 1
 
 {
-  printf '%-40s %12s  %s\n' file bytes sha256
+  printf '%-32s %12s  %s\n' file bytes sha256
   for name in $HANDOFF_FILES; do
-    printf '%-40s %12d  %s\n' "$name" "$(stat -c %s "$folder/$name")" \
+    printf '%-32s %12d  %s\n' "$name" "$(stat -c %s "$folder/$name")" \
       "$(sha256sum "$folder/$name" | cut -d' ' -f1)"
   done
 } > "$folder/files.txt.new"
@@ -26,39 +26,46 @@ done
 # The run that made the files stays on record while they are unchanged.
 if [[ -f $folder/run.txt ]] && cmp -s "$folder/files.txt.new" "$folder/files.txt"; then
   rm "$folder/files.txt.new"
-  echo "handoff: files unchanged since the run of $(sed -n 's/^date *//p' "$folder/run.txt")"
+  echo "handoff $REVISION $HANDOFF_LEVEL: files unchanged since the run of $(sed -n 's/^date *//p' "$folder/run.txt")"
   exit 0
 fi
 
 # RUN
-commit=$(git rev-parse HEAD)
+commit=$(git rev-parse --short=12 HEAD)
 if [[ -n $(git status --porcelain --untracked-files=no) ]]; then
   commit="$commit, with uncommitted changes"
 fi
 {
-  printf '%-18s %s\n' revision "$REVISION"
-  printf '%-18s %s\n' commit "$commit"
-  printf '%-18s %s\n' date "$(date -u '+%Y-%m-%d %H:%M UTC')"
-  printf '%-18s %s\n' command "make handoff REVISION=$REVISION"
+  printf '%-12s %s\n' level "$HANDOFF_LEVEL"
+  printf '%-12s %s\n' revision "$REVISION"
+  printf '%-12s %s\n' commit "$commit"
+  printf '%-12s %s (%s)\n' build "$HANDOFF_BUILD" "$(realpath "$HANDOFF_BUILD")"
+  printf '%-12s %s\n' date "$(date -u '+%Y-%m-%d %H:%M UTC')"
+  printf '%-12s %s\n' command "make handoff"
   echo
-  printf '%-18s %-48s %s\n' source path sha256
+  printf '%-12s %-52s %s\n' source path sha256
   set -- $HANDOFF_SOURCES
   while (( $# )); do
     path=$2
-    if [[ -d $path ]]; then
-      digest="(folder)"
-    elif [[ -s $path ]]; then
-      digest=$(sha256sum "$path" | cut -d' ' -f1)
-    else
+    if [[ ! -s $path ]]; then
       echo "handoff: the source $path is missing or empty" >&2
       exit 1
     fi
-    printf '%-18s %-48s %s\n' "$1" "$path" "$digest"
+    printf '%-12s %-52s %s\n' "$1" "$path" "$(sha256sum "$path" | cut -d' ' -f1)"
     shift 2
   done
   echo
+  echo "read back"
+  for figures in $HANDOFF_READBACK; do
+    if [[ ! -s $figures ]]; then
+      echo "handoff: no read-back figures in $figures" >&2
+      exit 1
+    fi
+    cat "$figures"
+  done
+  echo
   echo "step times"
-  cat "$folder"/work/*/logs/*.time
+  cat "$HANDOFF_STEPS"/*.time
 } > "$folder/run.txt.new"
 
 mv "$folder/files.txt.new" "$folder/files.txt"

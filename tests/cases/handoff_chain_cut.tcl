@@ -1,4 +1,7 @@
 # expect: the chain from scan_in\[1\] ends after 1000 flops
-source flow/scan_order.tcl
-set chain [trace_chain {scan_in[1]} {scan_out[1]} [llength [[ord::get_db_block] getInsts]]]
-[[lindex $chain 1000] findITerm SI] disconnect
+set net [[[ord::get_db_block] findBTerm {scan_in[1]}] getNet]
+for {set count 0} {$count < 1000} {incr count} {
+  set flop [lindex [scan_stage_loads $net] 0 1]
+  set net [[$flop findITerm QN] getNet]
+}
+[[lindex [scan_stage_loads $net] 0 1] findITerm SI] disconnect
