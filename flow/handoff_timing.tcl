@@ -1,9 +1,8 @@
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/$::env(LEVEL).tcl
 
-# The hand-off files of one level, read back as an integrator reads them: the
-# logical netlist on the kit's Liberty and the handed-over views of the hard
-# blocks, the extracted parasitics and the written constraints of one mode.
+# NETLIST
+# A hard block is read from the views handed over beside the level.
 set folder $::env(HANDOFF_FOLDER)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
