@@ -63,6 +63,18 @@ define handoff_manifest
 	  HANDOFF_FILES="$(2)" HANDOFF_SOURCES="$(3)" flow/handoff_manifest.sh
 endef
 
+# VIEWS AGAINST THE DATABASE
+# The abstract and the Liberty views must carry the routed database's outline
+# and pins, every pin shape included.
+# $(1) level, $(2) database
+define handoff_views_check
+	$(call flow_stage,$(HANDOFF_WORK)/$(1),views_check,$(2) $(HANDOFF)/$(1)/$(1).lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) $(FLOW_COMMON) flow/$(1).tcl flow/handoff_abstract.tcl,\
+	  $(BUILD)/$(HANDOFF_WORK)/$(1)/views_check.txt,\
+	  LEVEL=$(1) HANDOFF_ODB=$(2) HANDOFF_FOLDER=$(HANDOFF)/$(1) \
+	  HANDOFF_REPORT=$(BUILD)/$(HANDOFF_WORK)/$(1)/views_check.txt $(FLOW_OPENROAD) flow/handoff_abstract.tcl)
+endef
+
 # READ BACK
 # Each level's logical netlist, parasitics and written constraints are read
 # together at SS and FF in both modes, as an integrator reads them. A file
@@ -104,6 +116,7 @@ handoff-slice: $(FLOW_LIB_CACHE)/.done
 	$(call flow_stage,$(HANDOFF_WORK)/rsq_slice,netlists,$(HANDOFF_SLICE_ODB) $(FLOW_COMMON) flow/rsq_slice.tcl flow/scan.tcl flow/handoff.tcl,\
 	  $(HANDOFF_SLICE_OUT)/rsq_slice.v $(HANDOFF_SLICE_OUT)/rsq_slice_physical.v $(HANDOFF_SLICE_OUT)/rsq_slice_pin_order.txt $(HANDOFF_SLICE_OUT)/rsq_slice_scan_chains.txt,\
 	  LEVEL=rsq_slice HANDOFF_ODB=$(HANDOFF_SLICE_ODB) HANDOFF_FOLDER=$(HANDOFF_SLICE_OUT) $(FLOW_OPENROAD) flow/handoff.tcl)
+	$(call handoff_views_check,rsq_slice,$(HANDOFF_SLICE_ODB))
 	$(foreach mode,$(HANDOFF_MODES),\
 	  $(call flow_stage,$(HANDOFF_WORK)/rsq_slice,sdc_$(mode),$(HANDOFF_SLICE_ODB) $(HANDOFF_SLICE_VIEWS)/rsq_slice_ss.spef constraints/rsq_slice_$(mode).sdc $(FLOW_COMMON) flow/rsq_slice.tcl flow/handoff_sdc.tcl,\
 	    $(HANDOFF_SLICE_OUT)/rsq_slice_$(mode).sdc,\
@@ -179,6 +192,7 @@ handoff-top: handoff-slice
 	$(call flow_stage,$(HANDOFF_WORK)/rsq_top,view_files,$(HANDOFF_TOP_VIEWS)/rsq_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/rsq_top_$(corner).lib) flow/handoff_files.sh,\
 	  $(HANDOFF_TOP_OUT)/rsq_top.lef,\
 	  flow/handoff_files.sh $(foreach file,rsq_top.lef $(foreach corner,$(HANDOFF_CORNERS),rsq_top_$(corner).lib),$(HANDOFF_TOP_VIEWS)/$(file) $(HANDOFF_TOP_OUT)/$(file)))
+	$(call handoff_views_check,rsq_top,$(HANDOFF_TOP_ODB))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_READBACK_CORNERS),\
 	  $(call handoff_readback,rsq_top,$(mode),$(corner),$(HANDOFF_TOP_BLOCK_VIEWS))$(newline)))
 	$(call handoff_manifest,rsq_top,$(HANDOFF_TOP_FILES),$(HANDOFF_TOP_SOURCES))
@@ -201,8 +215,9 @@ handoff: $(FLOW_LIB_CACHE)/.done
 # SELF-TEST
 # Each bad case must stop the hand-off with its own finding: a pin off the
 # die's edges and a scan chain cut open in the slice's database, an empty view
-# in a copy of the handed-over slice, which make handoff must have built
-# first, and constraints that name a register the slice's netlist lacks.
+# and an abstract with two pins swapped in a copy of the handed-over slice,
+# which make handoff must have built first, and constraints that name a
+# register the slice's netlist lacks.
 HANDOFF_SELFTEST := $(BUILD)/handoff/selftest
 HANDOFF_EXPECT = expected=$$(sed -n 's/^\# expect: //p' $$case); \
   if [[ $$status -eq 0 ]]; then \
@@ -232,6 +247,15 @@ handoff-selftest: $(FLOW_LIB_CACHE)/.done
 	HANDOFF_FOLDER=$(HANDOFF_SELFTEST)/rsq_slice HANDOFF_LEVEL=rsq_slice REVISION=selftest HANDOFF_BUILD=$(BUILD) \
 	  HANDOFF_STEPS=$(HANDOFF_SELFTEST) HANDOFF_READBACK= HANDOFF_FILES="$(HANDOFF_SLICE_FILES)" HANDOFF_SOURCES= \
 	  flow/handoff_manifest.sh > $$log 2>&1; \
+	status=$$?; \
+	$(HANDOFF_EXPECT)
+	@case=tests/cases/handoff_swapped_pins.sed; log=$(HANDOFF_SELFTEST)/swapped_pins.log; \
+	mkdir -p $(HANDOFF_SELFTEST)/swapped; cp -al $(HANDOFF_SLICE_OUT)/. $(HANDOFF_SELFTEST)/swapped/; \
+	rm -f $(HANDOFF_SELFTEST)/swapped/rsq_slice.lef; \
+	sed -f $$case $(HANDOFF_SLICE_OUT)/rsq_slice.lef > $(HANDOFF_SELFTEST)/swapped/rsq_slice.lef; \
+	env $(FLOW_ENV) LEVEL=rsq_slice LEVEL_DIR=$(HANDOFF_SELFTEST)/work HANDOFF_ODB=$(HANDOFF_SLICE_ODB) \
+	  HANDOFF_FOLDER=$(HANDOFF_SELFTEST)/swapped HANDOFF_REPORT=$(HANDOFF_SELFTEST)/swapped_pins.txt \
+	  $(FLOW_OPENROAD) flow/handoff_abstract.tcl > $$log 2>&1; \
 	status=$$?; \
 	$(HANDOFF_EXPECT)
 	@case=tests/cases/handoff_stale_reference.sdc; log=$(HANDOFF_SELFTEST)/stale_reference.log; \
