@@ -4,19 +4,19 @@ Integration notes
 Vavau-RSQ reaches the chip as one hard block, ``rsq_top``, which holds four
 placed copies of the hardened slice ``rsq_slice`` (``u_slice0`` at the north
 to ``u_slice3`` at the south). We hand over both levels, since the slice is
-a partition with views of its own. ``make handoff`` builds every view of one
-revision into ``build/handoff/REVISION/``, a folder per level, with a list of
-the files and a record of the run that made them.
+a partition with views of its own, and we hand over two revisions: the base
+and the late-cell ECO.
 
-**The design is not signed off.** The base revision comes from the best
-routed databases that we have, and every miss that is still open is listed
-at the end of these notes with its figure.
+**The design is not signed off.** The views come from the best routed
+databases that we have, and every miss that is still open is listed at the
+end of these notes with its figure and the run that measured it.
 
 Hand-off views
 --------------
 
-Each level's folder holds the files below, named after the level (``rsq_slice``
-or ``rsq_top``).
+``make handoff`` builds every revision into ``build/handoff/REVISION/``
+(``base`` and ``eco``), a folder per level. Each level's folder holds the
+files below, named after the level.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +25,10 @@ or ``rsq_top``).
      - Contents
      - Made by
    * - ``LEVEL.gds``
-     - Layout. The top's has the slice layout merged in, the same as
-       ``rsq_slice.gds``.
-     - the flow's GDS stage (``flow/gds.sh``), copied
+     - Layout. The top's has the slice layout of the same revision merged
+       in.
+     - the flow's GDS stage (``flow/gds.sh``), copied; for the ECO
+       revision's top, streamed again around the ECO slice
    * - ``LEVEL.v``
      - Routed netlist without fill and tap cells, and without supply pins,
        for timing and simulation
@@ -52,16 +53,18 @@ or ``rsq_top``).
    * - ``LEVEL_pin_order.txt``
      - Every signal pin with its direction, edge, layer and position, in
        order along each edge
-     - ``flow/handoff.tcl``
+     - ``flow/handoff.tcl``, from the routed database
    * - ``LEVEL_scan_chains.txt``
-     - Each scan chain's flops from ``scan_in`` to ``scan_out``
-     - the flow's tree stage (``flow/scan_order.tcl``), copied
+     - Each scan chain's flops from ``scan_in`` to ``scan_out``, traced in
+       the routed database
+     - ``flow/handoff.tcl``
 
-``files.txt`` beside the level folders gives each file's size and sha256, and
-``run.txt`` the commit, the date, the source databases with their sha256 and
-the time of each step.
+Beside the files, ``files.txt`` gives each file's size and sha256, and
+``run.txt`` the run that made them: the commit (marked when the working tree
+had changes), the build folder, the date, every source database and view
+with its sha256, the read-back figures and the time of each step.
 
-Some things an integrator would not expect:
+A few things an integrator would not expect:
 
 - The kit's extraction rules have a single RC corner, so the three SPEF files
   of a level are one extraction. The slice's three come from its three view
@@ -78,106 +81,76 @@ Some things an integrator would not expect:
   arc. The SDC files keep the ``BUFx2_ASAP7_75t_L`` driver on every input.
 - The fakeram macros have typical Liberty views only, so every timing figure
   through a macro, in the Liberty views as well, is an estimate.
+- In ``shift`` mode OpenSTA gives no clock to the registers behind the clock
+  gates, whose scan enable is held, so about 12,600 of the slice's endpoints
+  read as unconstrained there. Sign-off times them.
+
+Building the hand-off
+---------------------
+
+``make handoff`` builds the slice of each revision first and then each top,
+so that a missing level stops only its own part. Every step runs again only
+when the content of its inputs changes, as the flow's stages do. Before a
+level's steps start, every source database and view that it needs is looked
+for, and all that are missing are named in one message. The target then
+fails and names each part that it could not build.
+
+The abstract and the Liberty views are copies of the flow's views, so they
+are held to the routed database that the netlists come from. The step fails
+when the abstract's outline, a pin's name, direction or any of its shapes,
+or a Liberty view's pin list differs from the database.
+
+After the files are written, each level is read back as an integrator reads
+it. The logical netlist, the SPEF and the SDC of each mode are read into
+OpenSTA at SS and at FF, with the kit's Liberty and, at the top, the slice
+views of the same revision. The step fails when the SDC names an object
+that the netlist lacks, when a driver with loads has no parasitics, when
+``check_setup`` reports a problem, or when a functional endpoint is
+unconstrained. Its slack and slew figures go to ``run.txt`` and are not
+judged there.
+
+``make handoff-selftest`` feeds the hand-off five bad cases from
+``tests/cases``, and each must fail with its own finding:
+
+- a pin added at the slice's centre (``pin stray_input lies on no edge of
+  the die``);
+- chain 1 of the slice cut open after its 1,000th flop (``the chain from
+  scan_in[1] ends after 1000 flops``);
+- an empty typical Liberty view in a copy of the handed-over slice (``is
+  missing or empty``);
+- ``egr_valid`` and ``egr_sop`` swapped in a copy of the slice's abstract
+  (``the abstract's shapes of egr_sop differ from the database's``);
+- constraints whose reference pin is a register that the netlist lacks
+  (``pin 'no_such_register/CLK' not found``).
+
+Neither target is in CI, since both need routed databases.
 
 Revisions
 ---------
 
-``make handoff`` takes the base revision by default, from the flow's own
-databases in ``build/rsq_slice`` and ``build/rsq_top``. It builds none of them
-(``make views-slice gds-top`` does), and a missing one stops it. The ECO
-revision's databases come from their own runs:
-
-.. code-block:: shell
-
-   make handoff REVISION=eco HANDOFF_SLICE=FOLDER HANDOFF_TOP=FOLDER
-
-Each folder is laid out as the flow lays out a level (``final.odb``,
-``final.gds``, ``final.spef``, ``scan_chains.txt`` and, for the slice, the
-``views/`` that ``flow/views.tcl`` writes). Any file can also be named on its
-own with ``HANDOFF_SLICE_ODB``, ``HANDOFF_SLICE_GDS``, ``HANDOFF_SLICE_VIEWS``,
-``HANDOFF_SLICE_CHAINS``, ``HANDOFF_TOP_ODB``, ``HANDOFF_TOP_GDS``,
-``HANDOFF_TOP_SPEF`` and ``HANDOFF_TOP_CHAINS``. Without the folders, or
-each file named, a revision other than base stops at once. The top always reads the slice from
-the views handed over beside it in the same revision. Each step runs again
-only when the content of its inputs changes, like the flow's stages.
-
-The base revision was built from run route-5: the slice of the run record
-Route-5 (flow of commit 0e5aeed on the frozen RTL), and route-5's routed top
-(RTL of commit 2f03147, flow of commit bbe7836), filled by the final stage
-without the routed ECO, whose database was not carried further (run record
-Route-6). That top has no scan stage registers, which came with commit
-2cfb3a8.
-
-We ran ``make handoff`` on these databases from an empty hand-off folder,
-with two threads and the machine shared with other jobs, at commit 87d9de6.
-It took 24 min 54 s, 16.5 min of it the top's three view sessions, each of
-which extracts the top again. Run again with nothing changed, it took 16 s,
-all of it hashing inputs and files. The largest session peaked at 5.5 GB.
-The slice's steps, run once more as a revision of another name on the same
-database, wrote byte-identical netlists, SDC files and pin order.
-
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - ``rsq_slice`` (MB)
-     - ``rsq_top`` (MB)
-   * - GDS
-     - 92.5
-     - 497.6
-   * - logical netlist
-     - 4.9 (37,606 instances)
-     - 13.9 (101,809 instances)
-   * - physical netlist
-     - 33.2 (7,065 taps and 418,190 fill cells more)
-     - 232.7 (24,664 taps and 3,316,158 fill cells more)
-   * - LEF
-     - 0.18
-     - 0.68
-   * - Liberty, SS / TT / FF
-     - 0.94 each
-     - 3.59 / 3.56 / 3.56
-   * - SPEF, each corner
-     - 81.4
-     - 290.0
-   * - SDC, ``func`` / ``shift``
-     - 0.47 / 0.48
-     - 1.94 / 1.91
-   * - pin order, scan chains
-     - 0.08, 0.29
-     - 0.29, 0.75
-   * - all
-     - 379.1
-     - 1,630.3
+   * - Revision
+     - Slice from
+     - Top from
+   * - ``base``
+     - the flow's routed slice, ``build/rsq_slice`` (``final.odb``,
+       ``final.gds``, ``views/``)
+     - the flow's routed top, ``build/rsq_top`` (``final.odb``,
+       ``final.gds``, ``final.spef``)
+   * - ``eco``
+     - the layout ECO's slice, ``build/rsq_slice_eco``, laid out as the
+       flow lays out a level
+     - the base top's database, DEF and SPEF, which the ECO leaves as they
+       are, with its GDS streamed again around the ECO slice
 
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - ``rsq_slice`` (s)
-     - ``rsq_top`` (s)
-   * - copies of the layout, views and parasitics
-     - 0.5
-     - 2.0
-   * - netlists and pin order
-     - 10.5
-     - 83.4
-   * - SDC, ``func`` / ``shift``
-     - 49.3 / 46.3
-     - 142.5 / 145.4
-   * - abstract and Liberty, SS / TT / FF
-     - the flow's views, copied
-     - 357.7 / 310.5 / 323.6
-
-``make handoff-selftest`` rejects both of its bad cases in 11 s: a pin added
-at the slice's centre (``pin stray_input lies on no edge of the die``) and an
-empty typical Liberty view in a copy of the revision (``is missing or
-empty``). The target is not in CI, since it needs routed databases and takes
-far longer than a minute.
-
-Nothing in the hand-off was read back by another tool: no LVS on the physical
-netlist, no timing of the top against the written views, and no comparison of
-the written SDC with the project's constraints beyond reading them through.
+The top always reads the slice from the views handed over beside it in the
+same revision, so the ECO revision's top views and SDC files are written
+against the ECO slice's Liberty. Any source can be named on its own
+(``HANDOFF_SLICE``, ``HANDOFF_SLICE_ODB``, ``HANDOFF_TOP_DEF`` and so on in
+``mk/handoff.mk``), and ``make handoff-slice REVISION=NAME`` builds one part
+alone.
 
 Outline and pins
 ----------------
@@ -199,11 +172,16 @@ Outline and pins
        on the north edge on M5
      - ``VDD`` and ``VSS`` on M9, 65 straps each along the height
 
-The pin-order table is made from the routed database by ``flow/handoff.tcl``
-for both levels. West and east pins are listed from north to south, north and
-south pins from west to east, and each position is the pin's centre along its
-edge, from the south-west corner. The pin order of the slice, summarised from
-north to south:
+The slice figures are those of the base revision's handed-over pin order
+(run handoff-1). The top's are those of the placed top traced in the same
+run; the routed top of route-5 had the same outline and pin counts. The slice
+pins are frozen for the ECO, and the slice's abstract and pin order must
+carry the same sha256 in both revisions.
+
+West and east pins are listed from north to south, north and south pins
+from west to east, and each position is the pin's centre along its edge,
+from the south-west corner. The slice's pin order, summarised from north to
+south:
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +193,8 @@ north to south:
    * - West
      - 1 to 92
      - ``scan_en``, the register bus (``rbus_*``), ``flushing`` and
-       ``release_time``, with ``scan_in[0]`` and ``scan_out[0]``
+       ``release_time``, with ``scan_in[0]`` and ``scan_out[0]`` after
+       ``release_time[3]``
      - 206.556 to 177.036
    * - West
      - 93 to 292
@@ -226,7 +205,7 @@ north to south:
      - 293 to 331
      - the header bits ``cell_data[0]`` to ``cell_data[17]``,
        ``cell_valid``, ``cell_sop``, ``safe_time``, ``safe_valid``,
-       ``core_clk`` and ``core_rst_n``, beside classify
+       ``core_clk`` (99.804 um) and ``core_rst_n``, beside classify
      - 111.804 to 99.468
    * - West
      - 332 to 631
@@ -264,17 +243,19 @@ Power). Its supply pins are the M9 straps, 2.0 um wide and 5.4 um apart on
 each net, running the full height of the die.
 
 The top is fed from a bump array 43.2 um square, with 16 um pads and the two
-nets in a checkerboard, 80 pads each. ``scripts/bumps.tcl`` generates the
-sources from the top's database into ``signoff/rsq_top_bumps.toml`` (``make
-bumps``), where sign-off reads them for the static drop. ``make check-bumps``
-fails when the committed sources are not what the final database gives, and
-its self-test rejects the stale sources of route-3. On the base revision's top
-it passes (80 pads of each net, an array of 8 by 20). The static drop figures
-hold only for these sources, so a chip bump plan that feeds the top in
-another way needs its own drop analysis.
+nets in a checkerboard, 80 pads each in an array of 8 by 20.
+``scripts/bumps.tcl`` generates the sources from the top's database into
+``signoff/rsq_top_bumps.toml`` (``make bumps``), where sign-off reads them
+for the static drop, and ``make check-bumps`` fails when the committed
+sources are not what the final database gives. The drop figures hold only
+for these sources, so a chip bump plan that feeds the top in another way
+needs its own drop analysis.
 
 The 2% static drop is shared out: 0.5% within a slice and 1.5% at the top,
-since the drops of the two levels add.
+since the drops of the two levels add. With these sources sign-off read
+1.20% on ``VDD`` and 1.35% on ``VSS`` at route-5's top (run ir-5, run record
+Static drop by sign-off), and 0.35% and 0.30% in route-5's slice (run record
+Route-5), 1.55% and 1.65% together.
 
 Clocks at the slice pins
 ------------------------
@@ -282,65 +263,103 @@ Clocks at the slice pins
 ``core_clk`` enters at the north edge of the top. The top's tree hangs each
 slice clock pin where the top's insertion, plus the slice's own clock tree
 delay from its Liberty view, reaches the registers' target (the plan,
-section Clock tree). The figures below come from the views of the base
-revision and from the run records.
+section Clock distribution). The slice's clock pin loads 21.8 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Source
-   * - Slice clock tree path, least and most (rising edge), SS/TT/FF
-     - 291.0 and 440.6 / 229.5 and 335.3 / 193.3 and 283.1 ps
-     - the slice's Liberty views of the base revision
-   * - Slice insertion and skew over the flops, SS/TT/FF, routed wires
-     - 500.7 and 146.6 / 371.1 and 103.5 / 303.8 and 85.2 ps
-     - ``make clock-report`` on route-5's slice (run record Route-6,
-       section The clock report)
-   * - Top registers' target after the tree
-     - 1,003.4 ps, behind 13 buffers of root lead
-     - run record Route-5, top
-   * - Top ``core_clk`` clock tree path, least and most (rising edge),
-       SS/TT/FF
-     - 458.3 and 1,033.7 / 368.5 and 807.4 / 302.1 and 678.6 ps
-     - the top's Liberty views of the base revision
-   * - Slice clock pins against their target of 562.8 ps, ``u_slice0`` to
-       ``u_slice3``
-     - 570.1, 562.0, 554.7 and 559.9 ps
-     - run record Route-5, top, after the tree on placement parasitics
+     - SS
+     - TT
+     - FF
+     - Run
+   * - Slice clock tree path in the base view, least and most (rising edge)
+     - 233.6, 377.3 ps
+     - 183.3, 294.3 ps
+     - 151.7, 247.7 ps
+     - handoff-1
+   * - The same, in route-5's slice view
+     - 291.0, 440.6 ps
+     - 229.5, 335.3 ps
+     - 193.3, 283.1 ps
+     - route-5
+   * - Slice clock pins on route-6's routed top, against their target of
+       571 ps, ``u_slice0`` to ``u_slice3``
+     - 40, 48, 66 and 101 ps early
+     -
+     -
+     - route-6 (run record Slice budgets)
 
-The slice pins therefore arrive within 8.1 ps of their target, and within
-15.4 ps of each other, on the flow's estimate after the tree. The routed top
-of route-5 has not been timed by sign-off, so no routed figure at the slice
-pins is given. The top's own view spreads its clock tree paths over 575 ps at
-SS, and we have not read which pins give the least figure.
+The tree builder has been given the slice's roots and gate outputs since
+route-5 (the plan, section Clock distribution), and the base slice of
+handoff-1 has 63.3 ps less insertion at SS. A top balanced to route-5's views
+would therefore clock the new slices about 63 ps early. The top's tree must
+be built against the views handed over here, and no routed top has been
+built on them yet.
+
+On route-6's routed top the slice pins spread over 61 ps at SS, and the
+slices' registers sit 13 to 71 ps before the top's. On-chip variation on the
+clock paths that a top register and a slice pin do not share adds about
+60 ps at SS, which no balancing removes (Timing constraints and sign-off
+configuration, section Clock offset between the levels).
 
 Port budgets
 ------------
 
-The top's port budgets are the specification's limits, and the slice's are
-derived from what the top places between its pins or registers and the
-slice. Both, with their derivation, are in the constraint notes (Timing
-constraints and sign-off configuration), sections Top port budgets and Slice
-port budgets. Every budget counts from the mean clock arrival at the level's
-own registers, and every minimum delay is 0. The top is timed against the
-slice's Liberty views, not against the slice's budgets, so a slice that uses
-less than its share leaves the rest to the top.
+The top's port budgets are the specification's limits: 470 ps on the fabric
+buses, 590 ps on the egress buses, 4.5 ns on the register port and 40% of
+the period on the scan pins, each with a minimum of 0. The slice's budgets
+are derived from what the top places between its registers or pins and the
+slice, on route-6's routed top (Timing constraints and sign-off
+configuration, section Slice port budgets). Every budget counts from the mean
+clock arrival at the level's own registers.
 
-Two budgets between the levels are not met on route-5's routed top: the
-``egrP_ready`` inputs reached the slices up to 68.9 ps late for their setup,
-and the slice's own scan inputs keep too little of the period in ``func``
-mode, which gives the slice's listed hold misses.
+.. list-table::
+   :header-rows: 1
+
+   * - Slice pins
+     - Faces at the top
+     - Budget in ``func``, max / min (ps)
+   * - ``cell_*``, ``safe_*``, ``rbus_*`` inputs, ``core_rst_n``
+     - selector, safe-time, register-bus and reset-tree registers at the
+       slice's west edge
+     - 500 / 25
+   * - ``flushing``, ``release_time``
+     - the FIFOs' registers beside the spine
+     - 400 / 0
+   * - ``rbus_ack``, ``rbus_rdata``
+     - ``rsq_regs`` at the north end
+     - 800 / 0
+   * - ``egr_*``
+     - the top's east pin through buffers, then the specification's 590
+     - 680 / 0
+   * - ``scan_in``, ``scan_out``
+     - the scan stage registers at the north scan pins
+     - 600 / 25 in, 600 / 0 out
+   * - ``scan_en``
+     - the north scan pin
+     - 950.4 / 0, held by case analysis in both modes
+
+In ``shift`` the egress pins take 4,000 ps plus the same 90 ps, and the
+other pins keep their ``func`` figures. The top is timed against the slice's
+views, not against these budgets, so a slice that uses less than its share
+leaves the rest to the top.
+
+Two budgets are missed on route-6's routed top, the only top that has been
+timed against them. The ``egrP_ready`` inputs present up to 762.7 ps against
+680 (slice 3), which no budget closes, since the specification's 590 ps is
+fixed. Hanging the slice clock pins 26 to 81 ps later closes it. The
+``cell_data`` inputs of slice 0 present 789.4 ps against 500, because of a
+1.6 ns slew at the slice pin, which the top's 320 ps slew limit closes.
 
 Scan chains
 -----------
 
 Every scan flop is an ``SDFH`` that drives ``QN``, so each stage of a chain
 inverts. Shift runs at 100 MHz on both clocks with ``scan_en`` and
-``scan_mode`` high (the plan, section Clocks and modes), and the chains are
-assigned to the scan pins as the interface specification gives in section
-Scan. The synchronizer flops are left off the chains.
+``scan_mode`` high, and the chains are assigned to the scan pins as the
+interface specification gives in section Scan. The synchronizer flops are
+left off the chains.
 
 .. list-table::
    :header-rows: 1
@@ -349,28 +368,36 @@ Scan. The synchronizer flops are left off the chains.
      - Clock
      - Chains
      - Top ``scan_in`` bits
-     - Flops a chain (base revision)
+     - Flops a chain
+     - Run
    * - ``rsq_slice``, each copy
      - ``core_clk``
      - 4
      - 4P to 4P + 3 for ``u_sliceP``
      - 2,064 (chain 0), 2,065 (chains 1 to 3)
+     - handoff-1, base revision
+   * - ``rsq_top``, through the slices
+     - ``core_clk``
+     - 16
+     - 0 to 15
+     - the slice chain with one stage flop at each end, 2,066 or 2,067
+     - handoff-1, placed top
    * - ``rsq_top``
      - ``core_clk``
      - 6
      - 16 to 21
-     - 2,352 (16 to 18), 2,351 (19 to 21)
+     - 2,363 (16), 2,362 (17 to 21)
+     - handoff-1, placed top
    * - ``rsq_top``
      - ``reg_clk``
      - 1
      - 22
      - 120
+     - handoff-1, placed top
 
-In the base revision the slice chains run from the top's scan pins through
-buffers alone, so they are as long at the top's pins as in the slice. From
-RTL commit 2cfb3a8 on, each slice chain passes one stage register at the top
-at each end and is two flops longer at the top's pins (2,066 or 2,067 on
-route-6's placed top).
+The top's chains are reordered by clock leaf after its tree, which keeps
+each chain's flops and both its ends, so the lengths stand for the routed
+top.
 
 Resets
 ------
@@ -397,7 +424,7 @@ Resets
      - slice
      - synchronous to ``core_clk``, from a register of the top's reset tree
      - 16 cycles, held by the top
-     - the spine budget of 300 ps
+     - the spine budget, 500 ps max and 25 ps min
 
 With ``scan_mode`` high each reset pin drives its reset tree past the
 synchronizer. What every port does during each reset, and after it, is
@@ -407,30 +434,35 @@ partition.
 The ECO revision
 ----------------
 
-The ECO revision changes the handling of a late cell, one whose timestamp is
-already behind the safe time. The base drops it and counts it. The ECO
-enqueues it into the bucket of the safe time, so that it leaves at once, and
-counts it in the same counter. A late cell whose bucket would alias an older
-one, because the safe time is ``NUM_BUCKETS`` or more past the release time,
-is still dropped. The change rewrites the enqueue bucket select
-(``rsq_bucket_select``) that addresses the head and tail pointer macros, and
-is made by a script on the routed slice from the spare gates and free sites
-kept beside that module. It adds at most 150 cells and moves at most 400. New
-flops join existing clock leaves and scan chains.
+The ECO changes the handling of a late cell, one whose timestamp is already
+behind the safe time. The base drops it and counts it. The ECO enqueues it
+into the bucket of the safe time, so that it leaves at once, and counts it in
+the same counter (``SLICE_DROP_LATE``). A late cell whose bucket would alias
+an older one, because the safe time is ``NUM_BUCKETS`` or more past the
+release time, or that finds no free slot, is still dropped. The change
+rewrites the enqueue bucket select (``rsq_bucket_select``) that addresses
+the pointer macros, and adds no register. At RTL it adds 84 cells to that
+module (run eco-1, run record Late-cell ECO).
 
-The macros, the slice pins, the clock tree and the top are frozen, so the
-slice's outline, abstract and pin order stay those of the base revision, and
-their files should carry the same sha256 in both revisions' ``files.txt``.
-The slice's layout, netlists, Liberty views, parasitics and scan chain list
-change. The top changes only in its layout, through the merged slice, and in
-any timing that crosses the slice pins.
+It is made by a script on the routed base slice, from the spare gates and
+free sites kept beside that module, and may add at most 150 cells and move
+at most 400. The macros, the slice pins, the clock tree and the top are
+frozen, so against the base revision:
+
+- the slice's abstract and pin order are the same files;
+- the slice's layout, netlists, Liberty views, parasitics and SDC files
+  change;
+- the slice's scan chains keep their flops and order, since the ECO adds no
+  flop;
+- the top's netlists, SPEF and pin order are the same files, and its GDS,
+  Liberty views and SDC files change through the slice.
 
 Open misses
 -----------
 
 These stand in ``signoff/pending`` or in the README's table of results, each
-with the run that measured it. The top's sign-off figures are route-3's,
-since route-5's top has not had a whole sign-off run.
+with the run that measured it. The last whole sign-off run of the top is
+route-3's.
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +471,6 @@ since route-5's top has not had a whole sign-off run.
      - Figure
      - Limit
      - Run
-   * - Egress rate, slowest port (both levels)
-     - 409.6 Gb/s
-     - 435 Gb/s
-     - testbench workload
    * - Slice hold
      - -9.3 ps at FF, 4 to 10 of 17,851 endpoints, all from input ports
      - no negative slack
@@ -455,25 +483,25 @@ since route-5's top has not had a whole sign-off run.
      - 80.4 ps at TT on 1 of 8,259 clock pins
      - 60 ps
      - route-5, sign-off
-   * - Top size
-     - 61,783 logic cells
-     - 57,000
-     - synthesis of the frozen RTL
    * - Top levels
-     - no sign-off run of the slice says PASS; route-5's says FAIL on a
-       stale pending row, with the four slice misses above
+     - no sign-off run of the slice says PASS
      - PASS
-     - route-5 slice, sign-off
+     - route-5, sign-off
    * - Top mutants
      - 24 of 30 caught, listed as a fault of the command: three proofs stop
        at its time limit
      - 26 of 30
-     - CI and route-3
+     - route-3, sign-off, and CI
    * - Top setup, ``func`` at SS
      - -104.0 ps on 74 endpoints; -237.9 ps of output setup on
        ``scan_out[12]``
      - no negative slack
      - route-3, sign-off
+   * - Top setup and hold, flow's SPEF
+     - setup -106.8 ps (TNS -1,348 ps), worst ``egr3_ready`` into slice 3;
+       hold -64.8 ps
+     - no negative slack
+     - route-6
    * - Top hold, SS and FF
      - -74.8 ps and -75.6 ps (1,107 endpoints at FF)
      - no negative slack
@@ -492,14 +520,9 @@ since route-5's top has not had a whole sign-off run.
        pins
      - 58.8 ps; 60 ps
      - route-3, sign-off
-   * - Top static drop
-     - 13.6% on VDD, 13.3% on VSS
-     - 1.5%
-     - route-3, sign-off
    * - Top macros
      - the slice's abstract differs from the one the top was built with, by
-       0.9 um of obstruction at the south edge; route-5's top was built with
-       the views handed over here, which no sign-off run has compared
+       0.9 um of obstruction at the south edge
      - views agree
      - route-3, sign-off
    * - Top floorplan, ``bus_heights``
@@ -507,11 +530,14 @@ since route-5's top has not had a whole sign-off run.
      - inside the group
      - route-3, ``make check-floorplan-top``
    * - Flat timing across the levels, SS / FF
-     - setup -173.3 ps, hold -75.6 ps
+     - setup -510.7 ps (``cell_data`` into slice 0), hold -102.5 ps
      - no negative slack
-     - ``make flat-timing`` on route-1's slice and route-3's top
-   * - Routed top of the base revision, the flow's SPEF
-     - setup -222.1 ps (TNS -29,723 ps), hold -78.7 ps (TNS -17,837 ps),
-       slews up to 497 ps
-     - no negative slack, 320 ps
-     - route-5, top
+     - budgets-6 (run record Slice budgets)
+   * - Hand-off of the top, both revisions
+     - not built: no routed top exists for the present flow
+     - built
+     - handoff-1
+   * - Hand-off of the ECO revision's slice
+     - see the run record Hand-off
+     - built
+     - handoff-1
