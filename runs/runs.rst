@@ -23,6 +23,19 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - handoff-1
+     - ``rsq_slice``, both revisions
+     - the slice routed by ``make signoff`` at commit 1eb4a2e (frozen RTL);
+       ``make handoff`` of commit cac2122, 2 threads
+     - hand-off of the base slice, 14 files (390.7 MB) in 2 min 9 s; the
+       ECO slice and both tops not built, none routed
+     - +23.0, read back from the handed files
+     - 0
+     - -2.7 ps at FF (TNS -5.9 ps), read back; 1,708 hold buffers
+     -
+     -
+     - 37,248 instances in the logical netlist
+     - Hand-off
    * - ir-5
      - ``rsq_top``
      - route-5's routed top, with the grid and bump sources committed now

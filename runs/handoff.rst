@@ -1,0 +1,161 @@
+Hand-off
+========
+
+Run handoff-1 is the first ``make handoff`` that builds both revisions in one
+target. It ran at commit cac2122 on 2 threads, from an empty hand-off
+folder, on a machine shared with the whole ``make signoff`` run of commit
+1eb4a2e, which had routed the slice that it hands over.
+
+Sources
+-------
+
+The base slice is that run's routed slice (its ``flow_slice`` step), copied
+into the build folder: ``final.odb``, ``final.gds`` and the three views that
+``make views-slice`` wrote, one corner a session. The flow's final report
+of that slice:
+
+.. code-block:: text
+
+   worst setup slack (SS)         23.0 ps
+   total negative slack (SS)       0.0 ps
+   worst hold slack               -2.7 ps
+   total negative hold slack      -5.9 ps
+   utilization                    54.9 %
+   hold buffers                   1708
+
+Its detailed route ended with 0 violations after 1,953 s on 10 threads.
+
+No routed top exists for the present flow. In the same ``make signoff`` run
+the top's tree stage stopped at once:
+
+.. code-block:: text
+
+   Error: cts.tcl, 126 can't read "clock_leaf_reach": no such variable
+
+``flow/cts.tcl`` reads that setting, which ``flow/rsq_slice_route.tcl``
+gives and ``flow/rsq_top_route.tcl`` does not. The ECO revision's slice
+(``build/rsq_slice_eco``) had not been written when the run started.
+
+Result
+------
+
+.. code-block:: text
+
+   handoff eco rsq_slice: not built, since the routed rsq_slice is not there (the layout ECO writes it into build/rsq_slice_eco, with its GDS and views)
+   handoff base rsq_top: missing or empty: build/rsq_top/final.odb build/rsq_top/final.gds build/rsq_top/final.spef
+   handoff: build/handoff/base/rsq_slice
+   handoff: FAILED, not built: eco:slice base:top eco:top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+     - Time on 2 threads
+   * - base, ``rsq_slice``
+     - built, 14 files, 390.7 MB
+     - 2 min 9 s from nothing, 4.5 s with nothing changed
+   * - base, ``rsq_top``
+     - not built, no routed top
+     -
+   * - eco, ``rsq_slice`` and ``rsq_top``
+     - not built, no ECO slice
+     -
+
+The largest step, writing the ``func`` SDC, peaked at 1.2 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File of the base slice
+     - MB
+     - Contents
+   * - GDS
+     - 94.7
+     -
+   * - logical netlist
+     - 5.0
+     - 37,248 instances
+   * - physical netlist
+     - 33.3
+     - 7,065 taps and 419,423 fill cells more
+   * - LEF
+     - 0.18
+     - 179.712 x 208.710 um, 1,146 signal pins, ``VDD`` and ``VSS`` on 39
+       M6 straps each
+   * - Liberty, SS / TT / FF
+     - 0.94 each
+     - clock tree path 233.6 to 377.3 / 183.3 to 294.3 / 151.7 to 247.7 ps
+   * - SPEF, each corner
+     - 84.5
+     - one extraction
+   * - SDC, ``func`` / ``shift``
+     - 0.48 / 0.50
+     -
+   * - pin order, scan chains
+     - 0.08, 0.29
+     - 4 chains of 2,064 or 2,065 flops
+
+Checks on the handed files
+--------------------------
+
+The abstract and the three Liberty views fit the database (``views fit the
+database: 1148 pins in the abstract, 1146 in each Liberty view``). The
+read-back of the handed netlist, SPEF and SDC gives exactly the flow's final
+figures in ``func``:
+
+.. code-block:: text
+
+   rsq_slice func  SS  setup     23.0 ps (TNS        0.0)  hold      0.7 ps (TNS        0.0)  slew violations    0  unconstrained endpoints      0
+   rsq_slice func  FF  setup    197.5 ps (TNS        0.0)  hold     -2.7 ps (TNS       -5.9)  slew violations    0  unconstrained endpoints      0
+   rsq_slice shift SS  setup   5410.4 ps (TNS        0.0)  hold     26.1 ps (TNS        0.0)  slew violations    0  unconstrained endpoints  12622
+   rsq_slice shift FF  setup   5599.6 ps (TNS        0.0)  hold      5.5 ps (TNS        0.0)  slew violations    0  unconstrained endpoints  12622
+
+The 12,622 endpoints in ``shift`` sit behind the clock gates, whose scan
+enable is held there, so OpenSTA gives them no clock. These figures are
+OpenSTA's on the flow's extraction, not sign-off's.
+
+``make handoff-selftest`` rejected each of its five bad cases in 26 s:
+
+.. code-block:: text
+
+   tests/cases/handoff_pin_off_edge.tcl: rejected, Error: handoff.tcl, 136 pin stray_input lies on no edge of the die, at (89.976, 104.367) um
+   tests/cases/handoff_chain_cut.tcl: rejected, Error: handoff.tcl, 229 the chain from scan_in[1] ends after 1000 flops, at the net _06202_
+   tests/cases/handoff_empty_liberty.txt: rejected, handoff: build/handoff/selftest/rsq_slice/rsq_slice_tt.lib is missing or empty
+   tests/cases/handoff_swapped_pins.sed: rejected, Error: the abstract's shapes of egr_sop differ from the database's
+   tests/cases/handoff_stale_reference.sdc: rejected, Warning 363: handoff_stale_reference.sdc line 3, pin 'no_such_register/CLK' not found.
+
+Chain tables
+------------
+
+The hand-off now traces each chain in the database, since the layout ECO
+writes no chain list of its own. The flow's own tracer follows buffers only
+and stops on the routed slice, whose scan paths carry delay cells from hold
+repair, so the hand-off follows every cell with one input and one output.
+On the placed slice of the same ``make signoff`` run the traced table listed
+the same flops in the same order as the flow's ``scan_chains.txt``.
+
+The top's part of ``flow/handoff.tcl`` was tried on that run's placed top,
+since no routed one exists. Its 23 chains matched the flow's list, with each
+slice chain entered at its ``scan_in`` pin and left at its ``scan_out`` pin:
+
+.. code-block:: text
+
+   scan chain  0:     2 flops on core_clk through u_slice0 scan_in[0]
+   scan chain 16:  2363 flops on core_clk
+   scan chain 17:  2362 flops on core_clk
+   scan chain 22:   120 flops on reg_clk
+
+Its pin order had 2,084 west, 2,060 east and 127 north pins on a die of
+353.808 x 847.800 um. The top's three Liberty views and abstract, written by
+``flow/views.tcl`` on that placed top against the handed-over slice views,
+fit the database (``4273 pins in the abstract, 4271 in each Liberty view``).
+
+Not done
+--------
+
+- The top of either revision. Its SDC, read-back, GDS and file steps have not
+  run on any database of the present flow.
+- The ECO revision, whose slice the layout ECO had not written.
+- LVS of the physical netlist, and a comparison of the written SDC with the
+  project's constraints beyond reading them on the netlist.
