@@ -460,9 +460,10 @@ frozen, so against the base revision:
 Open misses
 -----------
 
-These stand in ``signoff/pending`` or in the README's table of results, each
-with the run that measured it. The last whole sign-off run of the top is
-route-3's.
+Each miss is given with the run that measured it. The slice's figures are
+those of the whole sign-off of the base slice handed over in run handoff-1
+(its sources, in the run record Hand-off), whose slew and clock slew, missed
+in route-5, now pass. The last whole sign-off run of the top is route-3's.
 
 .. list-table::
    :header-rows: 1
@@ -472,21 +473,22 @@ route-3's.
      - Limit
      - Run
    * - Slice hold
-     - -9.3 ps at FF, 4 to 10 of 17,851 endpoints, all from input ports
+     - -2.7 ps at FF in both modes, 4 of 17,851 endpoints, payload write
+       data into the macros
      - no negative slack
-     - route-5, sign-off
-   * - Slice slew
-     - 326.5 ps on one pin
-     - 320 ps
-     - route-5, sign-off
-   * - Slice clock slew
-     - 80.4 ps at TT on 1 of 8,259 clock pins
-     - 60 ps
-     - route-5, sign-off
+     - handoff-1, base slice, sign-off
+   * - Slice port skew
+     - 65.2 ps at SS, 13 of 1,128 port registers over
+     - 58.8 ps
+     - handoff-1, base slice, sign-off
+   * - Slice power against its record
+     - 63.8 mW, 62.4 mW recorded
+     - within 1.25 mW
+     - handoff-1, base slice, sign-off
    * - Top levels
      - no sign-off run of the slice says PASS
      - PASS
-     - route-5, sign-off
+     - handoff-1, base slice, sign-off
    * - Top mutants
      - 24 of 30 caught, listed as a fault of the command: three proofs stop
        at its time limit

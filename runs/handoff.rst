@@ -24,6 +24,25 @@ of that slice:
    hold buffers                   1708
 
 Its detailed route ended with 0 violations after 1,953 s on 10 threads.
+The same run's whole sign-off of that slice (``signoff run
+signoff/rsq_slice.toml -j 4``, 1,456 s) read:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 198 s
+           fail pending/*: nothing fails under the pending row rsq_slice:electrical: remove the row
+   OPEN  slack        34 of 36 items passed, 199 s
+           fail hold/func/FF: -0.002735 ns (at least 0), u_payload.g_group[0].g_data[2].u_data.wdata[19]$_DFF_P_/QN to u_payload.g_group[1].g_data[2].u_data.u_macro/wd_in[19]; 4 of 17851 endpoints miss, by 0.00593 ns in all
+   OPEN  clocks       9 of 10 items passed, 648 s
+           fail port_skew/func/SS/core_clk: 0.065212 ns (at most 0.0588), local_safe_time[1]$_DFF_P_/CLK at 0.427, mean 0.3618; 13 of 1128 port registers over
+   FAIL  record       16 of 17 items passed, 0 s
+           fail power_mw: 63.849, recorded as 62.435 (within 1.25)
+   SIGNOFF FAIL rsq_slice (not signed off): 25 passed; failed: electrical, record; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, DRC, LVS, the static drop and setup (+23.0 ps)
+among them. The slew and clock-slew misses of route-5's slice are gone, and
+the hold misses have moved from the input ports to four payload write-data
+paths into the macros. The pending rows still describe route-5's slice.
 
 No routed top exists for the present flow. In the same ``make signoff`` run
 the top's tree stage stopped at once:
