@@ -75,7 +75,10 @@ A few things an integrator would not expect:
   the sign-off command's SDC helper. We read them on the routed database with
   its parasitics and the tree built, as sign-off does, and write them out
   with OpenSTA, so each port delay names the register clock pin at the mean
-  arrival as its reference pin. Times are in ps and capacitances in fF.
+  arrival as its reference pin. That register is chosen once, at SS, and
+  kept at every corner, where sign-off chooses it again in each session, so
+  a port path read from the written SDC can differ by a few ps from
+  sign-off's. Times are in ps and capacitances in fF.
 - The Liberty views leave the clock port without a driving cell, because
   ``write_timing_model`` would add the driver's delay (about 25 ps) to every
   arc. The SDC files keep the ``BUFx2_ASAP7_75t_L`` driver on every input.
@@ -457,6 +460,11 @@ frozen, so against the base revision:
 - the top's netlists, SPEF and pin order are the same files, and its GDS,
   Liberty views and SDC files change through the slice.
 
+In run handoff-1 the layout ECO added 82 cells and removed 2, moved none,
+and routed 142 nets again. The ECO slice's abstract, pin order and scan
+chain table came out with the same sha256 as the base's. Its read-back gave
+24.5 ps of setup at SS and -3.0 ps of hold at FF (base: 23.0 and -2.7 ps).
+
 Open misses
 -----------
 
@@ -535,11 +543,11 @@ in route-5, now pass. The last whole sign-off run of the top is route-3's.
      - setup -510.7 ps (``cell_data`` into slice 0), hold -102.5 ps
      - no negative slack
      - budgets-6 (run record Slice budgets)
+   * - ECO slice hold, flow's final report
+     - -3.0 ps at FF (TNS -6.9 ps); no sign-off run read
+     - no negative slack
+     - handoff-1, ECO slice
    * - Hand-off of the top, both revisions
      - not built: no routed top exists for the present flow
-     - built
-     - handoff-1
-   * - Hand-off of the ECO revision's slice
-     - see the run record Hand-off
      - built
      - handoff-1

@@ -2,9 +2,11 @@ Hand-off
 ========
 
 Run handoff-1 is the first ``make handoff`` that builds both revisions in one
-target. It ran at commit cac2122 on 2 threads, from an empty hand-off
-folder, on a machine shared with the whole ``make signoff`` run of commit
-1eb4a2e, which had routed the slice that it hands over.
+target. It ran on 2 threads, on a machine shared with the whole ``make
+signoff`` run of commit 1eb4a2e, which had routed the base slice that it
+hands over. The base slice was built at commit cac2122 from an empty
+hand-off folder, and the ECO slice at commit 18c0dbe once the layout ECO had
+written it, with the base's steps then finding their inputs unchanged.
 
 Sources
 -------
@@ -52,18 +54,36 @@ the top's tree stage stopped at once:
    Error: cts.tcl, 126 can't read "clock_leaf_reach": no such variable
 
 ``flow/cts.tcl`` reads that setting, which ``flow/rsq_slice_route.tcl``
-gives and ``flow/rsq_top_route.tcl`` does not. The ECO revision's slice
-(``build/rsq_slice_eco``) had not been written when the run started.
+gives and ``flow/rsq_top_route.tcl`` does not.
+
+The ECO slice is the layout ECO's, made on a copy of the same base
+database (the same sha256) by the ECO's own stages, on 4 threads, and
+copied into ``build/rsq_slice_eco``: its ``final.odb``, ``final.gds`` and
+three views. Its summary and final report:
+
+.. code-block:: text
+
+   patch cells 138: 45 matched to database gates, 11 spares reused, 82 new cells
+   registers rewired 10
+   cells added 82, removed 2, moved 0, resized 0 (fillers apart)
+   nets routed again 142
+   worst setup slack (SS)         23.0 ps
+   worst hold slack               -3.0 ps
+   total negative hold slack      -6.9 ps
+
+Its route of the changed nets took 2,565 s. Its equivalence and its own
+sign-off run are not part of this record.
 
 Result
 ------
 
 .. code-block:: text
 
-   handoff eco rsq_slice: not built, since the routed rsq_slice is not there (the layout ECO writes it into build/rsq_slice_eco, with its GDS and views)
    handoff base rsq_top: missing or empty: build/rsq_top/final.odb build/rsq_top/final.gds build/rsq_top/final.spef
+   handoff eco rsq_top: missing or empty: build/rsq_top/final.odb build/rsq_top/final.def build/rsq_top/final.spef
    handoff: build/handoff/base/rsq_slice
-   handoff: FAILED, not built: eco:slice base:top eco:top
+   handoff: build/handoff/eco/rsq_slice
+   handoff: FAILED, not built: base:top eco:top
 
 .. list-table::
    :header-rows: 1
@@ -74,11 +94,11 @@ Result
    * - base, ``rsq_slice``
      - built, 14 files, 390.7 MB
      - 2 min 9 s from nothing, 4.5 s with nothing changed
-   * - base, ``rsq_top``
+   * - eco, ``rsq_slice``
+     - built, 14 files, 392.2 MB
+     - 2 min 16 s, the base's steps included
+   * - base and eco, ``rsq_top``
      - not built, no routed top
-     -
-   * - eco, ``rsq_slice`` and ``rsq_top``
-     - not built, no ECO slice
      -
 
 The largest step, writing the ``func`` SDC, peaked at 1.2 GB.
@@ -115,6 +135,11 @@ The largest step, writing the ``func`` SDC, peaked at 1.2 GB.
      - 0.08, 0.29
      - 4 chains of 2,064 or 2,065 flops
 
+The ECO slice's abstract, pin order and scan chain table carry the same
+sha256 as the base's, so its chains keep their flops and order. Its logical
+netlist has 37,328 instances, 80 more, and its SS view's clock tree path is
+234.6 to 378.4 ps, 1.0 and 1.1 ps more than the base's.
+
 Checks on the handed files
 --------------------------
 
@@ -129,6 +154,22 @@ figures in ``func``:
    rsq_slice func  FF  setup    197.5 ps (TNS        0.0)  hold     -2.7 ps (TNS       -5.9)  slew violations    0  unconstrained endpoints      0
    rsq_slice shift SS  setup   5410.4 ps (TNS        0.0)  hold     26.1 ps (TNS        0.0)  slew violations    0  unconstrained endpoints  12622
    rsq_slice shift FF  setup   5599.6 ps (TNS        0.0)  hold      5.5 ps (TNS        0.0)  slew violations    0  unconstrained endpoints  12622
+
+The ECO slice reads back:
+
+.. code-block:: text
+
+   rsq_slice func  SS  setup     24.5 ps (TNS        0.0)  hold      8.1 ps (TNS        0.0)  slew violations    0  unconstrained endpoints      0
+   rsq_slice func  FF  setup    204.2 ps (TNS        0.0)  hold     -3.0 ps (TNS       -6.9)  slew violations    0  unconstrained endpoints      0
+   rsq_slice shift SS  setup   5410.0 ps (TNS        0.0)  hold     26.1 ps (TNS        0.0)  slew violations    0  unconstrained endpoints  12614
+   rsq_slice shift FF  setup   5599.4 ps (TNS        0.0)  hold      5.5 ps (TNS        0.0)  slew violations    0  unconstrained endpoints  12614
+
+Its hold equals the ECO's final report. Its setup at SS is 1.5 ps better,
+on the same path (``egr_ready`` into an egress clock gate), because the
+written SDC fixes as reference pin the register nearest the mean arrival at
+SS when it is written: ``u_egress.entry[2146]`` in the base, and
+``u_egress.entry[21]`` in the ECO, whose rerouted nets moved the mean. The
+flow and sign-off choose the register again in each session.
 
 The 12,622 endpoints in ``shift`` sit behind the clock gates, whose scan
 enable is held there, so OpenSTA gives them no clock. These figures are
@@ -174,7 +215,7 @@ Not done
 --------
 
 - The top of either revision. Its SDC, read-back, GDS and file steps have not
-  run on any database of the present flow.
-- The ECO revision, whose slice the layout ECO had not written.
+  run on any database of the present flow, nor has the ECO top's GDS stream.
+- A sign-off figure of the ECO slice.
 - LVS of the physical netlist, and a comparison of the written SDC with the
   project's constraints beyond reading them on the netlist.

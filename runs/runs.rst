@@ -25,16 +25,17 @@ the command's record check holds later whole runs to it.
      - Record
    * - handoff-1
      - ``rsq_slice``, both revisions
-     - the slice routed by ``make signoff`` at commit 1eb4a2e (frozen RTL);
-       ``make handoff`` of commit cac2122, 2 threads
-     - hand-off of the base slice, 14 files (390.7 MB) in 2 min 9 s; the
-       ECO slice and both tops not built, none routed
-     - +23.0, read back from the handed files
+     - the slice routed by ``make signoff`` at commit 1eb4a2e (frozen RTL)
+       and its layout ECO; ``make handoff`` of commits cac2122 and 18c0dbe,
+       2 threads
+     - hand-off of the base slice (14 files, 390.7 MB, 2 min 9 s) and the
+       ECO slice (392.2 MB); both tops not built, none routed
+     - +23.0 base, +24.5 ECO, read back from the handed files
      - 0
-     - -2.7 ps at FF (TNS -5.9 ps), read back; 1,708 hold buffers
+     - -2.7 ps base, -3.0 ps ECO at FF, read back; 1,708 hold buffers
      -
      -
-     - 37,248 instances in the logical netlist
+     - 37,248 and 37,328 instances in the logical netlists
      - Hand-off
    * - ir-5
      - ``rsq_top``
