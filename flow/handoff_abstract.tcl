@@ -1,9 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
-# The abstract and the Liberty views are copied from the flow's views, so a
-# view left from an earlier database would go out unnoticed. Each is held to
-# the routed database that the netlists come from: outline, pin names,
-# directions and, for the abstract, every pin shape.
+# The views are copies, and one left from an earlier database would
+# otherwise go out unnoticed.
 read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]

@@ -195,7 +195,7 @@ rumur (Debian package `rumur`).
 | `make slice-budgets` | the slice port budgets from the top's routed paths, both modes at SS and FF (`BUDGET_TOP_ODB`, `BUDGET_TOP_SPEF=estimate` for a placed top); `make slice-budgets-selftest` rejects a missing SPEF and a missing slice latency | about 17 minutes on two threads |
 | `make bumps`, `make check-bumps` | write the top's bump sources for sign-off from its floorplan; check that the committed ones are what its final database gives (`make check-bumps-selftest` rejects the stale sources of route-3) | about 1 minute each |
 | `make model` | the protocol models (outside CI) | about 3 minutes |
-| `make handoff` | the hand-off of both revisions, base and ECO, into `build/handoff/base` and `build/handoff/eco`: GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, pin order and scan chains of both levels, each held to its database and read back, with a file list and run record; a missing routed level is named and fails the target while the other parts are built (`doc/integration.rst`); `make handoff-selftest` feeds it five bad cases | each slice in about 2 min 10 s on 2 threads, 4.5 s with nothing changed (run handoff-1); the tops not built, since no routed top exists for the present flow |
+| `make handoff` | the hand-off of both revisions, base and ECO, into `build/handoff/base` and `build/handoff/eco`: GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, pin order and scan chains of both levels, each held to its database and read back, with a file list and run record; a missing routed level is named and fails the target while the other parts are built (integration notes); `make handoff-selftest` feeds it five bad cases | each slice in about 2 min 10 s on 2 threads, 4.5 s with nothing changed (run handoff-1); the tops not built, since no routed top exists for the present flow |
 
 `build/` holds every output and is never committed.
 
