@@ -185,8 +185,8 @@ OpenSTA's on the flow's extraction, not sign-off's.
    tests/cases/handoff_swapped_pins.sed: rejected, Error: the abstract's shapes of egr_sop differ from the database's
    tests/cases/handoff_stale_reference.sdc: rejected, Warning 363: handoff_stale_reference.sdc line 3, pin 'no_such_register/CLK' not found.
 
-Chain tables
-------------
+Chain tables and the top's steps
+--------------------------------
 
 The hand-off now traces each chain in the database, since the layout ECO
 writes no chain list of its own. The flow's own tracer follows buffers only
@@ -210,6 +210,11 @@ Its pin order had 2,084 west, 2,060 east and 127 north pins on a die of
 353.808 x 847.800 um. The top's three Liberty views and abstract, written by
 ``flow/views.tcl`` on that placed top against the handed-over slice views,
 fit the database (``4273 pins in the abstract, 4271 in each Liberty view``).
+
+The ECO top's GDS is streamed from the top's DEF linked into a folder of the
+hand-off. ``flow/gds.sh`` was run the same way on the base slice's DEF, and
+its GDS equalled the flow's own in every record but the dates of the library
+and its 161 structures, with the same four warnings.
 
 Not done
 --------
