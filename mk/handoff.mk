@@ -79,20 +79,20 @@ endef
 # Each level's logical netlist, parasitics and written constraints are read
 # together at SS and FF in both modes, as an integrator reads them. A file
 # that does not fit the others stops the step, and the slack and slew figures
-# go to the level's run record.
+# go to the level's run.txt.
 HANDOFF_STA = sta -no_init -no_splash -exit -threads $(THREADS) flow/handoff_timing.tcl
 
 # $(1) level, $(2) mode, $(3) corner, $(4) inputs beside the level's own files
 define handoff_readback
 	$(call flow_stage,$(HANDOFF_WORK)/$(1),readback_$(2)_$(3),\
-	  $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(call lc,$(3)).spef $(HANDOFF)/$(1)/$(1)_$(2).sdc $(4) \
+	  $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(call lowercase,$(3)).spef $(HANDOFF)/$(1)/$(1)_$(2).sdc $(4) \
 	  flow/platform.tcl flow/$(1).tcl flow/handoff_timing.tcl,\
 	  $(BUILD)/$(HANDOFF_WORK)/$(1)/readback_$(2)_$(3).txt,\
 	  LEVEL=$(1) HANDOFF_FOLDER=$(HANDOFF)/$(1) HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) \
 	  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
 	  HANDOFF_READBACK=$(BUILD)/$(HANDOFF_WORK)/$(1)/readback_$(2)_$(3).txt $(HANDOFF_STA))
 endef
-lc = $(subst S,s,$(subst F,f,$(subst T,t,$(1))))
+lowercase = $(subst S,s,$(subst F,f,$(subst T,t,$(1))))
 
 # SLICE
 # The abstract, the Liberty views and their parasitics are those that the flow
