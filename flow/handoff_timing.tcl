@@ -78,7 +78,9 @@ sta::redirect_string_begin
 check_setup -unconstrained_endpoints
 set report [sta::redirect_string_end]
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained
+if {[string trim $report] ne "" && ![regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained]} {
+  error "unparsed unconstrained endpoint report: [string range $report 0 200]"
+}
 if {$mode eq "func" && $unconstrained > 0} {
   error "$unconstrained unconstrained endpoints in the functional mode"
 }
