@@ -481,8 +481,8 @@ in route-5, now pass. The last whole sign-off run of the top is route-3's.
      - Limit
      - Run
    * - Slice hold
-     - -2.7 ps at FF in both modes, 4 of 17,851 endpoints, payload write
-       data into the macros
+     - -2.7 ps at FF in both modes, 4 of 17,851 endpoints: two write-data
+       pins of a payload macro, a free-map and a successor bit
      - no negative slack
      - handoff-1, base slice, sign-off
    * - Slice port skew

@@ -42,9 +42,11 @@ signoff/rsq_slice.toml -j 4``, 1,456 s) read:
    SIGNOFF FAIL rsq_slice (not signed off): 25 passed; failed: electrical, record; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every other check passed, DRC, LVS, the static drop and setup (+23.0 ps)
-among them. The slew and clock-slew misses of route-5's slice are gone, and
-the hold misses have moved from the input ports to four payload write-data
-paths into the macros. The pending rows still describe route-5's slice.
+among them. The slew and clock-slew misses of route-5's slice are gone. The
+four hold misses are no longer at the input ports: two end on write-data
+pins of one payload macro (-2.7 and -1.2 ps), one on ``free_map[173]``
+(-1.3 ps) and one on ``successor[202]`` (-0.7 ps). The pending rows still
+describe route-5's slice.
 
 No routed top exists for the present flow. In the same ``make signoff`` run
 the top's tree stage stopped at once:
