@@ -23,6 +23,18 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - signoff-1
+     - both
+     - RTL and flow of commit 1eb4a2e, from an empty build folder
+     - whole ``make signoff``: slice to GDS and sign-off, top stopped at its
+       tree stage (a missing setting)
+     - +23.0 (slice, sign-off)
+     - 0 (slice)
+     - -2.7 ps at FF on 4 endpoints (slice, sign-off)
+     - 0 (slice and top global route)
+     - 0 (slice)
+     - slice 31,693 synthesized, 54.9% placed; top 63.6% placed
+     - Signoff-1
    * - ir-5
      - ``rsq_top``
      - route-5's routed top, with the grid and bump sources committed now

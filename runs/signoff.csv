@@ -9,7 +9,7 @@ rsq_slice,excepted_endpoints,0
 rsq_slice,exceptions,2
 rsq_slice,hold_slack_ns,-0.009252
 rsq_slice,period_ns,1.176
-rsq_slice,power_mw,62.4349
+rsq_slice,power_mw,63.8487
 rsq_slice,setup_slack_ns,0.031689
 rsq_slice,synth_cells,31693
 rsq_slice,timed_endpoints,36838
