@@ -176,10 +176,11 @@ Outline and pins
      - ``VDD`` and ``VSS`` on M9, 65 straps each along the height
 
 The slice figures are those of the base revision's handed-over pin order
-(run handoff-1). The top's are those of the placed top traced in the same
-run; the routed top of route-5 had the same outline and pin counts. The slice
-pins are frozen for the ECO, and the slice's abstract and pin order must
-carry the same sha256 in both revisions.
+(run handoff-1). The top's come from the hand-off's script run on
+signoff-1's placed top in the same run, and route-5's routed top had the
+same outline and pin counts. The slice pins are frozen for the ECO, and the
+slice's abstract and pin order must carry the same sha256 in both
+revisions.
 
 West and east pins are listed from north to south, north and south pins
 from west to east, and each position is the pin's centre along its edge,
@@ -257,8 +258,8 @@ needs its own drop analysis.
 The 2% static drop is shared out: 0.5% within a slice and 1.5% at the top,
 since the drops of the two levels add. With these sources sign-off read
 1.20% on ``VDD`` and 1.35% on ``VSS`` at route-5's top (run ir-5, run record
-Static drop by sign-off), and 0.35% and 0.30% in route-5's slice (run record
-Route-5), 1.55% and 1.65% together.
+Static drop by sign-off), and 0.46% and 0.42% in the base slice handed over
+here (run signoff-1), 1.66% and 1.77% together.
 
 Clocks at the slice pins
 ------------------------
@@ -285,6 +286,17 @@ section Clock distribution). The slice's clock pin loads 21.8 fF.
      - 291.0, 440.6 ps
      - 229.5, 335.3 ps
      - 193.3, 283.1 ps
+     - route-5
+   * - Slice insertion at the latest register, and the flops' spread
+       (``make clock-report``)
+     - 437.0, 102.1 ps
+     -
+     -
+     - signoff-1
+   * - The same in route-5's slice
+     - 500.7, 146.6 ps
+     -
+     -
      - route-5
    * - Slice clock pins on route-6's routed top, against their target of
        571 ps, ``u_slice0`` to ``u_slice3``
@@ -384,19 +396,19 @@ left off the chains.
      - 16
      - 0 to 15
      - the slice chain with one stage flop at each end, 2,066 or 2,067
-     - handoff-1, placed top
+     - handoff-1, on signoff-1's placed top
    * - ``rsq_top``
      - ``core_clk``
      - 6
      - 16 to 21
      - 2,363 (16), 2,362 (17 to 21)
-     - handoff-1, placed top
+     - handoff-1, on signoff-1's placed top
    * - ``rsq_top``
      - ``reg_clk``
      - 1
      - 22
      - 120
-     - handoff-1, placed top
+     - handoff-1, on signoff-1's placed top
 
 The top's chains are reordered by clock leaf after its tree, which keeps
 each chain's flops and both its ends, so the lengths stand for the routed
@@ -469,9 +481,9 @@ Open misses
 -----------
 
 Each miss is given with the run that measured it. The slice's figures are
-those of the whole sign-off of the base slice handed over in run handoff-1
-(its sources, in the run record Hand-off), whose slew and clock slew, missed
-in route-5, now pass. The last whole sign-off run of the top is route-3's.
+those of signoff-1, whose slice is the base slice handed over in run
+handoff-1, and whose slew and clock slew, missed in route-5, now pass. The
+last whole sign-off run of the top is route-3's.
 
 .. list-table::
    :header-rows: 1
@@ -484,19 +496,15 @@ in route-5, now pass. The last whole sign-off run of the top is route-3's.
      - -2.7 ps at FF in both modes, 4 of 17,851 endpoints: two write-data
        pins of a payload macro, a free-map and a successor bit
      - no negative slack
-     - handoff-1, base slice, sign-off
+     - signoff-1
    * - Slice port skew
      - 65.2 ps at SS, 13 of 1,128 port registers over
      - 58.8 ps
-     - handoff-1, base slice, sign-off
-   * - Slice power against its record
-     - 63.8 mW, 62.4 mW recorded
-     - within 1.25 mW
-     - handoff-1, base slice, sign-off
+     - signoff-1
    * - Top levels
      - no sign-off run of the slice says PASS
      - PASS
-     - handoff-1, base slice, sign-off
+     - signoff-1
    * - Top mutants
      - 24 of 30 caught, listed as a fault of the command: three proofs stop
        at its time limit

@@ -2,19 +2,19 @@ Hand-off
 ========
 
 Run handoff-1 is the first ``make handoff`` that builds both revisions in one
-target. It ran on 2 threads, on a machine shared with the whole ``make
-signoff`` run of commit 1eb4a2e, which had routed the base slice that it
-hands over. The base slice was built at commit cac2122 from an empty
-hand-off folder, and the ECO slice at commit 18c0dbe once the layout ECO had
-written it, with the base's steps then finding their inputs unchanged.
+target. It ran on 2 threads, on a machine shared with run signoff-1, which
+had routed the base slice that it hands over. The base slice was built at
+commit cac2122 from an empty hand-off folder, and the ECO slice at commit
+18c0dbe once the layout ECO had written it, with the base's steps then
+finding their inputs unchanged.
 
 Sources
 -------
 
-The base slice is that run's routed slice (its ``flow_slice`` step), copied
-into the build folder: ``final.odb``, ``final.gds`` and the three views that
-``make views-slice`` wrote, one corner a session. The flow's final report
-of that slice:
+The base slice is signoff-1's routed slice (commit 1eb4a2e), copied into the
+build folder: ``final.odb``, ``final.gds`` and the three views that ``make
+views-slice`` wrote, one corner a session. The flow's final report of that
+slice:
 
 .. code-block:: text
 
@@ -25,38 +25,10 @@ of that slice:
    utilization                    54.9 %
    hold buffers                   1708
 
-Its detailed route ended with 0 violations after 1,953 s on 10 threads.
-The same run's whole sign-off of that slice (``signoff run
-signoff/rsq_slice.toml -j 4``, 1,456 s) read:
-
-.. code-block:: text
-
-   FAIL  electrical   13 of 14 items passed, 198 s
-           fail pending/*: nothing fails under the pending row rsq_slice:electrical: remove the row
-   OPEN  slack        34 of 36 items passed, 199 s
-           fail hold/func/FF: -0.002735 ns (at least 0), u_payload.g_group[0].g_data[2].u_data.wdata[19]$_DFF_P_/QN to u_payload.g_group[1].g_data[2].u_data.u_macro/wd_in[19]; 4 of 17851 endpoints miss, by 0.00593 ns in all
-   OPEN  clocks       9 of 10 items passed, 648 s
-           fail port_skew/func/SS/core_clk: 0.065212 ns (at most 0.0588), local_safe_time[1]$_DFF_P_/CLK at 0.427, mean 0.3618; 13 of 1128 port registers over
-   FAIL  record       16 of 17 items passed, 0 s
-           fail power_mw: 63.849, recorded as 62.435 (within 1.25)
-   SIGNOFF FAIL rsq_slice (not signed off): 25 passed; failed: electrical, record; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
-
-Every other check passed, DRC, LVS, the static drop and setup (+23.0 ps)
-among them. The slew and clock-slew misses of route-5's slice are gone. The
-four hold misses are no longer at the input ports: two end on write-data
-pins of one payload macro (-2.7 and -1.2 ps), one on ``free_map[173]``
-(-1.3 ps) and one on ``successor[202]`` (-0.7 ps). The pending rows still
-describe route-5's slice.
-
-No routed top exists for the present flow. In the same ``make signoff`` run
-the top's tree stage stopped at once:
-
-.. code-block:: text
-
-   Error: cts.tcl, 126 can't read "clock_leaf_reach": no such variable
-
-``flow/cts.tcl`` reads that setting, which ``flow/rsq_slice_route.tcl``
-gives and ``flow/rsq_top_route.tcl`` does not.
+Its sign-off (run record Signoff-1) passed setup, slew, clock slew, DRC,
+LVS and the static drop, and missed hold by 2.7 ps at FF on 4 of 17,851
+endpoints and port skew by 6.4 ps. No routed top exists, since signoff-1's
+top stopped at its tree stage.
 
 The ECO slice is the layout ECO's, made on a copy of the same base
 database (the same sha256) by the ECO's own stages, on 4 threads, and
@@ -192,12 +164,12 @@ Chain tables and the top's steps
 
 The hand-off now traces each chain in the database, since the layout ECO
 writes no chain list of its own. The flow's own tracer follows buffers only
-and stops on the routed slice, whose scan paths carry delay cells from hold
-repair, so the hand-off follows every cell with one input and one output.
-On the placed slice of the same ``make signoff`` run the traced table listed
-the same flops in the same order as the flow's ``scan_chains.txt``.
+and stops on the routed slice, where hold repair left ``HB4xp67`` delay cells
+ahead of 849 of the 8,259 SI pins, so the hand-off follows every cell with
+one input and one output. On signoff-1's placed slice the traced table
+listed the same flops in the same order as the flow's ``scan_chains.txt``.
 
-The top's part of ``flow/handoff.tcl`` was tried on that run's placed top,
+The top's part of ``flow/handoff.tcl`` was tried on signoff-1's placed top,
 since no routed one exists. Its 23 chains matched the flow's list, with each
 slice chain entered at its ``scan_in`` pin and left at its ``scan_out`` pin:
 

@@ -25,8 +25,8 @@ the command's record check holds later whole runs to it.
      - Record
    * - handoff-1
      - ``rsq_slice``, both revisions
-     - the slice routed by ``make signoff`` at commit 1eb4a2e (frozen RTL)
-       and its layout ECO; ``make handoff`` of commits cac2122 and 18c0dbe,
+     - the slice routed by signoff-1 (commit 1eb4a2e, frozen RTL) and its
+       layout ECO; ``make handoff`` of commits cac2122 and 18c0dbe,
        2 threads
      - hand-off of the base slice (14 files, 390.7 MB, 2 min 9 s) and the
        ECO slice (392.2 MB); both tops not built, none routed
@@ -37,6 +37,18 @@ the command's record check holds later whole runs to it.
      -
      - 37,248 and 37,328 instances in the logical netlists
      - Hand-off
+   * - signoff-1
+     - both
+     - RTL and flow of commit 1eb4a2e, from an empty build folder
+     - whole ``make signoff``: slice to GDS and sign-off, top stopped at its
+       tree stage (a missing setting)
+     - +23.0 (slice, sign-off)
+     - 0 (slice)
+     - -2.7 ps at FF on 4 endpoints (slice, sign-off)
+     - 0 (slice and top global route)
+     - 0 (slice)
+     - slice 31,693 synthesized, 54.9% placed; top 63.6% placed
+     - Signoff-1
    * - ir-5
      - ``rsq_top``
      - route-5's routed top, with the grid and bump sources committed now
