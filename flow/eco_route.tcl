@@ -18,17 +18,21 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set access_nets [dict create]
   foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_text] {
-    foreach token [split $line " \t,;:()'\""] {
-      set token [string trimright [string map {\\ ""} $token] .]
-      set slash [string last / $token]
-      set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-      if {$slash > 0 && $inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          dict set access_nets [[$iterm getNet] getName] [$iterm getNet]
+    # The router prints names as the database keeps them, with escaped
+    # brackets, so each is looked up as printed and unescaped.
+    foreach printed [split $line " \t,;:()'\""] {
+      set printed [string trimright $printed .]
+      foreach token [lsort -unique [list $printed [string map {\\ ""} $printed]]] {
+        set slash [string last / $token]
+        set inst [expr {$slash > 0 ? [$block findInst [string range $token 0 [expr {$slash - 1}]]] : "NULL"}]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set access_nets [[$iterm getNet] getName] [$iterm getNet]
+          }
+        } elseif {[set net [$block findNet $token]] ne "NULL"} {
+          dict set access_nets $token $net
         }
-      } elseif {[set net [$block findNet $token]] ne "NULL"} {
-        dict set access_nets $token $net
       }
     }
   }
