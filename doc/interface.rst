@@ -345,6 +345,23 @@ data bit 0 of word 0, which is corrected on the way out. A double-bit injection
 inverts stored data bits 0 and 1, so that first half leaves with ``data[1:0]``
 inverted. With both bits set, a double-bit error is injected.
 
+A bit can also flip in a payload macro, in any stored bit of any word of either
+half, and the outcome is that of an injected error in the same bits. A word
+with one bit in error leaves corrected. A word with two bits in error leaves as
+read, so any data bit among the two leaves inverted. Every word in error is
+counted once, when its beat is read out for the egress port, so one beat can
+add up to eight to a counter. Three or more errors in one word are beyond the
+code.
+
+Each ECC counter advances by at most one a cycle. The errors of a beat join a
+wait of their kind no later than the cycle in which the beat is first offered
+on the egress port, and one waiting error is counted in every cycle. At most
+255 errors of each kind wait, and errors beyond that are lost. While beats with
+several errors of a kind move in every cycle, the wait of that kind fills. Once
+it is full, the counter gains one a cycle until the last of those beats has
+moved, and 255 after it. A clearing write leaves the waiting errors in place,
+and they are counted after it.
+
 Egress
 ------
 
@@ -560,6 +577,10 @@ Requests that meet
      - The written value replaces the pending one
    * - ``SLICE_CTRL`` written with bits 0 and 1 both set
      - A double-bit error is injected, and both bits clear when used
+   * - Clearing write to an ECC counter while errors of its kind wait
+     - The counter clears, and the waiting errors are counted after the clear
+   * - More than 255 errors of one kind waiting
+     - Those beyond 255 are not counted
    * - A first half reaches a slice while ``safe_valid`` is low there
      - Dropped and counted in ``SLICE_DROP_FLUSH`` (the top sends no cell then)
 

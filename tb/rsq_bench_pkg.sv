@@ -115,6 +115,8 @@ package rsq_bench_pkg;
     bit breach;                       // send without a credit
     bit discard;                      // the top must discard it
     bit ecc_double;                   // an injected double error will reach the first word
+    bit [511:0] first_fault;          // stored data bits inverted in the payload macros
+    bit [511:0] second_fault;
   } link_item_t;
 
   link_item_t link_items [LINKS][$];
@@ -141,6 +143,66 @@ package rsq_bench_pkg;
   longint ecc_single_expected [PORTS];
   longint ecc_double_expected [PORTS];
   longint overruns_expected [PORTS];
+
+  // STORED-BIT FAULTS
+  // The macro models invert the armed bits of every stored word that has the armed value. The
+  // second half repeats the signature word of the first, so equal words share their faults, and
+  // the expected counts and delivered data are worked out from the merged masks.
+  function automatic void arm_stored_faults(rsq_cell c, bit [511:0] first_fault, bit [511:0] second_fault);
+    logic [63:0] words [16];
+    bit [63:0] requested [16];
+    bit [63:0] merged;
+    bit known;
+    int errors;
+    for (int w = 0; w < 8; w++) begin
+      words[w] = c.first_half[64*w +: 64];
+      words[8 + w] = c.second_half[64*w +: 64];
+      requested[w] = first_fault[64*w +: 64];
+      requested[8 + w] = second_fault[64*w +: 64];
+    end
+
+    for (int w = 0; w < 16; w++) begin
+      merged = '0;
+      known = 0;
+      for (int v = 0; v < 16; v++) begin
+        if (words[v] == words[w]) begin
+          merged |= requested[v];
+          known |= v < w;
+        end
+      end
+      if (merged == '0) begin
+        continue;
+      end
+
+      errors = $countones(merged);
+      if (errors == 1) begin
+        ecc_single_expected[c.port]++;
+      end else if (errors == 2) begin
+        ecc_double_expected[c.port]++;
+        if (w < 8) begin
+          c.first_flip[64*w +: 64] = merged;
+        end else begin
+          c.second_flip[64*(w - 8) +: 64] = merged;
+        end
+      end else begin
+        bench_error($sformatf("bench fault: %0d stored bits armed in one word", errors));
+      end
+
+      if (!known) begin
+        if (fakeram_fault_pkg::faults_armed >= fakeram_fault_pkg::FAULTS) begin
+          bench_error("bench fault: the stored-bit fault table is full");
+        end else begin
+          fakeram_fault_pkg::fault_word[fakeram_fault_pkg::faults_armed] = words[w];
+          fakeram_fault_pkg::fault_flip[fakeram_fault_pkg::faults_armed] = merged;
+          fakeram_fault_pkg::faults_armed++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void disarm_stored_faults();
+    fakeram_fault_pkg::faults_armed = 0;
+  endfunction
 
   // RUN REPORTS
   // Checks kept outside this bench print their figures here at the end of a run.
@@ -194,6 +256,7 @@ package rsq_bench_pkg;
       beat_log[p].delete();
     end
     clear_expected_events();
+    disarm_stored_faults();
   endfunction
 
 endpackage

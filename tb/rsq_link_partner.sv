@@ -157,6 +157,7 @@ module rsq_link_partner
         end
         sent = model.send(l, t, item.port, cycle, item.discard || item.breach);
         sent.ecc_double = item.ecc_double;
+        arm_stored_faults(sent, item.first_fault, item.second_fault);
         if (!item.breach) begin
           credits[l]--;
         end

@@ -46,6 +46,8 @@ package rsq_model_pkg;
     int unsigned epoch;
     logic [15:0] timestamp;
     int unsigned port;
+    logic [511:0] first_flip = '0;    // data bits that leave inverted after a double error in storage
+    logic [511:0] second_flip = '0;
     logic [511:0] first_half;
     logic [511:0] second_half;
     longint sent_cycle;
@@ -173,9 +175,9 @@ package rsq_model_pkg;
         bench_error($sformatf("link %0d cell %0d for port %0d was delivered on port %0d",
                               c.link, c.serial, c.port, port));
       end
-      // An injected double error leaves word 0 as read, with data bits 1 and 0 inverted.
-      if (second_half != c.second_half || first_half[511:64] != c.first_half[511:64]
-          || first_half[63:0] != (c.first_half[63:0] ^ (c.ecc_double ? 64'h3 : 64'h0))) begin
+      // A double error leaves its word as read. An injected one inverts data bits 1 and 0 of word 0.
+      if (second_half != (c.second_half ^ c.second_flip)
+          || first_half != (c.first_half ^ c.first_flip ^ (c.ecc_double ? 512'h3 : 512'h0))) begin
         bench_error($sformatf("port %0d: link %0d cell %0d data differs from what was sent",
                               port, c.link, c.serial));
       end

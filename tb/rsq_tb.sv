@@ -387,6 +387,8 @@ module rsq_tb;
     it.breach = breach;
     it.discard = discard;
     it.ecc_double = ecc_double;
+    it.first_fault = '0;
+    it.second_fault = '0;
     link_items[l].push_back(it);
   endfunction
 
@@ -399,6 +401,8 @@ module rsq_tb;
     it.breach = 0;
     it.discard = 0;
     it.ecc_double = 0;
+    it.first_fault = '0;
+    it.second_fault = '0;
     link_items[l].push_back(it);
   endfunction
 
@@ -1080,6 +1084,179 @@ module rsq_tb;
     end
   endtask
 
+  // STORED-BIT FAULTS
+  // Masks of stored data bits for one cell half. Over patterns 0 to 63 the single errors reach every
+  // bit of every word. Double errors leave word 1 alone, since the model finds a delivered cell by
+  // the signature in that word.
+  function automatic bit [511:0] single_faults(int pattern, bit [7:0] words);
+    bit [511:0] mask;
+    mask = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (words[w]) begin
+        mask[64 * w + (pattern + 8 * w) % 64] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic bit [511:0] double_faults(int pattern, bit [7:0] words);
+    bit [511:0] mask;
+    int low;
+    mask = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (words[w]) begin
+        low = (5 * pattern + 9 * w) % 64;
+        mask[64 * w + low] = 1'b1;
+        mask[64 * w + (low + 17 + w) % 64] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic void send_faulty_cell(int l, bit [15:0] t, int port, bit [511:0] first_fault,
+                                           bit [511:0] second_fault);
+    link_item_t it;
+    it.kind = ITEM_CELL;
+    it.time_value = t;
+    it.port = port;
+    it.at_link_time = 0;
+    it.breach = 0;
+    it.discard = 0;
+    it.ecc_double = 0;
+    it.first_fault = first_fault;
+    it.second_fault = second_fault;
+    link_items[l].push_back(it);
+  endfunction
+
+  // Cells at the safe time leave as they arrive, so at most about 120 errors of a kind wait and
+  // every word error must be counted.
+  task automatic stored_fault_sweep(bit [15:0] t);
+    bit [511:0] mask;
+    longint start;
+    start = cycle;
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 8; i++) begin
+          mask = single_faults(8 * round + i, 8'hff);
+          send_faulty_cell(4 * p + 2, t, p, mask, mask);
+        end
+      end
+      wait_items_sent();
+      wait_cycles(300);
+      disarm_stored_faults();
+    end
+
+    // seven double errors in a beat, then both kinds
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 6; i++) begin
+        mask = (i < 4) ? double_faults(i, 8'hfd) : single_faults(i, 8'h57) | double_faults(i, 8'ha8);
+        send_faulty_cell(4 * p + 2, t, p, mask, mask);
+      end
+    end
+    wait_items_sent();
+    wait_cycles(300);
+    disarm_stored_faults();
+
+    if (model.outstanding_sent_since(start) != 0) begin
+      bench_error($sformatf("%0d cells with stored-bit faults were not delivered", model.outstanding_sent_since(start)));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      expect_counter(slice_register(p, SLICE_ECC_SINGLE), ecc_single_expected[p],
+                     $sformatf("SLICE_ECC_SINGLE %0d after single errors at every stored data bit", p));
+      expect_counter(slice_register(p, SLICE_ECC_DOUBLE), ecc_double_expected[p],
+                     $sformatf("SLICE_ECC_DOUBLE %0d after beats with seven double errors", p));
+    end
+  endtask
+
+  // Cells with every word in error leave one bucket at one cell every two cycles, seven or eight
+  // errors a cycle, so the wait fills. Each counter then counts one a cycle from the first beat to
+  // the last, and the 255 that wait after it. Port 2 clears its counter while errors still wait.
+  localparam int FAULT_BURST = 32;
+
+  task automatic stored_fault_backlog(inout bit [15:0] t);
+    bit [15:0] ahead;
+    bit [511:0] mask;
+    longint start_beats [PORTS];
+    logic [31:0] value;
+    longint fewest;
+    longint errors;
+    int waited;
+    for (int p = 0; p < 3; p++) begin
+      write_register(slice_register(p, SLICE_ECC_SINGLE), 32'h0);
+      write_register(slice_register(p, SLICE_ECC_DOUBLE), 32'h0);
+      ecc_single_expected[p] = 0;
+      ecc_double_expected[p] = 0;
+    end
+
+    // stored ahead of the safe time, which the other links hold
+    ahead = 16'(t + 20);
+    set_link_time(3, ahead);
+    set_link_time(7, ahead);
+    set_link_time(11, ahead);
+    wait_cycles(40);
+    for (int i = 0; i < FAULT_BURST; i++) begin
+      mask = single_faults(i, 8'hff);
+      send_faulty_cell(3, ahead, 0, mask, mask);
+      send_faulty_cell(11, ahead, 2, mask, mask);
+      mask = double_faults(i, 8'hfd);
+      send_faulty_cell(7, ahead, 1, mask, mask);
+    end
+    wait_items_sent();
+    wait_cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      start_beats[p] = beats_moved[p];
+    end
+    advance_times(ahead);
+
+    waited = 0;
+    while (beats_moved[2] - start_beats[2] < 2 * FAULT_BURST && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    write_register(slice_register(2, SLICE_ECC_SINGLE), 32'h0);
+    wait_cycles(400);
+    disarm_stored_faults();
+    for (int p = 0; p < 3; p++) begin
+      if (beats_moved[p] - start_beats[p] != 2 * FAULT_BURST) begin
+        bench_error($sformatf("port %0d moved %0d beats of a burst of %0d cells with stored-bit faults",
+                              p, beats_moved[p] - start_beats[p], FAULT_BURST));
+      end
+    end
+
+    fewest = 255 + 2 * FAULT_BURST;
+    errors = 16 * FAULT_BURST;
+    read_register(slice_register(0, SLICE_ECC_SINGLE), value);
+    $display("stored-fault burst: SLICE_ECC_SINGLE 0 reads %0d of %0d single errors", value, errors);
+    if (value < fewest || value >= errors) begin
+      bench_error($sformatf("SLICE_ECC_SINGLE 0 reads %0d after %0d single errors in %0d beats, expected %0d to %0d",
+                            value, errors, 2 * FAULT_BURST, fewest, errors - 1));
+    end
+    errors = 14 * FAULT_BURST;
+    read_register(slice_register(1, SLICE_ECC_DOUBLE), value);
+    $display("stored-fault burst: SLICE_ECC_DOUBLE 1 reads %0d of %0d double errors", value, errors);
+    if (value < fewest || value >= errors) begin
+      bench_error($sformatf("SLICE_ECC_DOUBLE 1 reads %0d after %0d double errors in %0d beats, expected %0d to %0d",
+                            value, errors, 2 * FAULT_BURST, fewest, errors - 1));
+    end
+    read_register(slice_register(2, SLICE_ECC_SINGLE), value);
+    $display("stored-fault burst: SLICE_ECC_SINGLE 2 reads %0d after a clearing write", value);
+    if (value == 0 || value > 255) begin
+      bench_error($sformatf("SLICE_ECC_SINGLE 2 reads %0d after a clearing write while errors waited, expected 1 to 255",
+                            value));
+    end
+    expect_counter(slice_register(0, SLICE_ECC_DOUBLE), 0, "SLICE_ECC_DOUBLE 0 after a burst of single errors");
+    expect_counter(slice_register(1, SLICE_ECC_SINGLE), 0, "SLICE_ECC_SINGLE 1 after a burst of double errors");
+    expect_counter(slice_register(2, SLICE_ECC_DOUBLE), 0, "SLICE_ECC_DOUBLE 2 after a burst of single errors");
+
+    for (int p = 0; p < 3; p++) begin
+      write_register(slice_register(p, SLICE_ECC_SINGLE), 32'h0);
+      write_register(slice_register(p, SLICE_ECC_DOUBLE), 32'h0);
+      ecc_single_expected[p] = 0;
+      ecc_double_expected[p] = 0;
+    end
+    t = ahead;
+  endtask
+
   // WRAP, LATE, WINDOW, FULL AND ECC
   task automatic test_drops();
     rsq_counters c;
@@ -1203,6 +1380,10 @@ module rsq_tb;
       expect_register(slice_register(p, SLICE_CTRL), 0, 32'h3, $sformatf("SLICE_CTRL %0d after its error was used", p));
       ecc_double_expected[p] = 1;
     end
+
+    // stored-bit faults, then a full error wait
+    stored_fault_sweep(t);
+    stored_fault_backlog(t);
 
     // random traffic again, then the totals
     resume_auto_time();
