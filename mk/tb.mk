@@ -64,3 +64,37 @@ tb-selftest: $(TB_BIN)
 	done; \
 	echo "$$passed of the latency bad cases rejected, $$failed not"; \
 	[ $$failed -eq 0 ]
+
+# Each bad case in tests/cases/bench_*.patch holds the plusargs of a run, the message expected and a
+# change to the RTL. The bench is built on a patched copy of the RTL, without the latency probes, and
+# the run must fail with that message. The builds take minutes, so make test leaves this out.
+TB_CASES_DIR := $(BUILD)/tb-cases
+
+.PHONY: tb-case-selftest
+tb-case-selftest:
+	@passed=0; failed=0; \
+	cases=$$(ls tests/cases/bench_*.patch 2> /dev/null); \
+	[ -n "$$cases" ] || { echo "bench self-test: no bad cases in tests/cases"; failed=$$((failed + 1)); }; \
+	for case in $$cases; do \
+	  name=$$(basename $$case .patch); \
+	  dir=$(TB_CASES_DIR)/$$name; \
+	  args=$$(sed -n 1p $$case); \
+	  expected=$$(sed -n 2p $$case); \
+	  rm -rf $$dir && mkdir -p $$dir/src && cp --parents $(TB_RTL) $$dir/src/; \
+	  if ! patch -p1 -d $$dir/src --no-backup-if-mismatch -F0 < $$case > $$dir/patch.log 2>&1; then \
+	    failed=$$((failed + 1)); printf '%-34s FAIL, the patch does not apply\n' "$$name"; continue; \
+	  fi; \
+	  if ! verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) \
+	       -Wno-fatal -Wno-lint -Wno-style --top-module rsq_tb -Mdir $$dir/obj -o Vrsq_tb \
+	       $(addprefix $$dir/src/,$(TB_RTL)) $(TB_MODELS) $(TB_FILES) > $$dir/build.log 2>&1; then \
+	    failed=$$((failed + 1)); printf '%-34s FAIL, the bench does not build\n' "$$name"; continue; \
+	  fi; \
+	  timeout 300 $$dir/obj/Vrsq_tb $$args +period_ns=$(TB_PERIOD) > $$dir/run.log 2>&1; \
+	  if [ -n "$$expected" ] && grep -q '^BENCH FAIL' $$dir/run.log && grep -qF -- "$$expected" $$dir/run.log; then \
+	    passed=$$((passed + 1)); printf '%-34s PASS, rejected: %s\n' "$$name" "$$(grep -m1 -F -- "$$expected" $$dir/run.log)"; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-34s FAIL, not rejected with: %s\n' "$$name" "$$expected"; \
+	  fi; \
+	done; \
+	echo "$$passed of the bench bad cases rejected, $$failed not"; \
+	[ $$failed -eq 0 ]
