@@ -100,8 +100,3 @@ reason = "the chains are stitched by placement after synthesis, and the RTL only
 module = "rsq_bucket_search"
 text = ["end else if (behind) begin"]
 reason = "R is never past the local safe time outside a flush, and a flush takes the whole-window arm first, so the search never sees the safe time behind R"
-
-[[coverage.exclude]]
-module = "rsq_slice_regs"
-text = ["ecc_backlog[kind] <= remaining[BACKLOG_W] ? '1"]
-reason = "the backlog saturates only after more than 255 word errors wait at once, and error injection reaches word 0 of a beat alone, so no beat brings more than one error of a kind"
