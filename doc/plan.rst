@@ -1115,7 +1115,9 @@ Sign-off runs it at both levels (the slice where it stands in the top), and
      - Link enables, a credit breach, framing errors, the register map
      -
    * - ``drops``
-     - The timestamp wrap, late, window and full drops, ECC injection
+     - The timestamp wrap, late, window and full drops, ECC injection, single
+       errors at every stored data bit of every word, beats with seven or
+       eight errors of a kind, and bursts that fill the error wait
      -
    * - ``burst``
      - Bursts to one port, the review cases DR-01, DR-02, DR-10 and DR-11,
@@ -1125,6 +1127,29 @@ Sign-off runs it at both levels (the slice where it stands in the top), and
      - Each reset alone, both together, at their minimum lengths, in each
        cycle of a transfer, and restarts at new fabric times
      -
+
+Stored-bit faults are made in the behavioural model of ``fakeram_256x128``,
+which stands in for the data macros in every simulation of the bench: the RTL,
+the synthesized and routed netlists, and the mutants. The bench arms a fault
+when a link partner sends the cell, by the value of a payload word and a mask,
+in the table of the model's package ``fakeram_fault_pkg``. Every word written
+with an armed value is then stored with the armed bits inverted. The bench
+cannot name a macro or a slot, but every payload word is a hash of its link,
+serial number and index, so in practice the value names one word of one cell.
+Note that the second half repeats the signature word of the first, so the two
+share their faults and both count. Synthesis reads the model without the table.
+
+Some stored faults are out of reach:
+
+- Double errors leave the signature word alone, because the model finds a
+  delivered cell by it.
+- Check bits are never faulted, since a check word cannot be named by value.
+
+``make tb-case-selftest`` builds the bench on a copy of the RTL for each bad
+case ``tests/cases/bench_*.patch``, and the run that the case names must fail
+with its message. The cases turn off the correction of data bit 37 of word 5
+and lose bit 2 of the double-error wait. Each takes a build of a few minutes,
+so ``make test`` leaves them out.
 
 The two fixed latencies need the tracker's registers and the slice pins,
 which the sign-off bench may not read, since it sees the top's ports alone

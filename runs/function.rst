@@ -122,6 +122,110 @@ Tests added
   window before and after its wrap, and the six beats of each port must move in
   six consecutive cycles.
 
+Stored-bit faults
+-----------------
+
+The whole sign-off run signoff-1 caught 28 of the 30 mutants of the slice's
+``all`` draw. Both survivors sit in the ECC path, which the bench reached only
+through the register-port injection, with one error in data bits 0 and 1 of
+word 0 of a cell. A real fault can flip any stored bit of any word, and several
+words of one beat can be in error, so we wrote the outcome of such faults into
+the interface specification (section Slices, ECC, and two rows of Requests
+that meet) and made them in the bench.
+
+The behavioural model of ``fakeram_256x128`` now holds a table of armed words
+and masks, and stores every written word that has an armed value with the
+armed bits inverted. It is the model that every sign-off simulation uses for
+the data macros, on the RTL, on both netlists and for the mutants, so the
+faults act the same way in all of them. The bench arms the faults of a cell
+when its link partner sends it, and the reference model expects single errors
+corrected, double errors delivered as read and every word error counted. The
+drops run now adds three steps on every port:
+
+- 64 cells with a single error in every word of both halves, at data bit
+  (n + 8w) mod 64 of word w in cell n, so every word takes each of its 64 data
+  bits once. They go eight at a time, so that at most about 120 errors wait,
+  and both counters must match the model exactly.
+- Four cells with double errors in seven words of each half and two with
+  single and double errors in one beat, again counted exactly.
+- A burst of 32 cells with every word in error, released from one bucket on
+  ports 0 to 2, single errors on ports 0 and 2 and double errors on port 1.
+  The counter must read at least 255 plus the 64 beats and less than the
+  errors, and port 2, which clears its counter after its last beat, must count
+  between 1 and 255 waiting errors after the clear.
+
+The drops run prints the burst counts, the same on the RTL and on both
+netlists::
+
+   stored-fault burst: SLICE_ECC_SINGLE 0 reads 319 of 512 single errors
+   stored-fault burst: SLICE_ECC_DOUBLE 1 reads 319 of 448 double errors
+   stored-fault burst: SLICE_ECC_SINGLE 2 reads 227 after a clearing write
+
+The runs, each at three threads, with their folders under ``build``:
+
+.. code-block:: sh
+
+   make test
+   make tb-case-selftest
+   signoff run signoff/rsq_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out build/slice_mutants
+   signoff run signoff/rsq_top.toml --only lock,design,bench -j 3 --out build/top_bench
+   signoff run signoff/rsq_slice.toml --only gatesim -j 3 --out build/slice_gatesim
+   signoff run signoff/rsq_top.toml --only coverage -j 3 --out build/top_coverage
+
+The gate-level run used copies of signoff-1's synthesized netlist and routed
+database of the slice (the same files by their SHA-256 sums as in that run's
+report), since this work built no layout. At the top the saturation is now
+reached as well. The top's coverage reads 99.6% of lines (1114 of 1118) and
+99.1% of branches (431 of 435) without the exclusion, with the same four
+points left as listed in section Not covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rsq_slice``, signoff-1
+     - ``rsq_slice``, ``build/slice_mutants``
+   * - Mutants, all (bar 85%)
+     - 28 of 30
+     - 30 of 30
+   * - Mutants, control (bar 70%)
+     - 20 of 20
+     - 20 of 20
+   * - Lines (bar 90%)
+     - 100% (453 of 453)
+     - 100% (453 of 453)
+   * - Branches (bar 90%)
+     - 100% (175 of 175), 2 points excluded
+     - 100% (177 of 177)
+   * - Bench runs, sum of run times
+     - 12.4 s
+     - 12.2 s (13.5 s in ``build/top_bench``)
+
+Verdict lines::
+
+   rsq_slice  PASS  bench        15 of 15 items passed, 144 s
+   rsq_slice  PASS  coverage     4 of 4 items passed, 148 s
+   rsq_slice  PASS  mutants      2 of 2 items passed, 277 s
+   rsq_slice  PASS  gatesim      24 of 24 items passed, 286 s
+   rsq_top    PASS  bench        16 of 16 items passed, 56 s
+   rsq_top    PASS  coverage     4 of 4 items passed, 68 s
+
+``make test`` passed its twelve runs and both latency bad cases, with the drops
+run at 1.2 s. ``make tb-case-selftest`` builds the bench on a patched copy of
+the RTL for each bad case, and the drops run rejected both::
+
+   bench_ecc_backlog_bit              PASS, rejected: BENCH ERROR at 19998000 ps: SLICE_ECC_DOUBLE 0 after beats with seven double errors (0x29) reads 0x0000001d, expected 0x00000045 under mask 0xffffffff
+   bench_ecc_bit_uncorrected          PASS, rejected: BENCH ERROR at 19092000 ps: port 0: link 2 cell 485 data differs from what was sent
+
+The first double errors included word 1, and the bench then failed with cells
+"not outstanding": a double error leaves the signature word as read, and the
+model finds a delivered cell by that word. Double errors now leave word 1
+alone, so a double error in the signature word is not tested. Nor are errors in
+check bits, because the check macro's word cannot be armed by its value. The
+bench also relies on the payload words of one cell being different from those
+of every other cell in flight, which the hash of link, serial number and index
+makes true in practice but does not guarantee.
+
 Survivors
 ---------
 
@@ -163,7 +267,9 @@ only while the slice is full, when no cell is appended. Survivor 94 leaves
 ``load_wait`` as it was when a safe-time load starts. It is nonzero only after
 an aborted load, and then delays the load by two cycles.
 
-Slice, draw ``all``.
+Slice, draw ``all``. None are left. The whole sign-off run signoff-1 had two,
+which the stored-bit faults of the drops run now catch (section Stored-bit
+faults):
 
 - 5: the correction of one data bit other than bit 0 of word 0 stuck off.
   Error injection reaches data bits 0 and 1 of word 0 only.
@@ -177,11 +283,12 @@ a scratch configuration, and the proof limit stayed at 20 s of CPU time.
 Not covered
 -----------
 
-Two points cannot be reached, and each has an exclusion at both levels with
-its reason: the ``behind`` arm of the bucket search (R is never past the local
-safe time outside a flush) and the saturation of the ECC backlog (injection
-brings one error of a kind per beat). The top still leaves four points
-uncovered:
+One point cannot be reached, and it has an exclusion at both levels with its
+reason: the ``behind`` arm of the bucket search (R is never past the local
+safe time outside a flush). The saturation of the ECC backlog had one too,
+while injection brought one error of a kind per beat. The drops run now fills
+the backlog, so that exclusion is gone at both levels and in the ECO
+revision's configuration. The top still leaves four points uncovered:
 
 - the saturation of the top drop counters in ``rsq_regs``, which takes 2^32
   drops;
@@ -196,6 +303,12 @@ uncovered:
 What was not run
 ----------------
 
-Gate-level simulation was not run, nor any check after ``bench`` at either
-level apart from the two above. ``make test`` builds the same bench with
-Verilator and passes all eleven runs.
+Gate-level simulation was not run in the first round, nor any check after
+``bench`` at either level apart from the two above. ``make test`` builds the
+same bench with Verilator and passes all eleven runs.
+
+With the stored-bit faults, the slice's gate-level simulation ran on
+signoff-1's netlists, but the top's did not, and no check after ``bench`` ran
+at either level apart from those listed in section Stored-bit faults. The ECO
+revision's sign-off was not run again, although its bench carries the same
+drops run and its configuration lost the same exclusion.

@@ -23,6 +23,19 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - stored-faults
+     - bench
+     - RTL of commit 75adf65, bench of this record
+     - bench, coverage and mutants of both levels, gate-level simulation of
+       signoff-1's slice netlists
+     -
+     -
+     -
+     -
+     -
+     - slice mutants 30 of 30 (28 before) and branches 177 of 177, top
+       branches 431 of 435
+     - Mutants and coverage
    * - ir-5
      - ``rsq_top``
      - route-5's routed top, with the grid and bump sources committed now
