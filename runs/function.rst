@@ -171,13 +171,16 @@ The runs, each at three threads, with their folders under ``build``:
    signoff run signoff/rsq_top.toml --only lock,design,bench -j 3 --out build/top_bench
    signoff run signoff/rsq_slice.toml --only gatesim -j 3 --out build/slice_gatesim
    signoff run signoff/rsq_top.toml --only coverage -j 3 --out build/top_coverage
+   signoff run signoff/rsq_top.toml --only mutants -j 3 --out build/top_mutants
 
 The gate-level run used copies of signoff-1's synthesized netlist and routed
 database of the slice (the same files by their SHA-256 sums as in that run's
 report), since this work built no layout. At the top the saturation is now
 reached as well. The top's coverage reads 99.6% of lines (1114 of 1118) and
 99.1% of branches (431 of 435) without the exclusion, with the same four
-points left as listed in section Not covered.
+points left as listed in section Not covered. The top's mutants are unchanged,
+24 of 30 in the ``all`` draw and 17 of 20 in ``control``, with the same
+survivors as below, none of them in the ECC path.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +212,8 @@ Verdict lines::
    rsq_slice  PASS  gatesim      24 of 24 items passed, 286 s
    rsq_top    PASS  bench        16 of 16 items passed, 56 s
    rsq_top    PASS  coverage     4 of 4 items passed, 68 s
+   rsq_top    OPEN  mutants      2 of 3 items passed, 973 s
+                    fail all: 80 % (at least 85), 24 of 30 caught
 
 ``make test`` passed its twelve runs and both latency bad cases, with the drops
 run at 1.2 s. ``make tb-case-selftest`` builds the bench on a patched copy of
@@ -310,5 +315,6 @@ same bench with Verilator and passes all eleven runs.
 With the stored-bit faults, the slice's gate-level simulation ran on
 signoff-1's netlists, but the top's did not, and no check after ``bench`` ran
 at either level apart from those listed in section Stored-bit faults. The ECO
-revision's sign-off was not run again, although its bench carries the same
-drops run and its configuration lost the same exclusion.
+revision's bench carries the same drops run, and ``make test-eco`` passes its
+thirteen runs on the patched sources. Its sign-off was not run again, although
+its configuration lost the same exclusion.
