@@ -23,6 +23,19 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - stored-faults
+     - bench
+     - RTL of commit 75adf65, bench of this record
+     - bench, coverage and mutants of both levels, gate-level simulation of
+       signoff-1's slice netlists
+     -
+     -
+     -
+     -
+     -
+     - slice mutants 30 of 30 (28 before) and branches 177 of 177, top
+       branches 431 of 435
+     - Mutants and coverage
    * - handoff-1
      - ``rsq_slice``, both revisions
      - the slice routed by signoff-1 (commit 1eb4a2e, frozen RTL) and its
