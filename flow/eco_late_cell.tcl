@@ -23,6 +23,9 @@ set insts_by_name [dict create]
 foreach inst [$block getInsts] {
   dict set insts_by_name [plain_name [$inst getName]] $inst
 }
+# Every filler goes, and the final stage fills the rows again once the
+# changed nets are routed, as it does for the base.
+remove_fillers
 global_route -start_incremental
 
 # SPARES
@@ -214,6 +217,7 @@ foreach line $lines {
       error "[$inst getName] ([[$inst getMaster] getName]) has no pin $pin for $name"
     }
     if {[$iterm getNet] ne "NULL"} {
+      touch [$iterm getNet]
       $iterm disconnect
     }
     set net [reference_net $reference]
@@ -303,44 +307,7 @@ foreach net [$block getNets] {
 }
 
 # PLACEMENT
-# Fillers are taken out of a window round the free sites until it holds twice
-# the new cells' area, and the new cells are legalized into it with every
-# other cell locked.
-set needed 0
-foreach inst $new_cells {
-  set master [$inst getMaster]
-  set needed [expr {$needed + 2.0 * [$master getWidth] * [$master getHeight]}]
-}
-set margin 0
-set step [dbu 1.08]
-while {1} {
-  set window [list [expr {$free_x0 - $margin}] [expr {$free_y0 - $margin}] [expr {$free_x1 + $margin}] [expr {$free_y1 + $margin}]]
-  lassign $window x0 y0 x1 y1
-  set area [expr {double($free_x1 - $free_x0) * ($free_y1 - $free_y0)}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} {
-      set box [$inst getBBox]
-      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-        set area [expr {$area + double([$box getDX]) * [$box getDY]}]
-      }
-    }
-  }
-  if {$area >= $needed || $margin > [dbu 20]} {
-    break
-  }
-  set margin [expr {$margin + $step}]
-}
-set fillers_removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
-    set box [$inst getBBox]
-    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      odb::dbInst_destroy $inst
-      incr fillers_removed
-    }
-  }
-}
-
+# New cells are legalized at the free sites with every other cell locked.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
@@ -352,9 +319,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-global_connect
-check_supplies
 check_placement -verbose
 
 # GUIDES
@@ -375,26 +339,29 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
-
-# DETAILED ROUTE
-detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 8
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the ECO"
+# The routed wires fill the global router's grid, so overflow is left to the
+# detailed router, as in the base's own ECO.
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $out/reports/eco_congestion.rpt
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
 }
-global_connect
-check_supplies
+if {[llength $unguided] > 0} {
+  error "[llength $unguided] nets have no guides after the incremental global route, first [lindex $unguided 0]"
+}
 
 # COUNTS
 # Counted against the routed base, fillers apart.
 set added 0
 set moved 0
 set resized 0
-set fillers_after 0
 set present [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} {
-    incr fillers_after
     continue
   }
   set name [$inst getName]
@@ -423,8 +390,6 @@ puts $report [format "patch cells %d: %d matched to database gates, %d spares re
   [expr {$matched + [llength $reused] + [llength $new_cells]}] $matched [llength $reused] [llength $new_cells]]
 puts $report [format "registers rewired %d" $registers]
 puts $report [format "cells added %d, removed %d, moved %d, resized %d (fillers apart)" $added $gone $moved $resized]
-puts $report [format "fillers taken out %d in a window of %.2f x %.2f um, fillers now %d" $fillers_removed \
-  [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]] $fillers_after]
 puts $report [format "nets routed again %d" [dict size $touched]]
 puts $report "removed:"
 foreach entry $removed {
@@ -432,18 +397,4 @@ foreach entry $removed {
 }
 close $report
 
-# NAMES
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-  }
-}
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
-
-# REPORTS
-read_routed_parasitics $out/final.spef {ss ff}
-remeasure_port_budgets
-report_timing_summary eco
-stage_summary eco $out/reports/eco_timing_summary.txt
+write_stage 5_eco_guides

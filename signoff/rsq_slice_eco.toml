@@ -38,52 +38,46 @@ load_ff = 10
 
 [[timing.port]]
 name = "cell_*"
-input_ns = [0.0, 0.300]
+input_ns = [0.025, 0.500]
 
 [[timing.port]]
 name = "safe_*"
-input_ns = [0.0, 0.300]
+input_ns = [0.025, 0.500]
 
 [[timing.port]]
 name = "rbus_*"
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.025, 0.500]
+output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name = "flushing"
-output_ns = [0.0, 0.300]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "release_time*"
-output_ns = [0.0, 0.300]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 0.300]
+input_ns = [0.025, 0.500]
 
 [[timing.port]]
 name = "egr_*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = "egr_*"
 modes = ["shift"]
-input_ns = [0.0, 4.060]
-output_ns = [0.0, 4.060]
+input_ns = [0.0, 4.090]
+output_ns = [0.0, 4.090]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.950]
-output_ns = [0.0, 0.950]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 4.480]
-output_ns = [0.0, 4.480]
+modes = ["func", "shift"]
+input_ns = [0.025, 0.600]
+output_ns = [0.0, 0.600]
 
 # MACROS
 [[macro]]
