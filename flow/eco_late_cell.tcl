@@ -1,5 +1,4 @@
 source [file dirname [info script]]/route_common.tcl
-source $flow_dir/parasitics.tcl
 source $flow_dir/scan.tcl
 
 load_design_corners $::env(ECO_BASE_ODB) {SS FF}
