@@ -85,8 +85,19 @@ foreach lib $cell_view_libs {
 foreach lib [macro_libs $macro_masters] {
   read_liberty -lib -overwrite $lib
 }
+# A routed netlist also holds tap and filler cells, which have neither logic
+# nor a Liberty view. They are read as empty boxes and deleted.
+set physical [open $out/physical_cells.v w]
+foreach tag {L R SL} {
+  foreach cell {TAPCELL FILLER FILLERxp5} {
+    puts $physical "(* blackbox *) module ${cell}_ASAP7_75t_$tag (); endmodule"
+  }
+}
+close $physical
+read_verilog -lib $out/physical_cells.v
 read_verilog -defer $::env(NETLIST)
 hierarchy -check -top $design
+delete t:TAPCELL_* t:FILLER*
 techmap -map $out/cut_points.v
 flatten
 opt_clean
