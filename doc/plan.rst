@@ -1180,6 +1180,19 @@ targets ``make test-eco``, ``make test-eco-on-base``, ``make eco-delta``,
 ``make eco-patch`` writes the patch again from the branch ``eco-late-cell``,
 which is the base with the patch committed on it.
 
+The layout ECO patches the cones of the module's registers from the patched
+synthesis into the routed base slice, on matching database gates, the spares
+and the free sites, and routes only the nets that it changed, with the base's
+own ECO route and final stages (``make eco-layout-views``). Its sign-off
+configuration includes the slice's limits, starts its ``[frozen]`` table
+from the base's routed database and keeps ports, pins, pin order, outline
+and clock tree, with goals of 150 cells added and 400 moved.
+``make eco-layout-equiv`` proves the routed ECO netlist against the patched
+RTL and ``make eco-layout-equiv-base`` shows it differs from the base RTL.
+``make signoff`` runs the layout after the slice's own checks, then these
+proofs, the sign-off run and the scan shift check. The results are in the
+run record Late-cell layout ECO.
+
 Measured figures
 ----------------
 

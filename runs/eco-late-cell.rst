@@ -168,4 +168,5 @@ Open and unchecked
   If the bench changes first, the branch ``eco-late-cell`` is rebased and
   ``make eco-patch`` writes the patch again, since ``make eco-src`` takes no
   fuzz.
-- There is no sign-off configuration for the ECO variant yet.
+- The layout, its timing and its sign-off are in the run record Late-cell
+  layout ECO.

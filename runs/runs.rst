@@ -23,6 +23,19 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - eco-2
+     - ``rsq_slice``
+     - the late-cell patch on the routed base slice of the ``make signoff``
+       run of commit 1eb4a2e, flow of commit 796c62f; 4 threads
+     - layout ECO to GDS and views, whole sign-off run (SIGNOFF FAIL on
+       hold, port skew and one undecided ECC register, all listed)
+     - +24.5 sign-off (+23.0 in the base)
+     - 0
+     - -3.0 ps sign-off at FF, 5 endpoints (-2.7 ps, 4 in the base)
+     - not reported; 0 router violations after 12 iterations
+     - 0 router markers, DRC passes on the sampled windows
+     - 82 added, 2 removed, 0 moved; 6,228.4 um2 of cells
+     - Late-cell layout ECO
    * - workload
      - bench
      - RTL of commit b7e61e8, bench of this record

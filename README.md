@@ -139,7 +139,12 @@ Closed:
 The late-cell ECO is specified, patched and tested at RTL level (run
 record Late-cell ECO): its bench passes on the patched RTL and its run `late`
 fails on the base, and its synthesized netlist is proved equal to the patched
-RTL. Its layout, timing and sign-off are not done.
+RTL. Its layout ECO on the routed base slice (run eco-2, run record Late-cell
+layout ECO) adds 82 cells and moves none, and the routed ECO slice is proved
+equal to the patched RTL. Its whole sign-off run says SIGNOFF FAIL on the
+base slice's own hold (-3.0 ps) and port skew (65.3 ps) misses and on one
+undecided ECC register outside the ECO, all three listed. The top has not
+been built with the ECO slice.
 
 Open (each failing check in `signoff/pending` with its figure):
 - the top's size, 61,783 logic cells against the bar of 57,000;
