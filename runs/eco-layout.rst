@@ -218,7 +218,15 @@ netlist keeps the base synthesis's XOR tree for it, and ``files.synth``, the
 patched RTL synthesized again, maps it differently. It stayed undecided at
 the check's 50,000 conflicts with ``patience = 4`` as well. The three misses
 stand in ``signoff/pending`` with their figures, the equivalence one as a
-tool limit with ``make eco-layout-equiv`` standing in.
+tool limit with ``make eco-layout-equiv`` standing in. A second whole run
+with those rows (``-j 4``, output in ``build/signoff_runs/whole2``, 30
+minutes) gives the same figures, and its record check passes against the
+first:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rsq_slice_eco (not signed off): 27 passed; open: equiv, slack, clocks; not applicable:
+   antenna, rebuilt, levels, faults
 
 ``make scan-shift`` on the ECO slice's final database:
 

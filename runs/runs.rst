@@ -27,7 +27,7 @@ the command's record check holds later whole runs to it.
      - ``rsq_slice``
      - the late-cell patch on the routed base slice of the ``make signoff``
        run of commit 1eb4a2e, flow of commit 796c62f; 4 threads
-     - layout ECO to GDS and views, whole sign-off run (SIGNOFF FAIL on
+     - layout ECO to GDS and views, whole sign-off run (SIGNOFF OPEN on
        hold, port skew and one undecided ECC register, all listed)
      - +24.5 sign-off (+23.0 in the base)
      - 0

@@ -95,7 +95,7 @@ commit a98c40e, output in `build/signoff/rsq_top`, figures in `runs/signoff.csv`
 | Top of route-6, placement to detailed route (flow's estimates, fitted wires) | no negative slack | placed +30.6 ps at 63.5% utilization; after the tree and its repair -33.3 ps (TNS -138.3 ps), hold +14.5 ps, 17,623 hold buffers; after global route (0 overflow, 21.8% usage) and its repair -63.9 ps (TNS -336.4 ps), hold -52.6 ps (TNS -8,821 ps); routed with 0 violations (96 minutes on 12 threads): setup -106.8 ps (TNS -1,348 ps; worst `egr3_ready` into slice 3), hold -64.8 ps (TNS -14,332 ps), 69 pins over the slew limit, worst 557.9 ps | route-6 (RTL of commit 2cfb3a8), flow's SPEF | open |
 | Top clock-path slew | 320 ps (SDC), 60 ps (sign-off's clock bar) | 62.3 ps worst (SS), 0 tree pins over the SDC's limit, on the flow's SPEF; sign-off's own extraction reads 120.1 ps at TT on 13 `reg_clk` flop pins, where this check read at most 18.7 ps: until commit e94dfdc it timed the routed tree on its pin loads alone, without reading its extraction back | `make clock-report`, route-3; whole sign-off run | open |
 | Top floorplan check (macros, orientation, channels, pin sides and heights, layers, chains) | every item | 25 of 25 on route-6's placed top, with the 32 scan stage flops counted apart; route-3's final database failed `bus_heights` (the first pin of each fabric bus reached 0.024 um above its FIFO group), which the floorplan script fixed | `make check-floorplan-top` on route-6's placed database | met on the placed top; a final database to judge |
-| Late-cell layout ECO, cells added and moved | at most 150 and 400 | 82 added, 0 moved, 2 removed; routed ECO slice equal to the patched RTL; its whole sign-off run fails on the base slice's hold and port skew misses and one undecided ECC register, all listed | eco-2 (run record Late-cell layout ECO) | goals met; sign-off open |
+| Late-cell layout ECO, cells added and moved | at most 150 and 400 | 82 added, 0 moved, 2 removed; routed ECO slice equal to the patched RTL; its whole sign-off run is OPEN on the base slice's hold and port skew misses and one undecided ECC register, all listed | eco-2 (run record Late-cell layout ECO) | goals met; sign-off open |
 | Slice hold buffers | reported | 2,849 (2,728 in route-1) | route-5 | reported |
 | Slice clock insertion, SS/TT/FF | reported | 500.7 / 371.1 / 303.8 ps with the routed wires read back (361.6 / 268.1 / 214.9 ps as the report stood before commit e94dfdc, which timed the tree on its pin loads) | `make clock-report`, route-5, report of commit e94dfdc | reported |
 | Slice clock skew over the flops, SS/TT/FF | reported | 146.6 / 103.5 / 85.2 ps (191.0 / 142.4 / 114.9 ps before commit e94dfdc) | `make clock-report`, route-5, report of commit e94dfdc | reported |
@@ -142,7 +142,7 @@ record Late-cell ECO): its bench passes on the patched RTL and its run `late`
 fails on the base, and its synthesized netlist is proved equal to the patched
 RTL. Its layout ECO on the routed base slice (run eco-2, run record Late-cell
 layout ECO) adds 82 cells and moves none, and the routed ECO slice is proved
-equal to the patched RTL. Its whole sign-off run says SIGNOFF FAIL on the
+equal to the patched RTL. Its whole sign-off run says SIGNOFF OPEN, on the
 base slice's own hold (-3.0 ps) and port skew (65.3 ps) misses and on one
 undecided ECC register outside the ECO, all three listed. The top has not
 been built with the ECO slice.
