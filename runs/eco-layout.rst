@@ -32,7 +32,7 @@ Run eco-2
 
 The start is the routed base slice of the ``make signoff`` run of commit
 1eb4a2e (``final.odb``, its SPEF, GDS, views and synthesized netlist, copied
-into this build folder). The flow is that of commit 796c62f, on 4 threads.
+into the ECO run's own build folder). The flow is that of commit 796c62f, on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +130,9 @@ Timing
      - 517,350 um
      - 519,033 um
 
-The select module's nine register inputs, timed on the flow's extraction
-with one corner a session (``func`` mode):
+The select module's nine register inputs, timed on each final database
+with its flow extraction, one corner a session, in ``func`` mode. These
+sessions were run by hand and are not a make target:
 
 .. list-table::
    :header-rows: 1
