@@ -1227,7 +1227,9 @@ Sign-off runs it at both levels (the slice where it stands in the top), and
      - Link enables, a credit breach, framing errors, the register map
      -
    * - ``drops``
-     - The timestamp wrap, late, window and full drops, ECC injection
+     - The timestamp wrap, late, window and full drops, ECC injection, single
+       errors at every stored data bit of every word, beats with seven or
+       eight errors of a kind, and bursts that fill the error wait
      -
    * - ``burst``
      - Bursts to one port, the review cases DR-01, DR-02, DR-10 and DR-11,
@@ -1237,6 +1239,29 @@ Sign-off runs it at both levels (the slice where it stands in the top), and
      - Each reset alone, both together, at their minimum lengths, in each
        cycle of a transfer, and restarts at new fabric times
      -
+
+Stored-bit faults are made in the behavioural model of ``fakeram_256x128``,
+which stands in for the data macros in every simulation of the bench: the RTL,
+the synthesized and routed netlists, and the mutants. The bench arms a fault
+when a link partner sends the cell, by the value of a payload word and a mask,
+in the table of the model's package ``fakeram_fault_pkg``. Every word written
+with an armed value is then stored with the armed bits inverted. The bench
+cannot name a macro or a slot, but every payload word is a hash of its link,
+serial number and index, so in practice the value names one word of one cell.
+Note that the second half repeats the signature word of the first, so the two
+share their faults and both count. Synthesis reads the model without the table.
+
+Some stored faults are out of reach:
+
+- Double errors leave the signature word alone, because the model finds a
+  delivered cell by it.
+- Check bits are never faulted, since a check word cannot be named by value.
+
+``make tb-case-selftest`` builds the bench on a copy of the RTL for each bad
+case ``tests/cases/bench_*.patch``, and the run that the case names must fail
+with its message. The cases turn off the correction of data bit 37 of word 5
+and lose bit 2 of the double-error wait. Each takes a build of a few minutes,
+so ``make test`` leaves them out.
 
 The two fixed latencies need the tracker's registers and the slice pins,
 which the sign-off bench may not read, since it sees the top's ports alone
@@ -1291,6 +1316,19 @@ targets ``make test-eco``, ``make test-eco-on-base``, ``make eco-delta``,
 ``make eco-timing``, ``make eco-equiv`` and ``make eco-equiv-selftest``.
 ``make eco-patch`` writes the patch again from the branch ``eco-late-cell``,
 which is the base with the patch committed on it.
+
+The layout ECO patches the cones of the module's registers from the patched
+synthesis into the routed base slice, on matching database gates, the spares
+and the free sites, and routes only the nets that it changed, with the base's
+own ECO route and final stages (``make eco-layout-views``). Its sign-off
+configuration includes the slice's limits, starts its ``[frozen]`` table
+from the base's routed database and keeps ports, pins, pin order, outline
+and clock tree, with goals of 150 cells added and 400 moved.
+``make eco-layout-equiv`` proves the routed ECO netlist against the patched
+RTL and ``make eco-layout-equiv-base`` shows it differs from the base RTL.
+``make signoff`` runs the layout after the slice's own checks, then these
+proofs, the sign-off run and the scan shift check. The results are in the
+run record Late-cell layout ECO.
 
 Measured figures
 ----------------

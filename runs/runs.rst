@@ -50,6 +50,58 @@ the command's record check holds later whole runs to it.
      - not run
      - 54.6% utilization
      - Clock distribution
+   * - eco-2
+     - ``rsq_slice``
+     - the late-cell patch on the routed base slice of the ``make signoff``
+       run of commit 1eb4a2e, flow of commit 796c62f; 4 threads
+     - layout ECO to GDS and views, whole sign-off run (SIGNOFF OPEN on
+       hold, port skew and one undecided ECC register, all listed)
+     - +24.5 sign-off (+23.0 in the base)
+     - 0
+     - -3.0 ps sign-off at FF, 5 endpoints (-2.7 ps, 4 in the base)
+     - not reported; 0 router violations after 12 iterations
+     - 0 router markers, DRC passes on the sampled windows
+     - 82 added, 2 removed, 0 moved; 6,228.4 um2 of cells
+     - Late-cell layout ECO
+   * - stored-faults
+     - bench
+     - RTL of commit 75adf65, bench of this record
+     - bench, coverage and mutants of both levels, gate-level simulation of
+       signoff-1's slice netlists
+     -
+     -
+     -
+     -
+     -
+     - slice mutants 30 of 30 (28 before) and branches 177 of 177, top
+       branches 431 of 435
+     - Mutants and coverage
+   * - handoff-1
+     - ``rsq_slice``, both revisions
+     - the slice routed by signoff-1 (commit 1eb4a2e, frozen RTL) and its
+       layout ECO; ``make handoff`` of commits cac2122 and 18c0dbe,
+       2 threads
+     - hand-off of the base slice (14 files, 390.7 MB, 2 min 9 s) and the
+       ECO slice (392.2 MB); both tops not built, none routed
+     - +23.0 base, +24.5 ECO, read back from the handed files
+     - 0
+     - -2.7 ps base, -3.0 ps ECO at FF, read back; 1,708 hold buffers
+     -
+     -
+     - 37,248 and 37,328 instances in the logical netlists
+     - Hand-off
+   * - signoff-1
+     - both
+     - RTL and flow of commit 1eb4a2e, from an empty build folder
+     - whole ``make signoff``: slice to GDS and sign-off, top stopped at its
+       tree stage (a missing setting)
+     - +23.0 (slice, sign-off)
+     - 0 (slice)
+     - -2.7 ps at FF on 4 endpoints (slice, sign-off)
+     - 0 (slice and top global route)
+     - 0 (slice)
+     - slice 31,693 synthesized, 54.9% placed; top 63.6% placed
+     - Signoff-1
    * - ir-5
      - ``rsq_top``
      - route-5's routed top, with the grid and bump sources committed now
