@@ -90,6 +90,33 @@ the command's record check holds later whole runs to it.
      -
      - 37,248 and 37,328 instances in the logical netlists
      - Hand-off
+   * - signoff-3
+     - both
+     - RTL and flow of commit c32affe; signoff-2's build folder, whose stages
+       with unchanged inputs were kept
+     - whole ``make signoff``: slice from its routed ECO on, to SIGNOFF PASS;
+       top stopped by hand in global route (20,763 hold buffers after its
+       tree)
+     - +19.3 (slice, sign-off)
+     - 0 (slice)
+     - +9.0 ps at FF (slice, sign-off); 1,709 hold buffers in the slice
+     - 0 (slice)
+     - 0 (slice)
+     - slice 31,693 synthesized, 100 cells added by its routed ECO
+     - Sign-off time
+   * - signoff-2
+     - both
+     - RTL and flow of commit 473bd2a (pending list and record of bbfee32),
+       from an empty build folder
+     - whole ``make signoff``: stopped in the slice's routed ECO (DRT-1231,
+       a pin name that the retry could not look up)
+     - +19.3 (slice, after its routed ECO's repair)
+     - 0
+     - -8.6 ps before the slice's routed ECO, +10.1 ps after its repair
+     - 0 (slice)
+     -
+     - top placed at 63.6%
+     - Sign-off time
    * - signoff-1
      - both
      - RTL and flow of commit 1eb4a2e, from an empty build folder
