@@ -7,9 +7,14 @@ to ``u_slice3`` at the south). We hand over both levels, since the slice is
 a partition with views of its own, and we hand over two revisions: the base
 and the late-cell ECO.
 
-**The design is not signed off.** The views come from the best routed
-databases that we have, and every miss that is still open is listed at the
-end of these notes with its figure and the run that measured it.
+**The design is not signed off.** The slice of the base revision is: its
+whole sign-off run in run signoff-3 says SIGNOFF PASS. The views come from
+the best routed databases that we have, and every miss that is still open
+is listed at the end of these notes with its figure and the run that
+measured it. The last hand-off (run handoff-2) built both slices from
+signoff-3's base slice and its layout ECO (run eco-3). Figures below that
+name handoff-1 come from the earlier hand-off of signoff-1's slice, whose
+pins, outline and chain lengths are the same.
 
 Hand-off views
 --------------
@@ -258,8 +263,8 @@ needs its own drop analysis.
 The 2% static drop is shared out: 0.5% within a slice and 1.5% at the top,
 since the drops of the two levels add. With these sources sign-off read
 1.20% on ``VDD`` and 1.35% on ``VSS`` at route-5's top (run ir-5, run record
-Static drop by sign-off), and 0.46% and 0.42% in the base slice handed over
-here (run signoff-1), 1.66% and 1.77% together.
+Static drop by sign-off), and 0.19% and 0.18% in the base slice of run
+signoff-3 (0.46% and 0.42% in signoff-1's), 1.39% and 1.53% together.
 
 Clocks at the slice pins
 ------------------------
@@ -289,10 +294,10 @@ section Clock distribution). The slice's clock pin loads 21.8 fF.
      - route-5
    * - Slice insertion at the latest register, and the flops' spread
        (``make clock-report``)
-     - 437.0, 102.1 ps
+     - 411.5, 87.8 ps (437.0, 102.1 ps in signoff-1)
      -
      -
-     - signoff-1
+     - signoff-3
    * - The same in route-5's slice
      - 500.7, 146.6 ps
      -
@@ -480,10 +485,10 @@ chain table came out with the same sha256 as the base's. Its read-back gave
 Open misses
 -----------
 
-Each miss is given with the run that measured it. The slice's figures are
-those of signoff-1, whose slice is the base slice handed over in run
-handoff-1, and whose slew and clock slew, missed in route-5, now pass. The
-last whole sign-off run of the top is route-3's.
+Each miss is given with the run that measured it. The slice of run
+signoff-3 says SIGNOFF PASS in its whole sign-off run, and its hold and
+port-skew misses of signoff-1 are closed. The last whole sign-off run of
+the top is route-3's.
 
 .. list-table::
    :header-rows: 1
@@ -492,19 +497,11 @@ last whole sign-off run of the top is route-3's.
      - Figure
      - Limit
      - Run
-   * - Slice hold
-     - -2.7 ps at FF in both modes, 4 of 17,851 endpoints: two write-data
-       pins of a payload macro, a free-map and a successor bit
-     - no negative slack
-     - signoff-1
-   * - Slice port skew
-     - 65.2 ps at SS, 13 of 1,128 port registers over
-     - 58.8 ps
-     - signoff-1
    * - Top levels
-     - no sign-off run of the slice says PASS
+     - no top built with the signed-off slice of signoff-3 has been signed
+       off
      - PASS
-     - signoff-1
+     - route-3
    * - Top mutants
      - 24 of 30 caught, listed as a fault of the command: three proofs stop
        at its time limit
@@ -551,10 +548,11 @@ last whole sign-off run of the top is route-3's.
      - setup -510.7 ps (``cell_data`` into slice 0), hold -102.5 ps
      - no negative slack
      - budgets-6 (run record Slice budgets)
-   * - ECO slice hold, flow's final report
-     - -3.0 ps at FF (TNS -6.9 ps); no sign-off run read
-     - no negative slack
-     - handoff-1, ECO slice
+   * - ECO slice equivalence in sign-off
+     - one ECC check bit outside the ECO undecided at the check's limit;
+       ``make eco-layout-equiv`` proves all 18,509 outputs equal
+     - proved
+     - eco-3
    * - Hand-off of the top, both revisions
      - not built: no routed top exists for the present flow
      - built

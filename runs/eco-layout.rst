@@ -252,3 +252,60 @@ Open and unchecked
   sign-off takes twelve. ``make test-eco`` runs all thirteen (13 pass), and
   ``make test-eco-on-base`` fails ``late`` alone, as it must.
 - The top has not been built or signed off with the ECO slice's views.
+
+Eco-3, on the closed base
+-------------------------
+
+The same scripts on the base slice of signoff-3, whose own sign-off run says
+SIGNOFF PASS (build folder of its own, commit 36b512a, whose slice and ECO
+scripts are those of c32affe; 4 threads).
+
+.. code-block:: text
+
+   patch cells 138: 45 matched to database gates, 11 spares reused, 82 new cells
+   registers rewired 10
+   cells added 82, removed 2, moved 0, resized 0 (fillers apart)
+   nets routed again 142
+   after: setup 19.1 ps, hold 9.3 ps, 0 endpoints below zero hold slack, 0 slew violations
+   eco equiv: PASS, all 18509 outputs equal
+   equiv-base-rtl: rejected on 9 outputs of the select module
+   SCAN SHIFT PASS rsq_slice: 4 chains of 2064 or 2065 flops (35.3 s)
+   SIGNOFF OPEN rsq_slice_eco (not signed off): 29 passed; open: equiv; not applicable: antenna,
+   rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-2 (base of signoff-1)
+     - eco-3 (base of signoff-3)
+   * - cells added, moved
+     - 82, 0
+     - 82, 0
+   * - setup at SS, sign-off
+     - +24.5 ps
+     - +19.1 ps
+   * - hold at FF, sign-off
+     - -3.0 ps on 5 endpoints
+     - +9.3 ps
+   * - port skew
+     - 65.3 ps
+     - passes
+   * - ECO route
+     - 2,565 s, 20.1 GB
+     - 2,754 s, 20.2 GB
+   * - verdict
+     - SIGNOFF OPEN: equiv, slack, clocks
+     - SIGNOFF OPEN: equiv alone (the ECC check bit, as in eco-2)
+
+Every other check passes, among them frozen (5 of 5 items), goals (82 cells
+added against 150, none moved against 400), slack, clocks, DRC, LVS, drop,
+gate-level simulation and mutants. The one open item is the undecided ECC
+check bit of eco-2, a limit of the check, listed in ``signoff/pending``
+with ``make eco-layout-equiv`` standing in.
+
+The hand-off of both slices (run handoff-2) from this build (``make handoff``, 2 threads)
+wrote 367 MB for the base slice and 368 MB for the ECO slice, 16 files each,
+read back at +19.3 and +19.1 ps of setup at SS and +9.0 and +9.3 ps of hold
+at FF. The target failed, as it must, on the two tops, for which no routed
+database exists.

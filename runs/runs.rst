@@ -23,6 +23,31 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - eco-3
+     - ``rsq_slice``
+     - the late-cell patch on the routed base slice of signoff-3, commit
+       36b512a; 4 threads
+     - layout ECO to GDS and views, equivalence, scan shift, whole sign-off
+       run (SIGNOFF OPEN on equiv alone, listed as a limit of the check)
+     - +19.1 sign-off
+     - 0
+     - +9.3 ps sign-off at FF
+     - 0 router violations
+     - DRC passes on the sampled windows
+     - 82 added, 2 removed, 0 moved
+     - Late-cell layout ECO
+   * - handoff-2
+     - ``rsq_slice``, both revisions
+     - signoff-3's base slice and eco-3's ECO slice, commit 36b512a,
+       2 threads
+     - hand-off of both slices (367 and 368 MB); both tops not built
+     - +19.3 base, +19.1 ECO, read back
+     - 0
+     - +9.0 ps base, +9.3 ps ECO at FF, read back
+     -
+     -
+     -
+     - Late-cell layout ECO
    * - clock-2
      - ``rsq_top``
      - the placed top of the whole run of commit 1eb4a2e, tree stage with the
