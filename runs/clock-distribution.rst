@@ -381,3 +381,25 @@ What is left open
 - The slice's tree was not run again here. Its figures are clock-1's on
   route-5's placement, and the port registers' count is from the whole run
   of commit 1eb4a2e.
+
+Route-7
+-------
+
+Clock-2's top after global route (``5_grt.odb``) was taken into detailed
+routing on 8 threads, in a build folder of its own, with the flow of commit
+4215829 and the routed slice views and GDS of the whole run of commit
+1eb4a2e. The router's first passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 60567.   (pass 0, 25 min, 22.9 GB peak)
+   [INFO DRT-0199]   Number of violations = 16991.   (pass 1, 26 min, 23.9 GB peak)
+   [INFO DRT-0199]   Number of violations = 14841.   (pass 2, 14 min)
+   [INFO DRT-0199]   Number of violations = 1766.    (pass 3, 8 min)
+   [INFO DRT-0199]   Number of violations = 120.     (pass 15, 1 to 3 min a pass since pass 5)
+
+The route had not ended when these notes were written (pass 16 running, 1 h
+35 min in), so neither the routed ECO, the final stage nor any sign-off
+check has been run on this tree. From pass 5 on, the count fell by a few a
+pass. Route-6's top, on the earlier tree and machine, routed to 0
+violations in 96 minutes on 12 threads.

@@ -23,6 +23,17 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - route-7
+     - ``rsq_top``
+     - clock-2's globally routed top, flow of commit 4215829; 8 threads
+     - detailed route, not ended (120 violations after pass 15)
+     -
+     -
+     -
+     - 0 (clock-2)
+     - 120 router violations, still routing
+     -
+     - Clock distribution
    * - eco-3
      - ``rsq_slice``
      - the late-cell patch on the routed base slice of signoff-3, commit

@@ -24,8 +24,8 @@ started from an empty build folder and stopped in the slice's routed ECO.
 The top has not been signed off since route-3. Its flow in signoff-3, on the
 tree of the flow before the clock spine (20,763 hold buffers after the
 tree), was stopped in global route, and the top on the clock spine (run
-record Clock distribution) was routed instead as run route-7, whose
-sign-off run has not been made. The ECO revision's slice (run eco-3, on
+record Clock distribution) was taken into detailed routing instead as run
+route-7, which had not ended when this was written. The ECO revision's slice (run eco-3, on
 signoff-3's base slice) adds 82 cells and moves none, is proved equal to the
 patched RTL, and its whole sign-off run says SIGNOFF OPEN on one item, an
 ECC check bit outside the ECO that the equivalence check leaves undecided (a
@@ -66,8 +66,8 @@ open sign-off item with its figure.
 ## What is open
 
 - The top: a whole sign-off run of a top built on the present flow (the
-  last is route-3's). The top on the clock spine (run clock-2, routed as
-  route-7) has 7,865 hold buffers
+  last is route-3's). The top on the clock spine (run clock-2, in detailed
+  routing as route-7) has 7,865 hold buffers
   against the plan's 2,500 and a hold miss of -160.1 ps after global route,
   half of it behind one clock net of FIFO group 1 that routed at 100 fF.
 - Budgets between the levels: the table is in `doc/constraints.rst` and the
@@ -97,7 +97,7 @@ rumur (Debian package `rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, `make test`, the slice through global placement with the floorplan check, and the early checks of both levels | 13 min 6 s on a clean clone (commit 1eb4a2e) |
+| `make ci` | the test command: bench, coverage and mutants at both levels, `make test`, the slice through global placement with the floorplan check, and the early checks of both levels | 15 min 48 s on a clean clone (commit 36b512a, beside a detailed route on 8 threads) |
 | `make test` | the testbench with the latency probes, and their bad cases | about 2 minutes |
 | `make signoff` | every level to GDS, both revisions, `signoff` at each level and the own checks, side by side on pinned thread counts | slice flow 47 to 55 min and its sign-off run 24 to 30 min (signoff-1 to signoff-3); the top's part not yet run whole |
 | `make views-slice`, `make gds-top` | one level to GDS and its views | slice about 80 min on 10 threads with its routed ECO (signoff-2 and signoff-3) |
