@@ -8,6 +8,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := $(SIGNOFF_OUT)/steps.txt
 SIGNOFF_JOBS ?= 8
 SIGNOFF_COMMAND ?= signoff
+# --release applies the release bars at every level: an open item then fails.
+SIGNOFF_FLAGS ?=
 
 # THREAD SPLIT
 # The split follows the run record Sign-off time. While the slice is built,
@@ -77,7 +79,7 @@ $(eval $(call signoff_step,top_place,slice_place top_synth,,\
 $(eval $(call signoff_step,flow_top,top_place flow_slice,,\
   $$(signoff_make) THREADS=$$(SIGNOFF_THREADS_TOP_FLOW) -o place-top -o views-slice gds-top))
 $(eval $(call signoff_step,signoff_slice,flow_slice,,\
-  $$(SIGNOFF_COMMAND) run signoff/rsq_slice.toml -j $$(SIGNOFF_CORES_SLICE) --out $(SIGNOFF_OUT)/rsq_slice,verdict))
+  $$(SIGNOFF_COMMAND) run signoff/rsq_slice.toml $$(SIGNOFF_FLAGS) -j $$(SIGNOFF_CORES_SLICE) --out $(SIGNOFF_OUT)/rsq_slice,verdict))
 $(eval $(call signoff_step,scan_slice,flow_slice,,\
   $$(signoff_make) THREADS=1 scan-shift LEVEL=rsq_slice))
 $(eval $(call signoff_step,floorplan_slice,flow_slice,scan_slice,\
@@ -90,7 +92,7 @@ $(eval $(call signoff_step,clock_slice,flow_slice,floorplan_slice,\
 # The top's scan check writes the slice's scan netlist again, so it follows
 # the slice's.
 $(eval $(call signoff_step,signoff_top,flow_top,signoff_slice,\
-  $$(SIGNOFF_COMMAND) run signoff/rsq_top.toml -j $$(SIGNOFF_CORES_TOP) --out $(SIGNOFF_OUT)/rsq_top,verdict))
+  $$(SIGNOFF_COMMAND) run signoff/rsq_top.toml $$(SIGNOFF_FLAGS) -j $$(SIGNOFF_CORES_TOP) --out $(SIGNOFF_OUT)/rsq_top,verdict))
 $(eval $(call signoff_step,bumps,flow_top,,\
   $$(signoff_make) THREADS=1 check-bumps))
 $(eval $(call signoff_step,scan_top,flow_top,bumps scan_slice,\

@@ -16,7 +16,7 @@ $(eval $(call signoff_step,eco_layout,flow_slice,clock_slice,\
 $(eval $(call signoff_step,eco_equiv,eco_layout,,\
   $$(signoff_make) THREADS=1 eco-layout-equiv eco-layout-equiv-base))
 $(eval $(call signoff_step,signoff_eco,eco_layout,signoff_slice,\
-  $$(SIGNOFF_COMMAND) run signoff/rsq_slice_eco.toml -j $$(SIGNOFF_CORES_SLICE) --out $(SIGNOFF_OUT)/rsq_slice_eco,verdict))
+  $$(SIGNOFF_COMMAND) run signoff/rsq_slice_eco.toml $$(SIGNOFF_FLAGS) -j $$(SIGNOFF_CORES_SLICE) --out $(SIGNOFF_OUT)/rsq_slice_eco,verdict))
 $(eval $(call signoff_step,scan_eco,eco_layout,,\
   $$(signoff_make) THREADS=1 scan-shift LEVEL=rsq_slice SCAN_OUT=$(CHECKS_OUT)/scan_eco \
   SCAN_ODB_rsq_slice=$(ECO_LAYOUT)/final.odb))
