@@ -70,3 +70,23 @@ eco-layout-equiv-base: eco-src
 	else \
 	  echo "equiv-base-rtl: rejected on $$(grep -c '^  ' $(ECO_LAYOUT)/equiv-base-rtl/result.txt) outputs of the select module"; \
 	fi
+
+# THE TOP WITH THE ECO SLICE
+# The ECO keeps the slice's outline, pins, pin order and clock tree, so the
+# top's routed database serves both revisions. The ECO revision's top takes
+# the ECO slice's GDS into its own GDS, and its sign-off run
+# (signoff/rsq_top_eco.toml) the ECO slice's views and the patched RTL,
+# whose design file is written from the patched copy's own.
+TOP_ECO := $(BUILD)/rsq_top_eco
+TOP_ECO_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(ECO_LAYOUT)/views/rsq_slice.lef
+.PHONY: gds-top-eco eco-top-design
+gds-top-eco: eco-top-design
+	@test -f $(TOP)/final.def || { echo "gds-top-eco: no routed top in $(TOP)"; exit 1; }
+	@test -f $(ECO_LAYOUT)/final.gds || { echo "gds-top-eco: no ECO slice in $(ECO_LAYOUT)"; exit 1; }
+	@mkdir -p $(TOP_ECO) && cp $(TOP)/final.def $(TOP_ECO)/final.def
+	$(call flow_stage,rsq_top_eco,gds,$(TOP_ECO)/final.def $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/views/rsq_slice.lef flow/gds.sh,\
+	  $(TOP_ECO)/final.gds,MACRO_LEFS="$(TOP_ECO_MACRO_LEFS)" BLOCK_GDS=$(ECO_LAYOUT)/final.gds LEVEL=rsq_top flow/gds.sh)
+
+# The top's design file with every source path moved into the patched copy.
+eco-top-design: eco-src
+	@python3 scripts/eco_design.py $(ECO_SRC)/designs/rsq_top.json $(ECO_SRC) $(ECO_SRC)/designs/rsq_top_eco.json

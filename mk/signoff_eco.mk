@@ -10,6 +10,11 @@
 SIGNOFF_THREADS_TOP_FLOW = 8
 SIGNOFF_THREADS_ECO_LAYOUT ?= 3
 
+# The two tops' sign-off runs go side by side once the tops' GDS are
+# written, on 7 cores each.
+SIGNOFF_CORES_TOP = 7
+SIGNOFF_CORES_TOP_ECO ?= 7
+
 # STEPS
 $(eval $(call signoff_step,eco_layout,flow_slice,clock_slice,\
   $$(signoff_make) THREADS=$$(SIGNOFF_THREADS_ECO_LAYOUT) eco-layout-views))
@@ -22,3 +27,9 @@ $(eval $(call signoff_step,scan_eco,eco_layout,,\
   SCAN_ODB_rsq_slice=$(ECO_LAYOUT)/final.odb))
 
 signoff-signoff_top: signoff-signoff_eco
+
+# THE TOP WITH THE ECO SLICE
+$(eval $(call signoff_step,gds_top_eco,flow_top eco_layout,,\
+  $$(signoff_make) THREADS=1 gds-top-eco))
+$(eval $(call signoff_step,signoff_top_eco,gds_top_eco,signoff_eco signoff_slice,\
+  $$(SIGNOFF_COMMAND) run signoff/rsq_top_eco.toml $$(SIGNOFF_FLAGS) -j $$(SIGNOFF_CORES_TOP_ECO) --out $(SIGNOFF_OUT)/rsq_top_eco,verdict))
