@@ -363,3 +363,93 @@ proc buffer_distant_sinks {reach cell} {
   }
   puts "register clock pins out of reach: $added leaf buffers added"
 }
+
+# TREE NET SPANS
+# A tree net whose loads spread far is estimated short and routed long: at
+# the top of clock-2, the top net of FIFO group 1's realignment gate drove 12
+# buffers over 42 by 158 um from one BUFx12, was estimated at 61.8 fF and
+# routed at 100.4 fF partly on M4, and the next buffer saw 509 ps of slew.
+# The loads of a net whose box of pins spans more than the bound, in x plus
+# y, are split in halves across the box's longer side until each part fits
+# in the bound, and each part takes a buffer at its centre. Only nets
+# that the tree builder's own buffers drive are split: the spine, its taps
+# and the trunks are laid out by their own scripts.
+proc split_by_span {iterms bound} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || [microns [expr {$width + $height}]] <= $bound} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm [expr {$axis == 1 ? $x : $y}]
+  }]]
+  set middle [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$middle - 1}]] {lindex $entry 0}]
+  set high [lmap entry [lrange $sorted $middle end] {lindex $entry 0}]
+  return [concat [split_by_span $low $bound] [split_by_span $high $bound]]
+}
+
+proc bound_tree_spans {span cell} {
+  global balance_count
+  if {![info exists balance_count]} {
+    set balance_count 0
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [net_driver $net]
+    if {[$net getSigType] eq "CLOCK" && $driver ne "" && [regexp {^clkbuf_[0-9]+_} [[$driver getInst] getName]]} {
+      lappend nets $net
+    }
+  }
+  set split 0
+  set added 0
+  foreach net $nets {
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads $iterm
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set extent [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$extent <= $span} {
+      continue
+    }
+    set parts [split_by_span $loads $span]
+    puts [format "tree net %s: %d loads over %.1f um, %d parts" [$net getName] [llength $loads] $extent [llength $parts]]
+    incr split
+    foreach part $parts {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $part {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      incr balance_count
+      insert_buffer -buffer_cell $cell \
+        -location [list [microns [expr {$sum_x / [llength $part]}]] [microns [expr {$sum_y / [llength $part]}]]] \
+        -load_pins [lmap iterm $part {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+        -buffer_name clkbuf_span_$balance_count -net_name clknet_span_$balance_count
+      incr added
+    }
+  }
+  puts "tree nets over $span um: $split split, $added buffers added"
+}

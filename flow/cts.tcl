@@ -124,6 +124,10 @@ clock_tree_synthesis -root_buf [lvt_cell BUFx12] -buf_list [lmap size {BUFx4 BUF
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 buffer_distant_sinks $clock_leaf_reach [lvt_cell BUFx4]
+if {[info exists clock_net_span]} {
+  bound_tree_spans $clock_net_span [lvt_cell BUFx12]
+  estimate_parasitics -placement
+}
 
 # Trunks take trunk_first ps for their first buffer and trunk_slope a
 # micron, until a built trunk shows its own.
@@ -184,6 +188,17 @@ proc branch_of {net branches} {
   return [$net getName]
 }
 
+# A block may hang later than the registers' target by its entry in
+# block_pin_late (ps, by instance), a useful skew toward its inputs.
+proc block_late {iterm} {
+  global block_pin_late
+  set name [[$iterm getInst] getName]
+  if {[info exists block_pin_late] && [dict exists $block_pin_late $name]} {
+    return [dict get $block_pin_late $name]
+  }
+  return 0.0
+}
+
 if {[info exists clock_spine]} {
   set branch_sums [dict create]
   foreach leaf [register_leaves core_clk] {
@@ -228,7 +243,7 @@ if {[info exists clock_spine]} {
     lassign $nearest tap distance
     set tap_arrival [pin_arrival [net_driver [$block findNet $tap]]]
     set delay [view_clock_delay [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
-    set need [expr {$tap_arrival + $trunk_first + $distance * $trunk_slope + $delay + $slice_lead_margin}]
+    set need [expr {$tap_arrival + $trunk_first + $distance * $trunk_slope + $delay + $slice_lead_margin - [block_late $iterm]}]
     puts [format "tap %s: %s needs the registers at %.1f ps (tap at %.1f ps, %.1f um, view %.1f ps)" \
       $tap [[$iterm getInst] getName] $need $tap_arrival $distance $delay]
     set latest [expr {max($latest, $need)}]
@@ -478,7 +493,7 @@ if {[info exists root_lead] && [llength $balanced] > 0} {
     lassign $entry iterm root early
     if {$early eq ""} {
       set delay [view_clock_delay [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
-      lappend targets [list $iterm [expr {$register_target - $delay}]]
+      lappend targets [list $iterm [expr {$register_target - $delay + [block_late $iterm]}]]
       set lead_root [$root getName]
     }
   }
@@ -547,7 +562,8 @@ foreach entry $balanced {
   if {[llength $candidates] == 0} {
     error "no tap on [$root getName] for [[$iterm getInst] getName]"
   }
-  dict set plans $name [list $iterm $candidates [expr {$register_target - $delay}] $trunk_slope]
+  set late [expr {$early eq "" ? [block_late $iterm] : 0.0}]
+  dict set plans $name [list $iterm $candidates [expr {$register_target - $delay + $late}] $trunk_slope]
 }
 set pending [dict keys $plans]
 for {set attempt 1} {$attempt <= 2 && [llength $pending] > 0} {incr attempt} {

@@ -35,6 +35,13 @@ set view_balanced_blocks {rsq_slice}
 # The registers' arrival is set 10 ps after what a slice needs, so that the
 # slice lands early and takes delay buffers rather than missing late.
 set slice_lead_margin 10.0
+# The slices hang later than the registers' target, so that egr_ready, which
+# the slices capture in the enables of their egress clock gates, meets setup:
+# on clock-2's top it missed by 71 ps at every slice after global route. The
+# slices' outputs bound the offset: on route-6 slice 0's register-bus return
+# allowed 42 ps and the other slices' outputs 99 to 115 ps (section Clock
+# offset between the levels of the constraints).
+set block_pin_late {u_slice0 40.0 u_slice1 75.0 u_slice2 75.0 u_slice3 75.0}
 
 # The register leaves are balanced to the 75% point of the free leaves'
 # arrivals, within 8 ps, over three rounds: BUFx2 delay buffers (about 23 ps
@@ -53,6 +60,10 @@ set trunk_step 80.0
 
 # No register clock pin lies more than 45 um from the buffer that drives it.
 set clock_leaf_reach 45.0
+# No tree net of the builder's spreads its loads over more than 120 um in x
+# plus y: clock-2's FIFO group 1 realignment net, over 200 um, routed at 100 fF
+# and gave 509 ps of slew.
+set clock_net_span 120.0
 
 # Each clock gate's branch gets a root net of its own, and the 264 gated
 # branches of the FIFO headers and realignment registers then crowded the
