@@ -940,6 +940,22 @@ such credit (see Hold buffers). The estimate takes 25 ohm/um for every clock net
 spine's double-width M7 has about a quarter of that, so the routed taps
 will come earlier, by the same amount for all that hangs below them.
 
+The slices need not hang at the registers' target. ``egr_ready`` reaches a
+slice from a top pin and is captured in the enables of the slice's egress
+clock gates, which run ahead of the slice's mean, so it wants the slice
+late; the slices' outputs into the top's registers want it early. Route-6's
+routed budgets (the constraints, section Clock offset between the levels)
+allow slice 0 42 ps, bound by its register-bus return, and the other
+slices 99 to 115 ps. The top therefore hangs slice 0 40 ps and slices 1 to
+3 75 ps after the target (``block_pin_late``). Since the slices' pins then
+no longer set the target alone, the registers come earlier by up to the
+least of those offsets: in the run record Signoff-4 the target fell from
+1,034.9 to 995.8 ps, and ``egr_ready`` went from -58 ps at all four slices
+to -13.1 ps at slice 0 after global route. A tree net of the builder's own
+buffers spans at most 120 um in x plus y (``clock_net_span``), since a net
+that is estimated short on placement and routed long comes late at its
+loads (clock-2's FIFO group 1 realignment net).
+
 The port registers of each edge sit in all four quarters. Each quarter's
 lead is cut to the nearest whole buffer, so the quarters' means agree
 within 12 ps, and the leaf balancing leaves a leaf within 8 ps of its

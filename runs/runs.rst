@@ -23,6 +23,43 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - route-8
+     - ``rsq_top``
+     - clock-3's globally routed top, flow of commit 41ff4f4; 8 threads
+     - detailed route, started when this was written
+     -
+     -
+     -
+     - 0 (clock-3)
+     -
+     -
+     - Signoff-4
+   * - clock-3
+     - ``rsq_top``
+     - signoff-4's placed top and routed slice views, flow of commit 41ff4f4
+       (tree nets bounded to 120 um, slices hung 40 to 75 ps late); 3 threads
+     - tree, its repair, global route and repair
+     - -42.3 (after global route)
+     - -185.8
+     - -57.5 ps (TNS -1,509.4 ps); 7,369 hold buffers
+     - 0
+     -
+     - 9 tree buffers added by the span bound
+     - Signoff-4
+   * - signoff-4
+     - both, base and ECO
+     - commit 7bc10b8, whole ``make signoff SIGNOFF_FLAGS=--release`` from an
+       empty build folder
+     - slice SIGNOFF PASS under the release bars; ECO slice SIGNOFF FAIL on
+       the listed undecided ECC bit alone; top stopped at the start of its
+       detailed route (12,865 s in all)
+     - slice +19.3 sign-off; top -169.8 after global route
+     - top -659.7
+     - slice +9.0 ps sign-off at FF; top -98.0 ps after global route
+     - 0
+     - slice 0 router and 0 DRC violations
+     - ECO 82 added, 0 moved
+     - Signoff-4
    * - route-7
      - ``rsq_top``
      - clock-2's globally routed top, flow of commit 4215829; 8 threads

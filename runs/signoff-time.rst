@@ -7,7 +7,7 @@ parts over route-3 to route-6 on the earlier build machine it came to about
 10 hours, and it had never been run whole. We measured where the time goes
 there, made the routed ECO route only the nets that it changes, and let
 independent steps of ``make signoff`` run side by side. On the present
-machine (section Whole runs) it has been run whole three times, and none of
+machine (section Whole runs) it has been run whole four times, and none of
 those runs reached the top's sign-off run.
 
 Flow stages
@@ -293,8 +293,8 @@ Whole runs
 ----------
 
 The present build machine (15 cores, 48 GB) runs the flow two to three times
-as fast as the earlier one. Three whole runs of ``make signoff`` were made
-on it (run records Signoff-1 and this section):
+as fast as the earlier one. Four whole runs of ``make signoff`` were made
+on it (run records Signoff-1, Signoff-4 and this section):
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +324,13 @@ on it (run records Signoff-1 and this section):
        (stopped by hand, to give the machine to the top on the clock spine
        of the run record Clock distribution)
      - 5,699 s
+   * - signoff-4
+     - 7bc10b8
+     - empty
+     - slice and ECO slice whole, with their sign-off runs under the release
+       bars; the top to the end of its global route, then stopped (run
+       record Signoff-4)
+     - 12,865 s
 
 Slice stages of signoff-2 and signoff-3 (10 threads), from their
 ``logs/STAGE.time``:

@@ -16,22 +16,22 @@ column, the spine logic beside them, and the four slices stacked along the
 east edge, drawn as their blocks. The slice's own layout is
 `runs/rsq_slice_final.png`.
 
-**Status: the slice is signed off, the top and the ECO revision are not.**
-The slice's whole `signoff` run in `make signoff` run signoff-3 (commit
-c32affe) says SIGNOFF PASS. Signoff-3 continued signoff-2's build folder,
-whose stages it kept where their inputs were unchanged; signoff-2 had
-started from an empty build folder and stopped in the slice's routed ECO.
-The top has not been signed off since route-3. Its flow in signoff-3, on the
-tree of the flow before the clock spine (20,763 hold buffers after the
-tree), was stopped in global route, and the top on the clock spine (run
-record Clock distribution) was taken into detailed routing instead as run
-route-7, which had not ended when this was written. The ECO revision's slice (run eco-3, on
-signoff-3's base slice) adds 82 cells and moves none, is proved equal to the
-patched RTL, and its whole sign-off run says SIGNOFF OPEN on one item, an
-ECC check bit outside the ECO that the equivalence check leaves undecided (a
-limit of the check, listed, with `make eco-layout-equiv` standing in). The
-top has not been built with the ECO slice, and release 1.0 has not been
-made.
+**Status: the slice is signed off under the release bars; the top and the
+ECO revision are not, and release 1.0 has not been made.** The last whole
+run, `make signoff SIGNOFF_FLAGS=--release` at commit 7bc10b8 from an empty
+build folder (run signoff-4, 3 h 34 min), says SIGNOFF PASS for the slice
+with nothing open. Its ECO slice (82 cells added, none moved, proved equal
+to the patched RTL) passes every check but one, an ECC check bit outside
+the ECO that the equivalence check leaves undecided (a limit of the check,
+listed, with `make eco-layout-equiv` standing in), so under the release bars
+it says SIGNOFF FAIL. Its top reached global route with setup 170 ps short,
+hold 98 ps short and slews three times the limit, and was stopped as its
+detailed route began; no top on the present flow has been routed and signed
+off (the last is route-3). The flow from commit ed252a0 builds the top's
+tree with the fixes of the trial clock-3 (setup -42.3 ps and hold -57.5 ps
+after global route on signoff-4's placement), which no whole run has used
+yet. The ECO revision's top has its own configuration
+(`signoff/rsq_top_eco.toml`) and has not been run.
 
 ## Targets and results
 
@@ -41,48 +41,55 @@ open sign-off item with its figure.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -104.0 ps (sign-off, route-3; the FIFO `first_out` registers into the port selectors) | slice signoff-3; top route-3 | slice met; top open |
-| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -75.6 ps at FF (route-3) | slice signoff-3; top route-3 | slice met; top open |
-| Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +5.43 ns setup, +9.0 ps hold; top shift mode -3.42 ns (`core_rst_n` through the reset bypass to `fab3_credit`), whose RTL cause commit 2f03147 removes; no top built on it has been signed off | slice signoff-3; top route-3 | slice met; top open |
-| Uncertainty | 35 ps setup, 8 ps hold | in every mode's constraints; sign-off's `sdc` and `constrained` checks pass | slice signoff-3; top route-3 | met |
+| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -104.0 ps (sign-off, route-3; the FIFO `first_out` registers into the port selectors) | slice signoff-4; top route-3 | slice met; top open |
+| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -75.6 ps at FF (route-3) | slice signoff-4; top route-3 | slice met; top open |
+| Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +5.43 ns setup, +9.0 ps hold; top shift mode -3.42 ns (`core_rst_n` through the reset bypass to `fab3_credit`), whose RTL cause commit 2f03147 removes; no top built on it has been signed off | slice signoff-4; top route-3 | slice met; top open |
+| Uncertainty | 35 ps setup, 8 ps hold | in every mode's constraints; sign-off's `sdc` and `constrained` checks pass | slice signoff-4; top route-3 | met |
 | Port budgets at the top | 470 ps into the west buses, 590 ps out of the east, 4.5 ns on the register port | route-3: hold -74.8 ps at SS from the `fabN_idle` inputs, output setup -237.9 ps on `scan_out[12]`; the other budgets met | route-3, whole sign-off run | open |
-| Slice port budgets (the team's, `doc/constraints.rst`) | no negative slack at the slice pins, flat timing passes | slice pins met in the slice's own run; flat timing of route-1 and route-3 -173.3 ps setup, -75.6 ps hold | slice signoff-3; `make flat-timing` on route-1 and route-3 | open |
-| Partition utilization | 52% | 52.0% planned, 54.9% placed with scan, taps and the tree | `make check-floorplan-slice`, signoff-3 | met |
+| Slice port budgets (the team's, `doc/constraints.rst`) | no negative slack at the slice pins, flat timing passes | slice pins met in the slice's own run; flat timing of route-1 and route-3 -173.3 ps setup, -75.6 ps hold | slice signoff-4; `make flat-timing` on route-1 and route-3 | open |
+| Partition utilization | 52% | 52.0% planned, 54.9% placed with scan, taps and the tree | `make check-floorplan-slice`, signoff-4 | met |
 | Channels between partitions | at most 12 um | 2.15 um | `make check-floorplan-top`, route-3 | met |
-| SLVT share | at most 28% of cells | slice 8.2% placed; top 8.4% (route-3), all 7.7% | slice signoff-3; `make vt-share` on route-1 and route-3 | met |
-| Static IR drop | 2% a rail, shared 0.5% slice and 1.5% top | slice 0.19% VDD, 0.18% VSS; top 1.20% VDD, 1.35% VSS on route-5; 1.39% and 1.53% added | slice signoff-3; top ir-5 (run record Static drop by sign-off) | met on those runs; the top's run is not a present build |
-| Routing layers | slice M1 to M6, top to M7, M8 and M9 for power | sign-off's `routing` check passes at both levels | slice signoff-3; top route-3 | met |
-| Egress rate, slowest port | 435 Gb/s | 435.4 Gb/s with every port offered its line rate (`egress_gbps`); 409.6 with random destinations (`egress_gbps_random`), below, since a port with a backlog holds the safe time through the hold rule (the plan, section Throughput) | bench `workload` and `random_destinations`, signoff-3 | met at the run's seed; 4 of seeds 1 to 12 read 433.2 to 434.7 |
-| Safe-time update | one cycle | 1 cycle at every update | `make test`, latency probes, signoff-3 | met |
-| First beat after the select | at most 6 cycles | 4 cycles at every timed release | `make test`, latency probes, signoff-3 | met |
-| Outline | about 2.5:1, slices stacked north to south | 353.81 x 847.80 um (2.40:1), slice 179.71 x 208.71 um; `die_area_um2` goals 300,000 and 37,510 | top route-3; slice signoff-3 (`goals` passes) | met |
-| Size | slice about 23,000 cells and 13 macros, top planned 44,000 (bar 66,000) and 16 macros, 68 macros in all | slice 29,754 logic cells (31,693 with buffers); top 61,975 logic cells; 68 macros | synthesis, signoff-3; `signoff --only size` | met against the bars; the slice is over its estimate (the plan, section NUM_BUCKETS) |
-| Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 28 and 20 caught in signoff-3, 30 and 20 with the stored-bit fault tests of run stored-faults; top 24 of 30 caught (tool: three survivors' proofs time out). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice signoff-3 and stored-faults; top CI and route-3 | slice met; top open |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, 5 not applicable; port skew 53.4 ps, clock slew 36.9 ps, 0 pins over the slew limit | signoff-3 | closed |
-| Top sign-off | SIGNOFF PASS | FAIL (route-3): drop (with stale sources), clocks, slack, slew, macros, levels | route-3 | open |
-| ECO revision | at most 150 cells added and 400 moved, proved equivalent, SIGNOFF PASS on the base outline | 82 cells added, 2 removed, 0 moved; routed slice equal to the patched RTL on 18,509 outputs and unequal to the base RTL on the 9 changed registers; sign-off OPEN on equiv alone (tool: one undecided ECC check bit outside the ECO), every other check passes; the top with the ECO slice not built | eco-3 (run record Late-cell layout ECO) | slice open (tool); top open |
-| `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | no run has reached the top's detailed route; signoff-1 stopped at the top's tree (1 h 16 min), signoff-2 in the slice's routed ECO (55 min), signoff-3 (continued from signoff-2's build) signed off the slice and was stopped in the top's global route (1 h 35 min); 4 h 30 min to 6 h estimated from the stage times | signoff-1 to signoff-3 (run record Sign-off time) | open |
+| SLVT share | at most 28% of cells | slice 8.2% placed; top 8.4% (route-3), all 7.7% | slice signoff-4; `make vt-share` on route-1 and route-3 | met |
+| Static IR drop | 2% a rail, shared 0.5% slice and 1.5% top | slice 0.19% VDD, 0.18% VSS; top 1.20% VDD, 1.35% VSS on route-5; 1.39% and 1.53% added | slice signoff-4; top ir-5 (run record Static drop by sign-off) | met on those runs; the top's run is not a present build |
+| Routing layers | slice M1 to M6, top to M7, M8 and M9 for power | sign-off's `routing` check passes at both levels | slice signoff-4; top route-3 | met |
+| Egress rate, slowest port | 435 Gb/s | 435.4 Gb/s with every port offered its line rate (`egress_gbps`); 409.6 with random destinations (`egress_gbps_random`), below, since a port with a backlog holds the safe time through the hold rule (the plan, section Throughput) | bench `workload` and `random_destinations`, signoff-4 | met at the run's seed; 4 of seeds 1 to 12 read 433.2 to 434.7 |
+| Safe-time update | one cycle | 1 cycle at every update | `make test`, latency probes, signoff-4 | met |
+| First beat after the select | at most 6 cycles | 4 cycles at every timed release | `make test`, latency probes, signoff-4 | met |
+| Outline | about 2.5:1, slices stacked north to south | 353.81 x 847.80 um (2.40:1), slice 179.71 x 208.71 um; `die_area_um2` goals 300,000 and 37,510 | top route-3; slice signoff-4 (`goals` passes) | met |
+| Size | slice about 23,000 cells and 13 macros, top planned 44,000 (bar 66,000) and 16 macros, 68 macros in all | slice 29,754 logic cells (31,693 with buffers); top 61,975 logic cells; 68 macros | synthesis, signoff-4; `signoff --only size` | met against the bars; the slice is over its estimate (the plan, section NUM_BUCKETS) |
+| Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 30 of 30 and 20 of 20 caught (signoff-4); top 24 of 30 caught (tool: three survivors' proofs time out; the same six survivors again at commit 7bc10b8). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice signoff-4; top CI, route-3 and the mutants check alone at 7bc10b8 | slice met; top open |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars: 29 checks passed, 5 not applicable; port skew 53.4 ps, clock slew 36.9 ps, 0 pins over the slew limit | signoff-4 (commit 7bc10b8) | closed |
+| Top sign-off | SIGNOFF PASS | FAIL (route-3): drop (with stale sources), clocks, slack, slew, macros, levels; signoff-4's top stopped before detailed routing at setup -169.8 ps, hold -98.0 ps, slew 972 ps after global route; clock-3 (flow of ed252a0) -42.3 ps, -57.5 ps, 541 ps | route-3; signoff-4; clock-3 | open |
+| ECO revision | at most 150 cells added and 400 moved, proved equivalent, SIGNOFF PASS on the base outline | 82 cells added, 2 removed, 0 moved; routed slice equal to the patched RTL on 18,509 outputs and unequal to the base RTL on the 9 changed registers; every sign-off check passes but equiv (tool: one undecided ECC check bit outside the ECO), so SIGNOFF FAIL under the release bars; the top with the ECO slice has its configuration and has not been run | signoff-4 (run record Signoff-4; layout as in the run record Late-cell layout ECO) | slice open (tool); top open |
+| `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there (timing far from met); the top's detailed route (about 1 h 35 min to 120 violations in route-7) and a routed ECO that reroutes the whole top do not fit the rest of the time | signoff-4 (run records Signoff-4 and Sign-off time) | open |
 
 ## What is open
 
-- The top: a whole sign-off run of a top built on the present flow (the
-  last is route-3's). The top on the clock spine (run clock-2, in detailed
-  routing as route-7) has 7,865 hold buffers
-  against the plan's 2,500 and a hold miss of -160.1 ps after global route,
-  half of it behind one clock net of FIFO group 1 that routed at 100 fF.
+- The top: no top on the present flow has been routed and signed off (the
+  last is route-3). On signoff-4's placement, the flow of commit ed252a0
+  (clock-3) reaches global route at setup -42.3 ps (the FIFO out lanes into
+  the port selectors, and `egr0_ready` into slice 0 at -13.1 ps), hold
+  -57.5 ps (FIFO group 2's header registers, for the routed ECO), slews up
+  to 541 ps on placement buffers that drive one FIFO bank output to the four
+  port selectors, and 7,369 hold buffers against the plan's 2,500. Its
+  detailed route (route-8) had just started when this was written.
 - Budgets between the levels: the table is in `doc/constraints.rst` and the
-  slice's constraints, but flat timing has not been run on a top built on
-  them, and the `egr_ready` inputs of the slices miss by 71 to 73 ps at the
-  top's global route (clock-2).
+  slice's constraints; flat timing has not been run on a top built on them.
 - The shift-mode path from `core_rst_n` to the `fab3_credit` outputs: the
-  RTL of commit 2f03147 removes it, and no sign-off run of a top built on it
-  has been made.
-- A whole `make signoff` from an empty build folder that reaches the top's
-  sign-off run, and its time.
-- The ECO revision: its undecided ECC bit in sign-off (tool), the top
-  built and signed off with the ECO slice's views, and the tops' hand-off
-  views of both revisions. Release 1.0 has not been made.
+  flow's timer finds no such path on signoff-4's synthesized top, but no
+  sign-off run of a top built on commit 2f03147 or later has been made.
+- A whole `make signoff` within 6 h 30 min that reaches the top's sign-off
+  run. Signoff-4 reached the end of the top's global route in 3 h 34 min;
+  the routed ECOs reroute the whole block (82% of a full route on the
+  slice), and a trial that routes only the ECO's nets saved about half of
+  the router's first pass, not enough (run record Signoff-4).
+- The ECO revision: its undecided ECC bit in sign-off (tool), which fails
+  under the release bars; the top with the ECO slice's views
+  (`signoff/rsq_top_eco.toml`, `make gds-top-eco`) not yet run; the tops'
+  hand-off views of both revisions. Release 1.0 has not been made.
 - The top's mutant bar, a fault of the tool (`signoff/pending`).
+- The per-layer map of the worst static drop, and a sign-off drop figure
+  for a top on the present flow: both need a routed top.
 - The workload with seeds other than its own, which is not a sign-off item:
   four of seeds 1 to 12 read below 435 Gb/s, since the steering can keep the
   cell that holds the safe time waiting for 30 to 60 cycles.
@@ -99,7 +106,7 @@ rumur (Debian package `rumur`).
 |---|---|---|
 | `make ci` | the test command: bench, coverage and mutants at both levels, `make test`, the slice through global placement with the floorplan check, and the early checks of both levels | 15 min 48 s on a clean clone (commit 36b512a, beside a detailed route on 8 threads) |
 | `make test` | the testbench with the latency probes, and their bad cases | about 2 minutes |
-| `make signoff` | every level to GDS, both revisions, `signoff` at each level and the own checks, side by side on pinned thread counts | slice flow 47 to 55 min and its sign-off run 24 to 30 min (signoff-1 to signoff-3); the top's part not yet run whole |
+| `make signoff` | every level to GDS, both revisions, `signoff` at each level and the own checks, side by side on pinned thread counts | signoff-4: slice flow 83 min, its sign-off run 33 min, ECO layout 76 min on 3 threads and its sign-off run 37 min, top to the end of global route 3 h 34 min from the start; `SIGNOFF_FLAGS=--release` applies the release bars at every level; the top's part not yet run whole |
 | `make views-slice`, `make gds-top` | one level to GDS and its views | slice about 80 min on 10 threads with its routed ECO (signoff-2 and signoff-3) |
 | `make test-eco`, `make eco-equiv`, `make eco-layout` | the late-cell ECO's bench on its patched RTL, its equivalence, its layout on the routed base slice | a few minutes each |
 | `make handoff` | the hand-off of both revisions into `build/handoff/base` and `build/handoff/eco`: GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, pin order and scan chains, each held to its database and read back, with a file list and run record (`doc/integration.rst`); a missing routed level fails the target while the other parts are built; `make handoff-selftest` feeds it five bad cases | each slice about 2 min 10 s on 2 threads (run handoff-1); the tops not built, since no routed top exists for the present flow |
