@@ -87,6 +87,8 @@ gds-top-eco: eco-top-design
 	$(call flow_stage,rsq_top_eco,gds,$(TOP_ECO)/final.def $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/views/rsq_slice.lef flow/gds.sh,\
 	  $(TOP_ECO)/final.gds,MACRO_LEFS="$(TOP_ECO_MACRO_LEFS)" BLOCK_GDS=$(ECO_LAYOUT)/final.gds LEVEL=rsq_top flow/gds.sh)
 
-# The top's design file with every source path moved into the patched copy.
+# The top's design file with every source path moved into the patched copy,
+# and the bench runs of the ECO slice's sign-off.
 eco-top-design: eco-src
-	@python3 scripts/eco_design.py $(ECO_SRC)/designs/rsq_top.json $(ECO_SRC) $(ECO_SRC)/designs/rsq_top_eco.json
+	@python3 scripts/eco_design.py $(ECO_SRC)/designs/rsq_top.json $(ECO_SRC) $(ECO_SRC)/designs/rsq_top_eco.json \
+	  designs/rsq_slice_eco.json

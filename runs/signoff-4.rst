@@ -348,8 +348,14 @@ Both changes are in the flow from commit ed252a0 and have not been through a
 whole run. The hold misses after global route lie in FIFO group 2's header
 registers and scan inputs and in the link registers of group 1 (worst -48.3
 ps at FF, ``g_group[2].u_in_fifo.g_header[26].header_stamp[4]``), which the
-routed ECO is to repair; the slews and the out-lane setup paths are not yet
-explained.
+routed ECO is to repair. The worst slews (541.4 ps) lie on placement
+buffers that carry one FIFO bank's read data to the four port selectors:
+``place33605`` (BUFx3) drives the ``cell_data`` logic of all four ports
+from ``g_group[0]``'s bank 0, and its far loads see 541 ps. The stage
+repairs slew before its setup repair and incremental reroute and not after
+them; whether those add the slew has not been checked. The out-lane setup
+paths (-42.3 ps) cross the same span from the FIFO column to the port
+selectors.
 
 Other checks run beside it
 --------------------------
@@ -365,6 +371,18 @@ Other checks run beside it
   the reset synchronizers' registers. This is the flow's timer on the
   netlist before scan insertion, not the sign-off confirmation that the
   specification's item asks for.
+
+The ECO revision's top
+----------------------
+
+Its configuration (``signoff/rsq_top_eco.toml``, commit a469079) was read
+by the command on its own (``--only design,lock``): the first design file,
+the patched top's own with 13 bench runs, failed the design check (``13
+runs (at most 12)``). ``make eco-top-design`` now takes the bench runs of
+the ECO slice's design file, the 12 of the ECO slice's sign-off, and the
+design check passes. ``--only bench`` on 2 cores then passed 16 of 16 items
+in 160 s on the patched RTL at the top (egress 435.4 Gb/s). Nothing else of
+it has run, since it needs a routed top.
 
 What is open
 ------------

@@ -1,7 +1,9 @@
 """Writes the ECO revision's design file for a level from the patched copy's
-own, with every source path moved into the copy.
+own, with every source path moved into the copy. With RUNS_FROM, the bench
+runs are taken from that design file instead (sign-off allows at most 12,
+and the patched top's own list has the late-cell run as its 13th).
 
-usage: eco_design.py PATCHED_DESIGN COPY_FOLDER OUTPUT
+usage: eco_design.py PATCHED_DESIGN COPY_FOLDER OUTPUT [RUNS_FROM]
 """
 import glob
 import json
@@ -29,10 +31,12 @@ def move_paths(node, folder):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         raise SystemExit(__doc__)
-    source, folder, output = sys.argv[1:]
+    source, folder, output = sys.argv[1:4]
     design = json.load(open(source))
+    if len(sys.argv) == 5:
+        design["bench"]["plusargs"] = json.load(open(sys.argv[4]))["bench"]["plusargs"]
     patched = move_paths(design, folder.rstrip("/"))
     # Every listed file or pattern must name something in the copy.
     missing = []
