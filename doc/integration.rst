@@ -8,7 +8,10 @@ a partition with views of its own, and we hand over two revisions: the base
 and the late-cell ECO.
 
 **The design is not signed off.** The slice of the base revision is: its
-whole sign-off run in run signoff-3 says SIGNOFF PASS. The views come from
+whole sign-off runs in runs signoff-3 and signoff-4 say SIGNOFF PASS, the
+latter under the release bars, from an empty build folder at commit
+7bc10b8. The ECO slice of signoff-4 passes every check but one listed
+undecided equivalence point, which the release bars do not let stand. The views come from
 the best routed databases that we have, and every miss that is still open
 is listed at the end of these notes with its figure and the run that
 measured it. The last hand-off (run handoff-2) built both slices from
@@ -485,10 +488,11 @@ chain table came out with the same sha256 as the base's. Its read-back gave
 Open misses
 -----------
 
-Each miss is given with the run that measured it. The slice of run
-signoff-3 says SIGNOFF PASS in its whole sign-off run, and its hold and
-port-skew misses of signoff-1 are closed. The last whole sign-off run of
-the top is route-3's.
+Each miss is given with the run that measured it. The slice of runs
+signoff-3 and signoff-4 says SIGNOFF PASS in its whole sign-off run, and
+its hold and port-skew misses of signoff-1 are closed. The last whole
+sign-off run of the top is route-3's; signoff-4's top was stopped at the
+end of its global route (run record Signoff-4).
 
 .. list-table::
    :header-rows: 1
