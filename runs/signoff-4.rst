@@ -381,7 +381,10 @@ the patched top's own with 13 bench runs, failed the design check (``13
 runs (at most 12)``). ``make eco-top-design`` now takes the bench runs of
 the ECO slice's design file, the 12 of the ECO slice's sign-off, and the
 design check passes. ``--only bench`` on 2 cores then passed 16 of 16 items
-in 160 s on the patched RTL at the top (egress 435.4 Gb/s). Nothing else of
+in 160 s on the patched RTL at the top (egress 435.4 Gb/s). The generator
+(``scripts/eco_design.py``) stops on a design file that names a path
+missing from the patched copy: fed the top's design file with
+``rtl/nothing.sv`` added, it failed with ``not in the copy``. Nothing else of
 it has run, since it needs a routed top.
 
 What is open
