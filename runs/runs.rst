@@ -26,7 +26,8 @@ the command's record check holds later whole runs to it.
    * - route-8
      - ``rsq_top``
      - clock-3's globally routed top, flow of commit 41ff4f4; 8 threads
-     - detailed route, started when this was written
+     - detailed route, not ended when this was written (124 violations
+       after pass 14, 1 h 52 min)
      -
      -
      -

@@ -372,6 +372,22 @@ Other checks run beside it
   netlist before scan insertion, not the sign-off confirmation that the
   specification's item asks for.
 
+Route-8
+-------
+
+Clock-3's globally routed top went into detailed routing on 8 threads at
+06:18 (after signoff-4's top was stopped), with the flow of commit 41ff4f4.
+Pin access took about 6 minutes, pass 0 30 min 29 s (22.8 GB peak) and pass
+1 31 min 55 s (23.5 GB). The router's violations after each pass:
+
+.. code-block:: text
+
+   60698 16746 15182 1830 568 328 243 220 209 196 190 166 154 139 124
+
+124 remained after pass 14, 1 h 52 min into the route, as route-7 had 120
+after pass 15 on clock-2's top. The route had not ended when this was
+written, and its routed timing is not known.
+
 The ECO revision's top
 ----------------------
 
