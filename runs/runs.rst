@@ -26,13 +26,14 @@ the command's record check holds later whole runs to it.
    * - route-8
      - ``rsq_top``
      - clock-3's globally routed top, flow of commit 41ff4f4; 8 threads
-     - detailed route, not ended when this was written (124 violations
-       after pass 14, 1 h 52 min)
+     - detailed route, stopped after pass 27 (2 h 23 min) as not
+       converging: 123 violations, all M5/M6 rect-only on the spine's
+       double-width nets
      -
      -
      -
      - 0 (clock-3)
-     -
+     - 123 router violations, stopped
      -
      - Signoff-4
    * - clock-3

@@ -385,8 +385,19 @@ Pin access took about 6 minutes, pass 0 30 min 29 s (22.8 GB peak) and pass
    60698 16746 15182 1830 568 328 243 220 209 196 190 166 154 139 124
 
 124 remained after pass 14, 1 h 52 min into the route, as route-7 had 120
-after pass 15 on clock-2's top. The route had not ended when this was
-written, and its routed timing is not known.
+after pass 15 on clock-2's top. The next 13 passes stayed between 123 and
+213 (last: 123, 123, 213, 130, 129), so the route was stopped after pass 27,
+at 2 h 23 min, as not converging. Its DRC report after pass 24
+(``5_route_drc.rpt-24.rpt``) holds 123 violations, all of type ``Rect
+Only``, 120 on M5 and 3 on M6, on 18 nets: the spine's trunk nets
+(``clknet_spine_*``, 63) and the tap delay chains (``clknet_tapdelay_*``,
+54), both on the spine's double-width rule, which ``insert_buffer`` passes
+to the nets it adds, and 6 on other nets. The rule's M5 width (0.048 um)
+is what the router cannot draw as plain rectangles at the trunks' turns and
+vias; route-7's residue of 120 is likely the same, which has not been
+checked. Taking M5 out of the rule (the trunk on M6 and M7, as the plan
+draws it) and giving the delay chains no rule is the next change, not yet
+tried. Routed timing was not read.
 
 The ECO revision's top
 ----------------------

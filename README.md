@@ -72,8 +72,9 @@ open sign-off item with its figure.
   -57.5 ps (FIFO group 2's header registers, for the routed ECO), slews up
   to 541 ps on placement buffers that drive one FIFO bank output to the four
   port selectors, and 7,369 hold buffers against the plan's 2,500. Its
-  detailed route (route-8) had 124 violations after 14 passes (1 h 52 min)
-  and had not ended when this was written.
+  detailed route (route-8) stopped converging at about 123 violations
+  (2 h 23 min), all rect-only shapes on M5 of the clock spine's
+  double-width nets, whose rule is to leave M5.
 - Budgets between the levels: the table is in `doc/constraints.rst` and the
   slice's constraints; flat timing has not been run on a top built on them.
 - The shift-mode path from `core_rst_n` to the `fab3_credit` outputs: the
