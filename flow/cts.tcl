@@ -634,6 +634,19 @@ foreach inst [block_insts] {
     }
   }
 }
+# Only the spine's own nets keep its rule: insert_buffer passes a net's rule
+# to the net that it adds below it, and route-8 kept 54 rect-only violations
+# on the tap delay chains that took it so.
+if {[info exists clock_spine]} {
+  set plain_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![string match clknet_spine_* [$net getName]]} {
+      $net setNonDefaultRule NULL
+      incr plain_nets
+    }
+  }
+  puts "clock nets given back the plain rule: $plain_nets"
+}
 detailed_placement
 
 # SCAN ORDER

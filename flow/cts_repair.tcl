@@ -12,9 +12,22 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_hold
 set report [open $out/reports/cts_hold_cells.txt w]
 puts $report "delay cells: [hold_delay_cells $report cts]"
+puts $report "clock cells held in legalization: [legalize]"
+# A level may repair hold again on the legalized placement (hold_rounds):
+# legalizing route-9's 7,365 hold cells moved data cells by up to 19.9 um,
+# and four endpoints fell to +3.5 ps.
+if {[info exists hold_rounds]} {
+  for {set round 2} {$round <= $hold_rounds} {incr round} {
+    estimate_parasitics -placement
+    remeasure_port_budgets
+    puts $report [format "round %d: hold %.1f ps, setup %.1f ps before repair" $round \
+      [sta::worst_slack -min] [sta::worst_slack -max]]
+    repair_hold
+    puts $report "round $round delay cells: [hold_delay_cells $report cts$round]"
+    puts $report "clock cells held in legalization: [legalize]"
+  }
+}
 close $report
-detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies

@@ -12,7 +12,15 @@ set report [open $out/reports/eco_summary.txt a]
 # its wires too, and the route starts again, three times at most.
 set route_command [list detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 \
   -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 8]
-for {set attempt 1} {1} {incr attempt} {
+# A repair that changed no net leaves every wire in place, and the router,
+# which visits the whole block on its first pass (8 min 37 s on 10 threads
+# in the slice's ECO of signoff-4), is not run.
+set route_text ""
+if {[design_is_routed]} {
+  puts $report "detailed route skipped: the repair left every net with its wires"
+  flush $report
+}
+for {set attempt 1} {![design_is_routed]} {incr attempt} {
   if {![catch {tee -variable route_text $route_command} message]} {
     break
   }

@@ -27,9 +27,31 @@ if {![info exists grt_repair_hold] || $grt_repair_hold} {
   close $report
 }
 global_route -start_incremental
-detailed_placement
-optimize_mirroring
+legalize
 global_route -end_incremental -congestion_report_file $out/reports/5_grt_incremental.rpt
+
+# A level may repair slews and setup again on the nets that the incremental
+# route gave new wires (grt_slew_rounds): clock-3's top read 541 ps of slew
+# after it, on placement buffers whose 110 um nets the placement estimate put
+# at 161 ps, and setup fell from -13.0 to -42.3 ps across it.
+if {[info exists grt_slew_rounds]} {
+  for {set round 1} {$round <= $grt_slew_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set violations [sta::max_slew_violation_count]
+    set setup [sta::worst_slack -max]
+    puts [format "slew round %d: %d pins over the limit, setup %.1f ps" $round $violations $setup]
+    if {$violations == 0 && $setup >= 0} {
+      break
+    }
+    repair_design_margin
+    if {$setup < 0} {
+      repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
+    }
+    global_route -start_incremental
+    legalize
+    global_route -end_incremental -congestion_report_file $out/reports/5_grt_slew$round.rpt
+  }
+}
 check_placement -verbose
 global_connect
 check_supplies

@@ -83,6 +83,38 @@ proc repair_hold {} {
   set_dont_use $hold_cells
 }
 
+# Detailed placement and mirroring, with the clock tree's cells held where
+# and as the tree put them on levels that ask for it (hold_clock_cells).
+# Legalizing the tree repair's hold buffers moved 882 of the top's clock
+# cells by up to 6.3 um in clock-3. With them held, mirroring after the last
+# hold repair still flipped them, and a 13-pin tree net of 255 um took
+# another Steiner tree on the moved pins: one branch came 45 ps later, and
+# hold read -36.2 ps where the repair had left +10.0 ps (route-9).
+proc legalize {} {
+  global hold_clock_cells
+  set held {}
+  if {[info exists hold_clock_cells] && $hold_clock_cells} {
+    foreach inst [block_insts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          $inst setPlacementStatus LOCKED
+          lappend held $inst
+          break
+        }
+      }
+    }
+  }
+  detailed_placement
+  optimize_mirroring
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $held]
+}
+
 proc hold_endpoint_paths {margin} {
   return [find_timing_paths -path_delay min -slack_max $margin \
     -group_path_count 100000 -endpoint_path_count 1]

@@ -16,12 +16,14 @@ set slew_margin_pct 25
 # The clock enters at the north edge and runs down the spine to a root at
 # mid-height, then on a trunk of equal branches to one tap at each slice's
 # clock-pin height, with BUFx12 every 105 um. The trunk nets take double
-# width and spacing.
+# width and spacing on M6 and M7 and the plain rule on M5: route-8 left 120
+# rect-only violations on M5 (of 123) at the double-width trunk wires' vias
+# after 27 passes, and stopped there.
 set clock_spine {
   buffer BUFx12
   step 105.0
-  width {M5 0.048 M6 0.064 M7 0.064}
-  spacing {M5 0.048 M6 0.064 M7 0.064}
+  width {M6 0.064 M7 0.064}
+  spacing {M6 0.064 M7 0.064}
 }
 
 # The FIFO macros are clocked 75 ps at SS ahead of the top's registers, so
@@ -71,8 +73,16 @@ set clock_net_span 120.0
 # routing did not converge. No clock net takes a non-default rule here.
 set clock_ndr none
 
+# The tree's cells stay where the tree put them while repair buffers are
+# legalized, and the tree stage repairs hold a second time on the legalized
+# placement (the procedure legalize of the route stages).
+set hold_clock_cells 1
+set hold_rounds 2
+
 # ROUTING
 set route_adjustment 0.25
+# Slews are repaired again after the incremental route (global_route.tcl).
+set grt_slew_rounds 2
 
 # With the router's pin access loaded, every buffer that repair adds on
 # routed parasitics rewrites the access points of the whole block: hold
