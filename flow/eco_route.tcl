@@ -9,9 +9,26 @@ set report [open $out/reports/eco_summary.txt a]
 # DETAILED ROUTE
 # The router stops with DRT-1231 where a pin of a net that kept its wires
 # has lost its access points to a new neighbour. Each net named there loses
-# its wires too, and the route starts again, three times at most.
+# its wires too, and the route starts again, six times at most: route-9's
+# top ECO met a new such pin at each of its first three attempts.
 set route_command [list detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 \
   -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 8]
+# A level may route every net again from its guides (eco_route_all): route-9's
+# top ECO gave 18,644 of 103,972 nets new guides, its router's first pass
+# took as long as a full route's, and each of three attempts stopped about
+# 10 minutes in on another pin without an access point (DRT-1231).
+if {[info exists eco_route_all] && $eco_route_all} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts $report "every net routed again from its guides: $destroyed nets lose their wires"
+  flush $report
+}
+
 # A repair that changed no net leaves every wire in place, and the router,
 # which visits the whole block on its first pass (8 min 37 s on 10 threads
 # in the slice's ECO of signoff-4), is not run.
@@ -44,7 +61,7 @@ for {set attempt 1} {![design_is_routed]} {incr attempt} {
       }
     }
   }
-  if {$attempt == 3 || [dict size $access_nets] == 0} {
+  if {$attempt == 6 || [dict size $access_nets] == 0} {
     error "detailed route stopped ($message) after $attempt attempts, and no net to unroute was found in its messages"
   }
   dict for {name net} $access_nets {

@@ -90,6 +90,9 @@ set grt_slew_rounds 2
 # global route therefore uses the global router's own pin model.
 set grt_pin_access 0
 
+# The routed ECO routes every net again from its guides (eco_route.tcl).
+set eco_route_all 1
+
 # Hold repair on routed parasitics reroutes the dirty nets of the whole grid
 # for every buffer it adds, and at the top had not ended after 70 minutes. On
 # placement parasitics instead, the router's incremental mode then crashed in

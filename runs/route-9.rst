@@ -1,0 +1,256 @@
+Route-9
+=======
+
+The top's tree, global route and detailed route with the flow of commit
+2f4ec5d's first part (the spine's rule, held clock cells, a second hold
+round, slew and setup rounds after the incremental route), from
+signoff-4's placed top (``3_place.odb``) and the routed slice views of that
+run, on 8 threads to global route and 14 for detailed routing. Route-8 had
+stopped on rect-only violations of the spine's double-width nets, and
+clock-3's global route had left slews of 541 ps and setup of -42.3 ps.
+
+Changes
+-------
+
+- The spine's non-default rule (double width and spacing) now covers M6 and
+  M7 only. Route-8's last 123 router violations were all ``Rect Only``
+  shapes, 120 of them on M5, at the double-width wires' vias of the spine
+  nets (``clknet_spine_*``) and of the tap delay chains
+  (``clknet_tapdelay_*``), which took the rule from ``insert_buffer``.
+- Only the spine's own nets keep the rule: the tree stage gives every other
+  net the plain rule back (89 nets here, the delay chains among them).
+- The tree's cells are held (``LOCKED``) while repair cells are legalized.
+  In clock-3, legalizing the tree repair's 7,365 hold cells moved 882 clock
+  cells by up to 6.3 um.
+- The tree stage repairs hold a second time on the legalized placement.
+- After the global route's incremental reroute, slews and setup are
+  repaired again, with another incremental reroute, up to two rounds
+  (``grt_slew_rounds``).
+- A routed ECO whose repair leaves every net with its wires skips the
+  detailed router (whose first pass visits the whole block).
+
+Tree stage
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock-3
+     - Route-9
+   * - tree stage, its repair (wall)
+     - 549 + 429 s (3 threads)
+     - 522 + 450 s (8 threads)
+   * - register target
+     - 995.8 ps
+     - 995.8 ps
+   * - hold cells
+     - 7,369
+     - 7,373 (4 in the second round)
+   * - setup after the repair
+     - -11.4 ps
+     - -13.4 ps (``egr0_ready`` into slice 0)
+   * - hold after the repair
+     - -36.2 ps
+     - -36.2 ps (80 endpoints under 10 ps, TNS -361.9 ps)
+
+The second round found hold at +3.5 ps on the legalized placement (the
+legalizer had moved data cells by up to 19.9 um) and repaired four
+endpoints to +10.0 ps. The stage's own summary, read again after the
+stage's last steps, still said -36.2 ps. We traced the worst path, a scan
+hop from ``g_port[0].u_select.cell_data[45]`` to
+``g_group[3].u_in_fifo.scan_stamp[13]`` at FF: its capture clock passes
+``clkbalance_up_1921``, which took 73.9 ps in the tree stage's database and
+119.4 ps in the repaired one. No clock cell had moved (a dump of all 5,090
+clock cells' places, before and after). The net above it,
+``clknet_0_clknet_spine_spine_free2_1``, has 13 pins over 82 by 173 um (the
+leaf balancing hangs late leaves on nets up to 150 um away), and the
+mirroring step after the last hold round had flipped two of its buffers:
+their pins moved by 0.4 and 0.8 um, the placement estimate drew another
+Steiner tree, and one branch came 45 ps later. Loaded afresh, the repaired
+database gives the repair -36.24 ps at its first iteration, and it mends
+all 80 endpoints with 118 cells. The tree's cells are now also held while
+the placement is mirrored (``legalize`` in ``flow/route_common.tcl``),
+which this run did not yet have; ``optimize_mirroring`` leaves ``LOCKED``
+cells unflipped (checked on this database: 5,037 held cells, none flipped).
+
+Where the hold cells go
+-----------------------
+
+The tree stage's hold repair started from 4,341 endpoints under its 10 ps
+margin at FF (clock-3's tree database, timed on placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start to end
+     - Endpoints
+     - Shortfall summed
+     - Worst
+   * - input port to register (the fabric inputs)
+     - 2,111
+     - 215,139.9 ps
+     - -125.4 ps (``fab2_data[8]`` into ``g_group[2].alloc_ts[8]``)
+   * - register to register (scan hops for the most part)
+     - 2,006
+     - 36,134.0 ps
+     - -96.8 ps
+   * - register to memory input
+     - 218
+     - 1,140.9 ps
+     - -4.2 ps
+   * - register to slice pin
+     - 7
+     - 6.6 ps
+     - +7.9 ps
+
+The fabric inputs take six sevenths of the delay. The worst path's input
+delay counts from the reference register's early clock arrival at FF
+(569.6 ps, with the 0.95 derate) and its capture from the late one (659.8
+ps, with 1.05), with no reconvergence credit for the shared spine (the
+report gives 0.0): the 5% derates on about 610 ps of insertion at FF
+account for about 61 ps of the 93 ps. The register arrivals themselves are
+balanced: at FF the fabric registers' mean is 605.6 ps against 609.4 ps for
+all 14,217 registers (4,117 fabric registers; 593.3 to 620.6 ps from 5% to
+95%). The plan's section Hold buffers predicted this: the count falls only
+with the top's insertion.
+
+Global route
+------------
+
+Global routing took 21 min 25 s on 8 threads, with 14 rounds to remove
+overflow, and ended with none. The repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Slew pins over the limit
+     - Setup (SS)
+     - Cells
+   * - after global routing, before repair
+     - 1,470
+     - -88.7 ps
+     -
+   * - slew repair, then setup repair
+     - 0
+     - -28.3 ps (``egr_ready`` into slice 0)
+     - 2,105 buffers in 1,466 nets; 16 buffers, 39 resized
+   * - after the incremental reroute (round 1 read)
+     - 90
+     - -106.7 ps
+     - 140 buffers in 92 nets, 4 resized
+   * - after the second reroute (round 2 read)
+     - 35
+     - -51.2 ps
+     - repair as above
+   * - stage summary, after the third reroute
+     - 13 (worst 595.7 ps at a FIFO macro's ``wd_in[251]``)
+     - -94.5 ps (TNS -344.1 ps)
+     -
+
+Hold after the stage was -67.4 ps (TNS -2,625.5 ps), since the global
+route repairs none. The stage took 5,488 s, most of it in the slew repair
+(each buffer reroutes its nets) on one thread.
+
+Each incremental reroute undid part of the repair. The worst setup path
+after the stage, ``g_group[0]``'s out lane 7 into ``g_port[1]``'s
+``cell_data[449]`` (-94.5 ps), loses 171.9 ps on one wire: ``place33179``
+(BUFx5) drives four loads over a vertical net of 114 um, whose guides lie
+on M2 (56 um of guide), M3 (85), M4 (35) and M5 (70), and its far load sees
+514 ps of slew. The setup repair cannot follow a net that the next reroute
+lays on other layers.
+
+Detailed route
+--------------
+
+Started from this global route on 14 threads, although its timing was not
+near met, since the router's convergence on the spine's new rule does not
+depend on the timing and the record needed a routed top. The router's
+violations after each pass:
+
+.. code-block:: text
+
+   60574 16838 15449 1642 327 57 13 13 4 0
+
+It ended clean after pass 9: 4,117 s for the stage (pass 0 17 min 32 s,
+pass 1 about 20 min), 25.8 GB at its peak. Route-8, on the rule with M5,
+had 124 violations after pass 14 and never went below 123.
+
+On the stage's own extraction (``5_route.spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After global route
+     - After detailed route
+   * - worst setup (SS)
+     - -94.5 ps (TNS -344.1 ps)
+     - -155.1 ps (TNS -2,450.1 ps)
+   * - worst hold
+     - -67.4 ps (TNS -2,625.5 ps)
+     - -96.6 ps (TNS -6,433.3 ps), 429 endpoints below zero
+   * - pins over the slew limit
+     - 13
+     - 16 (worst 561.8 ps, a FIFO macro's ``wd_in[251]``)
+
+The worst setup path runs from ``g_group[2].u_fab_rx.realign_valid`` into
+``g_group[2]``'s bank 0 macro, ``wd_in[251]``: its last buffer,
+``place28528`` (BUFx2), drives 57.5 fF of wire to the memory pin and loses
+236.8 ps on it.
+
+Routed ECO
+----------
+
+The routed ECO (``flow/eco.tcl``, 978 s on 14 threads) repaired the
+routed top on its extraction: setup to -14.0 ps, hold to +10.0 ps, no slew
+over the limit, with 1,314 cells added, 72 resized and 3,181 pins
+rewired; 18,644 nets lost their wires and 85,328 kept theirs. Its detailed
+route stopped twice with DRT-1231 (a pin without an access point, each
+time on a header register of the FIFOs, ``header_stamp[15]/SE`` and then
+``header_stamp[2]/D``), about 7 minutes in each time; the stage's third
+and last allowed attempt then routed. Six attempts are now allowed.
+
+Global route with the router's resistance-aware layer assignment
+-----------------------------------------------------------------
+
+Trial route-10: the same tree-stage database (route-9's ``4_cts.odb``)
+through the global-route stage with ``global_route -resistance_aware``
+(timing-critical nets assigned to the layers of least resistance) in the
+first route and in each incremental route, on 3 threads beside route-9's
+detailed route. The cause it answers is the one read above: a 114 um data
+net laid in part on M2 and M3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-9
+     - Route-10
+   * - global routing (wall, threads)
+     - 21 min 25 s, 8 threads, 14 overflow rounds
+     - 46 min 40 s, 3 threads, 14 overflow rounds
+   * - wirelength
+     - 2,665,749 um
+     - 2,549,542 um
+   * - usage of M7
+     - 11.7%
+     - 17.1%
+   * - pins over the slew limit before repair
+     - 1,470
+     - 720
+   * - setup before repair
+     - -88.7 ps
+     - -66.1 ps
+   * - slew repair
+     - 2,105 buffers in 1,466 nets
+     - 1,014 buffers in 741 nets
+   * - setup after the setup repair
+     - -28.3 ps
+     - -6.8 ps (``egr_ready`` into slice 0)
+
+Its first incremental route, with the same option, ran on one thread for
+over an hour without ending (the stage's process at 83% of one core, the
+log silent after the legalization); route-9's incremental routes were not
+timed apart from the rest of its stage.
