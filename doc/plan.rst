@@ -876,8 +876,12 @@ runs north and south to two nodes, each midway between two slices' clock
 pins, and on to one tap at each slice's clock-pin height (735.7, 524.8,
 313.9 and 103.1 um). A BUFx12 stands every 105 um or less, so every tap is
 750 um and 12 buffers from the pin, and the four taps differ only by their
-loads. The trunk nets take a rule of double width and double spacing on M5
-to M7 (``create_ndr``, ``assign_ndr``).
+loads. The trunk nets take a rule of double width and double spacing on M6
+and M7 (``create_ndr``, ``assign_ndr``), and the plain rule on M5: with M5
+in the rule, the detailed router left 123 rect-only violations at the wide
+M5 wires' vias and never converged (route-8), and without it the top
+routed clean in nine passes (route-9). Nets that the tree adds below the
+trunk take the plain rule.
 
 Each tap feeds the slice at its height and three branch points of its
 quarter of the die: one in the spine, one in the header strip beside the

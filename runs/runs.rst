@@ -23,6 +23,35 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - route-10
+     - ``rsq_top``
+     - route-9's tree-stage database, global route with
+       ``-resistance_aware``; 3 threads
+     - global route and its first repairs; its first incremental route ran
+       over an hour on one thread without ending
+     - -6.8 (after the setup repair, before the incremental route)
+     -
+     -
+     - 0
+     -
+     - 1,014 slew buffers (route-9: 2,105)
+     - Route-9
+   * - route-9
+     - ``rsq_top``
+     - signoff-4's placed top and routed slice views, flow of commit
+       b27185b (the spine's rule on M6 and M7, clock cells held, slew and
+       setup rounds after the incremental route); 8 threads, 14 for
+       detailed routing
+     - detailed route clean in 9 passes (4,117 s); routed ECO repaired,
+       its route from the guides running at the time of writing
+     - -155.1 after detailed route; -14.0 after the ECO's repair
+     - -2,450.1
+     - -96.6 ps after detailed route, +10.0 ps after the ECO's repair;
+       7,373 hold cells from the tree stage, 1,314 cells added by the ECO
+     - 0
+     - 0 router violations
+     - 
+     - Route-9
    * - route-8
      - ``rsq_top``
      - clock-3's globally routed top, flow of commit 41ff4f4; 8 threads

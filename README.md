@@ -26,12 +26,14 @@ the ECO that the equivalence check leaves undecided (a limit of the check,
 listed, with `make eco-layout-equiv` standing in), so under the release bars
 it says SIGNOFF FAIL. Its top reached global route with setup 170 ps short,
 hold 98 ps short and slews three times the limit, and was stopped as its
-detailed route began; no top on the present flow has been routed and signed
-off (the last is route-3). The flow from commit ed252a0 builds the top's
-tree with the fixes of the trial clock-3 (setup -42.3 ps and hold -57.5 ps
-after global route on signoff-4's placement), which no whole run has used
-yet. The ECO revision's top has its own configuration
-(`signoff/rsq_top_eco.toml`) and has not been run.
+detailed route began. On signoff-4's placement, the flow of commit b27185b
+(run route-9) routes the top clean: 0 router violations after 9 passes in
+69 minutes on 14 threads, where the spine's earlier M5 rule had never gone
+below 123 (route-8). Its routed timing on the flow's own extraction was
+setup -155.1 ps and hold -96.6 ps, and its routed ECO repaired them to
+-14.0 ps and +10.0 ps before routing again; no top on the present flow has
+been signed off yet (the last is route-3). The ECO revision's top has its
+own configuration (`signoff/rsq_top_eco.toml`) and has not been run.
 
 ## Targets and results
 
@@ -59,22 +61,24 @@ open sign-off item with its figure.
 | Size | slice about 23,000 cells and 13 macros, top planned 44,000 (bar 66,000) and 16 macros, 68 macros in all | slice 29,754 logic cells (31,693 with buffers); top 61,975 logic cells; 68 macros | synthesis, signoff-4; `signoff --only size` | met against the bars; the slice is over its estimate (the plan, section NUM_BUCKETS) |
 | Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 30 of 30 and 20 of 20 caught (signoff-4); top 24 of 30 caught (tool: three survivors' proofs time out; the same six survivors again at commit 7bc10b8). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice signoff-4; top CI, route-3 and the mutants check alone at 7bc10b8 | slice met; top open |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars: 29 checks passed, 5 not applicable; port skew 53.4 ps, clock slew 36.9 ps, 0 pins over the slew limit | signoff-4 (commit 7bc10b8) | closed |
-| Top sign-off | SIGNOFF PASS | FAIL (route-3): drop (with stale sources), clocks, slack, slew, macros, levels; signoff-4's top stopped before detailed routing at setup -169.8 ps, hold -98.0 ps, slew 972 ps after global route; clock-3 (flow of ed252a0) -42.3 ps, -57.5 ps, 541 ps | route-3; signoff-4; clock-3 | open |
+| Top sign-off | SIGNOFF PASS | FAIL (route-3): drop (with stale sources), clocks, slack, slew, macros, levels; signoff-4's top stopped before detailed routing at setup -169.8 ps, hold -98.0 ps, slew 972 ps after global route; clock-3 (flow of ed252a0) -42.3 ps, -57.5 ps, 541 ps; route-9 (flow of b27185b) routed with 0 router violations, -155.1 ps and -96.6 ps on the flow's extraction before its routed ECO | route-3; signoff-4; clock-3; route-9 | open |
 | ECO revision | at most 150 cells added and 400 moved, proved equivalent, SIGNOFF PASS on the base outline | 82 cells added, 2 removed, 0 moved; routed slice equal to the patched RTL on 18,509 outputs and unequal to the base RTL on the 9 changed registers; every sign-off check passes but equiv (tool: one undecided ECC check bit outside the ECO), so SIGNOFF FAIL under the release bars; the top with the ECO slice has its configuration and has not been run | signoff-4 (run record Signoff-4; layout as in the run record Late-cell layout ECO) | slice open (tool); top open |
 | `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there (timing far from met); the top's detailed route (about 1 h 35 min to 120 violations in route-7) and a routed ECO that reroutes the whole top do not fit the rest of the time | signoff-4 (run records Signoff-4 and Sign-off time) | open |
 
 ## What is open
 
-- The top: no top on the present flow has been routed and signed off (the
-  last is route-3). On signoff-4's placement, the flow of commit ed252a0
-  (clock-3) reaches global route at setup -42.3 ps (the FIFO out lanes into
-  the port selectors, and `egr0_ready` into slice 0 at -13.1 ps), hold
-  -57.5 ps (FIFO group 2's header registers, for the routed ECO), slews up
-  to 541 ps on placement buffers that drive one FIFO bank output to the four
-  port selectors, and 7,369 hold buffers against the plan's 2,500. Its
-  detailed route (route-8) stopped converging at about 123 violations
-  (2 h 23 min), all rect-only shapes on M5 of the clock spine's
-  double-width nets, whose rule is to leave M5.
+- The top: no top on the present flow has been signed off (the last is
+  route-3). Route-9 (commit b27185b) routes it clean, but its global route
+  stage ends at setup -94.5 ps, hold -67.4 ps and 13 pins over the slew
+  limit, since each incremental reroute after a repair lays long data nets
+  on other layers (a 114 um net from the FIFO column to the port selectors
+  partly on M2 and M3, 514 ps of slew); the routed ECO then has a whole
+  route to do. The router's resistance-aware layer assignment halved the
+  slew repair (route-10) but its incremental route did not end in an hour.
+  The top takes 7,373 hold cells against the plan's 2,500: 2,111 fabric
+  inputs need about 100 ps each at FF, 61 ps of it the 5% derates on about
+  610 ps of insertion (run record Route-9); the figure falls only with the
+  top's insertion.
 - Budgets between the levels: the table is in `doc/constraints.rst` and the
   slice's constraints; flat timing has not been run on a top built on them.
 - The shift-mode path from `core_rst_n` to the `fab3_credit` outputs: the
