@@ -252,5 +252,262 @@ net laid in part on M2 and M3.
 
 Its first incremental route, with the same option, ran on one thread for
 over an hour without ending (the stage's process at 83% of one core, the
-log silent after the legalization); route-9's incremental routes were not
-timed apart from the rest of its stage.
+log silent after the legalization), and the trial was stopped there to
+free the machine for the sign-off runs; route-9's incremental routes were
+not timed apart from the rest of its stage. The option is therefore not in
+the flow. Whether the first route alone, with the incremental routes
+without it, keeps most of the gain is the next trial.
+
+With every net routed again from its guides (``eco_route_all``; 83,870
+nets lost their wires), the router's violations after each pass were:
+
+.. code-block:: text
+
+   62660 16507 14226 1486 253 31 7 6 6 1 0
+
+It ended clean after pass 10; the stage took 4,036 s with its three
+stopped attempts (25.9 GB at its peak), beside a CI run for part of it. The
+repair did not survive the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the ECO's repair (its estimate)
+     - After its route (flow's extraction)
+   * - worst setup (SS)
+     - -14.0 ps
+     - -234.2 ps (TNS -1,647.4 ps)
+   * - worst hold
+     - +10.0 ps
+     - -0.5 ps (2 endpoints, TNS -0.9 ps)
+   * - pins over the slew limit
+     - 0
+     - 65 (worst 1,060.0 ps at ``g_port[0].u_select.cell_data[198]/D``);
+       3 pins over the capacitance limit
+   * - hold cells
+     - 
+     - 8,187
+
+The ECO's repair timed its new nets on placement estimates, and the
+rerouted long nets came out as the global route's had (section Global
+route). The final stage took 415 s and the GDS 59 s. The layout picture in
+``runs/rsq_top_final.png`` is this run's.
+
+Stage times
+-----------
+
+From ``build/rsq_top/logs/STAGE.time``; the slice's stages were signoff-4's
+and were not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Wall
+     - Peak memory
+   * - tree, its repair
+     - 8
+     - 522 + 450 s
+     - 3.5 GB
+   * - global route and repair
+     - 8 (the repair on one)
+     - 5,488 s
+     - 6.5 GB
+   * - detailed route
+     - 14
+     - 4,117 s
+     - 25.8 GB
+   * - routed ECO: repair, route (three stopped attempts, then a whole route)
+     - 14
+     - 978 + 4,036 s
+     - 7.6 GB, 25.9 GB
+   * - final stage, GDS
+     - 14, 1
+     - 415 + 59 s
+     - 13.1 GB, 3.6 GB
+
+From the tree to the GDS: 4 h 1 min. Before it, a whole run needs the
+slice's routed views (signoff-4: 5,278 s from the start), and after it the
+top's sign-off run (route-3's: 4 h 18 min, most of it OpenSTA sessions that
+the command runs one after another). That chain is about 10 h against the
+6 h 30 min that the specification allows.
+
+Sign-off parts
+--------------
+
+Route-9's final top was judged by the ``signoff`` command in parts, each
+with its own ``--out`` and side by side, at commit b27185b's configuration
+(``signoff/rsq_top.toml``): none of these is a sign-off run, and the
+slice under it is signoff-4's. Three OpenSTA sessions of the routing and
+audit parts were killed by the kernel for want of memory (four runs side
+by side); those parts are listed as not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - slack (setup and hold, both modes, SS, TT, FF)
+     - OPEN, 39 of 42 items
+     - setup -234.2 ps in func mode at SS (37 of 35,333 endpoints, TNS
+       -1.649 ns; ``g_group[0]``'s out lane 7 into ``g_port[2]``'s
+       ``cell_data[474]``); hold -0.48 ps at FF in both modes (2
+       endpoints, ``g_group[1].u_fab_rx.in_data[474]`` into
+       ``realign_data[474]``); every other item passes, shift mode's
+       setup at SS among them
+   * - electrical
+     - OPEN, 1 of 13 items
+     - 65 pins over the 320 ps slew limit at SS (34 at TT, 32 at FF), worst
+       1.06 ns at ``g_port[0].u_select.cell_data[198]/D``; 3 pins over the
+       capacitance limit (``hold56952/Y`` 33.8 fF against 23.0)
+   * - corners, parasitics
+     - PASS (11 of 11, 3 of 3)
+     -
+   * - grid, power
+     - PASS (7 of 7, 4 of 4)
+     - total power 119 mW on VDD in the drop solver's report
+   * - placement, crossings
+     - PASS (4 of 4, 7 of 7)
+     -
+   * - macros
+     - FAIL, 11 of 12 items
+     - the one failure is the pending row of the slice's abstract, under
+       which nothing fails any more: the row is removed
+   * - routing
+     - not judged
+     - its rule session on tile 17-1 was killed for memory
+   * - levels
+     - OPEN
+     - the slice folder of this build holds no whole run of the slice
+   * - goals
+     - ERROR
+     - ``bench_egress_gbps`` comes from the bench, which this part did not run
+   * - sdc, constrained, exceptions
+     - not judged
+     - stopped to free memory for the rest
+
+The shift-mode path from ``core_rst_n`` to the ``fab3_credit`` outputs
+(route-3: -3.42 ns) is gone: shift mode's setup at SS passes with every
+endpoint in sign-off's own timing of this layout (the RTL of commit
+2f03147 on).
+
+Static drop
+-----------
+
+Sign-off's ``ir`` check on route-9's final top, with the committed bump
+sources (1,920 points a rail) and its own power (119.07 mW): VSS passes
+at 1.19%; VDD fails at 1.85% against the top's 1.5% (11.7 mV), worst at
+``clkbuf_trunk_g_group__0___u_in_fifo_g_header__25___u_header_gate_u_icg_0``,
+at (7.56, 525.15) um, in the input strip at the west edge. Route-5's top
+read 1.20% on VDD and 1.35% on VSS with the same grid and sources.
+
+The layer map comes from ``scripts/ir_layer_map.tcl`` (the flow's own drop
+solver, with sign-off's layer resistances, its instance powers from this
+check's ``power/instances.tsv`` and the same bump sources; 1.82% at its
+worst node against sign-off's 1.85%), in tiles of 10 by 10 um, the worst
+tile of each layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Worst tile (mV)
+     - Where (um)
+     - Mean over the tiles (mV)
+   * - M1
+     - 11.47
+     - x 0 to 10, y 520 to 530
+     - 0.77
+   * - M2
+     - 11.46
+     - x 0 to 10, y 520 to 530
+     - 0.77
+   * - M3
+     - 3.56
+     - x 0 to 10, y 520 to 530
+     - 0.57
+   * - M4
+     - 2.81
+     - x 0 to 10, y 520 to 530
+     - 0.66
+   * - M5
+     - 2.31
+     - x 0 to 10, y 520 to 530
+     - 0.60
+   * - M6
+     - 1.52
+     - x 20 to 30, y 310 to 320
+     - 0.24
+   * - M7
+     - 1.36
+     - x 20 to 30, y 480 to 490
+     - 0.21
+   * - M8
+     - 1.30
+     - x 0 to 10, y 490 to 500
+     - 0.20
+   * - M9
+     - 1.29
+     - x 0 to 10, y 490 to 500
+     - 0.20
+
+From the bumps down to M5 the drop is about 2.3 mV; the rest, 9 mV, falls
+between M3 and the M1 rails of one tile at the west edge, at the height of
+the spine's tap 1 (524.8 um). That tile holds the tree's branch point for
+the input strip: 23 clock cells lie within 15 um of the edge and 10 um of
+that height in the tree stage's database, 17 of them BUFx12 (among them the branch's
+buffers, its five tap-delay buffers and eight trunk buffers of clock gates
+hung there by timing), all switching every cycle. The fix that follows is
+to spread the delay chains and trunk starts of a branch point over their
+strip rather than stacking them at the point; it has not been made.
+
+Flat timing
+-----------
+
+``make flat-timing FLAT_CORNERS="SS FF"`` on sign-off's netlists and SPEF of
+route-9's top and of signoff-4's slice (the latter extracted again by the
+slice's ``parasitics`` check alone, since the whole run's folder keeps no
+SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Result
+   * - func, SS
+     - FAIL: setup -234.2 ps (TNS -1,847.8 ps); across the slice boundary
+       ``egr3_ready`` and ``egr0_ready`` into the slices' egress clock-gate
+       enables at -18.3 and -17.8 ps
+   * - func, FF
+     - FAIL: hold -4.9 ps (TNS -84.8 ps), the port selectors'
+       ``cell_data`` into slice 1's ``beat_data`` registers, which the
+       slice's views show at or above zero
+   * - shift, SS
+     - pass
+   * - shift, FF
+     - FAIL: hold -0.4 ps
+
+TT was not run.
+
+Own checks
+----------
+
+- ``make check-floorplan-top`` on route-9's final database: 25 of 25 items
+  pass, among them ``bus_heights`` (4,144 fabric and egress pins, none
+  outside their FIFO's or slice's height), the pending item of route-3,
+  whose row is removed; the widest channel 2.15 um; six core chains of
+  2,362 or 2,363 flops and one register-port chain of 120.
+- ``make clock-report LEVEL=rsq_top ODB=build/rsq_top/final.odb
+  CLOCK_CORNERS="SS FF" CLOCK_MODES=func`` (on the routed extraction,
+  without OCV derates): 14,217 flops of ``core_clk`` from 817.4 to
+  1,008.4 ps at SS (mean 889.7 ps; 191.0 ps over the flops) and 517.7 to
+  658.4 ps at FF (140.7 ps); 264 clock gates, 20 macros (569.5 to 868.3 ps
+  at SS), 4,786 clock buffers; the worst tree pin's slew 245.9 ps at SS
+  (``clkbalance_up_1360/A``) against the 320 ps limit; ``reg_clk`` 123
+  flops, 54.9 ps at SS; 8,187 hold cells. TT and shift mode were not run.
+  Sign-off's own clock check (port skew, clock-pin slew at TT) was stopped
+  with its first audit session unfinished, so neither of its figures is
+  known for this top.

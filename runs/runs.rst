@@ -42,12 +42,15 @@ the command's record check holds later whole runs to it.
        b27185b (the spine's rule on M6 and M7, clock cells held, slew and
        setup rounds after the incremental route); 8 threads, 14 for
        detailed routing
-     - detailed route clean in 9 passes (4,117 s); routed ECO repaired,
-       its route from the guides running at the time of writing
-     - -155.1 after detailed route; -14.0 after the ECO's repair
-     - -2,450.1
-     - -96.6 ps after detailed route, +10.0 ps after the ECO's repair;
-       7,373 hold cells from the tree stage, 1,314 cells added by the ECO
+     - GDS; detailed route clean in 9 passes (4,117 s), the routed ECO's
+       whole route clean in 10; sign-off checks in parts (slack,
+       electrical, ir, grid, power, placement, crossings, macros), none a
+       whole run
+     - -234.2 sign-off (func, SS); -155.1 after detailed route, -14.0 after
+       the ECO's repair
+     - -1,649 sign-off
+     - -0.48 ps sign-off at FF (2 endpoints); -96.6 ps after detailed
+       route; 8,187 hold cells
      - 0
      - 0 router violations
      - 

@@ -11,9 +11,10 @@ script on the routed base slice.
 
 <img src="runs/rsq_top_final.png" alt="rsq_top routed" width="200">
 
-The top as routed and filled in run route-3: the 16 FIFO macros in the west
-column, the spine logic beside them, and the four slices stacked along the
-east edge, drawn as their blocks. The slice's own layout is
+The top as routed and filled in run route-9 (the final stage's picture,
+scaled down): the 16 FIFO macros in the west column, the spine logic beside
+them, and the four slices stacked along the east edge, drawn as their
+blocks. The slice's own layout is
 `runs/rsq_slice_final.png`.
 
 **Status: the slice is signed off under the release bars; the top and the
@@ -30,9 +31,13 @@ detailed route began. On signoff-4's placement, the flow of commit b27185b
 (run route-9) routes the top clean: 0 router violations after 9 passes in
 69 minutes on 14 threads, where the spine's earlier M5 rule had never gone
 below 123 (route-8). Its routed timing on the flow's own extraction was
-setup -155.1 ps and hold -96.6 ps, and its routed ECO repaired them to
--14.0 ps and +10.0 ps before routing again; no top on the present flow has
-been signed off yet (the last is route-3). The ECO revision's top has its
+setup -155.1 ps and hold -96.6 ps; its routed ECO repaired them to -14.0 ps
+and +10.0 ps, but its route, which had to lay every net again, brought
+setup back to -234.2 ps. Sign-off's checks run one group at a time on that
+GDS (not a whole run) read setup -234.2 ps, hold -0.48 ps, 65 pins over the
+slew limit and 1.85% drop on VDD; grid, power, placement, crossings,
+corners and parasitics pass, and shift mode's setup passes, so route-3's
+reset path is gone. No top on the present flow has been signed off. The ECO revision's top has its
 own configuration (`signoff/rsq_top_eco.toml`) and has not been run.
 
 ## Targets and results
@@ -43,16 +48,16 @@ open sign-off item with its figure.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -104.0 ps (sign-off, route-3; the FIFO `first_out` registers into the port selectors) | slice signoff-4; top route-3 | slice met; top open |
-| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -75.6 ps at FF (route-3) | slice signoff-4; top route-3 | slice met; top open |
-| Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +5.43 ns setup, +9.0 ps hold; top shift mode -3.42 ns (`core_rst_n` through the reset bypass to `fab3_credit`), whose RTL cause commit 2f03147 removes; no top built on it has been signed off | slice signoff-4; top route-3 | slice met; top open |
+| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -234.2 ps (sign-off's slack check alone, route-9; 37 endpoints, the FIFO out lanes into the port selectors) | slice signoff-4; top route-9 | slice met; top open |
+| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -0.48 ps at FF in both modes (2 endpoints; sign-off's slack check alone, route-9) | slice signoff-4; top route-9 | slice met; top open |
+| Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +5.43 ns setup, +9.0 ps hold; top shift mode setup met at every corner, so route-3's -3.42 ns path from `core_rst_n` to `fab3_credit` is gone (RTL of commit 2f03147), shift hold -0.48 ps at FF | slice signoff-4; top route-9 (slack check alone) | slice met; top setup met, hold open |
 | Uncertainty | 35 ps setup, 8 ps hold | in every mode's constraints; sign-off's `sdc` and `constrained` checks pass | slice signoff-4; top route-3 | met |
 | Port budgets at the top | 470 ps into the west buses, 590 ps out of the east, 4.5 ns on the register port | route-3: hold -74.8 ps at SS from the `fabN_idle` inputs, output setup -237.9 ps on `scan_out[12]`; the other budgets met | route-3, whole sign-off run | open |
-| Slice port budgets (the team's, `doc/constraints.rst`) | no negative slack at the slice pins, flat timing passes | slice pins met in the slice's own run; flat timing of route-1 and route-3 -173.3 ps setup, -75.6 ps hold | slice signoff-4; `make flat-timing` on route-1 and route-3 | open |
+| Slice port budgets (the team's, `doc/constraints.rst`) | no negative slack at the slice pins, flat timing passes | slice pins met in the slice's own run; flat timing of route-9 (SS and FF): func setup -234.2 ps (across the boundary `egr_ready` -18.3 ps), func hold -4.9 ps (the port selectors into slice 1's `beat_data`), shift hold -0.4 ps, shift setup met | slice signoff-4; `make flat-timing` on route-9 | open |
 | Partition utilization | 52% | 52.0% planned, 54.9% placed with scan, taps and the tree | `make check-floorplan-slice`, signoff-4 | met |
 | Channels between partitions | at most 12 um | 2.15 um | `make check-floorplan-top`, route-3 | met |
 | SLVT share | at most 28% of cells | slice 8.2% placed; top 8.4% (route-3), all 7.7% | slice signoff-4; `make vt-share` on route-1 and route-3 | met |
-| Static IR drop | 2% a rail, shared 0.5% slice and 1.5% top | slice 0.19% VDD, 0.18% VSS; top 1.20% VDD, 1.35% VSS on route-5; 1.39% and 1.53% added | slice signoff-4; top ir-5 (run record Static drop by sign-off) | met on those runs; the top's run is not a present build |
+| Static IR drop | 2% a rail, shared 0.5% slice and 1.5% top | slice 0.19% VDD, 0.18% VSS; top (route-9, sign-off's `ir` check alone) 1.85% VDD, over, at a stack of 17 clock BUFx12 in one tile at the west edge, and 1.19% VSS; per-layer map in the run record Route-9 | slice signoff-4; top route-9 | slice met; top VDD open |
 | Routing layers | slice M1 to M6, top to M7, M8 and M9 for power | sign-off's `routing` check passes at both levels | slice signoff-4; top route-3 | met |
 | Egress rate, slowest port | 435 Gb/s | 435.4 Gb/s with every port offered its line rate (`egress_gbps`); 409.6 with random destinations (`egress_gbps_random`), below, since a port with a backlog holds the safe time through the hold rule (the plan, section Throughput) | bench `workload` and `random_destinations`, signoff-4 | met at the run's seed; 4 of seeds 1 to 12 read 433.2 to 434.7 |
 | Safe-time update | one cycle | 1 cycle at every update | `make test`, latency probes, signoff-4 | met |
@@ -61,7 +66,7 @@ open sign-off item with its figure.
 | Size | slice about 23,000 cells and 13 macros, top planned 44,000 (bar 66,000) and 16 macros, 68 macros in all | slice 29,754 logic cells (31,693 with buffers); top 61,975 logic cells; 68 macros | synthesis, signoff-4; `signoff --only size` | met against the bars; the slice is over its estimate (the plan, section NUM_BUCKETS) |
 | Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 30 of 30 and 20 of 20 caught (signoff-4); top 24 of 30 caught (tool: three survivors' proofs time out; the same six survivors again at commit 7bc10b8). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice signoff-4; top CI, route-3 and the mutants check alone at 7bc10b8 | slice met; top open |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars: 29 checks passed, 5 not applicable; port skew 53.4 ps, clock slew 36.9 ps, 0 pins over the slew limit | signoff-4 (commit 7bc10b8) | closed |
-| Top sign-off | SIGNOFF PASS | FAIL (route-3): drop (with stale sources), clocks, slack, slew, macros, levels; signoff-4's top stopped before detailed routing at setup -169.8 ps, hold -98.0 ps, slew 972 ps after global route; clock-3 (flow of ed252a0) -42.3 ps, -57.5 ps, 541 ps; route-9 (flow of b27185b) routed with 0 router violations, -155.1 ps and -96.6 ps on the flow's extraction before its routed ECO | route-3; signoff-4; clock-3; route-9 | open |
+| Top sign-off | SIGNOFF PASS | FAIL (route-3): drop (with stale sources), clocks, slack, slew, macros, levels; signoff-4's top stopped before detailed routing at setup -169.8 ps, hold -98.0 ps, slew 972 ps after global route; clock-3 (flow of ed252a0) -42.3 ps, -57.5 ps, 541 ps; route-9 (flow of b27185b): routed with 0 router violations; checks run alone: slack, electrical and ir open or failed, grid, power, placement, crossings, corners, parasitics pass, clocks, sdc, routing and drc not judged | route-3; signoff-4; clock-3; route-9 | open |
 | ECO revision | at most 150 cells added and 400 moved, proved equivalent, SIGNOFF PASS on the base outline | 82 cells added, 2 removed, 0 moved; routed slice equal to the patched RTL on 18,509 outputs and unequal to the base RTL on the 9 changed registers; every sign-off check passes but equiv (tool: one undecided ECC check bit outside the ECO), so SIGNOFF FAIL under the release bars; the top with the ECO slice has its configuration and has not been run | signoff-4 (run record Signoff-4; layout as in the run record Late-cell layout ECO) | slice open (tool); top open |
 | `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there (timing far from met); the top's detailed route (about 1 h 35 min to 120 violations in route-7) and a routed ECO that reroutes the whole top do not fit the rest of the time | signoff-4 (run records Signoff-4 and Sign-off time) | open |
 
@@ -81,21 +86,27 @@ open sign-off item with its figure.
   top's insertion.
 - Budgets between the levels: the table is in `doc/constraints.rst` and the
   slice's constraints; flat timing has not been run on a top built on them.
-- The shift-mode path from `core_rst_n` to the `fab3_credit` outputs: the
-  flow's timer finds no such path on signoff-4's synthesized top, but no
-  sign-off run of a top built on commit 2f03147 or later has been made.
+- The top's sign-off checks that route-9 did not judge: `clocks` (port
+  skew and clock slew; its audit sessions run one after another), `sdc`,
+  `constrained`, `exceptions`, `routing` (killed for memory with four runs
+  side by side), `drc`, `lvs` and the function checks; and a whole run of
+  the top at all.
 - A whole `make signoff` within 6 h 30 min that reaches the top's sign-off
-  run. Signoff-4 reached the end of the top's global route in 3 h 34 min;
-  the routed ECOs reroute the whole block (82% of a full route on the
-  slice), and a trial that routes only the ECO's nets saved about half of
-  the router's first pass, not enough (run record Signoff-4).
+  run. Signoff-4 reached the end of the top's global route in 3 h 34 min.
+  Route-9's top took 4 h 1 min from its tree to its GDS on up to 14
+  threads (global route 1 h 31 min, most of it slew repair on one thread;
+  detailed route 1 h 9 min; the routed ECO 1 h 24 min, a whole route again),
+  and the top's last whole sign-off run took 4 h 18 min (route-3), so the
+  chain is about 10 h (run record Route-9, section Stage times).
 - The ECO revision: its undecided ECC bit in sign-off (tool), which fails
   under the release bars; the top with the ECO slice's views
   (`signoff/rsq_top_eco.toml`, `make gds-top-eco`) not yet run; the tops'
   hand-off views of both revisions. Release 1.0 has not been made.
 - The top's mutant bar, a fault of the tool (`signoff/pending`).
-- The per-layer map of the worst static drop, and a sign-off drop figure
-  for a top on the present flow: both need a routed top.
+- The top's static drop on VDD (1.85% against 1.5%, route-9): the clock
+  tree's branch point for the input strip stacks 17 BUFx12 in one tile at
+  the west edge; its delay chains and trunk starts are to be spread over
+  the strip.
 - The workload with seeds other than its own, which is not a sign-off item:
   four of seeds 1 to 12 read below 435 Gb/s, since the steering can keep the
   cell that holds the safe time waiting for 30 to 60 cycles.
