@@ -1,11 +1,12 @@
 Route-9
 =======
 
-The top's tree, global route and detailed route with the flow of commit
-2f4ec5d's first part (the spine's rule, held clock cells, a second hold
-round, slew and setup rounds after the incremental route), from
-signoff-4's placed top (``3_place.odb``) and the routed slice views of that
-run, on 8 threads to global route and 14 for detailed routing. Route-8 had
+The top's tree, global route, detailed route, routed ECO and final stage
+with the flow changes below (commits 2f4ec5d and b27185b), from signoff-4's
+placed top (``3_place.odb``) and the routed slice views of that run, on 8
+threads to global route and 14 from detailed routing on. The tree stage ran
+before the mirroring change of section Tree stage was written, and the
+routed ECO's route with the whole-route setting of section Routed ECO. Route-8 had
 stopped on rect-only violations of the spine's double-width nets, and
 clock-3's global route had left slews of 541 ps and setup of -42.3 ps.
 
