@@ -33,12 +33,13 @@ detailed route began. On signoff-4's placement, the flow of commit b27185b
 below 123 (route-8). Its routed timing on the flow's own extraction was
 setup -155.1 ps and hold -96.6 ps; its routed ECO repaired them to -14.0 ps
 and +10.0 ps, but its route, which had to lay every net again, brought
-setup back to -234.2 ps. Sign-off's checks run one group at a time on that
-GDS (not a whole run) read setup -234.2 ps, hold -0.48 ps, 65 pins over the
+setup back to -234.2 ps. Sign-off's checks, run in groups side by side on
+that GDS (not a whole run), read setup -234.2 ps, hold -0.48 ps, 65 pins over the
 slew limit and 1.85% drop on VDD; grid, power, placement, crossings,
 corners and parasitics pass, and shift mode's setup passes, so route-3's
-reset path is gone. No top on the present flow has been signed off. The ECO revision's top has its
-own configuration (`signoff/rsq_top_eco.toml`) and has not been run.
+reset path is gone. No top on the present flow has been signed off. The
+ECO revision's top has its own configuration (`signoff/rsq_top_eco.toml`)
+and has not been run.
 
 ## Targets and results
 
