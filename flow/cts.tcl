@@ -168,6 +168,33 @@ proc pin_arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
+# CLOCK CELLS AT A POINT
+# The tap delay chains of a branch point and the first buffers of the trunks
+# hung on it are spread along the strip, clock_point_spread um apart in
+# height, one above and the next below the point. Placed at the point, 17
+# BUFx12 of route-9's input-strip branch at tap 1 stood in one 15 by 20 um
+# tile, and sign-off's static drop on VDD peaked there at 1.85% against the
+# top's 1.5%, 9 of its 11.5 mV between M3 and the M1 rails. A cell keeps its
+# offset when its trunk is built again.
+set point_cells [dict create]
+set cell_offsets [dict create]
+proc spread_point {x y name} {
+  global clock_point_spread point_cells cell_offsets
+  if {![info exists clock_point_spread] || $clock_point_spread <= 0} {
+    return [list $x $y]
+  }
+  if {![dict exists $cell_offsets $name]} {
+    # Cells within one 20 um square count as one point: a branch's free and
+    # gated buffers stand on neighbouring sites.
+    set bin [dbu 20.0]
+    set key "[expr {int($x) / $bin}],[expr {int($y) / $bin}]"
+    set count [expr {[dict exists $point_cells $key] ? [dict get $point_cells $key] + 1 : 1}]
+    dict set point_cells $key $count
+    dict set cell_offsets $name [expr {($count % 2 ? 1 : -1) * (($count + 1) / 2) * [dbu $clock_point_spread]}]
+  }
+  return [list $x [expr {$y + [dict get $cell_offsets $name]}]]
+}
+
 # TAP BALANCING
 # The builder balances each tree on its own, and neither the quarters' free
 # registers nor a quarter's gated registers against its free ones came out
@@ -263,7 +290,8 @@ if {[info exists clock_spine]} {
     lassign [[net_driver $net] getAvgXY] found x y
     set probe [lindex $pins 0]
     for {set stage 1} {$stage <= $stages} {incr stage} {
-      insert_buffer -buffer_cell [lvt_cell BUFx12] -load_pins $pins -location [list [microns $x] [microns $y]] \
+      lassign [spread_point $x $y clkbuf_tapdelay_${stage}_$branch] spread_x spread_y
+      insert_buffer -buffer_cell [lvt_cell BUFx12] -load_pins $pins -location [list [microns $spread_x] [microns $spread_y]] \
         -buffer_name clkbuf_tapdelay_${stage}_$branch -net_name clknet_tapdelay_${stage}_$branch
       set buffer [[net_driver [[sta::sta_to_db_pin $probe] getNet]] getInst]
       [[output_iterm $buffer] getNet] setSigType CLOCK
@@ -302,6 +330,9 @@ proc trunk {net from_x from_y to_x to_y name} {
     } else {
       set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($along - $rise)}]
       set y $to_y
+    }
+    if {$stage == 0} {
+      lassign [spread_point $x $y clkbuf_trunk_${name}_0] x y
     }
     set buffer [odb::dbInst_create $block $master clkbuf_trunk_${name}_$stage]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]

@@ -9,8 +9,14 @@ set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 if {![info exists grt_pin_access] || $grt_pin_access} {
   pin_access
 }
+# A level may give the first route options of its own (grt_first_route):
+# the incremental routes after each repair take none.
+set first_route_options {}
+if {[info exists grt_first_route]} {
+  set first_route_options $grt_first_route
+}
 tee -variable route_log [list global_route -congestion_iterations 100 \
-  -congestion_report_file $out/reports/5_grt_congestion.rpt -verbose]
+  -congestion_report_file $out/reports/5_grt_congestion.rpt -verbose {*}$first_route_options]
 estimate_parasitics -global_routing
 remeasure_port_budgets
 
@@ -27,7 +33,7 @@ if {![info exists grt_repair_hold] || $grt_repair_hold} {
   close $report
 }
 global_route -start_incremental
-legalize
+legalize 0
 global_route -end_incremental -congestion_report_file $out/reports/5_grt_incremental.rpt
 
 # A level may repair slews and setup again on the nets that the incremental
@@ -48,7 +54,7 @@ if {[info exists grt_slew_rounds]} {
       repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
     }
     global_route -start_incremental
-    legalize
+    legalize 0
     global_route -end_incremental -congestion_report_file $out/reports/5_grt_slew$round.rpt
   }
 }

@@ -90,7 +90,11 @@ proc repair_hold {} {
 # hold repair still flipped them, and a 13-pin tree net of 255 um took
 # another Steiner tree on the moved pins: one branch came 45 ps later, and
 # hold read -36.2 ps where the repair had left +10.0 ps (route-9).
-proc legalize {} {
+# Once nets have routes, nothing is mirrored (mirror 0): in route-9's global
+# route, each legalization mirrored about 28,000 cells, and the incremental
+# route that followed laid all of their nets again, the long nets from the
+# FIFOs to the port selectors partly on M2 and M3.
+proc legalize {{mirror 1}} {
   global hold_clock_cells
   set held {}
   if {[info exists hold_clock_cells] && $hold_clock_cells} {
@@ -108,7 +112,9 @@ proc legalize {} {
     }
   }
   detailed_placement
-  optimize_mirroring
+  if {$mirror} {
+    optimize_mirroring
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

@@ -56,6 +56,10 @@ set max_up_fanout 12
 # A clock gate still late after the leaf balancing hangs on a tap by timing.
 set hang_late_gates 1
 
+# The tap delay chains and trunk starts of a branch point stand 5 um apart
+# along its strip (cts.tcl, section Clock cells at a point).
+set clock_point_spread 5.0
+
 # The slices' and macros' trunks take BUFx12 every 80 um from their tap.
 set trunk_buffer BUFx12
 set trunk_step 80.0
@@ -81,6 +85,12 @@ set hold_rounds 2
 
 # ROUTING
 set route_adjustment 0.25
+# The first global route assigns timing-critical nets to the layers of least
+# resistance. In trial route-10 it halved the slews over the limit after
+# global routing (720 against 1,470) and left setup at -6.8 ps after repair
+# against -28.3; in the incremental routes after each repair it ran for over
+# an hour without ending, so they go without it.
+set grt_first_route {-resistance_aware}
 # Slews are repaired again after the incremental route (global_route.tcl).
 set grt_slew_rounds 2
 
@@ -90,8 +100,9 @@ set grt_slew_rounds 2
 # global route therefore uses the global router's own pin model.
 set grt_pin_access 0
 
-# The routed ECO routes every net again from its guides (eco_route.tcl).
-set eco_route_all 1
+# The routed ECO routes only the nets that its repair touched
+# (eco_route.tcl); route-9's whole route took 67 minutes and laid the long
+# nets on thin layers again.
 
 # Hold repair on routed parasitics reroutes the dirty nets of the whole grid
 # for every buffer it adds, and at the top had not ended after 70 minutes. On
