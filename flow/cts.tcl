@@ -178,7 +178,10 @@ proc pin_arrival {iterm} {
 # that its last stage ends near the tree it drives; a chain laid out and
 # back on alternate sides of the point (route-11) had hops of up to 50 um
 # and brought the registers 47 ps later than its stages' count intended.
-# Trunk starts stand south of the point, one step apart. Cells within one
+# Trunk starts stand south of the point, one step apart over six steps and
+# then again from the first: the 60 header gates of a FIFO group that hang
+# by timing on one point spread over 300 um otherwise, and the point's net
+# then had 710 ps of slew. Cells within one
 # 20 um square count as one point: a branch's free and gated buffers stand
 # on neighbouring sites. A trunk built again keeps its start.
 set point_extents [dict create]
@@ -210,8 +213,9 @@ proc chain_offsets {x y count} {
   return $offsets
 }
 
+set point_trunk_slots 6
 proc trunk_start {x y name} {
-  global clock_point_spread trunk_starts
+  global clock_point_spread trunk_starts point_trunk_slots
   if {![info exists clock_point_spread] || $clock_point_spread <= 0} {
     return [list $x $y]
   }
@@ -223,7 +227,8 @@ proc trunk_start {x y name} {
         incr count
       }
     }
-    dict set trunk_starts $name [list $key [expr {-$count * [dbu $clock_point_spread]}]]
+    set slot [expr {($count - 1) % $point_trunk_slots + 1}]
+    dict set trunk_starts $name [list $key [expr {-$slot * [dbu $clock_point_spread]}]]
   }
   return [list $x [expr {$y + [lindex [dict get $trunk_starts $name] 1]}]]
 }
