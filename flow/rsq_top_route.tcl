@@ -103,9 +103,13 @@ set grt_slew_rounds 2
 # global route therefore uses the global router's own pin model.
 set grt_pin_access 0
 
-# The routed ECO routes only the nets that its repair touched
-# (eco_route.tcl); route-9's whole route took 67 minutes and laid the long
-# nets on thin layers again.
+# The routed ECO routes every net again from its guides (eco_route.tcl).
+# Routing only the 20,102 nets that route-13's repair touched, the router
+# stopped twice on pins without access points (DRT-1231) and, at its third
+# attempt, still had 77,964 violations after five passes (150,325 after the
+# first, against 48,962 for the whole top's own first pass), so it was
+# stopped (run record Route-11).
+set eco_route_all 1
 
 # Hold repair on routed parasitics reroutes the dirty nets of the whole grid
 # for every buffer it adds, and at the top had not ended after 70 minutes. On
