@@ -899,6 +899,19 @@ registers sit about six stages, some 230 ps, below the tap. Each slice's pin is 
 east of its tap, and the FIFO macros' pins hang ahead of the target as
 below.
 
+A branch point's lead chain and the first buffers of the trunks that hang
+on it are spread along its strip rather than stacked on the point
+(``clock_point_spread``, 5 um): the chain runs north of the point, out and
+back, so that its last stage ends near the tree it drives, and the trunk
+starts stand south of it over six steps. Route-9 stacked 17 BUFx12 of the
+input strip's point at tap 1 in one 15 by 20 um tile at the west edge, and
+sign-off's static drop on VDD peaked there at 1.85% against the top's 1.5%,
+9 of its 11.5 mV between M3 and the tile's M1 rails. On the flow's own drop
+solver at the tree stage, spread chains read 0.87% to 0.97% (run record
+Route-11). Laid out and back on alternate sides instead, as route-11 had
+them, a chain's hops grew to 50 um and its registers came 47 ps later than
+its stages' count intended.
+
 The figures at SS on the flow's estimate are:
 
 .. list-table::

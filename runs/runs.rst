@@ -23,6 +23,63 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - route-13
+     - ``rsq_top``
+     - route-11's tree-stage database, flow of commit 7b8687a (no mirroring
+       once routed, first global route without the resistance-aware mode,
+       incremental routed ECO); 8 threads to global route, 14 on
+     - routed ECO: the route of the touched nets stopped after 61 minutes
+       (not converging), then every net routed again, clean after 9 passes;
+       final stage and GDS
+     - -50.9 after global route, -91.9 after detailed route, -554.2 after
+       the routed ECO (func, SS)
+     - -3,836 after detailed route, -45,088 after the routed ECO
+     - -120.2 ps after detailed route (1,455 endpoints), -1.7 ps after the
+       routed ECO; 10,313 hold cells
+     - 0
+     - detailed route clean after 12 passes (2,472 s)
+     - 672 slew pins after the routed ECO, 311 of them hold-cell outputs
+     - Route-11
+   * - route-12
+     - ``rsq_top``
+     - as route-11, with the resistance-aware mode asked for in the
+       incremental routes too; 6 threads
+     - global route and its repairs; stopped in its first incremental route
+       as a duplicate of route-11
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Route-11
+   * - route-11
+     - ``rsq_top``
+     - signoff-4's placed top and routed slice views, flow of commit 2dc9f70
+       (clock cells of a branch point spread, resistance-aware first global
+       route, no mirroring once routed); 8 threads
+     - tree stage, global route; stopped after its first incremental route
+       (46 minutes on one thread)
+     - -39.8 after the tree stage; -549.0 after the first incremental route
+     -
+     - +0.5 ps after the tree stage; 7,787 hold cells
+     - 0
+     -
+     - 685 slew pins after the first incremental route
+     - Route-11
+   * - clock-4
+     - ``rsq_top``
+     - signoff-4's placed top, flow of commit 7a91c6a (lead chains out and
+       back along the strip in 5 um steps, trunk starts over six steps);
+       4 threads
+     - tree stage and its repair only
+     - -27.8
+     - -42.8
+     - +10.0 ps; 7,824 hold cells
+     -
+     -
+     - register target 1,004.5 ps (route-11: 1,043.0)
+     - Route-11
    * - route-10
      - ``rsq_top``
      - route-9's tree-stage database, global route with

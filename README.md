@@ -25,21 +25,23 @@ with nothing open. Its ECO slice (82 cells added, none moved, proved equal
 to the patched RTL) passes every check but one, an ECC check bit outside
 the ECO that the equivalence check leaves undecided (a limit of the check,
 listed, with `make eco-layout-equiv` standing in), so under the release bars
-it says SIGNOFF FAIL. Its top reached global route with setup 170 ps short,
-hold 98 ps short and slews three times the limit, and was stopped as its
-detailed route began. On signoff-4's placement, the flow of commit b27185b
-(run route-9) routes the top clean: 0 router violations after 9 passes in
-69 minutes on 14 threads, where the spine's earlier M5 rule had never gone
-below 123 (route-8). Its routed timing on the flow's own extraction was
-setup -155.1 ps and hold -96.6 ps; its routed ECO repaired them to -14.0 ps
-and +10.0 ps, but its route, which had to lay every net again, brought
-setup back to -234.2 ps. Sign-off's checks, run in groups side by side on
-that GDS (not a whole run), read setup -234.2 ps, hold -0.48 ps, 65 pins over the
-slew limit and 1.85% drop on VDD; grid, power, placement, crossings,
-corners and parasitics pass, and shift mode's setup passes, so route-3's
-reset path is gone. No top on the present flow has been signed off. The
-ECO revision's top has its own configuration (`signoff/rsq_top_eco.toml`)
-and has not been run.
+it says SIGNOFF FAIL. Its top was stopped as its detailed route began.
+
+The top's latest layout is route-13 (flow of commits 7b8687a and 59bce5e,
+on signoff-4's placement and a tree of commit 2dc9f70): global route ends
+with no pin over the slew limit and setup -50.9 ps, all of it `egr0_ready`
+into slice 0, a budget between the levels that no repair of the top
+reaches; the detailed route is clean after 12 passes in 41 minutes. Its
+routed ECO repaired setup to -32.2 ps and hold to +10.0 ps on its estimate
+with 3,120 cells; routing only the touched nets did not converge, so every
+net was routed again, clean after 9 passes, and on the flow's extraction
+setup fell to -554.2 ps with 672 pins over the slew limit, 311 of them
+outputs of the repair's hold cells (10,313 in all). Sign-off's checks had
+not been run on route-13 when this was written. The last sign-off figures of a top
+are route-9's checks run one group at a time (setup -234.2 ps, hold
+-0.48 ps, 65 slew pins, 1.85% drop on VDD; run record Route-9). No top on
+the present flow has been signed off. The tree stage of the present flow
+(commit 7a91c6a) is clock-4's, judged at its tree stage only.
 
 ## Targets and results
 
@@ -49,8 +51,8 @@ open sign-off item with its figure.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -234.2 ps (sign-off's slack check alone, route-9; 37 endpoints, the FIFO out lanes into the port selectors) | slice signoff-4; top route-9 | slice met; top open |
-| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -0.48 ps at FF in both modes (2 endpoints; sign-off's slack check alone, route-9) | slice signoff-4; top route-9 | slice met; top open |
+| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -234.2 ps (sign-off's slack check alone, route-9); route-13 on the flow's extraction: -50.9 ps after global route (`egr0_ready` into slice 0 only), -91.9 ps after detailed route, -554.2 ps after the routed ECO | slice signoff-4; top route-9, route-13 | slice met; top open |
+| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -0.48 ps at FF in both modes (2 endpoints; sign-off's slack check alone, route-9); route-13 on the flow's extraction: -120.2 ps after detailed route (1,455 endpoints), -1.7 ps after the routed ECO with 10,313 hold cells | slice signoff-4; top route-9, route-13 | slice met; top open |
 | Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +5.43 ns setup, +9.0 ps hold; top shift mode setup met at every corner, so route-3's -3.42 ns path from `core_rst_n` to `fab3_credit` is gone (RTL of commit 2f03147), shift hold -0.48 ps at FF | slice signoff-4; top route-9 (slack check alone) | slice met; top setup met, hold open |
 | Uncertainty | 35 ps setup, 8 ps hold | in every mode's constraints; sign-off's `sdc` and `constrained` checks pass | slice signoff-4; top route-3 | met |
 | Port budgets at the top | 470 ps into the west buses, 590 ps out of the east, 4.5 ns on the register port | route-3: hold -74.8 ps at SS from the `fabN_idle` inputs, output setup -237.9 ps on `scan_out[12]`; the other budgets met | route-3, whole sign-off run | open |
@@ -58,7 +60,7 @@ open sign-off item with its figure.
 | Partition utilization | 52% | 52.0% planned, 54.9% placed with scan, taps and the tree | `make check-floorplan-slice`, signoff-4 | met |
 | Channels between partitions | at most 12 um | 2.15 um | `make check-floorplan-top`, route-3 | met |
 | SLVT share | at most 28% of cells | slice 8.2% placed; top 8.4% (route-3), all 7.7% | slice signoff-4; `make vt-share` on route-1 and route-3 | met |
-| Static IR drop | 2% a rail, shared 0.5% slice and 1.5% top | slice 0.19% VDD, 0.18% VSS; top (route-9, sign-off's `ir` check alone) 1.85% VDD, over, at a stack of 17 clock BUFx12 in one tile at the west edge, and 1.19% VSS; per-layer map in the run record Route-9 | slice signoff-4; top route-9 | slice met; top VDD open |
+| Static IR drop | 2% a rail, shared 0.5% slice and 1.5% top | slice 0.19% VDD, 0.18% VSS; top (route-9, sign-off's `ir` check alone) 1.85% VDD, over, at a stack of 17 clock BUFx12 in one tile at the west edge, and 1.19% VSS; with the clock cells of each branch point spread, the flow's own solver reads 0.87% (route-11's tree) and 0.97% (clock-4's) on VDD at the tree stage, an estimate, not sign-off's | slice signoff-4; top route-9; estimate route-11, clock-4 | slice met; top VDD open |
 | Routing layers | slice M1 to M6, top to M7, M8 and M9 for power | sign-off's `routing` check passes at both levels | slice signoff-4; top route-3 | met |
 | Egress rate, slowest port | 435 Gb/s | 435.4 Gb/s with every port offered its line rate (`egress_gbps`); 409.6 with random destinations (`egress_gbps_random`), below, since a port with a backlog holds the safe time through the hold rule (the plan, section Throughput) | bench `workload` and `random_destinations`, signoff-4 | met at the run's seed; 4 of seeds 1 to 12 read 433.2 to 434.7 |
 | Safe-time update | one cycle | 1 cycle at every update | `make test`, latency probes, signoff-4 | met |
@@ -67,24 +69,24 @@ open sign-off item with its figure.
 | Size | slice about 23,000 cells and 13 macros, top planned 44,000 (bar 66,000) and 16 macros, 68 macros in all | slice 29,754 logic cells (31,693 with buffers); top 61,975 logic cells; 68 macros | synthesis, signoff-4; `signoff --only size` | met against the bars; the slice is over its estimate (the plan, section NUM_BUCKETS) |
 | Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 30 of 30 and 20 of 20 caught (signoff-4); top 24 of 30 caught (tool: three survivors' proofs time out; the same six survivors again at commit 7bc10b8). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice signoff-4; top CI, route-3 and the mutants check alone at 7bc10b8 | slice met; top open |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars: 29 checks passed, 5 not applicable; port skew 53.4 ps, clock slew 36.9 ps, 0 pins over the slew limit | signoff-4 (commit 7bc10b8) | closed |
-| Top sign-off | SIGNOFF PASS | FAIL (route-3): drop (with stale sources), clocks, slack, slew, macros, levels; signoff-4's top stopped before detailed routing at setup -169.8 ps, hold -98.0 ps, slew 972 ps after global route; clock-3 (flow of ed252a0) -42.3 ps, -57.5 ps, 541 ps; route-9 (flow of b27185b): routed with 0 router violations; checks run alone: slack, electrical and ir open or failed, grid, power, placement, crossings, corners, parasitics pass, clocks, sdc, routing and drc not judged | route-3; signoff-4; clock-3; route-9 | open |
+| Top sign-off | SIGNOFF PASS | FAIL (route-3): drop (with stale sources), clocks, slack, slew, macros, levels; route-9 (flow of b27185b), checks run alone: slack, electrical and ir open or failed, grid, power, placement, crossings, corners, parasitics pass, clocks, sdc, routing and drc not judged; route-13 (flows of 7b8687a and 59bce5e): routed to GDS, not yet judged | route-3; route-9; route-13 | open |
 | ECO revision | at most 150 cells added and 400 moved, proved equivalent, SIGNOFF PASS on the base outline | 82 cells added, 2 removed, 0 moved; routed slice equal to the patched RTL on 18,509 outputs and unequal to the base RTL on the 9 changed registers; every sign-off check passes but equiv (tool: one undecided ECC check bit outside the ECO), so SIGNOFF FAIL under the release bars; the top with the ECO slice has its configuration and has not been run | signoff-4 (run record Signoff-4; layout as in the run record Late-cell layout ECO) | slice open (tool); top open |
-| `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there (timing far from met); the top's detailed route (about 1 h 35 min to 120 violations in route-7) and a routed ECO that reroutes the whole top do not fit the rest of the time | signoff-4 (run records Signoff-4 and Sign-off time) | open |
+| `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there. Route-13's top took about 3 h 52 min from its tree to the end of its routed ECO (tree 13 min, global route 53, detailed route 41, ECO repair 22, the stopped route of the touched nets 61 and the whole route 41), 2 h 51 min without the stopped route, against route-9's 4 h 1 min from its tree to its GDS (run record Route-9); with the slice's 1 h 28 min before it and a whole top sign-off run of about 4 h 18 min after it (route-3) the chain is still over 9 h | signoff-4; route-13 (run records Signoff-4, Sign-off time, Route-11) | open |
 
 ## What is open
 
 - The top: no top on the present flow has been signed off (the last is
-  route-3). Route-9 (commit b27185b) routes it clean, but its global route
-  stage ends at setup -94.5 ps, hold -67.4 ps and 13 pins over the slew
-  limit, since each incremental reroute after a repair lays long data nets
-  on other layers (a 114 um net from the FIFO column to the port selectors
-  partly on M2 and M3, 514 ps of slew); the routed ECO then has a whole
-  route to do. The router's resistance-aware layer assignment halved the
-  slew repair (route-10) but its incremental route did not end in an hour.
-  The top takes 7,373 hold cells against the plan's 2,500: 2,111 fabric
+  route-3). Route-13 (run record Route-11) reaches a clean detailed route
+  with setup -91.9 ps and hold -120.2 ps (1,455 endpoints) on the flow's
+  extraction, but hold is the block: 7,787 hold cells at the tree stage
+  against the plan's 2,500, and the routed ECO's 3,120 more, whose route
+  (every net again, since the route of the touched nets alone did not
+  converge) left setup at -554.2 ps and 672 pins over the slew limit, most
+  at the outputs of hold cells. Of the tree stage's hold, 2,111 fabric
   inputs need about 100 ps each at FF, 61 ps of it the 5% derates on about
   610 ps of insertion (run record Route-9); the figure falls only with the
-  top's insertion.
+  top's insertion. `egr0_ready` into slice 0 misses setup by 25 to 51 ps
+  at every stage: a budget between the levels (run record Route-11).
 - Budgets between the levels: the table is in `doc/constraints.rst` and the
   slice's constraints; flat timing has not been run on a top built on them.
 - The top's sign-off checks that route-9 did not judge: `clocks` (port
@@ -94,20 +96,21 @@ open sign-off item with its figure.
   the top at all.
 - A whole `make signoff` within 6 h 30 min that reaches the top's sign-off
   run. Signoff-4 reached the end of the top's global route in 3 h 34 min.
-  Route-9's top took 4 h 1 min from its tree to its GDS on up to 14
-  threads (global route 1 h 31 min, most of it slew repair on one thread;
-  detailed route 1 h 9 min; the routed ECO 1 h 24 min, a whole route again),
-  and the top's last whole sign-off run took 4 h 18 min (route-3), so the
-  chain is about 10 h (run record Route-9, section Stage times).
+  Route-13's top took 2 h 51 min from its tree to the end of its routed ECO
+  without its stopped route of the touched nets (global route 53 min, down
+  from route-9's 1 h 31 min; detailed route 41 min, down from 1 h 9 min),
+  and the top's last whole sign-off run took 4 h 18 min (route-3), most of
+  it timing sessions that the command runs one after another, so the chain
+  is still over 9 h (run record Route-11, the `make signoff` row above).
 - The ECO revision: its undecided ECC bit in sign-off (tool), which fails
   under the release bars; the top with the ECO slice's views
   (`signoff/rsq_top_eco.toml`, `make gds-top-eco`) not yet run; the tops'
   hand-off views of both revisions. Release 1.0 has not been made.
 - The top's mutant bar, a fault of the tool (`signoff/pending`).
 - The top's static drop on VDD (1.85% against 1.5%, route-9): the clock
-  tree's branch point for the input strip stacks 17 BUFx12 in one tile at
-  the west edge; its delay chains and trunk starts are to be spread over
-  the strip.
+  cells of each branch point are now spread along its strip, which the
+  flow's own solver reads at 0.87% to 0.97% at the tree stage; sign-off's
+  `ir` check has not been run on a layout with them.
 - The workload with seeds other than its own, which is not a sign-off item:
   four of seeds 1 to 12 read below 435 Gb/s, since the steering can keep the
   cell that holds the safe time waiting for 30 to 60 cycles.
