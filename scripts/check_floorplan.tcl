@@ -411,15 +411,40 @@ proc clock_port {inst} {
   return ""
 }
 
+# The net that a net's signal comes from, back through buffers and delay
+# cells (not inverters).
+proc buffered_source {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_repeater $driver] || [string match INV* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
 # A scan stage flop on a hard block's chain takes its scan input from its own
-# data input; it is counted apart, since its chain runs through the block.
+# data input, directly or through a buffer or delay cell (route-13's routed
+# ECO put a hold cell on one such scan input); it is counted apart, since its
+# chain runs through the block.
 set scan_flops 0
 set stage_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
     set si [[$inst findITerm SI] getNet]
-    if {$si ne "NULL" && $si eq [[$inst findITerm D] getNet]} {
+    set d [[$inst findITerm D] getNet]
+    if {$si ne "NULL" && $d ne "NULL" && [buffered_source $si] eq [buffered_source $d]} {
       incr stage_flops
     }
   }
