@@ -360,5 +360,74 @@ Where this leaves the top
 - The flow's tree stage is clock-4's (chains at 5 um steps), which has not
   been routed.
 
-No sign-off check had been run on route-13's layout when this record was
-written.
+Sign-off parts
+--------------
+
+Route-13's final top (final stage 330 s, GDS 48 s) was judged by the ``signoff`` command
+in three groups side by side, each with its own ``--out`` and ``-j 4``, at
+this branch's configuration (``signoff/rsq_top.toml``), with signoff-4's
+slice and its whole run: none of these is a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - slack
+     - OPEN, 38 of 42 items
+     - setup -554.2 ps in func mode at SS (426 of 35,333 endpoints, TNS
+       -45.09 ns; ``g_group[1].u_fab_rx.in_data[112]`` into a FIFO macro's
+       ``wd_in[112]``), -108.2 ps at TT (10 endpoints); hold -1.9 ps at FF
+       in both modes (5 endpoints, ``fab1_data[416]`` into
+       ``g_group[1].u_fab_rx.in_data[416]``); shift mode's setup passes
+   * - electrical
+     - OPEN, 1 of 13 items
+     - 672 pins over the slew limit at SS (475 at TT, 442 at FF), worst
+       1.94 ns at ``_074352_/A``; 98 pins over the capacitance limit, worst
+       ``hold59835/Y`` at 65.1 fF against 23.0
+   * - corners, parasitics
+     - PASS (11 of 11, 3 of 3)
+     -
+   * - ir
+     - the drop passes on both rails; the check fails only on its pending
+       row, under which nothing fails any more (the row is removed)
+     - VDD 1.23% (7.74 mV, inside ``u_slice3`` at 253.7, 107.8 um), VSS
+       1.38% (8.68 mV, inside ``u_slice0``), against 1.5%; route-9 read 1.85%
+       on VDD at the stacked clock cells
+   * - levels
+     - passes but for its pending row, likewise removed
+     - signoff-4's whole slice run stands under this GDS
+   * - grid, power, placement, crossings, macros
+     - PASS (7, 4, 4, 7 and 11 items)
+     - power 374.4 mW on the workload, 317.8 mW of it in the macros and
+       blocks
+   * - clocks, sdc, constrained, exceptions
+     - not ended when this record was written
+     - the group's six timing sessions and two audits run one after
+       another
+   * - routing, drc, lvs
+     - not run
+     - the machine's cores went to the groups above
+
+The layout picture ``runs/rsq_top_final.png`` is route-13's final stage's.
+
+Own checks on route-13's final database:
+
+- ``make check-floorplan-top``: 25 of 25, once the check accepts a scan
+  stage flop whose scan input comes through a buffer or delay cell from its
+  data input (commit 102c039): the routed ECO put a hold cell on
+  ``u_scan_tail.q[4]/SI``, and the check had counted 31 stage flops of 32.
+  With that hold cell swapped for an inverter by hand in a copy of the
+  database, the check fails ``chains_complete`` again.
+- ``make clock-report`` (SS and FF, func, routed extraction, no derates):
+  the 14,217 flops of ``core_clk`` from 887.2 to 1,102.7 ps at SS (mean
+  980.1 ps, 215.5 ps over the flops; route-9: 817.4 to 1,008.4 ps, 191.0
+  ps) and 565.6 to 719.1 ps at FF; the worst tree pin's slew 238.2 ps at SS;
+  ``reg_clk`` 55.5 ps over its 123 flops; 10,313 hold cells.
+- ``make flat-timing`` (SS and FF; the slice's netlist and SPEF from
+  signoff-4's slice, extracted again by its ``parasitics`` check alone):
+  func SS setup -554.2 ps (across the boundary, ``egr0_ready`` into slice
+  0's egress clock-gate enable at -40.4 ps) and hold -7.2 ps (``egr1_ready``
+  into slice 1's ``egr_sop``); func FF hold -6.3 ps; shift mode passes at SS
+  and FF.

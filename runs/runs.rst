@@ -30,12 +30,14 @@ the command's record check holds later whole runs to it.
        incremental routed ECO); 8 threads to global route, 14 on
      - routed ECO: the route of the touched nets stopped after 61 minutes
        (not converging), then every net routed again, clean after 9 passes;
-       final stage and GDS
-     - -50.9 after global route, -91.9 after detailed route, -554.2 after
-       the routed ECO (func, SS)
+       final stage and GDS; sign-off checks in groups (slack, electrical,
+       ir, grid, power, placement, crossings, macros, corners, parasitics,
+       levels), none a whole run; static drop passes (VDD 1.23%)
+     - -554.2 sign-off (func, SS); -50.9 after global route, -91.9 after
+       detailed route
      - -3,836 after detailed route, -45,088 after the routed ECO
-     - -120.2 ps after detailed route (1,455 endpoints), -1.7 ps after the
-       routed ECO; 10,313 hold cells
+     - -1.9 ps sign-off at FF (5 endpoints); -120.2 ps after detailed
+       route (1,455 endpoints); 10,313 hold cells
      - 0
      - detailed route clean after 12 passes (2,472 s)
      - 672 slew pins after the routed ECO, 311 of them hold-cell outputs

@@ -11,7 +11,7 @@ script on the routed base slice.
 
 <img src="runs/rsq_top_final.png" alt="rsq_top routed" width="200">
 
-The top as routed and filled in run route-9 (the final stage's picture,
+The top as routed and filled in run route-13 (the final stage's picture,
 scaled down): the 16 FIFO macros in the west column, the spine logic beside
 them, and the four slices stacked along the east edge, drawn as their
 blocks. The slice's own layout is
@@ -36,11 +36,12 @@ routed ECO repaired setup to -32.2 ps and hold to +10.0 ps on its estimate
 with 3,120 cells; routing only the touched nets did not converge, so every
 net was routed again, clean after 9 passes, and on the flow's extraction
 setup fell to -554.2 ps with 672 pins over the slew limit, 311 of them
-outputs of the repair's hold cells (10,313 in all). Sign-off's checks had
-not been run on route-13 when this was written. The last sign-off figures of a top
-are route-9's checks run one group at a time (setup -234.2 ps, hold
--0.48 ps, 65 slew pins, 1.85% drop on VDD; run record Route-9). No top on
-the present flow has been signed off. The tree stage of the present flow
+outputs of the repair's hold cells (10,313 in all). Sign-off's checks, run
+in groups on route-13's GDS (not a whole run), read setup -554.2 ps, hold
+-1.9 ps and 672 slew pins, and pass the static drop (VDD 1.23%, VSS 1.38%,
+against route-9's 1.85% on VDD), grid, power, placement, crossings, macros,
+corners, parasitics and `levels`. No top on the present flow has been
+signed off. The tree stage of the present flow
 (commit 7a91c6a) is clock-4's, judged at its tree stage only.
 
 ## Targets and results
@@ -51,16 +52,16 @@ open sign-off item with its figure.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -234.2 ps (sign-off's slack check alone, route-9); route-13 on the flow's extraction: -50.9 ps after global route (`egr0_ready` into slice 0 only), -91.9 ps after detailed route, -554.2 ps after the routed ECO | slice signoff-4; top route-9, route-13 | slice met; top open |
-| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -0.48 ps at FF in both modes (2 endpoints; sign-off's slack check alone, route-9); route-13 on the flow's extraction: -120.2 ps after detailed route (1,455 endpoints), -1.7 ps after the routed ECO with 10,313 hold cells | slice signoff-4; top route-9, route-13 | slice met; top open |
+| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -554.2 ps (sign-off's slack check alone, route-13; 426 endpoints, after a routed ECO whose hold cells drive nets far over the slew limit) and -234.2 ps in route-9; route-13 on the flow's extraction: -50.9 ps after global route (`egr0_ready` into slice 0 only), -91.9 ps after detailed route | slice signoff-4; top route-13, route-9 | slice met; top open |
+| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -1.9 ps at FF in both modes (5 endpoints; sign-off's slack check alone, route-13), -0.48 ps in route-9; route-13's detailed route -120.2 ps (1,455 endpoints) before its routed ECO added 3,120 cells | slice signoff-4; top route-13, route-9 | slice met; top open |
 | Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +5.43 ns setup, +9.0 ps hold; top shift mode setup met at every corner, so route-3's -3.42 ns path from `core_rst_n` to `fab3_credit` is gone (RTL of commit 2f03147), shift hold -0.48 ps at FF | slice signoff-4; top route-9 (slack check alone) | slice met; top setup met, hold open |
 | Uncertainty | 35 ps setup, 8 ps hold | in every mode's constraints; sign-off's `sdc` and `constrained` checks pass | slice signoff-4; top route-3 | met |
 | Port budgets at the top | 470 ps into the west buses, 590 ps out of the east, 4.5 ns on the register port | route-3: hold -74.8 ps at SS from the `fabN_idle` inputs, output setup -237.9 ps on `scan_out[12]`; the other budgets met | route-3, whole sign-off run | open |
-| Slice port budgets (the team's, `doc/constraints.rst`) | no negative slack at the slice pins, flat timing passes | slice pins met in the slice's own run; flat timing of route-9 (SS and FF): func setup -234.2 ps (across the boundary `egr_ready` -18.3 ps), func hold -4.9 ps (the port selectors into slice 1's `beat_data`), shift hold -0.4 ps, shift setup met | slice signoff-4; `make flat-timing` on route-9 | open |
+| Slice port budgets (the team's, `doc/constraints.rst`) | no negative slack at the slice pins, flat timing passes | slice pins met in the slice's own run; flat timing of route-13 (SS and FF): func setup -554.2 ps (across the boundary `egr0_ready` into slice 0's egress clock-gate enable -40.4 ps), func hold -7.2 ps at SS and -6.3 ps at FF (`egr1_ready` into slice 1's `egr_sop`), shift mode passes at SS and FF | slice signoff-4; `make flat-timing` on route-13 | open |
 | Partition utilization | 52% | 52.0% planned, 54.9% placed with scan, taps and the tree | `make check-floorplan-slice`, signoff-4 | met |
 | Channels between partitions | at most 12 um | 2.15 um | `make check-floorplan-top`, route-3 | met |
 | SLVT share | at most 28% of cells | slice 8.2% placed; top 8.4% (route-3), all 7.7% | slice signoff-4; `make vt-share` on route-1 and route-3 | met |
-| Static IR drop | 2% a rail, shared 0.5% slice and 1.5% top | slice 0.19% VDD, 0.18% VSS; top (route-9, sign-off's `ir` check alone) 1.85% VDD, over, at a stack of 17 clock BUFx12 in one tile at the west edge, and 1.19% VSS; with the clock cells of each branch point spread, the flow's own solver reads 0.87% (route-11's tree) and 0.97% (clock-4's) on VDD at the tree stage, an estimate, not sign-off's | slice signoff-4; top route-9; estimate route-11, clock-4 | slice met; top VDD open |
+| Static IR drop | 2% a rail, shared 0.5% slice and 1.5% top | slice 0.19% VDD, 0.18% VSS; top 1.23% VDD and 1.38% VSS (sign-off's `ir` check alone on route-13, with the clock cells of each branch point spread; route-9 read 1.85% on VDD at a stack of 17 clock BUFx12) | slice signoff-4; top route-13 | slice met; top met in the check alone, not yet in a whole run |
 | Routing layers | slice M1 to M6, top to M7, M8 and M9 for power | sign-off's `routing` check passes at both levels | slice signoff-4; top route-3 | met |
 | Egress rate, slowest port | 435 Gb/s | 435.4 Gb/s with every port offered its line rate (`egress_gbps`); 409.6 with random destinations (`egress_gbps_random`), below, since a port with a backlog holds the safe time through the hold rule (the plan, section Throughput) | bench `workload` and `random_destinations`, signoff-4 | met at the run's seed; 4 of seeds 1 to 12 read 433.2 to 434.7 |
 | Safe-time update | one cycle | 1 cycle at every update | `make test`, latency probes, signoff-4 | met |
@@ -69,7 +70,7 @@ open sign-off item with its figure.
 | Size | slice about 23,000 cells and 13 macros, top planned 44,000 (bar 66,000) and 16 macros, 68 macros in all | slice 29,754 logic cells (31,693 with buffers); top 61,975 logic cells; 68 macros | synthesis, signoff-4; `signoff --only size` | met against the bars; the slice is over its estimate (the plan, section NUM_BUCKETS) |
 | Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 30 of 30 and 20 of 20 caught (signoff-4); top 24 of 30 caught (tool: three survivors' proofs time out; the same six survivors again at commit 7bc10b8). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice signoff-4; top CI, route-3 and the mutants check alone at 7bc10b8 | slice met; top open |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars: 29 checks passed, 5 not applicable; port skew 53.4 ps, clock slew 36.9 ps, 0 pins over the slew limit | signoff-4 (commit 7bc10b8) | closed |
-| Top sign-off | SIGNOFF PASS | FAIL (route-3): drop (with stale sources), clocks, slack, slew, macros, levels; route-9 (flow of b27185b), checks run alone: slack, electrical and ir open or failed, grid, power, placement, crossings, corners, parasitics pass, clocks, sdc, routing and drc not judged; route-13 (flows of 7b8687a and 59bce5e): routed to GDS, not yet judged | route-3; route-9; route-13 | open |
+| Top sign-off | SIGNOFF PASS | FAIL (route-3, the last whole run): drop (with stale sources), clocks, slack, slew, macros, levels; route-13 (flows of 7b8687a and 59bce5e), checks run in groups: slack and electrical open; ir, levels, grid, power, placement, crossings, macros, corners, parasitics pass (ir and levels once their pending rows go); clocks, sdc, constrained and exceptions not ended when this was written; routing, drc and lvs not run on it | route-3; route-13 | open |
 | ECO revision | at most 150 cells added and 400 moved, proved equivalent, SIGNOFF PASS on the base outline | 82 cells added, 2 removed, 0 moved; routed slice equal to the patched RTL on 18,509 outputs and unequal to the base RTL on the 9 changed registers; every sign-off check passes but equiv (tool: one undecided ECC check bit outside the ECO), so SIGNOFF FAIL under the release bars; the top with the ECO slice has its configuration and has not been run | signoff-4 (run record Signoff-4; layout as in the run record Late-cell layout ECO) | slice open (tool); top open |
 | `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there. Route-13's top took about 3 h 52 min from its tree to the end of its routed ECO (tree 13 min, global route 53, detailed route 41, ECO repair 22, the stopped route of the touched nets 61 and the whole route 41), 2 h 51 min without the stopped route, against route-9's 4 h 1 min from its tree to its GDS (run record Route-9); with the slice's 1 h 28 min before it and a whole top sign-off run of about 4 h 18 min after it (route-3) the chain is still over 9 h | signoff-4; route-13 (run records Signoff-4, Sign-off time, Route-11) | open |
 
@@ -89,11 +90,10 @@ open sign-off item with its figure.
   at every stage: a budget between the levels (run record Route-11).
 - Budgets between the levels: the table is in `doc/constraints.rst` and the
   slice's constraints; flat timing has not been run on a top built on them.
-- The top's sign-off checks that route-9 did not judge: `clocks` (port
-  skew and clock slew; its audit sessions run one after another), `sdc`,
-  `constrained`, `exceptions`, `routing` (killed for memory with four runs
-  side by side), `drc`, `lvs` and the function checks; and a whole run of
-  the top at all.
+- The top's sign-off checks not judged on route-13: `clocks` (port skew
+  and clock slew), `sdc`, `constrained` and `exceptions`, whose audit
+  sessions had not ended when this was written; `routing`, `drc` and `lvs`;
+  the function checks; and a whole run of the top at all.
 - A whole `make signoff` within 6 h 30 min that reaches the top's sign-off
   run. Signoff-4 reached the end of the top's global route in 3 h 34 min.
   Route-13's top took 2 h 51 min from its tree to the end of its routed ECO
@@ -107,10 +107,11 @@ open sign-off item with its figure.
   (`signoff/rsq_top_eco.toml`, `make gds-top-eco`) not yet run; the tops'
   hand-off views of both revisions. Release 1.0 has not been made.
 - The top's mutant bar, a fault of the tool (`signoff/pending`).
-- The top's static drop on VDD (1.85% against 1.5%, route-9): the clock
-  cells of each branch point are now spread along its strip, which the
-  flow's own solver reads at 0.87% to 0.97% at the tree stage; sign-off's
-  `ir` check has not been run on a layout with them.
+- The top's static drop passes sign-off's `ir` check on route-13 (VDD
+  1.23%, VSS 1.38%) since the clock cells of each branch point are spread;
+  it has not yet passed in a whole run. The flow's tree is now clock-4's
+  (chains at 5 um steps), whose drop the own solver reads at 0.97% at the
+  tree stage; it has not been routed.
 - The workload with seeds other than its own, which is not a sign-off item:
   four of seeds 1 to 12 read below 435 Gb/s, since the steering can keep the
   cell that holds the safe time waiting for 30 to 60 cycles.
