@@ -190,11 +190,49 @@ hand-off. ``flow/gds.sh`` was run the same way on the base slice's DEF, and
 its GDS equalled the flow's own in every record but the dates of the library
 and its 161 structures, with the same four warnings.
 
+The tops of route-13 (handoff-2)
+--------------------------------
+
+``make handoff`` on 2 threads, on route-13's final top (run record
+Route-11) and signoff-4's slices, in route-13's build folder, at commit
+59bce5e with ``scripts/check_floorplan.tcl`` as in commit 102c039 (which the
+hand-off does not read), beside sign-off's audit sessions of the same top.
+The slices' parts found their inputs unchanged from the same target's run a
+few minutes before; each top took about 16 minutes, most of it the three
+Liberty views (159 to 182 s each) and the two SDC steps (71 to 78 s each).
+
+The base top's folder holds the 14 files of ``files.txt`` (1.7 GB: the GDS
+520 MB, the physical netlist 233 MB, one SPEF copied for each corner,
+329 MB each, since the flow extracts once). Its abstract and three Liberty
+views fit the database (``4273 pins in the abstract, 4271 in each Liberty
+view``; the pin order lists 4,273 pins), and the read-back of the handed
+netlist, SPEF and SDC gives:
+
+.. code-block:: text
+
+   rsq_top   func  SS  setup   -554.2 ps (TNS   -45088.9)  hold     11.4 ps (TNS        0.0)  slew violations  672  unconstrained endpoints      0
+   rsq_top   func  FF  setup     14.8 ps (TNS        0.0)  hold     -1.7 ps (TNS       -1.7)  slew violations  442  unconstrained endpoints      0
+   rsq_top   shift SS  setup    747.3 ps (TNS        0.0)  hold     24.9 ps (TNS        0.0)  slew violations  672  unconstrained endpoints  10755
+   rsq_top   shift FF  setup    912.7 ps (TNS        0.0)  hold      1.0 ps (TNS        0.0)  slew violations  442  unconstrained endpoints  10755
+
+These are the flow's final figures of route-13 (setup -554.2 ps, hold
+-1.7 ps, 672 slew pins at SS): the hand-off carries a top that is not
+closed, and its views carry its misses.
+
+The ECO top is the same database and SPEF with the ECO slice's views and
+GDS; its GDS, streamed again with the ECO slice merged, is 520,528,130 bytes
+(the base's 520,214,380). Its views fit the database as the base's do, and
+its read-back, timed against the ECO slice's views, gives the same figures
+within 1 ps (func SS setup -554.2 ps, TNS -45,087.9 ps; shift SS hold
+25.2 ps against 24.9). All four parts were built (``handoff:
+build/handoff/{base,eco}/{rsq_slice,rsq_top}``).
+
 Not done
 --------
 
-- The top of either revision. Its SDC, read-back, GDS and file steps have not
-  run on any database of the present flow, nor has the ECO top's GDS stream.
-- A sign-off figure of the ECO slice.
+- A closed top of either revision: the tops handed over in handoff-2 are
+  route-13's, which misses setup by 554.2 ps.
+- A SIGNOFF PASS of the ECO slice: signoff-4's run of it fails under the
+  release bars on one undecided point of its equivalence check.
 - LVS of the physical netlist, and a comparison of the written SDC with the
   project's constraints beyond reading them on the netlist.

@@ -104,8 +104,10 @@ open sign-off item with its figure.
   is still over 9 h (run record Route-11, the `make signoff` row above).
 - The ECO revision: its undecided ECC bit in sign-off (tool), which fails
   under the release bars; the top with the ECO slice's views
-  (`signoff/rsq_top_eco.toml`, `make gds-top-eco`) not yet run; the tops'
-  hand-off views of both revisions. Release 1.0 has not been made.
+  (`signoff/rsq_top_eco.toml`) not yet judged by sign-off, though `make
+  handoff` has built its GDS and both revisions' hand-off views of
+  route-13's top (run record Hand-off, section The tops of route-13).
+  Release 1.0 has not been made.
 - The top's mutant bar, a fault of the tool (`signoff/pending`).
 - The top's static drop passes sign-off's `ir` check on route-13 (VDD
   1.23%, VSS 1.38%) since the clock cells of each branch point are spread;
@@ -131,7 +133,7 @@ rumur (Debian package `rumur`).
 | `make signoff` | every level to GDS, both revisions, `signoff` at each level and the own checks, side by side on pinned thread counts | signoff-4: slice flow 83 min, its sign-off run 33 min, ECO layout 76 min on 3 threads and its sign-off run 37 min, top to the end of global route 3 h 34 min from the start; `SIGNOFF_FLAGS=--release` applies the release bars at every level; the top's part not yet run whole |
 | `make views-slice`, `make gds-top` | one level to GDS and its views | slice about 80 min on 10 threads with its routed ECO (signoff-2 and signoff-3) |
 | `make test-eco`, `make eco-equiv`, `make eco-layout` | the late-cell ECO's bench on its patched RTL, its equivalence, its layout on the routed base slice | a few minutes each |
-| `make handoff` | the hand-off of both revisions into `build/handoff/base` and `build/handoff/eco`: GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, pin order and scan chains, each held to its database and read back, with a file list and run record (`doc/integration.rst`); a missing routed level fails the target while the other parts are built; `make handoff-selftest` feeds it five bad cases | each slice about 2 min 10 s on 2 threads (run handoff-1); the tops not built, since no routed top exists for the present flow |
+| `make handoff` | the hand-off of both revisions into `build/handoff/base` and `build/handoff/eco`: GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, pin order and scan chains, each held to its database and read back, with a file list and run record (`doc/integration.rst`); a missing routed level fails the target while the other parts are built; `make handoff-selftest` feeds it five bad cases | each slice about 2 min 10 s on 2 threads (run handoff-1); each top about 16 minutes on 2 threads (handoff-2, route-13's tops, which are not closed) |
 | `make reset-xcheck`, `make scan-shift LEVEL=...`, `make clock-report LEVEL=... ODB=...`, `make vt-share`, `make flat-timing`, `make slice-budgets`, `make check-bumps` | the project's own checks, each with a `-selftest` target that feeds it a bad case | 1 to 17 minutes each |
 | `make model` | the protocol models (outside CI) | about 3 minutes |
 
