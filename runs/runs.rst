@@ -23,6 +23,19 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - handoff-2
+     - ``rsq_top`` and ``rsq_slice``, both revisions
+     - route-13's top and signoff-4's slices; ``make handoff`` at commit
+       59bce5e, 2 threads
+     - hand-off of all four parts; each top 14 files, 1.7 GB, about 16
+       minutes
+     - -554.2 at SS, read back from the handed files of both tops
+     - -45,088.9 base, -45,087.9 ECO
+     - -1.7 ps at FF, read back; 10,313 hold cells
+     -
+     -
+     - 672 slew pins at SS in the read-back
+     - Hand-off
    * - route-13
      - ``rsq_top``
      - route-11's tree-stage database, flow of commit 7b8687a (no mirroring
