@@ -54,7 +54,7 @@ open sign-off item with its figure.
 |---|---|---|---|---|
 | Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -554.2 ps (sign-off's slack check alone, route-13; 426 endpoints, after a routed ECO whose hold cells drive nets far over the slew limit) and -234.2 ps in route-9; route-13 on the flow's extraction: -50.9 ps after global route (`egr0_ready` into slice 0 only), -91.9 ps after detailed route | slice signoff-4; top route-13, route-9 | slice met; top open |
 | Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -1.9 ps at FF in both modes (5 endpoints; sign-off's slack check alone, route-13), -0.48 ps in route-9; route-13's detailed route -120.2 ps (1,455 endpoints) before its routed ECO added 3,120 cells | slice signoff-4; top route-13, route-9 | slice met; top open |
-| Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +5.43 ns setup, +9.0 ps hold; top shift mode setup met at every corner, so route-3's -3.42 ns path from `core_rst_n` to `fab3_credit` is gone (RTL of commit 2f03147), shift hold -0.48 ps at FF | slice signoff-4; top route-9 (slack check alone) | slice met; top setup met, hold open |
+| Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +5.43 ns setup, +9.0 ps hold; top shift mode setup met at every corner, so route-3's -3.42 ns path from `core_rst_n` to `fab3_credit` is gone (RTL of commit 2f03147), shift hold -1.9 ps at FF (route-13; route-9 -0.48 ps) | slice signoff-4; top route-13 and route-9 (slack check alone) | slice met; top setup met, hold open |
 | Uncertainty | 35 ps setup, 8 ps hold | in every mode's constraints; sign-off's `sdc` and `constrained` checks pass | slice signoff-4; top route-3 | met |
 | Port budgets at the top | 470 ps into the west buses, 590 ps out of the east, 4.5 ns on the register port | route-3: hold -74.8 ps at SS from the `fabN_idle` inputs, output setup -237.9 ps on `scan_out[12]`; the other budgets met | route-3, whole sign-off run | open |
 | Slice port budgets (the team's, `doc/constraints.rst`) | no negative slack at the slice pins, flat timing passes | slice pins met in the slice's own run; flat timing of route-13 (SS and FF): func setup -554.2 ps (across the boundary `egr0_ready` into slice 0's egress clock-gate enable -40.4 ps), func hold -7.2 ps at SS and -6.3 ps at FF (`egr1_ready` into slice 1's `egr_sop`), shift mode passes at SS and FF | slice signoff-4; `make flat-timing` on route-13 | open |
