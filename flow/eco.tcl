@@ -40,8 +40,13 @@ set before [cell_states]
 global_route -start_incremental
 repair_design_margin
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
-repair_hold
-
+# A level may repair hold in the ECO with delay cells at the loads alone
+# (eco_hold_at_loads): repair_timing -hold puts its cells at the drivers,
+# where on routed long nets they drive the whole wire (route-13: 311 hold
+# cells over the slew limit after the ECO's route, setup -554.2 ps).
+if {![info exists eco_hold_at_loads] || !$eco_hold_at_loads} {
+  repair_hold
+}
 hold_delay_cells $report eco
 puts $report [eco_figures "after repair"]
 

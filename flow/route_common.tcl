@@ -175,7 +175,16 @@ proc hold_delay_cells {report prefix} {
       }
       incr inserted
       incr added
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+      # The cell stands at its load, so that it drives one short wire: route-13's
+      # routed ECO, whose repair_timing -hold put its cells at the drivers,
+      # left 311 of them over the slew limit on routed nets.
+      set location {}
+      set iterm [[ord::get_db_block] findITerm $name]
+      if {$iterm ne "NULL"} {
+        lassign [[$iterm getInst] getLocation] x y
+        set location [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+      }
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] {*}$location \
         -buffer_name ${prefix}_hold_$inserted -net_name ${prefix}_hold_net_$inserted
     }
     puts $report [format "round %d: %d delay cells" $round $added]

@@ -118,3 +118,7 @@ set eco_route_all 1
 # detailed placement (signal 11 in addDirtyNet). Hold is therefore repaired
 # at the tree stage only, and what routing leaves goes to the routed ECO.
 set grt_repair_hold 0
+
+# The routed ECO repairs hold with delay cells at the loads alone, each
+# driving one short wire (eco.tcl).
+set eco_hold_at_loads 1
