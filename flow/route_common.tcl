@@ -58,7 +58,9 @@ proc stage_summary {name file} {
   set clock 0
   foreach inst [block_insts] {
     set name [$inst getName]
-    if {[string match hold* $name]} {
+    # repair_timing -hold names its cells hold*, the delay cells at the loads
+    # (hold_delay_cells) <stage>_hold_*.
+    if {[string match hold* $name] || [string match *_hold_* $name]} {
       incr hold
     }
     if {[string match clkbuf* $name] || [string match clkload* $name] || [string match *_clk_* $name]} {
@@ -150,13 +152,20 @@ proc hold_delay_cells {report prefix} {
     foreach path [hold_endpoint_paths $hold_margin_ps] {
       lappend shortfalls [get_full_name [get_property $path endpoint]] [get_property $path slack]
     }
+    # Setup slacks are read before any cell goes in, so that the round times
+    # the block once: on global-route parasitics each timing update after an
+    # insertion routes the changed nets again.
+    set setups [dict create]
+    foreach {name hold} $shortfalls {
+      dict set setups $name [get_property [get_pins $name] slack_max]
+    }
     set added 0
     foreach {name hold} $shortfalls {
       if {[dict exists $given_up $name]} {
         continue
       }
       set shortfall [expr {$hold_margin_ps - $hold}]
-      set setup [get_property [get_pins $name] slack_max]
+      set setup [dict get $setups $name]
       # The smallest cell that covers the shortfall within the setup slack,
       # else the largest that fits; a later round adds more.
       set cell ""
@@ -179,8 +188,8 @@ proc hold_delay_cells {report prefix} {
       # routed ECO, whose repair_timing -hold put its cells at the drivers,
       # left 311 of them over the slew limit on routed nets.
       set location {}
-      set iterm [[ord::get_db_block] findITerm $name]
-      if {$iterm ne "NULL"} {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {$iterm ne "NULL" && $iterm ne ""} {
         lassign [[$iterm getInst] getLocation] x y
         set location [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
       }
