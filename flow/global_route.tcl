@@ -27,8 +27,12 @@ remeasure_port_budgets
 repair_design_margin
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
 if {![info exists grt_repair_hold] || $grt_repair_hold} {
-  repair_hold
   set report [open $out/reports/grt_hold_cells.txt w]
+  # A level may repair hold here with delay cells at the loads alone
+  # (grt_hold_at_loads), which times the block once a round.
+  if {![info exists grt_hold_at_loads] || !$grt_hold_at_loads} {
+    repair_hold
+  }
   puts $report "delay cells: [hold_delay_cells $report grt]"
   close $report
 }

@@ -112,12 +112,24 @@ set grt_pin_access 0
 # stopped (run record Route-11).
 set eco_route_all 1
 
-# Hold repair on routed parasitics reroutes the dirty nets of the whole grid
-# for every buffer it adds, and at the top had not ended after 70 minutes. On
+# repair_timing -hold on routed parasitics reroutes the dirty nets of the
+# whole grid for every buffer it adds, and at the top had not ended after 70
+# minutes. On
 # placement parasitics instead, the router's incremental mode then crashed in
-# detailed placement (signal 11 in addDirtyNet). Hold is therefore repaired
-# at the tree stage only, and what routing leaves goes to the routed ECO.
-set grt_repair_hold 0
+# detailed placement (signal 11 in addDirtyNet). Up to route-13, hold was
+# therefore repaired at the tree stage only.
+#
+# The tree stage's estimate of the clock wires misses the routed tree by tens
+# of picoseconds on single nets, both ways: on route-13 the spine's M6/M7
+# trunk came 43 ps faster than estimated at FF, and two leaf nets of FIFO
+# group 1's header-gate tree (clknet_3_6 and 3_7 of fifo_gates1) 50 ps slower,
+# so that 596 fabric-input to realignment register paths lost 40 to 95 ps of
+# hold from the tree stage to the detailed route (run record Route-14). Hold
+# is therefore repaired again on the global route's parasitics, with delay
+# cells at the loads, a round at a time (global_route.tcl), and what the
+# detailed route leaves goes to the routed ECO.
+set grt_repair_hold 1
+set grt_hold_at_loads 1
 
 # The routed ECO repairs hold with delay cells at the loads alone, each
 # driving one short wire (eco.tcl).
