@@ -188,10 +188,14 @@ proc hold_delay_cells {report prefix} {
       # routed ECO, whose repair_timing -hold put its cells at the drivers,
       # left 311 of them over the slew limit on routed nets.
       set location {}
+      # At the pin itself, not the instance's origin: a FIFO macro's write
+      # data pins stand 33 um from its origin.
       set iterm [sta::sta_to_db_pin [get_pins $name]]
       if {$iterm ne "NULL" && $iterm ne ""} {
-        lassign [[$iterm getInst] getLocation] x y
-        set location [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          set location [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+        }
       }
       insert_buffer -buffer_cell $cell -load_pins [get_pins $name] {*}$location \
         -buffer_name ${prefix}_hold_$inserted -net_name ${prefix}_hold_net_$inserted
