@@ -170,67 +170,29 @@ proc pin_arrival {iterm} {
 
 # CLOCK CELLS AT A POINT
 # The tap delay chains of a branch point and the first buffers of the trunks
-# hung on it are spread along the strip, not stacked on the point. Stacked,
-# 17 BUFx12 of route-9's input-strip branch at tap 1 stood in one 15 by 20 um
+# hung on it are spread along the strip, clock_point_spread um apart in
+# height, one above and the next below the point. Placed at the point, 17
+# BUFx12 of route-9's input-strip branch at tap 1 stood in one 15 by 20 um
 # tile, and sign-off's static drop on VDD peaked there at 1.85% against the
-# top's 1.5%, 9 of its 11.5 mV between M3 and the M1 rails. A chain runs
-# north of the point, out and back in steps of clock_point_spread um, so
-# that its last stage ends near the tree it drives; a chain laid out and
-# back on alternate sides of the point (route-11) had hops of up to 50 um
-# and brought the registers 47 ps later than its stages' count intended.
-# Trunk starts stand south of the point, one step apart over six steps and
-# then again from the first: the 60 header gates of a FIFO group that hang
-# by timing on one point spread over 300 um otherwise, and the point's net
-# then had 710 ps of slew. Cells within one
-# 20 um square count as one point: a branch's free and gated buffers stand
-# on neighbouring sites. A trunk built again keeps its start.
-set point_extents [dict create]
-set trunk_starts [dict create]
-proc point_key {x y} {
-  set bin [dbu 20.0]
-  return "[expr {int($x) / $bin}],[expr {int($y) / $bin}]"
-}
-
-# The offsets in height of a chain of count stages, in the order of the
-# signal from the point's buffer to the tree.
-proc chain_offsets {x y count} {
-  global clock_point_spread point_extents
-  if {![info exists clock_point_spread] || $clock_point_spread <= 0} {
-    return [lrepeat $count 0]
-  }
-  set step [dbu $clock_point_spread]
-  set key [point_key $x $y]
-  set base [expr {[dict exists $point_extents $key] ? [dict get $point_extents $key] : 0}]
-  set out [expr {($count + 1) / 2}]
-  set offsets {}
-  for {set k 1} {$k <= $out} {incr k} {
-    lappend offsets [expr {$base + $k * $step}]
-  }
-  for {set k 1} {$k <= $count - $out} {incr k} {
-    lappend offsets [expr {$base + ($out - $k) * $step + $step / 2}]
-  }
-  dict set point_extents $key [expr {$base + $out * $step}]
-  return $offsets
-}
-
-set point_trunk_slots 6
-proc trunk_start {x y name} {
-  global clock_point_spread trunk_starts point_trunk_slots
+# top's 1.5%, 9 of its 11.5 mV between M3 and the M1 rails. A cell keeps its
+# offset when its trunk is built again.
+set point_cells [dict create]
+set cell_offsets [dict create]
+proc spread_point {x y name} {
+  global clock_point_spread point_cells cell_offsets
   if {![info exists clock_point_spread] || $clock_point_spread <= 0} {
     return [list $x $y]
   }
-  if {![dict exists $trunk_starts $name]} {
-    set key [point_key $x $y]
-    set count 1
-    dict for {other start} $trunk_starts {
-      if {[lindex $start 0] eq $key} {
-        incr count
-      }
-    }
-    set slot [expr {($count - 1) % $point_trunk_slots + 1}]
-    dict set trunk_starts $name [list $key [expr {-$slot * [dbu $clock_point_spread]}]]
+  if {![dict exists $cell_offsets $name]} {
+    # Cells within one 20 um square count as one point: a branch's free and
+    # gated buffers stand on neighbouring sites.
+    set bin [dbu 20.0]
+    set key "[expr {int($x) / $bin}],[expr {int($y) / $bin}]"
+    set count [expr {[dict exists $point_cells $key] ? [dict get $point_cells $key] + 1 : 1}]
+    dict set point_cells $key $count
+    dict set cell_offsets $name [expr {($count % 2 ? 1 : -1) * (($count + 1) / 2) * [dbu $clock_point_spread]}]
   }
-  return [list $x [expr {$y + [lindex [dict get $trunk_starts $name] 1]}]]
+  return [list $x [expr {$y + [dict get $cell_offsets $name]}]]
 }
 
 # TAP BALANCING
@@ -327,11 +289,9 @@ if {[info exists clock_spine]} {
     }
     lassign [[net_driver $net] getAvgXY] found x y
     set probe [lindex $pins 0]
-    # Stage 1 drives the tree and each later stage the one before it.
-    set offsets [lreverse [chain_offsets $x $y $stages]]
     for {set stage 1} {$stage <= $stages} {incr stage} {
-      set spread_y [expr {$y + [lindex $offsets [expr {$stage - 1}]]}]
-      insert_buffer -buffer_cell [lvt_cell BUFx12] -load_pins $pins -location [list [microns $x] [microns $spread_y]] \
+      lassign [spread_point $x $y clkbuf_tapdelay_${stage}_$branch] spread_x spread_y
+      insert_buffer -buffer_cell [lvt_cell BUFx12] -load_pins $pins -location [list [microns $spread_x] [microns $spread_y]] \
         -buffer_name clkbuf_tapdelay_${stage}_$branch -net_name clknet_tapdelay_${stage}_$branch
       set buffer [[net_driver [[sta::sta_to_db_pin $probe] getNet]] getInst]
       [[output_iterm $buffer] getNet] setSigType CLOCK
@@ -372,7 +332,7 @@ proc trunk {net from_x from_y to_x to_y name} {
       set y $to_y
     }
     if {$stage == 0} {
-      lassign [trunk_start $x $y $name] x y
+      lassign [spread_point $x $y clkbuf_trunk_${name}_0] x y
     }
     set buffer [odb::dbInst_create $block $master clkbuf_trunk_${name}_$stage]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]

@@ -87,13 +87,16 @@ set hold_rounds 2
 set route_adjustment 0.25
 # The first global route takes no options of its own. Resistance-aware, it
 # halved the slews over the limit after global routing (route-10: 720
-# against 1,470; route-11: 600), but the router appears to keep the mode for
-# every later reroute of dirty nets: route-11's slew repair, which reroutes
-# the nets of each repeater it adds, took about 45 minutes for 872 buffers,
-# and its first incremental route took 46 minutes on one thread and left 685
-# pins over the limit; route-13, without the mode, repaired 1,791 buffers in
-# under half an hour and ended the whole stage in 53 minutes (run record
-# Route-11).
+# against 1,470; route-11: 600), but route-11's slew repair, which reroutes
+# the nets of each repeater it adds, then took about 45 minutes for 872
+# buffers, and its first incremental route 46 minutes on one thread, and
+# left 685 pins over the limit; route-13, on the same tree without the mode,
+# repaired 1,791 buffers in under half an hour and ended the whole stage in
+# 53 minutes (run record Route-11). The slow reroutes go with a slow first
+# route rather than with the mode alone: on clock-4's tree without the mode,
+# the first route took 37 minutes over 29 rounds (route-13: 15 minutes, 14
+# rounds) and the slew repair then sat over 30 minutes in the router's maze
+# route (run record Route-14).
 set grt_first_route {}
 # Slews are repaired again after the incremental route (global_route.tcl).
 set grt_slew_rounds 2
