@@ -32,8 +32,10 @@ if {![info exists grt_repair_hold] || $grt_repair_hold} {
   # (grt_hold_at_loads), which times the block once a round.
   if {![info exists grt_hold_at_loads] || !$grt_hold_at_loads} {
     repair_hold
+    puts $report "delay cells: [hold_delay_cells $report grt]"
+  } else {
+    puts $report "delay cells: [hold_delay_cells $report grt 1]"
   }
-  puts $report "delay cells: [hold_delay_cells $report grt]"
   close $report
 }
 global_route -start_incremental

@@ -134,7 +134,12 @@ proc hold_endpoint_paths {margin} {
 # time. An endpoint whose setup slack would fall below the margin with the
 # smallest cell's delay at SS gets none, and is reported. Returns the number
 # of cells inserted.
-proc hold_delay_cells {report prefix} {
+# With grt_parasitics set, the block is timed on the global route's
+# parasitics and the cells of a round go in on placement estimates inside
+# one incremental global route, so that the router lays the round's changed
+# nets once rather than after each insertion (each insert_buffer on the global
+# route's parasitics rerouted the dirty nets: route-15's first attempt).
+proc hold_delay_cells {report prefix {grt_parasitics 0}} {
   global hold_margin_ps setup_margin_ps
   # Cells by their delay at SS: for the hold cells an upper bound of what one
   # added in trials on the routed slice, for BUFx2 the most that the leaf
@@ -160,6 +165,10 @@ proc hold_delay_cells {report prefix} {
       dict set setups $name [get_property [get_pins $name] slack_max]
     }
     set added 0
+    if {$grt_parasitics} {
+      estimate_parasitics -placement
+      global_route -start_incremental
+    }
     foreach {name hold} $shortfalls {
       if {[dict exists $given_up $name]} {
         continue
@@ -199,6 +208,10 @@ proc hold_delay_cells {report prefix} {
       }
       insert_buffer -buffer_cell $cell -load_pins [get_pins $name] {*}$location \
         -buffer_name ${prefix}_hold_$inserted -net_name ${prefix}_hold_net_$inserted
+    }
+    if {$grt_parasitics} {
+      global_route -end_incremental
+      estimate_parasitics -global_routing
     }
     puts $report [format "round %d: %d delay cells" $round $added]
     flush $report
