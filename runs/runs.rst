@@ -23,6 +23,47 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - route-15
+     - ``rsq_top``
+     - route-11's tree-stage database, flow of commit 20d945d (hold
+       repaired again at global route with delay cells at the loads); 8
+       threads to global route, 12 on
+     - global route (3,615 s); detailed route running when this row was
+       written
+     - -50.9 after global route (``egr0_ready`` into slice 0 only)
+     - -68.2 after global route
+     - -37.1 ps after global route (TNS -210.2 ps; route-13 -54.3 ps, TNS
+       -16,974.5 ps); 10,170 hold and delay cells
+     - 0
+     -
+     - 2,383 delay cells at global route
+     - Route-14
+   * - route-14
+     - ``rsq_top``
+     - route-13's detailed route; routed ECO, final stage and GDS of commit
+       ae654d3 (hold repaired with delay cells at the loads alone); 12
+       threads
+     - GDS; sign-off's ``clocks`` check alone
+     - -878.6 on the flow's extraction after the routed ECO (-32.2 on the
+       repair's estimate)
+     - -38,312.5
+     - -10.0 ps (10 endpoints); 12,527 hold and delay cells
+     - 0
+     - ECO route: 1 metal-spacing violation on M3 left after 18 passes
+     - 527 slew pins, on detoured nets around FIFO group 2
+     - Route-14
+   * - clock-4 global route
+     - ``rsq_top``
+     - clock-4's tree-stage database, flow of commit 794c788; 8 threads
+     - first global route (37 min 19 s, 29 rounds, no overflow); stopped in
+       the slew repair after over 30 minutes
+     -
+     -
+     -
+     - 0
+     -
+     - wirelength 2,681,762 um (route-13: 2,627,688)
+     - Route-14
    * - handoff-2
      - ``rsq_top`` and ``rsq_slice``, both revisions
      - route-13's top and signoff-4's slices; ``make handoff`` at commit

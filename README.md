@@ -27,22 +27,27 @@ the ECO that the equivalence check leaves undecided (a limit of the check,
 listed, with `make eco-layout-equiv` standing in), so under the release bars
 it says SIGNOFF FAIL. Its top was stopped as its detailed route began.
 
-The top's latest layout is route-13 (flow of commits 7b8687a and 59bce5e,
-on signoff-4's placement and a tree of commit 2dc9f70): global route ends
-with no pin over the slew limit and setup -50.9 ps, all of it `egr0_ready`
-into slice 0, a budget between the levels that no repair of the top
-reaches; the detailed route is clean after 12 passes in 41 minutes. Its
-routed ECO repaired setup to -32.2 ps and hold to +10.0 ps on its estimate
-with 3,120 cells; routing only the touched nets did not converge, so every
-net was routed again, clean after 9 passes, and on the flow's extraction
-setup fell to -554.2 ps with 672 pins over the slew limit, 311 of them
-outputs of the repair's hold cells (10,313 in all). Sign-off's checks, run
-in groups on route-13's GDS (not a whole run), read setup -554.2 ps, hold
--1.9 ps and 672 slew pins, and pass the static drop (VDD 1.23%, VSS 1.38%,
-against route-9's 1.85% on VDD), grid, power, placement, crossings, macros,
-corners, parasitics and `levels`. No top on the present flow has been
-signed off. The tree stage of the present flow
-(commit 7a91c6a) is clock-4's, judged at its tree stage only.
+The top's latest layouts are route-13, route-14 and route-15 (run records
+Route-11 and Route-14), all on route-11's tree (the flow's tree stage again,
+commit a2cd173). Route-13 (flows of commits 7b8687a and 59bce5e) ends its
+global route with no pin over the slew limit and setup -50.9 ps, all of it
+`egr0_ready` into slice 0, a budget between the levels that no repair of the
+top reaches; its detailed route is clean after 12 passes in 41 minutes, with
+hold -120.2 ps on 1,455 endpoints. That hold went in the routing of the
+clock nets: the tree stage's estimate of 25 ohm/um put the spine 49 ps too
+slow and single leaf nets beside the FIFO column up to 53 ps too fast
+(run record Route-14). Routed ECOs of that database with thousands of hold
+cells do not close: route-13's (cells at the drivers) left setup at -554.2
+ps and 672 slew pins, route-14's (delay cells at the loads, commit ae654d3)
+-878.6 ps and 527 slew pins, on nets that the ECO's congested incremental
+route sent far round the FIFO strip. Route-15 (commit 20d945d) repairs hold
+again on the global route's parasitics, and ends its global route at hold
+-37.1 ps (TNS -210.2 ps, against route-13's -16,974.5 ps) with setup -50.9
+ps and no slew pin; its detailed route was running when this was written.
+Sign-off's checks, run in groups on route-13's GDS (not a whole run), read
+setup -554.2 ps, hold -1.9 ps and 672 slew pins, and pass the static drop
+(VDD 1.23%, VSS 1.38%), grid, power, placement, crossings, macros, corners,
+parasitics and `levels`. No top on the present flow has been signed off.
 
 ## Targets and results
 
@@ -52,8 +57,8 @@ open sign-off item with its figure.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -554.2 ps (sign-off's slack check alone, route-13; 426 endpoints, after a routed ECO whose hold cells drive nets far over the slew limit) and -234.2 ps in route-9; route-13 on the flow's extraction: -50.9 ps after global route (`egr0_ready` into slice 0 only), -91.9 ps after detailed route | slice signoff-4; top route-13, route-9 | slice met; top open |
-| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -1.9 ps at FF in both modes (5 endpoints; sign-off's slack check alone, route-13), -0.48 ps in route-9; route-13's detailed route -120.2 ps (1,455 endpoints) before its routed ECO added 3,120 cells | slice signoff-4; top route-13, route-9 | slice met; top open |
+| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -554.2 ps (sign-off's slack check alone, route-13; 426 endpoints, after a routed ECO whose hold cells drive nets far over the slew limit) and -234.2 ps in route-9; on the flow's extraction: -50.9 ps after global route in route-13 and route-15 (`egr0_ready` into slice 0 only), -91.9 ps after route-13's detailed route, -878.6 ps after route-14's routed ECO | slice signoff-4; top route-13, route-9, route-14, route-15 | slice met; top open |
+| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -1.9 ps at FF in both modes (5 endpoints; sign-off's slack check alone, route-13), -0.48 ps in route-9; route-13's detailed route -120.2 ps (1,455 endpoints) before its routed ECO added 3,120 cells; route-15's global route -37.1 ps (TNS -210.2 ps) after 2,383 delay cells there | slice signoff-4; top route-13, route-9, route-15 | slice met; top open |
 | Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +5.43 ns setup, +9.0 ps hold; top shift mode setup met at every corner, so route-3's -3.42 ns path from `core_rst_n` to `fab3_credit` is gone (RTL of commit 2f03147), shift hold -1.9 ps at FF (route-13; route-9 -0.48 ps) | slice signoff-4; top route-13 and route-9 (slack check alone) | slice met; top setup met, hold open |
 | Uncertainty | 35 ps setup, 8 ps hold | in every mode's constraints; sign-off's `sdc` and `constrained` checks pass | slice signoff-4; top route-3 | met |
 | Port budgets at the top | 470 ps into the west buses, 590 ps out of the east, 4.5 ns on the register port | route-3: hold -74.8 ps at SS from the `fabN_idle` inputs, output setup -237.9 ps on `scan_out[12]`; the other budgets met | route-3, whole sign-off run | open |
@@ -77,17 +82,21 @@ open sign-off item with its figure.
 ## What is open
 
 - The top: no top on the present flow has been signed off (the last is
-  route-3). Route-13 (run record Route-11) reaches a clean detailed route
-  with setup -91.9 ps and hold -120.2 ps (1,455 endpoints) on the flow's
-  extraction, but hold is the block: 7,787 hold cells at the tree stage
-  against the plan's 2,500, and the routed ECO's 3,120 more, whose route
-  (every net again, since the route of the touched nets alone did not
-  converge) left setup at -554.2 ps and 672 pins over the slew limit, most
-  at the outputs of hold cells. Of the tree stage's hold, 2,111 fabric
-  inputs need about 100 ps each at FF, 61 ps of it the 5% derates on about
-  610 ps of insertion (run record Route-9); the figure falls only with the
-  top's insertion. `egr0_ready` into slice 0 misses setup by 25 to 51 ps
-  at every stage: a budget between the levels (run record Route-11).
+  route-3). Hold is the block: 7,787 hold cells at the tree stage against
+  the plan's 2,500, and after the detailed route 1,455 endpoints below zero
+  (route-13), lost in the routing of the clock nets, whose estimate at the
+  tree stage misses single nets by up to 53 ps (run record Route-14). A
+  routed ECO of thousands of cells does not close it (route-13: setup
+  -554.2 ps; route-14: -878.6 ps, slews on detoured nets in the FIFO
+  strip). Route-15 repairs hold again at global route (hold -37.1 ps there,
+  10,170 hold and delay cells); its detailed route and ECO are not yet
+  read. The delay cells are picked by their delay at SS and give about half
+  of it at FF, so endpoints take two to four of them. Of the tree stage's
+  hold, 2,111 fabric inputs need about 100 ps each at FF, 61 ps of it the
+  5% derates on about 610 ps of insertion (run record Route-9); the figure
+  falls only with the top's insertion. `egr0_ready` into slice 0 misses
+  setup by 25 to 51 ps at every stage: a budget between the levels (run
+  record Route-11).
 - Budgets between the levels: the table is in `doc/constraints.rst` and the
   slice's constraints; flat timing has not been run on a top built on them.
 - The top's sign-off checks not judged on route-13: `clocks` (port skew
@@ -111,9 +120,10 @@ open sign-off item with its figure.
 - The top's mutant bar, a fault of the tool (`signoff/pending`).
 - The top's static drop passes sign-off's `ir` check on route-13 (VDD
   1.23%, VSS 1.38%) since the clock cells of each branch point are spread;
-  it has not yet passed in a whole run. The flow's tree is now clock-4's
-  (chains at 5 um steps), whose drop the own solver reads at 0.97% at the
-  tree stage; it has not been routed.
+  it has not yet passed in a whole run. Clock-4's tree (chains at 5 um
+  steps, own solver 0.97% at the tree stage) made the first global route
+  take 37 minutes over 29 rounds, and the flow's tree is route-11's again
+  (run record Route-14).
 - The workload with seeds other than its own, which is not a sign-off item:
   four of seeds 1 to 12 read below 435 Gb/s, since the steering can keep the
   cell that holds the safe time waiting for 30 to 60 cycles.
