@@ -141,12 +141,17 @@ proc hold_endpoint_paths {margin} {
 # route's parasitics rerouted the dirty nets: route-15's first attempt).
 proc hold_delay_cells {report prefix {grt_parasitics 0}} {
   global hold_margin_ps setup_margin_ps
-  # Cells by their delay at SS: for the hold cells an upper bound of what one
-  # added in trials on the routed slice, for BUFx2 the most that the leaf
-  # balancing measured (24 ps). The plain buffer serves pins with little
-  # setup slack: at the slice's tree stage in route-5, three scan inputs
-  # short of 3 to 6 ps of hold had under 40 ps of setup slack.
-  set eco_hold_cells {BUFx2_ASAP7_75t_L 24 HB1xp67_ASAP7_75t_R 40 HB4xp67_ASAP7_75t_R 90}
+  # Cells by their delay at SS, which setup pays, and at FF, which hold
+  # gains. At SS: for the hold cells an upper bound of what one added in
+  # trials on the routed slice, for BUFx2 the most that the leaf balancing
+  # measured (24 ps). At FF: the smaller of rise and fall in the kit's FF
+  # tables at 10 ps of input slew and their second load (0.72 fF, 2.88 fF
+  # for BUFx2). Picked by the SS figure alone, as up to route-14, a cell gave
+  # about half of what the round counted on, and route-14's routed ECO took
+  # 4,740 cells in four rounds for 2,203 endpoints. The plain buffer serves
+  # pins with little setup slack: at the slice's tree stage in route-5, three
+  # scan inputs short of 3 to 6 ps of hold had under 40 ps of setup slack.
+  set eco_hold_cells {BUFx2_ASAP7_75t_L 24 14 HB1xp67_ASAP7_75t_R 40 15 HB4xp67_ASAP7_75t_R 90 38}
   set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
   unset_dont_use $hold_cells
   set inserted 0
@@ -175,39 +180,45 @@ proc hold_delay_cells {report prefix {grt_parasitics 0}} {
       }
       set shortfall [expr {$hold_margin_ps - $hold}]
       set setup [dict get $setups $name]
-      # The smallest cell that covers the shortfall within the setup slack,
-      # else the largest that fits; a later round adds more.
+      # The smallest cell that covers the shortfall at FF within the setup
+      # slack at SS, else as many of the largest in a row as cover it and
+      # fit, else the largest single cell that fits; a later round adds more.
       set cell ""
-      foreach {candidate delay} $eco_hold_cells {
-        if {$setup - $delay < $setup_margin_ps} {
+      set count 1
+      foreach {candidate slow fast} $eco_hold_cells {
+        if {$setup - $slow < $setup_margin_ps} {
           break
         }
         set cell $candidate
-        if {$delay >= $shortfall} {
+        if {$fast >= $shortfall} {
+          set count 1
           break
         }
+        set count [expr {min(int(ceil($shortfall / $fast)), int(($setup - $setup_margin_ps) / $slow))}]
       }
       if {$cell eq ""} {
         dict set given_up $name [format "hold slack %.1f ps, setup slack %.1f ps" $hold $setup]
         continue
       }
-      incr inserted
-      incr added
-      # The cell stands at its load, so that it drives one short wire: route-13's
-      # routed ECO, whose repair_timing -hold put its cells at the drivers,
-      # left 311 of them over the slew limit on routed nets.
-      set location {}
-      # At the pin itself, not the instance's origin: a FIFO macro's write
-      # data pins stand 33 um from its origin.
-      set iterm [sta::sta_to_db_pin [get_pins $name]]
-      if {$iterm ne "NULL" && $iterm ne ""} {
-        lassign [$iterm getAvgXY] found x y
-        if {$found} {
-          set location [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+      for {set n 1} {$n <= $count} {incr n} {
+        incr inserted
+        incr added
+        # The cell stands at its load, so that it drives one short wire: route-13's
+        # routed ECO, whose repair_timing -hold put its cells at the drivers,
+        # left 311 of them over the slew limit on routed nets.
+        set location {}
+        # At the pin itself, not the instance's origin: a FIFO macro's write
+        # data pins stand 33 um from its origin.
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+          lassign [$iterm getAvgXY] found x y
+          if {$found} {
+            set location [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+          }
         }
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] {*}$location \
+          -buffer_name ${prefix}_hold_$inserted -net_name ${prefix}_hold_net_$inserted
       }
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] {*}$location \
-        -buffer_name ${prefix}_hold_$inserted -net_name ${prefix}_hold_net_$inserted
     }
     if {$grt_parasitics} {
       global_route -end_incremental
