@@ -194,7 +194,7 @@ proc hold_delay_cells {report prefix {grt_parasitics 0}} {
           set count 1
           break
         }
-        set count [expr {min(int(ceil($shortfall / $fast)), int(($setup - $setup_margin_ps) / $slow))}]
+        set count [expr {min(int(ceil(double($shortfall) / $fast)), int(($setup - $setup_margin_ps) / $slow))}]
       }
       if {$cell eq ""} {
         dict set given_up $name [format "hold slack %.1f ps, setup slack %.1f ps" $hold $setup]
