@@ -357,8 +357,9 @@ Where this leaves the top
 - The routed ECO should add repeaters after its hold repair, and its hold
   cells should be able to drive routed wires; routing only the touched nets
   may need pin access on the neighbours of each new cell (untried).
-- The flow's tree stage is clock-4's (chains at 5 um steps), which has not
-  been routed.
+- The flow's tree stage was then clock-4's (chains at 5 um steps); routed
+  in route-14's trials, it made the first global route 2.4 times slower,
+  and the tree stage is route-11's again (run record Route-14).
 
 Sign-off parts
 --------------

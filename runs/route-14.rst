@@ -241,3 +241,70 @@ nets (the process's stack: ``insert_buffer_before_load_cmd`` into
    * - stage wall
      - 3,190 s
      - 3,615 s
+
+Route-15's detailed route (12 threads, 3,065 s with a CI run beside it for
+its first 15 minutes, 25.7 GB at its peak) was clean after 9 passes:
+
+.. code-block:: text
+
+   62268 17753 16187 2189 449 167 65 47 47 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the detailed route (flow's extraction)
+     - Route-13
+     - Route-15
+   * - worst setup (SS)
+     - -91.9 ps (TNS -3,836.0 ps)
+     - -99.6 ps (TNS -4,407.5 ps)
+   * - worst hold (FF)
+     - -120.2 ps (TNS -38,511.5 ps)
+     - -67.2 ps (TNS -11,645.9 ps)
+   * - pins over the slew limit
+     - 2 (worst 351.9 ps, ``place35567/A``)
+     - the same 2 (351.6 ps)
+
+Hold repaired on the global route's parasitics kept about 70% of the
+routed hold shortfall away (TNS), and the worst endpoint by 53 ps; the
+rest is what the detailed route changes again from the global route, which
+was not traced path by path for route-15. Route-15's routed ECO was
+running when this record was written.
+
+Stage times
+-----------
+
+Wall times from each stage's own timer (``logs/*.time``), on this machine
+with other runs beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Route-13
+     - Route-14
+     - Route-15
+   * - tree and its repair (8 threads)
+     - 428 + 365 s (route-11's)
+     - (route-13's)
+     - (route-11's)
+   * - global route (8 threads)
+     - 3,190 s
+     - (route-13's)
+     - 3,615 s (6.6 GB peak)
+   * - detailed route
+     - 2,472 s (14 threads)
+     - (route-13's)
+     - 3,065 s (12 threads)
+   * - routed ECO's repair
+     - 1,320 s (14 threads)
+     - 3,222 s (12 threads)
+     -
+   * - routed ECO's route
+     - 61 min stopped, then 2,455 s (14 threads)
+     - 3,921 s (12 threads)
+     -
+   * - final stage, GDS
+     - 330 s, 48 s
+     - 345 s, 48 s
+     -

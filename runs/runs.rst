@@ -28,14 +28,16 @@ the command's record check holds later whole runs to it.
      - route-11's tree-stage database, flow of commit 20d945d (hold
        repaired again at global route with delay cells at the loads); 8
        threads to global route, 12 on
-     - global route (3,615 s); detailed route running when this row was
-       written
-     - -50.9 after global route (``egr0_ready`` into slice 0 only)
-     - -68.2 after global route
+     - global route (3,615 s), detailed route (3,065 s, clean after 9
+       passes); routed ECO running when this row was written
+     - -50.9 after global route (``egr0_ready`` into slice 0 only), -99.6
+       after detailed route
+     - -68.2 after global route, -4,407.5 after detailed route
      - -37.1 ps after global route (TNS -210.2 ps; route-13 -54.3 ps, TNS
-       -16,974.5 ps); 10,170 hold and delay cells
+       -16,974.5 ps), -67.2 ps after detailed route (TNS -11,645.9 ps;
+       route-13 -120.2 ps, TNS -38,511.5 ps); 10,170 hold and delay cells
      - 0
-     -
+     - detailed route clean after 9 passes
      - 2,383 delay cells at global route
      - Route-14
    * - route-14

@@ -43,7 +43,9 @@ ps and 672 slew pins, route-14's (delay cells at the loads, commit ae654d3)
 route sent far round the FIFO strip. Route-15 (commit 20d945d) repairs hold
 again on the global route's parasitics, and ends its global route at hold
 -37.1 ps (TNS -210.2 ps, against route-13's -16,974.5 ps) with setup -50.9
-ps and no slew pin; its detailed route was running when this was written.
+ps and no slew pin; its detailed route, clean after 9 passes, reads hold
+-67.2 ps (TNS -11,645.9 ps, against route-13's -38,511.5 ps) and setup
+-99.6 ps; its routed ECO was running when this was written.
 Sign-off's checks, run in groups on route-13's GDS (not a whole run), read
 setup -554.2 ps, hold -1.9 ps and 672 slew pins, and pass the static drop
 (VDD 1.23%, VSS 1.38%), grid, power, placement, crossings, macros, corners,
@@ -58,7 +60,7 @@ open sign-off item with its figure.
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -554.2 ps (sign-off's slack check alone, route-13; 426 endpoints, after a routed ECO whose hold cells drive nets far over the slew limit) and -234.2 ps in route-9; on the flow's extraction: -50.9 ps after global route in route-13 and route-15 (`egr0_ready` into slice 0 only), -91.9 ps after route-13's detailed route, -878.6 ps after route-14's routed ECO | slice signoff-4; top route-13, route-9, route-14, route-15 | slice met; top open |
-| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -1.9 ps at FF in both modes (5 endpoints; sign-off's slack check alone, route-13), -0.48 ps in route-9; route-13's detailed route -120.2 ps (1,455 endpoints) before its routed ECO added 3,120 cells; route-15's global route -37.1 ps (TNS -210.2 ps) after 2,383 delay cells there | slice signoff-4; top route-13, route-9, route-15 | slice met; top open |
+| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -1.9 ps at FF in both modes (5 endpoints; sign-off's slack check alone, route-13), -0.48 ps in route-9; route-13's detailed route -120.2 ps (1,455 endpoints) before its routed ECO added 3,120 cells; route-15's global route -37.1 ps (TNS -210.2 ps) after 2,383 delay cells there, its detailed route -67.2 ps (TNS -11,645.9 ps) | slice signoff-4; top route-13, route-9, route-15 | slice met; top open |
 | Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +5.43 ns setup, +9.0 ps hold; top shift mode setup met at every corner, so route-3's -3.42 ns path from `core_rst_n` to `fab3_credit` is gone (RTL of commit 2f03147), shift hold -1.9 ps at FF (route-13; route-9 -0.48 ps) | slice signoff-4; top route-13 and route-9 (slack check alone) | slice met; top setup met, hold open |
 | Uncertainty | 35 ps setup, 8 ps hold | in every mode's constraints; sign-off's `sdc` and `constrained` checks pass | slice signoff-4; top route-3 | met |
 | Port budgets at the top | 470 ps into the west buses, 590 ps out of the east, 4.5 ns on the register port | route-3: hold -74.8 ps at SS from the `fabN_idle` inputs, output setup -237.9 ps on `scan_out[12]`; the other budgets met | route-3, whole sign-off run | open |
@@ -89,7 +91,8 @@ open sign-off item with its figure.
   routed ECO of thousands of cells does not close it (route-13: setup
   -554.2 ps; route-14: -878.6 ps, slews on detoured nets in the FIFO
   strip). Route-15 repairs hold again at global route (hold -37.1 ps there,
-  10,170 hold and delay cells); its detailed route and ECO are not yet
+  10,170 hold and delay cells), and its detailed route reads hold -67.2 ps
+  (TNS -11,645.9 ps, 70% below route-13's); its routed ECO is not yet
   read. The delay cells are picked by their delay at SS and give about half
   of it at FF, so endpoints take two to four of them. Of the tree stage's
   hold, 2,111 fabric inputs need about 100 ps each at FF, 61 ps of it the
