@@ -268,8 +268,17 @@ its first 15 minutes, 25.7 GB at its peak) was clean after 9 passes:
 Hold repaired on the global route's parasitics kept about 70% of the
 routed hold shortfall away (TNS), and the worst endpoint by 53 ps; the
 rest is what the detailed route changes again from the global route, which
-was not traced path by path for route-15. Route-15's routed ECO was
-running when this record was written.
+was not traced path by path for route-15.
+
+Route-15's routed ECO runs on commit bb94cb6, whose delay cells are picked
+by their delay at FF for the hold they give and at SS for the setup they
+cost, several of the largest in a row where one does not cover the
+shortfall. From 1,128 endpoints below zero (the repair's margin of 10 ps
+takes more), it put in 2,649 delay cells over four rounds (2,045, 557, 43
+and 4), where route-14's ECO, picking by the SS delay, took 4,740 over
+rounds of 2,203, 1,464, 770 and 303 from 1,455 endpoints. These cells too
+stand in the FIFO strip; the ECO's route and the figures after it were not
+in when this record was written.
 
 Stage times
 -----------
@@ -299,7 +308,7 @@ with other runs beside them:
    * - routed ECO's repair
      - 1,320 s (14 threads)
      - 3,222 s (12 threads)
-     -
+     - running (12 threads)
    * - routed ECO's route
      - 61 min stopped, then 2,455 s (14 threads)
      - 3,921 s (12 threads)
@@ -308,3 +317,26 @@ with other runs beside them:
      - 330 s, 48 s
      - 345 s, 48 s
      -
+
+Where this leaves the top
+-------------------------
+
+- The hold that the detailed route loses comes from the clock nets: the
+  tree stage's single estimate of 25 ohm/um cannot serve both the spine on
+  M6 and M7 and the crowded leaf nets beside the FIFO column. Repairing
+  hold again on the global route's parasitics (route-15) takes 70% of the
+  routed shortfall away at the cost of 2,383 delay cells; the rest still
+  goes to the routed ECO.
+- A routed ECO of thousands of cells in the FIFO strip does not close:
+  its incremental global route ends congested and sends nets far round
+  (route-14). The shortfall after routing has to come down further first:
+  clock nets laid before the hold repair (the tree's nets routed and
+  extracted, then hold repaired on them), or clock wires held out of the
+  strip's crowded layers.
+- The count of hold and delay cells (10,170 in route-15 before its ECO)
+  stays four times the plan's 2,500: the tree stage's 7,787 answer the
+  fabric inputs' insertion and the derates on it (run record Route-9), and
+  only a shorter insertion lowers them.
+- Sign-off's ``clocks`` check alone on route-14's GDS (route-11's tree,
+  ``-j 2``) was in its audit of func mode at SS, one thread, an hour after
+  it started, when this record was written; it gives no figure here.

@@ -29,7 +29,8 @@ the command's record check holds later whole runs to it.
        repaired again at global route with delay cells at the loads); 8
        threads to global route, 12 on
      - global route (3,615 s), detailed route (3,065 s, clean after 9
-       passes); routed ECO running when this row was written
+       passes); routed ECO (commit bb94cb6: 2,649 delay cells) running when
+       this row was written
      - -50.9 after global route (``egr0_ready`` into slice 0 only), -99.6
        after detailed route
      - -68.2 after global route, -4,407.5 after detailed route
@@ -45,7 +46,8 @@ the command's record check holds later whole runs to it.
      - route-13's detailed route; routed ECO, final stage and GDS of commit
        ae654d3 (hold repaired with delay cells at the loads alone); 12
        threads
-     - GDS; sign-off's ``clocks`` check alone
+     - GDS; sign-off's ``clocks`` check alone started, not ended when
+       this row was written
      - -878.6 on the flow's extraction after the routed ECO (-32.2 on the
        repair's estimate)
      - -38,312.5
