@@ -78,7 +78,7 @@ open sign-off item with its figure.
 | Size | slice about 23,000 cells and 13 macros, top planned 44,000 (bar 66,000) and 16 macros, 68 macros in all | slice 29,754 logic cells (31,693 with buffers); top 61,975 logic cells; 68 macros | synthesis, signoff-4; `signoff --only size` | met against the bars; the slice is over its estimate (the plan, section NUM_BUCKETS) |
 | Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 30 of 30 and 20 of 20 caught (signoff-4); top 24 of 30 caught (tool: three survivors' proofs time out; the same six survivors again at commit 7bc10b8). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice signoff-4; top CI, route-3 and the mutants check alone at 7bc10b8 | slice met; top open |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars: 29 checks passed, 5 not applicable; port skew 53.4 ps, clock slew 36.9 ps, 0 pins over the slew limit | signoff-4 (commit 7bc10b8) | closed |
-| Top sign-off | SIGNOFF PASS | FAIL (route-3, the last whole run): drop (with stale sources), clocks, slack, slew, macros, levels; route-13 (flows of 7b8687a and 59bce5e), checks run in groups: slack and electrical open; ir, levels, grid, power, placement, crossings, macros, corners, parasitics pass (ir and levels once their pending rows go); clocks, sdc, constrained and exceptions stopped unended at the end of a session; routing, drc and lvs not run on it; route-14 (route-13's detailed route with a new routed ECO): `clocks` alone not ended when this was written | route-3; route-13; route-14 | open |
+| Top sign-off | SIGNOFF PASS | FAIL (route-3, the last whole run): drop (with stale sources), clocks, slack, slew, macros, levels; route-13 (flows of 7b8687a and 59bce5e), checks run in groups: slack and electrical open; ir, levels, grid, power, placement, crossings, macros, corners, parasitics pass (ir and levels once their pending rows go); clocks, sdc, constrained and exceptions stopped before they ended; routing, drc and lvs not run on it; route-14 (route-13's detailed route with a new routed ECO): `clocks` alone not ended when this was written | route-3; route-13; route-14 | open |
 | ECO revision | at most 150 cells added and 400 moved, proved equivalent, SIGNOFF PASS on the base outline | 82 cells added, 2 removed, 0 moved; routed slice equal to the patched RTL on 18,509 outputs and unequal to the base RTL on the 9 changed registers; every sign-off check passes but equiv (tool: one undecided ECC check bit outside the ECO), so SIGNOFF FAIL under the release bars; the top with the ECO slice has its configuration and has not been run | signoff-4 (run record Signoff-4; layout as in the run record Late-cell layout ECO) | slice open (tool); top open |
 | `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there. Route-13's top took about 3 h 52 min from its tree to the end of its routed ECO (tree 13 min, global route 53, detailed route 41, ECO repair 22, the stopped route of the touched nets 61 and the whole route 41), 2 h 51 min without the stopped route, against route-9's 4 h 1 min from its tree to its GDS (run record Route-9); with the slice's 1 h 28 min before it and a whole top sign-off run of about 4 h 18 min after it (route-3) the chain is still over 9 h. Route-15's global route with its hold repair took 60 min and its detailed route 51 min on 12 threads; route-14's routed ECO of 4,740 delay cells took 54 min to repair and 65 to route | signoff-4; route-13, route-14, route-15 (run records Signoff-4, Sign-off time, Route-11, Route-14) | open |
 
