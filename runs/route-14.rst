@@ -74,9 +74,10 @@ below the 25 ohm/um of the estimate, and the common part cancels in the
 check. Past that point the launch branch (the ports' free tree of tap 2)
 took 195.0 ps routed against 205.7 estimated, and the capture branch
 (FIFO gates of tap 2, the realignment gate and its tree) 313.4 against
-243.1 ps: 70.3 ps later, of which the wire from the second to the first
-lead-chain stage of ``fifo_gates2`` took 28.9 ps more and the first stage's
-own delay, driving it, 41.9 ps more.
+243.1 ps: 70.3 ps later, 41.9 ps of it at the first lead-chain stage of
+``fifo_gates2`` (its input wire and its own delay, 26.2 ps estimated
+against 68.1 ps routed), whose input net from the second stage came up to
+28.9 ps slower.
 
 Over all 5,746 clock nets, the wire delay from driver to the last load at
 FF moved by +0.3 ps on average from estimate to route, but single nets
@@ -106,17 +107,20 @@ came more than 10 ps faster. The slowest:
      - 1
      - 10.7 ps
      - 38.2 ps
-   * - trunks of 14 header gates of FIFO group 2
+   * - 19 of the 155 header-gate trunk nets of FIFO group 2, each more
+       than 7 ps slower
      - 1 each
-     - 4 to 15 ps
-     - 15 to 39 ps
+     - 4.0 to 14.9 ps
+     - 11.4 to 39.0 ps
 
-``clknet_3_6`` joins a driver and eleven header gates within a box of about
-20 by 52 um, and its global-route guides run about 250 um over M2 to M6:
-the clock nets, held to M5 and above, take their way round the crowded
-strip beside the FIFO column, with via stacks down to M1 at every pin. No
-single estimate per clock net covers both the spine and these nets, so
-hold is repaired again once the clock nets have routes (route-15).
+``clknet_3_6`` joins its driver, ten header gates and a trunk buffer
+within a box of 20 by 52 um (72 um of half perimeter), and its
+global-route guides add up to about 250 um (72 on M5, 67 on M6, 69 on M4,
+the rest on M2 and M3): the route goes a long way round in the crowded
+strip beside the FIFO column. Why the router took that way was not read
+further. One wire estimate for every clock net covers neither the spine
+nor these nets, so hold is repaired again once the clock nets have routes
+(route-15).
 
 Clock-4's tree at global route
 ------------------------------
@@ -169,8 +173,8 @@ nets.
      - 19,726 / 89,134
    * - ECO route, every net from its guides (12 threads)
      - 2,455 s, clean after 8 passes
-     - 3,921 s (25.1 GB peak), 18 passes from 68,584 violations to 1
-       metal-spacing violation on M3 that the later passes kept
+     - 3,921 s (25.1 GB peak), clean after pass 22 (68,584 violations
+       after pass 0, one metal-spacing violation on M3 from pass 16 to 21)
    * - after the route (flow's extraction)
      - setup -554.2 ps, hold -1.7 ps, 672 slew pins
      - setup -878.6 ps (TNS -38,312.5 ps), hold -10.0 ps (10 endpoints),
@@ -180,9 +184,10 @@ nets.
      - 12,527
 
 Delay cells at the loads need more cells than ``repair_timing -hold``: the
-procedure picks a cell by its delay at SS (90 ps for HB4xp67), and covers
-about half of that at FF (the kit's tables give 38 to 45 ps at light load),
-so most endpoints took two to four cells over the rounds. And the slews did
+procedure picked a cell by its delay at SS (90 ps for HB4xp67), which
+gives about half of that at FF (the kit's tables: 38 to 45 ps at light
+load), so the 2,203 endpoints of the first round took 4,740 cells, about
+two each. And the slews did
 not go: the worst are now at the delay cells' inputs and on the wires around
 FIFO group 2. Read on the routed ECO (OpenROAD, both corners, the stage's
 SPEF), those nets run far beyond their pins' box in their global-route
@@ -191,8 +196,9 @@ guides: ``g_group[2].u_fab_rx.write_data[134]``, three pins within 71 um
 the delay cell's input; the net from a delay cell to
 ``g_group[2].u_in_fifo.g_bank[0].u_bank.u_macro/wd_in[20]``, 10 um apart,
 about 640 um. The ECO's incremental global route is allowed to end
-congested after 10 rounds, and its 4,740 cells all stand in the strip
-between the FIFO column and the fabric inputs, the most crowded part of the
+congested after 10 rounds, and its cells stand at the pins of the paths
+read above (fabric inputs, realignment registers, FIFO macros, header
+stamps), in the strip beside the FIFO column, the most crowded part of the
 top, so the new nets and their neighbours took their way round. Neither
 kind of routed hold repair holds thousands of cells in that strip: the
 hold shortfall after routing has to shrink before the ECO.
@@ -243,7 +249,7 @@ nets (the process's stack: ``insert_buffer_before_load_cmd`` into
      - 3,615 s
 
 Route-15's detailed route (12 threads, 3,065 s with a CI run beside it for
-its first 15 minutes, 25.7 GB at its peak) was clean after 9 passes:
+15 of its minutes, 25.7 GB at its peak) was clean after 9 passes:
 
 .. code-block:: text
 
@@ -276,9 +282,8 @@ cost, several of the largest in a row where one does not cover the
 shortfall. From 1,128 endpoints below zero (the repair's margin of 10 ps
 takes more), it put in 2,649 delay cells over four rounds (2,045, 557, 43
 and 4), where route-14's ECO, picking by the SS delay, took 4,740 over
-rounds of 2,203, 1,464, 770 and 303 from 1,455 endpoints. These cells too
-stand in the FIFO strip; the ECO's route and the figures after it were not
-in when this record was written.
+rounds of 2,203, 1,464, 770 and 303 from 1,455 endpoints. The ECO's route
+and the figures after it were not in when this record was written.
 
 Stage times
 -----------

@@ -53,7 +53,7 @@ the command's record check holds later whole runs to it.
      - -38,312.5
      - -10.0 ps (10 endpoints); 12,527 hold and delay cells
      - 0
-     - ECO route: 1 metal-spacing violation on M3 left after 18 passes
+     - ECO route clean after pass 22
      - 527 slew pins, on detoured nets around FIFO group 2
      - Route-14
    * - clock-4 global route
