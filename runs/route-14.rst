@@ -282,8 +282,12 @@ cost, several of the largest in a row where one does not cover the
 shortfall. From 1,128 endpoints below zero (the repair's margin of 10 ps
 takes more), it put in 2,649 delay cells over four rounds (2,045, 557, 43
 and 4), where route-14's ECO, picking by the SS delay, took 4,740 over
-rounds of 2,203, 1,464, 770 and 303 from 1,455 endpoints. The ECO's route
-and the figures after it were not in when this record was written.
+rounds of 2,203, 1,464, 770 and 303 from 1,455 endpoints. On the repair's
+estimate it left setup at -32.5 ps, hold at +1.9 ps and no pin over the
+slew limit, with 3,241 cells added, 102 resized and 4,021 rewired, so that
+21,198 nets take new guides and 88,030 keep their wires; the repair took
+1,703 s (7.7 GB at its peak). The ECO's route and the figures after it
+were not in when this record was written.
 
 Stage times
 -----------
@@ -313,11 +317,11 @@ with other runs beside them:
    * - routed ECO's repair
      - 1,320 s (14 threads)
      - 3,222 s (12 threads)
-     - running (12 threads)
+     - 1,703 s (12 threads)
    * - routed ECO's route
      - 61 min stopped, then 2,455 s (14 threads)
      - 3,921 s (12 threads)
-     -
+     - running (12 threads)
    * - final stage, GDS
      - 330 s, 48 s
      - 345 s, 48 s

@@ -46,7 +46,8 @@ again on the global route's parasitics, and ends its global route at hold
 ps and no slew pin; its detailed route, clean after 9 passes, reads hold
 -67.2 ps (TNS -11,645.9 ps, against route-13's -38,511.5 ps) and setup
 -99.6 ps; its routed ECO (2,649 delay cells, picked by their delay at FF
-since commit bb94cb6) was running when this was written.
+since commit bb94cb6) left setup -32.5 ps and hold +1.9 ps on the repair's
+estimate, and its route was running when this was written.
 Sign-off's checks, run in groups on route-13's GDS (not a whole run), read
 setup -554.2 ps, hold -1.9 ps and 672 slew pins, and pass the static drop
 (VDD 1.23%, VSS 1.38%), grid, power, placement, crossings, macros, corners,
