@@ -196,9 +196,19 @@ The link partner keeps these rules:
 A framing error (a second half with no first half in the cycle before, a first
 half not followed by its second half, or a beat with both ``sop`` and
 ``idle``) discards the cell involved, which is counted in
-``TOP_DROP_FRAMING``. A cell with no credit (a credit breach: its link's 16
-cells are all still held) is discarded whole, counted in ``TOP_DROP_CREDIT``,
-and returns no credit.
+``TOP_DROP_FRAMING``. Each beat that breaks framing counts once: a first half
+not followed at once by its link's second half, and a second half that does
+not directly follow its link's first half. A first half followed by another
+link's second half, or by a gap and then its own second half, therefore adds
+two to ``TOP_DROP_FRAMING`` and returns one credit. A beat with both ``sop``
+and ``idle`` is taken as a first half. It takes a place in its link's circular
+order, its credit is returned in order, and it is counted once in
+``TOP_DROP_FRAMING`` (or in ``TOP_DROP_CREDIT`` when the link has no credit).
+
+A cell with no credit (a credit breach: its link's 16 cells are all still
+held) is discarded whole, counted in ``TOP_DROP_CREDIT``, and returns no
+credit. The breach is judged before the link's enable, so such a cell on a
+disabled link also counts in ``TOP_DROP_CREDIT`` and returns no credit.
 
 Credits
 -------
@@ -233,7 +243,10 @@ Safe time
 The safe time ``S`` is the time up to which every cell of every enabled link
 has arrived. A link's time is the timestamp of its oldest cell still in the
 top (from the pin register until the cell is sent to its slice), or else the
-latest time that it has reported by a cell or an idle word. The links in the
+latest time that it has reported by a cell or an idle word. Each idle word and
+each first half (``sop`` without ``idle``) of an enabled link outside the
+lost-time state reports its time, whether the cell is then kept or
+discarded. The links in the
 minimum are the enabled links and every disabled link that still has a cell in
 the top. ``S`` is the minimum of their times, and it never passes a cell in
 the top.
@@ -253,11 +266,15 @@ leaves the minimum. In the lost-time state:
 
 - ``S`` and every link's time become not valid.
 - Cells still queued in the top, and cells that arrive, are discarded and
-  counted in ``TOP_DROP_LOST``. Their credits are returned in order.
+  their credits are returned in order. Each cell is counted once. A cell of a
+  disabled link keeps ``TOP_DROP_DISABLED``, a credit breach
+  ``TOP_DROP_CREDIT``, and a beat that breaks framing with no cell of its own
+  ``TOP_DROP_FRAMING``. Every other cell counts in ``TOP_DROP_LOST``.
 - Every slice lets the appends already in flight land, then releases all of
   its held cells in timestamp order and empties.
-- When all slices are empty and the top holds no cell, the state ends and
-  ``S`` is loaded as after a reset, from the enabled links' next times.
+- Reports made while the state lasts are ignored. When all slices are empty
+  and the top holds no cell, the state ends and ``S`` is loaded as after a
+  reset, from each enabled link's first report after the state ends.
 
 A link whose first time after enable is behind ``S`` enters the minimum with
 offset zero; its cells that are behind ``S`` are late.
@@ -272,7 +289,7 @@ the order sent.
 
 A queued cell to port P is held in the top until both of these hold:
 
-- Its timestamp is less than ``NUM_BUCKETS`` ticks past a copy of ``S``
+- Its timestamp is less than ``NUM_BUCKETS`` (256) ticks past a copy of ``S``
   delayed by the safe-time pipeline to the slices and by the slice's own delay
   from its safe time to ``R``.
 - Its timestamp is less than ``NUM_BUCKETS`` ticks past a delayed copy of the
@@ -421,7 +438,10 @@ Top registers:
      - ``TOP_LINK_VALID``
      - RO
      - 0
-     - [15:0] link has a valid time
+     - [15:0] bit i is set while link i is enabled and has reported a time
+       since it was enabled, since the last core reset and since the last
+       lost-time state. It clears when the link is disabled, even with cells
+       in the top.
    * - 0x04
      - ``TOP_DROP_DISABLED``
      - RC
@@ -534,9 +554,14 @@ Resets
      - The register port's ``reg_clk`` side only
 
 A core reset alone: while it is asserted ``fabG_credit`` and ``egrP_valid`` are
-low, fabric beats are ignored, and a register transfer waits with ``reg_ack``
-low. Every cell in the block is lost. After it ends, credits are returned as
-above, every register reads its reset value, and a waiting transfer completes.
+low and fabric beats are ignored. A register transfer requested during the
+reset waits with ``reg_ack`` low. A transfer whose access was made before the
+reset either completes with the value from before it, ``reg_ack`` possibly
+rising during the reset, or is made again after the reset against reset
+values. A write may thus be done on both sides of the reset, and a master
+reads it back. Every cell in the block is lost. After the reset ends, credits
+are returned as above, every register reads its reset value, and a waiting
+transfer completes.
 
 A register-port reset alone: ``reg_ack`` is low and ``reg_req`` is ignored
 while it is asserted. Traffic is not disturbed. A write whose request was in
@@ -570,7 +595,10 @@ Requests that meet
    * - Link disabled with cells queued
      - The queued cells are delivered; the link leaves the minimum after its last cell leaves the top
    * - Register access during a core reset
-     - Waits; completes after the reset, against reset values
+     - Requested during the reset: waits and completes after it, against
+       reset values. Made before the reset: completes with the value from
+       before it (``reg_ack`` may rise during the reset), or is made again
+       after it against reset values, so a master reads a write back
    * - Register access during a register-port reset
      - Not acknowledged; may or may not have been done
    * - ``SLICE_CTRL`` write while an injection is pending
