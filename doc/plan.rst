@@ -57,9 +57,12 @@ or a framing error discards the cell. Each discard is counted. The credit
 outputs are registered at the pins.
 
 The banks of a FIFO write and read in alternate cycles of the slot phase. A
-first half that would reach banks 0 and 1 in their read phase (after an idle
-word, say) waits one cycle in the realignment register, and the beats behind it
-pass through the register until the bus has a gap.
+beat that would reach its banks in their read phase (a first half after an idle
+word, say) waits one cycle in the realignment register, and so do the cells
+sent back to back behind it, since they fall in the same phase. Whether a
+beat waits depends on its own phase alone. A first half still in the register
+when the next first half arrives belongs to a failed cell and is dropped
+there, and the new first half is written at once.
 
 rsq_in_fifo
 ~~~~~~~~~~~

@@ -127,19 +127,23 @@ module rsq_fab_rx
   assign report_time = in_data[15:0];
 
   // REALIGNMENT
-  // First halves are written in phase 1 and second halves in phase 0. A cell that starts in
-  // phase 0 goes through the realignment register, and the stream stays one beat late until a
-  // gap lets the register drain.
+  // First halves are written in phase 1 and second halves in phase 0. A beat that comes in the
+  // other phase waits one cycle in the realignment register. A first half in the register with a
+  // sop behind it belongs to a failed cell, so it is dropped and the beat behind it is written at
+  // once. The sop is taken without valid, since the cell has failed either way, to keep the
+  // select of the 512-bit write data one gate from its registers.
   logic              beat_write;
   logic              realign_load;
   logic              realign_valid;
+  logic              realign_write;
   logic              realign_second;
   logic [5:0]        realign_place;
   logic [BEAT_W-1:0] realign_data;
   logic              realign_clk;
 
   assign beat_write = keep || (second_match && open_keep);
-  assign realign_load = beat_write && (realign_valid || phase == second_match);
+  assign realign_load = beat_write && phase == second_match;
+  assign realign_write = realign_valid && (realign_second || !in_sop);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -165,10 +169,10 @@ module rsq_fab_rx
     realign_data <= in_data;
   end
 
-  assign write_valid = realign_valid || (beat_write && !realign_load);
-  assign write_second = realign_valid ? realign_second : second_match;
-  assign write_place = realign_valid ? realign_place : (first_half ? new_place : open_place);
-  assign write_data = ({BEAT_W{realign_valid}} & realign_data) | ({BEAT_W{!realign_valid}} & in_data);
+  assign write_valid = realign_write || (beat_write && !realign_load);
+  assign write_second = realign_write ? realign_second : second_match;
+  assign write_place = realign_write ? realign_place : (first_half ? new_place : open_place);
+  assign write_data = ({BEAT_W{realign_write}} & realign_data) | ({BEAT_W{!realign_write}} & in_data);
 
   // DROP EVENTS
   // A beat can add a framing error of its own in the cycle that a kept first half fails, so
@@ -214,6 +218,12 @@ module rsq_fab_rx
     !(second_match && open_keep && !realign_valid && phase));
   assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     framing_pending < 2'd2);
+
+  // The register drops only the first half of a failed cell, and never writes beside a direct beat.
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    !(realign_valid && !realign_write) || fail_valid);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    !(realign_write && beat_write && !realign_load));
 `endif
 
 endmodule
