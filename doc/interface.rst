@@ -331,8 +331,9 @@ order of equal timestamps is free.
 Overrun. When ``S - R`` reaches 16384 (an egress port held back for about
 19 us), the slice enters overrun, counted in ``SLICE_OVERRUNS``. It drops
 arrivals, releases every stored cell in timestamp order from ``R``, and when
-it is empty loads ``R`` from its copy of ``S`` and leaves overrun. The same
-flush is done when the top's safe time becomes not valid.
+it is empty leaves overrun. ``R`` is then loaded from the slice's copy of
+``S``, at once if that copy is valid and otherwise when it next becomes valid.
+The same flush is done when the top's safe time becomes not valid.
 
 ECC. Each beat is stored as eight (72,64) SECDED words. A single-bit error in
 a word is corrected and counted in ``SLICE_ECC_SINGLE``. A double-bit error is

@@ -534,7 +534,8 @@ Overrun distance
 half the range. ``S`` moves at most 1023 ticks a cycle, so the check cannot
 step over the 16384-tick range in which it fires. During overrun the release
 works from ``R`` alone and ignores ``S``, so a pause that goes on past the wrap
-does no harm, and ``R`` is loaded from ``S`` when the slice is empty.
+does no harm. The slice leaves overrun once it is empty, even while ``S`` is
+not valid, and ``R`` is loaded from the first valid ``S``.
 
 Throughput
 ~~~~~~~~~~

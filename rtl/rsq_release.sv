@@ -222,6 +222,8 @@ module rsq_release
   // safe time, so R moves straight to it. Otherwise R moves to the safe time of the search
   // mask while no bucket up to it holds a cell. That mask is one cycle behind the map, which
   // covers the append of a cell classified in the cycle before.
+  // An empty slice leaves overrun even while the safe time is not valid, because the top ends
+  // lost time only once no slice is flushing. Lost alone then holds the flush until R is loaded.
   assign safe_distance = local_safe_time - release_time;
   assign safe_ahead = !safe_distance[TS_W-1] && safe_distance != '0;
   assign limit_ahead = ts_diff(search_limit, release_time) > 0;
@@ -241,10 +243,12 @@ module rsq_release
       if (select) begin
         release_time <= candidate_time;
       end else if (idle && flush_mode) begin
+        if (settled) begin
+          overrun <= 1'b0;
+        end
         if (settled && local_safe_valid) begin
           release_time <= local_safe_time;
           lost <= 1'b0;
-          overrun <= 1'b0;
         end
       end else if (idle && local_safe_valid) begin
         if (settled) begin
@@ -289,6 +293,16 @@ module rsq_release
 
   pop_in_phase_one: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !pop_en || slot_phase);
+
+  // A slice that has held no cell for eight cycles is not flushing.
+  int settled_cycles = 0;
+
+  always @(posedge clk) begin
+    settled_cycles <= settled ? settled_cycles + 1 : 0;
+  end
+
+  flush_ends_when_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    settled_cycles < 8 || !flushing);
 `endif
 
 endmodule
