@@ -143,8 +143,8 @@ Ports of rsq_top
      - in
      - 1
      -
-     - Test mode: reset synchronizers are bypassed, and the credit outputs
-       are not forced low by a core reset
+     - Test mode: reset synchronizers are bypassed, and ``fabG_credit``,
+       ``egrP_valid`` and ``reg_ack`` are not forced low by a reset
    * - ``scan_in``
      - in
      - 23
@@ -604,8 +604,8 @@ The rsq_slice partition
 Each slice is one hardened partition, placed four times. Every pin but
 ``core_clk`` is sampled or driven at the rising edge of ``core_clk``. The top
 connects ``egr_*`` to the ``egrP_*`` ports of its slice through buffers alone,
-so section Egress holds at the slice pins cycle for cycle, the six-cycle
-latency included.
+apart from the reset mask on ``egrP_valid`` (section Resets), so section Egress
+holds at the slice pins cycle for cycle, the six-cycle latency included.
 
 .. list-table::
    :header-rows: 1
@@ -768,8 +768,9 @@ Reset
 - ``core_rst_n`` comes from the reset tree of the top and is synchronous. It is
   low for 16 cycles or more, and the slice must be fully reset within that,
   including any reset pipeline of its own.
-- While it is low, ``egr_valid``, ``rbus_ack`` and ``flushing`` are low, and
-  cell beats and ``rbus_req`` are ignored.
+- From the cycle after it falls until it rises, ``egr_valid``, ``rbus_ack``
+  and ``flushing`` are low. Cell beats and ``rbus_req`` are ignored while it is
+  low.
 - After it ends, every slice register reads its reset value, no cell is
   stored, the slot phase waits for the first cell and ``R`` waits for
   ``safe_valid``. A register access may come in the first cycle after the

@@ -422,7 +422,8 @@ port budgets are 470 ps on ``fab*``, 590 ps on ``egr*`` (the ready input comes
 from the same far processor), 4.5 ns on ``reg_*`` and 40% of the period on
 ``scan_*`` in shift. A west input thus has 1176 - 470 - 35 = 671 ps to its
 first register, and an east output has 1176 - 590 - 35 = 551 ps from the clock
-at its register, so every port is registered at its pin.
+at its register, so every port is registered at its pin. A reset mask (section
+Resets) is the one gate allowed between an output and its register.
 
 ``egr_ready`` is the one input that passes a gate before its register. It
 enables the east register (514 loads) and the egress FIFO's read, and is
@@ -436,12 +437,13 @@ and the reset pins to one core period.
 Resets
 ------
 
-Both reset pins are asynchronous and active low. Each reaches only the
-``rsq_reset_sync`` of its domain, which asserts at once and releases two edges
-after the pin rises. From there a pipelined tree drives synchronous resets,
-because ASAP7 scan flops have no asynchronous reset. Datapath registers and
-macro contents are not reset. The free map resets to all free and the
-occupancy and successor maps to zero, so no stale word is read.
+Both reset pins are asynchronous and active low. Each reaches only
+``rsq_reset_sync`` instances of its domain, which assert at once and release
+two edges after the pin rises. From the domain's main one a pipelined tree
+drives synchronous resets, because ASAP7 scan flops have no asynchronous
+reset. Datapath registers and macro contents are not reset. The free map
+resets to all free and the occupancy and successor maps to zero, so no stale
+word is read.
 
 .. list-table::
    :header-rows: 1
@@ -472,6 +474,14 @@ before it passes the next request, so a master may start a transfer in the
 first cycle. Both resets together act as a core reset, released in either
 order. The interface specification, section Resets, gives what every port
 does meanwhile.
+
+The outputs that must be low during a reset do not wait for the tree. The
+credit outputs and each ``egrP_valid`` are masked by reset synchronizers of
+their own beside their pins, and ``reg_ack`` by the ``reg_clk`` synchronizer,
+so each falls with its reset pin. Every mask is held open while ``scan_mode``
+is high. In a slice, ``egr_valid``, ``rbus_ack`` and ``flushing`` are cleared
+from the slice's ``core_rst_n`` pin rather than from its reset register, one
+cycle after the pin falls.
 
 Registers
 ---------
@@ -1122,9 +1132,10 @@ Scan
 
 Scan is full on both clocks, with chains per clock and per level, stitched by
 placement and balanced within each group. The scan ports are declared in the
-RTL. The flops of every synchronizer (both reset synchronizers and the two in
-``rsq_reg_cdc``, eight in all) are left off the chains and listed in the scan
-report. The slices have no synchronizer.
+RTL. The flops of every synchronizer (the reset synchronizers of both
+domains, of each link group's credits and of each egress port, and those in
+``rsq_reg_cdc``) are left off the chains and listed in the scan report. The
+slices have no synchronizer.
 
 Each slice chain passes one register of ``rsq_scan_stage`` at the top at
 each end: ``u_scan_head`` between ``scan_in[N]`` and the slice, and

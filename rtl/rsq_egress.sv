@@ -4,6 +4,7 @@ module rsq_egress
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              pin_rst_n,     // the slice pin reset, one cycle ahead of rst_n
   input  logic              scan_en,
 
   // CORRECTED BEATS
@@ -88,8 +89,9 @@ module rsq_egress
   end
 
   // EAST OUTPUT REGISTER
+  // Cleared from the slice pin reset, so that egr_valid falls one cycle after the reset does.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       egr_valid <= 1'b0;
       egr_sop <= 1'b0;
     end else if (load) begin

@@ -4,6 +4,7 @@ module rsq_reg_cdc (
   input  logic        reg_clk,
   input  logic        reg_rst_n,       // synchronous, from the reg_clk reset tree
   input  logic        reg_live_n,      // reg_clk reset synchronizer output, low at once in reset
+  input  logic        scan_mode,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -46,6 +47,7 @@ module rsq_reg_cdc (
   logic        request;                // level into the core domain
   logic        acknowledge;            // level from the core domain
   logic        acknowledge_reg;
+  logic        reply;                  // reg_ack before its reset mask
   logic        start_transfer;
   logic        hold_write;
   logic [7:0]  hold_addr;
@@ -59,21 +61,26 @@ module rsq_reg_cdc (
   );
 
   // A new transfer waits until the core side has dropped its last acknowledge.
-  assign start_transfer = req_pin && !request && !reg_ack && !acknowledge_reg;
+  assign start_transfer = req_pin && !request && !reply && !acknowledge_reg;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
-      reg_ack <= 1'b0;
+      reply <= 1'b0;
     end else if (start_transfer) begin
       request <= 1'b1;
     end else if (request && acknowledge_reg) begin
       request <= 1'b0;
-      reg_ack <= 1'b1;
-    end else if (reg_ack && !req_pin) begin
-      reg_ack <= 1'b0;
+      reply <= 1'b1;
+    end else if (reply && !req_pin) begin
+      reply <= 1'b0;
     end
   end
+
+  // The tree clears the reply two edges after the synchronizer asserts, so reg_ack is forced low
+  // by the synchronizer output itself. In test mode the mask is held open, because the
+  // synchronizer's bypass would make a logic path from reg_rst_n to reg_ack.
+  assign reg_ack = reply && (reg_live_n || scan_mode);
 
   // Held from the request until the core side has acknowledged it.
   always_ff @(posedge reg_clk) begin
@@ -160,6 +167,9 @@ module rsq_reg_cdc (
   assign reset_seen = reset_cycles >= 16;
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) !(access_done && !busy));
+
+  ack_low_in_reset: assert property (@(posedge reg_clk) disable iff (scan_mode)
+    reg_live_n || !reg_ack);
 `endif
 
 endmodule

@@ -7,6 +7,7 @@ module rsq_release
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   pin_rst_n,   // the slice pin reset, one cycle ahead of rst_n
   input  logic                   slot_phase,
 
   // SAFE TIME AND SLOT STATE
@@ -237,7 +238,6 @@ module rsq_release
       lost <= 1'b1;
       overrun <= 1'b0;
       overrun_event <= 1'b0;
-      flushing <= 1'b0;
     end else begin
       overrun_event <= 1'b0;
       if (select) begin
@@ -266,6 +266,14 @@ module rsq_release
         overrun <= 1'b1;
         overrun_event <= 1'b1;
       end
+    end
+  end
+
+  // Cleared from the slice pin reset, so that flushing falls one cycle after the reset does.
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
+      flushing <= 1'b0;
+    end else begin
       flushing <= overrun || (lost && !empty);
     end
   end

@@ -207,6 +207,7 @@ module rsq_slice
   rsq_release u_release (
     .clk              (core_clk),
     .rst_n            (reset_n),
+    .pin_rst_n        (core_rst_n),
     .slot_phase       (slot_phase),
     .local_safe_time  (local_safe_time),
     .local_safe_valid (local_safe_valid),
@@ -255,6 +256,7 @@ module rsq_slice
   rsq_egress u_egress (
     .clk           (core_clk),
     .rst_n         (reset_n),
+    .pin_rst_n     (core_rst_n),
     .scan_en       (scan_en),
     .beat_valid    (row_valid),
     .beat_sop      (row_sop),
@@ -309,6 +311,9 @@ module rsq_slice
 
   assert property (@(posedge core_clk) reset_n) else reset_cycles++;
   assign reset_seen = reset_cycles >= 16;
+
+  outputs_low_in_reset: assert property (@(posedge core_clk) disable iff (!reset_seen)
+    $past(core_rst_n) || !(egr_valid || rbus_ack || flushing));
 
   bucket_count_allowed: assert property (@(posedge core_clk)
     NUM_BUCKETS == 128 || NUM_BUCKETS == 256);

@@ -170,12 +170,19 @@ module rsq_slice_regs
   end
 
   // The answer comes two cycles after the request: pin register, then the answer register.
+  // The acknowledge is cleared from the pin reset, so that it falls one cycle after the reset does.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bus_rst_n) begin
       rbus_ack <= 1'b0;
-      rbus_rdata <= '0;
     end else begin
       rbus_ack <= access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rbus_rdata <= '0;
+    end else begin
       rbus_rdata <= access && !access_write ? read_value : '0;
     end
   end

@@ -369,6 +369,7 @@ module rsq_top
     .reg_clk      (reg_clk),
     .reg_rst_n    (reg_reset_n),
     .reg_live_n   (reg_rst_sync_n),
+    .scan_mode    (scan_mode),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -418,11 +419,29 @@ module rsq_top
   logic [NUM_PORTS-1:0][BEAT_W-1:0]  egr_data;
   logic [NUM_PORTS-1:0]              egr_ready;
 
+  // Each port's valid is forced low by a reset synchronizer of its own beside its pins, as the
+  // credits are, because the slice clears its east register only once the tree reaches it. The
+  // mask is the one gate between that register and egrP_valid, within the 590 ps output budget.
+  logic [NUM_PORTS-1:0] egress_rst_n;
+  logic [NUM_PORTS-1:0] egress_open;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_egress_reset
+    rsq_reset_sync u_reset_sync (
+      .clk       (core_clk),
+      .rst_n_in  (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst_n_out (egress_rst_n[port])
+    );
+  end
+
+  // Held open in test mode, as the credit mask is.
+  assign egress_open = egress_rst_n | {NUM_PORTS{scan_mode}};
+
   assign egr_ready = {egr3_ready, egr2_ready, egr1_ready, egr0_ready};
-  assign egr0_valid = egr_valid[0];
-  assign egr1_valid = egr_valid[1];
-  assign egr2_valid = egr_valid[2];
-  assign egr3_valid = egr_valid[3];
+  assign egr0_valid = egr_valid[0] & egress_open[0];
+  assign egr1_valid = egr_valid[1] & egress_open[1];
+  assign egr2_valid = egr_valid[2] & egress_open[2];
+  assign egr3_valid = egr_valid[3] & egress_open[3];
   assign egr0_sop = egr_sop[0];
   assign egr1_sop = egr_sop[1];
   assign egr2_sop = egr_sop[2];
@@ -628,5 +647,10 @@ module rsq_top
 
   // CHECKS
   assert property (@(posedge core_clk) SAFE_PIPE_DEPTH >= CELL_PIPE_DEPTH);
+
+`ifndef SYNTHESIS
+  egress_low_in_reset: assert property (@(posedge core_clk) disable iff (scan_mode)
+    core_rst_n || {egr3_valid, egr2_valid, egr1_valid, egr0_valid} == '0);
+`endif
 
 endmodule
