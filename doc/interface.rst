@@ -143,8 +143,8 @@ Ports of rsq_top
      - in
      - 1
      -
-     - Test mode: reset synchronizers are bypassed, and the credit outputs
-       are not forced low by a core reset
+     - Test mode: reset synchronizers are bypassed, and ``fabG_credit``,
+       ``egrP_valid`` and ``reg_ack`` are not forced low by a reset
    * - ``scan_in``
      - in
      - 23
@@ -348,8 +348,9 @@ order of equal timestamps is free.
 Overrun. When ``S - R`` reaches 16384 (an egress port held back for about
 19 us), the slice enters overrun, counted in ``SLICE_OVERRUNS``. It drops
 arrivals, releases every stored cell in timestamp order from ``R``, and when
-it is empty loads ``R`` from its copy of ``S`` and leaves overrun. The same
-flush is done when the top's safe time becomes not valid.
+it is empty leaves overrun. ``R`` is then loaded from the slice's copy of
+``S``, at once if that copy is valid and otherwise when it next becomes valid.
+The same flush is done when the top's safe time becomes not valid.
 
 ECC. Each beat is stored as eight (72,64) SECDED words. A single-bit error in
 a word is corrected and counted in ``SLICE_ECC_SINGLE``. A double-bit error is
@@ -631,8 +632,8 @@ The rsq_slice partition
 Each slice is one hardened partition, placed four times. Every pin but
 ``core_clk`` is sampled or driven at the rising edge of ``core_clk``. The top
 connects ``egr_*`` to the ``egrP_*`` ports of its slice through buffers alone,
-so section Egress holds at the slice pins cycle for cycle, the six-cycle
-latency included.
+apart from the reset mask on ``egrP_valid`` (section Resets), so section Egress
+holds at the slice pins cycle for cycle, the six-cycle latency included.
 
 .. list-table::
    :header-rows: 1
@@ -795,8 +796,9 @@ Reset
 - ``core_rst_n`` comes from the reset tree of the top and is synchronous. It is
   low for 16 cycles or more, and the slice must be fully reset within that,
   including any reset pipeline of its own.
-- While it is low, ``egr_valid``, ``rbus_ack`` and ``flushing`` are low, and
-  cell beats and ``rbus_req`` are ignored.
+- From the cycle after it falls until it rises, ``egr_valid``, ``rbus_ack``
+  and ``flushing`` are low. Cell beats and ``rbus_req`` are ignored while it is
+  low.
 - After it ends, every slice register reads its reset value, no cell is
   stored, the slot phase waits for the first cell and ``R`` waits for
   ``safe_valid``. A register access may come in the first cycle after the

@@ -7,6 +7,7 @@ module rsq_release
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   pin_rst_n,   // the slice pin reset, one cycle ahead of rst_n
   input  logic                   slot_phase,
 
   // SAFE TIME AND SLOT STATE
@@ -222,6 +223,8 @@ module rsq_release
   // safe time, so R moves straight to it. Otherwise R moves to the safe time of the search
   // mask while no bucket up to it holds a cell. That mask is one cycle behind the map, which
   // covers the append of a cell classified in the cycle before.
+  // An empty slice leaves overrun even while the safe time is not valid, because the top ends
+  // lost time only once no slice is flushing. Lost alone then holds the flush until R is loaded.
   assign safe_distance = local_safe_time - release_time;
   assign safe_ahead = !safe_distance[TS_W-1] && safe_distance != '0;
   assign limit_ahead = ts_diff(search_limit, release_time) > 0;
@@ -235,16 +238,17 @@ module rsq_release
       lost <= 1'b1;
       overrun <= 1'b0;
       overrun_event <= 1'b0;
-      flushing <= 1'b0;
     end else begin
       overrun_event <= 1'b0;
       if (select) begin
         release_time <= candidate_time;
       end else if (idle && flush_mode) begin
+        if (settled) begin
+          overrun <= 1'b0;
+        end
         if (settled && local_safe_valid) begin
           release_time <= local_safe_time;
           lost <= 1'b0;
-          overrun <= 1'b0;
         end
       end else if (idle && local_safe_valid) begin
         if (settled) begin
@@ -262,6 +266,14 @@ module rsq_release
         overrun <= 1'b1;
         overrun_event <= 1'b1;
       end
+    end
+  end
+
+  // Cleared from the slice pin reset, so that flushing falls one cycle after the reset does.
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
+      flushing <= 1'b0;
+    end else begin
       flushing <= overrun || (lost && !empty);
     end
   end
@@ -289,6 +301,16 @@ module rsq_release
 
   pop_in_phase_one: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !pop_en || slot_phase);
+
+  // A slice that has held no cell for eight cycles is not flushing.
+  int settled_cycles = 0;
+
+  always @(posedge clk) begin
+    settled_cycles <= settled ? settled_cycles + 1 : 0;
+  end
+
+  flush_ends_when_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    settled_cycles < 8 || !flushing);
 `endif
 
 endmodule
