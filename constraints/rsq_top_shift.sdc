@@ -19,10 +19,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # TEST CONTROLS
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 # Shift mode: test mode bypasses the reset synchronizers, so the reset pins drive the reset trees.
 set_case_analysis 1 [get_ports scan_mode]
+# scan_en is left free, because a test shifts and captures on the same 10 ns clock. Every scan flop
+# is then timed from SI and from D, every clock gate passes the clock to its registers, and scan_en
+# is timed to every SE pin against its budget below.
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs -no_clocks]

@@ -413,9 +413,10 @@ Clocks and modes
      - The register port handshake in ``rsq_regs`` and ``rsq_reg_cdc``
 
 - ``func`` holds ``scan_en`` and ``scan_mode`` at 0.
-- ``shift`` holds ``scan_en`` and ``scan_mode`` at 1 by case analysis and runs
-  both clocks at 100 MHz. The clock gates pass the clock while ``scan_en`` is
-  high, and the reset pins drive the reset trees past the synchronizers.
+- ``shift`` holds ``scan_mode`` at 1 by case analysis, leaves ``scan_en`` free
+  and runs both clocks at 100 MHz, so it times both shift and capture. The
+  clock gates pass the clock while ``scan_en`` is high, and the reset pins
+  drive the reset trees past the synchronizers.
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks. The top's
 port budgets are 470 ps on ``fab*``, 590 ps on ``egr*`` (the ready input comes

@@ -74,18 +74,28 @@ proc read_constraints {sdc} {
   }
 }
 
-# The mode constraints hold the test controls at zero, which hides their nets
-# from repair: scan_en would reach thousands of SE pins unbuffered, and shift
-# paths would get no hold repair. The flow frees them while it builds, and
-# takes their paths out of setup repair, since the shift mode times them at
-# 10 ns and the functional budgets do not apply to them.
+# The flow builds with the functional constraints, which hold the test
+# controls at 0.
 proc free_test_controls {} {
-  foreach port {scan_en scan_mode} {
-    set pins [get_ports -quiet $port]
-    if {[llength $pins] > 0} {
-      unset_case_analysis $pins
-      set_false_path -setup -from $pins
-    }
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable] > 0} {
+    # Held, scan_en would reach thousands of SE pins unbuffered and unrepaired for hold.
+    unset_case_analysis $scan_enable
+    # scan_en switches only under the 10 ns test clock. Five functional
+    # cycles less its functional budget are less than the shift mode leaves
+    # it at either level (4,930 against 5,520 ps at the slice, 5,410 against
+    # 6,000 at the top), so setup is repaired to a bound no looser than
+    # sign-off's.
+    set_multicycle_path -setup 5 -from $scan_enable
+    set_multicycle_path -hold 4 -from $scan_enable
+  }
+
+  # scan_mode is static through a test and held in both modes at sign-off,
+  # so it is freed only to be buffered, and its setup is not repaired.
+  set test_mode [get_ports -quiet scan_mode]
+  if {[llength $test_mode] > 0} {
+    unset_case_analysis $test_mode
+    set_false_path -setup -from $test_mode
   }
 }
 
