@@ -57,7 +57,7 @@ proc load_design {odb corner} {
 
 # Every object the SDC names must exist, so a warning about a missing port,
 # pin, cell or clock stops the stage.
-proc read_constraints {sdc} {
+proc read_constraints {sdc {name sdc_unmatched}} {
   global out
   set failed [catch {tee -quiet -variable messages [list read_sdc $sdc]} result]
   puts -nonewline $messages
@@ -65,7 +65,7 @@ proc read_constraints {sdc} {
     error "reading $sdc failed: $result"
   }
   set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing).*$} $messages]
-  set report [open $out/reports/sdc_unmatched.txt w]
+  set report [open $out/reports/$name.txt w]
   puts $report "objects that the SDC names and the design lacks: [llength $unmatched]"
   puts $report [join $unmatched "\n"]
   close $report
@@ -196,14 +196,14 @@ proc check_supplies {} {
   }
 }
 
-proc check_constrained {} {
+proc check_constrained {{name check_setup}} {
   global out
   tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
-  set report [open $out/reports/check_setup.txt w]
+  set report [open $out/reports/$name.txt w]
   puts $report $messages
   close $report
   if {[string trim $messages] ne ""} {
-    error "check_setup found problems, see $out/reports/check_setup.txt:\n[string range $messages 0 400]"
+    error "check_setup found problems, see $out/reports/$name.txt:\n[string range $messages 0 400]"
   }
 }
 

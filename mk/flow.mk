@@ -16,6 +16,7 @@ endef
 
 # The mode constraints are the project's. A missing file stops the flow.
 flow_sdc = constraints/$(1)_func.sdc
+mode_sdc = constraints/$(1)_$(2).sdc
 
 # Each stage reruns when the content of its inputs changes, and only then:
 # the hash of its inputs is kept beside its outputs. The list of inputs joins
@@ -72,10 +73,16 @@ floorplan-slice: synth-slice
 	  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/rsq_slice.tcl flow/rsq_slice_floorplan.tcl flow/rsq_slice_pdn.tcl,\
 	  $(SLICE)/2_floorplan.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/floorplan.tcl)
 
+# The placed design is then read in each mode as sign-off reads it, and an
+# unconstrained endpoint in either stops the flow.
 gpl-slice: floorplan-slice
 	$(call flow_stage,rsq_slice,global_place,$(SLICE)/2_floorplan.odb $(SLICE)/1_synth.instances $(SLICE_SDC) $(FLOW_COMMON) \
 	  flow/global_place.tcl flow/scan.tcl flow/spares.tcl flow/macros.tcl flow/rsq_slice.tcl,\
 	  $(SLICE)/3_place_gp.odb,SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/global_place.tcl)
+	$(call flow_stage,rsq_slice,mode_func,$(SLICE)/3_place_gp.odb $(call mode_sdc,rsq_slice,func) $(FLOW_COMMON) flow/mode_check.tcl flow/rsq_slice.tcl,\
+	  $(SLICE)/reports/check_setup_func.txt,MODE=func MODE_ODB=$(SLICE)/3_place_gp.odb SDC_FILE=$(call mode_sdc,rsq_slice,func) $(FLOW_OPENROAD) flow/mode_check.tcl)
+	$(call flow_stage,rsq_slice,mode_shift,$(SLICE)/3_place_gp.odb $(call mode_sdc,rsq_slice,shift) $(FLOW_COMMON) flow/mode_check.tcl flow/rsq_slice.tcl,\
+	  $(SLICE)/reports/check_setup_shift.txt,MODE=shift MODE_ODB=$(SLICE)/3_place_gp.odb SDC_FILE=$(call mode_sdc,rsq_slice,shift) $(FLOW_OPENROAD) flow/mode_check.tcl)
 
 place-slice: gpl-slice
 	$(call flow_stage,rsq_slice,detail_place,$(SLICE)/3_place_gp.odb $(SLICE_SDC) $(FLOW_COMMON) flow/detail_place.tcl flow/rsq_slice.tcl,\
@@ -174,6 +181,10 @@ gpl-top: floorplan-top
 	$(call flow_stage,rsq_top,global_place,$(TOP)/2_floorplan.odb $(TOP)/1_synth.instances $(TOP_SDC) $(TOP_PLACE_VIEWS) $(FLOW_COMMON) \
 	  flow/global_place.tcl flow/scan.tcl flow/spares.tcl flow/macros.tcl flow/rsq_top.tcl,\
 	  $(TOP)/3_place_gp.odb,BLOCK_VIEWS=views_place SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/global_place.tcl)
+	$(call flow_stage,rsq_top,mode_func,$(TOP)/3_place_gp.odb $(call mode_sdc,rsq_top,func) $(TOP_PLACE_VIEWS) $(FLOW_COMMON) flow/mode_check.tcl flow/rsq_top.tcl,\
+	  $(TOP)/reports/check_setup_func.txt,BLOCK_VIEWS=views_place MODE=func MODE_ODB=$(TOP)/3_place_gp.odb SDC_FILE=$(call mode_sdc,rsq_top,func) $(FLOW_OPENROAD) flow/mode_check.tcl)
+	$(call flow_stage,rsq_top,mode_shift,$(TOP)/3_place_gp.odb $(call mode_sdc,rsq_top,shift) $(TOP_PLACE_VIEWS) $(FLOW_COMMON) flow/mode_check.tcl flow/rsq_top.tcl,\
+	  $(TOP)/reports/check_setup_shift.txt,BLOCK_VIEWS=views_place MODE=shift MODE_ODB=$(TOP)/3_place_gp.odb SDC_FILE=$(call mode_sdc,rsq_top,shift) $(FLOW_OPENROAD) flow/mode_check.tcl)
 
 place-top: gpl-top
 	$(call flow_stage,rsq_top,detail_place,$(TOP)/3_place_gp.odb $(TOP_SDC) $(TOP_PLACE_VIEWS) $(FLOW_COMMON) flow/detail_place.tcl flow/rsq_top.tcl,\
@@ -252,9 +263,24 @@ check-floorplan-selftest: gpl-slice
 	done; \
 	test $$failed -eq 0
 
+# The bad case must stop the mode check with its finding.
+.PHONY: mode-check-selftest
+mode-check-selftest: gpl-slice
+	@case=tests/cases/mode_enable_held.sdc; dir=$(BUILD)/flow/mode_selftest; log=$$dir/mode_check.log; \
+	mkdir -p $$dir; expected=$$(sed -n 's/^# expect: //p' $$case); \
+	if env $(FLOW_ENV) LEVEL=rsq_slice LEVEL_DIR=$$dir MODE=shift MODE_ODB=$(SLICE)/3_place_gp.odb SDC_FILE=$$case \
+	     $(FLOW_OPENROAD) flow/mode_check.tcl > $$log 2>&1; then \
+	  echo "$$case: the check passed a bad case"; exit 1; \
+	elif [[ -z "$$expected" ]] || ! grep -q "$$expected" $$log; then \
+	  echo "$$case: the check failed without the finding '$$expected'"; tail -n 5 $$log; exit 1; \
+	else \
+	  echo "$$case: rejected, $$(grep -m1 "$$expected" $$log)"; \
+	fi
+
 ci-flow: gpl-slice
 	@$(MAKE) --no-print-directory check-floorplan-slice
 	@$(MAKE) --no-print-directory check-floorplan-selftest
+	@$(MAKE) --no-print-directory mode-check-selftest
 
 # BUMP SOURCES
 # The sign-off sources of the top's supply, generated from its power grid and
