@@ -71,18 +71,15 @@ if {$problems ne ""} {
   error "check_setup found problems:\n[string range $problems 0 400]"
 }
 
-# In shift mode the registers behind clock gates come out unclocked, with the
-# project's own constraints as with the written ones, so unconstrained
-# endpoints stop only the functional mode and are counted in both.
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints
 set report [sta::redirect_string_end]
 set unconstrained 0
-if {[string trim $report] ne "" && ![regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained]} {
+if {[string trim $report] ne "" && ![regexp {There (?:is|are) (\d+) unconstrained endpoints?} $report -> unconstrained]} {
   error "unparsed unconstrained endpoint report: [string range $report 0 200]"
 }
-if {$mode eq "func" && $unconstrained > 0} {
-  error "$unconstrained unconstrained endpoints in the functional mode"
+if {$unconstrained > 0} {
+  error "$unconstrained unconstrained endpoints in $mode mode"
 }
 
 # FIGURES

@@ -216,8 +216,9 @@ handoff: $(FLOW_LIB_CACHE)/.done
 # Each bad case must stop the hand-off with its own finding: a pin off the
 # die's edges and a scan chain cut open in the slice's database, an empty view
 # and an abstract with two pins swapped in a copy of the handed-over slice,
-# which make handoff must have built first, and constraints that name a
-# register the slice's netlist lacks.
+# which make handoff must have built first, constraints that name a register
+# the slice's netlist lacks, and shift constraints that leave the registers
+# behind the clock gates unclocked.
 HANDOFF_SELFTEST := $(BUILD)/handoff/selftest
 HANDOFF_EXPECT = expected=$$(sed -n 's/^\# expect: //p' $$case); \
   if [[ $$status -eq 0 ]]; then \
@@ -261,5 +262,10 @@ handoff-selftest: $(FLOW_LIB_CACHE)/.done
 	@case=tests/cases/handoff_stale_reference.sdc; log=$(HANDOFF_SELFTEST)/stale_reference.log; \
 	env $(FLOW_ENV) LEVEL=rsq_slice HANDOFF_FOLDER=$(HANDOFF_SLICE_OUT) HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_SDC=$$case \
 	  HANDOFF_READBACK=$(HANDOFF_SELFTEST)/stale_reference.txt $(HANDOFF_STA) > $$log 2>&1; \
+	status=$$?; \
+	$(HANDOFF_EXPECT)
+	@case=tests/cases/mode_enable_held.sdc; log=$(HANDOFF_SELFTEST)/enable_held.log; \
+	env $(FLOW_ENV) LEVEL=rsq_slice HANDOFF_FOLDER=$(HANDOFF_SLICE_OUT) HANDOFF_CORNER=SS HANDOFF_MODE=shift HANDOFF_SDC=$$case \
+	  HANDOFF_READBACK=$(HANDOFF_SELFTEST)/enable_held.txt $(HANDOFF_STA) > $$log 2>&1; \
 	status=$$?; \
 	$(HANDOFF_EXPECT)
