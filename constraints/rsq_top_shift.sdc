@@ -82,11 +82,16 @@ set_output_delay {*}$reg_edge -max $register_scan_budget [get_ports {scan_out[22
 set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[22]}]
 
 # RESETS
-# Both resets are asynchronous at the pins, so they have no input delay. In test mode each also
-# reaches the root of its reset tree through the synchronizer's bypass. Bound them to one core
-# period, the same as in functional mode, and drop hold, which has no meaning for an asynchronous pin.
+# Both resets are asynchronous at the pins, and in test mode each also reaches the root of its reset
+# tree through the synchronizer's bypass. Bound them to one core period, the same as in functional
+# mode, and drop hold, which has no meaning for an asynchronous pin.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# Through the bypass each pin is the data input of registers, which the timer counts as
+# unconstrained behind a pin without an input delay. A delay of 0 on the pin's own clock gives
+# those paths a launch, and the bound above still sets their limit.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
 # CLOCK CROSSINGS
 # reg_clk and core_clk are asynchronous. Every path between them ends on a synchronizer or on a
