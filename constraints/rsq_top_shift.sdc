@@ -81,6 +81,12 @@ set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[22]}]
 set_output_delay {*}$reg_edge -max $register_scan_budget [get_ports {scan_out[22]}]
 set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[22]}]
 
+# scan_en also reaches the SE pins of the reg_clk chain. Both clocks take their test edges from one
+# tester cycle, so its setup there is timed from the core_clk launch against the next reg_clk edge,
+# and the crossing bounds below start only at registers. Its hold there is timed from a launch on
+# reg_clk, since hold between the two clocks is dropped.
+set_input_delay {*}$reg_edge -min 0 -add_delay [get_ports scan_en]
+
 # RESETS
 # Both resets are asynchronous at the pins, and in test mode each also reaches the root of its reset
 # tree through the synchronizer's bypass. Bound them to one core period, the same as in functional
@@ -94,11 +100,11 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
 # CLOCK CROSSINGS
-# reg_clk and core_clk are asynchronous. Every path between them ends on a synchronizer or on a
-# word held stable under a synchronized request or acknowledge, so it is bounded to one core
-# period, which settles the held word before its qualifier can be seen. Hold across the crossing
-# has no meaning and is dropped.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# reg_clk and core_clk are asynchronous. Every path from a register of one to a register of the
+# other ends on a synchronizer or on a word held stable under a synchronized request or
+# acknowledge, so it is bounded to one core period, which settles the held word before its
+# qualifier can be seen. Hold across the crossing has no meaning and is dropped.
+set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [get_clocks core_clk]
+set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
