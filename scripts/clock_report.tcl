@@ -272,34 +272,28 @@ foreach clock $clocks {
 }
 
 # INSERTION DELAY AND SKEW
-# In shift mode the timer passes no clock edge through a clock gate whose
-# test enable is held at 1, so these figures are taken in func mode only.
-if {$mode eq "func"} {
-  set kinds {flops flops latches latches gates "clock gates" macros "macros"}
-  note [format "%-10s %-12s %6s %9s %9s %9s" clock sinks count "min ps" "max ps" "mean ps"]
-  foreach clock $clocks {
-    set clock_name [get_full_name $clock]
-    set missing 0
-    dict for {kind label} $kinds {
-      set arrivals {}
-      foreach pin [dict get $tree_of($clock_name) $kind] {
-        set arrival [insertion $pin]
-        if {abs($arrival) > 1e9} {
-          incr missing
-        } else {
-          lappend arrivals $arrival
-        }
+set kinds {flops flops latches latches gates "clock gates" macros "macros"}
+note [format "%-10s %-12s %6s %9s %9s %9s" clock sinks count "min ps" "max ps" "mean ps"]
+foreach clock $clocks {
+  set clock_name [get_full_name $clock]
+  set missing 0
+  dict for {kind label} $kinds {
+    set arrivals {}
+    foreach pin [dict get $tree_of($clock_name) $kind] {
+      set arrival [insertion $pin]
+      if {abs($arrival) > 1e9} {
+        incr missing
+      } else {
+        lappend arrivals $arrival
       }
-      set arrivals_of($clock_name,$kind) $arrivals
-      lassign [spread $arrivals] count low high mean
-      note [format "%-10s %-12s %6d %9s %9s %9s" $clock_name $label $count [figure $low] [figure $high] [figure $mean]]
     }
-    set missing_of($clock_name) $missing
+    set arrivals_of($clock_name,$kind) $arrivals
+    lassign [spread $arrivals] count low high mean
+    note [format "%-10s %-12s %6d %9s %9s %9s" $clock_name $label $count [figure $low] [figure $high] [figure $mean]]
   }
-  note ""
-} else {
-  note "info  figures: insertion delay and skew are measured in func mode, because in $mode mode the clock gates' test enables are held at 1"
+  set missing_of($clock_name) $missing
 }
+note ""
 
 lassign [slew_checks] slews unread
 verdict slew_report [expr {[dict size $slews] > 0 && [llength $unread] == 0}] \
@@ -320,7 +314,7 @@ foreach clock $clocks {
           first [get_full_name [lindex [dict get $tree data_pins] 0]]"
   }
 
-  if {$mode eq "func" && $flops > 0} {
+  if {$flops > 0} {
     verdict arrivals_$clock_name [expr {$missing_of($clock_name) == 0}] "$missing_of($clock_name) clock pins with no arrival"
     lassign [spread $arrivals_of($clock_name,flops)] count low high mean
     set skew [expr {$high - $low}]

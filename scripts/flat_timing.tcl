@@ -191,8 +191,6 @@ verdict annotation [expr {$sections == 2 && [llength $unread] == 0 && [llength $
    $floating drivers without a load left out, [llength $unread] lines unread[examples [lrange $unread 0 0]]"
 
 # CLOCKS
-# A clock gate whose test enable is held at 1 passes no rising edge in the
-# timer, so in shift mode the registers behind the gates are left untimed.
 set clock_check [captured {check_setup -no_clock}]
 set unclocked 0
 foreach line [split [string trim $clock_check] "\n"] {
@@ -200,11 +198,7 @@ foreach line [split [string trim $clock_check] "\n"] {
     stop clocked "the clock check cannot be read: $line"
   }
 }
-if {$mode eq "func"} {
-  verdict clocked [expr {$unclocked == 0}] "$unclocked register clock pins with no clock"
-} else {
-  note "note  clocked: $unclocked register clock pins with no clock, behind clock gates held open in $mode mode, not timed here"
-}
+verdict clocked [expr {$unclocked == 0}] "$unclocked register clock pins with no clock"
 
 # SLACK
 foreach {check side} {setup max hold min} {

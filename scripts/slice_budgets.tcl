@@ -15,8 +15,7 @@ source $platform_dir/liberty_suppressions.tcl
 
 # PORT GROUPS
 # Slice pins by the top path that meets them, in the order of the slice's constraints.
-# scan_en is held by case analysis in both modes at both levels, so no path
-# through it is timed.
+# scan_en is held at 0 in func mode and timed only in shift mode.
 set groups {
   cell       in  {cell_valid cell_sop cell_data*}
   safe       in  {safe_time* safe_valid}
@@ -28,6 +27,9 @@ set groups {
   egr_ready  in  {egr_ready}
   scan_in    in  {scan_in*}
   scan_out   out {scan_out*}
+}
+if {$mode eq "shift"} {
+  lappend groups scan_en in {scan_en}
 }
 
 set lines {}
@@ -115,9 +117,7 @@ proc clock_arrival {name side} {
 }
 
 # The mean late or early clock arrival over the level's flip-flops, macros,
-# clock gates and hard blocks left out. In shift mode the timer passes no
-# edge through a clock gate whose enable is held at 1, so registers behind
-# the gates have no arrival there and are left out too.
+# clock gates and hard blocks left out.
 proc register_mean {side} {
   global macro_masters block
   set skip [concat $macro_masters [list $block]]
