@@ -34,17 +34,25 @@ Clocks and modes
 Every clock has 35 ps of setup and 8 ps of hold uncertainty in both modes.
 
 - ``func`` holds ``scan_en`` and ``scan_mode`` low.
-- ``shift`` holds ``scan_en`` high, and at the top also ``scan_mode``, the
-  test mode in which each reset pin drives its reset tree past the reset
-  synchronizer (the interface specification, section Ports of rsq_top).
-- Capture runs at the shift clock with ``scan_en`` low. ``func`` covers its
-  data paths at a shorter period, and ``shift`` covers the reset bypass, which
-  is the only path that ``scan_mode`` opens.
+- ``shift`` holds ``scan_mode`` high at the top, the test mode in which each
+  reset pin drives its reset tree past the reset synchronizer (the interface
+  specification, section Ports of rsq_top). ``scan_en`` is free, because a
+  test shifts and captures on the same 10 ns clock. Every scan flop is timed
+  from its scan input and from its data input, every clock gate passes the
+  clock to its registers, and ``scan_en`` is timed to the ``SE`` pins of the
+  scan flops and clock gates against its port budget.
+
+The flow builds with the ``func`` SDC and frees both test controls, so that
+repair buffers their nets and repairs hold on the shift paths. It times
+``scan_en`` over five core cycles, which leaves it less than ``shift`` does,
+and does not repair the setup of ``scan_mode``, which sign-off holds in both
+modes. After global placement it reads each mode's own SDC on the placed
+design, as sign-off does, and stops on an unconstrained endpoint in either.
 
 The clocks are ideal until the tree is built. Each SDC propagates them once
 ``::clock_tree_built`` is set, so the flow sources the same file again after
 clock tree synthesis, with ``::clock_tree_built 1``, ahead of timing repair.
-Every port delay is given through ``at_mean_arrival`` from the sign-off SDC
+Every port budget is given through ``at_mean_arrival`` from the sign-off SDC
 helper, which before the tree names only the clock and after it adds the
 register nearest the mean clock arrival as the reference pin. A port budget
 therefore always counts from the mean arrival at the level's own registers.
@@ -105,9 +113,9 @@ delay of 0, so it keeps its hold check against its clock.
      - 4000 (40%)
      - 4000 (40%)
    * - ``core_rst_n``, ``reg_rst_n``
-     - none
+     - none in ``func``, their own in ``shift``
      - at most 1176 from the pin
-     - at most 1176 from the pin
+     - at most 1176 from the pin, with an input delay of 0
 
 Slice port budgets
 ------------------
@@ -254,17 +262,12 @@ delay, and the slice's own slack is route-5's slice under the new budgets.
      - +200.8 / -23.9
      - +382.4 / +27.5
 
-``scan_en`` is held by case analysis in both modes at both levels, so no
-path through it is timed. It keeps the specification's 40% of the period
-plus 480 ps of wire down the die. In ``shift`` every budget is the same
+``scan_en`` comes from the top's pin and is timed in ``shift`` only. Its
+budget is the specification's 40% of the period plus 480 ps of wire down the
+die, 4480 ps in ``shift``. In ``shift`` every other budget is the same
 register path at a 10 ns period, so the scan and spine figures stay as in
 ``func``, and the egress pins take the specification's 4000 ps plus the
-same 90 ps. In ``shift`` the timer gives no clock to the registers behind
-the clock gates, whose enables are held, so ``make slice-budgets`` puts the
-slice's shift reference 12 ps (FF) to 29 ps (SS) later than in ``func``.
-Sign-off times those registers, and found route-5's input hold misses in
-both modes, so we take its ``shift`` reference to be the ``func`` one and
-read the ``func`` figures for both modes.
+same 90 ps.
 
 How the budgets follow:
 
@@ -466,9 +469,9 @@ In ``shift`` the worst setup path is the register-port crossing under its
 Exceptions
 ----------
 
-The slice has no exception beyond the case analysis of ``scan_en``. Every
-exception of the top is listed here, and each has its reason beside it in the
-SDC.
+The slice has no exception beyond the case analysis of ``scan_en`` in
+``func``. Every exception of the top is listed here, and each has its reason
+beside it in the SDC.
 
 .. list-table::
    :header-rows: 1
@@ -476,19 +479,22 @@ SDC.
    * - Exception
      - Modes
      - Reason
-   * - ``set_case_analysis`` on ``scan_en``, 0 or 1
-     - both
-     - Defines the mode. ``scan_en`` selects the scan input of every scan
-       register and opens every clock gate.
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - ``func``
+     - Defines the mode. Every scan register takes its data input, and every
+       clock gate follows its functional enable.
    * - ``set_case_analysis`` on ``scan_mode``, 0 or 1
      - both
      - Defines the mode. In test mode each reset synchronizer is bypassed.
    * - ``set_max_delay 1176 -ignore_clock_latency`` from ``core_rst_n`` and
        ``reg_rst_n``
      - both
-     - The reset pins are asynchronous and have no input delay. The bound
-       keeps the assertion within one core period of every synchronizer, and
-       in test mode of every reset-tree root.
+     - The reset pins are asynchronous. The bound keeps the assertion within
+       one core period of every synchronizer, and in test mode of every
+       reset-tree root. In ``shift`` each pin also has an input delay of 0 on
+       its own clock, because through the bypass it is a register's data
+       input, which OpenSTA counts as unconstrained behind a pin with no
+       input delay.
    * - ``set_false_path -hold`` from ``core_rst_n`` and ``reg_rst_n``
      - both
      - Hold has no meaning on an asynchronous pin.
@@ -497,7 +503,11 @@ SDC.
      - both
      - Every such path ends on a synchronizer or on a held word (see below).
        The bound replaces the clock relation, which does not exist, and keeps
-       each held word settled before its qualifier can be seen.
+       each held word settled before its qualifier can be seen. In ``shift``
+       the bounds start at the registers of each clock, so that ``scan_en``
+       is timed at the ``SE`` pins of the ``reg_clk`` chain against the
+       ``reg_clk`` edge of the same tester cycle, with its hold from a
+       minimum input delay of 0 on ``reg_clk``.
    * - ``set_false_path -hold`` between ``reg_clk`` and ``core_clk``
      - both
      - Hold has no meaning between asynchronous clocks.
@@ -610,7 +620,8 @@ has been made.
        cases
    * - ``flow_slice``
      - ``make ci-flow``: the slice through global placement, with the
-       floorplan check and its self-test
+       unconstrained-endpoint check in both modes, the floorplan check and
+       both checks' self-tests
    * - ``synth_top``
      - ``make synth-top``
    * - ``early_slice``

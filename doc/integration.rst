@@ -92,9 +92,6 @@ A few things an integrator would not expect:
   arc. The SDC files keep the ``BUFx2_ASAP7_75t_L`` driver on every input.
 - The fakeram macros have typical Liberty views only, so every timing figure
   through a macro, in the Liberty views as well, is an estimate.
-- In ``shift`` mode OpenSTA gives no clock to the registers behind the clock
-  gates, whose scan enable is held, so about 12,600 of the slice's endpoints
-  read as unconstrained there. Sign-off times them.
 
 Building the hand-off
 ---------------------
@@ -116,11 +113,11 @@ it. The logical netlist, the SPEF and the SDC of each mode are read into
 OpenSTA at SS and at FF, with the kit's Liberty and, at the top, the slice
 views of the same revision. The step fails when the SDC names an object
 that the netlist lacks, when a driver with loads has no parasitics, when
-``check_setup`` reports a problem, or when a functional endpoint is
-unconstrained. Its slack and slew figures go to ``run.txt`` and are not
+``check_setup`` reports a problem, or when an endpoint is unconstrained in
+either mode. Its slack and slew figures go to ``run.txt`` and are not
 judged there.
 
-``make handoff-selftest`` feeds the hand-off five bad cases from
+``make handoff-selftest`` feeds the hand-off six bad cases from
 ``tests/cases``, and each must fail with its own finding:
 
 - a pin added at the slice's centre (``pin stray_input lies on no edge of
@@ -132,7 +129,10 @@ judged there.
 - ``egr_valid`` and ``egr_sop`` swapped in a copy of the slice's abstract
   (``the abstract's shapes of egr_sop differ from the database's``);
 - constraints whose reference pin is a register that the netlist lacks
-  (``pin 'no_such_register/CLK' not found``).
+  (``pin 'no_such_register/CLK' not found``);
+- the slice's ``shift`` constraints with ``scan_en`` held high, which leaves
+  the registers behind the clock gates unclocked (``unconstrained
+  endpoints``).
 
 Neither target is in CI, since both need routed databases.
 
@@ -361,12 +361,12 @@ clock arrival at the level's own registers.
      - 600 / 25 in, 600 / 0 out
    * - ``scan_en``
      - the north scan pin
-     - 950.4 / 0, held by case analysis in both modes
+     - held low by case analysis
 
-In ``shift`` the egress pins take 4,000 ps plus the same 90 ps, and the
-other pins keep their ``func`` figures. The top is timed against the slice's
-views, not against these budgets, so a slice that uses less than its share
-leaves the rest to the top.
+In ``shift`` the egress pins take 4,000 ps plus the same 90 ps, ``scan_en``
+takes 4,480 / 0 ps, and the other pins keep their ``func`` figures. The top
+is timed against the slice's views, not against these budgets, so a slice
+that uses less than its share leaves the rest to the top.
 
 Two budgets are missed on route-6's routed top, the only top that has been
 timed against them. The ``egrP_ready`` inputs present up to 762.7 ps against
