@@ -19,10 +19,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # TEST CONTROLS
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 # Shift mode: test mode bypasses the reset synchronizers, so the reset pins drive the reset trees.
 set_case_analysis 1 [get_ports scan_mode]
+# scan_en is left free, because a test shifts and captures on the same 10 ns clock. Every scan flop
+# is then timed from SI and from D, every clock gate passes the clock to its registers, and scan_en
+# is timed to every SE pin against its budget below.
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs -no_clocks]
@@ -80,19 +81,30 @@ set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[22]}]
 set_output_delay {*}$reg_edge -max $register_scan_budget [get_ports {scan_out[22]}]
 set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[22]}]
 
+# scan_en also reaches the SE pins of the reg_clk chain. Both clocks take their test edges from one
+# tester cycle, so its setup there is timed from the core_clk launch against the next reg_clk edge,
+# and the crossing bounds below start only at registers. Its hold there is timed from a launch on
+# reg_clk, since hold between the two clocks is dropped.
+set_input_delay {*}$reg_edge -min 0 -add_delay [get_ports scan_en]
+
 # RESETS
-# Both resets are asynchronous at the pins, so they have no input delay. In test mode each also
-# reaches the root of its reset tree through the synchronizer's bypass. Bound them to one core
-# period, the same as in functional mode, and drop hold, which has no meaning for an asynchronous pin.
+# Both resets are asynchronous at the pins, and in test mode each also reaches the root of its reset
+# tree through the synchronizer's bypass. Bound them to one core period, the same as in functional
+# mode, and drop hold, which has no meaning for an asynchronous pin.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# Through the bypass each pin is the data input of registers, which the timer counts as
+# unconstrained behind a pin without an input delay. A delay of 0 on the pin's own clock gives
+# those paths a launch, and the bound above still sets their limit.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
 # CLOCK CROSSINGS
-# reg_clk and core_clk are asynchronous. Every path between them ends on a synchronizer or on a
-# word held stable under a synchronized request or acknowledge, so it is bounded to one core
-# period, which settles the held word before its qualifier can be seen. Hold across the crossing
-# has no meaning and is dropped.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# reg_clk and core_clk are asynchronous. Every path from a register of one to a register of the
+# other ends on a synchronizer or on a word held stable under a synchronized request or
+# acknowledge, so it is bounded to one core period, which settles the held word before its
+# qualifier can be seen. Hold across the crossing has no meaning and is dropped.
+set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [get_clocks core_clk]
+set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
