@@ -43,11 +43,11 @@ Every clock has 35 ps of setup and 8 ps of hold uncertainty in both modes.
   scan flops and clock gates against its port budget.
 
 The flow builds with the ``func`` SDC and frees both test controls, so that
-repair buffers their nets and repairs hold on the shift paths. It times
-``scan_en`` over five core cycles, which leaves it less than ``shift`` does,
-and does not repair the setup of ``scan_mode``, which sign-off holds in both
-modes. After global placement it reads each mode's own SDC on the placed
-design, as sign-off does, and stops on an unconstrained endpoint in either.
+repair buffers their nets and repairs hold on the shift paths. It takes the
+setup of both out of repair, since ``shift`` times ``scan_en`` at 10 ns and
+sign-off holds ``scan_mode`` in both modes. After global placement it reads
+each mode's own SDC on the placed design, as sign-off does, and stops on an
+unconstrained endpoint in either.
 
 The clocks are ideal until the tree is built. Each SDC propagates them once
 ``::clock_tree_built`` is set, so the flow sources the same file again after

@@ -57,7 +57,7 @@ proc load_design {odb corner} {
 
 # Every object the SDC names must exist, so a warning about a missing port,
 # pin, cell or clock stops the stage.
-proc read_constraints {sdc {name sdc_unmatched}} {
+proc read_constraints {sdc} {
   global out
   set failed [catch {tee -quiet -variable messages [list read_sdc $sdc]} result]
   puts -nonewline $messages
@@ -65,7 +65,7 @@ proc read_constraints {sdc {name sdc_unmatched}} {
     error "reading $sdc failed: $result"
   }
   set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing).*$} $messages]
-  set report [open $out/reports/$name.txt w]
+  set report [open $out/reports/sdc_unmatched.txt w]
   puts $report "objects that the SDC names and the design lacks: [llength $unmatched]"
   puts $report [join $unmatched "\n"]
   close $report
@@ -74,28 +74,18 @@ proc read_constraints {sdc {name sdc_unmatched}} {
   }
 }
 
-# The flow builds with the functional constraints, which hold the test
-# controls at 0.
+# The mode constraints hold the test controls at zero, which hides their nets
+# from repair: scan_en would reach thousands of SE pins unbuffered, and shift
+# paths would get no hold repair. The flow frees them while it builds, and
+# takes their paths out of setup repair, since the shift mode times them at
+# 10 ns and the functional budgets do not apply to them.
 proc free_test_controls {} {
-  set scan_enable [get_ports -quiet scan_en]
-  if {[llength $scan_enable] > 0} {
-    # Held, scan_en would reach thousands of SE pins unbuffered and unrepaired for hold.
-    unset_case_analysis $scan_enable
-    # scan_en switches only under the 10 ns test clock. Five functional
-    # cycles less its functional budget are less than the shift mode leaves
-    # it at either level (4,930 against 5,520 ps at the slice, 5,410 against
-    # 6,000 at the top), so setup is repaired to a bound no looser than
-    # sign-off's.
-    set_multicycle_path -setup 5 -from $scan_enable
-    set_multicycle_path -hold 4 -from $scan_enable
-  }
-
-  # scan_mode is static through a test and held in both modes at sign-off,
-  # so it is freed only to be buffered, and its setup is not repaired.
-  set test_mode [get_ports -quiet scan_mode]
-  if {[llength $test_mode] > 0} {
-    unset_case_analysis $test_mode
-    set_false_path -setup -from $test_mode
+  foreach port {scan_en scan_mode} {
+    set pins [get_ports -quiet $port]
+    if {[llength $pins] > 0} {
+      unset_case_analysis $pins
+      set_false_path -setup -from $pins
+    }
   }
 }
 
@@ -196,14 +186,14 @@ proc check_supplies {} {
   }
 }
 
-proc check_constrained {{name check_setup}} {
+proc check_constrained {} {
   global out
   tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
-  set report [open $out/reports/$name.txt w]
+  set report [open $out/reports/check_setup.txt w]
   puts $report $messages
   close $report
   if {[string trim $messages] ne ""} {
-    error "check_setup found problems, see $out/reports/$name.txt:\n[string range $messages 0 400]"
+    error "check_setup found problems, see $out/reports/check_setup.txt:\n[string range $messages 0 400]"
   }
 }
 
