@@ -1245,13 +1245,15 @@ Sign-off runs it at both levels (the slice where it stands in the top), and
      - Random destinations at full load, links skewed up to 6 ticks
      - ``egress_gbps_random``
    * - ``load92``
-     - 92% load with no drop, then one cell a bucket
+     - 92% load with no drop, then one cell a bucket, then one link streaming
+       to one port (``single_link_stream``)
      - ``bucket_gbps``
    * - ``ready``
      - Random egress ready, each port held low in turn
      -
    * - ``overrun``
-     - Port 0 held into overrun and released
+     - Port 0 held into overrun and released, then a port held into overrun
+       as lost time begins (``overrun_lost``)
      -
    * - ``lost``
      - A silent link into the lost-time state and back
@@ -1270,8 +1272,35 @@ Sign-off runs it at both levels (the slice where it stands in the top), and
      -
    * - ``reset_core``, ``reset_reg``, ``reset_min``
      - Each reset alone, both together, at their minimum lengths, in each
-       cycle of a transfer, and restarts at new fabric times
+       cycle of a transfer, and restarts at new fabric times. The core reset
+       also falls while every port sends, and the register-port reset while
+       a read's acknowledge crosses back (``reset_outputs``).
      -
+
+The sign-off bench takes twelve runs at most, so the phases named in
+parentheses end the runs above. Each can also be run alone as its own test
+(``+test=NAME``). They check these rules:
+
+- ``single_link_stream``. One link sends a cell in every slot to one port,
+  with the other three links of its group disabled and silent, while every
+  other link reports a time that moves a tick a cycle. Over 4,000 cycles the
+  port must move one cell every two cycles, less the 16 cells that the link
+  can have in flight at either end of the window. Every read of
+  ``TOP_SAFE_TIME`` must be within 64 ticks of the slowest link in the
+  minimum, whose time the bench bounds from the link's last reports and, for
+  the streaming link, from the credits that it holds.
+- ``overrun_lost``. A port is held with eight cells stored while every link
+  moves 16,500 ticks on in steps of 900, so that its slice overruns. One link
+  then reports 1,100 ticks past ``S``, and the block enters lost time. Once
+  the port is let go, the slice must deliver its cells, leave overrun and
+  lower ``flushing``, the lost-time state must end, and ``S`` and every
+  ``R`` must load from the links' times.
+- ``reset_outputs``. The sinks, the link partners and the register master
+  check ``egrP_valid``, ``fabG_credit`` and ``reg_ack`` at every edge of a
+  reset, from the first. A core reset falls between two edges while every
+  port moves a backlog, and a register-port reset falls in one of the last
+  three ``reg_clk`` cycles before a read's acknowledge rises. A write request
+  raised inside a register-port reset must leave ``TOP_LINK_EN`` as it was.
 
 Stored-bit faults are made in the behavioural model of ``fakeram_256x128``,
 which stands in for the data macros in every simulation of the bench: the RTL,

@@ -33,10 +33,10 @@ module rsq_egress_sink
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       reset_edges++;
+      if (started && valid !== 1'b0) begin
+        bench_error($sformatf("egress %0d valid is not low in core reset cycle %0d", PORT, reset_edges));
+      end
       if (reset_edges >= 16) begin
-        if (started && valid !== 1'b0) begin
-          bench_error($sformatf("egress %0d valid is not low in core reset cycle %0d", PORT, reset_edges));
-        end
         started = 1;
       end
       held_valid = 0;

@@ -299,7 +299,7 @@ module rsq_link_partner
       for (int i = 0; i < 4; i++) begin
         credits[FIRST_LINK + i] = 0;
         first_credit_seen[i] = 0;
-        if (started && reset_edges >= 16 && credit[i] !== 1'b0) begin
+        if (started && credit[i] !== 1'b0) begin
           bench_error($sformatf("link %0d credit is not low in core reset cycle %0d",
                                 FIRST_LINK + i, reset_edges));
         end

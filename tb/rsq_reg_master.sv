@@ -54,10 +54,10 @@ module rsq_reg_master
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       reset_edges++;
+      if (started && reg_ack !== 1'b0) begin
+        bench_error($sformatf("reg_ack is not low in register-port reset cycle %0d", reset_edges));
+      end
       if (reset_edges >= 4) begin
-        if (started && reg_ack !== 1'b0) begin
-          bench_error($sformatf("reg_ack is not low in register-port reset cycle %0d", reset_edges));
-        end
         started = 1;
       end
       last_ack = reg_ack;

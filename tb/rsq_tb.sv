@@ -698,6 +698,9 @@ module rsq_tb;
     drain();
     dest_mode = DEST_RANDOM;
     check_accounting(1, c);
+
+    // one link alone streaming to one port
+    test_single_link_stream();
   endtask
 
   // RANDOM EGRESS READY
@@ -794,6 +797,9 @@ module rsq_tb;
         bench_error($sformatf("port %0d dropped cells or overran while only port 0 was held", p));
       end
     end
+
+    // overrun meeting lost time
+    test_overrun_lost();
   endtask
 
   // SILENT LINK INTO THE LOST-TIME STATE
@@ -1691,6 +1697,9 @@ module rsq_tb;
     end
     drain();
     check_accounting(0, c);
+
+    // resets that fall while the ports send
+    core_reset_while_sending(6);
   endtask
 
   // REGISTER-PORT RESET ALONE
@@ -1755,6 +1764,9 @@ module rsq_tb;
     wait_cycles(200);
     drain();
     check_accounting(1, c);
+
+    // resets while a read's acknowledge crosses back
+    reg_reset_in_acknowledge();
   endtask
 
   // MINIMUM RESETS, TOGETHER, ACROSS TRANSFERS, AND RESTARTS AT ANY TIME
@@ -1985,6 +1997,393 @@ module rsq_tb;
     check_accounting(1, c);
   endtask
 
+  // LATER PHASES OF THE RUNS
+  // The sign-off bench takes twelve runs at most, so these phases end runs above, and each can also
+  // be run alone. A phase that starts a run, before the first clock edge, powers the block up, and
+  // otherwise restarts it by a core reset.
+  task automatic restart_block(bit [15:0] enable_mask, string where);
+    if (cycle == 0) begin
+      start_block(16'($urandom), enable_mask);
+      return;
+    end
+    stop_traffic();
+    for (int l = 0; l < LINKS; l++) begin
+      silent[l] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ready_mode[p] = READY_HIGH;
+      model.reorder_allowed[p] = 0;
+      model.log_enabled[p] = 0;
+    end
+    gap_percent = 0;
+    dest_mode = DEST_RANDOM;
+    time_step = 1;
+    resume_auto_time();
+    core_reset_pulse(16);
+    wait_cycles(48);
+    wait_credits_full(1, where);
+    write_register(top_register(TOP_LINK_EN), 32'(enable_mask));
+    wait_safe_valid(where);
+  endtask
+
+  // OVERRUN MEETING LOST TIME
+  // A port is held until its slice overruns with cells stored, and then one link jumps past the
+  // reach of the offsets. Once the port is let go, the slice must empty and end its flush while S
+  // is not valid, so that the lost-time state ends and S and R load again.
+  localparam int OVERRUN_TICKS = 16500;
+  localparam int OVERRUN_STEP = 900;
+  localparam int LOST_JUMP = 1100;
+
+  task automatic test_overrun_lost();
+    rsq_counters c;
+    logic [31:0] status;
+    logic [15:0] safe;
+    bit valid_flag;
+    bit lost;
+    bit [15:0] t;
+    int held_port;
+    int jumper;
+    int moved;
+    bit ended;
+    longint release_cycle;
+    held_port = $urandom_range(PORTS - 1);
+    jumper = $urandom_range(LINKS - 1);
+    restart_block(16'hffff, "before a port held into overrun");
+
+    // eight cells stored behind the held port
+    t = manual_time(4);
+    wait_cycles(60);
+    ready_mode[held_port] = READY_LOW;
+    for (int i = 0; i < 8; i++) begin
+      send_cell(2 * i, t, held_port);
+    end
+    wait_items_sent();
+    wait_cycles(100);
+
+    // Every link moves on together, in steps that keep each offset within range.
+    moved = 0;
+    while (moved < OVERRUN_TICKS) begin
+      moved += (OVERRUN_TICKS - moved < OVERRUN_STEP) ? OVERRUN_TICKS - moved : OVERRUN_STEP;
+      set_times_except(-1, -1, 16'(t + 16'(moved)));
+      wait_cycles(40);
+    end
+    t = 16'(t + 16'(OVERRUN_TICKS));
+    expect_safe_time(t, "every link moved on with a port held");
+    read_register(slice_register(held_port, SLICE_STATUS), status);
+    if (status[2:0] != 3'b011) begin
+      bench_error($sformatf("SLICE_STATUS %0d reads 0x%08h with its port held and S %0d ticks past its cells, expected overrun and flushing with cells stored",
+                            held_port, status, OVERRUN_TICKS));
+    end
+    overruns_expected[held_port] = 1;
+
+    // one link past S + 1023
+    set_link_time(jumper, 16'(t + 16'(LOST_JUMP)));
+    wait_cycles(60);
+    read_safe_time(safe, valid_flag, lost);
+    if (valid_flag || !lost) begin
+      bench_error($sformatf("TOP_SAFE_TIME shows %0d (valid %0d, lost %0d) after link %0d reported %0d ticks past S, expected the lost-time state",
+                            safe, valid_flag, lost, jumper, LOST_JUMP));
+    end
+    t = 16'(t + 16'(LOST_JUMP));
+    set_times_except(-1, -1, t);
+    wait_cycles(60);
+
+    // the port let go
+    ready_mode[held_port] = READY_HIGH;
+    release_cycle = cycle;
+    ended = 0;
+    for (int attempt = 0; attempt < 16 && !ended; attempt++) begin
+      wait_cycles(100);
+      read_register(slice_register(held_port, SLICE_STATUS), status);
+      read_safe_time(safe, valid_flag, lost);
+      ended = status[2:0] == 3'b100 && valid_flag && !lost;
+    end
+    if (!ended) begin
+      if (status[2:0] != 3'b100) begin
+        bench_error($sformatf("SLICE_STATUS %0d reads 0x%08h %0d cycles after its port was let go in the lost-time state: a flush must end once the slice holds no cell, also while S is not valid",
+                              held_port, status, cycle - release_cycle));
+      end
+      if (!valid_flag || lost) begin
+        bench_error($sformatf("TOP_SAFE_TIME shows %0d (valid %0d, lost %0d) %0d cycles after the port was let go: the lost-time state must end once every slice is empty",
+                              safe, valid_flag, lost, cycle - release_cycle));
+      end
+      return;
+    end
+    if (model.outstanding_deliverable() != 0) begin
+      bench_error($sformatf("%0d of the eight cells held in slice %0d were not delivered by its flush",
+                            model.outstanding_deliverable(), held_port));
+    end
+    expect_safe_time(t, "after the lost-time state ended");
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(slice_register(p, SLICE_STATUS), status);
+      if (status[2:0] != 3'b100 || status[31:16] != t) begin
+        bench_error($sformatf("SLICE_STATUS %0d reads 0x%08h after the lost-time state ended, expected empty with R loaded from S at %0d",
+                              p, status, t));
+      end
+    end
+    expect_counter(top_register(TOP_LOST_EVENTS), 1, "TOP_LOST_EVENTS after one link jumped past S");
+
+    // traffic again, with nothing lost
+    resume_auto_time();
+    traffic(30, 4'hf, 16'hffff);
+    wait_cycles(1000);
+    drain();
+    check_accounting(1, c);
+  endtask
+
+  // ONE LINK STREAMING TO ONE PORT
+  // One link sends a cell in every slot, alone on its bus, and the other enabled links report
+  // times that move a tick a cycle. S must keep up with the slowest link, so that the port moves
+  // each cell as it comes. A read of TOP_SAFE_TIME is judged against the times that the links had
+  // when it was requested. The link's time is its oldest cell that may still be in the top, taken
+  // from the credits that it holds, and the lag allowed covers the reports in flight and the
+  // top's pipeline to S. The port must move one cell every two cycles over the window, less the
+  // sixteen cells that the link can have in flight at either end of it.
+  localparam int STREAM_WINDOW = 4000;
+  localparam int STREAM_LAG = 64;
+  localparam int STREAM_IN_FLIGHT = 16;
+
+  task automatic test_single_link_stream();
+    rsq_counters c;
+    bit [15:0] enable_mask;
+    bit [15:0] sent_times [$];
+    bit [15:0] slowest;
+    logic [15:0] safe;
+    bit valid_flag;
+    bit lost;
+    bit streaming;
+    longint start_beats;
+    longint start_sent;
+    longint seen_sent;
+    int link;
+    int stream_port;
+    int held;
+    int reads;
+    real gbps;
+    link = $urandom_range(LINKS - 1);
+    stream_port = $urandom_range(PORTS - 1);
+    enable_mask = 16'hffff;
+    for (int i = 0; i < 4; i++) begin
+      if (4 * (link / 4) + i != link) begin
+        enable_mask[4 * (link / 4) + i] = 1'b0;
+      end
+    end
+    restart_block(enable_mask, "before a single link stream");
+    for (int l = 0; l < LINKS; l++) begin
+      silent[l] = !enable_mask[l];
+    end
+    traffic(100, 4'(1 << stream_port), 16'(1 << link));
+    streaming = 1;
+    seen_sent = cells_sent[link];
+    reads = 0;
+    fork
+      // the link's last sixteen timestamps
+      while (streaming) begin
+        @(posedge core_clk);
+        if (cells_sent[link] != seen_sent) begin
+          seen_sent = cells_sent[link];
+          sent_times.push_back(last_cell[link].timestamp);
+          if (sent_times.size() > 16) begin
+            void'(sent_times.pop_front());
+          end
+        end
+      end
+
+      begin
+        wait_cycles(600);
+        start_beats = beats_moved[stream_port];
+        start_sent = cells_sent[link];
+        wait_cycles(STREAM_WINDOW);
+        streaming = 0;
+      end
+
+      begin
+        wait_cycles(600);
+        while (streaming) begin
+          held = 16 - credits[link];
+          if (held > 0 && sent_times.size() > 0) begin
+            slowest = sent_times[(held < sent_times.size()) ? sent_times.size() - held : 0];
+          end else begin
+            slowest = last_report_time[link];
+          end
+          for (int l = 0; l < LINKS; l++) begin
+            if (enable_mask[l] && l != link && time_difference(last_report_time[l], slowest) < 0) begin
+              slowest = last_report_time[l];
+            end
+          end
+          read_safe_time(safe, valid_flag, lost);
+          reads++;
+          if (!valid_flag || lost || time_difference(safe, slowest) < -STREAM_LAG) begin
+            bench_error($sformatf("single link stream: TOP_SAFE_TIME shows %0d (valid %0d, lost %0d) while every link in the minimum was at %0d or later, more than %0d ticks behind the slowest link",
+                                  safe, valid_flag, lost, slowest, STREAM_LAG));
+          end
+          wait_cycles(50);
+        end
+      end
+    join
+
+    gbps = real'(beats_moved[stream_port] - start_beats) * 512.0 / (real'(STREAM_WINDOW) * core_period);
+    $display("single link stream: link %0d sent %0d cells, port %0d moved %0d beats in %0d cycles (%0.1f Gb/s), S read %0d times",
+             link, cells_sent[link] - start_sent, stream_port, beats_moved[stream_port] - start_beats, STREAM_WINDOW, gbps, reads);
+    if (beats_moved[stream_port] - start_beats < longint'(STREAM_WINDOW - 2 * STREAM_IN_FLIGHT)) begin
+      bench_error($sformatf("single link stream: port %0d moved %0d beats in %0d cycles (%0.1f Gb/s) with link %0d sending a cell every slot, below one cell every two cycles less %0d cells in flight",
+                            stream_port, beats_moved[stream_port] - start_beats, STREAM_WINDOW, gbps, link, STREAM_IN_FLIGHT));
+    end
+    stop_traffic();
+    drain();
+    check_accounting(1, c);
+  endtask
+
+  // CORE RESET WHILE THE PORTS SEND
+  // Every port is given a backlog with ready low, ready rises, and the reset falls between two
+  // edges a few cycles later. The sinks and link partners check egrP_valid and the credits at every
+  // edge of the reset.
+  task automatic core_reset_while_sending(int trials);
+    rsq_counters c;
+    bit all_valid;
+    int waited;
+    for (int trial = 0; trial < trials; trial++) begin
+      stop_traffic();
+      for (int p = 0; p < PORTS; p++) begin
+        ready_mode[p] = READY_LOW;
+        for (int i = 0; i < 6; i++) begin
+          send_cell((p + 4 * i) % LINKS, 0, p, 1);
+        end
+      end
+      wait_items_sent();
+      wait_cycles(60);
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        waited++;
+        all_valid = 1;
+        for (int p = 0; p < PORTS; p++) begin
+          if (egr_valid[p] !== 1'b1) begin
+            all_valid = 0;
+          end
+        end
+      end while (!all_valid && waited < 500);
+      if (!all_valid) begin
+        bench_error("a backlog of six cells a port was not offered on every egress port");
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        ready_mode[p] = READY_HIGH;
+      end
+      wait_cycles(1 + $urandom_range(4));
+      #(core_period * random_fraction());
+      core_reset_now(16 + $urandom_range(8));
+      wait_cycles(48);
+      wait_credits_full(1, "after a core reset while the ports sent");
+      write_register(top_register(TOP_LINK_EN), 32'hffff);
+      wait_safe_valid("after a core reset while the ports sent");
+    end
+    traffic(30, 4'hf, 16'hffff);
+    wait_cycles(500);
+    drain();
+    check_accounting(1, c);
+  endtask
+
+  // REGISTER-PORT RESET WHILE AN ACKNOWLEDGE CROSSES BACK
+  // The reset falls in one of the last three reg_clk cycles before a read's acknowledge would
+  // rise, and the monitor of the master checks reg_ack at every edge of it. Where the master drops
+  // its request, a write request is raised and dropped again inside the reset, and the port must
+  // ignore it, as it must ignore one raised just after a reset falls on an idle port.
+  task automatic raise_write_in_reset(bit [31:0] written);
+    u_reg.reg_write = 1'b1;
+    u_reg.reg_addr = top_register(TOP_LINK_EN);
+    u_reg.reg_wdata = written;
+    u_reg.reg_req = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    #(REG_PERIOD / 4.0);
+    u_reg.reg_req = 1'b0;
+  endtask
+
+  task automatic expect_write_ignored(bit [31:0] enables);
+    logic [31:0] value;
+    repeat (6) @(posedge reg_clk);
+    read_register(top_register(TOP_LINK_EN), value);
+    if (value[15:0] != enables[15:0]) begin
+      bench_error($sformatf("TOP_LINK_EN reads 0x%04h after a write request was raised and dropped inside a register-port reset, expected 0x%04h, since reg_req is ignored while reg_rst_n is asserted",
+                            value[15:0], enables[15:0]));
+      write_register(top_register(TOP_LINK_EN), enables);
+    end
+  endtask
+
+  task automatic reg_reset_in_acknowledge();
+    logic [31:0] value;
+    logic [31:0] enables;
+    int latency;
+    bit keep;
+    read_register(top_register(TOP_LINK_EN), enables);
+
+    // a write request just after the reset falls on an idle port
+    for (int trial = 0; trial < 4; trial++) begin
+      @(posedge reg_clk);
+      #(REG_PERIOD * random_fraction());
+      reg_rst_n = 1'b0;
+      #(REG_PERIOD / 20.0);
+      raise_write_in_reset(enables ^ 32'h8000);
+      repeat (2) @(posedge reg_clk);
+      #(REG_PERIOD * random_fraction());
+      reg_rst_n = 1'b1;
+      expect_write_ignored(enables);
+    end
+    fork
+      read_register(top_register(TOP_ID), value);
+      begin
+        wait (reg_req === 1'b1);
+        latency = 0;
+        do begin
+          @(posedge reg_clk);
+          latency++;
+        end while (reg_ack !== 1'b1 && latency < 100);
+      end
+    join
+    $display("register read acknowledged %0d reg_clk edges after its request", latency);
+
+    for (int offset = (latency > 3) ? latency - 3 : 1; offset < latency; offset++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        keep = variant[0];
+        u_reg.keep_request_in_reset = keep;
+        fork
+          begin
+            u_reg.access(1'b0, top_register(TOP_ID), 0, value);
+            if (!u_reg.aborted && value !== ID_VALUE) begin
+              bench_error($sformatf("TOP_ID read across a register-port reset returned 0x%08h", value));
+            end
+          end
+          begin
+            wait (reg_req === 1'b1);
+            repeat (offset) @(posedge reg_clk);
+            #(REG_PERIOD * random_fraction());
+            reg_rst_n = 1'b0;
+            @(posedge reg_clk);
+            if (!keep) begin
+              #(REG_PERIOD / 4.0);
+              raise_write_in_reset(enables ^ 32'h8000);
+              @(posedge reg_clk);
+            end else begin
+              repeat (3) @(posedge reg_clk);
+            end
+            #(REG_PERIOD * random_fraction());
+            reg_rst_n = 1'b1;
+          end
+        join
+        u_reg.keep_request_in_reset = 0;
+        if (!keep) begin
+          expect_write_ignored(enables);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_reset_outputs();
+    restart_block(16'hffff, "before resets of the outputs");
+    reg_reset_in_acknowledge();
+    core_reset_while_sending(6);
+  endtask
+
   // TEST SELECTION
   function automatic int watchdog_cycles(string test);
     if (test == "overrun" || test == "lost") begin
@@ -2007,6 +2406,9 @@ module rsq_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_min": test_reset_min();
+      "overrun_lost": test_overrun_lost();
+      "single_link_stream": test_single_link_stream();
+      "reset_outputs": test_reset_outputs();
       default: bench_error($sformatf("unknown test %s", test));
     endcase
   endtask
