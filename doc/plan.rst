@@ -579,7 +579,9 @@ because a slot that a port loses is never made up. No port sends faster than
 one cell a slot, and none is offered more. Two cases fall short:
 
 - Random destinations at full load (run ``random_destinations``, figure
-  ``egress_gbps_random``, 409.6 Gb/s). A port that gets more than its share
+  ``egress_gbps_random``). The slowest port reads at least 396.5 Gb/s over
+  seeds 1 to 60 with the bench's 10,000-cycle window, 405.3 Gb/s at seed 1
+  (run rate-1). A port that gets more than its share
   for a while builds a backlog, and its ``R`` trails ``S``. Its later cells
   then fail the hold rule and wait in the top. Each of them holds its link's
   later cells and its link's time, and so ``S``, and the ports that have no
@@ -1421,8 +1423,9 @@ budget; route-5, with M5 straps every 2.16 um, drops 0.35% on VDD and 0.30%
 on VSS in sign-off. The top has 12,160 hold buffers after its tree. The scan chains are
 four of 2,064 or 2,065 flops in each slice, six of 2,351 or 2,352 on the
 top's ``core_clk`` and one of 120 on ``reg_clk``. ``egress_gbps`` is 435.4
-against 435 in the workload that offers each port its line rate, and 409.6
-(``egress_gbps_random``) with random destinations. The bench measures one
+against 435 in the workload that offers each port its line rate, and at
+least 396.5 (``egress_gbps_random``) with random destinations over seeds 1
+to 60 (run rate-1). The bench measures one
 cycle for every safe-time update and four cycles from a select to the first
 beat on the east pins. Still to be measured: the top's routed figures and its
 IR drop.

@@ -23,14 +23,52 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - route-16
+     - ``rsq_slice``
+     - commit a0a1a4f (overrun left once the slice is empty, its outputs
+       cleared from the pin reset); 8 threads
+     - routed ECO repair; its route running when this row was written
+     - +14.9 after detailed route and after the ECO repair's estimate
+       (-37.6 after global route)
+     - 0.0
+     - -69.8 ps after detailed route (TNS -1,917.8 ps), +10.1 ps on the ECO
+       repair's estimate; 1,892 hold buffers
+     - 0
+     - detailed route clean after 7 iterations (6,159 s)
+     - 286 added by the ECO repair
+     - Route-16
+   * - rate-1
+     - bench
+     - commit 9ef0a42
+     - ``random_destinations`` at seeds 1 to 60
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Route-16
+   * - shift-1
+     - both
+     - constraints of commit 278b686 on the slice and top placed from
+       commit 6d1c89d's RTL
+     - placement; slice tree
+     - shift mode ``scan_en``: slice +2,428.7, top +4,431.9 (``core_clk``)
+       and +5,527.9 (``reg_clk``)
+     - 
+     - shift ``scan_en`` at FF: slice +19.4 ps, top +19.0 ps
+     - 
+     - 
+     - unconstrained endpoints in shift: slice 12,622 to 0, top 10,755 to 0
+     - Route-16
    * - route-15
      - ``rsq_top``
      - route-11's tree-stage database, flow of commit 20d945d (hold
        repaired again at global route with delay cells at the loads); 8
        threads to global route, 12 on
      - global route (3,615 s), detailed route (3,065 s, clean after 9
-       passes); routed ECO (commit bb94cb6: 2,649 delay cells) running when
-       this row was written
+       passes); routed ECO repair (commit bb94cb6: 2,649 delay cells); its
+       route was lost with the build machine, replaced before it ended
      - -50.9 after global route (``egr0_ready`` into slice 0 only), -99.6
        after detailed route
      - -68.2 after global route, -4,407.5 after detailed route
@@ -46,8 +84,8 @@ the command's record check holds later whole runs to it.
      - route-13's detailed route; routed ECO, final stage and GDS of commit
        ae654d3 (hold repaired with delay cells at the loads alone); 12
        threads
-     - GDS; sign-off's ``clocks`` check alone started, not ended when
-       this row was written
+     - GDS; sign-off's ``clocks`` check alone started and lost with the
+       build machine before it ended
      - -878.6 on the flow's extraction after the routed ECO (-32.2 on the
        repair's estimate)
      - -38,312.5

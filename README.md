@@ -17,15 +17,22 @@ them, and the four slices stacked along the east edge, drawn as their
 blocks. The slice's own layout is
 `runs/rsq_slice_final.png`.
 
-**Status: the slice is signed off under the release bars; the top and the
-ECO revision are not, and release 1.0 has not been made.** The last whole
-run, `make signoff SIGNOFF_FLAGS=--release` at commit 7bc10b8 from an empty
-build folder (run signoff-4, 3 h 34 min), says SIGNOFF PASS for the slice
-with nothing open. Its ECO slice (82 cells added, none moved, proved equal
-to the patched RTL) passes every check but one, an ECC check bit outside
-the ECO that the equivalence check leaves undecided (a limit of the check,
-listed, with `make eco-layout-equiv` standing in), so under the release bars
-it says SIGNOFF FAIL. Its top was stopped as its detailed route began.
+**Status: no level is signed off on the present RTL, and release 1.0 has
+not been made.** Commit 9ef0a42 mends faults found against the interface
+specification (framing realignment in `rsq_fab_rx`, a slice flushing its
+overrun in lost time, the link-time refresh and its flags in `rsq_in_fifo`
+and `rsq_tracker`, outputs during a reset) and times `scan_en` in shift
+mode at both levels. The bench has a run or phase for each fault, which
+failed before its mend and passes after it (the plan, section Testbench).
+The slice is being laid out again on the mended RTL (run route-16, slice
+RTL and flow of commit a0a1a4f, which later commits leave as they are): its
+detailed route ended at setup +14.9 ps and hold -69.8 ps, and its routed
+ECO repair left setup +14.9 ps and hold +10.1 ps on its estimate with 286
+cells; that ECO's route was running when this was written. The top and
+the ECO revision have not been laid out on the mended RTL. The last whole
+run, `make signoff SIGNOFF_FLAGS=--release` at commit 7bc10b8 (run
+signoff-4, 3 h 34 min), signed off the slice of the earlier RTL; its
+figures below are of that RTL.
 
 The top's latest layouts are route-13, route-14 and route-15 (run records
 Route-11 and Route-14), all on route-11's tree (the flow's tree stage again,
@@ -47,7 +54,9 @@ ps and no slew pin; its detailed route, clean after 9 passes, reads hold
 -67.2 ps (TNS -11,645.9 ps, against route-13's -38,511.5 ps) and setup
 -99.6 ps; its routed ECO (2,649 delay cells, picked by their delay at FF
 since commit bb94cb6) left setup -32.5 ps and hold +1.9 ps on the repair's
-estimate, and its route was running when this was written.
+estimate. Its route, and route-14's `clocks` check, were lost with the
+build machine, which was replaced before they ended. These three runs are
+of the earlier RTL.
 Sign-off's checks, run in groups on route-13's GDS (not a whole run), read
 setup -554.2 ps, hold -1.9 ps and 672 slew pins, and pass the static drop
 (VDD 1.23%, VSS 1.38%), grid, power, placement, crossings, macros, corners,
@@ -72,7 +81,7 @@ open sign-off item with its figure.
 | SLVT share | at most 28% of cells | slice 8.2% placed; top 8.4% (route-3), all 7.7% | slice signoff-4; `make vt-share` on route-1 and route-3 | met |
 | Static IR drop | 2% a rail, shared 0.5% slice and 1.5% top | slice 0.19% VDD, 0.18% VSS; top 1.23% VDD and 1.38% VSS (sign-off's `ir` check alone on route-13, with the clock cells of each branch point spread; route-9 read 1.85% on VDD at a stack of 17 clock BUFx12) | slice signoff-4; top route-13 | slice met; top met in the check alone, not yet in a whole run |
 | Routing layers | slice M1 to M6, top to M7, M8 and M9 for power | sign-off's `routing` check passes at both levels | slice signoff-4; top route-3 | met |
-| Egress rate, slowest port | 435 Gb/s | 435.4 Gb/s with every port offered its line rate (`egress_gbps`); 409.6 with random destinations (`egress_gbps_random`), below, since a port with a backlog holds the safe time through the hold rule (the plan, section Throughput) | bench `workload` and `random_destinations`, signoff-4 | met at the run's seed; 4 of seeds 1 to 12 read 433.2 to 434.7 |
+| Egress rate, slowest port | 435 Gb/s | 435.4 Gb/s with every port offered its line rate (`egress_gbps`, bench at commit 9ef0a42); with random destinations (`egress_gbps_random`) at least 396.5 Gb/s over seeds 1 to 60 with the bench's 10,000-cycle window (405.3 at seed 1; run rate-1, commit 9ef0a42), below, since a port with a backlog holds the safe time through the hold rule (the plan, section Throughput) | bench `workload` (commit 9ef0a42); `random_destinations` over seeds 1 to 60, run rate-1 | line rate met at the run's seed (4 of seeds 1 to 12 read 433.2 to 434.7 at signoff-4); random destinations below |
 | Safe-time update | one cycle | 1 cycle at every update | `make test`, latency probes, signoff-4 | met |
 | First beat after the select | at most 6 cycles | 4 cycles at every timed release | `make test`, latency probes, signoff-4 | met |
 | Outline | about 2.5:1, slices stacked north to south | 353.81 x 847.80 um (2.40:1), slice 179.71 x 208.71 um; `die_area_um2` goals 300,000 and 37,510 | top route-3; slice signoff-4 (`goals` passes) | met |
@@ -85,6 +94,19 @@ open sign-off item with its figure.
 
 ## What is open
 
+- The layouts on the mended RTL: route-16's slice to its GDS, views and
+  sign-off, the ECO revision on it, and the top from synthesis on; then
+  sign-off of both revisions again. Until then the sign-off figures below
+  and in the table are of the earlier RTL.
+- `rsq_fab_rx`'s write-data select into the FIFO macros now passes one more
+  gate (from `realign_valid`, `realign_second` and `in_sop`) on the path
+  that was the top's worst in route-9; not yet timed in a layout.
+- The interface specification gives `flushing` high in the cycle after
+  `safe_valid` falls, for one cycle at least; the RTL raises it two cycles
+  later at the earliest, and not at all in a slice that is already empty.
+  Not yet settled in either document or RTL.
+- The random-destination rate, at least 396.5 Gb/s over seeds 1 to 60
+  (run rate-1), against 435 Gb/s.
 - The top: no top on the present flow has been signed off (the last is
   route-3). Hold is the block: 7,787 hold cells at the tree stage against
   the plan's 2,500, and after the detailed route 1,455 endpoints below zero
