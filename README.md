@@ -102,9 +102,9 @@ open sign-off item with its figure.
   gate (from `realign_valid`, `realign_second` and `in_sop`) on the path
   that was the top's worst in route-9; not yet timed in a layout.
 - The interface specification gives `flushing` high in the cycle after
-  `safe_valid` falls, for one cycle at least; the RTL raises it two cycles
-  later at the earliest, and not at all in a slice that is already empty.
-  Not yet settled in either document or RTL.
+  `safe_valid` falls, for one cycle at least. Read from the RTL (no bench
+  run checks it), the slice raises it two cycles later at the earliest, and
+  not at all when it is already empty. Not yet settled in either.
 - The random-destination rate, at least 396.5 Gb/s over seeds 1 to 60
   (run rate-1), against 435 Gb/s.
 - The top: no top on the present flow has been signed off (the last is
