@@ -96,9 +96,10 @@ wrap ago is never used. A newly enabled link holds ``S`` until its first word,
 and a disabled link stays in the minimum until its last cell has left the top.
 An enabled link more than 1023 ticks past ``S``, or no link left in the
 minimum while ``S`` is valid, starts the lost-time state. Each link's time is
-refreshed from its places every fourth slot, and again in the next slot when
-its oldest place was freed ahead of its credit, so that ``S`` never stalls on
-a stale time. The
+refreshed every fourth slot from its oldest held place, the first busy place
+from its credit pointer, or else from its latest report. Its valid and member
+flags change only at that refresh, together with its time. ``S`` moves and
+loads only while every enabled link is valid and in the minimum. The
 tracker also drives the safe-time pipeline to the slices and keeps ``S_d`` for
 the hold rule.
 

@@ -198,6 +198,8 @@ module rsq_in_fifo
   logic [LINKS_PER_GROUP-1:0]             reported_valid;
   logic [LINKS_PER_GROUP-1:0][TS_W-1:0]   reported;
   logic [1:0]                             refresh_link;
+  logic [SLOTS-1:0]                       refresh_onehot;   // oldest held place of refresh_link
+  logic                                   refresh_any;
   logic [1:0]                             scan_link;
   logic [PLACES-1:0]                      header_select;
   logic [TS_W-1:0]                        selected_stamp;
@@ -207,7 +209,7 @@ module rsq_in_fifo
     if (phase) begin
       header_select[scan_link*SLOTS +: SLOTS] = eligible_onehot[scan_link];
     end else begin
-      header_select[refresh_link*SLOTS +: SLOTS] = credit_onehot[refresh_link];
+      header_select[refresh_link*SLOTS +: SLOTS] = refresh_onehot;
     end
   end
 
@@ -344,41 +346,53 @@ module rsq_in_fifo
   end
 
   // LINK TIME
-  // The oldest held place gives a link's time, or else the latest report. A link whose oldest place
-  // was freed ahead of its credit keeps its last time and is read again in the next slot. Moving on
-  // instead would let a link that sends in step with the refresh show a freed place at every turn
-  // and hold the safe time back. Otherwise each link is refreshed every fourth slot.
+  // The oldest held place gives a link's time, or else the latest report. Each link is refreshed
+  // every fourth slot, and its valid and member flags change only then, together with its time.
+  // The credit pointer moves one place a cycle and only past a freed place, so places ahead of it
+  // can already be free, and the oldest held place is the first busy one from it. The place is
+  // found in the phase 1 before it is read. A cell that leaves in between is read in place of the
+  // next one, which only makes the link's time older.
+  logic [1:0]      refresh_next;
   logic [TS_W-1:0] oldest_stamp;
-  logic            oldest_busy;
-  logic            oldest_any;
+  logic            refresh_reported;
+
+  assign refresh_next = refresh_link + 2'd1;
+
+  always_ff @(posedge core_clk) begin
+    if (phase) begin
+      refresh_onehot <= first_from(busy[refresh_next*SLOTS +: SLOTS], credit_ptr[refresh_next][3:0]);
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!phase) begin
       oldest_stamp <= selected_stamp;
-      oldest_busy <= (busy[refresh_link*SLOTS +: SLOTS] & credit_onehot[refresh_link]) != '0;
-      oldest_any <= any_busy[refresh_link];
     end
   end
+
+  assign refresh_reported = link_enable[refresh_link] && reported_valid[refresh_link];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       refresh_link <= '0;
+      refresh_any <= 1'b0;
       link_time <= '0;
       link_member <= '0;
       link_valid <= '0;
     end else if (phase) begin
-      if (oldest_busy || !oldest_any) begin
-        refresh_link <= refresh_link + 2'd1;
-      end
-      if (oldest_busy) begin
-        link_time[refresh_link] <= oldest_stamp;
-      end else if (!oldest_any) begin
-        link_time[refresh_link] <= reported[refresh_link];
-      end
-      link_member[refresh_link] <= (link_enable[refresh_link] && reported_valid[refresh_link]) || oldest_any;
-      link_valid <= reported_valid;
+      refresh_link <= refresh_next;
+      refresh_any <= any_busy[refresh_next];
+      link_time[refresh_link] <= refresh_any ? oldest_stamp : reported[refresh_link];
+      link_member[refresh_link] <= refresh_reported || refresh_any;
+      link_valid[refresh_link] <= refresh_reported;
     end
   end
+
+`ifndef SYNTHESIS
+  // A valid link is always in the minimum, so the tracker never takes a flag without its time.
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    (link_valid & ~link_member) == '0);
+`endif
 
   // ELIGIBILITY SCAN
   // A held cell may be sent once its timestamp is less than NUM_BUCKETS ticks past the delayed safe

@@ -69,8 +69,8 @@ module rsq_tracker
     end
   end
 
-  // A link that joins the minimum, or an enabled link without a time, holds the safe time for the
-  // cycle in which its offset is not yet in the registers.
+  // A link that joins the minimum holds the safe time for the cycle in which its offset is not yet
+  // in the registers, and an enabled link without a time in the minimum holds it until it has one.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       member <= '0;
@@ -82,7 +82,8 @@ module rsq_tracker
       member <= link_member;
       valid <= link_valid;
       enable <= link_enable;
-      hold <= (link_member & ~member) != '0 || (link_enable & ~link_valid) != '0 || state != STATE_VALID;
+      hold <= (link_member & ~member) != '0 || (link_enable & ~(link_valid & link_member)) != '0
+              || state != STATE_VALID;
       step_last <= step;
     end
   end
@@ -207,7 +208,7 @@ module rsq_tracker
   logic [TS_W-1:0]        load_time;
   logic [$clog2(LOAD_STEPS+1)-1:0] load_steps;
 
-  assign ready = enable != '0 && (enable & ~valid) == '0 && member != '0;
+  assign ready = enable != '0 && (enable & ~(valid & member)) == '0;
   assign load_candidates = load_first ? member : (behind & member);
   assign load_pick = load_candidates & ~(load_candidates - 1'b1);
 
@@ -345,6 +346,10 @@ module rsq_tracker
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_check
     assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) step <= offset[link]);
   end
+
+  // S moves or loads only while every enabled link has a valid time in the minimum.
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    safe == $past(safe) || $past((enable & ~(valid & member)) == '0));
 `endif
 
 endmodule
