@@ -25,8 +25,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=load92 +seed=2",
-      "+test=ready +seed=3",
+      "+test=load92,link_enable_lost +seed=2",
+      "+test=ready,lost_reload,link_enable_hold,framing_double_first +seed=3",
       "+test=overrun +seed=4",
       "+test=lost +seed=5",
       "+test=links +seed=6",

@@ -1272,6 +1272,33 @@ Sign-off runs it at both levels (the slice where it stands in the top), and
      - Each reset alone, both together, at their minimum lengths, in each
        cycle of a transfer, and restarts at new fabric times
      -
+   * - ``framing_double_first``
+     - Framing errors that leave a group's bus one beat off, in both slot
+       phases, with the block otherwise quiet and with 30% load on the other
+       links: a first half followed at once by a first half of its own or
+       another link, or by another link's second half, a first half whose
+       second half comes a cycle late, and a beat with ``sop`` and ``idle``
+       followed by a first half. Only the broken cells are lost.
+     -
+   * - ``link_enable_hold``
+     - A newly enabled link holds ``S`` until its first idle word, which
+       comes behind or ahead of ``S``, and its first cell is delivered. Two
+       links at the first load after a core reset, in either order.
+     -
+   * - ``link_enable_lost``
+     - Links enabled for the first time since a core reset while their buses
+       carry discarded cells, with ``S`` in the upper half of the range. No
+       lost-time state, and no cell leaves before ``S`` reaches it.
+     -
+   * - ``lost_reload``
+     - Sixteen lost-time events in traffic, each ended by a silent link that
+       speaks last, at a time behind every other link. No late cell.
+     -
+
+A run can name several tests, separated by commas, and each test after the
+first starts from a core reset with the bench's settings at their defaults.
+Sign-off takes twelve runs at most, so the last four tests above follow
+``ready`` and ``load92`` in their runs.
 
 Stored-bit faults are made in the behavioural model of ``fakeram_256x128``,
 which stands in for the data macros in every simulation of the bench: the RTL,

@@ -106,6 +106,7 @@ package rsq_bench_pkg;
   localparam int ITEM_LONE_SECOND = 2;
   localparam int ITEM_HALF = 3;       // first half with no second half
   localparam int ITEM_SOP_IDLE = 4;
+  localparam int ITEM_GAP = 5;        // a cycle with valid low
 
   typedef struct {
     int kind;

@@ -187,6 +187,9 @@ module rsq_link_partner
         drive_first(index, sent, 0);
         idle <= 1'b1;
       end
+      ITEM_GAP: begin
+        drive_gap();
+      end
       default: begin
         bench_error($sformatf("bench fault: unknown item kind %0d", item.kind));
       end

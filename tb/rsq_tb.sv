@@ -1985,6 +1985,535 @@ module rsq_tb;
     check_accounting(1, c);
   endtask
 
+  // FRAMING ERRORS THAT LEAVE A BUS ONE BEAT OFF
+  // A case starts at a falling edge, so that its beats follow each other on the bus of its group
+  // with no other beat between them, and its first beat falls in a cycle of the chosen parity.
+  localparam int FRAMING_DOUBLE_FIRST = 0;   // first half, then another first half of its link
+  localparam int FRAMING_OTHER_FIRST = 1;    // first half, then a first half of another link
+  localparam int FRAMING_OTHER_SECOND = 2;   // first half, then a second half of another link
+  localparam int FRAMING_GAP_SECOND = 3;     // first half, a cycle without a beat, then a second half
+  localparam int FRAMING_SOP_IDLE = 4;       // a beat with sop and idle, then a first half
+  localparam int FRAMING_CASES = 5;
+
+  function automatic string framing_case_name(int kind);
+    case (kind)
+      FRAMING_DOUBLE_FIRST: return "first half, then another first half of its link";
+      FRAMING_OTHER_FIRST: return "first half, then a first half of another link";
+      FRAMING_OTHER_SECOND: return "first half, then a second half of another link";
+      FRAMING_GAP_SECOND: return "first half, a cycle without a beat, then a second half";
+      default: return "beat with sop and idle, then a first half";
+    endcase
+  endfunction
+
+  function automatic void send_broken(int l, int kind, int port);
+    link_item_t it;
+    it.kind = kind;
+    it.time_value = 0;
+    it.port = port;
+    it.at_link_time = 1;
+    it.breach = 0;
+    it.discard = 1;
+    it.ecc_double = 0;
+    it.first_fault = '0;
+    it.second_fault = '0;
+    link_items[l].push_back(it);
+  endfunction
+
+  // Each broken first half and each stray second half is one discarded cell.
+  task automatic framing_case(int g, int first_index, int other_index, int kind, int phase,
+                              output int discarded);
+    int l;
+    int m;
+    int waited;
+    longint missing;
+    l = 4 * g + first_index;
+    m = 4 * g + other_index;
+    while (credits[l] < 4 || credits[m] < 4) begin
+      @(posedge core_clk);
+    end
+    do begin
+      @(negedge core_clk);
+    end while (cycle % 2 != phase || (fab_valid[g] === 1'b1 && fab_sop[g] === 1'b1));
+
+    case (kind)
+      FRAMING_DOUBLE_FIRST: begin
+        send_broken(l, ITEM_HALF, $urandom_range(3));
+        send_cell(l, 0, $urandom_range(3), 1);
+        discarded = 1;
+      end
+      FRAMING_OTHER_FIRST, FRAMING_OTHER_SECOND: begin
+        send_broken(l, ITEM_HALF, $urandom_range(3));
+        @(negedge core_clk);
+        if (link_items[l].size() != 0) begin
+          bench_error($sformatf("bench fault: link %0d did not send its first half at once", l));
+        end
+        if (kind == FRAMING_OTHER_FIRST) begin
+          send_cell(m, 0, $urandom_range(3), 1);
+          discarded = 1;
+        end else begin
+          send_broken(m, ITEM_LONE_SECOND, 0);
+          discarded = 2;
+        end
+      end
+      FRAMING_GAP_SECOND: begin
+        send_broken(l, ITEM_HALF, $urandom_range(3));
+        send_broken(l, ITEM_GAP, 0);
+        send_broken(l, ITEM_LONE_SECOND, 0);
+        discarded = 2;
+      end
+      default: begin
+        send_broken(l, ITEM_SOP_IDLE, $urandom_range(3));
+        send_cell(l, 0, $urandom_range(3), 1);
+        discarded = 1;
+      end
+    endcase
+    for (int i = 0; i < 2; i++) begin
+      send_cell(l, 0, $urandom_range(3), 1);
+      send_cell(m, 0, $urandom_range(3), 1);
+    end
+    wait_items_sent();
+
+    waited = 0;
+    do begin
+      wait_cycles(8);
+      waited += 8;
+      missing = model.outstanding_on_link(l) + model.outstanding_on_link(m);
+    end while (missing != 0 && waited < 240);
+    if (missing != 0) begin
+      bench_error($sformatf("%s on link %0d (first beat in a cycle of parity %0d): %0d good cells of links %0d and %0d sent with it were not delivered",
+                            framing_case_name(kind), l, phase, missing, l, m));
+    end
+  endtask
+
+  // A framing error discards only its own cell. Every case is made with the block otherwise quiet
+  // and with 30% load on the other links, its first beat in both cycle parities.
+  task automatic test_framing_double_first();
+    rsq_counters c;
+    int pair [4][2];
+    bit [15:0] broken_links;
+    longint framing;
+    int discarded;
+    int g;
+    random_skews(3);
+    start_block(16'($urandom), 16'hffff);
+    broken_links = '0;
+    for (int group_index = 0; group_index < 4; group_index++) begin
+      pair[group_index][0] = $urandom_range(3);
+      pair[group_index][1] = (pair[group_index][0] + 1 + $urandom_range(2)) % 4;
+      broken_links[4 * group_index + pair[group_index][0]] = 1'b1;
+      broken_links[4 * group_index + pair[group_index][1]] = 1'b1;
+    end
+
+    framing = 0;
+    for (int load = 0; load < 3; load++) begin
+      if (load != 0) begin
+        traffic(30, 4'hf, ~broken_links);
+        wait_cycles(300);
+      end
+      for (int kind = 0; kind < FRAMING_CASES; kind++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          g = (2 * kind + phase + load) % 4;
+          framing_case(g, pair[g][0], pair[g][1], kind, phase, discarded);
+          framing += discarded;
+          expect_counter(top_register(TOP_DROP_FRAMING), framing,
+                         $sformatf("TOP_DROP_FRAMING after %s on link %0d", framing_case_name(kind), 4 * g + pair[g][0]));
+        end
+      end
+    end
+
+    drain();
+    check_accounting(0, c);
+    if (c.top_framing != framing || c.top_disabled + c.top_credit + c.top_lost != 0) begin
+      bench_error($sformatf("top drop counters differ from the %0d cells broken by framing errors: %s", framing, c.summary()));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (c.slice_drops(p) != 0) begin
+        bench_error($sformatf("slice %0d dropped %0d late, %0d outside the window, %0d full and %0d flushing around framing errors, which discard only the cell involved",
+                              p, c.late[p], c.window[p], c.full[p], c.flush[p]));
+      end
+    end
+  endtask
+
+  // NEWLY ENABLED LINK
+  // Link 15 stays silent until the test lets it speak. After it is enabled, the safe time must wait
+  // for its first idle word, which may be behind the safe time, and then for its first cell.
+  task automatic test_link_enable_hold();
+    rsq_counters c;
+    bit [15:0] safe;
+    bit [15:0] report;
+    bit [15:0] held;
+    bit [15:0] t;
+    rsq_cell first_cell;
+    int pause;
+    silent[15] = 1;
+    start_block(16'($urandom), 16'h7fff);
+    t = manual_time(8);
+    link_time[15] = 16'(t - 300);
+    wait_cycles(40);
+
+    for (int trial = 0; trial < 8; trial++) begin
+      safe = t;
+      expect_safe_time(safe, $sformatf("trial %0d: links 0 to 14 at one time and link 15 disabled", trial));
+      write_register(top_register(TOP_LINK_EN), 32'hffff);
+      set_times_except(15, -1, 16'(safe + 100));
+      pause = 20 + $urandom_range(280);
+      wait_cycles(pause);
+      expect_safe_time(safe, $sformatf("trial %0d: link 15 enabled %0d cycles ago and not yet heard, the others 100 ticks ahead",
+                                       trial, pause));
+
+      report = 16'(safe - 250 + $urandom_range(310));
+      held = later_time(report, safe);
+      send_item(15, ITEM_IDLE, report, 0);
+      wait_items_sent();
+      wait_cycles(40);
+      expect_safe_time(held, $sformatf("trial %0d: link 15's first idle word at %0d, the safe time at %0d when it came",
+                                       trial, report, safe));
+
+      send_cell(15, 16'(held + 30), $urandom_range(3));
+      wait_items_sent();
+      first_cell = last_cell[15];
+      wait_cycles(60);
+      expect_safe_time(16'(held + 30), $sformatf("trial %0d: link 15's first cell 30 ticks past %0d", trial, held));
+      if (model.is_outstanding(first_cell)) begin
+        bench_error($sformatf("trial %0d: link 15's first cell (timestamp %0d) was not delivered with the safe time at it",
+                              trial, first_cell.timestamp));
+      end
+
+      write_register(top_register(TOP_LINK_EN), 32'h7fff);
+      t = 16'(safe + 400);
+      set_times_except(15, -1, t);
+      wait_cycles(40);
+    end
+    drain();
+    check_accounting(1, c);
+
+    // At the first load after a core reset the safe time is the least of the enabled links' times.
+    for (int trial = 0; trial < 6; trial++) begin
+      int low_link;
+      int high_link;
+      low_link = (trial % 2 == 0) ? 2 : 1;
+      high_link = 3 - low_link;
+      core_reset_pulse(16);
+      t = 16'($urandom);
+      auto_time = 0;
+      for (int l = 0; l < LINKS; l++) begin
+        skew[l] = 0;
+        link_time[l] = t;
+      end
+      silent[1] = 1;
+      silent[2] = 1;
+      silent[15] = 0;
+      wait_cycles(48);
+      wait_credits_full(1, "before the first load of two links");
+      write_register(top_register(TOP_LINK_EN), 32'h0006);
+      expect_register(top_register(TOP_SAFE_TIME), 0, 32'h0003_0000,
+                      $sformatf("TOP_SAFE_TIME before links 1 and 2 reported, trial %0d", trial));
+      if (trial < 3) begin
+        send_item(low_link, ITEM_IDLE, 16'(t + 12), 0);
+        wait_items_sent();
+        wait_cycles($urandom_range(40));
+        send_item(high_link, ITEM_IDLE, 16'(t + 20), 0);
+      end else begin
+        send_item(high_link, ITEM_IDLE, 16'(t + 20), 0);
+        wait_items_sent();
+        wait_cycles($urandom_range(40));
+        send_item(low_link, ITEM_IDLE, 16'(t + 12), 0);
+      end
+      wait_items_sent();
+      wait_cycles(40);
+      expect_safe_time(16'(t + 12), $sformatf("first load with link %0d at %0d and link %0d at %0d (trial %0d)",
+                                              low_link, t + 12, high_link, t + 20, trial));
+    end
+    silent[1] = 0;
+    silent[2] = 0;
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+    drain();
+    check_accounting(1, c);
+  endtask
+
+  // LINK ENABLED WHILE ITS BUS CARRIES DISCARDED CELLS
+  // In every group link A sends cells at x + d back to back while link C reports x, and a link B of
+  // the same group, disabled and otherwise silent, sends back to back as well. One write enables
+  // the four links B, and each group meets it at another point of its streams. Each B is enabled
+  // for the first time since a core reset, and x lies where a time never loaded would be over 1023
+  // ticks ahead of it. The cells of B that came before the enable are discarded, and they are
+  // always the first of its stream.
+  task automatic test_link_enable_lost();
+    localparam int ROUNDS = 14;
+    localparam int STREAM = 16;
+    localparam int WRITE_AT = 20;
+    rsq_counters c;
+    int order [$];
+    int link_a [4];
+    int candidates [4][$];
+    int link_c;
+    int start [4];
+    int ahead [4];
+    int unsigned first_serial [LINKS];
+    bit [15:0] x;
+    bit [15:0] enables;
+    bit [15:0] added;
+    longint delivered_before;
+    longint disabled;
+    longint missing;
+    int discarded;
+    int waited;
+    bit delivered_seen;
+    bit out_of_order;
+
+    link_c = 4 * $urandom_range(3) + $urandom_range(3);
+    for (int g = 0; g < 4; g++) begin
+      order = '{0, 1, 2, 3};
+      order.shuffle();
+      if (4 * g + order[0] == link_c) begin
+        order.push_back(order.pop_front());
+      end
+      link_a[g] = 4 * g + order[0];
+      for (int i = 1; i < 4; i++) begin
+        if (4 * g + order[i] != link_c) begin
+          candidates[g].push_back(4 * g + order[i]);
+        end
+      end
+    end
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      x = 16'(34000 + $urandom_range(28000));
+      enables = 16'(1 << link_c);
+      for (int g = 0; g < 4; g++) begin
+        enables[link_a[g]] = 1'b1;
+      end
+      for (int l = 0; l < LINKS; l++) begin
+        silent[l] = !enables[l];
+      end
+      auto_time = 0;
+      if (round == 0) begin
+        start_block(x, enables);
+      end else begin
+        core_reset_pulse(16);
+        auto_time = 0;
+        for (int l = 0; l < LINKS; l++) begin
+          link_time[l] = x;
+          silent[l] = !enables[l];
+        end
+        wait_cycles(48);
+        wait_credits_full(1, "after the core reset of a round of link enables");
+        write_register(top_register(TOP_LINK_EN), 32'(enables));
+        wait_safe_valid("round of link enables");
+      end
+      disabled = 0;
+
+      for (int trial = 0; trial < 3; trial++) begin
+        added = '0;
+        for (int g = 0; g < 4; g++) begin
+          if (trial < candidates[g].size()) begin
+            added[candidates[g][trial]] = 1'b1;
+          end
+          ahead[g] = 20 + $urandom_range(179);
+          start[g] = $urandom_range(WRITE_AT - 1);
+        end
+        for (int l = 0; l < LINKS; l++) begin
+          first_serial[l] = model.next_sequence[l];
+        end
+        delivered_before = model.delivered_count;
+        fork
+          begin
+            wait_cycles(WRITE_AT);
+            write_register(top_register(TOP_LINK_EN), 32'(enables | added));
+          end
+          begin
+            for (int step = 0; step < WRITE_AT; step++) begin
+              for (int g = 0; g < 4; g++) begin
+                if (start[g] == step) begin
+                  for (int i = 0; i < STREAM; i++) begin
+                    send_cell(link_a[g], 16'(x + ahead[g]), $urandom_range(3));
+                    for (int l = 4 * g; l < 4 * g + 4; l++) begin
+                      if (added[l]) begin
+                        send_cell(l, 16'(x + ahead[g]), $urandom_range(3));
+                      end
+                    end
+                  end
+                end
+              end
+              @(posedge core_clk);
+            end
+          end
+        join
+        wait_items_sent();
+        wait_cycles(20);
+        if (model.delivered_count != delivered_before) begin
+          bench_error($sformatf("round %0d, trial %0d: %0d cells stamped past %0d left the block while link %0d reported %0d, with links 0x%04h enabled %0d, %0d, %0d and %0d cycles into the streams of groups 0 to 3",
+                                round, trial, model.delivered_count - delivered_before, x, link_c, x, added,
+                                WRITE_AT - start[0], WRITE_AT - start[1], WRITE_AT - start[2], WRITE_AT - start[3]));
+        end
+
+        enables |= added;
+        x = 16'(x + 300);
+        for (int l = 0; l < LINKS; l++) begin
+          if (enables[l]) begin
+            silent[l] = 0;
+            set_link_time(l, x);
+          end
+        end
+        waited = 0;
+        do begin
+          wait_cycles(16);
+          waited += 16;
+          missing = 0;
+          for (int g = 0; g < 4; g++) begin
+            missing += model.outstanding_on_link(link_a[g]);
+          end
+        end while ((missing != 0 || cycle - model.last_delivery_cycle < 48) && waited < 800);
+
+        for (int l = 0; l < LINKS; l++) begin
+          if (!added[l]) begin
+            continue;
+          end
+          delivered_seen = 0;
+          out_of_order = 0;
+          discarded = 0;
+          for (int unsigned serial = first_serial[l]; serial < model.next_sequence[l]; serial++) begin
+            longint k;
+            k = model.key(l, serial);
+            if (model.outstanding.exists(k)) begin
+              if (delivered_seen && !out_of_order) begin
+                bench_error($sformatf("round %0d, trial %0d: link %0d cell %0d was not delivered, but earlier cells of its stream were",
+                                      round, trial, l, serial));
+                out_of_order = 1;
+              end
+              model.outstanding[k].discard_expected = 1;
+              discarded++;
+            end else begin
+              delivered_seen = 1;
+            end
+          end
+          disabled += discarded;
+        end
+        for (int g = 0; g < 4; g++) begin
+          if (model.outstanding_on_link(link_a[g]) != 0) begin
+            bench_error($sformatf("round %0d, trial %0d: %0d cells of link %0d were not delivered once the safe time passed them",
+                                  round, trial, model.outstanding_on_link(link_a[g]), link_a[g]));
+          end
+        end
+      end
+
+      expect_counter(top_register(TOP_LOST_EVENTS), 0,
+                     $sformatf("TOP_LOST_EVENTS after round %0d of link enables, with no link past S + 1023", round));
+      expect_counter(top_register(TOP_DROP_DISABLED), disabled,
+                     $sformatf("TOP_DROP_DISABLED after round %0d, against the undelivered first cells of the enabled streams", round));
+    end
+
+    for (int l = 0; l < LINKS; l++) begin
+      silent[l] = 0;
+    end
+    write_register(top_register(TOP_LINK_EN), 32'hffff);
+    drain();
+    check_accounting(0, c);
+    if (c.lost_events != 0 || c.top_lost != 0 || c.top_disabled != disabled) begin
+      bench_error($sformatf("top counters after the last round of link enables, %0d cells discarded on disabled links: %s",
+                            disabled, c.summary()));
+    end
+  endtask
+
+  // LOST-TIME STATE IN TRAFFIC, AND THE RELOAD
+  // A link reports a time past S + 1023 and falls silent. Once the state has ended, every other
+  // link's clock moves past the silent link's time, and the silent link speaks last, at its own
+  // time. S is then loaded at that time, so none of its cells is late.
+  task automatic test_lost_reload();
+    localparam int EVENTS = 16;
+    localparam int LEAD = 20;
+    rsq_counters c;
+    logic [15:0] safe;
+    bit valid_flag;
+    bit lost;
+    bit ended;
+    bit [15:0] jump;
+    int link_order [$];
+    int k;
+    int old_skew;
+    longint jump_cycle;
+    rsq_cell resumed;
+    random_skews(4);
+    start_block(16'($urandom), 16'hffff);
+    traffic(30, 4'hf, 16'hffff);
+    wait_cycles(500);
+    for (int p = 0; p < PORTS; p++) begin
+      model.reorder_allowed[p] = 1;
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      link_order.push_back(l);
+    end
+    link_order.shuffle();
+
+    for (int event_index = 0; event_index < EVENTS; event_index++) begin
+      k = link_order[event_index];
+      generate_on[k] = 0;
+      jump = 16'(fabric_time + 16'd1100);
+      send_item(k, ITEM_IDLE, jump, 0);
+      while (link_items[k].size() != 0) begin
+        @(posedge core_clk);
+      end
+      silent[k] = 1;
+      jump_cycle = cycle;
+      stop_traffic();
+
+      // S valid, then the lost-time state, then neither while link k is silent
+      ended = 0;
+      for (int attempt = 0; attempt < 20 && !ended; attempt++) begin
+        read_safe_time(safe, valid_flag, lost);
+        ended = !valid_flag && !lost;
+      end
+      if (!ended) begin
+        bench_error($sformatf("event %0d: link %0d reported %0d ticks past the safe time, and the lost-time state did not begin and end (TOP_SAFE_TIME shows %0d, valid %0d, lost %0d)",
+                              event_index, k, 1100, safe, valid_flag, lost));
+      end
+
+      old_skew = skew[k];
+      skew[k] = 2 * LEAD + 1100;
+      fabric_time = 16'(jump + LEAD);
+      traffic(30, 4'hf, 16'hffff & ~16'(1 << k));
+      wait_cycles(60);
+      while (cycle - jump_cycle < 200) begin
+        @(posedge core_clk);
+      end
+      $display("event %0d: link %0d silent at %0d from cycle %0d, speaks again in cycle %0d with the others near %0d",
+               event_index, k, jump, jump_cycle, cycle, fabric_time);
+      silent[k] = 0;
+      generate_on[k] = 1;
+      if (event_index % 2 == 0) begin
+        send_item(k, ITEM_IDLE);
+      end
+      for (int i = 0; i < 2; i++) begin
+        send_cell(k, 0, $urandom_range(3), 1);
+      end
+      while (link_items[k].size() != 0) begin
+        @(posedge core_clk);
+      end
+      resumed = last_cell[k];
+      wait_cycles(150);
+      read_safe_time(safe, valid_flag, lost);
+      if (!valid_flag || lost) begin
+        bench_error($sformatf("event %0d: TOP_SAFE_TIME shows %0d (valid %0d, lost %0d) 150 cycles after link %0d, the last enabled link to report after the lost-time state, spoke again with %s; S must load once every enabled link has reported",
+                              event_index, safe, valid_flag, lost, k, (event_index % 2 == 0) ? "an idle word" : "a cell"));
+      end else if (model.is_outstanding(resumed)) begin
+        bench_error($sformatf("event %0d: link %0d cell %0d at %0d, sent as the link spoke again after the lost-time state, was not delivered; S must load at the least of the enabled links' next times",
+                              event_index, k, resumed.serial, resumed.timestamp));
+      end
+      skew[k] = old_skew;
+    end
+
+    drain();
+    check_accounting(0, c);
+    if (c.lost_events != EVENTS) begin
+      bench_error($sformatf("TOP_LOST_EVENTS reads %0d after %0d links ran 1100 ticks ahead", c.lost_events, EVENTS));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (c.late[p] != 0 || c.window[p] != 0 || c.full[p] != 0) begin
+        bench_error($sformatf("slice %0d dropped %0d late, %0d outside the window and %0d full after lost-time reloads; S must load at the enabled links' next times",
+                              p, c.late[p], c.window[p], c.full[p]));
+      end
+    end
+  endtask
+
   // TEST SELECTION
   function automatic int watchdog_cycles(string test);
     if (test == "overrun" || test == "lost") begin
@@ -1992,6 +2521,47 @@ module rsq_tb;
     end
     return 100000;
   endfunction
+
+  // A run may name several tests, separated by commas.
+  function automatic void split_tests(string list, output string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // A test after the first of a run starts from a core reset, with the bench's settings back at
+  // their defaults.
+  task automatic next_test();
+    stop_traffic();
+    @(posedge core_clk);
+    #(core_period * random_fraction());
+    assert_core_reset();
+    auto_time = 1;
+    time_step = 1;
+    generate_load = 0;
+    generate_ports = 4'hf;
+    dest_mode = DEST_RANDOM;
+    ghost_in_reset = 0;
+    gap_percent = 0;
+    disarm_stored_faults();
+    for (int l = 0; l < LINKS; l++) begin
+      skew[l] = 0;
+      silent[l] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ready_mode[p] = READY_HIGH;
+      ready_percent[p] = 100;
+      beat_log_on[p] = 0;
+      model.reorder_allowed[p] = 0;
+      model.log_enabled[p] = 0;
+      model.delivery_log[p].delete();
+    end
+  endtask
 
   task automatic run_test(string test);
     case (test)
@@ -2007,6 +2577,10 @@ module rsq_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_min": test_reset_min();
+      "framing_double_first": test_framing_double_first();
+      "link_enable_hold": test_link_enable_hold();
+      "link_enable_lost": test_link_enable_lost();
+      "lost_reload": test_lost_reload();
       default: bench_error($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -2014,6 +2588,7 @@ module rsq_tb;
   // MAIN
   initial begin
     string test;
+    string names [$];
     int seed_value;
 
     bench_init();
@@ -2027,19 +2602,34 @@ module rsq_tb;
     void'($urandom(seed_value));
     #0;
     $display("test %s, seed %0d, core_clk %0.3f ns, reg_clk %0.1f ns", test, seed_value, core_period, REG_PERIOD);
-    run_test(test);
+    split_tests(test, names);
+
+    // each test draws its stimulus from the run's seed afresh
+    foreach (names[i]) begin
+      if (i != 0) begin
+        $display("test %s", names[i]);
+        next_test();
+        void'($urandom(seed_value));
+      end
+      run_test(names[i]);
+    end
     finish_run();
   end
 
   // WATCHDOG
   initial begin
     string test;
+    string names [$];
     real watchdog_ns;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
     #0;
-    watchdog_ns = real'(watchdog_cycles(test)) * core_period;
+    split_tests(test, names);
+    watchdog_ns = 0.0;
+    foreach (names[i]) begin
+      watchdog_ns += real'(watchdog_cycles(names[i])) * core_period;
+    end
     #(watchdog_ns);
     bench_error($sformatf("watchdog: test %s still running after %0.0f ns", test, watchdog_ns));
     finish_run();
