@@ -88,11 +88,32 @@ The slice from synthesis on, RTL and flow of commit a0a1a4f, 8 threads.
      - +14.9 ps
      - +10.1 ps, 6 slew pins; 286 cells added, 2,363 nets routed again
 
+   * - routed ECO route (64 iterations)
+     - 7,577 s
+     - 
+     - 384 DRC violations left
+   * - final stage
+     - 151 s
+     - +14.4 ps
+     - +6.7 ps, 2,147 hold buffers, 5 slew pins (worst ``wire8497/A``,
+       484.8 ps against 320 ps)
+
 The detailed route took 6,159 s against route-5's 3,892 s on the earlier
 build machine. The routed ECO's route started at 6,855 violations in its
-first pass and was still running when this was written. Not run on
-route-16: the final stage, GDS, the hand-off views, the ECO revision's
-layout and every sign-off check. The top has not been laid out on the
+first pass and stopped at 384 after 64 iterations:
+
+::
+
+    [ERROR DRT-1231] Pin u_egress.entry\[1424\]$_DFF_P_/SE does not have access point
+    221 Metal Spacing, 114 Lef, 43 Short, 6 Recheck (5_eco_drc.rpt)
+
+Most violations name ``VSS`` or ``VDD`` with a clock net
+(``clknet_0_u_payload.encode_clk``, ``clknet_0_u_in.data_clk``). The
+access-point error is the case in which the ECO's route must first remove
+the wires of the nets on the pins it cannot reach; the slice's ECO stage
+does not do that yet, and we have not read which of the 384 follow from it.
+The final stage, GDS and the hand-off views were written on this database.
+Not run on route-16: the ECO revision's layout and every sign-off check. The top has not been laid out on the
 mended RTL.
 
 Rate-1

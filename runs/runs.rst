@@ -27,15 +27,18 @@ the command's record check holds later whole runs to it.
      - ``rsq_slice``
      - commit a0a1a4f (overrun left once the slice is empty, its outputs
        cleared from the pin reset); 8 threads
-     - routed ECO repair; its route running when this row was written
+     - GDS and views (ECO route 7,577 s, final stage 151 s); not signed
+       off
      - +14.9 after detailed route and after the ECO repair's estimate
        (-37.6 after global route)
      - 0.0
      - -69.8 ps after detailed route (TNS -1,917.8 ps), +10.1 ps on the ECO
-       repair's estimate; 1,892 hold buffers
+       repair's estimate, +6.7 ps at the final stage (setup +14.4 ps);
+       2,147 hold buffers
      - 0
-     - detailed route clean after 7 iterations (6,159 s)
-     - 286 added by the ECO repair
+     - detailed route clean after 7 iterations (6,159 s); 384 after the
+       ECO route's 64 iterations
+     - 286 added by the ECO repair; 5 slew pins at the final stage
      - Route-16
    * - rate-1
      - bench

@@ -28,7 +28,12 @@ The slice is being laid out again on the mended RTL (run route-16, slice
 RTL and flow of commit a0a1a4f, which later commits leave as they are): its
 detailed route ended at setup +14.9 ps and hold -69.8 ps, and its routed
 ECO repair left setup +14.9 ps and hold +10.1 ps on its estimate with 286
-cells; that ECO's route was running when this was written. The top and
+cells. Its ECO route (7,577 s) ended with 384 DRC violations after 64
+iterations, 221 of them metal spacing and 43 shorts, mostly against the
+supply rails and clock nets, after an access-point error on one scan-enable
+pin (DRT-1231); the final stage reads setup +14.4 ps, hold +6.7 ps and 5
+pins over the slew limit. It is not clean, and sign-off was not run on it
+(run record Route-16). The top and
 the ECO revision have not been laid out on the mended RTL. The last whole
 run, `make signoff SIGNOFF_FLAGS=--release` at commit 7bc10b8 (run
 signoff-4, 3 h 34 min), signed off the slice of the earlier RTL; its
@@ -94,8 +99,8 @@ open sign-off item with its figure.
 
 ## What is open
 
-- The layouts on the mended RTL: route-16's slice to its GDS, views and
-  sign-off, the ECO revision on it, and the top from synthesis on; then
+- The layouts on the mended RTL: route-16's slice to a clean ECO route
+  (384 DRC violations and 5 slew pins after it) and sign-off, the ECO revision on it, and the top from synthesis on; then
   sign-off of both revisions again. Until then the sign-off figures below
   and in the table are of the earlier RTL.
 - `rsq_fab_rx`'s write-data select into the FIFO macros now passes one more
