@@ -171,7 +171,7 @@ rumur (Debian package `rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, `make test`, the slice through global placement with the floorplan check, and the early checks of both levels | 13 min 23 s on a clean clone (commit fb87ad1, the machine otherwise idle); 20 min 30 s for commit 55285ab beside a detailed route on 14 threads |
+| `make ci` | the test command: bench, coverage and mutants at both levels, `make test`, the slice through global placement with the floorplan check, and the early checks of both levels | 43 min 5 s on a clean clone of commit d2ce24c, its `latency` step (`make test`) 1,974 s, over the 20-minute aim and not yet traced; 13 min 23 s at commit fb87ad1 |
 | `make test` | the testbench with the latency probes, and their bad cases | about 2 minutes |
 | `make signoff` | every level to GDS, both revisions, `signoff` at each level and the own checks, side by side on pinned thread counts | signoff-4: slice flow 83 min, its sign-off run 33 min, ECO layout 76 min on 3 threads and its sign-off run 37 min, top to the end of global route 3 h 34 min from the start; `SIGNOFF_FLAGS=--release` applies the release bars at every level; the top's part not yet run whole |
 | `make views-slice`, `make gds-top` | one level to GDS and its views | slice about 80 min on 10 threads with its routed ECO (signoff-2 and signoff-3) |
