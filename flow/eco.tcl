@@ -73,7 +73,13 @@ check_placement -verbose
 # NETS TO ROUTE
 # A net loses its wires when one of its pins is new, gone, moved or on
 # another master, or when a pin joined or left it (a buffer's input, a
-# swapped pin). Every other net keeps its routing.
+# swapped pin). Every other net keeps its routing. A cell that kept its
+# master and place but had a pin moved to another net touches only the two
+# nets of that pin: route-16's slice ECO took every net of such a cell,
+# so a hold buffer at a register's D pin also unrouted the register's clock
+# leaf and scan-enable nets (3,069 nets, 359 of them clock nets, for 286
+# cells), and the ECO's route ended with 384 violations against the supply
+# rails and clock wires.
 set after [cell_states]
 set block [ord::get_db_block]
 set changed [dict create added 0 removed 0 resized 0 moved 0 rewired 0]
@@ -91,6 +97,13 @@ dict for {name state} $after {
       dict incr changed moved
     } elseif {$old_nets ne $nets} {
       dict incr changed rewired
+      foreach old_net $old_nets net $nets {
+        if {$old_net ne $net} {
+          dict set touched $old_net 1
+          dict set touched $net 1
+        }
+      }
+      continue
     } else {
       continue
     }
