@@ -12,9 +12,15 @@ TB_PERIOD := 1.176
 
 tb-build: $(TB_BIN)
 
+# The bench's tests become one coroutine of about 190,000 lines of C++, on
+# which the compiler at Verilator's default -Os spent most of make test's
+# 33 minutes in CI; at -O0 the build takes about a minute and a half and
+# each run a few times longer, so the runs go THREADS at a time.
+TB_OPT := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
 $(TB_BIN): $(TB_RTL) $(TB_MODELS) $(TB_FILES) $(LATENCY_FILES)
 	@mkdir -p $(TB_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) \
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) $(TB_OPT) \
 	  -Wno-fatal -Wno-lint -Wno-style --top-module rsq_latency_tb \
 	  -Mdir $(TB_DIR)/obj -o Vrsq_latency_tb \
 	  $(TB_RTL) $(TB_MODELS) $(TB_FILES) $(LATENCY_FILES) > $(TB_DIR)/build.log 2>&1 \
@@ -24,26 +30,10 @@ $(TB_BIN): $(TB_RTL) $(TB_MODELS) $(TB_FILES) $(LATENCY_FILES)
 # adds the latency probes beside the bench, whose bad cases in tests/cases must then fail with the
 # probe's own message.
 test: $(TB_BIN)
-	@passed=0; failed=0; \
-	runs=$$(python3 -c 'import json; print("\n".join(json.load(open("designs/rsq_top.json"))["bench"]["plusargs"]))'); \
-	while read -r args; do \
-	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
-	  log=$(TB_DIR)/$$name.log; \
-	  start=$$(date +%s%N); \
-	  timeout 300 $(TB_BIN) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1; \
-	  code=$$?; \
-	  seconds=$$(awk -v a=$$start -v b=$$(date +%s%N) 'BEGIN { printf "%.1f", (b - a) / 1e9 }'); \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
-	    passed=$$((passed + 1)); printf '%-34s PASS %6.1f s\n' "$$name" "$$seconds"; \
-	  else \
-	    failed=$$((failed + 1)); printf '%-34s FAIL %6.1f s  %s\n' "$$name" "$$seconds" \
-	      "$$(grep -m1 'BENCH ERROR\|%Error\|first failing' $$log)"; \
-	  fi; \
-	  grep '^FIGURE' $$log || true; \
-	done <<< "$$runs"; \
-	echo "$$passed passed, $$failed failed"; \
-	$(MAKE) --no-print-directory tb-selftest || failed=$$((failed + 1)); \
+	@failed=0; \
+	python3 -c 'import json; print("\n".join(json.load(open("designs/rsq_top.json"))["bench"]["plusargs"]))' \
+	  | scripts/bench_runs.sh $(TB_BIN) $(TB_PERIOD) $(TB_DIR) $(THREADS) || failed=1; \
+	$(MAKE) --no-print-directory tb-selftest || failed=1; \
 	[ $$failed -eq 0 ]
 
 # Each bad case holds the plusargs of a run that sees a latency late, then the message expected.
@@ -84,7 +74,7 @@ tb-case-selftest:
 	  if ! patch -p1 -d $$dir/src --no-backup-if-mismatch -F0 < $$case > $$dir/patch.log 2>&1; then \
 	    failed=$$((failed + 1)); printf '%-34s FAIL, the patch does not apply\n' "$$name"; continue; \
 	  fi; \
-	  if ! verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) \
+	  if ! verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) $(TB_OPT) \
 	       -Wno-fatal -Wno-lint -Wno-style --top-module rsq_tb -Mdir $$dir/obj -o Vrsq_tb \
 	       $(addprefix $$dir/src/,$(TB_RTL)) $(TB_MODELS) $(TB_FILES) > $$dir/build.log 2>&1; then \
 	    failed=$$((failed + 1)); printf '%-34s FAIL, the bench does not build\n' "$$name"; continue; \
