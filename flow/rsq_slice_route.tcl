@@ -23,3 +23,12 @@ set max_up_fanout 12
 
 # No register clock pin lies more than 45 um from the buffer that drives it.
 set clock_leaf_reach 45.0
+
+# The routed ECO routes every net again from its guides (eco_route.tcl).
+# Routing only the nets that the repair touched left wires that the router
+# could not clear on nets that kept theirs: route-16's ECO route ended with
+# 384 violations after 64 passes and route-17's held at 206 from its fifth
+# pass to its 64th, most of them clock root wires against the supply rails
+# and the outputs of new hold cells, while the slice's own detailed route
+# had ended clean (run record Route-17).
+set eco_route_all 1
