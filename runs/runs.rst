@@ -23,6 +23,22 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - route-17
+     - both
+     - slice: commit a0a1a4f's RTL, route-16's stages to its detailed route,
+       ECO repair of commit 0b19b80, 8 threads; top: commit 9ef0a42's RTL, 5
+       threads
+     - slice: GDS and views; top: tree (global route not ended); the
+       build machine was replaced before the checks ended
+     - slice +14.9 on the ECO repair's estimate; top +51.8 after detailed
+       placement
+     - 
+     - slice +10.1 ps on the ECO repair's estimate (285 nets routed again)
+     - 
+     - slice: 206 left by the ECO route, unchanged from about pass 5 to
+       pass 64; sign-off's ``routing`` check alone passed
+     - slice 286 added; top 79,331 placed
+     - Route-17
    * - route-16
      - ``rsq_slice``
      - commit a0a1a4f (overrun left once the slice is empty, its outputs
