@@ -31,6 +31,91 @@ proc cell_states {} {
   return $states
 }
 
+# Wires that the detailed route laid far longer than their placement
+# estimate, through the channels between the macros on the lower layers,
+# stay over the slew limit after repair_design, which buffers a net by its
+# own estimate of the wire: route-17's ECO left 6 such pins, worst
+# wire8497/A at 484 ps against 320 ps, whose 2-pin net runs 70 um up the
+# channel between two payload macros with 44 fF of routed wire. Each signal
+# net with a load pin over the limit on the routed parasitics takes a
+# buffer for its loads over the limit, half way between its driver and
+# them, a round at a time. Clock nets are left to the tree.
+set wire_split_cell BUFx6f_ASAP7_75t_L
+proc split_slow_wires {report prefix} {
+  global wire_split_cell
+  set inserted 0
+  for {set round 1} {$round <= 3} {incr round} {
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set over [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $text] {
+      set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+      if {[llength $sta_pin] != 1} {
+        error "split_slow_wires: the slew report names $pin, which is no pin"
+      }
+      set iterm [sta::sta_to_db_pin $sta_pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        # A driver over the limit: its loads 20 um or more away.
+        lassign [$iterm getAvgXY] found dx dy
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lassign [$load getAvgXY] found lx ly
+            if {abs($lx - $dx) + abs($ly - $dy) >= [ord::microns_to_dbu 20.0]} {
+              dict lappend over [$net getName] $load
+            }
+          }
+        }
+      } else {
+        dict lappend over [$net getName] $iterm
+      }
+    }
+    set added 0
+    dict for {name loads} $over {
+      set net [[ord::get_db_block] findNet $name]
+      set driver ""
+      foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} {
+          set driver $it
+        }
+      }
+      if {$driver eq ""} {
+        puts $report "no wire buffer on $name: no driving cell pin"
+        continue
+      }
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach load [lsort -unique $loads] {
+        lassign [$load getAvgXY] found x y
+        incr sx $x
+        incr sy $y
+        lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+      set n [llength $pins]
+      lassign [$driver getAvgXY] found dx dy
+      set x [ord::dbu_to_microns [expr {($dx + $sx / $n) / 2}]]
+      set y [ord::dbu_to_microns [expr {($dy + $sy / $n) / 2}]]
+      incr inserted
+      incr added
+      insert_buffer -buffer_cell $wire_split_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name ${prefix}_split_$inserted -net_name ${prefix}_split_net_$inserted
+      puts $report [format "wire buffer %s_split_%d on %s for %d loads at (%.1f, %.1f)" $prefix $inserted $name $n $x $y]
+    }
+    puts $report [format "wire split round %d: %d buffers" $round $added]
+    flush $report
+    if {$added == 0} {
+      break
+    }
+  }
+  return $inserted
+}
+
 set report [open $out/reports/eco_summary.txt w]
 puts $report [eco_figures before]
 flush $report
@@ -39,6 +124,7 @@ flush $report
 set before [cell_states]
 global_route -start_incremental
 repair_design_margin
+split_slow_wires $report eco
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
 # A level may repair hold in the ECO with delay cells at the loads alone
 # (eco_hold_at_loads): repair_timing -hold puts its cells at the drivers,
