@@ -1,19 +1,19 @@
 name,figure,value
 rsq_slice,bench_bucket_gbps,435.4
 rsq_slice,bench_egress_gbps,435.4
-rsq_slice,bench_egress_gbps_random,409.6
-rsq_slice,cell_area_um2,6256.37
-rsq_slice,core_area_um2,36673.4
-rsq_slice,die_area_um2,37507.7
+rsq_slice,bench_egress_gbps_random,405.3
+rsq_slice,cell_area_um2,6349.82
+rsq_slice,core_area_um2,36628.8
+rsq_slice,die_area_um2,37462.6
 rsq_slice,excepted_endpoints,0
-rsq_slice,exceptions,2
-rsq_slice,hold_slack_ns,-0.009252
+rsq_slice,exceptions,1
+rsq_slice,hold_slack_ns,0.001141
 rsq_slice,period_ns,1.176
-rsq_slice,power_mw,63.8487
-rsq_slice,setup_slack_ns,0.031689
-rsq_slice,synth_cells,31693
-rsq_slice,timed_endpoints,36838
-rsq_slice,wire_length_um,522285
+rsq_slice,power_mw,64.3133
+rsq_slice,setup_slack_ns,0.012105
+rsq_slice,synth_cells,31381
+rsq_slice,timed_endpoints,45109
+rsq_slice,wire_length_um,540175
 rsq_slice_eco,bench_bucket_gbps,435.4
 rsq_slice_eco,bench_egress_gbps,435.4
 rsq_slice_eco,cell_area_um2,6228.4
