@@ -73,7 +73,12 @@ Slice sign-off
 (commit 53e69fa's flow, 2,152 s for its longest check, ``mutants``):
 **SIGNOFF PASS**, 28 checks passed, 6 not applicable (frozen, antenna,
 rebuilt, levels, faults, record), and the 15 figures of ``runs/signoff.csv``
-written from it. Excerpts of its report:
+written from it. A second run under the release bars
+(``--release``, commit 6bc81e0, 4 jobs beside the ECO revision's layout)
+also said **SIGNOFF PASS**: 29 checks passed, 5 not applicable, its record
+check holding the 17 recorded figures. Its ``drc`` check ran the deck on 80
+of the die's 396 windows, as it draws them. Excerpts of the first run's
+report:
 
 ::
 

@@ -9,63 +9,48 @@ hardened slice partition (`rsq_slice`, 13 SRAM macros each) and a shared top
 functional ECO of the slice (the late-cell change) is a patch and a layout
 script on the routed base slice.
 
-<img src="runs/rsq_top_final.png" alt="rsq_top routed" width="200">
+<img src="runs/rsq_slice_final.png" alt="rsq_slice routed" width="200">
 
-The top as routed and filled in run route-13 (the final stage's picture,
-scaled down): the 16 FIFO macros in the west column, the spine logic beside
-them, and the four slices stacked along the east edge, drawn as their
-blocks. The slice's own layout is
-`runs/rsq_slice_final.png`.
+The slice as routed and filled in run route-18 (the final stage's picture,
+scaled down): the ten payload macros (eight data, two check) in two
+rows, the bucket list's three macros in the west, the logic in the channels, pins on the
+west and east edges. The top's last routed picture, of the earlier RTL
+(route-13), is `runs/rsq_top_final.png`.
 
-**Status: no level is signed off on the present RTL, and release 1.0 has
-not been made.** Commit 9ef0a42 mends faults found against the interface
-specification (framing realignment in `rsq_fab_rx`, a slice flushing its
-overrun in lost time, the link-time refresh and its flags in `rsq_in_fifo`
-and `rsq_tracker`, outputs during a reset) and times `scan_en` in shift
-mode at both levels. The bench has a run or phase for each fault, which
-failed before its mend and passes after it (the plan, section Testbench).
-The slice is being laid out again on the mended RTL (run route-16, slice
-RTL and flow of commit a0a1a4f, which later commits leave as they are): its
-detailed route ended at setup +14.9 ps and hold -69.8 ps, and its routed
-ECO repair left setup +14.9 ps and hold +10.1 ps on its estimate with 286
-cells. Its ECO route (7,577 s) ended with 384 DRC violations after 64
-iterations, 221 of them metal spacing and 43 shorts, mostly against the
-supply rails and clock nets, after an access-point error on one scan-enable
-pin (DRT-1231); the final stage reads setup +14.4 ps, hold +6.7 ps and 5
-pins over the slew limit. It is not clean, and sign-off was not run on it
-(run record Route-16). The top and
-the ECO revision have not been laid out on the mended RTL. The last whole
-run, `make signoff SIGNOFF_FLAGS=--release` at commit 7bc10b8 (run
-signoff-4, 3 h 34 min), signed off the slice of the earlier RTL; its
-figures below are of that RTL.
+**Status: the slice is signed off on the present RTL; the ECO revision and
+the top are not yet, and release 1.0 has not been made.** Commit 9ef0a42
+mends faults found against the interface specification (framing
+realignment in `rsq_fab_rx`, a slice flushing its overrun in lost time, the
+link-time refresh and its flags in `rsq_in_fifo` and `rsq_tracker`,
+outputs during a reset) and times `scan_en` in shift mode at both levels.
+The bench has a run or phase for each fault, which failed before its mend
+and passes after it (the plan, section Testbench).
 
-The top's latest layouts are route-13, route-14 and route-15 (run records
-Route-11 and Route-14), all on route-11's tree (the flow's tree stage again,
-commit a2cd173). Route-13 (flows of commits 7b8687a and 59bce5e) ends its
-global route with no pin over the slew limit and setup -50.9 ps, all of it
-`egr0_ready` into slice 0, a budget between the levels that no repair of the
-top reaches; its detailed route is clean after 12 passes in 41 minutes, with
-hold -120.2 ps on 1,455 endpoints. That hold went in the routing of the
-clock nets: the tree stage's estimate of 25 ohm/um put the spine 49 ps too
-slow and single leaf nets beside the FIFO column up to 53 ps too fast
-(run record Route-14). Routed ECOs of that database with thousands of hold
-cells do not close: route-13's (cells at the drivers) left setup at -554.2
-ps and 672 slew pins, route-14's (delay cells at the loads, commit ae654d3)
--878.6 ps and 527 slew pins, on nets that the ECO's congested incremental
-route sent far round the FIFO strip. Route-15 (commit 20d945d) repairs hold
-again on the global route's parasitics, and ends its global route at hold
--37.1 ps (TNS -210.2 ps, against route-13's -16,974.5 ps) with setup -50.9
-ps and no slew pin; its detailed route, clean after 9 passes, reads hold
--67.2 ps (TNS -11,645.9 ps, against route-13's -38,511.5 ps) and setup
--99.6 ps; its routed ECO (2,649 delay cells, picked by their delay at FF
-since commit bb94cb6) left setup -32.5 ps and hold +1.9 ps on the repair's
-estimate. Its route, and route-14's `clocks` check, were lost with the
-build machine, which was replaced before they ended. These three runs are
-of the earlier RTL.
-Sign-off's checks, run in groups on route-13's GDS (not a whole run), read
-setup -554.2 ps, hold -1.9 ps and 672 slew pins, and pass the static drop
-(VDD 1.23%, VSS 1.38%), grid, power, placement, crossings, macros, corners,
-parasitics and `levels`. No top on the present flow has been signed off.
+Run route-18 (run record Route-18) laid the slice out again from an empty
+build folder, RTL of commit a0a1a4f and flow of commit 53e69fa on 10
+threads: its detailed route was clean after 8 passes (2,250 s), the routed
+ECO repair added 291 cells, 5 of them wire buffers, and the ECO's route of
+every net from its guides was clean after 8 passes (2,402 s).
+`signoff run signoff/rsq_slice.toml --release` on it says **SIGNOFF PASS**
+(29 checks passed, 5 not applicable): setup +12.1 ps at SS, hold +1.1 ps at FF, shift
+mode +1,588 ps from `scan_en` to the scan flops' `SE` pins, port skew 46.0
+ps, clock slew 28.7 ps, no pin over the slew limit (worst 316.8 ps against
+320 ps), drop 0.15%, DRC clean. The earlier routed ECOs of route-16 and
+route-17, which routed only the nets that the repair touched, ended with
+384 and 206 DRC violations (run records Route-16 and Route-17).
+
+The ECO revision was laid out on route-18's routed slice (90 cells added,
+2 removed, 0 moved; routed every net again, clean after 14 passes in 3,919
+s on 6 threads; setup +14.7 ps and hold +0.4 ps at its final stage); its
+sign-off is in the table below.
+
+The top has been placed and given its tree on the mended RTL (route-18,
+flow of commit 53e69fa, against route-18's slice views): +51.8 ps of setup
+after placement, and after the tree -102.0 ps of setup (TNS -1,440.1 ps)
+and -3.4 ps of hold with 9,378 hold buffers; its global route had not ended
+when this was written, and it has not been routed or signed off on the
+mended RTL. The top's routed figures below (route-9, route-13 to route-15)
+are of the earlier RTL; they are in the run records Route-11 and Route-14.
 
 ## Targets and results
 
@@ -75,24 +60,24 @@ open sign-off item with its figure.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +19.3 ps (sign-off, func); top -554.2 ps (sign-off's slack check alone, route-13; 426 endpoints, after a routed ECO whose hold cells drive nets far over the slew limit) and -234.2 ps in route-9; on the flow's extraction: -50.9 ps after global route in route-13 and route-15 (`egr0_ready` into slice 0 only), -91.9 ps after route-13's detailed route, -878.6 ps after route-14's routed ECO | slice signoff-4; top route-13, route-9, route-14, route-15 | slice met; top open |
-| Hold, every mode at SS and FF | no negative slack | slice +9.0 ps at FF; top -1.9 ps at FF in both modes (5 endpoints; sign-off's slack check alone, route-13), -0.48 ps in route-9; route-13's detailed route -120.2 ps (1,455 endpoints) before its routed ECO added 3,120 cells; route-15's global route -37.1 ps (TNS -210.2 ps) after 2,383 delay cells there, its detailed route -67.2 ps (TNS -11,645.9 ps) | slice signoff-4; top route-13, route-9, route-15 | slice met; top open |
-| Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +5.43 ns setup, +9.0 ps hold; top shift mode setup met at every corner, so route-3's -3.42 ns path from `core_rst_n` to `fab3_credit` is gone (RTL of commit 2f03147), shift hold -1.9 ps at FF (route-13; route-9 -0.48 ps) | slice signoff-4; top route-13 and route-9 (slack check alone) | slice met; top setup met, hold open |
-| Uncertainty | 35 ps setup, 8 ps hold | in every mode's constraints; sign-off's `sdc` and `constrained` checks pass | slice signoff-4; top route-3 | met |
+| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +12.1 ps (sign-off, func, route-18); top, on the earlier RTL: -554.2 ps (sign-off's slack check alone, route-13; 426 endpoints, after a routed ECO whose hold cells drive nets far over the slew limit) and -234.2 ps in route-9; on the flow's extraction: -50.9 ps after global route in route-13 and route-15 (`egr0_ready` into slice 0 only), -91.9 ps after route-13's detailed route, -878.6 ps after route-14's routed ECO | slice route-18; top route-13, route-9, route-14, route-15 | slice met; top open |
+| Hold, every mode at SS and FF | no negative slack | slice +1.1 ps at FF (sign-off, route-18; +10.1 ps on the ECO repair's estimate before its route of every net); top, on the earlier RTL: -1.9 ps at FF in both modes (5 endpoints; sign-off's slack check alone, route-13), -0.48 ps in route-9; route-13's detailed route -120.2 ps (1,455 endpoints) before its routed ECO added 3,120 cells; route-15's global route -37.1 ps (TNS -210.2 ps) after 2,383 delay cells there, its detailed route -67.2 ps (TNS -11,645.9 ps) | slice route-18; top route-13, route-9, route-15 | slice met; top open |
+| Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +1,588 ps setup at SS, its worst path from `scan_en` to a scan flop's `SE` pin, +1.1 ps hold (sign-off, route-18); top, on the earlier RTL and with `scan_en` then held by case analysis: shift mode setup met at every corner, so route-3's -3.42 ns path from `core_rst_n` to `fab3_credit` is gone (RTL of commit 2f03147), shift hold -1.9 ps at FF (route-13; route-9 -0.48 ps) | slice route-18; top route-13 and route-9 (slack check alone) | slice met; top open |
+| Uncertainty | 35 ps setup, 8 ps hold | in every mode's constraints; sign-off's `sdc` and `constrained` checks pass | slice route-18; top route-3 | met |
 | Port budgets at the top | 470 ps into the west buses, 590 ps out of the east, 4.5 ns on the register port | route-3: hold -74.8 ps at SS from the `fabN_idle` inputs, output setup -237.9 ps on `scan_out[12]`; the other budgets met | route-3, whole sign-off run | open |
-| Slice port budgets (the team's, `doc/constraints.rst`) | no negative slack at the slice pins, flat timing passes | slice pins met in the slice's own run; flat timing of route-13 (SS and FF): func setup -554.2 ps (across the boundary `egr0_ready` into slice 0's egress clock-gate enable -40.4 ps), func hold -7.2 ps at SS and -6.3 ps at FF (`egr1_ready` into slice 1's `egr_sop`), shift mode passes at SS and FF | slice signoff-4; `make flat-timing` on route-13 | open |
-| Partition utilization | 52% | 52.0% planned, 54.9% placed with scan, taps and the tree | `make check-floorplan-slice`, signoff-4 | met |
+| Slice port budgets (the team's, `doc/constraints.rst`) | no negative slack at the slice pins, flat timing passes | slice pins met in the slice's own run; flat timing of route-13 (SS and FF): func setup -554.2 ps (across the boundary `egr0_ready` into slice 0's egress clock-gate enable -40.4 ps), func hold -7.2 ps at SS and -6.3 ps at FF (`egr1_ready` into slice 1's `egr_sop`), shift mode passes at SS and FF | slice route-18; `make flat-timing` on route-13 (earlier RTL) | open |
+| Partition utilization | 52% | 52.0% planned, 55.3% routed with scan, taps, the tree and the ECO's cells (sign-off's figure) | `make check-floorplan-slice`, route-18 | met |
 | Channels between partitions | at most 12 um | 2.15 um | `make check-floorplan-top`, route-3 | met |
-| SLVT share | at most 28% of cells | slice 8.2% placed; top 8.4% (route-3), all 7.7% | slice signoff-4; `make vt-share` on route-1 and route-3 | met |
-| Static IR drop | 2% a rail, shared 0.5% slice and 1.5% top | slice 0.19% VDD, 0.18% VSS; top 1.23% VDD and 1.38% VSS (sign-off's `ir` check alone on route-13, with the clock cells of each branch point spread; route-9 read 1.85% on VDD at a stack of 17 clock BUFx12) | slice signoff-4; top route-13 | slice met; top met in the check alone, not yet in a whole run |
-| Routing layers | slice M1 to M6, top to M7, M8 and M9 for power | sign-off's `routing` check passes at both levels | slice signoff-4; top route-3 | met |
+| SLVT share | at most 28% of cells | slice 7.0% placed (route-18); top 9.4% placed (route-18), 8.4% (route-3), all 7.7% (route-3) | slice and top route-18; `make vt-share` on route-1 and route-3 | met |
+| Static IR drop | 2% a rail, shared 0.5% slice and 1.5% top | slice 0.15% VDD, 0.15% VSS (route-18); top 1.23% VDD and 1.38% VSS (sign-off's `ir` check alone on route-13, with the clock cells of each branch point spread; route-9 read 1.85% on VDD at a stack of 17 clock BUFx12) | slice route-18; top route-13 | slice met; top met in the check alone, not yet in a whole run |
+| Routing layers | slice M1 to M6, top to M7, M8 and M9 for power | sign-off's `routing` check passes at both levels | slice route-18; top route-3 | met |
 | Egress rate, slowest port | 435 Gb/s | 435.4 Gb/s with every port offered its line rate (`egress_gbps`, bench at commit 9ef0a42); with random destinations (`egress_gbps_random`) at least 396.5 Gb/s over seeds 1 to 60 with the bench's 10,000-cycle window (405.3 at seed 1; run rate-1, commit 9ef0a42), below, since a port with a backlog holds the safe time through the hold rule (the plan, section Throughput) | bench `workload` (commit 9ef0a42); `random_destinations` over seeds 1 to 60, run rate-1 | line rate met at the run's seed (4 of seeds 1 to 12 read 433.2 to 434.7 at signoff-4); random destinations below |
 | Safe-time update | one cycle | 1 cycle at every update | `make test`, latency probes, signoff-4 | met |
 | First beat after the select | at most 6 cycles | 4 cycles at every timed release | `make test`, latency probes, signoff-4 | met |
-| Outline | about 2.5:1, slices stacked north to south | 353.81 x 847.80 um (2.40:1), slice 179.71 x 208.71 um; `die_area_um2` goals 300,000 and 37,510 | top route-3; slice signoff-4 (`goals` passes) | met |
-| Size | slice about 23,000 cells and 13 macros, top planned 44,000 (bar 66,000) and 16 macros, 68 macros in all | slice 29,754 logic cells (31,693 with buffers); top 61,975 logic cells; 68 macros | synthesis, signoff-4; `signoff --only size` | met against the bars; the slice is over its estimate (the plan, section NUM_BUCKETS) |
-| Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 30 of 30 and 20 of 20 caught (signoff-4); top 24 of 30 caught (tool: three survivors' proofs time out; the same six survivors again at commit 7bc10b8). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice signoff-4; top CI, route-3 and the mutants check alone at 7bc10b8 | slice met; top open |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars: 29 checks passed, 5 not applicable; port skew 53.4 ps, clock slew 36.9 ps, 0 pins over the slew limit | signoff-4 (commit 7bc10b8) | closed |
+| Outline | about 2.5:1, slices stacked north to south | 353.81 x 847.80 um (2.40:1), slice 179.50 x 208.71 um (37,463 um2); `die_area_um2` goals 300,000 and 37,510 | top route-3; slice route-18 (`goals` passes) | met |
+| Size | slice about 23,000 cells and 13 macros, top planned 44,000 (bar 66,000) and 16 macros, 68 macros in all | slice 29,707 logic cells (31,381 with buffers); top 62,027 logic cells (67,607 with buffers); 68 macros | synthesis in route-18; `signoff --only size` | met against the bars; the slice is over its estimate (the plan, section NUM_BUCKETS) |
+| Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 100% of both draws caught (route-18's sign-off); top 24 of 30 caught (tool: three survivors' proofs time out; the same six survivors again at commits 7bc10b8 and 7c950c1). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice route-18; top CI, route-3 and the mutants check alone at 7bc10b8 and 7c950c1 | slice met; top open |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars on the mended RTL: 29 checks passed, 5 not applicable, the record check holding the figures to `runs/signoff.csv`; port skew 46.0 ps (at most 58.8), clock slew 28.7 ps, 0 pins over the slew limit (worst 316.8 ps against 320), DRC clean on the 80 of 396 windows that the deck ran on | route-18 (slice flow of commit 53e69fa, `signoff run --release` at commit 6bc81e0) | closed |
 | Top sign-off | SIGNOFF PASS | FAIL (route-3, the last whole run): drop (with stale sources), clocks, slack, slew, macros, levels; route-13 (flows of 7b8687a and 59bce5e), checks run in groups: slack and electrical open; ir, levels, grid, power, placement, crossings, macros, corners, parasitics pass (ir and levels once their pending rows go); clocks, sdc, constrained and exceptions stopped before they ended; routing, drc and lvs not run on it; route-14 (route-13's detailed route with a new routed ECO): `clocks` alone not ended when this was written | route-3; route-13; route-14 | open |
 | ECO revision | at most 150 cells added and 400 moved, proved equivalent, SIGNOFF PASS on the base outline | 82 cells added, 2 removed, 0 moved; routed slice equal to the patched RTL on 18,509 outputs and unequal to the base RTL on the 9 changed registers; every sign-off check passes but equiv (tool: one undecided ECC check bit outside the ECO), so SIGNOFF FAIL under the release bars; the top with the ECO slice has its configuration and has not been run | signoff-4 (run record Signoff-4; layout as in the run record Late-cell layout ECO) | slice open (tool); top open |
 | `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there. Route-13's top took about 3 h 52 min from its tree to the end of its routed ECO (tree 13 min, global route 53, detailed route 41, ECO repair 22, the stopped route of the touched nets 61 and the whole route 41), 2 h 51 min without the stopped route, against route-9's 4 h 1 min from its tree to its GDS (run record Route-9); with the slice's 1 h 28 min before it and a whole top sign-off run of about 4 h 18 min after it (route-3) the chain is still over 9 h. Route-15's global route with its hold repair took 60 min and its detailed route 51 min on 12 threads; route-14's routed ECO of 4,740 delay cells took 54 min to repair and 65 to route | signoff-4; route-13, route-14, route-15 (run records Signoff-4, Sign-off time, Route-11, Route-14) | open |
@@ -171,10 +156,10 @@ rumur (Debian package `rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, `make test`, the slice through global placement with the floorplan check, and the early checks of both levels | 28 min 26 s on a clean clone of commit 7c950c1 at the lowest priority beside three layout runs (`mutants_top` 1,701 s, the longest step; `latency`, that is `make test`, 242 s); 43 min 5 s at commit d2ce24c, whose `latency` step took 1,974 s in the compiler on one 194,000-line function of the bench at -Os (now built at -O0, its runs four at a time); not yet timed on an idle machine |
+| `make ci` | the test command: bench, coverage and mutants at both levels, `make test`, the slice through global placement with the floorplan check, and the early checks of both levels | 1,052 s in the CI run that landed commit 9c0df78; 28 min 26 s on a clean clone of commit 7c950c1 at the lowest priority beside three layout runs (`mutants_top` 1,701 s, the longest step; `latency`, that is `make test`, 242 s); 43 min 5 s at commit d2ce24c, whose `latency` step took 1,974 s in the compiler on one 194,000-line function of the bench at -Os (now built at -O0, its runs four at a time) |
 | `make test` | the testbench with the latency probes, and their bad cases | about 2 minutes |
 | `make signoff` | every level to GDS, both revisions, `signoff` at each level and the own checks, side by side on pinned thread counts | signoff-4: slice flow 83 min, its sign-off run 33 min, ECO layout 76 min on 3 threads and its sign-off run 37 min, top to the end of global route 3 h 34 min from the start; `SIGNOFF_FLAGS=--release` applies the release bars at every level; the top's part not yet run whole |
-| `make views-slice`, `make gds-top` | one level to GDS and its views | slice about 80 min on 10 threads with its routed ECO (signoff-2 and signoff-3) |
+| `make views-slice`, `make gds-top` | one level to GDS and its views | slice 109 min on 10 threads from an empty build folder, 40 of them the routed ECO's route of every net (route-18); the ECO revision's layout on the routed slice 71 min on 6 threads beside two sign-off runs (route-18) |
 | `make test-eco`, `make eco-equiv`, `make eco-layout` | the late-cell ECO's bench on its patched RTL, its equivalence, its layout on the routed base slice | a few minutes each |
 | `make handoff` | the hand-off of both revisions into `build/handoff/base` and `build/handoff/eco`: GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, pin order and scan chains, each held to its database and read back, with a file list and run record (`doc/integration.rst`); a missing routed level fails the target while the other parts are built; `make handoff-selftest` feeds it five bad cases | each slice about 2 min 10 s on 2 threads (run handoff-1); each top about 16 minutes on 2 threads (handoff-2, route-13's tops, which are not closed) |
 | `make reset-xcheck`, `make scan-shift LEVEL=...`, `make clock-report LEVEL=... ODB=...`, `make vt-share`, `make flat-timing`, `make slice-budgets`, `make check-bumps` | the project's own checks, each with a `-selftest` target that feeds it a bad case | 1 to 17 minutes each |
