@@ -99,3 +99,57 @@ took 9 ps of the ECO repair's +10.1 ps estimate; and the slew at
 end of the 13-pin root net of the ``u_payload.encode_clk`` tree
 (``clknet_0_u_payload.encode_clk``, one ``BUFx12`` over about 150 um),
 which the routed ECO leaves to the tree.
+
+ECO revision
+------------
+
+The late-cell patch on route-18's routed slice (``make eco-layout-views``,
+6 threads, beside the slice's two sign-off runs and the top's tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall
+     - Figures
+   * - cones and patch
+     - 4 s and 34 s
+     - 143 patch cells: 42 matched to the database's gates, 11 spares
+       reused, 90 new; 2 removed, 0 moved, 10 registers rewired
+   * - ECO route (every net from its guides; clean after 14 passes)
+     - 3,919 s
+     - 39,367 nets routed again
+   * - final stage, GDS, views
+     - 116 s, 9 s; views 51 s (SS), 58 s (TT), 56 s (FF)
+     - setup +14.7 ps, hold +0.4 ps, 0 slew pins
+
+Top
+---
+
+RTL of commit 9ef0a42, flow of commit 53e69fa; synthesis on 1 thread,
+placement on 4, the tree and global route on 5 against route-18's slice
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall
+     - Figures
+   * - synthesis
+     - 125 s
+     - 67,607 cells (62,027 logic), 14,408 registers, 264 clock gates, 16
+       macros, 4 slices; SLVT 16.3%
+   * - floorplan, global placement
+     - 34 s, 703 s
+     - no unconstrained endpoint in func or shift
+   * - detailed placement
+     - 777 s
+     - setup +51.8 ps, utilization 63.5%, 79,331 cells, SLVT 9.4%
+   * - tree and its repair
+     - 664 s and 559 s
+     - setup -102.0 ps (TNS -1,440.1 ps), hold -3.4 ps, 9,378 hold
+       buffers, utilization 64.1%
+   * - first global route
+     - 51 min
+     - no overflow, 2,565,070 um

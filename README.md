@@ -84,10 +84,25 @@ open sign-off item with its figure.
 
 ## What is open
 
-- The layouts on the mended RTL: route-16's slice to a clean ECO route
-  (384 DRC violations and 5 slew pins after it) and sign-off, the ECO revision on it, and the top from synthesis on; then
-  sign-off of both revisions again. Until then the sign-off figures below
-  and in the table are of the earlier RTL.
+- The layouts on the mended RTL: the ECO revision's sign-off on
+  route-18's slice (below), and the top from its global route on (route-18
+  reached it after its tree); then the top's sign-off and the top with the
+  ECO slice. The top's sign-off figures in the table are of the earlier RTL.
+- The slice's thin margins in route-18's sign-off: hold +1.1 ps at FF,
+  after the route of every net from its guides took 9 ps of the ECO
+  repair's +10.1 ps estimate, and a slew of 316.8 ps against 320 ps at
+  `clkbalance_up_556/A`, a far load of the 13-pin root net of the
+  `u_payload.encode_clk` tree (one `BUFx12` over about 150 um), which the
+  routed ECO leaves to the tree.
+- The slice's routed ECO routes every net again from its guides: 40 of the
+  slice's 109 minutes and 65 of the ECO revision's 71. Routing only the
+  touched nets stopped at 384 and 206 violations in route-16 and route-17
+  (run record Route-17), and the cause of the violations on wires that kept
+  their routes has not been found.
+- Shift mode: repair buffers the slice's `scan_en` as a long chain (about
+  60 `BUFx16f` cells in run shift-1, not counted in route-18), whose end is
+  route-18's worst shift path (+1,588 ps at SS); `scan_en` is not yet timed
+  in a routed top.
 - `rsq_fab_rx`'s write-data select into the FIFO macros now passes one more
   gate (from `realign_valid`, `realign_second` and `in_sop`) on the path
   that was the top's worst in route-9; not yet timed in a layout.
@@ -98,7 +113,9 @@ open sign-off item with its figure.
 - The random-destination rate, at least 396.5 Gb/s over seeds 1 to 60
   (run rate-1), against 435 Gb/s.
 - The top: no top on the present flow has been signed off (the last is
-  route-3). Hold is the block: 7,787 hold cells at the tree stage against
+  route-3). On the mended RTL, route-18's tree stage reads setup -102.0 ps
+  (TNS -1,440.1 ps) and hold -3.4 ps with 9,378 hold buffers; the rest of
+  this item is of the earlier RTL. Hold is the block: 7,787 hold cells at the tree stage against
   the plan's 2,500, and after the detailed route 1,455 endpoints below zero
   (route-13), lost in the routing of the clock nets, whose estimate at the
   tree stage misses single nets by up to 53 ps (run record Route-14). A
