@@ -7,17 +7,19 @@ to ``u_slice3`` at the south). We hand over both levels, since the slice is
 a partition with views of its own, and we hand over two revisions: the base
 and the late-cell ECO.
 
-**The design is not signed off.** The slice of the base revision is: its
-whole sign-off runs in runs signoff-3 and signoff-4 say SIGNOFF PASS, the
-latter under the release bars, from an empty build folder at commit
-7bc10b8. The ECO slice of signoff-4 passes every check but one listed
-undecided equivalence point, which the release bars do not let stand. The views come from
-the best routed databases that we have, and every miss that is still open
-is listed at the end of these notes with its figure and the run that
-measured it. The last hand-off (run handoff-2) built both slices from
-signoff-3's base slice and its layout ECO (run eco-3). Figures below that
-name handoff-1 come from the earlier hand-off of signoff-1's slice, whose
-pins, outline and chain lengths are the same.
+**The design is not signed off.** The slice of the base revision is: on
+the present RTL, its sign-off run in run route-18 says SIGNOFF PASS under
+the release bars, from an empty build folder (slice RTL of commit a0a1a4f,
+flow of commit 53e69fa). The ECO slice of route-18 has been laid out on that
+slice; runs signoff-3 and signoff-4, which also said SIGNOFF PASS for the
+slice, and signoff-4's ECO slice were of the RTL before commit 9ef0a42. The
+views come from the best routed databases that we have, and every miss that
+is still open is listed at the end of these notes with its figure and the
+run that measured it. The last hand-off (run handoff-2) built both slices
+from signoff-3's base slice and its layout ECO (run eco-3), of the earlier
+RTL, and has not been built again from route-18. Figures below that name
+handoff-1 come from the earlier hand-off of signoff-1's slice, whose pins,
+outline and chain lengths are the same.
 
 Hand-off views
 --------------
@@ -488,9 +490,10 @@ chain table came out with the same sha256 as the base's. Its read-back gave
 Open misses
 -----------
 
-Each miss is given with the run that measured it. The slice of runs
-signoff-3 and signoff-4 says SIGNOFF PASS in its whole sign-off run, and
-its hold and port-skew misses of signoff-1 are closed. The last whole
+Each miss is given with the run that measured it. The slice of run
+route-18, on the present RTL, says SIGNOFF PASS in its whole sign-off run
+under the release bars, as those of runs signoff-3 and signoff-4 did on the
+earlier RTL. The last whole
 sign-off run of the top is route-3's; signoff-4's top was stopped at the
 end of its global route (run record Signoff-4).
 
