@@ -123,6 +123,22 @@ The late-cell patch on route-18's routed slice (``make eco-layout-views``,
      - 116 s, 9 s; views 51 s (SS), 58 s (TT), 56 s (FF)
      - setup +14.7 ps, hold +0.4 ps, 0 slew pins
 
+``signoff run signoff/rsq_slice_eco.toml --record -j 4`` (commit 6bc81e0,
+2,244 s for its longest check): **SIGNOFF OPEN**, 28 checks passed,
+``equiv`` open on its pending row, 14 figures written to
+``runs/signoff.csv``. Setup +14.7 ps at SS, hold +0.4 ps at FF (the same
+endpoint as the base's), port skew 45.6 ps, clock slew 28.8 ps, worst slew
+318.7 ps at ``clkbalance_up_556/A``; ``goals``: 90 cells added (at most
+150), 0 moved (at most 400). The open item:
+
+::
+
+    error registers: 1 of 8259 registers' next states are undecided: u_payload.g_group[0].u_check.wdata[49]
+
+``make eco-layout-equiv`` proves the routed netlist equal to the patched
+RTL on all 18,509 outputs (92 s), and ``make eco-layout-equiv-base``
+rejects it against the base RTL on the 9 outputs of the select module.
+
 Top
 ---
 

@@ -16,18 +16,18 @@ rsq_slice,timed_endpoints,45109
 rsq_slice,wire_length_um,540175
 rsq_slice_eco,bench_bucket_gbps,435.4
 rsq_slice_eco,bench_egress_gbps,435.4
-rsq_slice_eco,cell_area_um2,6228.4
-rsq_slice_eco,core_area_um2,36673.4
-rsq_slice_eco,die_area_um2,37507.7
+rsq_slice_eco,cell_area_um2,6358.28
+rsq_slice_eco,core_area_um2,36628.8
+rsq_slice_eco,die_area_um2,37462.6
 rsq_slice_eco,excepted_endpoints,0
-rsq_slice_eco,exceptions,2
-rsq_slice_eco,hold_slack_ns,-0.003018
+rsq_slice_eco,exceptions,1
+rsq_slice_eco,hold_slack_ns,0.000373
 rsq_slice_eco,period_ns,1.176
-rsq_slice_eco,power_mw,63.8575
-rsq_slice_eco,setup_slack_ns,0.024466
-rsq_slice_eco,synth_cells,31582
-rsq_slice_eco,timed_endpoints,36838
-rsq_slice_eco,wire_length_um,519033
+rsq_slice_eco,power_mw,64.3204
+rsq_slice_eco,setup_slack_ns,0.014668
+rsq_slice_eco,synth_cells,31550
+rsq_slice_eco,timed_endpoints,45109
+rsq_slice_eco,wire_length_um,542206
 rsq_top,bench_bucket_gbps,435.4
 rsq_top,bench_egress_gbps,435.4
 rsq_top,bench_egress_gbps_random,409.6

@@ -41,8 +41,11 @@ route-17, which routed only the nets that the repair touched, ended with
 
 The ECO revision was laid out on route-18's routed slice (90 cells added,
 2 removed, 0 moved; routed every net again, clean after 14 passes in 3,919
-s on 6 threads; setup +14.7 ps and hold +0.4 ps at its final stage); its
-sign-off is in the table below.
+s on 6 threads). Its sign-off run says SIGNOFF OPEN: 28 checks pass (setup
++14.7 ps, hold +0.4 ps), and `equiv` is open on one ECC check bit outside
+the ECO that the check's SAT limit leaves undecided, a fault of the tool
+listed in `signoff/pending` (`make eco-layout-equiv` proves the routed
+netlist equal to the patched RTL on all 18,509 outputs).
 
 The top has been placed and given its tree on the mended RTL (route-18,
 flow of commit 53e69fa, against route-18's slice views): +51.8 ps of setup
@@ -79,7 +82,7 @@ open sign-off item with its figure.
 | Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 100% of both draws caught (route-18's sign-off); top 24 of 30 caught (tool: three survivors' proofs time out; the same six survivors again at commits 7bc10b8 and 7c950c1). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice route-18; top CI, route-3 and the mutants check alone at 7bc10b8 and 7c950c1 | slice met; top open |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars on the mended RTL: 29 checks passed, 5 not applicable, the record check holding the figures to `runs/signoff.csv`; port skew 46.0 ps (at most 58.8), clock slew 28.7 ps, 0 pins over the slew limit (worst 316.8 ps against 320), DRC clean on the 80 of 396 windows that the deck ran on | route-18 (slice flow of commit 53e69fa, `signoff run --release` at commit 6bc81e0) | closed |
 | Top sign-off | SIGNOFF PASS | FAIL (route-3, the last whole run): drop (with stale sources), clocks, slack, slew, macros, levels; route-13 (flows of 7b8687a and 59bce5e), checks run in groups: slack and electrical open; ir, levels, grid, power, placement, crossings, macros, corners, parasitics pass (ir and levels once their pending rows go); clocks, sdc, constrained and exceptions stopped before they ended; routing, drc and lvs not run on it; route-14 (route-13's detailed route with a new routed ECO): `clocks` alone not ended when this was written | route-3; route-13; route-14 | open |
-| ECO revision | at most 150 cells added and 400 moved, proved equivalent, SIGNOFF PASS on the base outline | 82 cells added, 2 removed, 0 moved; routed slice equal to the patched RTL on 18,509 outputs and unequal to the base RTL on the 9 changed registers; every sign-off check passes but equiv (tool: one undecided ECC check bit outside the ECO), so SIGNOFF FAIL under the release bars; the top with the ECO slice has its configuration and has not been run | signoff-4 (run record Signoff-4; layout as in the run record Late-cell layout ECO) | slice open (tool); top open |
+| ECO revision | at most 150 cells added and 400 moved, proved equivalent, SIGNOFF PASS on the base outline | on the mended RTL: 90 cells added, 2 removed, 0 moved (sign-off's `goals` pass); routed slice equal to the patched RTL on 18,509 outputs and unequal to the base RTL on the 9 changed registers (`make eco-layout-equiv`, `make eco-layout-equiv-base`); sign-off: SIGNOFF OPEN, 28 checks passed and equiv open (tool: one ECC check bit outside the ECO, `wdata[49]`, undecided at the SAT limit, as `wdata[17]` was in signoff-4), setup +14.7 ps, hold +0.4 ps, port skew 45.6 ps, worst slew 318.7 ps against 320; the top with the ECO slice not run on the mended RTL | route-18 (run record Route-18) | slice open (tool); top open |
 | `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there. Route-13's top took about 3 h 52 min from its tree to the end of its routed ECO (tree 13 min, global route 53, detailed route 41, ECO repair 22, the stopped route of the touched nets 61 and the whole route 41), 2 h 51 min without the stopped route, against route-9's 4 h 1 min from its tree to its GDS (run record Route-9); with the slice's 1 h 28 min before it and a whole top sign-off run of about 4 h 18 min after it (route-3) the chain is still over 9 h. Route-15's global route with its hold repair took 60 min and its detailed route 51 min on 12 threads; route-14's routed ECO of 4,740 delay cells took 54 min to repair and 65 to route | signoff-4; route-13, route-14, route-15 (run records Signoff-4, Sign-off time, Route-11, Route-14) | open |
 
 ## What is open
@@ -146,8 +149,9 @@ open sign-off item with its figure.
   and the top's last whole sign-off run took 4 h 18 min (route-3), most of
   it timing sessions that the command runs one after another, so the chain
   is still over 9 h (run record Route-11, the `make signoff` row above).
-- The ECO revision: its undecided ECC bit in sign-off (tool), which fails
-  under the release bars; the top with the ECO slice's views
+- The ECO revision: its undecided ECC bit in sign-off (tool; `wdata[49]` in
+  route-18), which fails under the release bars, and its hold of +0.4 ps at
+  FF; the top with the ECO slice's views
   (`signoff/rsq_top_eco.toml`) not yet judged by sign-off, though `make
   handoff` has built its GDS and both revisions' hand-off views of
   route-13's top (run record Hand-off, section The tops of route-13).
