@@ -166,6 +166,16 @@ views.
      - 664 s and 559 s
      - setup -102.0 ps (TNS -1,440.1 ps), hold -3.4 ps, 9,378 hold
        buffers, utilization 64.1%
-   * - first global route
-     - 51 min
-     - no overflow, 2,565,070 um
+   * - global route, repairs and hold cells (5 threads)
+     - 6,389 s (the first route 51 min)
+     - setup -58.5 ps (TNS -195.2 ps), hold -59.7 ps (TNS -4,315.7 ps),
+       12,454 hold buffers (3,076 delay cells in three rounds), 31 slew
+       pins; no overflow, 2,565,070 um after the first route
+
+The worst slew pins of the top's global route, 1,568 ps at the ``D`` and
+``SETN`` pins of ``u_reg_reset_sync.stage1``, are the loads of one
+``TIEHIx1`` (``_111128_``) whose net reaches 30 pins of the reset
+synchronizers across the die: a constant net, which no repair step of the
+flow splits. The setup endpoints that hold cells could not serve
+(``g_group[1].u_in_fifo.pick_mask[7]``, hold -52.1 ps with setup -7.7 ps)
+are listed in the stage's report of delay cells.

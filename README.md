@@ -47,12 +47,12 @@ the ECO that the check's SAT limit leaves undecided, a fault of the tool
 listed in `signoff/pending` (`make eco-layout-equiv` proves the routed
 netlist equal to the patched RTL on all 18,509 outputs).
 
-The top has been placed and given its tree on the mended RTL (route-18,
-flow of commit 53e69fa, against route-18's slice views): +51.8 ps of setup
-after placement, and after the tree -102.0 ps of setup (TNS -1,440.1 ps)
-and -3.4 ps of hold with 9,378 hold buffers; its global route had not ended
-when this was written, and it has not been routed or signed off on the
-mended RTL. The top's routed figures below (route-9, route-13 to route-15)
+The top has been placed, given its tree and globally routed on the mended
+RTL (route-18, flow of commit 53e69fa, against route-18's slice views):
++51.8 ps of setup after placement; after its global route setup -58.5 ps,
+hold -59.7 ps and 31 pins over the slew limit. Its detailed route had not
+ended when this was written, and it has not been signed off on the mended
+RTL. The top's routed figures below (route-9, route-13 to route-15)
 are of the earlier RTL; they are in the run records Route-11 and Route-14.
 
 ## Targets and results
@@ -117,8 +117,11 @@ open sign-off item with its figure.
   (run rate-1), against 435 Gb/s.
 - The top: no top on the present flow has been signed off (the last is
   route-3). On the mended RTL, route-18's tree stage reads setup -102.0 ps
-  (TNS -1,440.1 ps) and hold -3.4 ps with 9,378 hold buffers; the rest of
-  this item is of the earlier RTL. Hold is the block: 7,787 hold cells at the tree stage against
+  (TNS -1,440.1 ps) and hold -3.4 ps with 9,378 hold buffers, and its
+  global route setup -58.5 ps and hold -59.7 ps with 12,454 hold buffers
+  and 31 slew pins, the worst (1,568 ps) on one tie cell's net to 30 reset
+  synchronizer pins across the die, which no repair step splits (run record
+  Route-18); the rest of this item is of the earlier RTL. Hold is the block: 7,787 hold cells at the tree stage against
   the plan's 2,500, and after the detailed route 1,455 endpoints below zero
   (route-13), lost in the routing of the clock nets, whose estimate at the
   tree stage misses single nets by up to 53 ps (run record Route-14). A
