@@ -35,7 +35,8 @@ every net from its guides was clean after 8 passes (2,402 s).
 (29 checks passed, 5 not applicable): setup +12.1 ps at SS, hold +1.1 ps at FF, shift
 mode +1,588 ps from `scan_en` to the scan flops' `SE` pins, port skew 46.0
 ps, clock slew 28.7 ps, no pin over the slew limit (worst 316.8 ps against
-320 ps), drop 0.15%, DRC clean. The earlier routed ECOs of route-16 and
+320 ps), drop 0.15%, DRC clean on the 80 of 396 windows that the deck ran
+on. The earlier routed ECOs of route-16 and
 route-17, which routed only the nets that the repair touched, ended with
 384 and 206 DRC violations (run records Route-16 and Route-17).
 
@@ -75,15 +76,15 @@ open sign-off item with its figure.
 | Static IR drop | 2% a rail, shared 0.5% slice and 1.5% top | slice 0.15% VDD, 0.15% VSS (route-18); top 1.23% VDD and 1.38% VSS (sign-off's `ir` check alone on route-13, with the clock cells of each branch point spread; route-9 read 1.85% on VDD at a stack of 17 clock BUFx12) | slice route-18; top route-13 | slice met; top met in the check alone, not yet in a whole run |
 | Routing layers | slice M1 to M6, top to M7, M8 and M9 for power | sign-off's `routing` check passes at both levels | slice route-18; top route-3 | met |
 | Egress rate, slowest port | 435 Gb/s | 435.4 Gb/s with every port offered its line rate (`egress_gbps`, bench at commit 9ef0a42); with random destinations (`egress_gbps_random`) at least 396.5 Gb/s over seeds 1 to 60 with the bench's 10,000-cycle window (405.3 at seed 1; run rate-1, commit 9ef0a42), below, since a port with a backlog holds the safe time through the hold rule (the plan, section Throughput) | bench `workload` (commit 9ef0a42); `random_destinations` over seeds 1 to 60, run rate-1 | line rate met at the run's seed (4 of seeds 1 to 12 read 433.2 to 434.7 at signoff-4); random destinations below |
-| Safe-time update | one cycle | 1 cycle at every update | `make test`, latency probes, signoff-4 | met |
-| First beat after the select | at most 6 cycles | 4 cycles at every timed release | `make test`, latency probes, signoff-4 | met |
+| Safe-time update | one cycle | 1 cycle at every update | `make test` with its latency probes (CI), and the bench in route-18's sign-off | met |
+| First beat after the select | at most 6 cycles | 4 cycles at every timed release | `make test` with its latency probes (CI), and the bench in route-18's sign-off | met |
 | Outline | about 2.5:1, slices stacked north to south | 353.81 x 847.80 um (2.40:1), slice 179.50 x 208.71 um (37,463 um2); `die_area_um2` goals 300,000 and 37,510 | top route-3; slice route-18 (`goals` passes) | met |
 | Size | slice about 23,000 cells and 13 macros, top planned 44,000 (bar 66,000) and 16 macros, 68 macros in all | slice 29,707 logic cells (31,381 with buffers); top 62,027 logic cells (67,607 with buffers); 68 macros | synthesis in route-18; `signoff --only size` | met against the bars; the slice is over its estimate (the plan, section NUM_BUCKETS) |
 | Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 100% of both draws caught (route-18's sign-off); top 24 of 30 caught (tool: three survivors' proofs time out; the same six survivors again at commits 7bc10b8 and 7c950c1). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice route-18; top CI, route-3 and the mutants check alone at 7bc10b8 and 7c950c1 | slice met; top open |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars on the mended RTL: 29 checks passed, 5 not applicable, the record check holding the figures to `runs/signoff.csv`; port skew 46.0 ps (at most 58.8), clock slew 28.7 ps, 0 pins over the slew limit (worst 316.8 ps against 320), DRC clean on the 80 of 396 windows that the deck ran on | route-18 (slice flow of commit 53e69fa, `signoff run --release` at commit 6bc81e0) | closed |
 | Top sign-off | SIGNOFF PASS | FAIL (route-3, the last whole run): drop (with stale sources), clocks, slack, slew, macros, levels; route-13 (flows of 7b8687a and 59bce5e), checks run in groups: slack and electrical open; ir, levels, grid, power, placement, crossings, macros, corners, parasitics pass (ir and levels once their pending rows go); clocks, sdc, constrained and exceptions stopped before they ended; routing, drc and lvs not run on it; route-14 (route-13's detailed route with a new routed ECO): `clocks` alone not ended when this was written | route-3; route-13; route-14 | open |
 | ECO revision | at most 150 cells added and 400 moved, proved equivalent, SIGNOFF PASS on the base outline | on the mended RTL: 90 cells added, 2 removed, 0 moved (sign-off's `goals` pass); routed slice equal to the patched RTL on 18,509 outputs and unequal to the base RTL on the 9 changed registers (`make eco-layout-equiv`, `make eco-layout-equiv-base`); sign-off: SIGNOFF OPEN, 28 checks passed and equiv open (tool: one ECC check bit outside the ECO, `wdata[49]`, undecided at the SAT limit, as `wdata[17]` was in signoff-4), setup +14.7 ps, hold +0.4 ps, port skew 45.6 ps, worst slew 318.7 ps against 320; the top with the ECO slice not run on the mended RTL | route-18 (run record Route-18) | slice open (tool); top open |
-| `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there. Route-13's top took about 3 h 52 min from its tree to the end of its routed ECO (tree 13 min, global route 53, detailed route 41, ECO repair 22, the stopped route of the touched nets 61 and the whole route 41), 2 h 51 min without the stopped route, against route-9's 4 h 1 min from its tree to its GDS (run record Route-9); with the slice's 1 h 28 min before it and a whole top sign-off run of about 4 h 18 min after it (route-3) the chain is still over 9 h. Route-15's global route with its hold repair took 60 min and its detailed route 51 min on 12 threads; route-14's routed ECO of 4,740 delay cells took 54 min to repair and 65 to route | signoff-4; route-13, route-14, route-15 (run records Signoff-4, Sign-off time, Route-11, Route-14) | open |
+| `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | not run whole on the mended RTL; route-18 ran its parts by hand: slice flow 109 min and its sign-off 36 min, the ECO revision's layout 71 min and its sign-off 41 min (both beside other runs), the top's stages to the end of its global route 2 h 35 min; signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there. Route-13's top took about 3 h 52 min from its tree to the end of its routed ECO (tree 13 min, global route 53, detailed route 41, ECO repair 22, the stopped route of the touched nets 61 and the whole route 41), 2 h 51 min without the stopped route, against route-9's 4 h 1 min from its tree to its GDS (run record Route-9); with the slice's 1 h 28 min before it and a whole top sign-off run of about 4 h 18 min after it (route-3) the chain is still over 9 h. Route-15's global route with its hold repair took 60 min and its detailed route 51 min on 12 threads; route-14's routed ECO of 4,740 delay cells took 54 min to repair and 65 to route | signoff-4; route-13, route-14, route-15 (run records Signoff-4, Sign-off time, Route-11, Route-14) | open |
 
 ## What is open
 
