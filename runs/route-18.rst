@@ -171,8 +171,15 @@ views.
      - setup -58.5 ps (TNS -195.2 ps), hold -59.7 ps (TNS -4,315.7 ps),
        12,454 hold buffers (3,076 delay cells in three rounds), 31 slew
        pins; no overflow, 2,565,070 um after the first route
+   * - detailed route (clean after 10 passes; 25.0 GB; 12 threads beside
+       a CI run)
+     - 3,631 s
+     - setup -85.7 ps (TNS -8,101.4 ps), hold -87.2 ps (TNS -9,956.7 ps);
+       the stage's report lists 35 pins over the slew limit, the worst
+       (1,276 ps) on the tie cell's net below
 
-The worst slew pins of the top's global route, 1,568 ps at the ``D`` and
+The top's routed ECO, its final stage and its sign-off were not run. The
+worst slew pins of the top's global route, 1,568 ps at the ``D`` and
 ``SETN`` pins of ``u_reg_reset_sync.stage1``, are the loads of one
 ``TIEHIx1`` (``_111128_``) whose net reaches 30 pins of the reset
 synchronizers across the die: a constant net, which no repair step of the

@@ -28,16 +28,16 @@ the command's record check holds later whole runs to it.
      - slice: commit a0a1a4f's RTL, flow of commit 53e69fa, 10 threads, empty
        build folder; ECO revision on it, 6 threads; top: commit 9ef0a42's
        RTL, 4 and 5 threads
-     - slice: signed off (also under the release bars); ECO revision: GDS
-       and views; top: global route
-     - slice +12.1 (sign-off); ECO revision +14.7 at its final stage; top
-       -102.0 after its tree
+     - slice: signed off (also under the release bars); ECO revision:
+       SIGNOFF OPEN (equiv, tool); top: detailed route
+     - slice +12.1 (sign-off); ECO revision +14.7 (sign-off); top -85.7
+       after its detailed route
      - 0.0 (slice)
-     - slice +1.1 ps (sign-off, FF); ECO revision +0.4 ps at its final
-       stage; top -3.4 ps after its tree (9,378 hold buffers)
+     - slice +1.1 ps (sign-off, FF); ECO revision +0.4 ps (sign-off); top
+       -87.2 ps after its detailed route (12,454 hold buffers)
      - 0
      - slice: detailed route and ECO route clean after 8 passes each; ECO
-       revision's route clean after 14
+       revision's route clean after 14; top's detailed route after 10
      - slice 38,033 placed; top 79,331 placed
      - Route-18
    * - route-17

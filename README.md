@@ -51,9 +51,10 @@ netlist equal to the patched RTL on all 18,509 outputs).
 The top has been placed, given its tree and globally routed on the mended
 RTL (route-18, flow of commit 53e69fa, against route-18's slice views):
 +51.8 ps of setup after placement; after its global route setup -58.5 ps,
-hold -59.7 ps and 31 pins over the slew limit. Its detailed route had not
-ended when this was written, and it has not been signed off on the mended
-RTL. The top's routed figures below (route-9, route-13 to route-15)
+hold -59.7 ps and 31 pins over the slew limit; its detailed route, clean
+after 10 passes in 3,631 s, reads setup -85.7 ps and hold -87.2 ps (TNS
+-9,956.7 ps). Its routed ECO has not been run, and it has not been signed
+off on the mended RTL. The top's routed figures below (route-9, route-13 to route-15)
 are of the earlier RTL; they are in the run records Route-11 and Route-14.
 
 ## Targets and results
@@ -89,8 +90,8 @@ open sign-off item with its figure.
 ## What is open
 
 - The layouts on the mended RTL: the ECO revision's sign-off on
-  route-18's slice (below), and the top from its global route on (route-18
-  reached it after its tree); then the top's sign-off and the top with the
+  route-18's slice (below), and the top from its routed ECO on (route-18
+  reached the end of its detailed route); then the top's sign-off and the top with the
   ECO slice. The top's sign-off figures in the table are of the earlier RTL.
 - The slice's thin margins in route-18's sign-off: hold +1.1 ps at FF,
   after the route of every net from its guides took 9 ps of the ECO
@@ -120,7 +121,8 @@ open sign-off item with its figure.
   route-3). On the mended RTL, route-18's tree stage reads setup -102.0 ps
   (TNS -1,440.1 ps) and hold -3.4 ps with 9,378 hold buffers, and its
   global route setup -58.5 ps and hold -59.7 ps with 12,454 hold buffers
-  and 31 slew pins, the worst (1,568 ps) on one tie cell's net to 30 reset
+  and 31 slew pins, its detailed route setup -85.7 ps and hold -87.2 ps
+  (TNS -9,956.7 ps), the worst slew (1,568 ps at global route) on one tie cell's net to 30 reset
   synchronizer pins across the die, which no repair step splits (run record
   Route-18); the rest of this item is of the earlier RTL. Hold is the block: 7,787 hold cells at the tree stage against
   the plan's 2,500, and after the detailed route 1,455 endpoints below zero
