@@ -183,7 +183,7 @@ rumur (Debian package `rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, `make test`, the slice through global placement with the floorplan check, and the early checks of both levels | 1,052 s in the CI run that landed commit 9c0df78; 28 min 26 s on a clean clone of commit 7c950c1 at the lowest priority beside three layout runs (`mutants_top` 1,701 s, the longest step; `latency`, that is `make test`, 242 s); 43 min 5 s at commit d2ce24c, whose `latency` step took 1,974 s in the compiler on one 194,000-line function of the bench at -Os (now built at -O0, its runs four at a time) |
+| `make ci` | the test command: bench, coverage and mutants at both levels, `make test`, the slice through global placement with the floorplan check, and the early checks of both levels | 1,052 s in the CI run that landed commit 9c0df78; on clean clones at the lowest priority beside layout and sign-off runs, 15 min 38 s at commit 4bc26aa and 27 min 14 s at commit e8542d6 (9 of 9 steps pass); 28 min 26 s on a clean clone of commit 7c950c1 at the lowest priority beside three layout runs (`mutants_top` 1,701 s, the longest step; `latency`, that is `make test`, 242 s); 43 min 5 s at commit d2ce24c, whose `latency` step took 1,974 s in the compiler on one 194,000-line function of the bench at -Os (now built at -O0, its runs four at a time) |
 | `make test` | the testbench with the latency probes, and their bad cases | about 2 minutes |
 | `make signoff` | every level to GDS, both revisions, `signoff` at each level and the own checks, side by side on pinned thread counts | signoff-4: slice flow 83 min, its sign-off run 33 min, ECO layout 76 min on 3 threads and its sign-off run 37 min, top to the end of global route 3 h 34 min from the start; `SIGNOFF_FLAGS=--release` applies the release bars at every level; the top's part not yet run whole |
 | `make views-slice`, `make gds-top` | one level to GDS and its views | slice 109 min on 10 threads from an empty build folder, 40 of them the routed ECO's route of every net (route-18); the ECO revision's layout on the routed slice 71 min on 6 threads beside two sign-off runs (route-18) |
