@@ -39,7 +39,8 @@ proc cell_states {} {
 # channel between two payload macros with 44 fF of routed wire. Each signal
 # net with a load pin over the limit on the routed parasitics takes a
 # buffer for its loads over the limit, half way between its driver and
-# them, a round at a time. Clock nets are left to the tree.
+# them, a round at a time; a tie cell's net takes a tie cell at each such
+# load instead. Clock nets are left to the tree.
 set wire_split_cell BUFx6f_ASAP7_75t_L
 proc split_slow_wires {report prefix} {
   global wire_split_cell
@@ -86,6 +87,29 @@ proc split_slow_wires {report prefix} {
       }
       if {$driver eq ""} {
         puts $report "no wire buffer on $name: no driving cell pin"
+        continue
+      }
+      # A tie cell's net is constant, and a buffer on it would only carry
+      # the constant further: each load over the limit takes a tie cell of
+      # its own beside it, which the legalization below places.
+      set tie_master [[$driver getInst] getMaster]
+      if {[string match TIE* [$tie_master getName]]} {
+        set block [ord::get_db_block]
+        foreach load [lsort -unique $loads] {
+          incr inserted
+          incr added
+          lassign [$load getAvgXY] found x y
+          set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$inserted]
+          set tie_net [odb::dbNet_create $block ${prefix}_tie_net_$inserted]
+          [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+          $load disconnect
+          $load connect $tie_net
+          $tie setLocation $x $y
+          $tie setPlacementStatus PLACED
+          puts $report [format "tie cell %s_tie_%d on %s for %s/%s" $prefix $inserted $name \
+            [[$load getInst] getName] [[$load getMTerm] getName]]
+        }
+        global_connect
         continue
       }
       set pins {}
