@@ -596,13 +596,43 @@ foreach entry $balanced {
   set late [expr {$early eq "" ? [block_late $iterm] : 0.0}]
   dict set plans $name [list $iterm $candidates [expr {$register_target - $delay + $late}] $trunk_slope]
 }
+# A level may bound the trunks that hang on one tap net (max_tap_trunks).
+# Every tap net also clocks registers that the leaf balancing has already
+# placed, and each trunk it takes slows them: route-18's top hung 16 FIFO
+# header gates' trunks on one net of a branch's tap delay chain, whose next
+# stage then took 103 ps at SS in place of about 50, and with a second such
+# net the branch's 2,000 registers came about 300 ps after the others once
+# routed (setup -85.7 ps and hold -87.2 ps after its detailed route, both on
+# that branch). Slices are not bounded.
+set tap_trunks [dict create]
+proc open_taps {candidates early} {
+  global max_tap_trunks tap_trunks
+  if {![info exists max_tap_trunks] || $early eq ""} {
+    return $candidates
+  }
+  set open {}
+  foreach tap $candidates {
+    set name [[lindex $tap 0] getName]
+    if {![dict exists $tap_trunks $name] || [dict get $tap_trunks $name] < $max_tap_trunks} {
+      lappend open $tap
+    }
+  }
+  if {[llength $open] == 0} {
+    error "every tap within reach holds $max_tap_trunks trunks"
+  }
+  return $open
+}
 set pending [dict keys $plans]
 for {set attempt 1} {$attempt <= 2 && [llength $pending] > 0} {incr attempt} {
   set built {}
   foreach name $pending {
     lassign [dict get $plans $name] iterm candidates target slope
     lassign [pin_location $iterm] x y
-    lassign [best_tap $candidates $x $y $target $slope] net arrival tap_x tap_y
+    set early [lindex [lsearch -inline -index 0 $balanced $iterm] 2]
+    lassign [best_tap [open_taps $candidates $early] $x $y $target $slope] net arrival tap_x tap_y
+    if {$early ne ""} {
+      dict incr tap_trunks [$net getName]
+    }
     set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
     $iterm connect [trunk $net $tap_x $tap_y $x $y $name]
     lappend built [list $name [$net getName] $arrival $distance]
@@ -619,6 +649,9 @@ for {set attempt 1} {$attempt <= 2 && [llength $pending] > 0} {incr attempt} {
       dict set plans $name [list $iterm $candidates $target [expr {max(0.3, ($reached - $arrival - $trunk_first) / $distance)}]]
       $iterm disconnect
       remove_trunk $name
+      if {[lindex [lsearch -inline -index 0 $balanced $iterm] 2] ne ""} {
+        dict incr tap_trunks $tap -1
+      }
       lappend pending $name
     }
   }

@@ -55,6 +55,9 @@ set max_up_loads 12
 set max_up_fanout 12
 # A clock gate still late after the leaf balancing hangs on a tap by timing.
 set hang_late_gates 1
+# No tap net takes more than two hung trunks of the gates and memories
+# (section Hung pins of the tree stage).
+set max_tap_trunks 2
 
 # The tap delay chains and trunk starts of a branch point stand 5 um apart
 # along its strip (cts.tcl, section Clock cells at a point).
