@@ -23,6 +23,25 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - route-19
+     - ``rsq_top``
+     - commit 9ef0a42's RTL on route-18's build folder and slice views; the
+       routed ECO of route-18's top (flow of commit cfaeb09, 12 threads),
+       then the same placed top from its tree with at most two hung trunks
+       a tap net (flow of commit fb965d1, 14 threads)
+     - route-18's top: routed ECO; new tree: detailed route
+     - route-18's top -402.9 after its routed ECO (-45.1 on its estimate);
+       new tree -114.1 after its repair, -75.8 after global route,
+       -94.0 after detailed route
+     - new tree -150.6 after global route
+     - route-18's top -49.8 ps after its routed ECO; new tree -39.4 ps
+       (TNS -149.8 ps, 10,689 hold buffers) after global route,
+       -42.9 ps (TNS -2,478.0 ps) after detailed route
+     - 0
+     - route-18's top's ECO route clean after 9 passes; new tree:
+       detailed route clean after 6 passes
+     - route-18's top 1,864 added by its ECO
+     - Route-19
    * - route-18
      - both
      - slice: commit a0a1a4f's RTL, flow of commit 53e69fa, 10 threads, empty

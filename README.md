@@ -48,14 +48,24 @@ the ECO that the check's SAT limit leaves undecided, a fault of the tool
 listed in `signoff/pending` (`make eco-layout-equiv` proves the routed
 netlist equal to the patched RTL on all 18,509 outputs).
 
-The top has been placed, given its tree and globally routed on the mended
-RTL (route-18, flow of commit 53e69fa, against route-18's slice views):
-+51.8 ps of setup after placement; after its global route setup -58.5 ps,
-hold -59.7 ps and 31 pins over the slew limit; its detailed route, clean
-after 10 passes in 3,631 s, reads setup -85.7 ps and hold -87.2 ps (TNS
--9,956.7 ps). Its routed ECO has not been run, and it has not been signed
-off on the mended RTL. The top's routed figures below (route-9, route-13 to route-15)
-are of the earlier RTL; they are in the run records Route-11 and Route-14.
+The top has been placed and routed on the mended RTL against route-18's
+slice views, but not closed or signed off. Route-18's routed top (setup
+-85.7 ps, hold -87.2 ps after its detailed route) lost its timing on one
+branch of its tree: the tree stage had hung 16 clock gates' trunks on one
+net of that branch's tap delay chain, and its 2,000 registers came about
+130 ps after the median once routed. Its routed ECO (route-19) read setup
+-45.1 ps and hold -44.3 ps on its estimate but setup -402.9 ps, hold
+-49.8 ps and 158 slew pins after routing every net again, on hold cells
+whose rerouted nets detoured. The tree stage now hangs at most two trunks
+on a tap net; from that tree the same placed top reads, after its global
+route, setup -75.8 ps (TNS -150.6 ps) and hold -39.4 ps (TNS -149.8 ps,
+against -4,315.7 ps) with 10,689 hold buffers, and after its detailed
+route, clean after 6 passes, setup -94.0 ps (TNS -2,750.6 ps, against
+route-18's -8,101.4 ps) and hold -42.9 ps (TNS -2,478.0 ps, against
+-9,956.7 ps) (run record Route-19). Its routed ECO, final stage and
+sign-off have not been run on it. The top's routed figures in the table marked
+route-9 and route-13 to route-15 are of the earlier RTL; they are in the
+run records Route-11 and Route-14.
 
 ## Targets and results
 
@@ -65,8 +75,8 @@ open sign-off item with its figure.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +12.1 ps (sign-off, func, route-18); top, on the earlier RTL: -554.2 ps (sign-off's slack check alone, route-13; 426 endpoints, after a routed ECO whose hold cells drive nets far over the slew limit) and -234.2 ps in route-9; on the flow's extraction: -50.9 ps after global route in route-13 and route-15 (`egr0_ready` into slice 0 only), -91.9 ps after route-13's detailed route, -878.6 ps after route-14's routed ECO | slice route-18; top route-13, route-9, route-14, route-15 | slice met; top open |
-| Hold, every mode at SS and FF | no negative slack | slice +1.1 ps at FF (sign-off, route-18; +10.1 ps on the ECO repair's estimate before its route of every net); top, on the earlier RTL: -1.9 ps at FF in both modes (5 endpoints; sign-off's slack check alone, route-13), -0.48 ps in route-9; route-13's detailed route -120.2 ps (1,455 endpoints) before its routed ECO added 3,120 cells; route-15's global route -37.1 ps (TNS -210.2 ps) after 2,383 delay cells there, its detailed route -67.2 ps (TNS -11,645.9 ps) | slice route-18; top route-13, route-9, route-15 | slice met; top open |
+| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +12.1 ps (sign-off, func, route-18); top on the mended RTL, on the flow's extraction: -75.8 ps (TNS -150.6 ps) after global route and -94.0 ps (TNS -2,750.6 ps) after detailed route (route-19's tree), -402.9 ps after the routed ECO of route-18's top (route-19); top, on the earlier RTL: -554.2 ps (sign-off's slack check alone, route-13; 426 endpoints, after a routed ECO whose hold cells drive nets far over the slew limit) and -234.2 ps in route-9; on the flow's extraction: -50.9 ps after global route in route-13 and route-15 (`egr0_ready` into slice 0 only), -91.9 ps after route-13's detailed route, -878.6 ps after route-14's routed ECO | slice route-18; top route-19, route-13, route-9, route-14, route-15 | slice met; top open |
+| Hold, every mode at SS and FF | no negative slack | slice +1.1 ps at FF (sign-off, route-18; +10.1 ps on the ECO repair's estimate before its route of every net); top on the mended RTL, on the flow's extraction: -39.4 ps (TNS -149.8 ps, 10,689 hold buffers) after global route and -42.9 ps (TNS -2,478.0 ps) after detailed route (route-19's tree), -49.8 ps after the routed ECO of route-18's top (route-19); top, on the earlier RTL: -1.9 ps at FF in both modes (5 endpoints; sign-off's slack check alone, route-13), -0.48 ps in route-9; route-13's detailed route -120.2 ps (1,455 endpoints) before its routed ECO added 3,120 cells; route-15's global route -37.1 ps (TNS -210.2 ps) after 2,383 delay cells there, its detailed route -67.2 ps (TNS -11,645.9 ps) | slice route-18; top route-19, route-13, route-9, route-15 | slice met; top open |
 | Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +1,588 ps setup at SS, its worst path from `scan_en` to a scan flop's `SE` pin, +1.1 ps hold (sign-off, route-18); top, on the earlier RTL and with `scan_en` then held by case analysis: shift mode setup met at every corner, so route-3's -3.42 ns path from `core_rst_n` to `fab3_credit` is gone (RTL of commit 2f03147), shift hold -1.9 ps at FF (route-13; route-9 -0.48 ps) | slice route-18; top route-13 and route-9 (slack check alone) | slice met; top open |
 | Uncertainty | 35 ps setup, 8 ps hold | in every mode's constraints; sign-off's `sdc` and `constrained` checks pass | slice route-18; top route-3 | met |
 | Port budgets at the top | 470 ps into the west buses, 590 ps out of the east, 4.5 ns on the register port | route-3: hold -74.8 ps at SS from the `fabN_idle` inputs, output setup -237.9 ps on `scan_out[12]`; the other budgets met | route-3, whole sign-off run | open |
@@ -90,9 +100,10 @@ open sign-off item with its figure.
 ## What is open
 
 - The layouts on the mended RTL: the ECO revision's sign-off on
-  route-18's slice (below), and the top from its routed ECO on (route-18
-  reached the end of its detailed route); then the top's sign-off and the top with the
-  ECO slice. The top's sign-off figures in the table are of the earlier RTL.
+  route-18's slice (below), and the top from its routed ECO on (route-19's
+  tree reached the end of its detailed route); then the top's sign-off and
+  the top with the ECO slice. The top's sign-off figures in the table are
+  of the earlier RTL.
 - The slice's thin margins in route-18's sign-off: hold +1.1 ps at FF,
   after the route of every net from its guides took 9 ps of the ECO
   repair's +10.1 ps estimate, and a slew of 316.8 ps against 320 ps at
@@ -118,13 +129,20 @@ open sign-off item with its figure.
 - The random-destination rate, at least 396.5 Gb/s over seeds 1 to 60
   (run rate-1), against 435 Gb/s.
 - The top: no top on the present flow has been signed off (the last is
-  route-3). On the mended RTL, route-18's tree stage reads setup -102.0 ps
-  (TNS -1,440.1 ps) and hold -3.4 ps with 9,378 hold buffers, and its
-  global route setup -58.5 ps and hold -59.7 ps with 12,454 hold buffers
-  and 31 slew pins, its detailed route setup -85.7 ps and hold -87.2 ps
-  (TNS -9,956.7 ps), the worst slew (1,568 ps at global route) on one tie cell's net to 30 reset
-  synchronizer pins across the die, which no repair step splits (run record
-  Route-18); the rest of this item is of the earlier RTL. Hold is the block: 7,787 hold cells at the tree stage against
+  route-3). On the mended RTL, route-19's tree (at most two hung trunks a
+  tap net) reads setup -114.1 ps (TNS -183.1 ps) and hold -1.8 ps with
+  8,271 hold buffers after its repair, setup -75.8 ps and hold -39.4 ps
+  with 10,689 hold buffers after its global route, and setup -94.0 ps
+  (TNS -2,750.6 ps) and hold -42.9 ps (TNS -2,478.0 ps) after its
+  detailed route; its worst setup paths run into slice 0's clock pin after
+  the global route and into FIFO group 1's `scan_stamp` registers after the
+  detailed route. The
+  worst slews before the routed ECO are on one tie cell's net to 30 reset
+  synchronizer pins, which the routed ECO's wire split now gives a tie
+  cell each (18 in route-19's ECO of route-18's top). That ECO lost 358 ps
+  of setup between its estimate and its route of every net, on hold cells
+  whose nets the congested incremental global route detoured (run record
+  Route-19); the rest of this item is of the earlier RTL. Hold is the block: 7,787 hold cells at the tree stage against
   the plan's 2,500, and after the detailed route 1,455 endpoints below zero
   (route-13), lost in the routing of the clock nets, whose estimate at the
   tree stage misses single nets by up to 53 ps (run record Route-14). A
@@ -156,7 +174,8 @@ open sign-off item with its figure.
   it timing sessions that the command runs one after another, so the chain
   is still over 9 h (run record Route-11, the `make signoff` row above).
 - The ECO revision: its undecided ECC bit in sign-off (tool; `wdata[49]` in
-  route-18), which fails under the release bars, and its hold of +0.4 ps at
+  route-18, again in a run of the check alone on the same build with
+  signoff 1.6d, 388 s), which fails under the release bars, and its hold of +0.4 ps at
   FF; the top with the ECO slice's views
   (`signoff/rsq_top_eco.toml`) not yet judged by sign-off, though `make
   handoff` has built its GDS and both revisions' hand-off views of
@@ -183,7 +202,7 @@ rumur (Debian package `rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, `make test`, the slice through global placement with the floorplan check, and the early checks of both levels | 1,052 s in the CI run that landed commit 9c0df78; on clean clones at the lowest priority beside layout and sign-off runs, 15 min 38 s at commit 4bc26aa and 27 min 14 s at commit e8542d6 (9 of 9 steps pass); 28 min 26 s on a clean clone of commit 7c950c1 at the lowest priority beside three layout runs (`mutants_top` 1,701 s, the longest step; `latency`, that is `make test`, 242 s); 43 min 5 s at commit d2ce24c, whose `latency` step took 1,974 s in the compiler on one 194,000-line function of the bench at -Os (now built at -O0, its runs four at a time) |
+| `make ci` | the test command: bench, coverage and mutants at both levels, `make test`, the slice through global placement with the floorplan check, and the early checks of both levels | 1,052 s in the CI run that landed commit 9c0df78; on clean clones at the lowest priority beside layout and sign-off runs, 16 min 6 s at commit fb965d1 (beside the top's global route), 15 min 38 s at commit 4bc26aa and 27 min 14 s at commit e8542d6 (9 of 9 steps pass); 28 min 26 s on a clean clone of commit 7c950c1 at the lowest priority beside three layout runs (`mutants_top` 1,701 s, the longest step; `latency`, that is `make test`, 242 s); 43 min 5 s at commit d2ce24c, whose `latency` step took 1,974 s in the compiler on one 194,000-line function of the bench at -Os (now built at -O0, its runs four at a time) |
 | `make test` | the testbench with the latency probes, and their bad cases | about 2 minutes |
 | `make signoff` | every level to GDS, both revisions, `signoff` at each level and the own checks, side by side on pinned thread counts | signoff-4: slice flow 83 min, its sign-off run 33 min, ECO layout 76 min on 3 threads and its sign-off run 37 min, top to the end of global route 3 h 34 min from the start; `SIGNOFF_FLAGS=--release` applies the release bars at every level; the top's part not yet run whole |
 | `make views-slice`, `make gds-top` | one level to GDS and its views | slice 109 min on 10 threads from an empty build folder, 40 of them the routed ECO's route of every net (route-18); the ECO revision's layout on the routed slice 71 min on 6 threads beside two sign-off runs (route-18) |
