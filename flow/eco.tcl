@@ -145,40 +145,135 @@ puts $report [eco_figures before]
 flush $report
 
 # REPAIR
+# The incremental global route takes the routed wires for blockages: on
+# route-18's routed slice it counted 2,350,812 free tracks in the block's
+# cells with the wires in place and 3,268,232 without them. A level whose
+# ECO routes every net again from its guides may therefore remove the wires
+# before that route (eco_unwire_first): the new nets then take their guides
+# on a grid that holds no other net, and the detailed router, which lays
+# every net again, settles the crowding. The routed stage's SPEF stays on
+# the nets that keep their pins.
 set before [cell_states]
-global_route -start_incremental
-repair_design_margin
-split_slow_wires $report eco
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
-# A level may repair hold in the ECO with delay cells at the loads alone
-# (eco_hold_at_loads): repair_timing -hold puts its cells at the drivers,
-# where on routed long nets they drive the whole wire (route-13: 311 hold
-# cells over the slew limit after the ECO's route, setup -554.2 ps).
-if {![info exists eco_hold_at_loads] || !$eco_hold_at_loads} {
-  repair_hold
+if {[info exists eco_unwire_first] && $eco_unwire_first} {
+  set unwired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  puts $report "every net's wires removed before the incremental global route: $unwired nets"
+  flush $report
 }
-hold_delay_cells $report eco
-puts $report [eco_figures "after repair"]
+set before_nets [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  dict set before_nets [$net getName] 1
+}
+global_route -start_incremental
+
+# How far legalization took the new and resized cells from where the repair
+# put them.
+proc report_displacement {report wanted} {
+  set block [ord::get_db_block]
+  set moves {}
+  dict for {name location} $wanted {
+    set inst [$block findInst $name]
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    lappend moves [list [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] $name]
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  set over5 0
+  set over20 0
+  set total 0.0
+  foreach move $moves {
+    set d [lindex $move 0]
+    set total [expr {$total + $d}]
+    if {$d > 5.0} {
+      incr over5
+    }
+    if {$d > 20.0} {
+      incr over20
+    }
+  }
+  set n [llength $moves]
+  puts $report [format "legalization moved %d new and resized cells: mean %.2f um, %d over 5 um, %d over 20 um, worst %s" \
+    $n [expr {$n ? $total / $n : 0.0}] $over5 $over20 \
+    [expr {$n ? [format "%.1f um (%s)" {*}[lindex $moves 0]] : "none"}]]
+  flush $report
+}
 
 # LEGALIZATION
-# Cells that kept their master are locked, so that only new and resized
-# cells move. Route-5's top ECO locked every placed cell before repair, and
-# its 568 resized cells kept their places: 117 overlaps, found only by the
-# final stage's check.
-set locked {}
-foreach inst [block_insts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Cells that kept their master and place since the pass began are locked,
+# so that only new and resized cells move. Route-5's top ECO locked every
+# placed cell before repair, and its 568 resized cells kept their places:
+# 117 overlaps, found only by the final stage's check.
+proc eco_legalize {report pass_start} {
+  set locked {}
+  set wanted [dict create]
+  foreach inst [block_insts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $pass_start $name]
+        && [lrange [dict get $pass_start $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      dict set wanted $name [$inst getLocation]
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  report_displacement $report $wanted
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# Legalization moves cells without touching their nets' estimates, so the
+# block is estimated again after it and the routed stage's SPEF read over
+# the estimate, as at the start of the stage.
+proc eco_timing_again {} {
+  global out
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/5_route.spef
+  }
+  remeasure_port_budgets
 }
-check_placement -verbose
+
+# The repair's figures are of cells standing at their pins. Legalization
+# then moves them, by up to 21.5 um on route-18's slice, whose ECO repair
+# read hold +10.1 ps with its cells at their pins and -2.4 ps, with 12 slew
+# pins, on their legal places (the slice's routed hold was +1.1 ps); route-19's
+# top ECO read setup -45.1 ps at its pins and -402.9 ps once routed. So the
+# ECO times the block again on the legal places, and repairs slews and hold
+# there again, a pass at a time (eco_passes, two by default).
+set passes [expr {[info exists eco_passes] ? $eco_passes : 2}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set pass_start [cell_states]
+  repair_design_margin
+  if {$pass == 1} {
+    split_slow_wires $report eco
+    repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
+    # A level may repair hold in the ECO with delay cells at the loads alone
+    # (eco_hold_at_loads): repair_timing -hold puts its cells at the drivers,
+    # where on routed long nets they drive the whole wire (route-13: 311 hold
+    # cells over the slew limit after the ECO's route, setup -554.2 ps).
+    if {![info exists eco_hold_at_loads] || !$eco_hold_at_loads} {
+      repair_hold
+    }
+  }
+  hold_delay_cells $report [expr {$pass == 1 ? "eco" : "eco$pass"}]
+  puts $report [eco_figures "pass $pass, after repair"]
+  flush $report
+  eco_legalize $report $pass_start
+  eco_timing_again
+  puts $report [eco_figures "pass $pass, after legalization"]
+  flush $report
+}
 
 # NETS TO ROUTE
 # A net loses its wires when one of its pins is new, gone, moved or on
@@ -236,8 +331,11 @@ foreach name [dict keys $touched] {
   if {$name eq "" || $net eq "NULL" || [$net isSpecial]} {
     continue
   }
+  # A net that had wires, or lost them with the rest before the repair.
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  } elseif {[info exists eco_unwire_first] && $eco_unwire_first && [dict exists $before_nets $name]} {
     incr unrouted
   }
 }
@@ -251,7 +349,72 @@ foreach net [$block getNets] {
 # The routed wires fill the global router's grid, so overflow is allowed
 # here and left to the detailed router after 10 rounds. Route-6's top ECO
 # spent 38 minutes in the default 50 rounds and still ended congested.
-global_route -end_incremental -allow_congestion -congestion_iterations 10
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $out/reports/5_eco_incremental.rpt
+
+# The new guides of the nets routed again against their pins' bounding
+# boxes: a guide whose route, counted in the global router's cells that its
+# boxes cover on any layer, runs one and a half times the box and 20 um
+# longer is a detour.
+proc report_detours {report names} {
+  set block [ord::get_db_block]
+  set detours {}
+  set checked 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      continue
+    }
+    incr checked
+    set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set pitch ""
+    foreach guide $guides {
+      set rect [$guide getBox]
+      set side [expr {min([$rect dx], [$rect dy])}]
+      if {$side > 0 && ($pitch eq "" || $side < $pitch)} {
+        set pitch $side
+      }
+    }
+    set cells [dict create]
+    foreach guide $guides {
+      set rect [$guide getBox]
+      for {set x [$rect xMin]} {$x < [$rect xMax]} {incr x $pitch} {
+        for {set y [$rect yMin]} {$y < [$rect yMax]} {incr y $pitch} {
+          dict set cells [expr {$x / $pitch}],[expr {$y / $pitch}] 1
+        }
+      }
+    }
+    set length_um [ord::dbu_to_microns [expr {([dict size $cells] - 1) * $pitch}]]
+    set box_um [ord::dbu_to_microns $box]
+    if {$length_um > 1.5 * $box_um + 20.0} {
+      lappend detours [list [expr {$length_um - $box_um}] $length_um $box_um $name]
+    }
+  }
+  set detours [lsort -real -decreasing -index 0 $detours]
+  puts $report [format "guides of %d nets routed again: %d detours over one and a half times their pins' box and 20 um" \
+    $checked [llength $detours]]
+  foreach detour [lrange $detours 0 9] {
+    puts $report [format "  guide %.1f um over a box of %.1f um: %s" {*}[lrange $detour 1 end]]
+  }
+  flush $report
+}
+report_detours $report [dict keys $touched]
 set unguided {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1

@@ -32,3 +32,9 @@ set clock_leaf_reach 45.0
 # and the outputs of new hold cells, while the slice's own detailed route
 # had ended clean (run record Route-17).
 set eco_route_all 1
+
+# Since every net is routed again, the wires are removed ahead of the ECO's
+# incremental global route too (eco_unwire_first), which otherwise counts
+# them as blockages and lays the new nets' guides round them: route-19's top
+# ECO lost 358 ps of setup on hold cells whose rerouted nets detoured.
+set eco_unwire_first 1

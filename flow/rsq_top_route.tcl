@@ -118,6 +118,12 @@ set grt_pin_access 0
 # stopped (run record Route-11).
 set eco_route_all 1
 
+# Since every net is routed again, the wires are removed ahead of the ECO's
+# incremental global route too (eco_unwire_first), which otherwise counts
+# them as blockages and lays the new nets' guides round them: route-19's top
+# ECO lost 358 ps of setup on hold cells whose rerouted nets detoured.
+set eco_unwire_first 1
+
 # repair_timing -hold on routed parasitics reroutes the dirty nets of the
 # whole grid for every buffer it adds, and at the top had not ended after 70
 # minutes. On

@@ -146,6 +146,19 @@ place-views-slice: place-slice
 	$(call flow_stage,rsq_slice,place_views_ff,$(SLICE_PLACE_VIEW_INPUTS),\
 	  $(SLICE)/views_place/rsq_slice_ff.lib,VIEW_CORNER=FF VIEW_FOLDER=views_place VIEW_ODB=$(SLICE)/3_place.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
 
+# The top builds its tree and routes against views of the slice's tree
+# stage, which give the slice's clock insertion on the placement estimate of
+# its tree, so that the top need not wait for the slice's route and ECO. Its
+# routed ECO and final stage time it against the routed slice's views, and
+# repair what the difference leaves.
+SLICE_CTS_VIEW_INPUTS = $(SLICE)/4_cts.odb $(SLICE_SDC) $(FLOW_COMMON) $(ROUTED_PARASITICS) flow/views.tcl flow/rsq_slice.tcl
+.PHONY: cts-views-slice
+cts-views-slice: cts-slice
+	$(call flow_stage,rsq_slice,cts_views_ss,$(SLICE_CTS_VIEW_INPUTS),\
+	  $(SLICE)/views_cts/rsq_slice.lef $(SLICE)/views_cts/rsq_slice_ss.lib,VIEW_CORNER=SS VIEW_FOLDER=views_cts VIEW_ODB=$(SLICE)/4_cts.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+	$(call flow_stage,rsq_slice,cts_views_ff,$(SLICE_CTS_VIEW_INPUTS),\
+	  $(SLICE)/views_cts/rsq_slice_ff.lib,VIEW_CORNER=FF VIEW_FOLDER=views_cts VIEW_ODB=$(SLICE)/4_cts.odb SDC_FILE=$(SLICE_SDC) $(FLOW_OPENROAD) flow/views.tcl)
+
 # The hand-off views come from the routed slice, one corner a session.
 SLICE_VIEW_INPUTS = $(SLICE)/final.odb $(SLICE_SDC) $(FLOW_COMMON) $(ROUTED_PARASITICS) flow/views.tcl flow/rsq_slice.tcl
 views-slice: gds-slice
@@ -164,6 +177,7 @@ TOP_SDC = $(call flow_sdc,rsq_top)
 TOP := $(BUILD)/rsq_top
 TOP_PLACE_VIEWS := $(SLICE)/views_place/rsq_slice.lef $(SLICE)/views_place/rsq_slice_ss.lib $(SLICE)/views_place/rsq_slice_ff.lib
 TOP_VIEWS := $(SLICE)/views/rsq_slice.lef $(SLICE)/views/rsq_slice_ss.lib $(SLICE)/views/rsq_slice_ff.lib
+TOP_CTS_VIEWS := $(SLICE)/views_cts/rsq_slice.lef $(SLICE)/views_cts/rsq_slice_ss.lib $(SLICE)/views_cts/rsq_slice_ff.lib
 
 .PHONY: synth-top floorplan-top gpl-top place-top
 synth-top: $(FLOW_LIB_CACHE)/.done
@@ -195,25 +209,25 @@ TOP_ROUTE = $(ROUTE_COMMON) flow/rsq_top.tcl flow/rsq_top_route.tcl
 TOP_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(SLICE)/views/rsq_slice.lef
 
 .PHONY: cts-top grt-top route-top eco-top final-top gds-top
-cts-top: place-top views-slice
-	$(call flow_stage,rsq_top,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/cts.tcl flow/clock_spine.tcl flow/clock_balance.tcl flow/scan_order.tcl,\
-	  $(TOP)/4_cts_tree.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/cts.tcl)
-	$(call flow_stage,rsq_top,cts_repair,$(TOP)/4_cts_tree.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/cts_repair.tcl,\
-	  $(TOP)/4_cts.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/cts_repair.tcl)
+cts-top: place-top cts-views-slice
+	$(call flow_stage,rsq_top,cts,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_CTS_VIEWS) $(TOP_ROUTE) flow/cts.tcl flow/clock_spine.tcl flow/clock_balance.tcl flow/scan_order.tcl,\
+	  $(TOP)/4_cts_tree.odb,BLOCK_VIEWS=views_cts SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/cts.tcl)
+	$(call flow_stage,rsq_top,cts_repair,$(TOP)/4_cts_tree.odb $(TOP_SDC) $(TOP_CTS_VIEWS) $(TOP_ROUTE) flow/cts_repair.tcl,\
+	  $(TOP)/4_cts.odb,BLOCK_VIEWS=views_cts SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/cts_repair.tcl)
 	@cat $(TOP)/reports/cts_summary.txt
 
 grt-top: cts-top
-	$(call flow_stage,rsq_top,global_route,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/global_route.tcl,\
-	  $(TOP)/5_grt.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/global_route.tcl)
+	$(call flow_stage,rsq_top,global_route,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_CTS_VIEWS) $(TOP_ROUTE) flow/global_route.tcl,\
+	  $(TOP)/5_grt.odb,BLOCK_VIEWS=views_cts SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/global_route.tcl)
 	@cat $(TOP)/reports/grt_summary.txt
 
 route-top: grt-top
-	$(call flow_stage,rsq_top,detail_route,$(TOP)/5_grt.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_ROUTE) flow/detail_route.tcl $(ROUTED_PARASITICS),\
-	  $(TOP)/5_route.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/detail_route.tcl)
+	$(call flow_stage,rsq_top,detail_route,$(TOP)/5_grt.odb $(TOP_SDC) $(TOP_CTS_VIEWS) $(TOP_ROUTE) flow/detail_route.tcl $(ROUTED_PARASITICS),\
+	  $(TOP)/5_route.odb,BLOCK_VIEWS=views_cts SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/detail_route.tcl)
 
 TOP_ECO = $(TOP_ROUTE) flow/eco_common.tcl $(ROUTED_PARASITICS)
 .PHONY: eco-repair-top
-eco-repair-top: route-top
+eco-repair-top: route-top views-slice
 	$(call flow_stage,rsq_top,eco,$(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_SDC) $(TOP_VIEWS) $(TOP_ECO) flow/eco.tcl,\
 	  $(TOP)/5_eco_guides.odb,SDC_FILE=$(TOP_SDC) $(FLOW_OPENROAD) flow/eco.tcl)
 

@@ -12,14 +12,15 @@ SIGNOFF_COMMAND ?= signoff
 SIGNOFF_FLAGS ?=
 
 # THREAD SPLIT
-# The split follows the run record Sign-off time. While the slice is built,
-# its detailed route sets the pace and the top's placement runs beside it.
-# While the top is built, the slice's sign-off run and its own checks run
-# beside it, and have ended before the top's detailed route. The top's
-# sign-off run then takes the machine but for the top's own checks, which
-# run one after another.
+# While the slice is built, its detailed route sets the pace, and the top's
+# placement, then its tree and global route (mostly one thread each), run
+# beside it. The top's detailed route and routed ECO wait for the routed
+# slice's views, and the slice's sign-off run and its own checks run beside
+# them. The top's sign-off run then takes the machine but for the top's own
+# checks, which run one after another.
 SIGNOFF_THREADS_SLICE_FLOW ?= 10
 SIGNOFF_THREADS_TOP_PLACE ?= 4
+SIGNOFF_THREADS_TOP_GRT ?= 5
 SIGNOFF_THREADS_TOP_FLOW ?= 11
 SIGNOFF_CORES_SLICE ?= 4
 SIGNOFF_CORES_TOP ?= 12
@@ -70,14 +71,21 @@ $(eval $(call signoff_step,reset_xcheck,,,\
   $$(signoff_make) reset-xcheck))
 $(eval $(call signoff_step,latency,,,\
   $$(signoff_make) test))
-$(eval $(call signoff_step,flow_slice,slice_place,,\
-  $$(signoff_make) THREADS=$$(SIGNOFF_THREADS_SLICE_FLOW) -o place-slice views-slice))
+$(eval $(call signoff_step,slice_cts,slice_place,,\
+  $$(signoff_make) THREADS=$$(SIGNOFF_THREADS_SLICE_FLOW) -o place-slice cts-views-slice))
+$(eval $(call signoff_step,flow_slice,slice_cts,,\
+  $$(signoff_make) THREADS=$$(SIGNOFF_THREADS_SLICE_FLOW) -o cts-slice views-slice))
 $(eval $(call signoff_step,top_place,slice_place top_synth,,\
   $$(signoff_make) THREADS=$$(SIGNOFF_THREADS_TOP_PLACE) -o place-views-slice -o synth-top place-top))
 
+# TOP'S TREE AND GLOBAL ROUTE BESIDE THE SLICE'S ROUTE, AGAINST THE VIEWS OF
+# THE SLICE'S TREE STAGE
+$(eval $(call signoff_step,top_grt,top_place slice_cts,,\
+  $$(signoff_make) THREADS=$$(SIGNOFF_THREADS_TOP_GRT) -o place-top -o cts-views-slice grt-top))
+
 # TOP, BESIDE THE SLICE'S SIGN-OFF
-$(eval $(call signoff_step,flow_top,top_place flow_slice,,\
-  $$(signoff_make) THREADS=$$(SIGNOFF_THREADS_TOP_FLOW) -o place-top -o views-slice gds-top))
+$(eval $(call signoff_step,flow_top,top_grt flow_slice,,\
+  $$(signoff_make) THREADS=$$(SIGNOFF_THREADS_TOP_FLOW) -o grt-top -o views-slice gds-top))
 $(eval $(call signoff_step,signoff_slice,flow_slice,,\
   $$(SIGNOFF_COMMAND) run signoff/rsq_slice.toml $$(SIGNOFF_FLAGS) -j $$(SIGNOFF_CORES_SLICE) --out $(SIGNOFF_OUT)/rsq_slice,verdict))
 $(eval $(call signoff_step,scan_slice,flow_slice,,\
