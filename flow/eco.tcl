@@ -171,6 +171,60 @@ foreach net [[ord::get_db_block] getNets] {
 }
 global_route -start_incremental
 
+# CHANGED NETS
+# A net loses its wires when one of its pins is new, gone, moved or on
+# another master, or when a pin joined or left it (a buffer's input, a
+# swapped pin). Every other net keeps its routing. A cell that kept its
+# master and place but had a pin moved to another net touches only the two
+# nets of that pin: route-16's slice ECO took every net of such a cell,
+# so a hold buffer at a register's D pin also unrouted the register's clock
+# leaf and scan-enable nets (3,069 nets, 359 of them clock nets, for 286
+# cells), and the ECO's route ended with 384 violations against the supply
+# rails and clock wires.
+# Returns the counts of added, removed, resized, moved and rewired cells
+# and the names of the nets so changed, from two cell_states.
+proc eco_changes {before after} {
+  set changed [dict create added 0 removed 0 resized 0 moved 0 rewired 0]
+  set touched [dict create]
+  dict for {name state} $after {
+    lassign $state master location orient nets
+    set old_nets {}
+    if {![dict exists $before $name]} {
+      dict incr changed added
+    } else {
+      lassign [dict get $before $name] old_master old_location old_orient old_nets
+      if {$old_master ne $master} {
+        dict incr changed resized
+      } elseif {$old_location ne $location || $old_orient ne $orient} {
+        dict incr changed moved
+      } elseif {$old_nets ne $nets} {
+        dict incr changed rewired
+        foreach old_net $old_nets net $nets {
+          if {$old_net ne $net} {
+            dict set touched $old_net 1
+            dict set touched $net 1
+          }
+        }
+        continue
+      } else {
+        continue
+      }
+    }
+    foreach net [concat $old_nets $nets] {
+      dict set touched $net 1
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      dict incr changed removed
+      foreach net [lindex $state 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+  return [list $changed $touched]
+}
+
 # How far legalization took the new and resized cells from where the repair
 # put them.
 proc report_displacement {report wanted} {
@@ -233,28 +287,46 @@ proc eco_legalize {report pass_start} {
 }
 
 # Legalization moves cells without touching their nets' estimates, so the
-# block is estimated again after it and the routed stage's SPEF read over
-# the estimate, as at the start of the stage.
-proc eco_timing_again {} {
-  global out
+# block is estimated again after it, and the routed stage's SPEF is read over
+# the estimate for the nets that the stage has not changed. A changed net
+# keeps its estimate: its SPEF entry is the old wire with its old pins, and
+# read over every net, route-20's slice ECO showed 14 pins over the slew
+# limit after its first legalization, on nets that the repair had split and
+# whose estimate alone had none.
+proc eco_timing_again {report before} {
+  global out flow_dir
+  lassign [eco_changes $before [cell_states]] changed touched
+  set names [open $out/eco_changed_nets.txt w]
+  puts $names [join [dict keys $touched] "\n"]
+  close $names
+  puts $report [exec python3 $flow_dir/spef_without.py $out/5_route.spef $out/eco_changed_nets.txt $out/5_eco_unchanged.spef]
   estimate_parasitics -placement
   foreach corner {ss ff} {
-    read_spef -corner $corner $out/5_route.spef
+    read_spef -corner $corner $out/5_eco_unchanged.spef
   }
   remeasure_port_budgets
 }
 
-# The repair's figures are of cells standing at their pins. Legalization
-# then moves them, by up to 21.5 um on route-18's slice, whose ECO repair
-# read hold +10.1 ps with its cells at their pins and -2.4 ps, with 12 slew
-# pins, on their legal places (the slice's routed hold was +1.1 ps); route-19's
-# top ECO read setup -45.1 ps at its pins and -402.9 ps once routed. So the
-# ECO times the block again on the legal places, and repairs slews and hold
-# there again, a pass at a time (eco_passes, two by default).
-set passes [expr {[info exists eco_passes] ? $eco_passes : 2}]
+# OpenROAD's repair_design estimates every net again, over the SPEF that was
+# read: on route-20's slice, a session on the ECO's result read hold -26.5 ps
+# (3 endpoints) with the SPEF on its unchanged nets and +10.2 ps after a
+# repair_design that changed nothing. Up to route-20, the whole ECO therefore
+# repaired the slew, setup and hold of a block timed on placement estimates
+# alone, and its figures after repair were of that estimate (route-18's
+# slice +10.1 ps there, +1.1 ps once routed; route-19's top -45.1 ps there,
+# -402.9 ps once routed). So the SPEF of the unchanged nets is read again
+# after each repair command that estimates, and the wire split and the
+# delay cells, which only time, work on it. Legalization then moves the new
+# cells (up to 15.8 um on route-20's slice), so each pass is timed again on
+# the legal places, and the next pass repairs what that leaves (eco_passes,
+# three by default: on a copy of route-20's slice, the first pass's hold of
+# +10.1 ps at the cells' pins read -10.2 ps on their legal places, the
+# second's -3.5 ps, each on one endpoint).
+set passes [expr {[info exists eco_passes] ? $eco_passes : 3}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set pass_start [cell_states]
   repair_design_margin
+  eco_timing_again $report $before
   if {$pass == 1} {
     split_slow_wires $report eco
     repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
@@ -265,66 +337,22 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     if {![info exists eco_hold_at_loads] || !$eco_hold_at_loads} {
       repair_hold
     }
+    eco_timing_again $report $before
   }
   hold_delay_cells $report [expr {$pass == 1 ? "eco" : "eco$pass"}]
   puts $report [eco_figures "pass $pass, after repair"]
   flush $report
   eco_legalize $report $pass_start
-  eco_timing_again
+  eco_timing_again $report $before
   puts $report [eco_figures "pass $pass, after legalization"]
   flush $report
 }
 
 # NETS TO ROUTE
-# A net loses its wires when one of its pins is new, gone, moved or on
-# another master, or when a pin joined or left it (a buffer's input, a
-# swapped pin). Every other net keeps its routing. A cell that kept its
-# master and place but had a pin moved to another net touches only the two
-# nets of that pin: route-16's slice ECO took every net of such a cell,
-# so a hold buffer at a register's D pin also unrouted the register's clock
-# leaf and scan-enable nets (3,069 nets, 359 of them clock nets, for 286
-# cells), and the ECO's route ended with 384 violations against the supply
-# rails and clock wires.
-set after [cell_states]
+# The nets changed since the stage began lose their wires and take new
+# guides; every other net keeps its routing.
 set block [ord::get_db_block]
-set changed [dict create added 0 removed 0 resized 0 moved 0 rewired 0]
-set touched [dict create]
-dict for {name state} $after {
-  lassign $state master location orient nets
-  set old_nets {}
-  if {![dict exists $before $name]} {
-    dict incr changed added
-  } else {
-    lassign [dict get $before $name] old_master old_location old_orient old_nets
-    if {$old_master ne $master} {
-      dict incr changed resized
-    } elseif {$old_location ne $location || $old_orient ne $orient} {
-      dict incr changed moved
-    } elseif {$old_nets ne $nets} {
-      dict incr changed rewired
-      foreach old_net $old_nets net $nets {
-        if {$old_net ne $net} {
-          dict set touched $old_net 1
-          dict set touched $net 1
-        }
-      }
-      continue
-    } else {
-      continue
-    }
-  }
-  foreach net [concat $old_nets $nets] {
-    dict set touched $net 1
-  }
-}
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    dict incr changed removed
-    foreach net [lindex $state 3] {
-      dict set touched $net 1
-    }
-  }
-}
+lassign [eco_changes $before [cell_states]] changed touched
 set unrouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -425,7 +453,12 @@ foreach net [$block getNets] {
 if {[llength $unguided] > 0} {
   error "[llength $unguided] nets have no guides after the incremental global route, first [lindex $unguided 0]"
 }
-puts $report [format "cells added %d, removed %d, resized %d, moved %d, rewired %d; nets routed again %d, nets that keep their wires %d" \
+if {[info exists eco_unwire_first] && $eco_unwire_first} {
+  set kept_text "nets with new guides %d, the other %d nets keep the detailed route's guides; no net keeps its wires"
+} else {
+  set kept_text "nets routed again %d, nets that keep their wires %d"
+}
+puts $report [format "cells added %d, removed %d, resized %d, moved %d, rewired %d; $kept_text" \
   [dict get $changed added] [dict get $changed removed] [dict get $changed resized] \
   [dict get $changed moved] [dict get $changed rewired] $unrouted [expr {$signal_nets - $unrouted}]]
 close $report
