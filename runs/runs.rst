@@ -23,6 +23,21 @@ the command's record check holds later whole runs to it.
      - DRC
      - Cells
      - Record
+   * - route-20
+     - both
+     - commit 9ef0a42's RTL, flow of commit b900f94, empty build folder on a
+       slower build machine; slice 10 threads; top placement 4, tree and
+       global route 5, against the slice's tree-stage views
+     - slice: routed ECO repair; top: global route (not ended when recorded)
+     - slice +15.5 after detailed route; top -151.3 after its tree
+     - slice 0.0; top -151.5 after its tree
+     - slice -17.2 ps after detailed route (TNS -1,435.5 ps), +10.2 ps on
+       the ECO's placement estimate and -26.5 ps with the routed wires on its
+       unchanged nets; top +9.2 ps after its tree (7,919 hold buffers)
+     - 0 (slice)
+     - slice: detailed route clean after 8 passes
+     - slice 231 added by its ECO; top 79,331 placed
+     - Route-20
    * - route-19
      - ``rsq_top``
      - commit 9ef0a42's RTL on route-18's build folder and slice views; the

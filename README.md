@@ -26,6 +26,27 @@ outputs during a reset) and times `scan_en` in shift mode at both levels.
 The bench has a run or phase for each fault, which failed before its mend
 and passes after it (the plan, section Testbench).
 
+Run route-20 (run record Route-20, flow of commit b900f94) began both levels
+again from an empty build folder on a replaced build machine that runs each
+stage 1.9 to 3.8 times slower than route-18's. The top now builds its tree
+and routes against the slice's views of its tree stage, so that it need not
+wait for the slice's route, and the routed ECO removes every wire before its
+incremental global route. The slice's detailed route was clean after 8
+passes (setup +15.5 ps, hold -17.2 ps). Its routed ECO added 231 cells and
+read hold +10.2 ps, which proved to be a placement estimate: `repair_design`
+estimates every net again over the routed SPEF, and with the routed wires
+on its unchanged nets the same result reads -26.5 ps on 3 endpoints. The
+ECO of commit c61a87d repairs and times on those wires, in three passes;
+it has been tried on a copy of the slice only. The route of every net after
+the ECO of commit b900f94 had not ended when this was written. The top's
+tree reads setup -151.3 ps (one endpoint, into slice 0's clock pin) and
+hold +9.2 ps with 7,919 hold buffers; its global route had not ended. The
+slice signed off is therefore still route-18's (flow of commit 53e69fa),
+and **the last top that passed its final stage is route-13's, on the RTL of
+commit 59bce5e, which has none of the mends in the RTL of commit
+9ef0a42**; both revisions' hand-off views of a top were last built from it
+(run record Hand-off, section The tops of route-13).
+
 Run route-18 (run record Route-18) laid the slice out again from an empty
 build folder, RTL of commit a0a1a4f and flow of commit 53e69fa on 10
 threads: its detailed route was clean after 8 passes (2,250 s), the routed
@@ -75,8 +96,8 @@ open sign-off item with its figure.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +12.1 ps (sign-off, func, route-18); top on the mended RTL, on the flow's extraction: -75.8 ps (TNS -150.6 ps) after global route and -94.0 ps (TNS -2,750.6 ps) after detailed route (route-19's tree), -402.9 ps after the routed ECO of route-18's top (route-19); top, on the earlier RTL: -554.2 ps (sign-off's slack check alone, route-13; 426 endpoints, after a routed ECO whose hold cells drive nets far over the slew limit) and -234.2 ps in route-9; on the flow's extraction: -50.9 ps after global route in route-13 and route-15 (`egr0_ready` into slice 0 only), -91.9 ps after route-13's detailed route, -878.6 ps after route-14's routed ECO | slice route-18; top route-19, route-13, route-9, route-14, route-15 | slice met; top open |
-| Hold, every mode at SS and FF | no negative slack | slice +1.1 ps at FF (sign-off, route-18; +10.1 ps on the ECO repair's estimate before its route of every net); top on the mended RTL, on the flow's extraction: -39.4 ps (TNS -149.8 ps, 10,689 hold buffers) after global route and -42.9 ps (TNS -2,478.0 ps) after detailed route (route-19's tree), -49.8 ps after the routed ECO of route-18's top (route-19); top, on the earlier RTL: -1.9 ps at FF in both modes (5 endpoints; sign-off's slack check alone, route-13), -0.48 ps in route-9; route-13's detailed route -120.2 ps (1,455 endpoints) before its routed ECO added 3,120 cells; route-15's global route -37.1 ps (TNS -210.2 ps) after 2,383 delay cells there, its detailed route -67.2 ps (TNS -11,645.9 ps) | slice route-18; top route-19, route-13, route-9, route-15 | slice met; top open |
+| Core clock, setup at SS with OCV | 850 MHz (1.176 ns), no negative slack | slice +12.1 ps (sign-off, func, route-18); route-20, on the flow's extraction: slice +15.5 ps after detailed route, top -151.3 ps (TNS -151.5 ps) after its tree against the slice's tree-stage views; top on the mended RTL, on the flow's extraction: -75.8 ps (TNS -150.6 ps) after global route and -94.0 ps (TNS -2,750.6 ps) after detailed route (route-19's tree), -402.9 ps after the routed ECO of route-18's top (route-19); top, on the earlier RTL: -554.2 ps (sign-off's slack check alone, route-13; 426 endpoints, after a routed ECO whose hold cells drive nets far over the slew limit) and -234.2 ps in route-9; on the flow's extraction: -50.9 ps after global route in route-13 and route-15 (`egr0_ready` into slice 0 only), -91.9 ps after route-13's detailed route, -878.6 ps after route-14's routed ECO | slice route-18, route-20; top route-20, route-19, route-13, route-9, route-14, route-15 | slice met (route-18); top open |
+| Hold, every mode at SS and FF | no negative slack | slice +1.1 ps at FF (sign-off, route-18; +10.1 ps on the ECO repair's placement estimate before its route of every net); route-20: slice -17.2 ps (TNS -1,435.5 ps) after detailed route, and after the routed ECO of commit b900f94 +10.2 ps on its placement estimate and -26.5 ps (3 endpoints) with the routed wires on its unchanged nets, top +9.2 ps after its tree (7,919 hold buffers); top on the mended RTL, on the flow's extraction: -39.4 ps (TNS -149.8 ps, 10,689 hold buffers) after global route and -42.9 ps (TNS -2,478.0 ps) after detailed route (route-19's tree), -49.8 ps after the routed ECO of route-18's top (route-19); top, on the earlier RTL: -1.9 ps at FF in both modes (5 endpoints; sign-off's slack check alone, route-13), -0.48 ps in route-9; route-13's detailed route -120.2 ps (1,455 endpoints) before its routed ECO added 3,120 cells; route-15's global route -37.1 ps (TNS -210.2 ps) after 2,383 delay cells there, its detailed route -67.2 ps (TNS -11,645.9 ps) | slice route-18, route-20; top route-20, route-19, route-13, route-9, route-15 | slice met (route-18); top open |
 | Register-port clock and scan-shift mode | 100 MHz, asynchronous; shift at 100 MHz | slice shift mode +1,588 ps setup at SS, its worst path from `scan_en` to a scan flop's `SE` pin, +1.1 ps hold (sign-off, route-18); top, on the earlier RTL and with `scan_en` then held by case analysis: shift mode setup met at every corner, so route-3's -3.42 ns path from `core_rst_n` to `fab3_credit` is gone (RTL of commit 2f03147), shift hold -1.9 ps at FF (route-13; route-9 -0.48 ps) | slice route-18; top route-13 and route-9 (slack check alone) | slice met; top open |
 | Uncertainty | 35 ps setup, 8 ps hold | in every mode's constraints; sign-off's `sdc` and `constrained` checks pass | slice route-18; top route-3 | met |
 | Port budgets at the top | 470 ps into the west buses, 590 ps out of the east, 4.5 ns on the register port | route-3: hold -74.8 ps at SS from the `fabN_idle` inputs, output setup -237.9 ps on `scan_out[12]`; the other budgets met | route-3, whole sign-off run | open |
@@ -91,19 +112,50 @@ open sign-off item with its figure.
 | First beat after the select | at most 6 cycles | 4 cycles at every timed release | `make test` with its latency probes (CI), and the bench in route-18's sign-off | met |
 | Outline | about 2.5:1, slices stacked north to south | 353.81 x 847.80 um (2.40:1), slice 179.50 x 208.71 um (37,463 um2); `die_area_um2` goals 300,000 and 37,510 | top route-3; slice route-18 (`goals` passes) | met |
 | Size | slice about 23,000 cells and 13 macros, top planned 44,000 (bar 66,000) and 16 macros, 68 macros in all | slice 29,707 logic cells (31,381 with buffers); top 62,027 logic cells (67,607 with buffers); 68 macros | synthesis in route-18; `signoff --only size` | met against the bars; the slice is over its estimate (the plan, section NUM_BUCKETS) |
-| Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 100% of both draws caught (route-18's sign-off); top 24 of 30 caught (tool: three survivors' proofs time out; the same six survivors again at commits 7bc10b8 and 7c950c1). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice route-18; top CI, route-3 and the mutants check alone at 7bc10b8 and 7c950c1 | slice met; top open |
+| Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants caught | slice 15 of 15 bench items, coverage pass, mutants 100% of both draws caught (route-18's sign-off); top 24 of 30 caught (tool: three survivors' proofs time out; the same six survivors again at commits 7bc10b8, 7c950c1 and b900f94). `rsq_in_fifo`, the top's largest unit, draws no mutants (`mutants.keep`: Yosys and Verilator disagree on its part-select writes) | slice route-18; top CI, route-3 and the mutants check alone at 7bc10b8, 7c950c1 and b900f94 | slice met; top open |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars on the mended RTL: 29 checks passed, 5 not applicable, the record check holding the figures to `runs/signoff.csv`; port skew 46.0 ps (at most 58.8), clock slew 28.7 ps, 0 pins over the slew limit (worst 316.8 ps against 320), DRC clean on the 80 of 396 windows that the deck ran on | route-18 (slice flow of commit 53e69fa, `signoff run --release` at commit 6bc81e0) | closed |
 | Top sign-off | SIGNOFF PASS | FAIL (route-3, the last whole run): drop (with stale sources), clocks, slack, slew, macros, levels; route-13 (flows of 7b8687a and 59bce5e), checks run in groups: slack and electrical open; ir, levels, grid, power, placement, crossings, macros, corners, parasitics pass (ir and levels once their pending rows go); clocks, sdc, constrained and exceptions stopped before they ended; routing, drc and lvs not run on it; route-14 (route-13's detailed route with a new routed ECO): `clocks` alone not ended when this was written | route-3; route-13; route-14 | open |
 | ECO revision | at most 150 cells added and 400 moved, proved equivalent, SIGNOFF PASS on the base outline | on the mended RTL: 90 cells added, 2 removed, 0 moved (sign-off's `goals` pass); routed slice equal to the patched RTL on 18,509 outputs and unequal to the base RTL on the 9 changed registers (`make eco-layout-equiv`, `make eco-layout-equiv-base`); sign-off: SIGNOFF OPEN, 28 checks passed and equiv open (tool: one ECC check bit outside the ECO, `wdata[49]`, undecided at the SAT limit, as `wdata[17]` was in signoff-4), setup +14.7 ps, hold +0.4 ps, port skew 45.6 ps, worst slew 318.7 ps against 320; the top with the ECO slice not run on the mended RTL | route-18 (run record Route-18) | slice open (tool); top open |
-| `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | not run whole on the mended RTL; route-18 ran its parts by hand: slice flow 109 min and its sign-off 36 min, the ECO revision's layout 71 min and its sign-off 41 min (both beside other runs), the top's stages to the end of its global route 2 h 35 min; signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there. Route-13's top took about 3 h 52 min from its tree to the end of its routed ECO (tree 13 min, global route 53, detailed route 41, ECO repair 22, the stopped route of the touched nets 61 and the whole route 41), 2 h 51 min without the stopped route, against route-9's 4 h 1 min from its tree to its GDS (run record Route-9); with the slice's 1 h 28 min before it and a whole top sign-off run of about 4 h 18 min after it (route-3) the chain is still over 9 h. Route-15's global route with its hold repair took 60 min and its detailed route 51 min on 12 threads; route-14's routed ECO of 4,740 delay cells took 54 min to repair and 65 to route | signoff-4; route-13, route-14, route-15 (run records Signoff-4, Sign-off time, Route-11, Route-14) | open |
+| `make signoff` whole | SIGNOFF PASS at every level within 6 h 30 min | not run whole on the mended RTL; route-20's parts by hand, on a machine 1.9 to 3.8 times slower a stage: slice synthesis to the end of its detailed route 4 h 11 min, the top's placement ended 2 h 16 min from the start and its tree (against the slice's tree-stage views) 42 min later; route-18 ran its parts by hand: slice flow 109 min and its sign-off 36 min, the ECO revision's layout 71 min and its sign-off 41 min (both beside other runs), the top's stages to the end of its global route 2 h 35 min; signoff-4 (commit 7bc10b8, empty build folder, release bars): slice, ECO slice and their checks whole; the top reached the end of global route at 3 h 34 min and was stopped there. Route-13's top took about 3 h 52 min from its tree to the end of its routed ECO (tree 13 min, global route 53, detailed route 41, ECO repair 22, the stopped route of the touched nets 61 and the whole route 41), 2 h 51 min without the stopped route, against route-9's 4 h 1 min from its tree to its GDS (run record Route-9); with the slice's 1 h 28 min before it and a whole top sign-off run of about 4 h 18 min after it (route-3) the chain is still over 9 h. Route-15's global route with its hold repair took 60 min and its detailed route 51 min on 12 threads; route-14's routed ECO of 4,740 delay cells took 54 min to repair and 65 to route | route-20; signoff-4; route-13, route-14, route-15 (run records Route-20, Signoff-4, Sign-off time, Route-11, Route-14) | open |
 
 ## What is open
 
 - The layouts on the mended RTL: the ECO revision's sign-off on
   route-18's slice (below), and the top from its routed ECO on (route-19's
-  tree reached the end of its detailed route); then the top's sign-off and
-  the top with the ECO slice. The top's sign-off figures in the table are
-  of the earlier RTL.
+  tree reached the end of its detailed route; route-20's top, on the
+  present flow, its global route, which had not ended when this was
+  written); then the top's sign-off and the top with the ECO slice. The
+  top's sign-off figures in the table are of the earlier RTL. No top on the
+  mended RTL has been timed in shift mode after routing, so `scan_en` is
+  not yet timed in a routed top.
+- The present flow's slice (route-20) is not signed off: its routed ECO's
+  route had not ended when this was written, and the ECO it ran repaired on
+  placement estimates (next item).
+- Up to route-20, the routed ECO repaired a block timed on placement
+  estimates alone: `repair_design` estimates every net again, over the
+  routed SPEF that the stage had read, so that every later repair and every
+  "after repair" figure was of the estimate (run record Route-20, section
+  Routed ECO of the slice). On route-20's slice the ECO's result read hold
+  +10.2 ps on the estimate and -26.5 ps (3 endpoints) with the routed
+  wires on its unchanged nets. The ECO now reads the SPEF of its unchanged
+  nets again after each such repair and after legalization, and repairs in
+  three passes; tried with two on a copy of route-20's slice only (9 delay
+  cells; hold -3.5 ps on one endpoint after the second pass's
+  legalization), not yet routed.
+- The top's tree and routes read the slice's views of its tree stage, and
+  only its routed ECO the routed slice's views. The slice's insertion
+  differs between the two: the worst setup path's launching register in
+  the slice reads a source latency of 445.6 ps at its tree stage and
+  424.8 ps after its detailed route (SS, route-20); the difference at the
+  top has not been measured.
+- Route-20's slice global route did not read route-18's figures on the same
+  inputs (setup -3.3 ps and hold -5.7 ps in 3,557 s, against -37.6 ps and
+  -104.1 ps in 940 s); the cause was not found.
+- The chain from an empty build folder to a signed-off top has not been
+  run whole on the mended RTL: on route-20's machine, stage for stage 1.9
+  to 3.8 times slower than route-18's, the slice took 4 h 11 min to the end of its detailed route and
+  the top 2 h 16 min to the end of its placement, and its first global
+  route ran over 80 minutes, where route-19's took 47.
 - The slice's thin margins in route-18's sign-off: hold +1.1 ps at FF,
   after the route of every net from its guides took 9 ps of the ECO
   repair's +10.1 ps estimate, and a slew of 316.8 ps against 320 ps at
@@ -205,6 +257,7 @@ rumur (Debian package `rumur`).
 | `make ci` | the test command: bench, coverage and mutants at both levels, `make test`, the slice through global placement with the floorplan check, and the early checks of both levels | 1,052 s in the CI run that landed commit 9c0df78; on clean clones at the lowest priority beside layout and sign-off runs, 16 min 6 s at commit fb965d1 (beside the top's global route), 15 min 38 s at commit 4bc26aa and 27 min 14 s at commit e8542d6 (9 of 9 steps pass); 28 min 26 s on a clean clone of commit 7c950c1 at the lowest priority beside three layout runs (`mutants_top` 1,701 s, the longest step; `latency`, that is `make test`, 242 s); 43 min 5 s at commit d2ce24c, whose `latency` step took 1,974 s in the compiler on one 194,000-line function of the bench at -Os (now built at -O0, its runs four at a time) |
 | `make test` | the testbench with the latency probes, and their bad cases | about 2 minutes |
 | `make signoff` | every level to GDS, both revisions, `signoff` at each level and the own checks, side by side on pinned thread counts | signoff-4: slice flow 83 min, its sign-off run 33 min, ECO layout 76 min on 3 threads and its sign-off run 37 min, top to the end of global route 3 h 34 min from the start; `SIGNOFF_FLAGS=--release` applies the release bars at every level; the top's part not yet run whole |
+| `make cts-views-slice` | the slice's views of its tree stage, which the top's tree and routes read | 98 s (route-20) |
 | `make views-slice`, `make gds-top` | one level to GDS and its views | slice 109 min on 10 threads from an empty build folder, 40 of them the routed ECO's route of every net (route-18); the ECO revision's layout on the routed slice 71 min on 6 threads beside two sign-off runs (route-18) |
 | `make test-eco`, `make eco-equiv`, `make eco-layout` | the late-cell ECO's bench on its patched RTL, its equivalence, its layout on the routed base slice | a few minutes each |
 | `make handoff` | the hand-off of both revisions into `build/handoff/base` and `build/handoff/eco`: GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, pin order and scan chains, each held to its database and read back, with a file list and run record (`doc/integration.rst`); a missing routed level fails the target while the other parts are built; `make handoff-selftest` feeds it five bad cases | each slice about 2 min 10 s on 2 threads (run handoff-1); each top about 16 minutes on 2 threads (handoff-2, route-13's tops, which are not closed) |
