@@ -153,12 +153,13 @@ open sign-off item with its figure.
   -104.1 ps in 940 s); the cause was not found.
 - The chain from an empty build folder to a signed-off top has not been
   run whole on the mended RTL: on route-20's machine, stage for stage 1.9
-  to 3.8 times slower than route-18's, the slice took 4 h 11 min to the end of its detailed route and
-  the top 2 h 16 min to the end of its placement, and its first global
-  route ran over 80 minutes, where route-19's took 47.
+  to 3.8 times slower than route-18's, the slice took 4 h 11 min to the
+  end of its detailed route and the top 2 h 16 min to the end of its
+  placement, and the top's first global route ran over 80 minutes, where
+  route-19's took 47.
 - The slice's thin margins in route-18's sign-off: hold +1.1 ps at FF,
   after the route of every net from its guides took 9 ps of the ECO
-  repair's +10.1 ps estimate, and a slew of 316.8 ps against 320 ps at
+  repair's +10.1 ps, a placement estimate (see above), and a slew of 316.8 ps against 320 ps at
   `clkbalance_up_556/A`, a far load of the 13-pin root net of the
   `u_payload.encode_clk` tree (one `BUFx12` over about 150 um), which the
   routed ECO leaves to the tree.
