@@ -209,13 +209,27 @@ default is now three, and a third was not tried):
       guide 147.6 um over a box of 22.6 um: net9195
     cells added 241, removed 0, resized 3, moved 0, rewired 245; nets with new guides 240, the other 39478 nets keep the detailed route's guides; no net keeps its wires
 
+The same stage then ran in the build folder on 10 threads with the
+default of three passes (its route of every net had not ended when this
+was written). Its first two passes repeat the figures above; the third:
+
+::
+
+    round 1: 1 delay cells
+    round 2: 1 delay cells
+    pass 3, after repair: setup 15.5 ps, hold 10.1 ps, 0 endpoints below zero hold slack, 0 slew violations
+    legalization moved 2 new and resized cells: mean 2.57 um, 0 over 5 um, 0 over 20 um, worst 2.6 um (eco3_hold_19459)
+    pass 3, after legalization: setup 15.5 ps, hold 10.1 ps, 0 endpoints below zero hold slack, 0 slew violations
+    cells added 243, removed 0, resized 3, moved 0, rewired 245; nets with new guides 240, the other 39480 nets keep the detailed route's guides; no net keeps its wires
+
 The one detour (``net9195``, a guide of 147.6 um over a box of 22.6 um) is
 the same in both and was not looked into.
 
 Not run
 -------
 
-The slice's routed ECO route (running on the repair of commit b900f94 when
+The slice's routed ECO route (the route after the repair of commit b900f94
+was stopped, and that after the repair of commit c61a87d was running when
 this was written), final stage, views and sign-off; the ECO revision; the
 top from its global route on, its views, sign-off and hand-off; flat
 timing. The top's mutants check alone ran on commit b900f94 (6,806 s):

@@ -36,9 +36,9 @@ passes (setup +15.5 ps, hold -17.2 ps). Its routed ECO added 231 cells and
 read hold +10.2 ps, which proved to be a placement estimate: `repair_design`
 estimates every net again over the routed SPEF, and with the routed wires
 on its unchanged nets the same result reads -26.5 ps on 3 endpoints. The
-ECO of commit c61a87d repairs and times on those wires, in three passes;
-it has been tried on a copy of the slice only. The route of every net after
-the ECO of commit b900f94 had not ended when this was written. The top's
+ECO of commit c61a87d repairs and times on those wires, in three passes,
+and reads hold +10.1 ps with 243 cells on their legal places; its route of
+every net had not ended when this was written. The top's
 tree reads setup -151.3 ps (one endpoint, into slice 0's clock pin) and
 hold +9.2 ps with 7,919 hold buffers; its global route had not ended. The
 slice signed off is therefore still route-18's (flow of commit 53e69fa),
@@ -129,8 +129,7 @@ open sign-off item with its figure.
   mended RTL has been timed in shift mode after routing, so `scan_en` is
   not yet timed in a routed top.
 - The present flow's slice (route-20) is not signed off: its routed ECO's
-  route had not ended when this was written, and the ECO it ran repaired on
-  placement estimates (next item).
+  route had not ended when this was written.
 - Up to route-20, the routed ECO repaired a block timed on placement
   estimates alone: `repair_design` estimates every net again, over the
   routed SPEF that the stage had read, so that every later repair and every
@@ -139,9 +138,9 @@ open sign-off item with its figure.
   +10.2 ps on the estimate and -26.5 ps (3 endpoints) with the routed
   wires on its unchanged nets. The ECO now reads the SPEF of its unchanged
   nets again after each such repair and after legalization, and repairs in
-  three passes; tried with two on a copy of route-20's slice only (9 delay
-  cells; hold -3.5 ps on one endpoint after the second pass's
-  legalization), not yet routed.
+  three passes: on route-20's slice, hold -10.2 ps and -3.5 ps on one
+  endpoint after the first two passes' legalization and +10.1 ps after the
+  third's, with 243 cells; not yet routed.
 - The top's tree and routes read the slice's views of its tree stage, and
   only its routed ECO the routed slice's views. The slice's insertion
   differs between the two: the worst setup path's launching register in
